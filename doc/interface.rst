@@ -212,7 +212,12 @@ data        not final, ``in_last`` = 1              chunk discarded, ``FRAME_ERR
 data        ``in_first`` = 1                        chunk discarded, ``FRAME_ERR``, beat taken as a header in search
 ==========  ======================================  ====================================
 
-A header beat that also carries ``in_last`` is illegal. A discarded chunk
+A header beat that also carries ``in_last`` is illegal. An illegal header is
+dropped and counted in ``DROPPED``, and it is not a chunk, so ``ERRORS`` does
+not count it. A beat that carries ``in_first`` in state data ends the current
+chunk whatever its ``in_last`` says, and is then judged as a header in state
+search, so ``in_first`` with ``in_last`` there gives both ``FRAME_ERR`` and
+``HDR_ERR``. A discarded chunk
 leaves no trace in the rings and gives no output beat, and the chunk that
 follows it decodes normally. The dispatcher leaves reset in state search, so
 the first chunk after power-up, or after a core reset between chunks, is
@@ -233,8 +238,13 @@ a decode step reads past the end of its lane segment   ``LANE_ERR``
 a state after its sixteenth step is not 2^16           ``STATE_ERR``
 =====================================================  ============
 
-A lane reads zeros past the end of its segment and never reads a word outside
-its own sub-stream, so the next chunk decodes normally.
+A step reads past the end of its segment when any bit that it takes lies at
+or beyond bit ``128 * seg_len[l]``. The lane then reads zeros, and never reads
+a word outside its own sub-stream, so the next chunk decodes normally. A
+step takes at most two renormalization bytes, even when the state is still
+below 2^16 after them, and a state is kept to 24 bits. A tile whose table
+check fails reports ``TILE_ERR`` alone for that chunk, because its frequencies
+and segment bounds cannot be trusted.
 
 4.3 Resets
 ----------

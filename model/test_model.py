@@ -1,0 +1,316 @@
+# ============================================================================
+# test_model.py
+# Self-check of the reference model and the case files
+# ============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import dcmp_model as model
+import gen_cases
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+
+def random_chunk(rng, kind):
+    values = []
+    for _ in range(model.CHUNK_VALUES):
+        if kind == "uniform":
+            exponent = rng.randrange(256)
+        elif kind == "narrow":
+            exponent = gen_cases.peaked_exponent(rng, 0.7)
+        elif kind == "edges":
+            exponent = rng.choice([0, 1, 2, 127, 128, 253, 254, 255])
+        else:
+            exponent = gen_cases.peaked_exponent(rng, 2.5)
+        values.append(gen_cases.bf16(rng, exponent))
+    return values
+
+
+def decode_clean(encoded):
+    decoded = model.decode_chunk(encoded.substreams())
+    assert decoded.status == 0, f"status 0x{decoded.status:02x}"
+    assert decoded.values == encoded.values
+    for tile in decoded.tiles:
+        assert tile.reads == tile.words
+    return decoded
+
+
+def check_table(table):
+    used = [s for s in range(model.RANGES) if table.freq[s] > 0]
+    assert sum(table.freq) == model.TOTAL_FREQ
+    assert all(1 <= table.freq[s] <= model.MAX_FREQ for s in used)
+    assert all(0 <= nb <= model.MAX_NB for nb in table.nb)
+    return used
+
+
+# ============================================================================
+# Encoder and decoder
+# ============================================================================
+
+
+def test_round_trip():
+    rng = random.Random(11)
+    for kind in ["peaked", "narrow", "uniform", "edges"]:
+        encoded = model.encode_chunk(random_chunk(rng, kind))
+        for tile in encoded.tiles:
+            check_table(tile.table)
+            assert len(tile.words) == model.SEGMENT_WORD + sum(tile.table.seg_len)
+        decode_clean(encoded)
+
+
+def test_round_trip_unrotated():
+    rng = random.Random(12)
+    encoded = model.encode_chunk(random_chunk(rng, "peaked"), rotate=False)
+    for tile, words in enumerate(encoded.substreams()):
+        result = model.decode_tile(words)
+        assert result.status == 0
+        for lane in range(model.LANES):
+            for step in range(model.LANE_STEPS):
+                assert result.values[lane][step] == encoded.values[model.value_index(tile, lane, step, rotate=False)]
+
+
+def test_mapping():
+    seen = set()
+    for v in range(model.CHUNK_VALUES):
+        tile = model.value_tile(v)
+        lane = v & 7
+        step = v >> 6
+        assert model.value_index(tile, lane, step) == v
+        seen.add((tile, lane, step))
+        assert (tile - step) & 7 == (v >> 3) & 7
+    assert len(seen) == model.CHUNK_VALUES
+
+
+def test_table_pack():
+    rng = random.Random(13)
+    for _ in range(20):
+        table = model.TableSet(
+            [rng.randrange(4096) for _ in range(16)],
+            [rng.randrange(256) for _ in range(16)],
+            [rng.randrange(8) for _ in range(16)],
+            [rng.randrange(256) for _ in range(8)],
+        )
+        bits = table.pack()
+        assert bits >> 448 == 0
+        assert all((bits >> (320 + 4 * s + 3)) & 1 == 0 for s in range(16))
+        assert model.TableSet.unpack(bits) == table
+
+
+def test_normalise():
+    rng = random.Random(14)
+    for _ in range(200):
+        counts = [rng.choice([0, 0, 1, 2, 5, 40, 300]) for _ in range(16)]
+        if sum(counts) == 0 or sum(1 for count in counts if count) < 2:
+            continue
+        freq = model.normalise(counts)
+        assert sum(freq) == model.TOTAL_FREQ
+        for count, value in zip(counts, freq):
+            assert (value == 0) == (count == 0)
+            assert value <= model.MAX_FREQ
+        avoid = list(freq)
+        moved = model.normalise(counts, avoid=avoid)
+        assert sum(moved) == model.TOTAL_FREQ
+        assert all(moved[s] != avoid[s] for s in range(16) if counts[s])
+
+
+def test_single_range():
+    table, symbol_of = model.build_table([77] * 512)
+    used = check_table(table)
+    assert sorted(table.freq[s] for s in used) == [1, model.MAX_FREQ]
+    assert table.freq[symbol_of[77]] == model.MAX_FREQ
+
+
+def test_decode_step():
+    # step 0 of lane 0 by hand, freq 2048 at ranges 0 and 1
+    table = model.TableSet([2048, 2048] + [0] * 14, [10, 20] + [0] * 14, [0, 3] + [0] * 14, [1] + [0] * 7)
+    state = 0x123C56
+    slot = state & 0xFFF
+    assert slot >= 2048
+    assert 2048 * (state >> 12) + slot - 2048 >= model.STATE_LOW
+    states = [state] + [model.STATE_LOW] * 31
+    state_bits = sum(value << (24 * index) for index, value in enumerate(states))
+    words = table.words() + model.bits_to_words(state_bits, 6) + [0xA5] + [0] * 31 + [0b101]
+    result = model.decode_tile(words)
+    assert result.values[0][0] == model.reassemble(0xA5, 20 + 0b101) == 0x8CA5
+
+
+# ============================================================================
+# Special table cases
+# ============================================================================
+
+
+def test_special_cases():
+    chunks = [chunk for _, chunk in gen_cases.special_chunks()]
+    decoded = [decode_clean(chunk) for chunk in chunks]
+
+    # all zero
+    for index in [0, 5, 6, 7, 8, 9, 10]:
+        for tile in chunks[index].tiles:
+            used = check_table(tile.table)
+            assert sorted(tile.table.freq[s] for s in used) == [1, model.MAX_FREQ]
+            assert tile.table.seg_len == [0] * model.LANES
+            assert len(tile.words) == 42
+        assert decoded[index].values == [0] * model.CHUNK_VALUES
+
+    # top range empty
+    for tile in chunks[1].tiles:
+        used = check_table(tile.table)
+        assert used == list(range(15))
+
+    # empty ranges in the middle
+    for tile in chunks[2].tiles:
+        used = check_table(tile.table)
+        assert used == [0, 1, 2, 3, 4, 5, 10, 11, 12, 13, 14, 15]
+
+    # nb = 7 and a range that wraps
+    wrapped = 0
+    for tile, result in zip(chunks[3].tiles, decoded[3].tiles):
+        check_table(tile.table)
+        assert sum(1 for s in range(16) if tile.table.nb[s] == 7 and tile.table.freq[s] > 0) == 2
+        wrapped += sum(1 for lane in result.values for value in lane if model.exponent_of(value) < 64)
+    assert wrapped > 0
+
+    # two renormalisation bytes
+    for tile, result in zip(chunks[4].tiles, decoded[4].tiles):
+        check_table(tile.table)
+        assert tile.table.freq[14] == 1 and tile.table.freq[15] == 2
+    assert max(result.max_renorm for result in decoded[4].tiles) == 2
+
+
+# ============================================================================
+# Framing and chunk errors
+# ============================================================================
+
+
+def test_framing_rules():
+    rng = random.Random(15)
+    substreams = model.encode_chunk(random_chunk(rng, "peaked")).substreams()
+    good = model.chunk_beats(substreams)
+    span = len(good)
+
+    # in_first with in_last in mid-chunk is an illegal header
+    beats = good[:10] + [model.Beat(1, 1, good[0].data)] + good
+    result = model.run_stream(beats)
+    assert [entry.status for entry in result.entries] == [model.FRAME_ERR, model.HDR_ERR, 0]
+    assert (result.dropped, result.errors, result.chunks_in) == (1, 1, 1)
+
+    # strays before a header
+    beats = [model.Beat(0, 1, 5), model.Beat(0, 0, 6)] + good
+    result = model.run_stream(beats)
+    assert (result.dropped, result.errors, result.chunks_in) == (2, 0, 1)
+    assert result.entries[0].header == 2 and result.entries[0].span == span
+
+    # legal limits of len_t
+    for length, status in [(41, model.HDR_ERR), (42, None), (128, None), (129, model.HDR_ERR)]:
+        lengths = [length] + [58] * 7
+        entries, _, current = model.frame_beats([model.Beat(1, 0, model.header_data(lengths))])
+        if status:
+            assert entries[0].status == status and current is None
+        else:
+            assert current is entries[0]
+
+
+def test_malformed_case():
+    case = gen_cases.case_malformed()
+    result = model.run_stream(case.beats)
+    assert result.open is None
+    statuses = [entry.status for entry in result.entries]
+    expected = [
+        0,
+        model.HDR_ERR, 0,
+        model.HDR_ERR, 0,
+        model.HDR_ERR, 0,
+        model.FRAME_ERR, 0,
+        model.FRAME_ERR, 0,
+        model.FRAME_ERR, 0,
+        0,
+        model.TILE_ERR, 0,
+        model.TILE_ERR, 0,
+        model.TILE_ERR, 0,
+        model.TILE_ERR, 0,
+        None, 0,
+        model.STATE_ERR, 0,
+    ]
+    assert len(statuses) == len(expected)
+    for status, wanted in zip(statuses, expected):
+        if wanted is None:
+            assert status & model.LANE_ERR and not status & model.TILE_ERR
+        else:
+            assert status == wanted
+
+    # the fault sits in one tile
+    for entry in result.entries:
+        if entry.decoded and entry.status:
+            assert sum(1 for tile in entry.decoded.tiles if tile.status) == 1
+
+    # good chunks decode, also right after a fault
+    sources = dict(case.sources)
+    for entry in result.entries:
+        if entry.header in sources:
+            assert entry.decoded.values == sources[entry.header]
+
+    # flagged chunks give zeros
+    for entry in result.entries:
+        if entry.output is not None and entry.status:
+            assert result.expect[64 * entry.output:64 * entry.output + 64] == [0] * 64
+
+    assert result.status == 0x1F
+    assert result.chunks_in == 20
+    assert result.errors == 3 + 6
+    header_lengths = [model.header_lengths(case.beats[entry.header].data) for entry in result.entries[1:5:2]]
+    assert result.dropped == (1 + max(header_lengths[0])) + (1 + 129) + 1 + 3
+
+
+# ============================================================================
+# Committed case files
+# ============================================================================
+
+
+def test_case_files_current():
+    files, _ = gen_cases.build_all()
+    on_disk = {path.name for path in gen_cases.CASES_DIR.iterdir() if path.is_file()}
+    assert on_disk == set(files), f"case files differ in name: {sorted(on_disk ^ set(files))}"
+    for name, text in files.items():
+        committed = (gen_cases.CASES_DIR / name).read_text()
+        assert committed == text, f"{name} is stale, run python3 model/gen_cases.py"
+
+
+def test_case_files_format():
+    for path in sorted(gen_cases.CASES_DIR.iterdir()):
+        lines = path.read_text().splitlines()
+        assert gen_cases.GENERATED in lines[0]
+        digits = {".stim.hex": 257, ".expect.hex": 256, ".chunks.hex": 8, ".summary.hex": 8}
+        for suffix, width in digits.items():
+            if path.name.endswith(suffix):
+                assert all(len(line) == width for line in lines[1:]), path.name
+        if path.name.endswith(".summary.hex"):
+            assert len(lines) == 8
+
+
+# ============================================================================
+# Runner
+# ============================================================================
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_") and callable(function)]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS  {name}")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL  {name}: {type(error).__name__} {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
