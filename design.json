@@ -1,6 +1,7 @@
 {
   "top": "dcmp_top",
   "files": [
+    "rtl/dcmp_tile_pkg.sv",
     "rtl/dcmp_clock_gate.sv",
     "rtl/dcmp_tables.sv",
     "rtl/dcmp_lane.sv",
@@ -93,7 +94,8 @@
   "spec": "doc/spec.rst",
   "model": "model/dcmp_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "dcmp_tile"
   ],
   "platform": "asap7",
   "flow": {

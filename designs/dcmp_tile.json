@@ -1,6 +1,7 @@
 {
   "top": "dcmp_tile",
   "files": [
+    "rtl/dcmp_tile_pkg.sv",
     "rtl/dcmp_clock_gate.sv",
     "rtl/dcmp_tables.sv",
     "rtl/dcmp_lane.sv",

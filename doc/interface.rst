@@ -250,9 +250,11 @@ and segment bounds cannot be trusted.
 ----------
 
 Each domain has its own reset. Both are asserted asynchronously at the pin and
-synchronized into their domain, so they take effect within three cycles of
-their clock and end three cycles after the pin rises. ``test_mode`` holds both
-inactive.
+synchronized into their domain by two flops. The registers take their reset
+values by the fourth rising edge of their clock after the pin falls, and leave
+reset by the fourth rising edge after it rises. Until the reset has reached
+them, the ports keep the values that they had, so a reset must be held for at
+least eight cycles of its clock. ``test_mode`` holds both inactive.
 
 A core reset alone returns every core register to its reset value, drops all
 chunks in flight and empties the rings. ``in_ready`` and ``out_valid`` are 0

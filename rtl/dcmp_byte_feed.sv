@@ -1,0 +1,429 @@
+// ============================================================================
+// dcmp_byte_feed.sv
+// Ring read arbiter, raw-plane buffer and lane segment buffers
+// ============================================================================
+
+module dcmp_byte_feed
+  import dcmp_tile_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // Ring
+  output logic                          ring_read,
+  output logic [6:0]                    ring_address,
+  output logic                          read_landing,
+  input  logic [WORD_BITS-1:0]          read_data,
+  output logic                          busy,
+
+  // Raw plane
+  input  logic                          raw_available,
+  input  logic [6:0]                    raw_base,
+  output logic                          raw_fetched,
+  input  logic                          raw_pop,
+  input  logic                          raw_half,
+  output logic [63:0]                   raw_bytes,
+  output logic                          raw_ready_next,
+
+  // Header parser
+  input  logic                          parse_request,
+  input  logic [6:0]                    parse_address,
+  output logic                          parse_grant,
+  output logic                          parse_return,
+
+  // Segment bounds and chunk changes
+  input  logic                          info_valid,
+  input  logic [1:0]                    info_sequence,
+  input  logic [LANES-1:0][6:0]         info_start,
+  input  logic [LANES-1:0][6:0]         info_count,
+  input  logic [LANES-1:0]              segment_switch,
+  input  logic                          chunk_end,
+  input  logic [1:0]                    end_sequence,
+
+  // Lane windows
+  output logic [LANES-1:0][31:0]        piece,
+  output logic [LANES-1:0]              piece_valid,
+  output logic [LANES-1:0]              segment_end,
+  output logic [LANES-1:0][63:0]        next_half,
+  output logic [LANES-1:0]              next_valid,
+  output logic [LANES-1:0]              next_ready,
+  input  logic [LANES-1:0]              piece_take
+);
+
+  localparam logic [1:0] KIND_LANE   = 2'd0;
+  localparam logic [1:0] KIND_RAW    = 2'd1;
+  localparam logic [1:0] KIND_PARSER = 2'd2;
+  localparam int         RAW_SLOTS   = 4;
+  localparam logic [6:0] FIRST_RAW   = 7'd10;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] kind;
+    logic [2:0] lane;
+    logic [1:0] tag;
+  } read_id_t;
+
+  read_id_t issue;
+  read_id_t flight1;
+  read_id_t flight2;
+  read_id_t landed;
+
+  logic [LANES-1:0]        lane_request;
+  logic [LANES-1:0]        lane_urgent;
+  logic [LANES-1:0]        lane_current;
+  logic [LANES-1:0]        class_starving;
+  logic [LANES-1:0]        class_current;
+  logic [LANES-1:0]        lane_grant;
+  logic [LANES-1:0][6:0]   fetch_address;
+  logic [LANES-1:0][1:0]   fetch_tag;
+
+  logic                    raw_request;
+  logic                    raw_grant;
+  logic                    raw_low;
+  logic [2:0]              raw_fill;
+  logic [2:0]              raw_count;
+  logic [1:0]              raw_read;
+  logic [1:0]              raw_write;
+  logic [4:0]              raw_word;
+  logic                    raw_arrive;
+
+  // ==========================================================================
+  // Arbiter
+  // ==========================================================================
+
+  logic             lane_turn;
+  logic [LANES-1:0] lane_pick;
+  logic [LANES-1:0] lane_first;
+  logic [6:0]       lane_address;
+  logic [2:0]       lane_index;
+  logic [1:0]       lane_tag;
+
+  // The grant goes first to a raw buffer running low, then to a lane with no word ahead in its
+  // current segment, the parser, other lanes in their current segment, a lane with no word of its
+  // next segment, the raw buffer and last the other lanes.
+  assign raw_request    = raw_available & (raw_fill != 3'(RAW_SLOTS));
+  assign raw_low        = raw_request & (raw_fill < 3'd3);
+  assign class_starving = lane_urgent & lane_current;
+  assign class_current  = lane_request & lane_current;
+  assign raw_grant      = raw_low | (raw_request & ~parse_request & ~(|class_current) & ~(|lane_urgent));
+  assign parse_grant    = parse_request & ~raw_low & ~(|class_starving);
+  assign lane_turn      = ~raw_grant & ~parse_grant;
+
+  always_comb begin
+    if (|class_starving) begin
+      lane_pick = class_starving;
+    end else if (|class_current) begin
+      lane_pick = class_current;
+    end else if (|lane_urgent) begin
+      lane_pick = lane_urgent;
+    end else begin
+      lane_pick = lane_request;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_first[l] = lane_pick[l] & ~(|(lane_pick & LANES'((1 << l) - 1)));
+    end
+  end
+
+  assign lane_grant = lane_turn ? lane_first : '0;
+
+  always_comb begin
+    lane_address = '0;
+    lane_index   = '0;
+    lane_tag     = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_address = lane_address | ({7{lane_first[l]}} & fetch_address[l]);
+      lane_index   = lane_index | ({3{lane_first[l]}} & 3'(l));
+      lane_tag     = lane_tag | ({2{lane_first[l]}} & fetch_tag[l]);
+    end
+  end
+
+  always_comb begin
+    issue.valid = raw_grant | parse_grant | (|lane_grant);
+    issue.lane  = lane_index;
+    issue.tag   = lane_tag;
+    if (raw_grant) begin
+      issue.kind   = KIND_RAW;
+      ring_address = raw_base + FIRST_RAW + {2'd0, raw_word};
+    end else if (parse_grant) begin
+      issue.kind   = KIND_PARSER;
+      ring_address = parse_address;
+    end else begin
+      issue.kind   = KIND_LANE;
+      ring_address = lane_address;
+    end
+  end
+
+  assign ring_read = issue.valid;
+
+  // ==========================================================================
+  // Reads in flight
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight1.valid <= 1'b0;
+      flight2.valid <= 1'b0;
+      landed.valid  <= 1'b0;
+    end else begin
+      flight1.valid <= issue.valid;
+      flight2.valid <= flight1.valid;
+      landed.valid  <= flight2.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight1.kind <= issue.kind;
+    flight1.lane <= issue.lane;
+    flight1.tag  <= issue.tag;
+    flight2.kind <= flight1.kind;
+    flight2.lane <= flight1.lane;
+    flight2.tag  <= flight1.tag;
+    landed.kind  <= flight2.kind;
+    landed.lane  <= flight2.lane;
+    landed.tag   <= flight2.tag;
+  end
+
+  assign read_landing = flight2.valid;
+  assign busy         = flight1.valid | flight2.valid | landed.valid;
+  assign parse_return = landed.valid & (landed.kind == KIND_PARSER);
+  assign raw_arrive   = landed.valid & (landed.kind == KIND_RAW);
+
+  // ==========================================================================
+  // Raw-plane buffer
+  // ==========================================================================
+
+  logic [RAW_SLOTS-1:0]                raw_clk;
+  logic [RAW_SLOTS-1:0][WORD_BITS-1:0] raw_slot;
+  logic [2:0]                          raw_count_next;
+
+  for (genvar j = 0; j < RAW_SLOTS; j++) begin : g_raw_slot
+    logic [WORD_BITS-1:0] word;
+
+    dcmp_clock_gate u_raw_gate (
+      .clk       (clk),
+      .enable    ((raw_arrive & (raw_write == 2'(j))) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (raw_clk[j])
+    );
+
+    always_ff @(posedge raw_clk[j]) begin
+      word <= read_data;
+    end
+
+    assign raw_slot[j] = word;
+  end
+
+  assign raw_count_next = raw_count + {2'd0, raw_arrive} - {2'd0, raw_pop};
+  assign raw_ready_next = raw_count_next != 3'd0;
+  assign raw_fetched    = raw_grant & (raw_word == 5'd31);
+  assign raw_bytes      = raw_slot[raw_read][64*raw_half +: 64];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_fill  <= '0;
+      raw_count <= '0;
+      raw_read  <= '0;
+      raw_write <= '0;
+      raw_word  <= '0;
+    end else begin
+      raw_fill  <= raw_fill + {2'd0, raw_grant} - {2'd0, raw_pop};
+      raw_count <= raw_count_next;
+      if (raw_arrive) begin
+        raw_write <= raw_write + 2'd1;
+      end
+      if (raw_pop) begin
+        raw_read <= raw_read + 2'd1;
+      end
+      if (raw_grant) begin
+        raw_word <= raw_word + 5'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane segment buffers
+  // ==========================================================================
+
+  // Fetches of a finished chunk stop a cycle after its last step. The last read they can still
+  // issue reaches the pins before the release of the chunk's words does.
+  logic       chunk_ended;
+  logic [1:0] ended_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_ended <= 1'b0;
+    end else begin
+      chunk_ended <= chunk_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ended_sequence <= end_sequence;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [6:0]                  remaining;
+    logic [1:0]                  pending;
+    logic [1:0]                  slot_valid;
+    logic [1:0][1:0]             slot_tag;
+    logic [1:0][WORD_BITS-1:0]   slot_data;
+    logic [1:0]                  slot_clk;
+    logic                        read_slot;
+    logic                        write_slot;
+    logic [1:0]                  piece_index;
+    logic [6:0]                  words_left;
+    logic [6:0]                  words_left_minus;
+    logic                        piece_last;
+    logic [1:0]                  window_tag;
+    logic [1:0]                  new_tag;
+    logic [1:0]                  level;
+    logic                        fetch_ahead;
+    logic                        request_flag;
+    logic                        urgent_flag;
+    logic                        current_flag;
+    logic                        settle;
+    logic                        arrive;
+    logic                        keep;
+    logic                        load;
+    logic                        abort;
+    logic                        word_done;
+    logic                        head_new;
+    logic                        second_new;
+    logic                        next_slot;
+
+    // Fetch pointer
+    assign load  = info_valid & (fetch_tag[l] != info_sequence) & ((remaining == 7'd0) | segment_switch[l]);
+    assign abort = chunk_ended & (fetch_tag[l] == ended_sequence);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        remaining    <= '0;
+        fetch_tag[l] <= 2'd3;
+      end else if (load) begin
+        fetch_address[l] <= info_start[l];
+        remaining        <= info_count[l];
+        fetch_tag[l]     <= info_sequence;
+      end else if (abort) begin
+        remaining <= '0;
+      end else if (lane_grant[l]) begin
+        fetch_address[l] <= fetch_address[l] + 7'd1;
+        remaining        <= remaining - 7'd1;
+      end
+    end
+
+    // Requests are registered. A flag is a cycle old, so it rests for a cycle after a grant or a
+    // change of segment, and a buffer that has drained since only asks a cycle later.
+    assign level       = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + pending;
+    assign fetch_ahead = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_flag <= 1'b0;
+        urgent_flag  <= 1'b0;
+        current_flag <= 1'b0;
+        settle       <= 1'b0;
+      end else begin
+        request_flag <= (remaining != 7'd0) & (level != 2'd2);
+        urgent_flag  <= ~fetch_ahead;
+        current_flag <= fetch_tag[l] == window_tag;
+        settle       <= lane_grant[l] | load | abort;
+      end
+    end
+
+    assign lane_request[l] = request_flag & ~settle;
+    assign lane_urgent[l]  = lane_request[l] & urgent_flag;
+    assign lane_current[l] = current_flag;
+
+    // Arrivals, dropping words of a segment left behind
+    assign arrive = landed.valid & (landed.kind == KIND_LANE) & (landed.lane == 3'(l));
+    assign keep   = arrive & (landed.tag != (segment_switch[l] ? window_tag : window_tag - 2'd1));
+
+    for (genvar j = 0; j < 2; j++) begin : g_slot
+      logic [WORD_BITS-1:0] word;
+
+      dcmp_clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    ((keep & (write_slot == 1'(j))) | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk[j])
+      );
+
+      always_ff @(posedge slot_clk[j]) begin
+        word <= read_data;
+      end
+
+      assign slot_data[j] = word;
+    end
+
+    // Window side
+    assign new_tag        = window_tag + 2'd1;
+    assign head_new       = slot_valid[read_slot] & (slot_tag[read_slot] == new_tag);
+    assign second_new     = slot_valid[~read_slot] & (slot_tag[~read_slot] == new_tag);
+    assign next_slot      = head_new ? read_slot : ~read_slot;
+    assign next_valid[l]  = head_new | second_new;
+    assign next_half[l]   = slot_data[next_slot][63:0];
+    assign next_ready[l]  = next_valid[l] | (info_count[l] == 7'd0);
+    assign piece_valid[l] = slot_valid[read_slot] & (slot_tag[read_slot] == window_tag);
+    assign piece[l]       = slot_data[read_slot][32*piece_index +: 32];
+    assign segment_end[l] = words_left == 7'd0;
+    assign word_done      = piece_take[l] & piece_last;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending          <= '0;
+        slot_valid       <= '0;
+        read_slot        <= 1'b0;
+        write_slot       <= 1'b0;
+        piece_index      <= '0;
+        piece_last       <= 1'b0;
+        words_left       <= '0;
+        words_left_minus <= '0;
+        window_tag       <= 2'd3;
+      end else begin
+        pending <= pending + {1'b0, lane_grant[l]} - {1'b0, arrive};
+
+        for (int j = 0; j < 2; j++) begin
+          if (keep & (write_slot == 1'(j))) begin
+            slot_valid[j] <= 1'b1;
+          end else if (segment_switch[l] & (slot_tag[j] == window_tag)) begin
+            slot_valid[j] <= 1'b0;
+          end else if (word_done & (read_slot == 1'(j))) begin
+            slot_valid[j] <= 1'b0;
+          end
+        end
+
+        if (keep) begin
+          write_slot <= ~write_slot;
+        end
+
+        if (segment_switch[l]) begin
+          window_tag       <= new_tag;
+          words_left       <= info_count[l];
+          words_left_minus <= info_count[l] - 7'd1;
+          read_slot        <= next_valid[l] ? next_slot : write_slot;
+          piece_index      <= next_valid[l] ? 2'd2 : 2'd0;
+          piece_last       <= 1'b0;
+        end else if (piece_take[l]) begin
+          piece_index <= piece_index + 2'd1;
+          piece_last  <= piece_index == 2'd2;
+          if (word_done) begin
+            read_slot        <= ~read_slot;
+            words_left       <= words_left_minus;
+            words_left_minus <= words_left_minus - 7'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (keep) begin
+        slot_tag[write_slot] <= landed.tag;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// ============================================================================
+// dcmp_clock_gate.sv
+// Integrated clock gate of the kit with scan enable
+// ============================================================================
+
+module dcmp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
