@@ -338,7 +338,8 @@ module dcmp_byte_feed
     assign lane_urgent[l]  = lane_request[l] & urgent_flag;
     assign lane_current[l] = current_flag;
 
-    // Arrivals, dropping words of a segment left behind
+    // Arrivals, dropping words of a segment left behind. A word lands in the free slot even when
+    // dropped, so the slot's gate waits for no decision, and only a kept word becomes valid.
     assign arrive = landed.valid & (landed.kind == KIND_LANE) & (landed.lane == 3'(l));
     assign keep   = arrive & (landed.tag != (segment_switch[l] ? window_tag : window_tag - 2'd1));
 
@@ -347,7 +348,7 @@ module dcmp_byte_feed
 
       dcmp_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    ((keep & (write_slot == 1'(j))) | ~rst_n),
+        .enable    ((arrive & (write_slot == 1'(j))) | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (slot_clk[j])
       );

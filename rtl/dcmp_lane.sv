@@ -400,24 +400,49 @@ module dcmp_lane
   // Checks
   assign overrun = unit_a_valid ? (~unit_b_valid & (position_sum > 6'd32)) : (consumed != 5'd0);
 
-  // The final state is 2^16 when the bytes shifted in are zero and the rest of x' matches.
-  always_comb begin
-    if (need_two) begin
-      final_ok = (mixed4[7:0] == 8'h01) & (renorm_bytes == 16'h0000);
-    end else if (need_one) begin
-      final_ok = (mixed4[15:0] == 16'h0100) & (renorm_bytes[7:0] == 8'h00);
+  // The final state is 2^16 when the bytes shifted in are zero and the rest of x' matches. The
+  // check completes a cycle later, and the lane flag waits with it.
+  logic check_pending;
+  logic lane_pending;
+  logic need_one_held;
+  logic need_two_held;
+  logic low_byte_zero;
+  logic high_byte_zero;
+  logic match_two;
+  logic match_one;
+  logic match_none;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_pending <= 1'b0;
+      lane_pending  <= 1'b0;
+      lane_error    <= 1'b0;
+      state_error   <= 1'b0;
     end else begin
-      final_ok = mixed4 == FINAL_STATE;
+      check_pending <= stage4_active & stage4_final;
+      lane_pending  <= stage4_active & segment_end & overrun;
+      lane_error    <= lane_pending;
+      state_error   <= check_pending & ~final_ok;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_error  <= 1'b0;
-      state_error <= 1'b0;
+    need_one_held  <= need_one;
+    need_two_held  <= need_two;
+    low_byte_zero  <= renorm_bytes[7:0] == 8'h00;
+    high_byte_zero <= renorm_bytes[15:8] == 8'h00;
+    match_two      <= mixed4[7:0] == 8'h01;
+    match_one      <= mixed4[15:0] == 16'h0100;
+    match_none     <= mixed4 == FINAL_STATE;
+  end
+
+  always_comb begin
+    if (need_two_held) begin
+      final_ok = match_two & low_byte_zero & high_byte_zero;
+    end else if (need_one_held) begin
+      final_ok = match_one & low_byte_zero;
     end else begin
-      lane_error  <= stage4_active & segment_end & overrun;
-      state_error <= stage4_active & stage4_final & ~final_ok;
+      final_ok = match_none;
     end
   end
 

@@ -79,6 +79,7 @@ module dcmp_tile_ctrl
   logic [1:0]      write_index;
   logic            push;
   logic            pop;
+  logic            closing;
   logic            finished;
 
   // Bit 7 of the start follows the running tail, so a base below the tail has wrapped.
@@ -94,7 +95,7 @@ module dcmp_tile_ctrl
       root_enable <= 1'b0;
     end else begin
       count       <= count + {1'b0, push} - {1'b0, pop};
-      root_enable <= (count != 2'd0) | chunk_valid | activity | finished | done;
+      root_enable <= (count != 2'd0) | chunk_valid | activity | closing | finished | done;
       if (push) begin
         tail <= new_start + chunk_length;
       end
@@ -241,7 +242,7 @@ module dcmp_tile_ctrl
   // Chunk status
   // ==========================================================================
 
-  // Lane flags arrive a cycle after their step, so the chunk closes one cycle after its last step.
+  // Lane flags arrive two cycles after their step, so the chunk closes two cycles after its last step.
   logic       lane_seen;
   logic       state_seen;
   logic       tile_error_current;
@@ -256,10 +257,12 @@ module dcmp_tile_ctrl
     if (!rst_n) begin
       lane_seen  <= 1'b0;
       state_seen <= 1'b0;
+      closing    <= 1'b0;
       finished   <= 1'b0;
       done       <= 1'b0;
     end else begin
-      finished <= chunk_end;
+      closing  <= chunk_end;
+      finished <= closing;
       done     <= finished;
       if (finished) begin
         lane_seen  <= 1'b0;
@@ -292,22 +295,28 @@ module dcmp_tile_ctrl
   logic       header_step;
   logic [7:0] end_pointer;
   logic [7:0] pointer_step;
+  logic       raw_deferred;
 
   // The header of the head chunk is released once it is parsed and the chunk before has gone.
   assign end_pointer  = entry_start[0] + entry_length[0];
   assign header_step  = (parse_index != 2'd0) & ~header_released & ~finished;
-  assign pointer_step = (header_step ? HEADER_WORDS : 8'd0) + {7'd0, raw_pop};
+  assign pointer_step = (header_step ? HEADER_WORDS : 8'd0) + {7'd0, raw_pop} + {7'd0, raw_deferred};
 
+  // A raw word of the next chunk finished in the closing cycle is released a cycle later, so that
+  // the pointer shows the chunk's end exactly.
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       release_pointer <= '0;
       header_released <= 1'b0;
+      raw_deferred    <= 1'b0;
     end else if (finished) begin
       release_pointer <= end_pointer;
       header_released <= 1'b0;
+      raw_deferred    <= raw_pop;
     end else begin
       release_pointer <= release_pointer + pointer_step;
       header_released <= header_released | header_step;
+      raw_deferred    <= 1'b0;
     end
   end
 
