@@ -26,6 +26,13 @@ while the coded exponent plane takes 5 bits per value or less.
 The ports, registers and chunk format are given in the Jishui-DCMP interface
 specification, which this document does not repeat.
 
+Figures from the implementation name the make target that produced them. The
+flow targets work in ``build/flow/dcmp_tile`` and ``build/flow/dcmp_top``, and
+``make ci-flow`` adds the constraint checks on the tile's global placement.
+Each figure is that of the last run of its target and
+changes when the target runs again. A figure that no run has produced yet is
+marked as not measured yet.
+
 2 Algorithm
 ===========
 
@@ -73,267 +80,743 @@ interface specification. The mapping rotates by one tile from beat to beat,
 so that a tensor whose columns code unevenly still gives the tiles equal
 sub-streams.
 
-3 Throughput budget
-===================
+3 Tile
+======
 
-At 5 bits per value a sub-stream is 4 words of tables, 6 of states, 32 raw
-words and eight lane segments of about 224 bits each (two words), which is
-about 58 words. Every word has one reader and is read once. The load on each
-shared resource at that rate is given below.
-
-======================================  ==========  ==========  =====
-Resource                                Demand      Capacity    Load
-======================================  ==========  ==========  =====
-Input port, beats per chunk             59          64          92%
-Ring write port of a tile, words        58          64          91%
-Ring read port of a tile, reads         58          64          91%
-Ring space, words resident              106         128         83%
-Output port, beats per chunk            64          64          100%
-======================================  ==========  ==========  =====
-
-Ring space is counted with the ring released in word order as it is read.
-While chunk ``n`` decodes, its header words were already read during chunk
-``n-1`` and its raw words are released at one word every two cycles, so a
-ring of 128 words holds the remaining lane segments of chunk ``n``, all of
-chunk ``n+1`` and the start of chunk ``n+2``. Chunk ``n+1`` is then committed
-and parsed well before chunk ``n`` ends. Three descriptor credits cover the
-chunk being decoded, the committed chunk and the chunk being written.
-
-The rate falls below 64 values per cycle only when a sub-stream exceeds 63
-words, since the header beat takes one input cycle of the 64.
-
-4 Units
-=======
-
-4.1 Unit list
--------------
-
-Each unit below is one module in one file. The planned instance counts are
-corrected from the first synthesis in the run records.
-
-====================  =====  ============================================================
-Unit                  Level  Function
-====================  =====  ============================================================
-``dcmp_lane``         tile   four interleaved states in a four-stage loop, reassembly, segment window
-``dcmp_tables``       tile   two banks of 16 x (``freq`` 12, ``cum`` 13, ``base`` 8, ``nb`` 3) in flops
-``dcmp_hdr_parse``    tile   reads tables and states, forms ``cum``, checks the sub-stream
-``dcmp_byte_feed``    tile   ring read arbiter, raw-plane buffer, lane segment buffers
-``dcmp_tile_out``     tile   output beat register and credit counter
-``dcmp_tile_ctrl``    tile   descriptor queue, chunk sequencing, stall, release pointer, gate enables
-``dcmp_tile``         tile   port registers and the units above
-``dcmp_dispatch``     top    input register, framing, header decode, ring write pointers and credits
-``dcmp_ring``         top    one tile's ring, two ``fakeregfile_128x64`` side by side
-``dcmp_collect``      top    per-tile output queues, rotation, output register
-``dcmp_regs``         top    register port, request/acknowledge crossing, control and status
-``dcmp_clk_rst``      top    clock muxes by mode, reset synchronizers and reset pipeline
-``dcmp_top``          top    the tiles, rings and units above
-====================  =====  ============================================================
-
-Wrappers hold every cell that the kit supplies by name: ``dcmp_ring_ram``
-(the macro), ``dcmp_clock_gate`` (``ICGx*`` with ``SE`` on ``scan_en``),
-``dcmp_clock_mux`` and ``dcmp_sync`` (two-flop synchronizer whose first stage
-is a plain flop).
-
-4.2 Lane loop
+3.1 Lane loop
 -------------
 
 The lane loop has four stages, one for each state of the lane, so each state
-passes through every stage once in four cycles.
+passes through every stage once in four cycles and the lane gives one value a
+cycle. The work of each stage is given below.
 
-=====  ===================  ======================================================
-Stage  Name                 Work
-=====  ===================  ======================================================
-1      range search         15 compares of ``slot`` with ``cum[1..15]`` of the state's bank
-2      table read           ``freq``, ``cum``, ``base``, ``nb`` of range ``s``, partial products
-3      multiply-add         ``x'``
-4      renormalize          offset and bytes from the segment window, value, next ``x``
-=====  ===================  ======================================================
+=====  =========================================================================
+Stage  Work
+=====  =========================================================================
+1      Compares ``slot = x[11:0]`` with ``cum[1..15]`` of the state's bank and
+       selects ``s`` one-hot. Recodes ``x[23:12]`` into six radix-4 Booth
+       digits, with bit 23 as a seventh row that is never negative.
+2      Reads ``freq``, ``cum``, ``base`` and ``nb`` of range ``s``. Reduces the
+       seven Booth partial products of ``freq``, the correction row of the
+       negative digits and ``slot`` from nine rows to three in a carry-save
+       tree. The inverted ``cum[s]`` passes on as a fourth row.
+3      Reduces the four rows to two and adds them with a carry-in of one, which
+       completes ``-cum[s]``, to form ``x'``. The renormalization flags
+       ``x' < 2^16`` and ``x' < 2^8`` are formed beside the adder from the two
+       rows and the carries into bits 8 and 16.
+4      Takes the 23-bit field at the window position. Its low ``nb[s]`` bits
+       are the offset, and the next one or two bytes renormalize ``x'`` when
+       the flags call for them. Forms the value and the next ``x``, and
+       advances the window.
+=====  =========================================================================
 
-Every state carries its bank bit around the loop, and each stage reads the
-bank that its state names. At a chunk boundary the loop holds both chunks for
-three cycles. The next chunk's four initial states wait in a 96-bit
-next-state register and enter the loop in the four cycles after the old
-chunk's last state. The segment window switches to the new segment when the
-first new state reaches stage 4, and the header parser writes a bank only
-after the last state that uses it has left the loop. The change of chunk
-costs no cycle.
+Stage 2 reads the frequencies from a copy of its bank held in flops, because
+they feed the multiplier. The copy reloads when the bank of stage 2 changes or
+when the header parser writes the bank that it holds. The check of a state's
+last step against 2^16 completes a cycle after stage 4, and a lane reports
+``LANE_ERR`` and ``STATE_ERR`` to the control two cycles after the step.
 
-All lanes of a tile advance together. The tile stalls for a cycle when a lane
-window lacks 23 bits of its segment (short of the segment's end), the raw
-byte is missing, or the tile has no output credit. A stall holds every stage,
-and the lane's clock gate is closed for it.
+When stage 4 takes a step, the eight values load the tile's ``val_data``
+register, and ``val_valid`` is 1 in the next cycle.
 
-4.3 Byte feed
+3.2 Chunk change
+----------------
+
+The control keeps one tag for each stage, shared by all lanes, with the step
+number (0 to 63) and the chunk's two-bit sequence number. Bit 0 of the
+sequence number selects the table bank, so consecutive chunks use the two
+banks in turn, and stages 1 and 2 read the bank that their own tag names.
+
+Each lane has a 96-bit next-state register for the next chunk's four initial
+states. The header parser writes it in three 32-bit pieces as the state words
+arrive, and starts a chunk only when the register is empty. The new states
+enter stage 1 in four successive cycles once every stage holds a step of the
+last round (60 to 63) or nothing, so the first new state follows the old
+chunk's last state without a gap. The register is empty again when the fourth
+state enters. The window switches to the new segment when the first new state
+reaches stage 4. The parse of chunk ``n+1`` starts only after the states of
+chunk ``n`` have entered, so it overwrites the bank of chunk ``n-1`` only
+after that chunk's last state has left the loop. The change of chunk costs no
+cycle.
+
+3.3 Segment window
+------------------
+
+Each lane reads its segment through a window of two 32-bit units and a 5-bit
+position. A step takes at most 23 bits, seven offset bits and two bytes, from
+the 23-bit field at the position. When a step carries the position past the
+first unit, the second unit becomes the first and the next 32-bit piece from
+the lane's buffer fills the second. At a change of segment, the first 64 bits
+of the new segment load both units at once. A lane reads zeros past the end of
+its segment, and a step that needs bits beyond that end sets ``LANE_ERR``.
+
+3.4 Stall rule
+--------------
+
+All lanes of a tile advance together. The control decides a cycle ahead
+whether stage 4 may take its next step, and holds every stage for a cycle
+when that step cannot complete. That is the case when a lane's window would
+hold fewer than 23 bits after the current step while its segment still has
+words, when the raw word of the beat is not in the raw buffer, or when the
+tile has no output credit. At a change of segment, every lane whose new
+segment is not empty must also hold its first 64 bits. Each lane repeats the
+decision from the same inputs, so that its hold register sits beside the
+registers that it stops. A stall closes the lanes' loop gates.
+
+3.5 Byte feed and read IDs
+--------------------------
+
+The byte feed makes at most one ring read a cycle. Its readers are the header
+parser, a raw buffer of four words and a buffer of two words for each lane.
+Each word in a lane buffer carries the tag of its chunk. Each reader keeps
+the address of its next word and the words left in its block, and reads only
+inside the chunk's sub-stream, with each lane segment cut at the sub-stream's
+end. The
+raw buffer fetches the 32 raw words of a chunk in order. A lane fetches its
+segment of the next chunk as soon as the parser has published that chunk's
+bounds and its current segment is fully fetched. A lane asks while it has
+words left and fewer than two words held or on the way. Its request is a
+register, so it rests for a cycle after a grant or a change of segment.
+
+The grant goes, in this order, to the raw buffer when it holds or awaits
+fewer than three words, a lane with no word of its current segment ahead, the
+parser, other lanes in their current segment, a lane with no word of its next
+segment, the raw buffer, and the other lanes. Within a class the lowest lane
+wins.
+
+Each read carries an ID with the reader's kind, the lane and the chunk tag
+through three registers that follow the read. The arbiter grants the read in
+cycle ``i``. In cycle ``i+1`` the read is on the ``ring_ren`` and
+``ring_raddr`` pins with the first ID register, in cycle ``i+2`` its word is
+on ``ring_rdata`` with the second, and in cycle ``i+3`` the word is in the
+tile's input register with the third, which routes it to its reader. The
+second ID register opens the input register's clock gate. A lane word whose
+tag belongs to a segment that the lane has left is dropped on arrival.
+
+3.6 Descriptors, release and completion
+---------------------------------------
+
+The descriptor queue holds three entries of ring start and length on the
+ungated column clock, loaded from the ``chk_*`` port registers. The start
+carries a wrap bit, which toggles when a base falls below the previous
+chunk's end. The head entry is the chunk being decoded, and two indices point
+at the entries that the parser and the raw buffer work on.
+
+The ring is released in word order. ``ring_rptr`` moves on the events below.
+
+=================================================  =========================================
+Event                                              ``ring_rptr``
+=================================================  =========================================
+the head chunk is parsed and the one before it     advances over the ten header words
+has finished
+stage 4 takes the second beat of a raw word        advances by one word
+the head chunk finishes                            moves to the chunk's start plus ``len_t``
+=================================================  =========================================
+
+A raw word finished in the cycle in which the chunk before finishes is
+released a cycle later, so that ``ring_rptr`` shows that chunk's end exactly.
+Lane fetches of a chunk stop a cycle after its last step, so no read of its
+words reaches the pins after their release.
+
+Let the last step of a chunk leave stage 4 in cycle ``c``. Its lane flags have
+arrived by cycle ``c+2``, when its entry is freed and the release pointer
+moves to its end. ``chk_done``, ``sts_error`` and that ``ring_rptr`` are on
+the pins in cycle ``c+4``, three cycles after the chunk's last ``val_valid``.
+
+4 Top
+=====
+
+4.1 Dispatcher
+--------------
+
+The dispatcher takes beats into a two-entry skid at the west edge and judges
+the head beat in one cycle. A legal header is accepted only while every tile
+has a descriptor credit and ``CTRL.PAUSE`` is 0, and it takes one credit from
+every tile. A data beat is stored when every tile that still needs a word has
+space, which means fewer than 128 words between the tile's write pointer and
+its ``ring_rptr`` as seen through two registers. Each tile's word goes into a
+column register beside its ring, so a word is in its ring two cycles after
+the beat is taken. On a discard the write pointers return to their values at
+the header and the credits come back.
+
+When the final beat is stored the chunk is committed, and two cycles later
+each tile's descriptor register drives ``chk_valid``, ``chk_base`` and
+``chk_len``. A tile's ``chk_done`` returns its credit after two registers.
+
+4.2 Collector
 -------------
 
-The byte feed makes at most one ring read a cycle, for the header parser, the
-raw buffer or a lane's segment buffer. It keeps for each reader the address of
-its next word and the end of its block, and reads only inside the
-chunk's sub-stream. The ring is released in word order: ``ring_rptr`` is the
-oldest word that some reader of the current or next chunk has not finished.
-
-4.4 Top
--------
-
-The dispatcher takes beats into a register at the west edge and writes each
-tile's word into a column register next to that tile's ring, so a word reaches
-its ring two cycles after the beat is taken. It keeps each ring's write
-pointer, checks space against ``ring_rptr``, and sends the descriptors once
-the chunk is committed. On a discard it restores the write pointers to their
-values at the header.
-
-The collector keeps six entries for each tile, placed near the tile's column.
-It pops beat ``k`` of a chunk when all eight queues hold a beat, rotates the
-eight words so that tile ``t`` lands on group ``(t - k) & 7``, and loads the
-output register at the east edge. It counts beats to drive ``out_first`` and
+The collector keeps six 128-bit entries for each tile. It pops beat ``k`` of a
+chunk when all eight queues hold a beat and the output stage has room,
+rotates the eight words in three levels of 1, 2 and 4 groups so that tile
+``t`` lands on group ``(t - k) & 7``, and loads the output register at the
+east edge, which has a skid of one beat. A pop sends ``val_credit`` to every
+tile in the next cycle. The collector counts beats to drive ``out_first`` and
 ``out_last``.
 
-5 Clocks and modes
-==================
+4.3 Register port
+-----------------
 
-5.1 Clocks
+The register port registers each request on ``clk_reg`` and answers ``ID``
+and ``REG_STATUS`` in the register domain. Every other listed register is
+reached in the core domain through two-flop synchronizers on the request and
+the acknowledge, with the address and data held still by the handshake. Four
+slots pair the tiles' completions with their chunk, so that ``ERRORS`` counts
+a flagged chunk once, when the last tile has reported it.
+
+5 Units
+=======
+
+5.1 Unit list
+-------------
+
+Each unit below is one module in one file. The cell and flop counts are those
+of synthesis, from the statistics ``reports/asap7/*/base/synth_stat.txt`` of
+``make tile-synth`` and ``make top-synth``. A unit's count includes its clock
+gates. The tile's units are given first.
+
+==================  ===========================================================  ======  =====
+Unit                Function                                                     Cells   Flops
+==================  ===========================================================  ======  =====
+``dcmp_lane``       eight lanes, each with its loop, window and checks           29,508  2,952
+``dcmp_byte_feed``  ring read arbiter, read IDs, raw buffer, lane buffers        12,040  2,994
+``dcmp_tables``     two banks of ranges in flops, frequency copy of stage 2      4,540   1,320
+``dcmp_hdr_parse``  header reads, ``cum`` sums, table check, segment bounds      1,086   277
+``dcmp_tile_ctrl``  descriptor queue, loop tags, stall, release pointer          825     123
+``dcmp_tile_out``   output beat register and credit counter                      431     132
+``dcmp_tile``       port registers, root and read gates                          366     166
+tile                                                                             48,796  7,964
+==================  ===========================================================  ======  =====
+
+The top's units follow. The counts leave out the eight tiles and the sixteen
+macros. The rings' cells are the ties of the macros' write masks, and the
+top's own cells are port buffers and a tie.
+
+==================  ===========================================================  ======  ======
+Unit                Function                                                     Cells   Flops
+==================  ===========================================================  ======  ======
+``dcmp_collect``    per-tile output queues, rotation, output register and skid   23,114  8,345
+``dcmp_dispatch``   input skid, framing, write pointers, column registers,       9,051   3,732
+                    credits and descriptors
+``dcmp_regs``       register port, crossing, control, status and counters        1,559   333
+``dcmp_clk_rst``    clock muxes by mode, reset synchronizers and pipeline stage  24      5
+``dcmp_ring``       eight rings of two ``fakeregfile_128x64`` side by side        16      0
+``dcmp_top``        the tiles, rings and units above                             33      0
+top                                                                              33,797  12,415
+==================  ===========================================================  ======  ======
+
+Wrappers hold every cell that the kit supplies by name. ``dcmp_ring_ram``
+holds the macro, ``dcmp_clock_gate`` an ``ICGx1_ASAP7_75t_R`` with ``SE`` on
+``scan_en``, and ``dcmp_clock_mux`` an ``AO22x2_ASAP7_75t_R`` with an
+``INVx2_ASAP7_75t_R`` on its select. ``dcmp_sync`` is a two-flop synchronizer
+whose first stage is a plain ``DFFHQNx1_ASAP7_75t_R`` with its input
+inverted, since the kit flop has only ``QN``.
+
+5.2 Sizes against the estimate
+------------------------------
+
+The first estimate put a tile at 26,000 instances and the top's own logic at
+15,000. Synthesis gives 48,796 and 33,797, and the sizes are corrected to the
+synthesized figures. The estimate counted the decode logic and left out the
+storage that the chunk format and the rates fix. In the tile that is the lane
+buffers of two words each (2,048 flops), the raw buffer of four words (512),
+the two table banks with the frequency copy (1,320), the 128-bit ring input
+and output registers, and eight lanes with a 12 by 12 Booth multiplier each
+(3,624 to 3,721 cells a lane). In the top it is the collector's queues (6,144
+flops), the output register with its skid (2,052), the input skid (2,052),
+the column registers (1,088) and the three mux levels of the 1,024-bit
+rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
+and 8,038 flops.
+
+6 Sizes and margins
+===================
+
+6.1 Throughput budget
+---------------------
+
+The model's workload case codes 16 chunks at 4.81 bits per value on average,
+counting the initial states. Its sub-streams have 58 words, one of them 59,
+made of 4 table words, 6 state words, 32 raw words and eight lane segments of
+two words. Every word has one reader and is read once, so reads equal words.
+The load on each shared resource is given below, from the case's summary
+``tests/cases/workload.info`` that ``model/gen_cases.py`` writes.
+
+=============================================  ==========  ========  ==========
+Resource                                       Demand      Capacity  Load
+=============================================  ==========  ========  ==========
+Input port, beats per chunk                    59 to 60    64        92% to 94%
+Ring write port of a tile, words per chunk     58 to 59    64        91% to 92%
+Ring read port of a tile, reads per chunk      58 to 59    64        91% to 92%
+Ring space, words resident at a chunk's start  106 to 108  128       83% to 84%
+Output port, beats per chunk                   64          64        100%
+=============================================  ==========  ========  ==========
+
+The input port sets the limit. A chunk takes one header beat and as many data
+beats as its longest sub-stream, so the block keeps 64 values per cycle while
+every sub-stream has 63 words or fewer. The bench measures 64.00 values per
+cycle on its workload and uneven runs, in the last sign-off function run of
+the tile (``signoff run signoff/dcmp_tile.toml`` with the lock, design and
+bench groups).
+
+6.2 Ring space
+--------------
+
+While chunk ``n`` decodes, its header words are already released, its raw
+words go at one word every two cycles and its lane segments go at its end.
+With the input running ahead, the ring holds at chunk ``n``'s start the raw
+words and segments of chunk ``n`` and all of chunk ``n+1``, which is the
+demand in the table above. Chunk ``n+1`` is then committed and parsed well
+before chunk ``n`` ends.
+
+6.3 Credits
+-----------
+
+The dispatcher keeps three descriptor credits for each tile. They cover the
+chunk being decoded, a committed chunk waiting and the chunk being written.
+With the shortest sub-streams of 42 words the ring holds three chunks, and
+the credits hold back a fourth header until the first chunk finishes.
+
+A tile keeps six output credits, one for each collector entry. A credit is
+taken in the cycle in which the control lets stage 4 take a step, the beat
+goes out on ``val_valid`` two cycles later, and the collector writes the
+entry at the end of that cycle. With ``out_ready`` high, the collector sees
+the entry two cycles later, pops it, and drives ``val_credit`` in the next
+cycle, three cycles after ``val_valid``. The tile registers ``val_credit``,
+and the decision of the following cycle counts it. A credit is therefore busy
+for six cycles, and six credits keep one beat per cycle. Full rate needs
+``val_credit`` back at the tile pin within three cycles of ``val_valid``.
+With one cycle more, six credits give six beats in seven cycles.
+
+6.4 Port budgets
+----------------
+
+The top's port budgets are those of the block's specification limits, counted
+outside the block. They are 400 ps on the NoC input, 450 ps on the value
+output and 4 ns on the register port. In mode ``func`` the scan pins take 400
+ps like the NoC input.
+
+Every tile port has a register next to its pin, so a path inside the tile is
+that register's clock-to-output, or a short wire and its setup. The tile
+keeps 40% of the period for this and gives 60% (500 ps) to the outside on
+every port, counted from the registers' mean clock arrival. That outside
+share holds the top's register or ring macro, the spine wire and the
+repeaters. On the ring read path the macro's clock-to-output takes 240 ps of
+it (218 ps with the 10% derate of a macro that has a typical view only),
+which leaves 260 ps for the wire to the tile pin. In mode ``shift`` the tile
+gives the same 60% of the 10 ns scan period to the outside.
+
+6.5 Reset latency
+-----------------
+
+A pin reset reaches the core registers in four edges of ``clk_core``. The
+synchronizer takes two, the pipeline stage takes the third, and the registers
+take their reset values at the fourth. They leave reset at the fourth edge
+after the pin rises. The register domain has no pipeline stage, so its
+registers follow at the third edge of ``clk_reg``. A reset must be held for
+eight cycles of its clock, as the interface specification requires.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Clocks
 ----------
 
 The clocks are listed below. Uncertainty is given as hold and setup.
 
-================================  ============================  =========  ================  =====
-Clock                             Source                        Period     Uncertainty       Mode
-================================  ============================  =========  ================  =====
-``clk_core``                      port ``clk_core``             0.833 ns   8 ps, 25 ps       func
-``clk_reg``                       port ``clk_reg``              10 ns      8 ps, 300 ps      func
-``scan_clk0`` to ``scan_clk3``    ports, rising at 0, 2.5, 5, 7.5 ns   10 ns   8 ps, 300 ps  shift
-``clk_core`` (tile)               port ``clk``                  0.833 ns   8 ps, 25 ps       func
-``scan_clk`` (tile)               port ``clk``                  10 ns      8 ps, 300 ps      shift
-================================  ============================  =========  ================  =====
+==============================  =====================  ========  ============  =====
+Clock                           Source                 Period    Uncertainty   Mode
+==============================  =====================  ========  ============  =====
+``clk_core``                    port ``clk_core``      0.833 ns  8 ps, 25 ps   func
+``clk_reg``                     port ``clk_reg``       10 ns     8 ps, 300 ps  func
+``scan_clk0`` to ``scan_clk3``  ports, rising at 0,    10 ns     8 ps, 300 ps  shift
+                                2.5, 5 and 7.5 ns
+``clk_core`` at the tile        port ``clk``           0.833 ns  8 ps, 25 ps   func
+``scan_clk`` at the tile        port ``clk``           10 ns     8 ps, 300 ps  shift
+==============================  =====================  ========  ============  =====
 
-``clk_reg`` is asynchronous to ``clk_core``. The slow corner is SS (0.63 V,
-100 C) and hold is also checked at FF, with 5% OCV and extracted parasitics.
+``clk_reg`` is asynchronous to ``clk_core``. The register crossings and the
+pin resets are bounded to one core period and have no hold check. The slow
+corner is SS (0.63 V, 100 C), where synthesis and placement also run, and
+hold is also checked at FF (0.77 V, 0 C), with 5% OCV and extracted
+parasitics. The ring macro has a typical view only, so its delays and checks
+carry 10%.
 
-5.2 Modes
----------
+7.2 Modes and clock muxes
+-------------------------
 
-The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
-``shift``, both are 1. ``dcmp_clk_rst`` has one clock mux for each tile column
-that selects ``clk_core`` or that column's scan clock, one for the top's core
-registers (phase 0) and one for the register domain (phase 0). Column ``p``
-holds tiles ``p`` and ``p + 4``. Exactly one clock passes each mux in each
-mode.
+In mode ``func`` ``test_mode`` and ``scan_en`` are 0, and in mode ``shift``
+both are 1. ``dcmp_clk_rst`` has six clock muxes, each a ``dcmp_clock_mux``,
+because the kit has no clock mux cell. ``test_mode`` is static in each mode,
+so the select needs no glitch guard. The muxes pass the clocks below, and
+exactly one clock passes each mux in each mode.
 
-5.3 Resets
-----------
+============================  ======================================  ============  ===============
+Mux                           Output and loads                        ``func``      ``shift``
+============================  ======================================  ============  ===============
+``u_column_mux`` of column p  ``clk_column[p]``, tiles p and p + 4    ``clk_core``  ``scan_clk<p>``
+                              and the read clocks of their rings
+``u_top_mux``                 ``clk_top``, the top's core logic and   ``clk_core``  ``scan_clk0``
+                              the ring write clocks
+``u_regs_mux``                ``clk_regs``, the register domain       ``clk_reg``   ``scan_clk0``
+============================  ======================================  ============  ===============
+
+7.3 Ring clocks
+---------------
+
+Each ring macro takes ``wclk`` from ``clk_top`` and ``rclk`` from its tile's
+column clock. The macro's hold of 50 ps (55 ps derated) is to be met by the
+clock, with the macros clocked from an early tap about 60 ps ahead of the
+registers that drive them. The tap comes with the clock tree, which is not
+built yet. ``make top-hold`` counts the hold buffers that the placed top would
+need with that latency, and its count is not measured yet.
+
+7.4 Reset tree
+--------------
 
 ASAP7 scan flops have no asynchronous reset, so every reset inside the block
-is synchronous. Each pin reset passes a two-flop synchronizer in its domain,
-and ``test_mode`` holds the result inactive. The core reset then runs through
-a pipeline of reset registers of equal depth to every tile, where the tile's
-``rst_n`` port register is the last stage, and the top's own core logic takes
-its reset from a tap of the same depth. All core logic therefore leaves reset
-in the same cycle. No reset register sits behind a clock gate, and every gate
-enable is forced on during reset.
+is synchronous. ``rst_core_n`` enters a two-flop synchronizer on ``clk_top``
+and ``rst_reg_n`` one on ``clk_regs``, and ``test_mode`` holds each result
+inactive. The synchronized core reset goes to the ``rst_n`` port of all eight
+tiles, where the tile's ``rst_n`` port register is the pipeline stage, and to
+one register on ``clk_top`` that resets the dispatcher, the collector and the
+core side of the register port. Tiles and top therefore leave reset on the
+same edge. The register domain takes its synchronizer's output directly. A
+third synchronizer brings the top's core reset into the register domain for
+``REG_STATUS.CORE_RESET``.
 
-6 Clock gating and idle power
+Every clock gate in front of registers with a reset is forced open during
+reset. The gates of the register port's crossing fields and of the core's
+read value stay shut in reset, so that those fields hold still while the
+other domain may sample them.
+
+8 Clock gating and idle power
 =============================
 
-Idle standard-cell power must be 15% of full load or less. Each tile has a
-root gate that stops the whole tile when it holds no chunk. A small group on
-the ungated column clock wakes it: the port registers for ``rst_n``,
-``chk_*`` and ``val_credit``, the descriptor queue, the output credit counter
-and the gate enable. Below the root gate each flop group has its own gate. In
-the top, the input register, the column registers, each output queue and the
-output register are gated by their load enables. Flops and clock buffers are
-RVT.
+Idle standard-cell power must be 15% of full load or less. It is not
+measured yet. Each tile has a root gate that stops everything but a wake
+group on the ungated column clock. The wake group holds the ``rst_n``,
+``chk_*`` and ``val_credit`` port registers, the descriptor queue, the output
+credit counter and the root gate's enable. The enable is on while the queue
+holds or receives a descriptor, or while a read, a beat or ``chk_done`` is in
+flight. The tile's 74 gates are listed below, as counted by ``make
+tile-synth``.
 
-7 Test
+=======================================  =====  =============================================
+Group                                    Gates  Enable
+=======================================  =====  =============================================
+root                                     1      a chunk held or in flight
+ring input register                      1      a read lands
+lane loop registers, one a lane          8      loop busy and no stall
+lane window, one a lane                  8      stage 3 or 4 busy, or a piece waiting
+lane next-state pieces, three a lane     24     the piece's state word lands
+lane buffer words, two a lane            16     a word lands in the slot
+raw buffer words                         4      a raw word lands in the slot
+table words, three a bank                6      the parser writes the word
+table ``cum``, one a bank                2      the parser shifts in a ``cum``
+frequency copy of stage 2                1      the copy reloads
+parser segment lengths and bounds        2      word 3 lands, bounds shift
+output beat register                     1      stage 4 takes a step
+=======================================  =====  =============================================
+
+The top has no root gate. Its 91 gates, counted by ``make top-synth``, are
+listed below.
+
+=======================================  =====
+Group                                    Gates
+=======================================  =====
+input skid entries                       2
+header registers                         1
+column registers                         8
+descriptor registers                     8
+collector queue entries                  48
+output register, one a group             8
+output skid, one a group                 8
+register port                            8
+=======================================  =====
+
+The register port's gates serve the request fields, the read data, the
+crossing fields, the core's read value and the four counters. Flops, clock
+gates and clock muxes are RVT, and logic uses RVT and LVT cells. The placed
+tile has 83.6% RVT and 16.4% LVT cells, from ``place_vt.rpt`` of ``make
+tile-place``.
+
+9 Test
 ======
 
-Scan is full. Every flop except a synchronizer's first stage is a scan flop
-(``SDFHx*``, output ``QN``), and every clock gate's ``SE`` follows
-``scan_en``. There are 32 chains at the boundary. Chain ``4t + j`` runs from
-``scan_in[4t+j]`` through tile ``t``'s chain ``j`` and then through top
-segment ``4t + j`` to ``scan_out[4t+j]``. A tile's four chains are balanced to
-one flop, and so are the 32 top segments.
+9.1 Scan chains
+---------------
 
-Every crossing between phases is from a tile's phase ``p`` to the top's phase
-0. Data launched at ``2.5p`` ns is captured at 10 ns, so setup has ``10 -
-2.5p`` ns and hold has ``2.5p`` ns less skew, and no lockup latch is needed.
+Scan is full. After synthesis the flow swaps every flop for the ``SDFH`` scan
+flop of the same drive, except the first stage of each synchronizer, and
+after global placement it stitches the chains by location. Every clock gate's
+``SE`` follows ``scan_en``, so the gates pass the clock in shift. ``SDFH`` has
+only ``QN``, so each flop inverts the shifted data and a bit leaves a chain of
+``n`` flops inverted ``n`` times.
 
-8 Floorplan
-===========
+The tile has four chains, balanced to one flop. Each chain is a strip of the
+placement that climbs its west half and comes down its east half, so that
+both of its ends lie near the south edge. ``make tile-place`` gives four
+chains of 1,991 flops, 7,964 in all.
 
-8.1 Outline
------------
+The top has 32 chains. Chain ``4t + j`` runs from ``scan_in[4t+j]`` through
+tile ``t``'s chain ``j`` and then through top segment ``4t + j`` to
+``scan_out[4t+j]``. Column ``p`` holds the segments of tiles ``p`` and ``p +
+4``, and each segment starts at its tile's edge of the spine. The 32 segments
+are balanced to one flop. In ``make top-place`` the top's 12,410 scan flops
+form segments of 387 and 388 flops, and its five synchronizer first stages
+stay plain. With the tile chains above, a chain holds 2,378 or 2,379 flops.
 
-The tile is a rectangle at 1.2:1 and 58% utilization, with every pin on the
-edge that faces the spine. The top places two rows of four tiles on either
-side of a central spine. The north row holds tiles 0 to 3 (R0) and the south
-row tiles 4 to 7 (MX), so that all tile pins face the spine. The spine holds
-the top logic and the macros. The outline is derived from synthesis in the
-run records.
+9.2 Shift timing
+----------------
 
-8.2 Spine
+Column ``p``'s tiles shift on ``scan_clk<p>``, which rises at ``2.5p`` ns, and
+the top's registers shift on ``scan_clk0``. Every crossing between phases is
+from a tile's phase ``p`` to the top's phase 0. Data launched at ``2.5p`` ns is
+captured at 10 ns, so setup has ``10 - 2.5p`` ns and hold has ``2.5p`` ns
+less skew, and no lockup latch is needed. The tester drives ``scan_in[c]`` and
+strobes ``scan_out[c]`` on the phase of chain ``c``'s tile with 1 ns outside,
+so a chain of phase 1 has 1.5 ns from the top's launch at 0 ns to its strobe
+at 2.5 ns.
+
+10 Floorplan
+============
+
+10.1 Tile
 ---------
 
-1,024 wires cross every vertical cut of the spine, the input words to the
-tiles further east plus the output words from the tiles further west. Its
-horizontal layers are M2, M4 and M6, and over a macro only M6 remains. In each
-column the north tile's macro pair sits on the spine's north edge and the
-south tile's pair on its south edge, at different x, so that a vertical cut
-crosses at most one pair. With a spine of about 80 um the two 33.6 um pair
-bands leave a centre band of about 13 um free of macros. Macros stay upright
-(R0 or MY), with pins facing the logic that they serve.
+The flow derives the tile outline from the scan netlist's cell area, at 58%
+utilization of the core, a die aspect of 1.2 to 1, a core margin of 1.08 um
+and an even row count, so that a mirrored tile keeps the rails of the rows
+around it. ``make tile-floorplan`` gives a die of 123.120 by 102.600 um and a
+core of 120.960 by 100.440 um, which the 7,069.3 um² of the scan netlist fill
+to 58.19%. After ``make tile-place`` the core holds 50,234 instances with taps
+and buffers, 7,199.9 um² or 59.26%. ``make ci-flow`` gives a die of 123.768 by
+103.140 um.
 
-8.3 Pins and layers
--------------------
+All 305 signal pins lie on the south edge, on M3 and M5 in turn, spread
+evenly between corner keep-outs of 2 um. The ring pins are to the west, the
+control, clock, reset and scan pins in the middle and the value pins to the
+east. Signals route on M2 to M6. The grid has rails on M1 and M2 and straps
+on M5 (0.12 um) and M6 (0.288 um) at a 5.4 um pitch, and the M6 straps are
+the tile's supply pins.
 
-NoC input pins are spread over the west edge and output pins over the east
-edge, on M4 and M6. The register port, ``test_mode``, ``scan_en``, the scan
-clocks and the scan pins are on the north edge. Tile signals use M1 to M6 and
-the tile's supply pins are on M6. Top signals use M1 to M7, and M8 and M9
-carry power only.
+Placement runs at a density of 0.66 and repairs setup before detailed
+placement. With ideal clocks at SS, ``make tile-place`` ends with a worst
+setup slack of -3.8 ps and a total of -11.1 ps (``place_timing.rpt``).
 
-8.4 Supply
-----------
+10.2 Top outline
+----------------
 
-A bump array at 50 um pitch covers the whole block, alternating VDD and VSS.
-The top's M9 and M8 straps run under the bumps, and each bump is given to
-sign-off as its pad footprint. Static IR drop must be 3% or less per rail at
-1.25 times peak power, which is 2.4% at the workload's own power. The tile
-takes 0.4% of that and the top 2.0%, because their drops add. Each macro is
-taken as 1.5 mW.
+The top outline follows the tile abstract, with channels of at most 10 um
+between columns, port margins of 14 um on the west and east edges and a core
+margin of 1.08 um. Tiles and macros start on a grid of 0.432 um across and
+two rows up. ``make top-floorplan`` used the abstract that ``make tile-views``
+wrote, 121.824 by 101.520 um, and gives the figures below.
 
-9 Timing budgets
-================
+========================================  ==========================================
+Item                                      Value
+========================================  ==========================================
+die                                       544.752 by 282.960 um
+column pitch and channel                  131.760 um and 9.936 um
+west and east margins                     13.824 um
+north row, tiles 0 to 3                   R0, at x = 13.824 + 131.760p um,
+                                          y = 180.360 um
+south row, tiles 4 to 7                   MX, at the same x, y = 1.080 um
+spine                                     77.760 um high, y = 102.600 to 180.360 um
+========================================  ==========================================
 
-The top's port budgets are the specification's: 400 ps outside on the NoC
-input, 450 ps on the value output and 4 ns on the register port. The tile's
-ports are registered next to their pins, so the tile gives 60% of the period
-(500 ps) to the outside on every port, which leaves the top 500 ps for its
-wire and repeaters. The ring read path is 240 ps of macro (derated), about 20
-um of wire and the tile's input flop.
+Column ``p`` holds tiles ``p`` and ``p + 4``, and both rows face the spine
+with their pin edge. The spine height comes from the 1,024 bus wires and about
+150 control wires that cross every vertical cut. Its horizontal layers are
+M2, M4 and M6, where M2 keeps half of its tracks for cell pins, M6 gives a
+fifth to the supply straps and long wires take half of the tracks that
+remain. Over a macro only M6 passes. By this count the spine needs 77.8 um.
 
-The ring macros' ``rclk`` and ``wclk`` come from an early tap of the column
-clock, about 60 ps ahead of the registers that drive them, so that the
-macro's 50 ps hold (55 ps derated) is met by the clock.
+The input skid is fenced along the west edge from x = 1.080 to 12.744 um and
+the output register and its skid along the east edge from x = 532.008 to
+543.672 um. The flow also fences the dispatcher's control at the spine's west
+end and leaves its column, descriptor and capture registers free to go to the
+rings. ``make top-place`` stops in detailed placement with port buffers left
+unplaced (DPL-0036), so the placed top is not measured yet.
 
-10 Verification
+10.3 Ring macros
+----------------
+
+Each tile's macro pair stands on the spine edge next to its tile, under the
+tile's ``ring_rdata`` pins, a keep-out of 1.08 um from that edge. The north
+pair ends a keep-out west of the centre of those pins and the south pair
+starts a keep-out east of it, so that a vertical cut crosses at most one
+pair. In each pair the low half (bits 63 to 0) is R0 with its pins to the
+west, and the high half is MY with its pins to the east. The pairs stand as
+below in ``make top-floorplan``.
+
+====  =====  ===================  ===================
+Ring  Edge   x, um                y, um
+====  =====  ===================  ===================
+0     north  28.944 to 45.944     145.680 to 179.280
+1     north  160.704 to 177.704   145.680 to 179.280
+2     north  292.464 to 309.464   145.680 to 179.280
+3     north  424.224 to 441.224   145.680 to 179.280
+4     south  47.520 to 64.520     103.680 to 137.280
+5     south  179.280 to 196.280   103.680 to 137.280
+6     south  311.040 to 328.040   103.680 to 137.280
+7     south  442.800 to 459.800   103.680 to 137.280
+====  =====  ===================  ===================
+
+A band of 8.400 um between y = 137.280 and 145.680 um is free of macros along
+the whole spine. Every tile and macro keeps a keep-out of 1.08 um, and macros
+stay R0 or MY.
+
+10.4 Pins and layers
+--------------------
+
+``make top-floorplan`` places 1,028 pins on the west edge, 1,028 on the east
+edge and 149 on the north edge. The ``in_*`` pins lie on the west edge and the
+``out_*`` pins on the east edge, on M4 and M6 in turn over the whole height
+between corner keep-outs of 2 um. On each edge the words of tiles 0 to 3 come
+first from the north, then the handshake near the spine, then the words of
+tiles 4 to 7. The north pins are on M7. The scan pins of each column sit
+above that column, and the clocks, resets, mode pins and register port at the
+middle of the die. Top signals route on M2 to M7, and M8 and M9 carry supply
+only.
+
+10.5 Supply grid and IR drop
+----------------------------
+
+The top's grid has the tile's rails and M5 and M6 straps, M7 straps of 0.544
+um at a 5.4 um pitch across the tiles, and M8 and M9 straps of 1.6 um in
+pairs on a 10 um pitch, so that every 20 um pad covers two straps of its own
+rail. The M9 straps are the supply pins. The tiles connect from M7 to their
+M6 pins, and each ring macro gets M5 straps at a 1.08 um pitch across its M4
+supply pins.
+
+A bump array at 50 um pitch covers the block, centred, with VDD and VSS
+alternating like a chessboard. ``make top-bumps`` places 11 by 6 bumps, 33 on
+each rail, and writes each bump to sign-off as its pad footprint, 660 feed
+points a rail at 2 um along the M9 straps under the pads. Its output
+``signoff/dcmp_top.bumps.toml`` is generated.
+
+Static IR drop must be 3% or less per rail at 1.25 times peak power, which is
+2.4% at the workload's own power. The tile takes 0.4% of that and the top
+2.0%, because their drops add. Each macro is taken as 1.5 mW.
+
+``make top-ir`` solves the floorplan's grid alone from the bumps at 0.70 V,
+with 150 mW of logic spread evenly over the tap cells and the tiles and 1.5
+mW in each macro, 174.0 mW in all. It gives a worst drop of 6.96 mV (0.99%)
+on VDD and 6.46 mV (0.92%) on VSS, within the top's 2.0% (``grid_ir.rpt``).
+The drop with placed cells and the workload's power is not measured yet.
+
+11 Verification
 ===============
 
-The reference model writes the bench's test cases into ``tests/cases/``, with
-the words and reads of every sub-stream. The top-level bench ``dcmp_tb`` is
-self-checking and runs the cases below.
+11.1 Model and cases
+--------------------
 
-=============  =================================================================
-Run            Purpose
-=============  =================================================================
-workload       random-exponent chunks at 5 bits per value or less, ``out_ready`` high, ``FIGURE values_per_cycle``
-uneven         tensor whose column groups code unevenly, full rate kept
-stalls         random ``in_valid`` and ``out_ready``
-reset_core     core reset in mid-chunk on input and output, and between chunks
-reset_reg      register reset during an access, decoding running
-malformed      illegal headers, misplaced ``in_first`` and ``in_last``, bad tables and segments
-idle_gaps      gaps of hundreds of cycles, ``out_ready`` low as tiles go idle
-boundary       back-to-back chunks whose tables differ in every range
-registers      every register, clears and counters
-idle           clock running with no chunk, for idle power
-shift          ``test_mode`` and ``scan_en`` high with the four phased scan clocks
-=============  =================================================================
+``model/dcmp_model.py`` is the bit-exact reference model. ``model/gen_cases.py``
+writes the five cases below into ``tests/cases``. Each case has its input
+beats, expected output beats, chunk list and summary of the expected
+``STATUS`` and counters, and an info file with the words and reads of every
+sub-stream. ``model/test_model.py`` checks the model's round trips, value
+mapping, table packing, special cases and framing rules, and that the case
+files are current.
+
+==============  ===================================================================
+Case            Chunks
+==============  ===================================================================
+``workload``    16 random-exponent chunks at 4.81 bits per value
+``uneven``      16 chunks whose column group 0 codes at 5.98 bits per value and the
+                others at 4.70, with a longest sub-stream of 59 words, against 66
+                without the rotation
+``boundary``    10 chunks whose tables differ from the previous chunk's in every
+                range, in ``freq``, ``base`` and ``nb``
+``special``     11 chunks, one all zero, one with an empty top range, one with empty
+                middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
+                one with rare ranges at frequencies 1 and 2, and six all-zero
+                chunks of 42-word sub-streams in a row
+``malformed``   26 entries with illegal headers, misplaced ``in_first`` and
+                ``in_last``, bad tables and bad segments, 20 of them committed
+==============  ===================================================================
+
+11.2 Bench runs
+---------------
+
+``tb/dcmp_tb.sv`` is the self-checking top-level bench. It checks every output
+beat against the expected values, except in chunks flagged with
+``TILE_ERR``, and ``out_first`` and ``out_last`` on every beat. It checks the
+stream rules on both sides, ``in_ready`` and ``out_valid`` at 0 during a core
+reset, ``reg_ack`` and ``reg_rdata`` during a register reset and between
+accesses, and access times of two and eight ``clk_reg`` cycles. Each run but
+``shift`` ends by reading every register against the case's summary. The rate
+of a run is the values of its chunks from the second on, over the cycles from
+that chunk's first output beat to the last chunk's last beat. The runs
+``uneven`` and ``boundary`` fail below 63.5 values per cycle, the goal that
+sign-off applies to the workload figure. ``design.json`` lists the twelve runs
+below.
+
+==============  ============  ======================================================
+Run             Case          Purpose
+==============  ============  ======================================================
+workload        workload      ``out_ready`` high, ``FIGURE values_per_cycle``
+uneven          uneven        full rate on unevenly coded column groups
+boundary        boundary      no output cycle lost between chunks
+special         special       edge cases of the tables and resident short chunks
+stalls          workload      random input gaps and output stalls in four phases,
+                              seed 1, with the scan clocks running in ``func``
+reset_core      workload      core reset in mid-chunk on input, during output with a
+                              register read, and between chunks
+reset_reg       workload      register reset during a core read, a register read
+                              and a write, decoding running
+malformed       malformed     every error, ``STATUS`` read and cleared after each
+idle_gaps       workload      ``out_ready`` low before each chunk's last beats, tiles
+                              idle for 250 to 450 cycles
+registers       workload      every register, read-only and unlisted numbers,
+                              ``PAUSE`` between and within chunks, sticky bits,
+                              ``CLEAR`` and counters
+idle            none          3,000 cycles with clocks running and no chunk
+shift           none          ``test_mode`` and ``scan_en`` high, 300 periods of the
+                              four phased scan clocks
+==============  ============  ======================================================
+
+The runs ``idle`` and ``shift`` print the bounds of their windows as figures,
+for the idle and shift power runs.
+
+11.3 Own checks and CI
+----------------------
+
+The Makefile's own checks read what the flows left and start no flow run.
+The scan, reset and target checks each have a counterpart that breaks a copy
+and must fail. They are listed below.
+
+================================  =================================================================
+Target                            Coverage
+================================  =================================================================
+``scan-sim``, ``scan-sim-top``    Traces every chain in the placed netlist, checks the chain report
+                                  and ``scan_en`` on every chain flop, and flushes a random pattern
+                                  through each chain in Icarus with the kit's cell models,
+                                  measuring its length and polarity.
+``reset-sim``,                    Simulates the top in four states from power-up, from the RTL or
+``reset-sim-netlist``             the synthesized netlists. Checks that ``in_ready``,
+                                  ``out_valid``, ``out_first``, ``out_last``, ``scan_out``,
+                                  ``reg_ack`` and ``reg_rdata`` are never unknown once each reset
+                                  has been held for eight cycles, and that four register reads
+                                  complete.
+``targets``, ``targets-top``      Checks that SLVT cells are 28% of cells or less, that chain
+                                  lengths spread by 5% or less and that idle standard-cell power is
+                                  15% of the workload's or less.
+``check-floorplan``,              Checks utilization and aspect against the settings, pins by edge
+``top-check``                     and layer, supply pin and routing layers, macro orientation and
+                                  keep-outs, the chains and their balance, and at the top the tile
+                                  rows, the ring pairs and the spine.
+``scan-sim-fails``,               Run the checks on a copy with a scan enable tied low, a core
+``reset-sim-fails``,              reset that never leaves its synchronizer, all cells SLVT, a chain
+``targets-fails``                 cut by a tenth and no power result, and pass when they fail.
+================================  =================================================================
+
+No result of the checks themselves is on record yet. ``make ci-flow`` builds
+the tile from a clean work area up to global placement and checks its
+constraints, macros and supplies with each of its three constraint files, and
+passes all three.
+
+``scripts/ci_test.sh`` runs the model check, the sign-off function runs of
+both levels with mutants at the top, ``make ci-flow``, ``make
+check-floorplan``, ``make tile-early`` and ``make top-early``.

@@ -6,7 +6,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
 export TMPDIR=/tmp
 passed=0
 failed=0
@@ -37,7 +36,7 @@ step() {
 signoff_step() {
   local out=$1
   shift
-  signoff run -j "$THREADS" --out "$out" "$@" | tee "$out.txt"
+  signoff run --out "$out" "$@" | tee "$out.txt"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$out.txt"
 }
@@ -48,19 +47,27 @@ signoff_step() {
 step model python3 model/test_model.py
 
 # ----------------------------------------------------------------------------
-# Function: lock, design and bench at both levels, then mutants
+# Function at both levels, beside the flow on its own cores
 # ----------------------------------------------------------------------------
-step signoff_tile_function signoff_step build/ci/tile_function signoff/dcmp_tile.toml --only lock,design,bench
-step signoff_top_function  signoff_step build/ci/top_function  signoff/dcmp_top.toml  --only lock,design,bench,mutants
+mkdir -p build/ci
+(
+  signoff_step build/ci/tile_function signoff/dcmp_tile.toml -j 4 --only lock,design,bench &&
+  signoff_step build/ci/top_function signoff/dcmp_top.toml -j 6 --only lock,design,bench,mutants
+) > build/ci/function.log 2>&1 &
+function_job=$!
 
 # ----------------------------------------------------------------------------
-# Flow through global placement, floorplan targets, early sign-off
+# Tile flow through placement, floorplan targets, early sign-off
 # ----------------------------------------------------------------------------
-step tile_flow       make THREADS="$THREADS" ci-flow
+step tile_flow       make THREADS=8 ci-flow
 step floorplan_check make check-floorplan
 step floorplan_bad   make check-floorplan-fails
-step tile_early      make THREADS="$THREADS" tile-early
-step top_early       make THREADS="$THREADS" top-early
+step tile_early      make THREADS=8 tile-early
+step top_early       make THREADS=8 top-early-synth
+
+step function wait "$function_job"
+echo "   function runs:"
+grep -E '^(PASS|FAIL|SIGNOFF)|fail ' build/ci/function.log | sed 's/^/   | /'
 
 echo
 echo "failed steps: ${failures[*]:-none}"

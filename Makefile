@@ -1,0 +1,322 @@
+# ============================================================================
+# Makefile
+# Physical flow entry points of the Jishui-DCMP blocks
+# ============================================================================
+
+SHELL   := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 4
+BUILD   ?= build/flow
+
+# The platform's list is replaced on the command line, since its config.mk
+# sets DONT_USE_CELLS outright. DFFHQx4 has no scan twin, and flops stay RVT.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFLQ* DFFHQx4* \
+            DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+
+SETTINGS = threads=$(THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
+
+# ORFS for block $(1) in work area $(2)
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) \
+         NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)'
+
+# Copy when the content differs
+publish = cmp -s $(1) $(2) || cp $(1) $(2)
+
+.PHONY: all
+all: tile-place
+
+# ----------------------------------------------------------------------------
+# Stages of one block: $(1) target prefix, $(2) block, $(3) work area
+# ----------------------------------------------------------------------------
+
+define block_stages
+
+$(1)_RESULTS := $(3)/results/asap7/$(2)/base
+$(1)_CONFIG  := flow/$(2)/config.mk flow/common.mk
+$(1)_RTL     := $$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(2).json)
+$(1)_SDC     := $$(wildcard constraints/$(2).*.sdc)
+$(1)_HOOKS   := $$(wildcard flow/$(2)/*.tcl) $$(shell grep -ohE 'FLOW_LIBRARY[^/]*/\w+\.tcl' flow/$(2)/config.mk flow/$(2)/*.tcl | sed 's|.*/|flow/common/|' | sort -u)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-global-place $(1)-ci-checks
+$(1)-synth:
+	flow/stage.sh $(3)/yosys.stamp "$$(SETTINGS)" \
+	  --in designs/$(2).json $$($(1)_RTL) $$($(1)_CONFIG) \
+	  --out $$($(1)_RESULTS)/1_2_yosys.v \
+	  -- $$(call orfs,$(2),$(3)) do-yosys-canonicalize do-yosys
+	@$$(call publish,$$($(1)_RESULTS)/1_2_yosys.v,$(3)/synth.v)
+	@$$(call publish,constraints/$(2).flow.sdc,$$($(1)_RESULTS)/1_2_yosys.sdc)
+	flow/stage.sh $(3)/synth.stamp "$$(SETTINGS)" \
+	  --in $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_SDC) $$($(1)_CONFIG) \
+	  --out $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc \
+	  -- $$(call orfs,$(2),$(3)) do-1_synth
+
+$(1)-floorplan: $(1)-synth
+	flow/stage.sh $(3)/floorplan.stamp "$$(SETTINGS)" \
+	  --in $$($(1)_RESULTS)/1_synth.odb $$($(1)_RESULTS)/1_synth.sdc $$($(1)_CONFIG) \
+	       $$($(1)_HOOKS) \
+	  --out $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc \
+	  -- $$(call orfs,$(2),$(3)) do-floorplan
+	@$$(call publish,$$($(1)_RESULTS)/2_floorplan.odb,$(3)/floorplan.odb)
+
+$(1)-place: $(1)-floorplan
+	flow/stage.sh $(3)/place.stamp "$$(SETTINGS)" \
+	  --in $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_CONFIG) \
+	       $$($(1)_HOOKS) \
+	  --out $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_RESULTS)/3_place.def \
+	  -- $$(call orfs,$(2),$(3)) do-place
+	@$$(call publish,$$($(1)_RESULTS)/3_place.odb,$(3)/placed.odb)
+	@$$(call publish,$$($(1)_RESULTS)/3_place.def,$(3)/placed.def)
+
+$(1)-global-place: $(1)-floorplan
+	flow/stage.sh $(3)/global_place.stamp "$$(SETTINGS)" \
+	  --in $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_CONFIG) \
+	       $$($(1)_HOOKS) \
+	  --out $$($(1)_RESULTS)/3_3_place_gp.odb \
+	  -- $$(call orfs,$(2),$(3)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Sign-off modes and the flow's own constraints on the global placement
+$(1)-ci-checks: $(1)-place
+	for sdc in $$($(1)_SDC); do \
+	  $$(call orfs,$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \
+	    RUN_LOG_NAME_STEM=ci_$$$$(basename $$$$sdc .sdc) \
+	    CHECK_ODB=$(CURDIR)/$$($(1)_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/$$$$sdc || exit 1; \
+	done
+
+endef
+
+$(eval $(call block_stages,tile,dcmp_tile,$(BUILD)/dcmp_tile))
+
+# ----------------------------------------------------------------------------
+# Checks of the placed tile
+# ----------------------------------------------------------------------------
+
+TILE_WORK := $(BUILD)/dcmp_tile
+LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
+LEFS      := $(LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: tile-early check-floorplan ci-flow
+tile-early: tile-place
+	signoff run signoff/dcmp_tile.toml --early $(TILE_WORK)/placed.odb --out $(TILE_WORK)/early -j $(THREADS) \
+	  | tee $(TILE_WORK)/early.log
+	tail -n 1 $(TILE_WORK)/early.log | grep -q "^SIGNOFF PARTIAL "
+
+check-floorplan: tile-place
+	python3 scripts/check_floorplan.py --def $(TILE_WORK)/placed.def --netlist $(TILE_WORK)/synth.v \
+	  $(addprefix --lef ,$(LEFS)) --config flow/dcmp_tile/config.mk --config flow/common.mk \
+	  --utilization 58 --aspect 1.2 --pin-edge '*=south' --pin-layers M3,M5 --supply-layer M6 \
+	  --layers M1-M6 --chains 4
+
+# Sign-off modes and the flow constraint held to the global placement
+ci-flow: tile-ci-checks
+
+# ----------------------------------------------------------------------------
+# Top with eight tiles
+# ----------------------------------------------------------------------------
+
+TOP_WORK    := $(BUILD)/dcmp_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/base
+TOP_CONFIG  := flow/dcmp_top/config.mk flow/common.mk
+TOP_RTL     := $(wildcard rtl/*_pkg.sv) $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+TOP_SDC     := $(wildcard constraints/dcmp_top.*.sdc)
+TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl scan_stitch.tcl) \
+               $(wildcard flow/common/*.tcl)
+TILE_VIEWS  ?= build/views
+TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/dcmp_tile_slow.lib
+TOP_BUMPS   := signoff/dcmp_top.bumps.toml
+
+orfs_top = $(call orfs,dcmp_top,$(TOP_WORK)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
+openroad_top = openroad -no_splash -threads $(THREADS) -exit
+
+# Views of the tile for the top: its abstract and one timing view a corner,
+# each corner in a session of its own. They come from the tile flow's placed
+# database unless VIEW_ODB names another.
+VIEW_ODB ?= $(TILE_WORK)/placed.odb
+
+.PHONY: tile-views
+tile-views: $(if $(filter $(TILE_WORK)/placed.odb,$(VIEW_ODB)),tile-place)
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_ODB) VIEW_SDC=constraints/dcmp_tile.func.sdc VIEW_DIR=$(TILE_VIEWS) \
+	    $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/dcmp_tile_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture
+top-synth:
+	flow/stage.sh $(TOP_WORK)/synth.stamp "$(SETTINGS)" \
+	  --in design.json $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
+	  --out $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.odb \
+	  -- $(orfs_top) do-yosys-canonicalize do-yosys do-1_synth
+	@$(call publish,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_WORK)/synth.v)
+
+top-floorplan: top-synth
+	flow/stage.sh $(TOP_WORK)/floorplan.stamp "$(SETTINGS)" \
+	  --in $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	  --out $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	  -- $(orfs_top) do-floorplan
+	@$(call publish,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_WORK)/floorplan.odb)
+
+# Bump sources for sign-off, from the floorplan's M9 straps
+top-bumps: top-floorplan
+	TOP_ODB=$(TOP_WORK)/floorplan.odb BUMPS_TOML=$(TOP_BUMPS) \
+	  $(openroad_top) flow/dcmp_top/bumps.tcl 2>&1 | tee $(TOP_WORK)/bumps.log
+
+# Static drop of the grid alone, with the bumps and an even current
+top-ir: top-floorplan
+	TOP_ODB=$(TOP_WORK)/floorplan.odb IR_REPORT=$(TOP_WORK)/grid_ir.rpt BLOCK_DIR=flow/dcmp_top \
+	  $(openroad_top) flow/dcmp_top/grid_ir.tcl 2>&1 | tee $(TOP_WORK)/grid_ir.log
+
+top-place: top-floorplan
+	flow/stage.sh $(TOP_WORK)/place.stamp "$(SETTINGS)" \
+	  --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(TOP_SCRIPTS) \
+	  --out $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_RESULTS)/3_place.def \
+	  -- $(orfs_top) do-place
+	@$(call publish,$(TOP_RESULTS)/3_place.odb,$(TOP_WORK)/placed.odb)
+	@$(call publish,$(TOP_RESULTS)/3_place.def,$(TOP_WORK)/placed.def)
+
+# Hold buffers that the placed top would need, counted in a scratch session
+top-hold: top-place
+	TOP_ODB=$(TOP_WORK)/placed.odb TOP_SDC=$(TOP_RESULTS)/3_place.sdc TILE_VIEWS=$(TILE_VIEWS) \
+	  HOLD_REPORT=$(TOP_WORK)/hold_estimate.rpt $(openroad_top) flow/dcmp_top/hold_estimate.tcl \
+	  > $(TOP_WORK)/hold_estimate.log 2>&1
+	cat $(TOP_WORK)/hold_estimate.rpt
+
+top-early: top-place
+	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/placed.odb --out $(TOP_WORK)/early \
+	  | tee $(TOP_WORK)/early.log
+	tail -n 1 $(TOP_WORK)/early.log | grep -qx "SIGNOFF PARTIAL"
+
+top-check: top-place
+	python3 scripts/check_floorplan.py --def $(TOP_WORK)/placed.def --netlist $(TOP_WORK)/synth.v \
+	  $(addprefix --lef ,$(LEFS) $(LEF_DIR)/fakeregfile_128x64.lef $(TILE_VIEWS)/dcmp_tile.lef) \
+	  --config flow/dcmp_top/config.mk --config flow/common.mk --top-level \
+	  --pin-edge 'in_*=west' --pin-edge 'out_*=east' --pin-edge '*=north' \
+	  --pin-layers M4,M6,M7 --supply-layer M9 --layers M1-M7 --chains 32 --tile-chains 4
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+TOP_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+           $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/fakeregfile_128x64.lef $(TILE_VIEWS)/dcmp_tile.lef
+
+top-picture: top-place
+	klayout -b -r flow/dcmp_top/picture.py -rd design=$(TOP_WORK)/placed.def \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(TOP_LEFS))) -rd picture=$(TOP_WORK)/placed.png
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, reset in four states, targets
+# ----------------------------------------------------------------------------
+
+# These read what the flows left and start no flow run. The tile is the one
+# that the top's views come from.
+OWN_WORK        := build/own_checks
+TILE_REPORTS    := $(TILE_WORK)/reports/asap7/dcmp_tile/base
+TOP_REPORTS     := $(TOP_WORK)/reports/asap7/dcmp_top/base
+TILE_NETLIST    := $(OWN_WORK)/netlists/dcmp_tile.v
+TOP_NETLIST     := $(OWN_WORK)/netlists/dcmp_top.v
+SCAN_TILE_ODB   ?= $(VIEW_ODB)
+SCAN_TOP_ODB    ?= $(TOP_WORK)/placed.odb
+RESET_NETLISTS  ?= $(TOP_WORK)/synth.v $(TILE_WORK)/synth.v
+TILE_POWER_IDLE ?= build/signoff/dcmp_tile-idle
+TILE_POWER_LOAD ?= build/signoff/dcmp_tile
+TOP_POWER_IDLE  ?= build/signoff/dcmp_top-idle $(TILE_POWER_IDLE):8
+TOP_POWER_LOAD  ?= build/signoff/dcmp_top $(TILE_POWER_LOAD):8
+RING_MODEL      := rtl/macro/fakeregfile_128x64.sv
+
+# Netlist of database $(1) in $(2), without taps and fillers
+own_netlist = test -f $(1) || { echo "$(1) is missing: run its flow first"; exit 1; }; \
+              mkdir -p $(dir $(2)); \
+              NETLIST_ODB=$(1) NETLIST_OUT=$(2) openroad -no_splash -exit tb/scan/write_netlist.tcl > $(2).log 2>&1 \
+                || { tail -n 5 $(2).log; exit 1; }
+
+.PHONY: scan-sim scan-sim-top scan-sim-fails
+scan-sim:
+	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
+	python3 scripts/scan_shift_sim.py --level tile --netlist $(TILE_NETLIST) \
+	  --report $(TILE_REPORTS)/scan_chains.rpt --work $(OWN_WORK)/scan_tile
+
+scan-sim-top:
+	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
+	$(call own_netlist,$(SCAN_TOP_ODB),$(TOP_NETLIST))
+	python3 scripts/scan_shift_sim.py --level top --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+	  --model $(RING_MODEL) --report $(TOP_REPORTS)/scan_chains.rpt --work $(OWN_WORK)/scan_top
+
+# The first scan flop of the netlist loses its scan enable
+scan-sim-fails:
+	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
+	mkdir -p $(OWN_WORK)/scan_fails
+	sed "0,/\.SE(/s/\.SE([^)]*)/.SE(1'b0)/" $(TILE_NETLIST) > $(OWN_WORK)/scan_fails/dcmp_tile.v
+	! cmp -s $(TILE_NETLIST) $(OWN_WORK)/scan_fails/dcmp_tile.v
+	! python3 scripts/scan_shift_sim.py --level tile --netlist $(OWN_WORK)/scan_fails/dcmp_tile.v \
+	    --work $(OWN_WORK)/scan_fails > $(OWN_WORK)/scan_fails/check.log 2>&1
+	grep "^FAIL: chain" $(OWN_WORK)/scan_fails/check.log
+
+.PHONY: reset-sim reset-sim-netlist reset-sim-fails
+reset-sim:
+	python3 scripts/reset_x_sim.py --work $(OWN_WORK)/reset_rtl
+
+reset-sim-netlist:
+	python3 scripts/reset_x_sim.py $(addprefix --netlist ,$(RESET_NETLISTS)) --work $(OWN_WORK)/reset_netlist
+
+# The core reset never leaves the synchronizer
+reset-sim-fails:
+	mkdir -p $(OWN_WORK)/reset_fails
+	sed "s/core_sync_n | test_mode/1'b1/" rtl/dcmp_clk_rst.sv > $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
+	! cmp -s rtl/dcmp_clk_rst.sv $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
+	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_clk_rst.sv=$(OWN_WORK)/reset_fails/dcmp_clk_rst.sv \
+	    --work $(OWN_WORK)/reset_fails > $(OWN_WORK)/reset_fails/check.log 2>&1
+	grep "^UNKNOWN" $(OWN_WORK)/reset_fails/check.log
+
+.PHONY: targets targets-top targets-fails
+targets:
+	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
+	python3 scripts/targets.py --level tile --netlist $(TILE_NETLIST) \
+	  --chain-report $(TILE_REPORTS)/scan_chains.rpt \
+	  $(addprefix --power-idle ,$(TILE_POWER_IDLE)) $(addprefix --power-load ,$(TILE_POWER_LOAD))
+
+# Each tile counts with the power of the tile that its own run measures
+targets-top:
+	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
+	$(call own_netlist,$(SCAN_TOP_ODB),$(TOP_NETLIST))
+	python3 scripts/targets.py --level top --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+	  --chain-report $(TOP_REPORTS)/scan_chains.rpt --tile-chain-report $(TILE_REPORTS)/scan_chains.rpt \
+	  $(addprefix --power-idle ,$(TOP_POWER_IDLE)) $(addprefix --power-load ,$(TOP_POWER_LOAD))
+
+# Every cell turned SLVT, and chain 0 cut by a tenth
+targets-fails:
+	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
+	mkdir -p $(OWN_WORK)/targets_fails
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(TILE_NETLIST) > $(OWN_WORK)/targets_fails/dcmp_tile.v
+	awk '$$1 == "0" { $$2 = int($$2 * 0.9) } { print }' $(TILE_REPORTS)/scan_chains.rpt \
+	  > $(OWN_WORK)/targets_fails/scan_chains.rpt
+	! python3 scripts/targets.py --level tile --netlist $(OWN_WORK)/targets_fails/dcmp_tile.v \
+	    --skip chains --skip power | tee $(OWN_WORK)/targets_fails/slvt.log
+	grep -q "^slvt .*MISS" $(OWN_WORK)/targets_fails/slvt.log
+	! python3 scripts/targets.py --level tile --chain-report $(OWN_WORK)/targets_fails/scan_chains.rpt \
+	    --skip slvt --skip power | tee $(OWN_WORK)/targets_fails/chains.log
+	grep -q "^chains .*MISS" $(OWN_WORK)/targets_fails/chains.log
+	! python3 scripts/targets.py --level tile --skip slvt --skip chains \
+	    --power-idle $(OWN_WORK)/targets_fails/missing --power-load $(OWN_WORK)/targets_fails/missing \
+	    | tee $(OWN_WORK)/targets_fails/power.log
+	grep -q "^power .*cannot be judged" $(OWN_WORK)/targets_fails/power.log
+
+# ----------------------------------------------------------------------------
+# Checks on every landing
+# ----------------------------------------------------------------------------
+
+# A copy of the placed tile with val_credit moved to the west edge must fail
+# the floorplan check.
+.PHONY: check-floorplan-fails test
+check-floorplan-fails: tile-place
+	mkdir -p build/own_checks/floorplan_fails
+	sed '/^ *- val_credit + NET/,/FIXED/s/+ FIXED ( [0-9]* [0-9]* ) N ;/+ FIXED ( 108 51300 ) E ;/' \
+	  $(TILE_WORK)/placed.def > build/own_checks/floorplan_fails/placed.def
+	! cmp -s $(TILE_WORK)/placed.def build/own_checks/floorplan_fails/placed.def
+	! python3 scripts/check_floorplan.py --def build/own_checks/floorplan_fails/placed.def --netlist $(TILE_WORK)/synth.v \
+	  $(addprefix --lef ,$(LEFS)) --config flow/dcmp_tile/config.mk --config flow/common.mk \
+	  --utilization 58 --aspect 1.2 --pin-edge '*=south' --pin-layers M3,M5 --supply-layer M6 \
+	  --layers M1-M6 --chains 4 > build/own_checks/floorplan_fails/check.log 2>&1
+	grep "MISS pin val_credit" build/own_checks/floorplan_fails/check.log
+
+test:
+	scripts/ci_test.sh

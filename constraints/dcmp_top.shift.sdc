@@ -1,0 +1,84 @@
+# ============================================================================
+# dcmp_top.shift.sdc
+# Scan shift constraints of the decompressor top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Four phases a quarter period apart. Column p's tiles shift on scan_clk<p>,
+# and the top's own registers on scan_clk0. A tile's last flop launches at
+# 2.5p ns and the top captures at 10 ns, so these crossings are timed as they
+# stand and need no lockup latch.
+create_clock -name scan_clk0 -period 10000 -waveform {0    5000}  [get_ports scan_clk0]
+create_clock -name scan_clk1 -period 10000 -waveform {2500 7500}  [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 10000 -waveform {5000 10000} [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 10000 -waveform {7500 12500} [get_ports scan_clk3]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk*]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds test_mode high: every clock mux passes its scan clock, and the
+# synchronized resets are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift holds scan_en high, so every scan flop takes SI and every clock gate
+# passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The ring macro has a typical view only, so its delays and its setup and
+# hold checks carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Chain c starts in tile c / 4, whose column shifts on scan_clk<(c / 4) % 4>.
+# The output budget leaves a phase 1 chain 1.5 ns from the top's launch at
+# 0 ns to its strobe at 2.5 ns.
+foreach phase {0 1 2 3} {
+  set outside [at_mean_arrival scan_clk$phase]
+  set chains  {}
+  foreach tile [list $phase [expr {$phase + 4}]] {
+    foreach chain {0 1 2 3} {
+      lappend chains [expr {4 * $tile + $chain}]
+    }
+  }
+  set scan_inputs  [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
+  set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
+  set_input_delay  {*}$outside -max 1000 $scan_inputs
+  set_input_delay  {*}$outside -min 0    $scan_inputs
+  set_output_delay {*}$outside -max 1000 $scan_outputs
+  set_output_delay {*}$outside -min 0    $scan_outputs
+}
+
+# Functional pins still reach the top's flops, which shift on scan_clk0.
+set outside [at_mean_arrival scan_clk0]
+set_input_delay  {*}$outside -max 4000 [get_ports {rst_core_n rst_reg_n in_valid in_first in_last in_data[*] out_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {rst_core_n rst_reg_n in_valid in_first in_last in_data[*] out_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {in_ready out_valid out_first out_last out_data[*] reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {in_ready out_valid out_first out_last out_data[*] reg_ack reg_rdata[*]}]

@@ -1,0 +1,130 @@
+# ============================================================================
+# scan_stitch.tcl
+# Stitch the scan flops into balanced chains by location
+# ============================================================================
+
+set block  [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+# Scan flops at their global placement
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chains} {
+  utl::error FLW 931 "Only $flop_count scan flops for $chains chains."
+}
+
+# Net beyond the buffers that placement put on a port
+proc past_port_buffers {net direction} {
+  while {[llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst  [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      set net [[$inst findITerm Y] getNet]
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+# Strips of equal flop count from west to east, one for each chain. A chain
+# climbs the west half of its strip and comes down the east half, so that
+# both its ends lie near the south edge, and it turns at every band of rows.
+set band       [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set by_x       [lsort -integer -index 1 $flops]
+set first      0
+set chain_list {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set last  [expr {($chain + 1) * $flop_count / $chains}]
+  set strip [lrange $by_x $first [expr {$last - 1}]]
+  set first $last
+  set half  [expr {[llength $strip] / 2}]
+
+  set order {}
+  foreach part [list [lrange $strip 0 [expr {$half - 1}]] [lrange $strip $half end]] direction {up down} {
+    set keyed {}
+    foreach flop $part {
+      lassign $flop inst x y
+      set row_band [expr {$y / $band}]
+      if {$direction eq "down"} {
+        set row_band [expr {-$row_band}]
+      }
+      set along [expr {$row_band % 2 ? -$x : $x}]
+      lappend keyed [list $row_band $along [$inst getName] $inst]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+      lappend order [lindex $entry 3]
+    }
+  }
+  lappend chain_list $order
+}
+
+# Scan enable, behind the port's buffer
+set enable [past_port_buffers [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] in]
+foreach flop $flops {
+  [[lindex $flop 0] findITerm SE] connect $enable
+}
+
+# Stitch
+# SDFH has only QN, so every flop inverts the shifted data: a bit leaves a
+# chain of n flops inverted n times, which the shift patterns allow for.
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report "chain flops first last"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order  [lindex $chain_list $chain]
+  set in_net [past_port_buffers [[$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"] getNet] in]
+  [[lindex $order 0] findITerm SI] connect $in_net
+
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [lindex $order [expr {$index - 1}]]
+    set data     [[$previous findITerm QN] getNet]
+    if {$data eq "NULL"} {
+      set data [odb::dbNet_create $block "scan_chain${chain}_$index"]
+      [$previous findITerm QN] connect $data
+    }
+    [[lindex $order $index] findITerm SI] connect $data
+  }
+
+  # The RTL ties the scan output low: the last flop takes the tie's place.
+  set tail     [lindex $order end]
+  set tail_net [[$tail findITerm QN] getNet]
+  if {$tail_net eq "NULL"} {
+    set tail_net [odb::dbNet_create $block "scan_chain${chain}_out"]
+    [$tail findITerm QN] connect $tail_net
+  }
+  set out_bterm [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  set out_net   [past_port_buffers [$out_bterm getNet] out]
+  set sink      $out_bterm
+  set tie       ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    } elseif {$out_net ne [$out_bterm getNet]} {
+      set sink $iterm
+    }
+  }
+  if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
+    utl::error FLW 932 "[$out_bterm getName] is not tied off in the netlist."
+  }
+  $sink disconnect
+  $sink connect $tail_net
+  if {[llength [$out_net getITerms]] == 1 && ![llength [$out_net getBTerms]]} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $out_net
+  }
+
+  puts $report "$chain [llength $order] [[lindex $order 0] getName] [$tail getName]"
+}
+close $report
+utl::info FLW 933 "Stitched $flop_count scan flops into $chains chains."

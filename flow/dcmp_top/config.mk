@@ -1,0 +1,82 @@
+# ============================================================================
+# config.mk
+# Flow settings of the top with eight tiles
+# ============================================================================
+
+export DESIGN_NAME     = dcmp_top
+export DESIGN_NICKNAME = dcmp_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export BLOCK_DIR = $(PROJECT_ROOT)/flow/dcmp_top
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The tile is a hardened block: its Liberty view stands for its module, so
+# its own file stays out (slang would keep its genvars as parameters of the
+# black box). Packages go first, as design.json may list only the modules
+# that use them.
+DESIGN_JSON          ?= $(PROJECT_ROOT)/design.json
+RTL_LIST              = import glob,json,sys; files = json.load(open(sys.argv[1]))["files"]; \
+                        print(" ".join([name for name in sorted(glob.glob("rtl/*_pkg.sv")) if name not in files] \
+                                       + [name for name in files if name != "rtl/dcmp_tile.sv"]))
+export VERILOG_FILES  = $(addprefix $(PROJECT_ROOT)/,$(shell cd $(PROJECT_ROOT) && python3 -c '$(RTL_LIST)' $(DESIGN_JSON)))
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/dcmp_top.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# ----------------------------------------------------------------------------
+# Hardened tile and ring macros
+# ----------------------------------------------------------------------------
+
+# Both stay black boxes in synthesis, since slang takes every cell of
+# ADDITIONAL_LIBS as one. The tile's slow view times the top at SS.
+TILE_VIEWS             ?= $(PROJECT_ROOT)/build/views
+RING_MACRO              = fakeregfile_128x64
+export ADDITIONAL_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/$(RING_MACRO).lef $(TILE_VIEWS)/dcmp_tile.lef
+export ADDITIONAL_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(RING_MACRO).lib $(TILE_VIEWS)/dcmp_tile_slow.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Channel between tiles at most, port register margin on the west and east
+# edges, and the keep-out around every tile and macro.
+export TOP_CHANNEL     = 10.0
+export TOP_PORT_MARGIN = 14.0
+export TOP_CORE_MARGIN = 1.08
+export TOP_KEEP_OUT    = 1.08
+
+export MACRO_ROWS_HALO_X = $(TOP_KEEP_OUT)
+export MACRO_ROWS_HALO_Y = $(TOP_KEEP_OUT)
+export MACRO_PLACE_HALO  = $(TOP_KEEP_OUT) $(TOP_KEEP_OUT)
+
+export PRE_FLOORPLAN_TCL    = $(BLOCK_DIR)/floorplan.tcl
+export FOOTPRINT_TCL        = $(BLOCK_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(BLOCK_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/regions.tcl
+export PDN_TCL              = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_LIBRARY)/check_grid.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS        = M4 M6
+export NORTH_PIN_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+
+# Global placement leaves a few column registers inside the dispatcher's
+# fence or over a tile, up to 60 um from a free site, beyond the detailed
+# placer's default reach of 500 sites and 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 240}
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
+export POST_RESIZE_TCL       = $(FLOW_LIBRARY)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/place_report.tcl
+export SCAN_CHAINS           = 32
+export TILE_SCAN_CHAINS      = 4

@@ -1,0 +1,172 @@
+# ============================================================================
+# scan_stitch.tcl
+# Top scan segments from each tile chain to its scan_out pin
+# ============================================================================
+
+set block       [ord::get_db_block]
+set chains      $::env(SCAN_CHAINS)
+set tile_chains $::env(TILE_SCAN_CHAINS)
+
+# Scan flops at their global placement
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chains} {
+  utl::error FLW 960 "Only $flop_count scan flops for $chains segments."
+}
+
+# Net beyond the buffers that placement put on a port
+proc past_port_buffers {net direction} {
+  while {[llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst  [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      set net [[$inst findITerm Y] getNet]
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+# Scan enable, behind the port's buffer
+set enable [past_port_buffers [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] in]
+foreach flop $flops {
+  [[lindex $flop 0] findITerm SE] connect $enable
+}
+
+# ----------------------------------------------------------------------------
+# Segments by location
+# ----------------------------------------------------------------------------
+
+# Chain 4t + j runs through tile t's chain j and then through its own top
+# segment. Segment lengths differ by one flop at most. Column p holds the
+# segments of tiles p and p + 4: its share of the flops, taken west to east,
+# is split into a north half for tile p and a south half for tile p + 4,
+# and each half into strips, chain 0 westmost like the tile's scan_out pins.
+proc segment_length {chain chains count} {
+  return [expr {($chain + 1) * $count / $chains - $chain * $count / $chains}]
+}
+
+set band     [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set by_x     [lsort -integer -index 1 $flops]
+set first    0
+set segments [dict create]
+for {set column 0} {$column < 4} {incr column} {
+  set halves {}
+  foreach tile [list $column [expr {$column + 4}]] {
+    set lengths {}
+    for {set j 0} {$j < $tile_chains} {incr j} {
+      lappend lengths [segment_length [expr {$tile * $tile_chains + $j}] $chains $flop_count]
+    }
+    lappend halves $tile $lengths
+  }
+  set column_count [tcl::mathop::+ {*}[lindex $halves 1] {*}[lindex $halves 3]]
+  set column_flops [lsort -integer -decreasing -index 2 [lrange $by_x $first [expr {$first + $column_count - 1}]]]
+  incr first $column_count
+
+  set start 0
+  foreach {tile lengths} $halves {
+    set half_count [tcl::mathop::+ {*}$lengths]
+    set half       [lsort -integer -index 1 [lrange $column_flops $start [expr {$start + $half_count - 1}]]]
+    incr start $half_count
+
+    # Each segment starts at the tile's edge of the spine and turns at every
+    # band of rows.
+    set north [expr {$tile < 4}]
+    set strip_start 0
+    for {set j 0} {$j < $tile_chains} {incr j} {
+      set length [lindex $lengths $j]
+      set keyed  {}
+      foreach flop [lrange $half $strip_start [expr {$strip_start + $length - 1}]] {
+        lassign $flop inst x y
+        set row_band [expr {$north ? -($y / $band) : $y / $band}]
+        set along    [expr {$row_band % 2 ? -$x : $x}]
+        lappend keyed [list $row_band $along [$inst getName] $inst]
+      }
+      set order {}
+      foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend order [lindex $entry 3]
+      }
+      dict set segments [expr {$tile * $tile_chains + $j}] $order
+      incr strip_start $length
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report "chain flops first last"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [dict get $segments $chain]
+  set tile  [expr {$chain / $tile_chains}]
+  set j     [expr {$chain % $tile_chains}]
+
+  # Head: the tile's chain output, which the RTL leaves open
+  set tile_inst [$block findInst u_tile$tile]
+  if {$tile_inst eq "NULL"} {
+    utl::error FLW 961 "No instance u_tile$tile for chain $chain."
+  }
+  set tile_out [$tile_inst findITerm "scan_out\[$j\]"]
+  set head_net [$tile_out getNet]
+  if {$head_net eq "NULL"} {
+    set head_net [odb::dbNet_create $block "scan_tile${tile}_$j"]
+    $tile_out connect $head_net
+  }
+  [[lindex $order 0] findITerm SI] connect $head_net
+
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [lindex $order [expr {$index - 1}]]
+    set data     [[$previous findITerm QN] getNet]
+    if {$data eq "NULL"} {
+      set data [odb::dbNet_create $block "scan_chain${chain}_$index"]
+      [$previous findITerm QN] connect $data
+    }
+    [[lindex $order $index] findITerm SI] connect $data
+  }
+
+  # Tail: the RTL ties scan_out low, and the last flop takes the tie's place.
+  set tail     [lindex $order end]
+  set tail_net [[$tail findITerm QN] getNet]
+  if {$tail_net eq "NULL"} {
+    set tail_net [odb::dbNet_create $block "scan_chain${chain}_out"]
+    [$tail findITerm QN] connect $tail_net
+  }
+  set out_bterm [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  set out_net   [past_port_buffers [$out_bterm getNet] out]
+  set sink      $out_bterm
+  set tie       ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie [$iterm getInst]
+    } elseif {$out_net ne [$out_bterm getNet]} {
+      set sink $iterm
+    }
+  }
+  if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
+    utl::error FLW 962 "[$out_bterm getName] is not tied off in the netlist."
+  }
+  $sink disconnect
+  $sink connect $tail_net
+  if {![llength [$out_net getBTerms]] && [llength [$out_net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $out_net
+  }
+
+  puts $report "$chain [llength $order] [[lindex $order 0] getName] [$tail getName]"
+}
+close $report
+utl::info FLW 963 "Stitched $flop_count scan flops into $chains top segments."

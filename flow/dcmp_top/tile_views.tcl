@@ -1,0 +1,44 @@
+# ============================================================================
+# tile_views.tcl
+# Abstract and one corner's timing view of a hardened block
+# ============================================================================
+
+# One session writes one corner: with several corners loaded, every view
+# gets the slow corner's clock-to-output, which hides hold at the top.
+set corner   $::env(VIEW_CORNER)
+set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set kit_name [dict get {slow SS typical TT fast FF} $corner]
+
+# The platform's files of each flavour: the kit has a second SIMPLE view at
+# FF, which would replace the first.
+foreach vt {RVT LVT} {
+  foreach family {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
+    set stem ${vt}_${kit_name}_nldm
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list %s $stem] $family]
+  }
+}
+read_db $::env(VIEW_ODB)
+
+# The block's constraints without set_driving_cell: write_timing_model would
+# count the driver's delay into every arc of the clock port (about 25 ps).
+set sdc [open $::env(VIEW_SDC)]
+set text [read $sdc]
+close $sdc
+set kept {}
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    lappend kept $line
+  }
+}
+eval [join $kept "\n"]
+
+# Wires as placed, ideal clocks
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set block [[ord::get_db_block] getName]
+write_timing_model -library_name ${block}_$corner -cell_name $block $::env(VIEW_DIR)/${block}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$block.lef
+}
