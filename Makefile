@@ -318,5 +318,13 @@ check-floorplan-fails: tile-place
 	  --layers M1-M6 --chains 4 > build/own_checks/floorplan_fails/check.log 2>&1
 	grep "MISS pin val_credit" build/own_checks/floorplan_fails/check.log
 
+# The top's constraints held to its synthesized netlist, for CI, which does
+# not place the top
+.PHONY: top-early-synth
+top-early-synth: tile-views top-synth
+	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/synth.v --out $(TOP_WORK)/early_synth -j $(THREADS) \
+	  | tee $(TOP_WORK)/early_synth.log
+	tail -n 1 $(TOP_WORK)/early_synth.log | grep -q "^SIGNOFF PARTIAL "
+
 test:
 	scripts/ci_test.sh
