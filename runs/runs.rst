@@ -1,0 +1,185 @@
+.. ============================================================================
+.. runs.rst
+.. Flow runs of the tile and the top
+.. ============================================================================
+
+=====================
+Jishui-DCMP run table
+=====================
+
+1 Runs
+======
+
+Each row below is one run of the flow that decided something. Timing is at
+SS (0.63 V, 100 C) with 25 ps setup uncertainty and 5% derate, before the
+clock tree, so the clocks are ideal and hold is not yet meaningful. Overflow
+and DRC counts stay empty until the level is routed. The commit is the one
+whose RTL and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - R1
+     - tile
+     - trial synthesis and placement, RVT only
+     - -258
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before bdbd129
+   * - R2
+     - tile
+     - trial synthesis and placement, RVT and LVT
+     - -68
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - before bdbd129
+   * - R3
+     - tile
+     - synthesis (``make tile-synth``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,356
+     - bdbd129
+   * - R4
+     - tile
+     - detailed placement (``make tile-place``)
+     - -4.4
+     - -10.8
+     - -4.0
+     - not routed
+     - not routed
+     - 7,244
+     - 0a23c50
+   * - R5
+     - top
+     - floorplan and grid-only IR (``make top-ir``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 92dbb09
+   * - R6
+     - top
+     - detailed placement (``make top-place``), first attempt
+     - failed
+     - failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 92dbb09
+
+2 Records
+=========
+
+2.1 R1 and R2, threshold mix of the tile
+----------------------------------------
+
+The first synthesis of the tile with ``abc -D 833`` on RVT cells alone, placed
+with timing-driven global placement and ``repair_design`` only, missed by 258
+ps. The worst path ran from the stage 3 register through two carry-save
+levels and a 24-bit adder that ABC had mapped as a ripple chain, because the
+delay target leaves out clock-to-output, setup, uncertainty and derate. The
+next paths were the stage 1 bank select into the range compares (-222 ps) and
+stage 4 into ``val_data`` (-200 ps). With LVT cells allowed beside RVT, as the
+flow now sets them (flops and clock buffers stay RVT), the same RTL missed by
+68 ps with only four endpoints negative. The flow keeps RVT and LVT and never
+loads SLVT.
+
+2.2 R3, first cell counts against the plan
+------------------------------------------
+
+The tile synthesized to 48,164 cells on the RTL of commit bdbd129 and to
+49,178 on commit 0a23c50, against a planned 26,000. The top's own logic
+synthesized to 33,797 cells (``make top-synth``) against a planned 15,000. The counts below
+are from the flow's synthesis statistics (``synth_stat.txt`` of ``make
+tile-synth``, commit 0a23c50).
+
+=====================  =============  ==============
+Unit                   Cells          Area (um2)
+=====================  =============  ==============
+``dcmp_byte_feed``     12,139         1,710
+``dcmp_lane`` (each)   3,687 to 3,746 470 to 477
+``dcmp_tables``        4,495          639
+``dcmp_hdr_parse``     1,108          156
+``dcmp_tile_ctrl``     850            105
+``dcmp_tile_out``      430            59
+=====================  =============  ==============
+
+The plan's estimate counted about 2,400 cells a lane and 2,000 for the byte
+feed. As built, each lane has a Booth multiplier with a carry-save tree, and
+the byte feed holds two 128-bit words and a refill path for each of the eight
+lanes. The top's 12,415 flops are fixed by the interface: six 128-bit
+collector entries for each tile (6,144 flops), the two-entry input skid
+(2,052), the column write registers (1,088) and the output register with its
+skid (2,052), and the rotation of 1,024 bits costs about 4,600 cells more.
+The planned sizes in the design specification were corrected to these
+figures. The function was left as it is. All counts stay under the locked
+``cells`` limits (52,000 for the tile and 30,000 for the top) times the size
+bar of 1.5.
+
+2.3 R4, the placed tile
+-----------------------
+
+The tile was placed at 1.2:1 on a die of 123.768 by 103.140 um, with the scan
+netlist filling 57.9% of the core and all 305 pins on the south edge on M3
+and M5. After placement it has 50,582 instances in 7,244 um2 (59.0% of the
+core), 84.9% RVT, 15.1% LVT and no SLVT. Four scan chains of 2,009 and 2,010
+flops were stitched by location. Six endpoints miss setup, all inside a lane
+from the stage 2 range select through the table read into the partial
+product tree:
+
+::
+
+   Startpoint: g_lane[0].u_lane/select2[4]$_DFF_P_
+   Endpoint:   g_lane[0].u_lane/row3[1][20]
+   wns max -4.4
+   tns max -10.8
+
+This is within the target of about -42 ps, so the RTL was left as it is.
+``make tile-early`` gave SIGNOFF PARTIAL with lock, placement, exceptions,
+constrained and sdc passing.
+
+2.4 R5, grid-only IR of the top
+-------------------------------
+
+Before placement the top's grid (M1 to M9 with 33 bumps a rail at 50 um
+pitch, each given as 20 points on the M9 straps under a 20 um pad) was loaded
+with an even current of 174 mW at 0.70 V. The drop was 0.99% on VDD and
+0.92% on VSS, against the top's share of 2.0%, so the grid of design review
+finding DR-7 holds before placement.
+
+::
+
+   VDD    6.96 mV  0.99%
+   VSS    6.46 mV  0.92%
+   GRID IR PASS
+
+2.5 R6, first placement of the top
+----------------------------------
+
+The first ``make top-place`` stopped in detailed placement with DPL-0036,
+because port buffers inserted at the edges could not be placed in the port
+register fences. The fences and the buffering of the ports were changed for
+the next run.
