@@ -34,7 +34,8 @@ gives the result on the design as it stands, with the run that gave it.
      - Each state carries its bank bit, a next-state register holds the new
        initial states, and a bank is overwritten only after its last state
        has left the loop.
-     - Bench run ``boundary`` and the workload figure. Open.
+     - Bench run ``boundary`` and the workload figure. Passed at 64.0
+       values per cycle (commit 0a23c50).
    * - DR-2
      - An all-zero chunk has one range of frequency 4096, which a 12-bit
        field holds as 0, so no range matches. An empty top range gives
@@ -43,7 +44,7 @@ gives the result on the design as it stands, with the run that gave it.
      - ``freq`` is 0 to 4095 and the sixteen add to exactly 4096, ``cum`` is
        13 bits, and the tile flags any other sum.
      - Model cases ``special`` and ``malformed``, bench runs of the same
-       names. Open.
+       names. Passed (commit 0a23c50).
    * - DR-3
      - A tile's root gate closes after its last chunk, and the port register
        that must see the next descriptor is behind it, so the tile never
@@ -52,7 +53,8 @@ gives the result on the design as it stands, with the run that gave it.
      - The port registers for ``rst_n``, ``chk_*`` and ``val_credit``, the
        descriptor queue, the credit counter and the gate enable are on the
        ungated clock. Every gate enable is forced on during reset.
-     - Bench run ``idle_gaps`` and the four-state reset simulation. Open.
+     - Bench run ``idle_gaps`` and the four-state reset simulation
+       (``make reset-sim``). Both passed (commit 54f9eaf).
    * - DR-4
      - Packed lane segments share nine words per sub-stream between two
        readers, so 65 reads are needed in 64 cycles and the rate is capped
@@ -61,7 +63,8 @@ gives the result on the design as it stands, with the run that gave it.
      - The raw plane and each lane segment start on a word boundary, so each
        word is read once. The budget is counted in reads.
      - Model report of words and reads for every case, and the workload
-       figure. Open.
+       figure. Reads equal words in every case, and the workload gives
+       64.0 values per cycle (commit 0a23c50).
    * - DR-5
      - After a core reset alone the sender offers a data beat, which the
        dispatcher takes as a header, and framing is lost for thousands of
@@ -70,7 +73,8 @@ gives the result on the design as it stands, with the run that gave it.
      - ``in_first`` and ``in_last`` frame every chunk, the dispatcher
        searches for ``in_first`` after a reset or an error, and
        ``out_first`` marks a chunk's first output beat.
-     - Bench runs ``reset_core`` and ``malformed``. Open.
+     - Bench runs ``reset_core`` and ``malformed``. Passed (commit
+       0a23c50).
    * - DR-6
      - A header with ``len_0`` = 0 passes, and tile 0 takes the next chunk's
        words as its own from then on.
@@ -78,23 +82,24 @@ gives the result on the design as it stands, with the run that gave it.
      - The dispatcher sends each tile the ring address and length of its
        sub-stream, the tile checks its own fields against them and clamps
        every lane to its segment, and every committed chunk gives 64 beats.
-     - Bench run ``malformed``. Open.
+     - Bench run ``malformed``. Passed (commit 0a23c50).
    * - DR-7
      - With one source point per bump the top drops about 2.3%, against a
        top share of 2.0%.
      - high
      - Each bump is given to sign-off as its pad footprint, and each rail has
        M8 and M9 straps under every one of its bumps.
-     - Grid-only IR run on the top floorplan, then sign-off ``ir`` at both
-       levels in both modes. Open.
+     - Grid-only IR run on the top floorplan (``make top-ir``): 0.99% on
+       VDD and 0.92% on VSS at 174 mW (run R5). Sign-off ``ir`` at both
+       levels in both modes is not run yet. Open.
    * - DR-8
      - A 64 um spine has no band free of macros, and a cut through a macro
        pair lacks tracks for 1,024 bus wires and the control wires.
      - high
-     - The spine is about 80 um high, leaving a band of about 13 um free of
-       macros.
+     - The spine is about 80 um high, leaving a band free of macros. As
+       built it is 77.76 um with a band of 8.4 um.
      - Global route of the top with no overflow, congestion map in the run
-       record. Open.
+       record. Not routed yet. Open.
    * - DR-9
      - Hold buffers for the macros' 50 ps hold add about 6,400 cells and
        take the top about 30% over its estimate.
@@ -102,7 +107,8 @@ gives the result on the design as it stands, with the run that gave it.
      - Each ring pair is clocked from an early tap about 60 ps ahead of its
        writers, and the planned size is corrected from synthesis.
      - Hold buffer count and own instance count of the placed top in the
-       run record. Open.
+       run record. The early tap is built with the clock tree, which is
+       not done yet. Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards
@@ -110,8 +116,9 @@ gives the result on the design as it stands, with the run that gave it.
      - high
      - ``in_first`` marks every header, and after a reset the dispatcher
        drops beats only until one carries ``in_first``.
-     - Bench runs ``reset_core`` (reset between chunks) and every run's
-       first chunk. Open.
+     - Bench runs ``reset_core`` (reset between chunks, header in the
+       first cycle after reset) and every run's first chunk. Passed
+       (commit 0a23c50).
    * - DR-11
      - Chunks of all-zero values have 42-word sub-streams, so with the
        output stalled a ring holds three chunks and part of a fourth, and a
@@ -121,7 +128,7 @@ gives the result on the design as it stands, with the run that gave it.
        credits for each tile and takes a header only while every tile has
        one.
      - Bench runs ``special`` (six all-zero chunks in a row) and ``stalls``.
-       Open.
+       Passed (commit 0a23c50).
    * - DR-12
      - A chunk whose ``in_last`` comes early cannot be withdrawn from tiles
        that already hold its descriptor, and a rule that then drops beats up
@@ -130,7 +137,7 @@ gives the result on the design as it stands, with the run that gave it.
      - Descriptors are sent only when the chunk is committed by ``in_last``
        on its final beat. A discard restores the ring write pointers, and a
        misplaced ``in_first`` starts the next chunk at once.
-     - Bench run ``malformed``. Open.
+     - Bench run ``malformed``. Passed (commit 0a23c50).
    * - DR-13
      - With tile = ``(v >> 3) & 7``, a tensor whose rows are a multiple of 64
        values gives each tile fixed columns. If tile 0's columns code at 6
@@ -139,4 +146,6 @@ gives the result on the design as it stands, with the run that gave it.
      - medium
      - The mapping rotates by one tile per beat, tile = ``((v >> 3) + (v >>
        6)) & 7``, and the collector undoes the rotation.
-     - Model case and bench run ``uneven`` with its own figure. Open.
+     - Model case and bench run ``uneven`` with its own figure. Passed at
+       64.0 values per cycle, where the unrotated mapping would need a
+       66-word sub-stream (commit 0a23c50).

@@ -29,35 +29,35 @@ The top-level ports are listed below by interface. Every port except the
 clocks, resets and ``test_mode`` is synchronous to the clock given in the last
 column.
 
-====================  ====  =====  =====  ============================================
-Port                  Dir   Width  Edge   Clock and function
-====================  ====  =====  =====  ============================================
-``clk_core``          in    1      north  core clock, 1.2 GHz
-``rst_core_n``        in    1      north  core reset, active low, asynchronous
-``clk_reg``           in    1      north  register port clock, 100 MHz
-``rst_reg_n``         in    1      north  register port reset, active low, asynchronous
-``in_valid``          in    1      west   ``clk_core``, a beat is offered
-``in_ready``          out   1      west   ``clk_core``, the beat is taken
-``in_first``          in    1      west   ``clk_core``, header beat of a chunk
-``in_last``           in    1      west   ``clk_core``, final beat of a chunk
-``in_data``           in    1024   west   ``clk_core``, beat contents
-``out_valid``         out   1      east   ``clk_core``, a beat is offered
-``out_ready``         in    1      east   ``clk_core``, the beat is taken
-``out_first``         out   1      east   ``clk_core``, first beat of a chunk
-``out_last``          out   1      east   ``clk_core``, final beat of a chunk
-``out_data``          out   1024   east   ``clk_core``, 64 BF16 values
-``reg_req``           in    1      north  ``clk_reg``, request
-``reg_ack``           out   1      north  ``clk_reg``, acknowledge
-``reg_we``            in    1      north  ``clk_reg``, 1 for a write
-``reg_addr``          in    8      north  ``clk_reg``, register number
-``reg_wdata``         in    32     north  ``clk_reg``, write data
-``reg_rdata``         out   32     north  ``clk_reg``, read data
-``test_mode``         in    1      north  static, 1 in scan shift
-``scan_en``           in    1      north  static in each mode, 1 in scan shift
-``scan_clk0`` to 3    in    1      north  shift clocks, 100 MHz, phases 0, 2.5, 5, 7.5 ns
-``scan_in``           in    32     north  shift data, chain ``c`` on bit ``c``
-``scan_out``          out   32     north  shift data, chain ``c`` on bit ``c``
-====================  ====  =====  =====  ============================================
+==================  ===  =====  =====  ===============================================
+Port                Dir  Width  Edge   Clock and function
+==================  ===  =====  =====  ===============================================
+``clk_core``        in   1      north  core clock, 1.2 GHz
+``rst_core_n``      in   1      north  core reset, active low, asynchronous
+``clk_reg``         in   1      north  register port clock, 100 MHz
+``rst_reg_n``       in   1      north  register port reset, active low, asynchronous
+``in_valid``        in   1      west   ``clk_core``, a beat is offered
+``in_ready``        out  1      west   ``clk_core``, the beat is taken
+``in_first``        in   1      west   ``clk_core``, header beat of a chunk
+``in_last``         in   1      west   ``clk_core``, final beat of a chunk
+``in_data``         in   1024   west   ``clk_core``, beat contents
+``out_valid``       out  1      east   ``clk_core``, a beat is offered
+``out_ready``       in   1      east   ``clk_core``, the beat is taken
+``out_first``       out  1      east   ``clk_core``, first beat of a chunk
+``out_last``        out  1      east   ``clk_core``, final beat of a chunk
+``out_data``        out  1024   east   ``clk_core``, 64 BF16 values
+``reg_req``         in   1      north  ``clk_reg``, request
+``reg_ack``         out  1      north  ``clk_reg``, acknowledge
+``reg_we``          in   1      north  ``clk_reg``, 1 for a write
+``reg_addr``        in   8      north  ``clk_reg``, register number
+``reg_wdata``       in   32     north  ``clk_reg``, write data
+``reg_rdata``       out  32     north  ``clk_reg``, read data
+``test_mode``       in   1      north  static, 1 in scan shift
+``scan_en``         in   1      north  static in each mode, 1 in scan shift
+``scan_clk0`` to 3  in   1      north  shift clocks, 100 MHz, phases 0, 2.5, 5, 7.5 ns
+``scan_in``         in   32     north  shift data, chain ``c`` on bit ``c``
+``scan_out``        out  32     north  shift data, chain ``c`` on bit ``c``
+==================  ===  =====  =====  ===============================================
 
 Chain ``c`` is shifted by ``scan_clk`` of phase ``(c >> 2) & 3``, because it
 starts in tile ``c >> 2``.
@@ -99,12 +99,12 @@ beats, where ``N`` is the largest of the eight sub-stream lengths ``len_t``.
 ``in_last`` is 1 on the final data beat and on no other beat of the chunk.
 The header beat is laid out as follows.
 
-==============================  =======================================
-Bits of ``in_data``             Field
-==============================  =======================================
-``[8t+7 : 8t]``, t = 0 to 7     ``len_t``, words in tile t's sub-stream
-``[1023 : 64]``                 reserved, ignored
-==============================  =======================================
+===========================  =======================================
+Bits of ``in_data``          Field
+===========================  =======================================
+``[8t+7 : 8t]``, t = 0 to 7  ``len_t``, words in tile t's sub-stream
+``[1023 : 64]``              reserved, ignored
+===========================  =======================================
 
 Data beat ``j`` (0 to ``N`` - 1) carries word ``j`` of sub-stream ``t`` on
 ``in_data[128t+127 : 128t]`` while ``j`` < ``len_t``. Other words are padding
@@ -122,14 +122,14 @@ Tile ``t``'s sub-stream is a sequence of 128-bit words. Bit ``i`` of a block
 that spans several words is bit ``i mod 128`` of its word ``i div 128``. The
 sub-stream holds four blocks, each starting on a word boundary.
 
-=========  =============  ================================================
-Words      Block          Contents
-=========  =============  ================================================
-0 to 3     table set      512 bits, laid out in section 3.3
-4 to 9     states         32 initial states of 24 bits, section 3.4
-10 to 41   raw plane      512 bytes, section 3.5
-42 on      lane segments  eight bit streams, section 3.6
-=========  =============  ================================================
+========  =============  =========================================
+Words     Block          Contents
+========  =============  =========================================
+0 to 3    table set      512 bits, laid out in section 3.3
+4 to 9    states         32 initial states of 24 bits, section 3.4
+10 to 41  raw plane      512 bytes, section 3.5
+42 on     lane segments  eight bit streams, section 3.6
+========  =============  =========================================
 
 The sub-stream length is ``42 + seg_len[0] + ... + seg_len[7]`` words. The
 tile compares it with the ``len_t`` of the header.
@@ -140,16 +140,15 @@ tile compares it with the ``len_t`` of the header.
 The table set ``T`` holds the fields below, each with its least significant
 bit at the lower bit index.
 
-=====================  ===========  ============================================
-Bits of ``T``          Field        Meaning
-=====================  ===========  ============================================
-``[12s+11 : 12s]``     ``freq[s]``  frequency of range ``s`` (s = 0 to 15), 0 to 4095
-``[192+8s+7 : 192+8s]`` ``base[s]`` first exponent of range ``s``
-``[320+4s+2 : 320+4s]`` ``nb[s]``   offset bits of range ``s``, 0 to 7
-``[384+8l+7 : 384+8l]`` ``seg_len[l]`` words in lane ``l``'s segment (l = 0 to 7)
-``[511 : 448]`` and
-bit ``320+4s+3``       reserved     written as 0, ignored
-=====================  ===========  ============================================
+===========================  ==============  =================================================
+Bits of ``T``                Field           Meaning
+===========================  ==============  =================================================
+``[12s+11 : 12s]``           ``freq[s]``     frequency of range ``s`` (s = 0 to 15), 0 to 4095
+``[192+8s+7 : 192+8s]``      ``base[s]``     first exponent of range ``s``
+``[320+4s+2 : 320+4s]``      ``nb[s]``       offset bits of range ``s``, 0 to 7
+``[384+8l+7 : 384+8l]``      ``seg_len[l]``  words in lane ``l``'s segment (l = 0 to 7)
+``320+4s+3``, ``[511:448]``  reserved        written as 0, ignored
+===========================  ==============  =================================================
 
 The sixteen frequencies must add up to exactly 4096. ``cum[s]`` is the sum of
 ``freq[0]`` to ``freq[s-1]``, so ``cum[0]`` is 0 and ``cum[16]`` is 4096.
@@ -196,21 +195,21 @@ multiple of 64 values long.
 4.1 Input framing
 -----------------
 
-The dispatcher is in one of three states. In the table below, a beat is
+The dispatcher is in one of two states. In the table below, a beat is
 dropped when it is taken and not stored.
 
-==========  ======================================  ====================================
-State       Beat taken                              Outcome
-==========  ======================================  ====================================
-search      ``in_first`` = 0                        dropped, ``DROPPED`` counts it
-search      ``in_first`` = 1, header legal          header accepted, state data
-search      ``in_first`` = 1, header illegal        ``HDR_ERR``, dropped, stays search
-data        not final, ``in_first`` = ``in_last`` = 0  stored
-data        final, ``in_last`` = 1                  stored, chunk committed, state search
-data        final, ``in_last`` = 0                  chunk discarded, ``FRAME_ERR``, state search
-data        not final, ``in_last`` = 1              chunk discarded, ``FRAME_ERR``, state search
-data        ``in_first`` = 1                        chunk discarded, ``FRAME_ERR``, beat taken as a header in search
-==========  ======================================  ====================================
+======  =========================================  ================================================================
+State   Beat taken                                 Outcome
+======  =========================================  ================================================================
+search  ``in_first`` = 0                           dropped, ``DROPPED`` counts it
+search  ``in_first`` = 1, header legal             header accepted, state data
+search  ``in_first`` = 1, header illegal           ``HDR_ERR``, dropped, stays search
+data    not final, ``in_first`` = ``in_last`` = 0  stored
+data    final, ``in_last`` = 1                     stored, chunk committed, state search
+data    final, ``in_last`` = 0                     chunk discarded, ``FRAME_ERR``, state search
+data    not final, ``in_last`` = 1                 chunk discarded, ``FRAME_ERR``, state search
+data    ``in_first`` = 1                           chunk discarded, ``FRAME_ERR``, beat taken as a header in search
+======  =========================================  ================================================================
 
 A header beat that also carries ``in_last`` is illegal. An illegal header is
 dropped and counted in ``DROPPED``, and it is not a chunk, so ``ERRORS`` does
@@ -229,14 +228,14 @@ decoded.
 A committed chunk always gives 64 beats. The tile sets a status bit, and the
 values of that chunk are undefined, in the cases below.
 
-=====================================================  ============
-Case                                                   Status bit
-=====================================================  ============
-the frequencies do not add up to 4096                  ``TILE_ERR``
-``42 + sum(seg_len)`` differs from the header's ``len_t``   ``TILE_ERR``
-a decode step reads past the end of its lane segment   ``LANE_ERR``
-a state after its sixteenth step is not 2^16           ``STATE_ERR``
-=====================================================  ============
+=========================================================  =============
+Case                                                       Status bit
+=========================================================  =============
+the frequencies do not add up to 4096                      ``TILE_ERR``
+``42 + sum(seg_len)`` differs from the header's ``len_t``  ``TILE_ERR``
+a decode step reads past the end of its lane segment       ``LANE_ERR``
+a state after its sixteenth step is not 2^16               ``STATE_ERR``
+=========================================================  =============
 
 A step reads past the end of its segment when any bit that it takes lies at
 or beyond bit ``128 * seg_len[l]``. The lane then reads zeros, and never reads
@@ -281,9 +280,9 @@ The registers are given below. ``reg_addr`` is the register number. A read of
 an unlisted number returns 0, and a write to it or to a read-only register has
 no effect.
 
-======  ==============  ======  ======  ===========  ======================================
+======  ==============  ======  ======  ===========  ==================================
 Number  Name            Access  Domain  Reset        Contents
-======  ==============  ======  ======  ===========  ======================================
+======  ==============  ======  ======  ===========  ==================================
 0x00    ``ID``          RO      reg     0x4443_0801  ``{"DC", lanes, version}``
 0x01    ``REG_STATUS``  RO      reg     0x0000_0001  bit 0 ``CORE_RESET``
 0x04    ``CTRL``        RW      core    0x0000_0000  bit 0 ``PAUSE``
@@ -293,7 +292,7 @@ Number  Name            Access  Domain  Reset        Contents
 0x09    ``CHUNKS_OUT``  RO      core    0            chunks whose last output beat left
 0x0A    ``DROPPED``     RO      core    0            beats dropped in state search
 0x0B    ``ERRORS``      RO      core    0            chunks discarded or flagged
-======  ==============  ======  ======  ===========  ======================================
+======  ==============  ======  ======  ===========  ==================================
 
 Counters are 32 bits wide and wrap. ``REG_STATUS.CORE_RESET`` is the core
 reset as seen in the register domain, two ``clk_reg`` cycles late.
@@ -309,16 +308,16 @@ started is taken to its end. ``in_ready`` is 0 in state search while
 by a write of 1 to the same bit of ``CLEAR`` or by a core reset. An event in
 the same cycle as the clear leaves the bit set.
 
-===  =============  ======================================================
+===  =============  =====================================================
 Bit  Name           Set by
-===  =============  ======================================================
+===  =============  =====================================================
 0    ``HDR_ERR``    an illegal header (section 4.1)
 1    ``FRAME_ERR``  a misplaced ``in_first`` or ``in_last`` (section 4.1)
 2    ``TILE_ERR``   a tile's table check (section 4.2)
 3    ``LANE_ERR``   a read past a lane segment (section 4.2)
 4    ``STATE_ERR``  a final state check (section 4.2)
 8    ``BUSY``       not sticky: 1 while a chunk is in the block
-===  =============  ======================================================
+===  =============  =====================================================
 
 ``ERRORS`` counts each chunk discarded by section 4.1, and each committed
 chunk that set bit 2, 3 or 4 in any tile, once.
@@ -342,27 +341,27 @@ spine, and each is registered inside the tile next to its pin. The tile's
 ``clk`` is ``clk_core`` in mode ``func`` and its column's scan clock, named
 ``scan_clk`` at the tile, in mode ``shift``.
 
-==================  ====  =====  =================================================
-Port                Dir   Width  Function
-==================  ====  =====  =================================================
-``clk``             in    1      column clock
-``rst_n``           in    1      synchronous reset, active low
-``ring_ren``        out   1      ring read enable
-``ring_raddr``      out   7      ring read address
-``ring_rdata``      in    128    ring read data, one cycle after the request
-``ring_rptr``       out   8      release pointer, the oldest word still in use
-``chk_valid``       in    1      one-cycle pulse, a committed chunk
-``chk_base``        in    7      ring address of the chunk's word 0
-``chk_len``         in    8      the chunk's ``len_t``
-``chk_done``        out   1      one-cycle pulse, a chunk finished and its entry freed
-``val_valid``       out   1      an output beat
-``val_data``        out   128    eight values, lane ``l`` on bits ``[16l+15:16l]``
-``val_credit``      in    1      one-cycle pulse, a collector entry freed
-``sts_error``       out   3      pulses with ``chk_done``: ``TILE_ERR``, ``LANE_ERR``, ``STATE_ERR``
-``scan_en``         in    1      scan shift enable, also the clock gates' test enable
-``scan_in``         in    4      chain inputs
-``scan_out``        out   4      chain outputs
-==================  ====  =====  =================================================
+==============  ===  =====  ===================================================================
+Port            Dir  Width  Function
+==============  ===  =====  ===================================================================
+``clk``         in   1      column clock
+``rst_n``       in   1      synchronous reset, active low
+``ring_ren``    out  1      ring read enable
+``ring_raddr``  out  7      ring read address
+``ring_rdata``  in   128    ring read data, one cycle after the request
+``ring_rptr``   out  8      release pointer, the oldest word still in use
+``chk_valid``   in   1      one-cycle pulse, a committed chunk
+``chk_base``    in   7      ring address of the chunk's word 0
+``chk_len``     in   8      the chunk's ``len_t``
+``chk_done``    out  1      one-cycle pulse, a chunk finished and its entry freed
+``val_valid``   out  1      an output beat
+``val_data``    out  128    eight values, lane ``l`` on bits ``[16l+15:16l]``
+``val_credit``  in   1      one-cycle pulse, a collector entry freed
+``sts_error``   out  3      pulses with ``chk_done``: ``TILE_ERR``, ``LANE_ERR``, ``STATE_ERR``
+``scan_en``     in   1      scan shift enable, also the clock gates' test enable
+``scan_in``     in   4      chain inputs
+``scan_out``    out  4      chain outputs
+==============  ===  =====  ===================================================================
 
 6.2 Tile transfer rules
 -----------------------

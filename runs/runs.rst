@@ -116,16 +116,16 @@ synthesized to 33,797 cells (``make top-synth``) against a planned 15,000. The c
 are from the flow's synthesis statistics (``synth_stat.txt`` of ``make
 tile-synth``, commit 0a23c50).
 
-=====================  =============  ==============
-Unit                   Cells          Area (um2)
-=====================  =============  ==============
-``dcmp_byte_feed``     12,139         1,710
-``dcmp_lane`` (each)   3,687 to 3,746 470 to 477
-``dcmp_tables``        4,495          639
-``dcmp_hdr_parse``     1,108          156
-``dcmp_tile_ctrl``     850            105
-``dcmp_tile_out``      430            59
-=====================  =============  ==============
+=====================  ===============  ==============
+Unit                   Cells            Area (um2)
+=====================  ===============  ==============
+``dcmp_byte_feed``     12,139           1,710
+``dcmp_lane`` (each)   3,687 to 3,746   470 to 477
+``dcmp_tables``        4,495            639
+``dcmp_hdr_parse``     1,108            156
+``dcmp_tile_ctrl``     850              105
+``dcmp_tile_out``      430              59
+=====================  ===============  ==============
 
 The plan's estimate counted about 2,400 cells a lane and 2,000 for the byte
 feed. As built, each lane has a Booth multiplier with a carry-save tree, and
