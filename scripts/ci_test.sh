@@ -7,6 +7,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
+
+# Every make step uses the same thread count, which the stage stamps record
+export THREADS=8
 passed=0
 failed=0
 failures=()
@@ -59,11 +62,11 @@ function_job=$!
 # ----------------------------------------------------------------------------
 # Tile flow through placement, floorplan targets, early sign-off
 # ----------------------------------------------------------------------------
-step tile_flow       make THREADS=8 ci-flow
+step tile_flow       make ci-flow
 step floorplan_check make check-floorplan
 step floorplan_bad   make check-floorplan-fails
-step tile_early      make THREADS=8 tile-early
-step top_early       make THREADS=8 top-early-synth
+step tile_early      make tile-early
+step top_early       make top-early-synth
 
 step function wait "$function_job"
 echo "   function runs:"

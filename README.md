@@ -1,0 +1,67 @@
+# Jishui-DCMP
+
+Jishui-DCMP is a BF16 exponent-plane rANS decompressor for one memory-side NoC
+port of a training accelerator. It takes a 1,024-bit valid/ready stream of
+compressed chunks and returns 64 BF16 values per cycle at 1.2 GHz on ASAP7, in
+chunk order. The block is eight identical hardened decoder tiles (`dcmp_tile`,
+eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
+dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
+a request/acknowledge register port.
+
+![Placed top](runs/pictures/dcmp_top_placed.png)
+
+**State: not signed off.** Both levels are placed; clock trees, routing, GDS
+and the full sign-off run are not done yet. The table below gives every target
+against what has been measured, with the run that measured it.
+
+The figures come from the runs named in the last column, on commit 54f9eaf
+unless the run table in `runs/runs.rst` says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` |
+| Tile setup at SS, 833 ps | no negative slack | -4.4 ps (ideal clocks, placed) | `make tile-place` (R4) |
+| Top setup at SS, 833 ps | no negative slack | TOP_WNS | `make top-place` |
+| Hold at FF, both modes, every shift phase | no negative slack | not measured (no clock tree yet) | none |
+| Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run | `make top-ir` (R5) |
+| Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
+| SLVT share | 28% of cells or less | 0.0% of the placed tile | `make targets` |
+| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops (0.05%); top: TOP_CHAINS | `make scan-sim`, `make targets` |
+| Tile floorplan | 1.2:1 at 58% | 1.200:1 at 57.9% (scan netlist) | `make check-floorplan` |
+| Instances | about 223,000 | 8 x 50,582 placed tile cells plus TOP_CELLS | `make tile-place`, `make top-place` |
+| Coverage | 90% of lines and branches | 100% and 99.7% | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 75% | `signoff run --only mutants` |
+| DRC, LVS, antennas, routing | clean | not run (not routed) | none |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/spec.rst` | Design specification: algorithm, units, budgets, clocks, floorplan, test |
+| `doc/interface.rst` | Ports, registers, chunk format, framing and error rules |
+| `doc/design_review.rst` | Review findings, their fixes and the runs that cover them |
+| `runs/runs.rst` | Table of flow runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs the installed `signoff` command (version 1.6d), which is the
+project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` (platform asap7), Yosys
+with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
+Nothing else is installed by the project.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
+| `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
+| `make top-place` | Top synthesis, floorplan, grid and placement on the tile's views |
+| `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
+| `make check-floorplan`, `make top-check` | Floorplan and scan targets of the placed levels |
+| `make scan-sim`, `make reset-sim`, `make targets` | The project's own checks |
+| `python3 model/gen_cases.py` | Rewrites the bench cases in `tests/cases/` |
+
+`build/` holds every result and is not committed; it may be a link to a cache
+folder. Every stage is redone when the content of its inputs changes.
