@@ -56,7 +56,7 @@ mkdir -p build/ci
 (
   signoff_step build/ci/tile_function signoff/dcmp_tile.toml -j 4 --only lock,design,bench &&
   signoff_step build/ci/top_function signoff/dcmp_top.toml -j 6 --only lock,design,bench,mutants
-) > build/ci/function.log 2>&1 &
+) > build/ci/function_runs.log 2>&1 &
 function_job=$!
 
 # ----------------------------------------------------------------------------
@@ -69,8 +69,7 @@ step tile_early      make tile-early
 step top_early       make top-early-synth
 
 step function wait "$function_job"
-echo "   function runs:"
-grep -E '^(PASS|FAIL|SIGNOFF)|fail ' build/ci/function.log | sed 's/^/   | /'
+grep -E '^(PASS|FAIL|SIGNOFF)|fail ' build/ci/function_runs.log | sed 's/^/   | /'
 
 echo
 echo "failed steps: ${failures[*]:-none}"

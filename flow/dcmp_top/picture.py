@@ -41,7 +41,9 @@ def show(grid, path):
     config.produce_special_routing = grid
     config.produce_via_geometry = grid
     config.produce_lef_pins = False
-    config.produce_obstructions = False
+    # Obstructions give each abstract a bounding box, without which a
+    # mirrored (FS) block is drawn outside the die. They stay hidden.
+    config.produce_obstructions = True
     config.produce_labels = False
     config.produce_pin_names = False
     layout = pya.Layout()
