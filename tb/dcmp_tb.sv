@@ -10,8 +10,9 @@ module dcmp_tb;
   // ==========================================================================
 
   localparam int STIM_MAX   = 2048;
-  localparam int EXPECT_MAX = 2048;
+  localparam int EXPECT_MAX = 8192;
   localparam int CHUNK_MAX  = 64;
+  localparam int OUTPUT_MAX = 256;
   localparam int BEATS      = 64;
   localparam int FAIL_LIMIT = 20;
   localparam int NO_LIMIT   = 32'h7fff_ffff;
@@ -44,6 +45,36 @@ module dcmp_tb;
   localparam int CORE_DOMAIN_CYCLES = 8;
   localparam int RESET_EDGES        = 3;
   localparam int RESET_HOLD         = 9;
+
+  localparam int          SUB_WORDS     = 128;
+  localparam int          SEGMENT_START = 42;
+  localparam int unsigned STATE_LOW     = 32'h0001_0000;
+  localparam int          RANGE_QUIET   = 0;
+  localparam int          RANGE_ONE     = 14;
+  localparam int          RANGE_RARE    = 15;
+
+  localparam int LANE_QUIET       = 0;
+  localparam int LANE_SPARSE      = 1;
+  localparam int LANE_DENSE       = 2;
+  localparam int LANE_HEAVY       = 3;
+  localparam int DAMAGE_NONE      = 0;
+  localparam int DAMAGE_NO_BYTE   = 1;
+  localparam int DAMAGE_ONE_BYTE  = 2;
+  localparam int DAMAGE_TWO_BYTES = 3;
+  localparam int STYLE_DAMAGE     = 0;
+  localparam int STYLE_DENSE      = 1;
+  localparam int STYLE_GAPS       = 2;
+  localparam int STYLE_QUIET      = 3;
+  localparam int STYLE_HEAVY      = 4;
+  localparam int SWEEP_PAIRS      = 12;
+  localparam int SWEEP_STEP       = 4;
+  localparam int LONG_CHUNKS      = 12;
+  localparam int GAP_CHUNKS       = 20;
+  localparam int DAMAGE_CHUNKS    = 192;
+
+  localparam int GAP_PATTERN [14] = '{LANE_DENSE, LANE_QUIET, LANE_DENSE, LANE_QUIET, LANE_QUIET,
+                                      LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET,
+                                      LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET, LANE_QUIET};
 
   localparam real REG_PERIOD_NS  = 10.0;
   localparam real REG_OFFSET_NS  = 3.3;
@@ -160,7 +191,7 @@ module dcmp_tb;
   int            run_start          = 0;
   bit            armed              = 1'b0;
   bit            finished           = 1'b0;
-  int unsigned   random_state [4]   = '{32'h1, 32'h2, 32'h3, 32'h4};
+  int unsigned   random_state [5]   = '{32'h1, 32'h2, 32'h3, 32'h4, 32'h5};
 
   // case data
   logic [1027:0] stim_mem    [STIM_MAX];
@@ -178,11 +209,37 @@ module dcmp_tb;
   int            entry_span       [CHUNK_MAX];
   logic [31:0]   entry_output     [CHUNK_MAX];
   logic [31:0]   entry_bits       [CHUNK_MAX];
-  bit            output_undefined [EXPECT_MAX/BEATS];
+  bit            output_undefined [OUTPUT_MAX];
   int            header_entry_at  [STIM_MAX];
   int            end_entry_at     [STIM_MAX];
   bit            search_after     [STIM_MAX];
   int            good_chunks      [$];
+
+  // generated chunks
+  int            lane_kind    [8][8];
+  int            damage_tile        = -1;
+  int            damage_lane        = -1;
+  int            damage_state       = 0;
+  int            damage_kind        = DAMAGE_NONE;
+  int            output_next        = 0;
+  logic [127:0]  sub_words    [8][SUB_WORDS];
+  int            sub_length   [8];
+  int unsigned   table_freq   [16];
+  int unsigned   table_cum    [16];
+  logic [7:0]    table_base   [16];
+  int            table_nb     [16];
+  int            step_symbol  [64];
+  int            step_offset  [64];
+  int            step_bytes   [64];
+  logic [15:0]   step_renorm  [64];
+
+  // The generator's loops run to these variables instead of constants. The
+  // simulator inlines every function and unrolls loops with constant bounds,
+  // and the unrolled encoder was too large to compile.
+  int            tiles              = 8;
+  int            lanes              = 8;
+  int            steps              = 64;
+  int            ranges             = 16;
 
   // sender
   beat_t         send_queue [$];
@@ -267,8 +324,9 @@ module dcmp_tb;
   // Random numbers
   // ==========================================================================
 
-  // Streams 0 to 3 serve the sender, the receiver, the sequence and the scan
-  // inputs, so that a change in one leaves the others' draws alone.
+  // Streams 0 to 4 serve the sender, the receiver, the sequence, the scan
+  // inputs and the generated chunks, so that a change in one leaves the
+  // others' draws alone.
   function automatic int unsigned draw(int stream);
     int unsigned x;
     x = random_state[stream];
@@ -395,6 +453,7 @@ module dcmp_tb;
                           name, stim_count, expect_count, chunk_count));
     end
     outputs = expect_count / BEATS;
+    output_next = outputs;
     if (case_chunks_in != outputs) begin
       abort_run($sformatf("case %s: CHUNKS_IN %0d differs from %0d expected chunks",
                           name, case_chunks_in, outputs));
@@ -432,6 +491,262 @@ module dcmp_tb;
     $display("CASE %s: %0d stim beats, %0d output chunks, %0d chunk entries, STATUS %08h",
              name, stim_count, outputs, chunk_count, case_status);
   endtask
+
+  // ==========================================================================
+  // Generated chunks
+  // ==========================================================================
+
+  // The bench encodes chunks of its own with the rANS steps run backward, so
+  // that it can choose segment lengths and final states that the case files
+  // leave out. A quiet lane codes every value in range 0, which takes no
+  // segment bit, so its segment is empty.
+  function automatic int unsigned below(int unsigned limit);
+    return draw(4) % limit;
+  endfunction
+
+  function automatic void put_bits(int tile, int word, int position, logic [31:0] value, int count);
+    int index;
+    for (int m = 0; m < count; m++) begin
+      index = position + m;
+      sub_words[tile][word + index / 128][index % 128] = value[m];
+    end
+  endfunction
+
+  function automatic void make_table(int tile);
+    int moved;
+
+    // frequencies
+    table_freq[RANGE_QUIET] = 3000;
+    table_freq[RANGE_ONE]   = 1;
+    table_freq[RANGE_RARE]  = 16;
+    for (int s = 1; s < RANGE_ONE; s++) begin
+      table_freq[s] = 83;
+    end
+    for (int s = 1; s < RANGE_ONE - 1; s++) begin
+      moved = int'(below(81)) - 40;
+      table_freq[s]     += moved;
+      table_freq[s + 1] -= moved;
+    end
+    table_cum[0] = 0;
+    for (int s = 1; s < 16; s++) begin
+      table_cum[s] = table_cum[s - 1] + table_freq[s - 1];
+    end
+
+    // bases and offset widths
+    for (int s = 0; s < ranges; s++) begin
+      table_base[s] = 8'(draw(4));
+      if (s == RANGE_QUIET) begin
+        table_nb[s] = 0;
+      end else if (s < RANGE_ONE) begin
+        table_nb[s] = 6 + int'(below(2));
+      end else if (s == RANGE_ONE) begin
+        table_nb[s] = 7;
+      end else begin
+        table_nb[s] = int'(below(8));
+      end
+      put_bits(tile, 0, 12 * s,      32'(table_freq[s]), 12);
+      put_bits(tile, 0, 192 + 8 * s, 32'(table_base[s]), 8);
+      put_bits(tile, 0, 320 + 4 * s, 32'(table_nb[s]),   3);
+    end
+  endfunction
+
+  function automatic int pick_symbol(int kind);
+    int roll;
+    if (kind == LANE_QUIET || (kind == LANE_SPARSE && below(4) != 0)) begin
+      return RANGE_QUIET;
+    end
+    if (kind == LANE_HEAVY) begin
+      return below(4) == 0 ? RANGE_RARE : RANGE_ONE;
+    end
+    roll = int'(below(64));
+    if (roll == 0) begin
+      return RANGE_ONE;
+    end
+    if (roll == 1) begin
+      return RANGE_RARE;
+    end
+    return 1 + int'(below(13));
+  endfunction
+
+  // Encodes one lane from word start on, writes its states and expected
+  // values, and returns its segment length in words.
+  function automatic int encode_lane(int tile, int lane, int start, int chunk, bit defined);
+    int unsigned state [4];
+    int unsigned freq;
+    bit          damaged;
+    int          s;
+    int          count;
+    int          position;
+    int          byte_index;
+    logic [7:0]  raw;
+    logic [7:0]  exponent;
+
+    // symbols and offsets in decode order
+    damaged = tile == damage_tile && lane == damage_lane && damage_kind != DAMAGE_NONE;
+    for (int j = 0; j < steps; j++) begin
+      s = pick_symbol(lane_kind[tile][lane]);
+      if (damaged && j >= steps - 4 && (j & 3) == damage_state) begin
+        case (damage_kind)
+          DAMAGE_ONE_BYTE:  s = RANGE_RARE;
+          DAMAGE_TWO_BYTES: s = RANGE_ONE;
+          default:          s = 1 + int'(below(13));
+        endcase
+      end
+      step_symbol[j] = s;
+      step_offset[j] = int'(below(1 << table_nb[s]));
+    end
+
+    // Final states. A damaged state ends off 2^16, and the range of its
+    // last step sets how many renormalization bytes that step takes.
+    for (int i = 0; i < 4; i++) begin
+      state[i] = STATE_LOW;
+    end
+    if (damaged) begin
+      state[damage_state] = damage_kind == DAMAGE_TWO_BYTES ? 32'h0010_0000 + below(256)
+                                                             : STATE_LOW + 1 + below(255);
+    end
+
+    // backward pass
+    position = 0;
+    for (int j = steps - 1; j >= 0; j--) begin
+      s     = step_symbol[j];
+      freq  = table_freq[s];
+      count = 0;
+      step_renorm[j] = '0;
+      while (state[j & 3] >= freq << 12) begin
+        step_renorm[j] = {step_renorm[j][7:0], 8'(state[j & 3])};
+        state[j & 3] >>= 8;
+        count++;
+      end
+      step_bytes[j] = count;
+      state[j & 3]  = ((state[j & 3] / freq) << 12) + state[j & 3] % freq + table_cum[s];
+      position += table_nb[s] + 8 * count;
+    end
+    if (start + (position + 127) / 128 > SUB_WORDS) begin
+      abort_run($sformatf("generated sub-stream of tile %0d runs past %0d words", tile, SUB_WORDS));
+      return 0;
+    end
+
+    // initial states
+    for (int i = 0; i < 4; i++) begin
+      put_bits(tile, 4, 24 * (4 * lane + i), state[i], 24);
+    end
+
+    // segment in decode order
+    position = 0;
+    for (int j = 0; j < steps; j++) begin
+      put_bits(tile, start, position, 32'(step_offset[j]) | (32'(step_renorm[j]) << table_nb[step_symbol[j]]),
+               table_nb[step_symbol[j]] + 8 * step_bytes[j]);
+      position += table_nb[step_symbol[j]] + 8 * step_bytes[j];
+    end
+
+    // expected values
+    if (defined) begin
+      for (int j = 0; j < steps; j++) begin
+        byte_index = 8 * j + lane;
+        raw        = sub_words[tile][10 + byte_index / 16][8 * (byte_index % 16) +: 8];
+        exponent   = table_base[step_symbol[j]] + 8'(step_offset[j]);
+        expect_mem[chunk * BEATS + j][16 * (8 * ((tile - j) & 7) + lane) +: 16] =
+          {raw[7], exponent, raw[6:0]};
+      end
+    end
+    return (position + 127) / 128;
+  endfunction
+
+  // Encodes a chunk from lane_kind and the damage settings, queues its
+  // beats and expects its output. A damaged chunk's values are undefined.
+  function automatic void queue_generated();
+    int    chunk;
+    int    start;
+    int    length;
+    int    longest;
+    bit    defined;
+    beat_t beat;
+    chunk   = output_next;
+    defined = damage_kind == DAMAGE_NONE;
+    if (chunk >= OUTPUT_MAX || (defined && chunk >= EXPECT_MAX / BEATS)) begin
+      abort_run($sformatf("no room for generated chunk %0d", chunk));
+      return;
+    end
+    output_next++;
+    output_undefined[chunk] = !defined;
+    if (defined) begin
+      for (int j = 0; j < steps; j++) begin
+        expect_mem[chunk * BEATS + j] = '0;
+      end
+    end
+
+    // sub-streams
+    longest = 0;
+    for (int t = 0; t < tiles; t++) begin
+      for (int w = 0; w < SUB_WORDS; w++) begin
+        sub_words[t][w] = '0;
+      end
+      make_table(t);
+      for (int w = 10; w < SEGMENT_START; w++) begin
+        sub_words[t][w] = {draw(4), draw(4), draw(4), draw(4)};
+      end
+      start = SEGMENT_START;
+      for (int l = 0; l < lanes; l++) begin
+        length = encode_lane(t, l, start, chunk, defined);
+        put_bits(t, 0, 384 + 8 * l, 32'(length), 8);
+        start += length;
+      end
+      sub_length[t] = start;
+      if (start > longest) begin
+        longest = start;
+      end
+    end
+
+    // header with reserved bits set
+    beat.first = 1'b1;
+    beat.last  = 1'b0;
+    for (int w = 0; w < 32; w++) begin
+      beat.data[32 * w +: 32] = draw(4);
+    end
+    for (int t = 0; t < 8; t++) begin
+      beat.data[8 * t +: 8] = 8'(sub_length[t]);
+    end
+    send_queue.push_back(beat);
+
+    // data beats with random padding
+    for (int j = 0; j < longest; j++) begin
+      beat.first = 1'b0;
+      beat.last  = j == longest - 1;
+      for (int t = 0; t < tiles; t++) begin
+        beat.data[128 * t +: 128] = j < sub_length[t] ? sub_words[t][j]
+                                                       : {draw(4), draw(4), draw(4), draw(4)};
+      end
+      send_queue.push_back(beat);
+    end
+    expect_queue.push_back(chunk);
+  endfunction
+
+  // Queues count generated chunks of one style
+  function automatic void queue_chunks(int count, int style);
+    for (int c = 0; c < count; c++) begin
+      damage_kind = DAMAGE_NONE;
+      for (int t = 0; t < tiles; t++) begin
+        for (int l = 0; l < lanes; l++) begin
+          case (style)
+            STYLE_DENSE: lane_kind[t][l] = (c + t + l) % 8 == 0 ? LANE_QUIET : LANE_DENSE;
+            STYLE_GAPS:  lane_kind[t][l] = GAP_PATTERN[(c + 3 * t + l) % $size(GAP_PATTERN)];
+            STYLE_QUIET: lane_kind[t][l] = LANE_QUIET;
+            STYLE_HEAVY: lane_kind[t][l] = LANE_HEAVY;
+            default:     lane_kind[t][l] = LANE_SPARSE;
+          endcase
+        end
+      end
+      if (style == STYLE_DAMAGE) begin
+        damage_kind  = DAMAGE_NO_BYTE + c / 64;
+        damage_tile  = (c / 8) % 8;
+        damage_lane  = c % 8;
+        damage_state = int'(below(4));
+      end
+      queue_generated();
+    end
+    damage_kind = DAMAGE_NONE;
+  endfunction
 
   // ==========================================================================
   // Stream driving and checking
@@ -978,6 +1293,15 @@ module dcmp_tb;
     wait_drained(4000, "malformed");
     wait_core(32);
     check_registers(pending, case_chunks_in, case_chunks_in, case_dropped, case_errors, "malformed");
+
+    // Final state check of every lane. Each chunk ends one state off 2^16
+    // after a last step with no, one or two renormalization bytes, so that
+    // ERRORS counts every chunk once.
+    queue_chunks(DAMAGE_CHUNKS, STYLE_DAMAGE);
+    wait_drained(DAMAGE_CHUNKS * 200, "malformed state check");
+    wait_core(32);
+    check_registers(STATE_ERR, case_chunks_in + DAMAGE_CHUNKS, case_chunks_in + DAMAGE_CHUNKS,
+                    case_dropped, case_errors + DAMAGE_CHUNKS, "malformed state check");
   endtask
 
   // random input gaps and output stalls
@@ -987,7 +1311,7 @@ module dcmp_tb;
     int phase;
     load_case("workload");
     power_up(1'b0);
-    start_watchdog(stim_count * 12 + 20000);
+    start_watchdog(stim_count * 12 + LONG_CHUNKS * 1200 + 20000);
 
     // In func mode no scan clock may pass the clock muxes, so they run here
     // too and must change nothing.
@@ -1007,6 +1331,37 @@ module dcmp_tb;
     wait_drained(4000, "stalls");
     wait_core(40);
     check_registers(case_status, case_chunks_in, case_chunks_in, case_dropped, case_errors, "stalls");
+
+    // Long lane segments at full rate, where most lanes wait for words
+    queue_chunks(LONG_CHUNKS, STYLE_DENSE);
+    wait_drained(LONG_CHUNKS * 400, "stalls long segments");
+
+    // Each long chunk is followed by an empty one whose header comes a few
+    // cycles later every time, so that some are parsed while lanes of the
+    // long chunk wait for words.
+    for (int n = 0; n < 2 * SWEEP_PAIRS; n++) begin
+      queue_chunks(1, n % 2 == 0 ? STYLE_HEAVY : STYLE_QUIET);
+      wait_sent(400, "stalls header sweep");
+      wait_core(n % 2 == 0 ? SWEEP_STEP * n / 2 : 0);
+    end
+    wait_drained(2000, "stalls header sweep");
+
+    // Then with stalls, where each lane meets runs of one to four empty
+    // segments between long ones
+    queue_chunks(GAP_CHUNKS, STYLE_GAPS);
+    while (send_queue.size() > 0 || expect_queue.size() > 0) begin
+      phase = int'(draw(2) % 4);
+      send_idle_percent = idle_choice[phase];
+      out_ready_percent = ready_choice[phase];
+      wait_core(50 + draw(2) % 200);
+    end
+    send_idle_percent = 0;
+    out_ready_percent = 100;
+    wait_drained(4000, "stalls long segments");
+    wait_core(40);
+    check_registers(case_status, case_chunks_in + LONG_CHUNKS + 2 * SWEEP_PAIRS + GAP_CHUNKS,
+                    case_chunks_in + LONG_CHUNKS + 2 * SWEEP_PAIRS + GAP_CHUNKS, case_dropped,
+                    case_errors, "stalls long segments");
   endtask
 
   task automatic run_reset_core();
@@ -1352,6 +1707,7 @@ module dcmp_tb;
     random_state[1] = 32'h7f4a_7c15 ^ (seed << 8);
     random_state[2] = 32'h94d0_49bb ^ (seed << 16);
     random_state[3] = 32'h2545_f491 ^ (seed << 24);
+    random_state[4] = 32'h6a09_e667 ^ (seed * 32'h0001_0001);
     $display("RUN %s seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
