@@ -119,7 +119,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/base
 TOP_CONFIG  := flow/dcmp_top/config.mk flow/common.mk
 TOP_RTL     := $(wildcard rtl/*_pkg.sv) $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 TOP_SDC     := $(wildcard constraints/dcmp_top.*.sdc)
-TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl scan_stitch.tcl) \
+TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl scan_stitch.tcl detail_place.tcl) \
                $(wildcard flow/common/*.tcl)
 TILE_VIEWS  ?= build/views
 TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/dcmp_tile_slow.lib
@@ -201,7 +201,8 @@ TOP_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_22
 
 top-picture: top-place
 	klayout -b -r flow/dcmp_top/picture.py -rd design=$(TOP_WORK)/placed.def \
-	  -rd lefs=$(subst $(space),$(comma),$(strip $(TOP_LEFS))) -rd picture=$(TOP_WORK)/placed.png
+	  -rd lefs=$(subst $(space),$(comma),$(abspath $(TOP_LEFS))) -rd picture=$(TOP_WORK)/placed.png \
+	  > $(TOP_WORK)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, reset in four states, targets

@@ -165,10 +165,9 @@ def check_top(args, design, macros, blocks):
     """Tile rows, macro pairs on the spine edges, keep-outs and routing layers of the top."""
     misses = []
     boxes = {}
-    for name, location in blocks.items():
+    for name, (master, location) in blocks.items():
         if location is None:
             continue
-        master = design["components"][name][0]
         width, height = macros[master][2], macros[master][3]
         if location[2] in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -199,7 +198,7 @@ def check_top(args, design, macros, blocks):
         if not found:
             misses.append(f"macro {name} belongs to no ring")
             continue
-        pairs[int(found[1])].append((found[2], box, blocks[name][2]))
+        pairs[int(found[1])].append((found[2], box, blocks[name][1][2]))
     spans = []
     for ring in range(2 * args.columns):
         pair = sorted(pairs.get(ring, []), key=lambda entry: entry[1][0])
@@ -313,7 +312,8 @@ def check(args):
     blocks = {name: (master, location) for name, (master, location) in design["components"].items()
               if macros.get(master, (0, "CORE"))[1] == "BLOCK"}
     for name, (master, location) in blocks.items():
-        if location is None or location[2] not in args.macro_orient.split(","):
+        wanted = args.tile_orient if master == args.tile else args.macro_orient
+        if location is None or location[2] not in wanted.split(","):
             misses.append(f"macro {name} is unplaced or turned {location and location[2]}")
             continue
         halo = footprint(master, location, args.macro_halo)
@@ -324,6 +324,9 @@ def check(args):
             if box[0] < halo[2] - GRID and halo[0] < box[2] - GRID and box[1] < halo[3] - GRID and halo[1] < box[3] - GRID:
                 misses.append(f"{other} lies within {args.macro_halo} um of macro {name}")
                 break
+
+    if args.top_level:
+        misses += check_top(args, design, macros, blocks)
 
     # Scan: every flop but a synchronizer's first stage, enable and chains
     pins = {term: net for net, terms in design["nets"].items() for term in terms}
@@ -345,7 +348,7 @@ def check(args):
             tile_in = ("u_tile%d" % tile, f"{args.scan_in}[{inner}]")
             if tile_in not in terms_of(design, nets):
                 misses.append(f"{args.scan_in}[{chain}] does not reach {tile_in[0]}/{tile_in[1]}")
-            nets = [pins.get(("u_tile%d" % tile, f"{args.scan_out}[{inner}]"))]
+            nets = through_buffers(design, pins, pins.get(("u_tile%d" % tile, f"{args.scan_out}[{inner}]")), True)
         length, visited, reached = 0, set(), False
         while nets:
             terms = terms_of(design, nets)
