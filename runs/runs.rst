@@ -81,14 +81,24 @@ whose RTL and scripts the run used.
      - 92dbb09
    * - R6
      - top
-     - detailed placement (``make top-place``), first attempt
-     - failed
-     - failed
+     - detailed placement (``make top-place``), first attempts
+     - -82.5 before the last repair
+     - -2,680
      - n/a
      - n/a
      - n/a
      - n/a
      - 92dbb09
+   * - R7
+     - top
+     - detailed placement (``make top-place``)
+     - 0
+     - 0
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+     - 8b7f4ea
 
 2 Records
 =========
@@ -176,10 +186,46 @@ finding DR-7 holds before placement.
    VSS    6.46 mV  0.92%
    GRID IR PASS
 
-2.5 R6, first placement of the top
-----------------------------------
+2.5 R6, first placements of the top
+-----------------------------------
 
 The first ``make top-place`` stopped in detailed placement with DPL-0036,
 because port buffers inserted at the edges could not be placed in the port
-register fences. The fences and the buffering of the ports were changed for
-the next run.
+register fences. With the fences and the detailed placer's reach widened, the
+next run stopped with DPL-0033: the placement optimizer that runs after
+legalization ignores fences and moved a dozen of the dispatcher's cells out of
+theirs.
+
+::
+
+   [WARNING DPL-0008] Region placement check failed (13).
+    u_dispatch/write_select$_SDFF_PN0_
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Legalizing the fences also moved cells up to 60 um and cost the dispatcher's
+loop about 80 ps, leaving setup at -82.5 ps (TNS -2,680 ps, 160 endpoints).
+The optimizer after legalization was turned off for the top, and a
+detailed-placement hook repairs slew and setup once more on the legal
+placement and legalizes the new cells.
+
+2.6 R7, the placed top
+----------------------
+
+With that hook the top placed with no negative setup slack at SS with ideal
+clocks, 80.7% RVT, 19.3% LVT and no SLVT. The eight tiles sit in two rows of
+four on a die of 544.752 by 282.960 um, the south row mirrored (FS), with a
+spine of 77.76 um and the macro pairs on its north and south edges at
+different x. The top's scan segments hold 387 and 388 flops. ``make
+top-early`` ran on this database. Open at this stage are 66 pins over the
+max-slew limit, 65 of them in the dispatcher, which the clock tree
+step's repair must clear, and the collector's cells, which the placer drew to
+the east end beside the rotation and the output register rather than to each
+column.
+
+::
+
+   wns max 0.0
+   tns max 0.0
+   R     32449  80.7%
+   L      7747  19.3%
+   SL        0   0.0%

@@ -10,26 +10,28 @@ a request/acknowledge register port.
 
 ![Placed top](runs/pictures/dcmp_top_placed.png)
 
-**State: not signed off.** Both levels are placed; clock trees, routing, GDS
-and the full sign-off run are not done yet. The table below gives every target
+**State: not signed off.** Both levels are placed at 833 ps; clock trees,
+routing, GDS, hand-off views and the full sign-off run are not done yet, and
+the instance count is about twice the requirements' estimate. The table below gives every target
 against what has been measured, with the run that measured it.
 
-The figures come from the runs named in the last column, on commit 54f9eaf
-unless the run table in `runs/runs.rst` says otherwise.
+The figures come from the runs named in the last column, on the RTL of
+commit e36183c and the flow of commit 8b7f4ea, as the run table in
+`runs/runs.rst` details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` |
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` |
 | Tile setup at SS, 833 ps | no negative slack | -4.4 ps (ideal clocks, placed) | `make tile-place` (R4) |
-| Top setup at SS, 833 ps | no negative slack | TOP_WNS | `make top-place` |
+| Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit | `make top-place` (R7) |
 | Hold at FF, both modes, every shift phase | no negative slack | not measured (no clock tree yet) | none |
 | Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run | `make top-ir` (R5) |
 | Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
 | SLVT share | 28% of cells or less | 0.0% of the placed tile | `make targets` |
-| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops (0.05%); top: TOP_CHAINS | `make scan-sim`, `make targets` |
+| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops (0.05%); top: 32 segments of 387 and 388 flops, so chains of 2,396 to 2,398; the top's shift simulation is not run yet | `make scan-sim`, `make targets` |
 | Tile floorplan | 1.2:1 at 58% | 1.200:1 at 57.9% (scan netlist) | `make check-floorplan` |
-| Instances | about 223,000 | 8 x 50,582 placed tile cells plus TOP_CELLS | `make tile-place`, `make top-place` |
+| Instances | about 223,000 | about 430,000 at synthesis (8 x 49,178 tile cells plus 33,797 of the top's own) | `make tile-place`, `make top-place` |
 | Coverage | 90% of lines and branches | 100% and 99.7% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 75% | `signoff run --only mutants` |
 | DRC, LVS, antennas, routing | clean | not run (not routed) | none |
