@@ -216,7 +216,8 @@ clocks, 80.7% RVT, 19.3% LVT and no SLVT. The eight tiles sit in two rows of
 four on a die of 544.752 by 282.960 um, the south row mirrored (FS), with a
 spine of 77.76 um and the macro pairs on its north and south edges at
 different x. The top's scan segments hold 387 and 388 flops. ``make
-top-early`` ran on this database. Open at this stage are 66 pins over the
+top-early`` on this database gave SIGNOFF PARTIAL with lock, placement,
+exceptions, constrained and sdc passing over 56,969 timed endpoints. Open at this stage are 66 pins over the
 max-slew limit, 65 of them in the dispatcher, which the clock tree
 step's repair must clear, and the collector's cells, which the placer drew to
 the east end beside the rotation and the output register rather than to each

@@ -25,6 +25,7 @@ commit e36183c and the flow of commit 8b7f4ea, as the run table in
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` |
 | Tile setup at SS, 833 ps | no negative slack | -4.4 ps (ideal clocks, placed) | `make tile-place` (R4) |
 | Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit | `make top-place` (R7) |
+| Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` |
 | Hold at FF, both modes, every shift phase | no negative slack | not measured (no clock tree yet) | none |
 | Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run | `make top-ir` (R5) |
 | Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
