@@ -184,7 +184,7 @@ top-hold: top-place
 top-early: top-place
 	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/placed.odb --out $(TOP_WORK)/early \
 	  | tee $(TOP_WORK)/early.log
-	tail -n 1 $(TOP_WORK)/early.log | grep -qx "SIGNOFF PARTIAL"
+	tail -n 1 $(TOP_WORK)/early.log | grep -q "^SIGNOFF PARTIAL "
 
 top-check: top-place
 	python3 scripts/check_floorplan.py --def $(TOP_WORK)/placed.def --netlist $(TOP_WORK)/synth.v \

@@ -6,9 +6,9 @@
 # Hold is repaired after the clock tree. This session only counts what a
 # repair on the placed database inserts, with ideal clocks, and writes
 # nothing back.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # The platform's files of each flavour: the kit has a second SIMPLE view at
 # FF, which would replace the first.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT} {
   foreach family {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
     set stem ${vt}_FF_nldm

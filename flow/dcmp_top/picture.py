@@ -69,7 +69,9 @@ def show(grid, path):
             fill, frame = SHOWN[name]
             current.visible = True
             current.transparent = False
-            current.dither_pattern = 0 if fill is not None else 1
+            # Over the grid the cells and blocks are drawn hollow, so the
+            # straps across the tiles stay in sight.
+            current.dither_pattern = 0 if fill is not None and not grid else 1
             if fill is not None:
                 current.fill_color = fill
             current.frame_color = frame
