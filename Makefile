@@ -88,6 +88,40 @@ endef
 $(eval $(call block_stages,tile,dcmp_tile,$(BUILD)/dcmp_tile))
 
 # ----------------------------------------------------------------------------
+# Tile from the clock tree to GDS
+# ----------------------------------------------------------------------------
+
+# The late stages read flow/dcmp_tile/late.mk, which adds the corners, the
+# tree and the routing settings to the tile's own.
+TILE_LATE_CONFIG := flow/dcmp_tile/late.mk flow/late.mk $(tile_CONFIG)
+TILE_LATE_HOOKS  := flow/common/clock_wires.tcl flow/common/post_cts.tcl $(tile_HOOKS) $(tile_SDC)
+orfs_tile_late    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                      DESIGN_CONFIG=$(CURDIR)/flow/dcmp_tile/late.mk WORK_HOME=$(CURDIR)/$(BUILD)/dcmp_tile \
+                      NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)'
+
+.PHONY: tile-cts tile-route tile-final
+tile-cts: tile-place
+	flow/stage.sh $(BUILD)/dcmp_tile/cts.stamp "$(SETTINGS)" \
+	  --in $(tile_RESULTS)/3_place.odb $(tile_RESULTS)/3_place.sdc $(TILE_LATE_CONFIG) $(TILE_LATE_HOOKS) \
+	  --out $(tile_RESULTS)/4_cts.odb $(tile_RESULTS)/4_cts.sdc \
+	  -- $(orfs_tile_late) do-cts
+
+tile-route: tile-cts
+	flow/stage.sh $(BUILD)/dcmp_tile/route.stamp "$(SETTINGS)" \
+	  --in $(tile_RESULTS)/4_cts.odb $(tile_RESULTS)/4_cts.sdc $(TILE_LATE_CONFIG) $(TILE_LATE_HOOKS) \
+	  --out $(tile_RESULTS)/5_route.odb $(tile_RESULTS)/5_route.sdc \
+	  -- $(orfs_tile_late) do-route
+
+tile-final: tile-route
+	flow/stage.sh $(BUILD)/dcmp_tile/final.stamp "$(SETTINGS)" \
+	  --in $(tile_RESULTS)/5_route.odb $(tile_RESULTS)/5_route.sdc $(TILE_LATE_CONFIG) $(TILE_LATE_HOOKS) \
+	  --out $(tile_RESULTS)/6_final.odb $(tile_RESULTS)/6_final.gds $(tile_RESULTS)/6_final.v \
+	  -- $(orfs_tile_late) do-finish do-gds
+	@$(call publish,$(tile_RESULTS)/6_final.odb,$(BUILD)/dcmp_tile/final.odb)
+	@$(call publish,$(tile_RESULTS)/6_final.gds,$(BUILD)/dcmp_tile/final.gds)
+	@$(call publish,$(tile_RESULTS)/6_final.v,$(BUILD)/dcmp_tile/final.v)
+
+# ----------------------------------------------------------------------------
 # Checks of the placed tile
 # ----------------------------------------------------------------------------
 
@@ -120,7 +154,7 @@ TOP_CONFIG  := flow/dcmp_top/config.mk flow/common.mk
 TOP_RTL     := $(wildcard rtl/*_pkg.sv) $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 TOP_SDC     := $(wildcard constraints/dcmp_top.*.sdc)
 TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl scan_stitch.tcl detail_place.tcl) \
-               $(wildcard flow/common/*.tcl)
+               $(addprefix flow/common/,check_grid.tcl place_repair.tcl place_report.tcl scan_swap.tcl scan_stitch.tcl outline.tcl)
 TILE_VIEWS  ?= build/views
 TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/dcmp_tile_slow.lib
 TOP_BUMPS   := signoff/dcmp_top.bumps.toml
@@ -128,18 +162,24 @@ TOP_BUMPS   := signoff/dcmp_top.bumps.toml
 orfs_top = $(call orfs,dcmp_top,$(TOP_WORK)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 openroad_top = openroad -no_splash -threads $(THREADS) -exit
 
-# Views of the tile for the top: its abstract and one timing view a corner,
-# each corner in a session of its own. They come from the tile flow's placed
-# database unless VIEW_ODB names another.
-VIEW_ODB ?= $(TILE_WORK)/placed.odb
+# Views of the tile for the top: its abstract, its GDS and one timing view a
+# corner, each corner in a session of its own. They come from the tile's
+# routed database unless VIEW_ODB names another (a placed one gives views
+# with ideal clocks and no GDS).
+VIEW_ODB        ?= $(TILE_WORK)/final.odb
+VIEW_ROUTED     := $(if $(filter $(TILE_WORK)/final.odb,$(VIEW_ODB)),1,0)
+VIEW_PARASITICS ?= $(if $(filter 1,$(VIEW_ROUTED)),extract,estimate)
+VIEW_CLOCKS     ?= $(if $(filter 1,$(VIEW_ROUTED)),propagated,ideal)
 
 .PHONY: tile-views
-tile-views: $(if $(filter $(TILE_WORK)/placed.odb,$(VIEW_ODB)),tile-place)
+tile-views: $(if $(filter 1,$(VIEW_ROUTED)),tile-final)
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_ODB) VIEW_SDC=constraints/dcmp_tile.func.sdc VIEW_DIR=$(TILE_VIEWS) \
-	    $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/dcmp_tile_$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_ODB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_CLOCKS=$(VIEW_CLOCKS) \
+	    VIEW_SDC=constraints/dcmp_tile.func.sdc \
+	    VIEW_DIR=$(TILE_VIEWS) $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/dcmp_tile_$$corner.log 2>&1 || exit 1; \
 	done
+	$(if $(filter 1,$(VIEW_ROUTED)),@$(call publish,$(TILE_WORK)/final.gds,$(TILE_VIEWS)/dcmp_tile.gds))
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture
 top-synth:
@@ -181,6 +221,41 @@ top-hold: top-place
 	  > $(TOP_WORK)/hold_estimate.log 2>&1
 	cat $(TOP_WORK)/hold_estimate.rpt
 
+# ----------------------------------------------------------------------------
+# Top from the clock tree to GDS
+# ----------------------------------------------------------------------------
+
+TOP_LATE_CONFIG := flow/dcmp_top/late.mk flow/late.mk $(TOP_CONFIG)
+TOP_LATE_HOOKS  := flow/dcmp_top/pre_cts.tcl flow/dcmp_top/post_cts.tcl flow/dcmp_top/final_rc.tcl \
+                   flow/common/clock_wires.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+TOP_LATE_VIEWS  := $(TOP_VIEWS) $(TILE_VIEWS)/dcmp_tile_fast.lib
+orfs_top_late    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                     DESIGN_CONFIG=$(CURDIR)/flow/dcmp_top/late.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+                     NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' TILE_VIEWS=$(abspath $(TILE_VIEWS))
+
+.PHONY: top-cts top-route top-final
+top-cts: top-place
+	flow/stage.sh $(TOP_WORK)/cts.stamp "$(SETTINGS)" \
+	  --in $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
+	  --out $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	  -- $(orfs_top_late) do-cts
+
+top-route: top-cts
+	flow/stage.sh $(TOP_WORK)/route.stamp "$(SETTINGS)" \
+	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
+	  --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	  -- $(orfs_top_late) do-route
+
+top-final: top-route
+	flow/stage.sh $(TOP_WORK)/final.stamp "$(SETTINGS)" \
+	  --in $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
+	       $(TILE_VIEWS)/dcmp_tile.gds \
+	  --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+	  -- $(orfs_top_late) do-finish do-gds
+	@$(call publish,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/final.odb)
+	@$(call publish,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/final.gds)
+	@$(call publish,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
+
 top-early: top-place
 	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/placed.odb --out $(TOP_WORK)/early \
 	  | tee $(TOP_WORK)/early.log
@@ -216,11 +291,11 @@ TOP_REPORTS     := $(TOP_WORK)/reports/asap7/dcmp_top/base
 TILE_NETLIST    := $(OWN_WORK)/netlists/dcmp_tile.v
 TOP_NETLIST     := $(OWN_WORK)/netlists/dcmp_top.v
 SCAN_TILE_ODB   ?= $(VIEW_ODB)
-SCAN_TOP_ODB    ?= $(TOP_WORK)/placed.odb
-RESET_NETLISTS  ?= $(TOP_WORK)/synth.v $(TILE_WORK)/synth.v
-TILE_POWER_IDLE ?= build/signoff/dcmp_tile-idle
+SCAN_TOP_ODB    ?= $(TOP_WORK)/final.odb
+RESET_NETLISTS  ?= $(TOP_WORK)/final.v $(TILE_WORK)/final.v
+TILE_POWER_IDLE ?= build/signoff/dcmp_tile_idle
 TILE_POWER_LOAD ?= build/signoff/dcmp_tile
-TOP_POWER_IDLE  ?= build/signoff/dcmp_top-idle $(TILE_POWER_IDLE):8
+TOP_POWER_IDLE  ?= build/signoff/dcmp_top_idle $(TILE_POWER_IDLE):8
 TOP_POWER_LOAD  ?= build/signoff/dcmp_top $(TILE_POWER_LOAD):8
 RING_MODEL      := rtl/macro/fakeregfile_128x64.sv
 
@@ -326,6 +401,56 @@ top-early-synth: tile-views top-synth
 	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/synth.v --out $(TOP_WORK)/early_synth -j $(THREADS) \
 	  | tee $(TOP_WORK)/early_synth.log
 	tail -n 1 $(TOP_WORK)/early_synth.log | grep -q "^SIGNOFF PARTIAL "
+
+# ----------------------------------------------------------------------------
+# Clock tree reports of the routed levels
+# ----------------------------------------------------------------------------
+
+# Insertion delay at both corners, skew at the port registers, the root
+# cells' distance to their clock pins and the hold buffer count, from each
+# routed database with extracted wires.
+clock_report = PROJECT_ROOT=$(CURDIR) FLOW_LIBRARY=$(CURDIR)/flow/common CLOCK_ODB=$(1) CLOCK_SDC=$(2) \
+               CLOCK_REPORT=$(3) CLOCK_PARASITICS=extract CLOCK_ROOT_CELLS='$(4)' \
+               CLOCK_SLOW_MACROS='$(5)' CLOCK_FAST_MACROS='$(6)' \
+               $(openroad_top) flow/common/clock_report.tcl > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }; \
+               cat $(3)
+
+.PHONY: tile-clock-report top-clock-report
+tile-clock-report: tile-final
+	$(call clock_report,$(TILE_WORK)/final.odb,constraints/dcmp_tile.func.sdc,$(TILE_WORK)/clock_tree.rpt,u_root_gate/*)
+
+top-clock-report: top-final
+	$(call clock_report,$(TOP_WORK)/final.odb,constraints/dcmp_top.func.sdc,$(TOP_WORK)/clock_tree.rpt,u_clk_rst/*mux/u_mux,\
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/dcmp_tile_slow.lib,\
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/dcmp_tile_fast.lib)
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Each configuration writes its own folder, since a run empties it first.
+# OPEN and PARTIAL end a step without error, FAIL stops it: run with -k to
+# see every level.
+SIGNOFF_OUT := build/signoff
+signoff_run  = mkdir -p $(SIGNOFF_OUT); \
+               signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(2) | tee $(SIGNOFF_OUT)/$(1).txt; \
+               tail -n 1 $(SIGNOFF_OUT)/$(1).txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff-tile: tile-final
+	$(call signoff_run,dcmp_tile)
+	$(call signoff_run,dcmp_tile_shift,--only power$(comma)ir)
+	$(call signoff_run,dcmp_tile_idle,--only power)
+
+signoff-top: top-final
+	$(call signoff_run,dcmp_top)
+	$(call signoff_run,dcmp_top_shift,--only power$(comma)ir)
+	$(call signoff_run,dcmp_top_idle,--only power)
+
+own-checks: tile-views top-final
+	$(MAKE) --no-print-directory tile-clock-report top-clock-report scan-sim scan-sim-top reset-sim reset-sim-netlist flat-timing targets targets-top
+
+signoff: signoff-tile signoff-top own-checks
 
 test:
 	scripts/ci_test.sh

@@ -55,18 +55,19 @@ step model python3 model/test_model.py
 mkdir -p build/ci
 (
   signoff_step build/ci/tile_function signoff/dcmp_tile.toml -j 4 --only lock,design,bench &&
-  signoff_step build/ci/top_function signoff/dcmp_top.toml -j 6 --only lock,design,bench,mutants
+  signoff_step build/ci/top_function signoff/dcmp_top.toml -j 6 --only lock,design,bench,mutants,coverage
 ) > build/ci/function_runs.log 2>&1 &
 function_job=$!
 
 # ----------------------------------------------------------------------------
-# Tile flow through placement, floorplan targets, early sign-off
+# Tile flow through placement, floorplan targets, early sign-off. The top
+# is synthesized against views of the placed tile, since CI routes nothing.
 # ----------------------------------------------------------------------------
 step tile_flow       make ci-flow
 step floorplan_check make check-floorplan
 step floorplan_bad   make check-floorplan-fails
 step tile_early      make tile-early
-step top_early       make top-early-synth
+step top_early       make top-early-synth VIEW_ODB=build/flow/dcmp_tile/placed.odb
 
 step function wait "$function_job"
 grep -E '^(PASS|FAIL|SIGNOFF)|fail ' build/ci/function_runs.log | sed 's/^/   | /'

@@ -21,6 +21,10 @@ read_db $::env(VIEW_ODB)
 
 # The block's constraints without set_driving_cell: write_timing_model would
 # count the driver's delay into every arc of the clock port (about 25 ps).
+# With the tree built, the port budgets count from its mean arrival.
+set extract    [expr {$::env(VIEW_PARASITICS) eq "extract"}]
+set propagated [expr {$::env(VIEW_CLOCKS) eq "propagated"}]
+set ::clock_tree_built $propagated
 set sdc [open $::env(VIEW_SDC)]
 set text [read $sdc]
 close $sdc
@@ -30,11 +34,26 @@ foreach line [split $text "\n"] {
     lappend kept $line
   }
 }
-eval [join $kept "\n"]
 
-# Wires as placed, ideal clocks
+# Parasitics
+#
+# A routed block is extracted and its tree propagated, so that every arc
+# carries the clock's insertion delay. A placed one gets estimates.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$extract} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef $::env(VIEW_DIR)/[[ord::get_db_block] getName]_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
+eval [join $kept "\n"]
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set block [[ord::get_db_block] getName]

@@ -1,0 +1,35 @@
+# ============================================================================
+# late.mk
+# Flow settings of the top from the clock tree on
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ----------------------------------------------------------------------------
+# Macro views by corner
+# ----------------------------------------------------------------------------
+
+# The ring macro has one typical view, which stands at both corners under
+# the derates of the constraints.
+RING_LIB         = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(RING_MACRO).lib
+SLOW_MACRO_LIBS  = $(RING_LIB) $(TILE_VIEWS)/dcmp_tile_slow.lib
+FAST_MACRO_LIBS  = $(RING_LIB) $(TILE_VIEWS)/dcmp_tile_fast.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/dcmp_tile.gds
+
+include $(PROJECT_ROOT)/flow/late.mk
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The ring write clocks leave the tree builder and join the top's tree at an
+# early tap once it is built.
+export RING_CLOCK_LEAD = 60
+export PRE_CTS_TCL     = $(BLOCK_DIR)/pre_cts.tcl
+export POST_CTS_TCL    = $(BLOCK_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_rc.tcl
