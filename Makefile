@@ -156,14 +156,15 @@ TOP_SDC     := $(wildcard constraints/dcmp_top.*.sdc)
 TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl scan_stitch.tcl detail_place.tcl) \
                $(addprefix flow/common/,check_grid.tcl place_repair.tcl place_report.tcl scan_swap.tcl scan_stitch.tcl outline.tcl)
 TILE_VIEWS  ?= build/views
-TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/dcmp_tile_slow.lib
+TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/ideal/dcmp_tile_slow.lib
 TOP_BUMPS   := signoff/dcmp_top.bumps.toml
 
 orfs_top = $(call orfs,dcmp_top,$(TOP_WORK)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 openroad_top = openroad -no_splash -threads $(THREADS) -exit
 
 # Views of the tile for the top: its abstract, its GDS and one timing view a
-# corner, each corner in a session of its own. They come from the tile's
+# corner, each corner in a session of its own, and a slow view with ideal
+# clocks for the top's stages ahead of its tree. They come from the tile's
 # routed database unless VIEW_ODB names another (a placed one gives views
 # with ideal clocks and no GDS).
 VIEW_ODB        ?= $(TILE_WORK)/final.odb
@@ -179,6 +180,10 @@ tile-views: $(if $(filter 1,$(VIEW_ROUTED)),tile-final)
 	    VIEW_SDC=constraints/dcmp_tile.func.sdc \
 	    VIEW_DIR=$(TILE_VIEWS) $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/dcmp_tile_$$corner.log 2>&1 || exit 1; \
 	done
+	mkdir -p $(TILE_VIEWS)/ideal
+	VIEW_CORNER=slow VIEW_ODB=$(VIEW_ODB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_CLOCKS=ideal \
+	  VIEW_SDC=constraints/dcmp_tile.func.sdc VIEW_LEF=0 \
+	  VIEW_DIR=$(TILE_VIEWS)/ideal $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/ideal/dcmp_tile_slow.log 2>&1
 	$(if $(filter 1,$(VIEW_ROUTED)),@$(call publish,$(TILE_WORK)/final.gds,$(TILE_VIEWS)/dcmp_tile.gds))
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture

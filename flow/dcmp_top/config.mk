@@ -31,11 +31,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 # ----------------------------------------------------------------------------
 
 # Both stay black boxes in synthesis, since slang takes every cell of
-# ADDITIONAL_LIBS as one. The tile's slow view times the top at SS.
+# ADDITIONAL_LIBS as one. Up to placement the tile is timed by its slow view
+# with ideal clocks, which stands for a tree balanced to the tile's own
+# insertion delay. With its real insertion delay and the top's clocks still
+# ideal, every tile output would look 400 ps late.
 TILE_VIEWS             ?= $(PROJECT_ROOT)/build/views
 RING_MACRO              = fakeregfile_128x64
 export ADDITIONAL_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/$(RING_MACRO).lef $(TILE_VIEWS)/dcmp_tile.lef
-export ADDITIONAL_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(RING_MACRO).lib $(TILE_VIEWS)/dcmp_tile_slow.lib
+export ADDITIONAL_LIBS  = $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(RING_MACRO).lib $(TILE_VIEWS)/ideal/dcmp_tile_slow.lib
 export GDS_ALLOW_EMPTY  = fake.*
 
 # ----------------------------------------------------------------------------

@@ -58,6 +58,6 @@ set_clock_latency -source 0 [all_clocks]
 
 set block [[ord::get_db_block] getName]
 write_timing_model -library_name ${block}_$corner -cell_name $block $::env(VIEW_DIR)/${block}_$corner.lib
-if {$corner eq "slow"} {
+if {$corner eq "slow" && !([info exists ::env(VIEW_LEF)] && !$::env(VIEW_LEF))} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$block.lef
 }
