@@ -174,20 +174,27 @@ VIEW_CLOCKS     ?= $(if $(filter 1,$(VIEW_ROUTED)),propagated,ideal)
 
 .PHONY: tile-views
 tile-views: $(if $(filter 1,$(VIEW_ROUTED)),tile-final)
-	mkdir -p $(TILE_VIEWS)
+	flow/stage.sh $(TILE_VIEWS)/views.stamp "$(SETTINGS) odb=$(VIEW_ODB) $(VIEW_PARASITICS) $(VIEW_CLOCKS)" \
+	  --in $(VIEW_ODB) constraints/dcmp_tile.func.sdc flow/dcmp_top/tile_views.tcl \
+	  --out $(TILE_VIEWS)/dcmp_tile.lef $(addprefix $(TILE_VIEWS)/dcmp_tile_,slow.lib typical.lib fast.lib) \
+	        $(TILE_VIEWS)/ideal/dcmp_tile_slow.lib \
+	  -- $(MAKE) --no-print-directory tile-views-write
+	$(if $(filter 1,$(VIEW_ROUTED)),@$(call publish,$(TILE_WORK)/final.gds,$(TILE_VIEWS)/dcmp_tile.gds))
+
+.PHONY: tile-views-write
+tile-views-write:
+	mkdir -p $(TILE_VIEWS)/ideal
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_ODB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_CLOCKS=$(VIEW_CLOCKS) \
 	    VIEW_SDC=constraints/dcmp_tile.func.sdc \
 	    VIEW_DIR=$(TILE_VIEWS) $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/dcmp_tile_$$corner.log 2>&1 || exit 1; \
 	done
-	mkdir -p $(TILE_VIEWS)/ideal
 	VIEW_CORNER=slow VIEW_ODB=$(VIEW_ODB) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_CLOCKS=ideal \
 	  VIEW_SDC=constraints/dcmp_tile.func.sdc VIEW_LEF=0 \
 	  VIEW_DIR=$(TILE_VIEWS)/ideal $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/ideal/dcmp_tile_slow.log 2>&1
-	$(if $(filter 1,$(VIEW_ROUTED)),@$(call publish,$(TILE_WORK)/final.gds,$(TILE_VIEWS)/dcmp_tile.gds))
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture
-top-synth:
+top-synth: tile-views
 	flow/stage.sh $(TOP_WORK)/synth.stamp "$(SETTINGS)" \
 	  --in design.json $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
 	  --out $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.odb \
@@ -406,6 +413,43 @@ top-early-synth: tile-views top-synth
 	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/synth.v --out $(TOP_WORK)/early_synth -j $(THREADS) \
 	  | tee $(TOP_WORK)/early_synth.log
 	tail -n 1 $(TOP_WORK)/early_synth.log | grep -q "^SIGNOFF PARTIAL "
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with its tiles linked
+# ----------------------------------------------------------------------------
+
+# Sign-off's final netlists and parasitics of both levels. For a look before
+# sign-off, give the placed netlists of own_netlist and
+# FLAT_PARASITICS="--no-parasitics --allow-estimate".
+FLAT_WORK         := $(OWN_WORK)/flat_timing
+FLAT_FAILS        := $(FLAT_WORK)/fails
+FLAT_TOP_NETLIST  ?= build/signoff/dcmp_top/layout/final.v
+FLAT_TILE_NETLIST ?= build/signoff/dcmp_tile/layout/final.v
+FLAT_TOP_SPEF     ?= build/signoff/dcmp_top/parasitics
+FLAT_TILE_SPEF    ?= build/signoff/dcmp_tile/parasitics
+FLAT_PARASITICS   ?= --top-parasitics $(FLAT_TOP_SPEF) --tile-parasitics $(FLAT_TILE_SPEF)
+FLAT_NETLISTS      = --top-netlist $(FLAT_TOP_NETLIST) --tile-netlist $(FLAT_TILE_NETLIST)
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing:
+	mkdir -p $(FLAT_WORK)
+	python3 scripts/flat_timing.py $(FLAT_NETLISTS) $(FLAT_PARASITICS) --work $(FLAT_WORK) \
+	  | tee $(FLAT_WORK)/summary.log
+
+# clk_core cut to 500 ps must give negative setup slack, and a missing tile
+# SPEF must stop the check before any session starts
+flat-timing-fails:
+	mkdir -p $(FLAT_FAILS)/tile_parasitics
+	sed 's/\(-name clk_core -period\) 833 /\1 500 /' constraints/dcmp_top.func.sdc > $(FLAT_FAILS)/dcmp_top.func.sdc
+	! cmp -s constraints/dcmp_top.func.sdc $(FLAT_FAILS)/dcmp_top.func.sdc
+	! python3 scripts/flat_timing.py $(FLAT_NETLISTS) $(FLAT_PARASITICS) --session func/SS \
+	    --func-sdc $(FLAT_FAILS)/dcmp_top.func.sdc --work $(FLAT_FAILS) > $(FLAT_FAILS)/period.log 2>&1
+	grep "^FAIL func/SS: setup WNS -" $(FLAT_FAILS)/period.log
+	rm -f $(FLAT_FAILS)/tile_parasitics/*.spef
+	ln -s $(abspath $(FLAT_TILE_SPEF))/SS.spef $(FLAT_FAILS)/tile_parasitics/SS.spef
+	! python3 scripts/flat_timing.py $(FLAT_NETLISTS) --top-parasitics $(FLAT_TOP_SPEF) \
+	    --tile-parasitics $(FLAT_FAILS)/tile_parasitics --work $(FLAT_FAILS) > $(FLAT_FAILS)/missing.log 2>&1
+	grep "^ERROR missing input: .*/tile_parasitics/FF.spef (the tile's SPEF at FF)" $(FLAT_FAILS)/missing.log
 
 # ----------------------------------------------------------------------------
 # Clock tree reports of the routed levels

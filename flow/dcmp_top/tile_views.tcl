@@ -57,7 +57,40 @@ if {$propagated} {
 set_clock_latency -source 0 [all_clocks]
 
 set block [[ord::get_db_block] getName]
-write_timing_model -library_name ${block}_$corner -cell_name $block $::env(VIEW_DIR)/${block}_$corner.lib
+set view  $::env(VIEW_DIR)/${block}_$corner.lib
+write_timing_model -library_name ${block}_$corner -cell_name $block $view
+
+# An ideal-clock view leaves out the clock tree path arcs. With ideal clocks
+# at the top, OpenSTA takes that delay off the clock pin's arrival, which
+# suits a view whose arcs include the tree, and would count it twice here.
+if {!$propagated} {
+  set file [open $view]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept  {}
+  set group {}
+  foreach line $lines {
+    if {[llength $group] || [string trim $line] eq "timing() \{"} {
+      lappend group $line
+      set depth 0
+      foreach item $group {
+        incr depth [expr {[string length $item] - [string length [string map {"\{" ""} $item]]}]
+        incr depth [expr {[string length [string map {"\}" ""} $item]] - [string length $item]}]
+      }
+      if {$depth == 0} {
+        if {![string match "*_clock_tree_path;*" [join $group "\n"]]} {
+          lappend kept {*}$group
+        }
+        set group {}
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $view w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+}
 if {$corner eq "slow" && !([info exists ::env(VIEW_LEF)] && !$::env(VIEW_LEF))} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$block.lef
 }
