@@ -36,6 +36,19 @@ module dcmp_dispatch (
   localparam logic [7:0] LEN_MAX = 8'd128;
 
   // --------------------------------------------------------------------------
+  // Header check on arrival
+  // --------------------------------------------------------------------------
+
+  logic [7:0][7:0] in_length;
+  logic [7:0]      length_legal;
+
+  assign in_length = in_data[63:0];
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_length
+    assign length_legal[tile] = (in_length[tile] >= LEN_MIN) & (in_length[tile] <= LEN_MAX);
+  end
+
+  // --------------------------------------------------------------------------
   // Input skid at the west edge
   // --------------------------------------------------------------------------
 
@@ -47,11 +60,15 @@ module dcmp_dispatch (
   logic                pop;
   logic [1:0]          entry_first;
   logic [1:0]          entry_last;
+  logic [1:0][7:0]     entry_legal;
   logic [1:0][1023:0]  entry_data;
   logic                head_valid;
   logic                head_first;
   logic                head_last;
+  logic [7:0]          head_length_legal;
+  logic                header_legal;
   logic [1023:0]       head_data;
+  logic [7:0][7:0]     header_length;
 
   assign take = in_valid & in_ready;
 
@@ -60,6 +77,7 @@ module dcmp_dispatch (
     logic          entry_clk;
     logic          first_q;
     logic          last_q;
+    logic [7:0]    legal_q;
     logic [1023:0] data_q;
 
     assign load = take & (write_select == 1'(entry));
@@ -74,34 +92,20 @@ module dcmp_dispatch (
     always_ff @(posedge entry_clk) begin
       first_q <= in_first;
       last_q  <= in_last;
+      legal_q <= length_legal;
       data_q  <= in_data;
     end
 
     assign entry_first[entry] = first_q;
     assign entry_last[entry]  = last_q;
+    assign entry_legal[entry] = legal_q;
     assign entry_data[entry]  = data_q;
   end
 
-  assign head_valid = fill != 2'd0;
-  assign head_first = entry_first[read_select];
-  assign head_last  = entry_last[read_select];
-  assign head_data  = entry_data[read_select];
-
-  // --------------------------------------------------------------------------
-  // Header check
-  // --------------------------------------------------------------------------
-
-  logic [7:0][7:0] header_length;
-  logic [7:0]      length_legal;
-  logic            header_legal;
-
+  assign head_valid    = fill != 2'd0;
+  assign header_legal  = (&head_length_legal) & ~head_last;
+  assign head_data     = entry_data[read_select];
   assign header_length = head_data[63:0];
-
-  for (genvar tile = 0; tile < TILES; tile++) begin : gen_length
-    assign length_legal[tile] = (header_length[tile] >= LEN_MIN) & (header_length[tile] <= LEN_MAX);
-  end
-
-  assign header_legal = (&length_legal) & ~head_last;
 
   // --------------------------------------------------------------------------
   // Framing
@@ -113,7 +117,6 @@ module dcmp_dispatch (
   logic       credit_ok;
   logic       pause_q;
   logic [7:0] need;
-  logic [7:0] room;
   logic       room_ok;
   logic       drop;
   logic       header_error;
@@ -121,8 +124,6 @@ module dcmp_dispatch (
   logic       store;
   logic       discard;
   logic       commit;
-
-  assign room_ok = &(room | ~need);
 
   always_comb begin
     pop          = 1'b0;
@@ -166,9 +167,24 @@ module dcmp_dispatch (
   // Skid pointers and ready
   logic [1:0] last_count;
   logic [1:0] last_count_next;
+  logic [1:0] fill_kept;
+  logic [1:0] fill_popped;
+  logic [1:0] last_count_kept;
+  logic [1:0] last_count_popped;
+  logic       ready_kept;
+  logic       ready_popped;
 
-  assign fill_next       = fill + {1'b0, take} - {1'b0, pop};
-  assign last_count_next = last_count + {1'b0, take & in_last} - {1'b0, pop & head_last};
+  assign fill_kept         = fill + {1'b0, take};
+  assign fill_popped       = fill_kept - 2'd1;
+  assign last_count_kept   = last_count + {1'b0, take & in_last};
+  assign last_count_popped = last_count_kept - {1'b0, head_last};
+  assign fill_next         = pop ? fill_popped : fill_kept;
+  assign last_count_next   = pop ? last_count_popped : last_count_kept;
+
+  // Every beat with in_last leaves the framing in state search, so a pause
+  // closes the port as soon as one is taken, ahead of the skid.
+  assign ready_kept   = (fill_kept != 2'd2) & ~(pause_q & (~in_chunk_next | (last_count_kept != 2'd0)));
+  assign ready_popped = (fill_popped != 2'd2) & ~(pause_q & (~in_chunk_next | (last_count_popped != 2'd0)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,11 +200,32 @@ module dcmp_dispatch (
       last_count   <= last_count_next;
       write_select <= write_select ^ take;
       read_select  <= read_select ^ pop;
-      // Every beat with in_last leaves the framing in state search, so a
-      // pause closes the port as soon as one is taken, ahead of the skid.
-      in_ready     <= (fill_next != 2'd2) & ~(pause_q & (~in_chunk_next | (last_count_next != 2'd0)));
+      in_ready     <= pop ? ready_popped : ready_kept;
       in_chunk     <= in_chunk_next;
       pause_q      <= pause;
+    end
+  end
+
+  // Head flags for the framing
+  logic       head_moves;
+  logic       following_first;
+  logic       following_last;
+  logic [7:0] following_legal;
+
+  // The framing reads its own copies of the head entry's flags, so that
+  // read_select drives only the data multiplexer. When the head leaves or the
+  // skid is empty, the copies load the beat taken in this cycle, or else the
+  // entry written last.
+  assign head_moves      = pop | ~head_valid;
+  assign following_first = take ? in_first     : entry_first[~write_select];
+  assign following_last  = take ? in_last      : entry_last[~write_select];
+  assign following_legal = take ? length_legal : entry_legal[~write_select];
+
+  always_ff @(posedge clk) begin
+    if (head_moves) begin
+      head_first        <= following_first;
+      head_last         <= following_last;
+      head_length_legal <= following_legal;
     end
   end
 
@@ -217,16 +254,33 @@ module dcmp_dispatch (
   // Per-tile pointers, credits and column registers
   // --------------------------------------------------------------------------
 
-  logic [7:0] last_word_next;
-  logic [7:0] credit_free_next;
+  // Each tile forms its next state both for a stored beat and for none, and
+  // the framing decision selects last.
+  logic [7:0] need_kept;
+  logic [7:0] need_stored;
+  logic [7:0] room_kept;
+  logic [7:0] room_stored;
+  logic [7:0] room_rewound;
+  logic [7:0] last_word_kept;
+  logic [7:0] last_word_stored;
+  logic [7:0] credit_free_kept;
+  logic [7:0] credit_free_taken;
+  logic [7:0] credit_free_returned;
   logic       commit_q;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
     logic [7:0]   remaining;
+    logic [7:0]   remaining_less;
     logic [7:0]   remaining_next;
+    logic [7:0]   pointer_more;
     logic [7:0]   pointer_next;
-    logic [7:0]   used_next;
+    logic [7:0]   used_kept;
+    logic [7:0]   used_more;
+    logic [7:0]   used_rewound;
     logic [1:0]   credit;
+    logic [1:0]   credit_kept;
+    logic [1:0]   credit_taken;
+    logic [1:0]   credit_returned;
     logic [1:0]   credit_next;
     logic [7:0]   rptr_column;
     logic [7:0]   rptr_local;
@@ -244,24 +298,39 @@ module dcmp_dispatch (
     logic [7:0]   descriptor_length;
 
     // Pointer and space
-    assign word_write     = store & need[tile];
-    assign remaining_next = accept ? header_length[tile] : remaining - {7'd0, word_write};
-    assign pointer_next   = discard ? chunk_pointer[tile] : write_pointer[tile] + {7'd0, word_write};
-    assign used_next      = pointer_next - rptr_local;
+    assign remaining_less = remaining - 8'd1;
+    assign pointer_more   = write_pointer[tile] + 8'd1;
+    assign used_kept      = write_pointer[tile] - rptr_local;
+    assign used_more      = pointer_more - rptr_local;
+    assign used_rewound   = chunk_pointer[tile] - rptr_local;
 
-    assign last_word_next[tile] = remaining_next <= 8'd1;
+    assign need_kept[tile]        = remaining != 8'd0;
+    assign need_stored[tile]      = need[tile] ? remaining_less != 8'd0 : need_kept[tile];
+    assign room_kept[tile]        = used_kept < 8'd128;
+    assign room_stored[tile]      = need[tile] ? used_more < 8'd128 : room_kept[tile];
+    assign room_rewound[tile]     = used_rewound < 8'd128;
+    assign last_word_kept[tile]   = remaining <= 8'd1;
+    assign last_word_stored[tile] = need[tile] ? remaining_less <= 8'd1 : last_word_kept[tile];
+
+    assign word_write     = store & need[tile];
+    assign remaining_next = accept ? header_length[tile] : word_write ? remaining_less : remaining;
+    assign pointer_next   = discard ? chunk_pointer[tile] : word_write ? pointer_more : write_pointer[tile];
 
     // Descriptor credits
-    assign credit_next = credit - {1'b0, accept} + {1'b0, discard} + {1'b0, done_local};
+    assign credit_kept     = credit + {1'b0, done_local};
+    assign credit_taken    = credit_kept - 2'd1;
+    assign credit_returned = credit_kept + 2'd1;
+    assign credit_next     = accept ? credit_taken : discard ? credit_returned : credit_kept;
 
-    assign credit_free_next[tile] = credit_next != 2'd0;
+    assign credit_free_kept[tile]     = credit_kept != 2'd0;
+    assign credit_free_taken[tile]    = credit_taken != 2'd0;
+    assign credit_free_returned[tile] = credit_returned != 2'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer[tile] <= 8'd0;
         remaining           <= 8'd0;
         need[tile]          <= 1'b0;
-        room[tile]          <= 1'b1;
         credit              <= 2'd3;
         rptr_column         <= 8'd0;
         rptr_local          <= 8'd0;
@@ -271,8 +340,7 @@ module dcmp_dispatch (
       end else begin
         write_pointer[tile] <= pointer_next;
         remaining           <= remaining_next;
-        need[tile]          <= remaining_next != 8'd0;
-        room[tile]          <= used_next < 8'd128;
+        need[tile]          <= accept | (store ? need_stored[tile] : need_kept[tile]);
         credit              <= credit_next;
         rptr_column         <= ring_rptr[tile];
         rptr_local          <= rptr_column;
@@ -338,8 +406,26 @@ module dcmp_dispatch (
   // Chunk flags and events
   // --------------------------------------------------------------------------
 
+  logic room_ok_next;
+  logic final_beat_next;
+  logic credit_ok_next;
+
+  // An accepted header is legal, so after it every tile needs a word and none
+  // is on its last.
+  assign room_ok_next = accept  ? &room_kept :
+                        discard ? &(room_rewound | ~need_kept) :
+                        store   ? &(room_stored | ~need_stored) :
+                                  &(room_kept | ~need_kept);
+
+  assign final_beat_next = ~accept & (store ? &last_word_stored : &last_word_kept);
+
+  assign credit_ok_next = accept  ? &credit_free_taken :
+                          discard ? &credit_free_returned :
+                                    &credit_free_kept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      room_ok            <= 1'b1;
       final_beat         <= 1'b0;
       credit_ok          <= 1'b1;
       commit_q           <= 1'b0;
@@ -347,8 +433,9 @@ module dcmp_dispatch (
       event_header_error <= 1'b0;
       event_frame_error  <= 1'b0;
     end else begin
-      final_beat         <= &last_word_next;
-      credit_ok          <= &credit_free_next;
+      room_ok            <= room_ok_next;
+      final_beat         <= final_beat_next;
+      credit_ok          <= credit_ok_next;
       commit_q           <= commit;
       event_dropped      <= drop;
       event_header_error <= header_error;
