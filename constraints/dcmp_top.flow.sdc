@@ -15,8 +15,3 @@ unset_case_analysis [get_ports scan_en]
 # they would only pull setup repair away from the logic; its tree is
 # buffered for slew and load alone.
 set_false_path -from [get_ports scan_en]
-
-# The tile's views give their input pins no slew limit, and placement left a
-# 380 um net into a tile with 1 ns of slew. The standard cells' own limit
-# holds on every net here.
-set_max_transition 320 [current_design]

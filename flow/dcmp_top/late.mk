@@ -29,7 +29,9 @@ export PRE_CTS_TCL     = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL    = $(BLOCK_DIR)/post_cts.tcl
 
 # ----------------------------------------------------------------------------
-# Finish
+# Routing and finish
 # ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
 
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_rc.tcl

@@ -20,3 +20,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 970 "Took [llength $::ring_write_clocks] ring write clocks off the tree."
+
+source $::env(FLOW_LIBRARY)/placement_reach.tcl
