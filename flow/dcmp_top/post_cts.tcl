@@ -3,6 +3,8 @@
 # Early tap for the ring write clocks, then timing repair
 # ============================================================================
 
+source $::env(BLOCK_DIR)/column_bypass.tcl
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -13,9 +15,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The macros need about 50 ps of hold on their write pins. Each write clock
-# joins the tree buffer that is nearest to its pin on the top's register tree
-# whose output arrives at least RING_CLOCK_LEAD ps before the registers' mean arrival at
-# SS, so the writers' data comes that much after the macro's edge.
+# joins a buffer of the top's register tree whose output arrives at least
+# RING_CLOCK_LEAD ps before the registers' mean arrival at
+# SS, so the writers' data comes that much after the macro's edge. A tap
+# that comes earlier than that costs a picosecond for each 0.5 um of wire
+# that a nearer one would need.
 set lead   [expr {$::env(RING_CLOCK_LEAD) * 1e-12}]
 set corner slow
 set mean   [dict get [lindex [::clock_arrival::measure clk_core] 2] $corner]
@@ -60,19 +64,20 @@ foreach entry $::ring_write_clocks {
   set px [[$iterm getBBox] xCenter]
   set py [[$iterm getBBox] yCenter]
   set best {}
-  set best_distance 1e12
+  set best_cost 1e12
   foreach tap $taps {
     lassign $tap net x y time
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $tap
+    set distance [expr {(abs($x - $px) + abs($y - $py)) / double([$block getDbUnitsPerMicron])}]
+    set cost     [expr {($target - $time) * 1e12 + 0.5 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list {*}$tap $distance]
     }
   }
-  lassign $best net x y time
+  lassign $best net x y time distance
   $iterm connect $net
   utl::info FLW 972 [format "%s wclk on %s, %.1f ps, %.1f um away" [$inst getName] [$net getName] \
-    [expr {$time * 1e12}] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    [expr {$time * 1e12}] $distance]
 }
 utl::info FLW 973 [format "Registers' mean clock arrival at SS %.1f ps, tap target %.1f ps." \
   [expr {$mean * 1e12}] [expr {$target * 1e12}]]
@@ -90,7 +95,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(LATE_PLACEMENT_ARGS)
 check_placement -verbose
 global_connect
 
