@@ -15,6 +15,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFLQ* DFFHQx4* \
 
 SETTINGS = threads=$(THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
 
+# The top runs at a thread count of its own, since its routing takes the
+# most time. Results repeat exactly only at the same count.
+TOP_THREADS  ?= 8
+TOP_SETTINGS  = threads=$(TOP_THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
+
 # ORFS for block $(1) in work area $(2)
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) \
@@ -159,7 +164,7 @@ TILE_VIEWS  ?= build/views
 TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/ideal/dcmp_tile_slow.lib
 TOP_BUMPS   := signoff/dcmp_top.bumps.toml
 
-orfs_top = $(call orfs,dcmp_top,$(TOP_WORK)) TILE_VIEWS=$(abspath $(TILE_VIEWS))
+orfs_top = $(call orfs,dcmp_top,$(TOP_WORK)) NUM_CORES=$(TOP_THREADS) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 openroad_top = openroad -no_splash -threads $(THREADS) -exit
 
 # Views of the tile for the top: its abstract, its GDS and one timing view a
@@ -195,14 +200,14 @@ tile-views-write:
 
 .PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture
 top-synth: tile-views
-	flow/stage.sh $(TOP_WORK)/synth.stamp "$(SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/synth.stamp "$(TOP_SETTINGS)" \
 	  --in design.json $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
 	  --out $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.odb \
 	  -- $(orfs_top) do-yosys-canonicalize do-yosys do-1_synth
 	@$(call publish,$(TOP_RESULTS)/1_2_yosys.v,$(TOP_WORK)/synth.v)
 
 top-floorplan: top-synth
-	flow/stage.sh $(TOP_WORK)/floorplan.stamp "$(SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/floorplan.stamp "$(TOP_SETTINGS)" \
 	  --in $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	  --out $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 	  -- $(orfs_top) do-floorplan
@@ -219,7 +224,7 @@ top-ir: top-floorplan
 	  $(openroad_top) flow/dcmp_top/grid_ir.tcl 2>&1 | tee $(TOP_WORK)/grid_ir.log
 
 top-place: top-floorplan
-	flow/stage.sh $(TOP_WORK)/place.stamp "$(SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/place.stamp "$(TOP_SETTINGS)" \
 	  --in $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(TOP_SCRIPTS) \
 	  --out $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_RESULTS)/3_place.def \
 	  -- $(orfs_top) do-place
@@ -243,23 +248,23 @@ TOP_LATE_HOOKS  := flow/dcmp_top/pre_cts.tcl flow/dcmp_top/post_cts.tcl flow/dcm
 TOP_LATE_VIEWS  := $(TOP_VIEWS) $(TILE_VIEWS)/dcmp_tile_fast.lib
 orfs_top_late    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(CURDIR)/flow/dcmp_top/late.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-                     NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' TILE_VIEWS=$(abspath $(TILE_VIEWS))
+                     NUM_CORES=$(TOP_THREADS) 'DONT_USE_CELLS=$(DONT_USE)' TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
 .PHONY: top-cts top-route top-final
 top-cts: top-place
-	flow/stage.sh $(TOP_WORK)/cts.stamp "$(SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/cts.stamp "$(TOP_SETTINGS)" \
 	  --in $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
 	  --out $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
 	  -- $(orfs_top_late) do-cts
 
 top-route: top-cts
-	flow/stage.sh $(TOP_WORK)/route.stamp "$(SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/route.stamp "$(TOP_SETTINGS)" \
 	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
 	  --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
 	  -- $(orfs_top_late) do-route
 
 top-final: top-route
-	flow/stage.sh $(TOP_WORK)/final.stamp "$(SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/final.stamp "$(TOP_SETTINGS)" \
 	  --in $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
 	       $(TILE_VIEWS)/dcmp_tile.gds \
 	  --out $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
