@@ -99,6 +99,26 @@ whose RTL and scripts the run used.
      - not routed
      - n/a
      - 8b7f4ea
+   * - R8
+     - tile
+     - clock tree and global route (``make tile-route``, stages 4 and 5.1)
+     - -1.6
+     - -1.6
+     - +10.0 with a 10 ps margin (placement estimates)
+     - 0
+     - not yet
+     - n/a
+     - 5a4d5a5
+   * - R9
+     - top
+     - placement and clock tree trials on views of the tile's tree
+     - -479 before the column fix, -303 after
+     - -78,376
+     - -209
+     - n/a
+     - n/a
+     - n/a
+     - 3e1130c
 
 2 Records
 =========
@@ -230,3 +250,92 @@ column.
    R     32449  80.7%
    L      7747  19.3%
    SL        0   0.0%
+
+2.7 R8, the tile's clock tree and global route
+---------------------------------------------
+
+The stages from the clock tree on read both corners (SS for setup, FF for
+hold), estimate clock wires on M5 and repair once the constraints are read
+again with the tree built, so that the port budgets count from the
+registers' mean arrival. The tree is built of LVT BUFx12, BUFx8 and BUFx4.
+The root gate sits at (59.6, 42.7) um, 50 um from the clock pin at the
+middle of the south edge, which is the centre of its 8,038 registers.
+
+::
+
+   clock        corner    sinks     min ps    mean ps     max ps
+   clk_core     slow       8038      361.2      391.3      418.4
+   clk_core     fast       8038      199.3      215.4      239.7
+
+   clock        corner port regs     min ps     max ps    skew ps
+   clk_core     slow        297      361.2      410.5       49.3
+   clk_core     fast        297      199.3      236.7       37.4
+
+   hold buffers  1978
+   tree cells    1802
+   clock gates   74
+
+These lines are from ``flow/common/clock_report.tcl`` on the tree stage's
+database with placement estimates. After the tree, setup was -94 ps at a
+lane's loop gate enable and the repair closed it to -0.05 ps. Hold needed
+1,987 buffers, mostly on scan inputs and the port registers' inputs, whose
+minimum outside delay is zero. Global routing found no overflow (M2 at
+52%, M3 at 43%). With its parasitics setup read -39 ps and the repair took
+it to -1.6 ps with 63 buffers and 649 resized cells, and hold needed 211
+more buffers. Detailed routing was still running when this record was
+written.
+
+2.8 R9, the top's trials with views of the tile's tree
+------------------------------------------------------
+
+The top was placed and its tree built on views written from the tile's
+tree stage, to find what the tile's 390 ps of insertion delay does to the
+top before the routed tile exists. Three faults showed.
+
+First, a timing view with propagated clocks makes every tile output look
+400 ps late while the top's own clocks are still ideal, and placement
+repair then buffered thousands of nets. The stages ahead of the top's tree
+now read a slow view written with ideal clocks and without the clock tree
+path arcs, which OpenSTA would otherwise take off the clock pin's arrival a
+second time (``-310.5 macro clock tree delay`` on a path to ``chk_len``).
+
+Second, the stock tree step's legalization stopped on a tree buffer that
+was dropped over a tile:
+
+::
+
+   [INFO DPL-0035]  clkbuf_0_u_dispatch\/gen_tile\[7\].column_clk
+   [ERROR DPL-0036] Detailed placement failed.
+
+The tree and routing steps now pass the top's own placement reach to
+every ``detailed_placement``.
+
+Third, the tree builder balanced each tile's clock pin against the top's
+registers as if the pin were a register: it put 15 delay buffers (360 ps)
+in front of each column multiplexer, so the tiles' registers came about
+400 ps after the top's, and a collector gate enable fed from a tile missed
+by 479 ps. The delay buffers that feed only column multiplexers are now
+removed after the tree is built (33 in the trial), which brought the tile
+pins from 820 to 470 ps at SS and that path to -104 ps. The worst paths
+left are the collector's group gate enables (-303 ps), whose data comes
+from tiles up to 400 um away through three buffers, and the top's own
+tree reaches 770 to 1,090 ps of insertion. Both remain open for the next
+pass: the collector registers belong beside their columns, and the top's
+tree needs its own balancing against the tiles.
+
+2.9 The dispatcher's framing loop
+---------------------------------
+
+The placed top met the dispatcher's framing loop by 8 ps with 17 logic
+levels from ``read_select``. The loop now reads registered copies of the
+head's first, last and length-legality flags, and each tile's next state
+is computed for both outcomes of a beat and selected last by the decision.
+Standalone synthesis at 833 ps gives 12 levels and 641 ps on the worst
+register path, against 17 levels and 885 ps before. Ports and cycle
+behaviour are unchanged: a proof by k-induction of the new module against
+the previous one (scan enable low, clock gates as enables) passed, and
+was seen to fail on a copy with the head taken from the wrong entry. That
+proof was run once and is not part of the repository. The bench passed its
+twelve runs at 64.00 values per cycle, coverage stayed at 100% of lines and
+99.7% of branches, and the five mutants drawn in the module were caught
+(commit 93ba6a2).
