@@ -464,13 +464,36 @@ Mux                           Output and loads                        ``func``  
 ---------------
 
 Each ring macro takes ``wclk`` from ``clk_top`` and ``rclk`` from its tile's
-column clock. The macro's hold of 50 ps (55 ps derated) is to be met by the
-clock, with the macros clocked from an early tap about 60 ps ahead of the
-registers that drive them. The tap comes with the clock tree, which is not
-built yet. ``make top-hold`` counts the hold buffers that the placed top would
-need with that latency, and its count is not measured yet.
+column clock. The macro's hold of 50 ps (55 ps derated) is met by the clock.
+The write clocks are taken off the tree before it is built and then join a
+buffer of the top's register tree whose output arrives at least 60 ps ahead
+of the registers' mean arrival at SS, the nearer of two such buffers
+winning by 0.5 um of wire a picosecond. The read clocks stay on the column
+clock, which reaches them with the tile pins, so that a read launched by
+the macro's 218 ps clock-to-output lands after the tile's registers have
+taken the previous word.
 
-7.4 Reset tree
+7.4 Clock trees
+---------------
+
+Both levels build their trees of LVT ``BUFx12``, ``BUFx8`` and ``BUFx4``
+with clock wires estimated on M5, and repair timing at SS and hold at FF once
+the tree is built and the port budgets count from it. The tile's root gate
+sits at the centre of its registers, 50 um from the clock pin, and its wake
+group stays on the ungated clock. At the tile's tree stage the registers see
+the clock pin 361 to 418 ps late at SS (mean 391 ps) and 199 to 240 ps late
+at FF, and the port registers lie within 49 ps of each other at SS.
+
+A tile's registers trade data with the top's registers and ring macros, so
+the top's registers must see the clock about one tile insertion delay after
+the tile pins. The tree builder balances a tile pin as if it were a
+register, and puts delay buffers ahead of the column multiplexers. These are
+removed after the tree is built, so that the column clocks reach the tile
+pins first. The top's own tree was then 770 to 1,090 ps deep at SS in a trial
+(Jishui-DCMP run table, section 2.8), and balancing it against the tiles
+is open.
+
+7.5 Reset tree
 --------------
 
 ASAP7 scan flops have no asynchronous reset, so every reset inside the block
