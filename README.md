@@ -10,31 +10,36 @@ a request/acknowledge register port.
 
 ![Placed top](runs/pictures/dcmp_top_placed.png)
 
-**State: not signed off.** Both levels are placed at 833 ps; clock trees,
-routing, GDS, hand-off views and the full sign-off run are not done yet, and
-the instance count is about twice the requirements' estimate. The table below gives every target
-against what has been measured, with the run that measured it.
+**State: not signed off.** Both levels are placed at 833 ps. The tile's
+clock tree and global route are built and its detailed routing is running;
+the top's tree has been tried on views of the tile's tree stage (run table,
+section 2.8) and is open. GDS, hand-off views and the full sign-off runs
+do not exist yet, and the instance count is about twice the requirements'
+estimate. The table below gives every target against what has been
+measured, with the run that measured it.
 
-The figures come from the runs named in the last column, on the RTL of
-commit e36183c and the flow of commit 8b7f4ea, as the run table in
-`runs/runs.rst` details.
+The figures come from the runs named in the last column, as the run table
+in `runs/runs.rst` details: placement on the RTL of commit e36183c and the
+flow of commit 8b7f4ea, the tile's tree and global route on commit 5a4d5a5,
+and the bench on the RTL of commit 93ba6a2, which is the RTL of this
+commit. No RTL freeze is declared yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` |
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` |
-| Tile setup at SS, 833 ps | no negative slack | -4.4 ps (ideal clocks, placed) | `make tile-place` (R4) |
-| Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit | `make top-place` (R7) |
+| Tile setup at SS, 833 ps | no negative slack | -1.6 ps at global route with the tree built; -4.4 ps placed with ideal clocks | `make tile-route` (R8), `make tile-place` (R4) |
+| Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit; -303 ps after a trial tree on views of the tile's tree | `make top-place` (R7), trial R9 |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` |
-| Hold at FF, both modes, every shift phase | no negative slack | not measured (no clock tree yet) | none |
+| Hold at FF, both modes, every shift phase | no negative slack | tile: +10.0 ps with a 10 ps margin at global route, func only (2,198 hold buffers); top: not measured | `make tile-route` (R8) |
 | Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run | `make top-ir` (R5) |
 | Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
 | SLVT share | 28% of cells or less | 0.0% of the placed tile | `make targets` |
 | Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops (0.05%); top: 32 segments of 387 and 388 flops, so chains of 2,396 to 2,398; the top's shift simulation is not run yet | `make scan-sim`, `make targets` |
 | Tile floorplan | 1.2:1 at 58% | 1.200:1 at 57.9% (scan netlist) | `make check-floorplan` |
 | Instances | about 223,000 | about 430,000 at synthesis (8 x 49,178 tile cells plus 33,797 of the top's own) | `make tile-place`, `make top-place` |
-| Coverage | 90% of lines and branches | 100% and 99.7% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 75% | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 100% and 99.7% (RTL of commit 93ba6a2) | `signoff run --only coverage`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% (RTL of commit 93ba6a2) | `signoff run --only mutants`, in CI |
 | DRC, LVS, antennas, routing | clean | not run (not routed) | none |
 
 ## Documents
@@ -60,10 +65,14 @@ Nothing else is installed by the project.
 |---|---|
 | `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
 | `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
-| `make top-place` | Top synthesis, floorplan, grid and placement on the tile's views |
+| `make tile-final` | The tile's clock tree, routing, fill, final report and GDS |
+| `make tile-views` | The tile's abstract, GDS and one timing view a corner for the top |
+| `make top-place`, `make top-final` | The top on the tile's views, to placement or to GDS |
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
 | `make check-floorplan`, `make top-check` | Floorplan and scan targets of the placed levels |
-| `make scan-sim`, `make reset-sim`, `make targets` | The project's own checks |
+| `make tile-clock-report`, `make top-clock-report` | Insertion delay, skew at port registers, hold buffers |
+| `make scan-sim`, `make reset-sim`, `make targets`, `make flat-timing` | The project's own checks |
+| `make signoff` | Every level to GDS, `signoff run` on each configuration, and the own checks (run with `-k`) |
 | `python3 model/gen_cases.py` | Rewrites the bench cases in `tests/cases/` |
 
 `build/` holds every result and is not committed; it may be a link to a cache
