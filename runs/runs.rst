@@ -323,6 +323,42 @@ tree reaches 770 to 1,090 ps of insertion. Both remain open for the next
 pass: the collector registers belong beside their columns, and the top's
 tree needs its own balancing against the tiles.
 
+The run through ``make top-cts`` with that fix then stopped in the hold
+repair after the tree. The write clocks' early tap found buffers that
+arrived 60 ps ahead of the registers' mean only 20 to 355 um from the
+macros, and the long clock wires to six of the eight ring pairs made their
+write clocks late instead of early:
+
+::
+
+   [INFO FLW-0973] Registers' mean clock arrival at SS 702.4 ps, tap target 642.4 ps.
+   final |  10 | 1745 | 81 | 22 | 27 | +0.0% | -299.316 | -124040.3 | -471097.9 | 4821 | u_collect/...
+   [INFO RSZ-0046] Found 8145 endpoints with hold violations.
+   final |   0 | 11381 |  0 | +1.1% | -660.838 | -263696.406 | u_ring4/u_ram_low/u_macro/wdata_in[9]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Three scratch sessions on the same placement, with both corners and
+placement estimates, looked at the tree alone (no repair):
+
+===============================================  ==============  ===============  ===========
+Tree                                             Tile pins (ps)  Top regs (ps)    Worst setup
+===============================================  ==============  ===============  ===========
+stock, write clocks on the tree, column fix      390 to 465      mean 877         -281
+tiles off the tree, a 14-buffer chain after the  570 to 613      mean 1,091       -445
+top multiplexer, tiles on one buffer a column
+the same with every balancing delay removed      570 to 613      756 to 1,137     -383
+===============================================  ==============  ===============  ===========
+
+With the write clocks left on the tree they arrive within 50 ps of the
+registers' mean, so the stock tree gives no lead either. The balancing
+step inserted 186 delay buffers in the second session, and even without
+them the top's own registers spread over 380 ps, because the 91 gated
+branches and the 545 um die are left to the stock builder. The next pass
+needs a tree of the top's own: a balanced trunk from the multiplexers to
+the column and collector regions, the collector's registers beside their
+columns, and the tile pins on the trunk one tile insertion delay ahead of
+the top's registers.
+
 2.9 The dispatcher's framing loop
 ---------------------------------
 
