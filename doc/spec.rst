@@ -468,7 +468,9 @@ column clock. The macro's hold of 50 ps (55 ps derated) is met by the clock.
 The write clocks are taken off the tree before it is built and then join a
 buffer of the top's register tree whose output arrives at least 60 ps ahead
 of the registers' mean arrival at SS, the nearer of two such buffers
-winning by 0.5 um of wire a picosecond. The read clocks stay on the column
+winning by 0.5 um of wire a picosecond. In the first trial no such buffer
+lay near six of the eight ring pairs (Jishui-DCMP run table, section 2.8),
+so the write clocks' lead is open. The read clocks stay on the column
 clock, which reaches them with the tile pins, so that a read launched by
 the macro's 218 ps clock-to-output lands after the tile's registers have
 taken the previous word.
