@@ -6,12 +6,12 @@
 # The clock tree and routing steps call detailed_placement without
 # arguments, so its reach stays at 500 sites and 100 rows. Tree buffers
 # dropped at their sinks' centroid over a tile or inside a fence need more:
-# every call gets DETAIL_PLACEMENT_ARGS unless it gives its own reach.
+# every call gets LATE_PLACEMENT_ARGS unless it gives its own reach.
 if {[info commands ::stock_detailed_placement] eq ""} {
   rename ::detailed_placement ::stock_detailed_placement
   proc ::detailed_placement {args} {
     if {"-max_displacement" ni $args} {
-      lappend args {*}$::env(DETAIL_PLACEMENT_ARGS)
+      lappend args {*}$::env(LATE_PLACEMENT_ARGS)
     }
     ::stock_detailed_placement {*}$args
   }

@@ -18,6 +18,10 @@ export ADDITIONAL_GDS = $(TILE_VIEWS)/dcmp_tile.gds
 
 include $(PROJECT_ROOT)/flow/late.mk
 
+# The stock steps erase DETAIL_PLACEMENT_ARGS from the clock tree on, so
+# the hooks read the placement reach under a name of their own.
+export LATE_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
