@@ -282,8 +282,23 @@ lane's loop gate enable and the repair closed it to -0.05 ps. Hold needed
 minimum outside delay is zero. Global routing found no overflow (M2 at
 52%, M3 at 43%). With its parasitics setup read -39 ps and the repair took
 it to -1.6 ps with 63 buffers and 649 resized cells, and hold needed 211
-more buffers. Detailed routing was still running when this record was
-written.
+more buffers.
+
+Detailed routing at four threads is slow. Its first pass took 70 minutes
+and left 18,874 violations, the first repair pass took 80 minutes and left
+2,493, and the second was at 1,909 after 45 minutes when this record was
+written. It had not finished at the stop that landed this record, so the
+tile has no routed database or GDS yet. The next run should give the
+router more threads and look at pin access in the densest rows first.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 18874.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2493.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 80% with 1909 violations.
+       elapsed time = 00:45:09, memory = 15486.16 (MB).
 
 2.8 R9, the top's trials with views of the tile's tree
 ------------------------------------------------------
