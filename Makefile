@@ -243,8 +243,8 @@ top-hold: top-place
 # ----------------------------------------------------------------------------
 
 TOP_LATE_CONFIG := flow/dcmp_top/late.mk flow/late.mk $(TOP_CONFIG)
-TOP_LATE_HOOKS  := flow/dcmp_top/pre_cts.tcl flow/dcmp_top/post_cts.tcl flow/dcmp_top/final_rc.tcl \
-                   flow/dcmp_top/pre_route.tcl flow/dcmp_top/column_bypass.tcl flow/common/clock_wires.tcl flow/common/placement_reach.tcl $(TOP_SCRIPTS) $(TOP_SDC)
+TOP_LATE_HOOKS  := flow/dcmp_top/clock_tree.tcl flow/dcmp_top/final_rc.tcl \
+                   flow/dcmp_top/pre_route.tcl flow/common/clock_wires.tcl flow/common/placement_reach.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 TOP_LATE_VIEWS  := $(TOP_VIEWS) $(TILE_VIEWS)/dcmp_tile_fast.lib
 orfs_top_late    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                      DESIGN_CONFIG=$(CURDIR)/flow/dcmp_top/late.mk WORK_HOME=$(CURDIR)/$(TOP_WORK) \

@@ -107,11 +107,11 @@ gives the result on the design as it stands, with the run that gave it.
      - Each ring pair is clocked from an early tap about 60 ps ahead of its
        writers, and the planned size is corrected from synthesis.
      - Hold buffer count and own instance count of the placed top in the
-       run record. The tap is built after the tree (``make top-cts``). In
-       the trial on views of the tile's tree (run table, section 2.8) only
-       buffers 20 to 355 um from the macros arrived 60 ps ahead of the
-       registers' mean, so six of the eight ring pairs got long clock
-       wires. Open.
+       run record. A tap off the stock tree found no buffer 60 ps early
+       near six of the eight pairs (run table, section 2.8). With the top's
+       own trunk each pair's write clocks get a delayed buffer of their
+       own and led their writers by 63 to 79 ps in scratch sessions
+       (section 2.10); the routed top is not built yet. Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards

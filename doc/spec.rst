@@ -465,21 +465,19 @@ Mux                           Output and loads                        ``func``  
 
 Each ring macro takes ``wclk`` from ``clk_top`` and ``rclk`` from its tile's
 column clock. The macro's hold of 50 ps (55 ps derated) is met by the clock.
-The write clocks are taken off the tree before it is built and then join a
-buffer of the top's register tree whose output arrives at least 60 ps ahead
-of the registers' mean arrival at SS, the nearer of two such buffers
-winning by 0.5 um of wire a picosecond. In the first trial no such buffer
-lay near six of the eight ring pairs (Jishui-DCMP run table, section 2.8),
-so the write clocks' lead is open. The read clocks stay on the column
-clock, which reaches them with the tile pins, so that a read launched by
-the macro's 218 ps clock-to-output lands after the tile's registers have
-taken the previous word.
+Each ring pair's write clocks hang on a buffer of their own off the nearest
+point of the top's trunk, delayed to arrive 75 ps ahead of the registers
+that write them (63 to 79 ps in the scratch sessions of section 7.4). The
+read clocks stay on the column clock, which reaches them with the tile
+pins, so that a read launched by the macro's 218 ps clock-to-output lands
+after the tile's registers have taken the previous word.
 
 7.4 Clock trees
 ---------------
 
 Both levels build their trees of LVT ``BUFx12``, ``BUFx8`` and ``BUFx4``
-with clock wires estimated on M5, and repair timing at SS and hold at FF once
+(the top's column clocks run on ``BUFx16f`` repeaters), with clock wires
+estimated on M5, and repair timing at SS and hold at FF once
 the tree is built and the port budgets count from it. The tile's root gate
 sits at the centre of its registers, 50 um from the clock pin, and its wake
 group stays on the ungated clock. At the tile's tree stage the registers see
@@ -488,12 +486,17 @@ at FF, and the port registers lie within 49 ps of each other at SS.
 
 A tile's registers trade data with the top's registers and ring macros, so
 the top's registers must see the clock about one tile insertion delay after
-the tile pins. The tree builder balances a tile pin as if it were a
-register, and puts delay buffers ahead of the column multiplexers. These are
-removed after the tree is built, so that the column clocks reach the tile
-pins first. The top's own tree was then 770 to 1,090 ps deep at SS in a trial
-(Jishui-DCMP run table, section 2.8), and balancing it against the tiles
-is open.
+the tile pins. The stock tree builder balances a tile pin as if it were a
+register, so the top builds a tree of its own (Jishui-DCMP run table,
+sections 2.8 and 2.10). A trunk of BUFx12 runs from the top multiplexer
+along the spine to the dispatcher, register port and collector regions, the
+tree builder buffers only the nets below the region taps, and the gated
+branches are then balanced with delay buffers. Each column clock runs on
+repeaters to a buffer at the centre of its two tile pins and four ring read
+clocks, and a shared delay at the trunk root sets the tile pins 391 ps ahead
+of the top's registers at SS. In scratch sessions on the placed top the
+registers spread over 17.9 ps (10th to 90th percentile) at SS with a mean
+insertion of 838 ps, and the tile pins led by 380 to 398 ps.
 
 7.5 Reset tree
 --------------

@@ -390,3 +390,46 @@ proof was run once and is not part of the repository. The bench passed its
 twelve runs at 64.00 values per cycle, coverage stayed at 100% of lines and
 99.7% of branches, and the five mutants drawn in the module were caught
 (commit 93ba6a2).
+
+2.10 The top's own clock tree, in scratch sessions
+--------------------------------------------------
+
+Following R9, trees were built in scratch sessions on the same placement,
+with both corners, placement estimates, the flow's constraints read again
+with the tree built, and no repair. Spread is the 10th to 90th percentile
+of the top's 12,362 register latencies at SS, and the tile lead is their
+mean minus the tile pins' arrival.
+
+================================================  ==========  =========  ==============  =========  ================
+Tree                                              Spread      Mean       Tile lead       Write      Setup / hold
+                                                  SS (ps)     SS (ps)    SS / FF (ps)    lead (ps)  (ps)
+================================================  ==========  =========  ==============  =========  ================
+stock, tiles and ring clocks off the tree         139         751        n/a             n/a        n/a
+stock with every delay buffer removed             144         660        51-191 / 9-101  none       n/a
+stock, ``-balance_levels`` and clustering         107         726        117-258         3-132      -412 / -240
+own trunk, ``-clk_nets``, no balancing            53          678        209-325         n/a        -417 / -118
+own trunk, branches balanced to the 90th          17.9        838        380-398 /       63-79      -241 / -109
+percentile, column repeaters (``clock_tree.tcl``)                        209-232
+================================================  ==========  =========  ==============  =========  ================
+
+The last row is ``flow/dcmp_top/clock_tree.tcl``, which serves as both
+hooks of the tree step. Ahead of the tree it takes the tile pins and ring
+clocks off ``clk_top``, splits the top's registers into the dispatcher,
+register port and collector regions, runs a trunk of BUFx12 from the top
+multiplexer along the spine to each region, and hands the tree builder
+only the region taps, the gated nets and ``clk_regs`` (``-clk_nets``), so
+the trunk is not buffered again. After the tree it runs each column clock
+on repeaters to a buffer at the centre of its two tile pins and four read
+clocks, gives each ring pair's write clocks a buffer off the nearest trunk
+point, and balances in three passes: the regions at the heads of their
+arms, then every branch root to the 90th percentile of the branch means
+(290 delay buffers), with one shared delay at the trunk root that sets the
+slowest tile pin 391 ps ahead of the registers and each write clock 75 ps
+ahead.
+
+What the tree does not fix is left to the repair and to the next pass:
+setup of -241 ps at the collector's gate enables, whose enable logic comes
+from tiles up to 400 um away while each gate is clocked 150 to 200 ps
+ahead of its registers, and hold of -109 ps at the input skid, which is 5%
+OCV on about 840 ps of insertion. Moving clock gates before the tree
+changed nothing, since the builder moves them to their sinks itself.

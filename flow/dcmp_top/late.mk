@@ -26,11 +26,11 @@ export LATE_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The ring write clocks leave the tree builder and join the top's tree at an
-# early tap once it is built.
-export RING_CLOCK_LEAD = 60
-export PRE_CTS_TCL     = $(BLOCK_DIR)/pre_cts.tcl
-export POST_CTS_TCL    = $(BLOCK_DIR)/post_cts.tcl
+# One script serves both hooks: ahead of the tree it builds the top's trunk
+# and names the nets that the tree builder may buffer, after it it clocks
+# the tiles and the ring write clocks and balances the gated branches.
+export PRE_CTS_TCL  = $(BLOCK_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and finish

@@ -1,0 +1,448 @@
+# ============================================================================
+# clock_tree.tcl
+# Spine trunk and balanced clock tree of the top
+# ============================================================================
+
+# Sourced twice: as the pre hook it builds the trunk and sets CTS_ARGS, as
+# the post hook (once the trunk exists) it clocks the tiles and the ring
+# write clocks and balances the gated branches.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc tree_um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc tree_iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+proc tree_inst_xy {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc tree_centre {iterms} {
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $iterms {
+    lassign [tree_iterm_xy $iterm] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+}
+
+proc tree_buffer {name x y master input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [tree_um $x] [tree_um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Buffer positions every step um along a path that runs upright, then across
+proc tree_path {x0 y0 x1 y1 ymid step} {
+  set points {}
+  set carry  0.0
+  foreach leg [list [list $x0 $y0 $x0 $ymid] [list $x0 $ymid $x1 $ymid] [list $x1 $ymid $x1 $y1]] {
+    lassign $leg ax ay bx by
+    set length   [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set distance [expr {$step - $carry}]
+    while {$distance < $length} {
+      set f [expr {$distance / $length}]
+      lappend points [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}]]
+      set distance [expr {$distance + $step}]
+    }
+    set carry [expr {$length - ($distance - $step)}]
+  }
+  return $points
+}
+
+# Repeaters of one trunk leg, each output kept as a tap point
+proc tree_leg {name drive x0 y0 x1 y1 ymid} {
+  set index 0
+  foreach point [tree_path $x0 $y0 $x1 $y1 $ymid $::tree_step] {
+    lassign $point x y
+    set drive [tree_buffer tree_trunk_${name}_$index $x $y $::tree_master $drive]
+    lappend ::tree_taps [list $drive $x $y]
+    incr index
+  }
+  set drive [tree_buffer tree_trunk_${name}_$index $x1 $y1 $::tree_master $drive]
+  lappend ::tree_taps [list $drive $x1 $y1]
+  return $drive
+}
+
+proc tree_arrival {name} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  if {![dict exists $found clk_core slow]} {
+    return ""
+  }
+  return [expr {[dict get $found clk_core slow] * 1e12}]
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc tree_sinks {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "BUF*" $master]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match "ICG*" $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] isBlock]} {
+        continue
+      } else {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend nets $next
+      }
+    }
+  }
+  return $pins
+}
+
+proc tree_mean {net} {
+  set values {}
+  foreach pin [tree_sinks $net] {
+    set time [tree_arrival $pin]
+    if {$time ne ""} {
+      lappend values $time
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Delay buffers in front of one input, or taken out again when count is negative
+proc tree_delay {iterm count} {
+  set inst [$iterm getInst]
+  lassign [tree_inst_xy $inst] x y
+  while {$count < 0} {
+    set net    [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "tree_delay_*" [$driver getName]] || [llength [$net getITerms]] != 2} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    $iterm disconnect
+    [$driver findITerm A] disconnect
+    [$driver findITerm Y] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input
+    incr count
+  }
+  if {$count > 0} {
+    set drive [$iterm getNet]
+    $iterm disconnect
+    for {set k 0} {$k < $count} {incr k} {
+      set drive [tree_buffer tree_delay_$::tree_delays $x $y $::tree_delay_master $drive]
+      incr ::tree_delays
+    }
+    $iterm connect $drive
+  }
+}
+
+proc tree_timing {} {
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+if {![info exists ::tree_taps]} {
+
+# ----------------------------------------------------------------------------
+# Before the tree: trunk along the spine
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_LIBRARY)/clock_wires.tcl
+source $::env(FLOW_LIBRARY)/placement_reach.tcl
+
+set tree_master BUFx12_ASAP7_75t_L
+set tree_step   80.0
+set spine_y     141.5
+set tree_taps   {}
+
+# Column clocks and ring clocks off the tree
+#
+# The tree builder balances a tile pin as if it were a register and puts
+# the macros on a tree of their own. Both come back after the tree, the
+# tiles one tile insertion ahead of the registers.
+set column_loads {}
+for {set c 0} {$c < 4} {incr c} {
+  set net [$block findNet "clk_column\\\[$c\\\]"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend column_loads [list $c $iterm]
+      $iterm disconnect
+    }
+  }
+}
+set ring_write_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend ring_write_clocks [$inst findITerm wclk]
+    [$inst findITerm wclk] disconnect
+  }
+}
+
+# Loads by region
+set top_net [$block findNet clk_top]
+set regions {west {} east {} middle {}}
+foreach iterm [$top_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [tree_iterm_xy $iterm] x y
+  if {$x < 150.0} {
+    dict lappend regions west $iterm
+  } elseif {$x > 350.0} {
+    dict lappend regions east $iterm
+  } else {
+    dict lappend regions middle $iterm
+  }
+  $iterm disconnect
+}
+
+# Trunk from the multiplexer down to the spine
+set mux [$block findInst u_clk_rst/u_top_mux/u_mux]
+lassign [tree_inst_xy $mux] mux_x mux_y
+set root_y   [expr {$mux_y - 3.0}]
+set root     [tree_buffer tree_trunk_root $mux_x $root_y $tree_master $top_net]
+set junction [tree_leg down $root $mux_x $root_y $mux_x $spine_y $spine_y]
+
+# Arms to the dispatcher, the collector and the register port
+#
+# Every region has a tap at its centre, with its clock gates on it and its
+# ungated registers behind one more buffer. That buffer is a branch root
+# like a gate, so that the balancing can delay it alone.
+set clock_nets {}
+dict for {region iterms} $regions {
+  lassign [tree_centre $iterms] x y
+  if {$region eq "middle"} {
+    set tap [tree_leg $region $junction $mux_x $spine_y $x $y $y]
+  } else {
+    set tap [tree_leg $region $junction $mux_x $spine_y $x $spine_y $spine_y]
+  }
+  lappend clock_nets [$tap getName]
+  set ungated {}
+  foreach iterm $iterms {
+    if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $tap
+    } else {
+      lappend ungated $iterm
+    }
+  }
+  if {[llength $ungated]} {
+    lassign [tree_centre $ungated] x y
+    set net [tree_buffer tree_ungated_$region $x $y $tree_master $tap]
+    foreach iterm $ungated {
+      $iterm connect $net
+    }
+    lappend clock_nets [$net getName]
+  }
+}
+
+# Every gated net gets a tree only when it is listed.
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend clock_nets clk_regs
+
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -buf_list "BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L" \
+  -clk_nets [join $clock_nets " "]]
+utl::info FLW 977 "Built a trunk of [llength $tree_taps] buffers for [llength $clock_nets] clock nets."
+
+} else {
+
+# ----------------------------------------------------------------------------
+# After the tree: tiles and ring write clocks
+# ----------------------------------------------------------------------------
+
+set tree_delay_master BUFx4_ASAP7_75t_L
+set tree_delays       0
+set tile_delay        391.0
+set ring_lead         75.0
+set delay_step        22.0
+set column_master     BUFx16f_ASAP7_75t_L
+set column_step       90.0
+
+# Column clocks run on repeaters along the spine to a buffer at the centre
+# of their two tiles and four read clocks.
+for {set c 0} {$c < 4} {incr c} {
+  set net   [$block findNet "clk_column\\\[$c\\\]"]
+  set loads {}
+  foreach entry $column_loads {
+    lassign $entry column iterm
+    if {$column == $c} {
+      lappend loads $iterm
+    }
+  }
+  lassign [tree_centre $loads] x y
+  set mux [$block findInst "u_clk_rst/gen_column_clock\\\[$c\\\].u_column_mux/u_mux"]
+  lassign [tree_inst_xy $mux] mx my
+  set drive $net
+  set index 0
+  foreach point [tree_path $mx $my $x $y $spine_y $column_step] {
+    lassign $point px py
+    set drive [tree_buffer tree_column_${c}_$index $px $py $column_master $drive]
+    incr index
+  }
+  set drive [tree_buffer tree_column_$c $x $y $tree_master $drive]
+  foreach iterm $loads {
+    $iterm connect $drive
+  }
+}
+
+# Each ring pair's write clock comes from the nearest trunk point through
+# a buffer of its own, which the balancing delays to the lead.
+for {set t 0} {$t < 8} {incr t} {
+  set iterms {}
+  foreach iterm $ring_write_clocks {
+    if {[string match "u_ring$t/*" [[$iterm getInst] getName]]} {
+      lappend iterms $iterm
+    }
+  }
+  lassign [tree_centre $iterms] x y
+  set best     ""
+  set distance 1e9
+  foreach tap $tree_taps {
+    lassign $tap net tx ty
+    set d [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best     $net
+    }
+  }
+  set y [expr {$y < $spine_y ? $spine_y - 3.5 : $spine_y + 3.5}]
+  set net [tree_buffer tree_write_clock_$t $x $y $tree_master $best]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+detailed_placement
+tree_timing
+
+# ----------------------------------------------------------------------------
+# Balancing
+# ----------------------------------------------------------------------------
+
+# Branch roots are the gates of the core clock and the ungated buffers.
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    if {[tree_arrival [$inst getName]/CLK] ne ""} {
+      lappend branches [list [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]]
+    }
+  } elseif {[string match "tree_ungated_*" [$inst getName]]} {
+    lappend branches [list [$inst findITerm A] [[$inst findITerm Y] getNet]]
+  }
+}
+
+# The first pass evens out the three regions at the head of their arms.
+# The later passes bring every branch to the 90th percentile of the branch
+# means. Each pass then delays the whole trunk until the tiles lead by
+# their insertion and sets the column clocks and the write clocks.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set means {}
+  if {$pass == 0} {
+    foreach region {west east middle} {
+      set iterm [[$block findInst tree_trunk_${region}_0] findITerm A]
+      lappend means [list $iterm [tree_mean [[[$iterm getInst] findITerm Y] getNet]]]
+    }
+    set target [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+  } else {
+    foreach branch $branches {
+      lassign $branch iterm net
+      set mean [tree_mean $net]
+      if {$mean ne ""} {
+        lappend means [list $iterm $mean]
+      }
+    }
+    set sorted [lsort -real [lmap entry $means {lindex $entry 1}]]
+    set target [lindex $sorted [expr {[llength $sorted] * 9 / 10}]]
+  }
+
+  set latest 0.0
+  set pins   {}
+  for {set c 0} {$c < 4} {incr c} {
+    set early [tree_arrival u_tile$c/clk]
+    set late  [tree_arrival u_tile[expr {$c + 4}]/clk]
+    set latest [expr {max($latest, $early, $late)}]
+    lappend pins [expr {($early + $late) / 2.0}]
+  }
+  set writes {}
+  for {set t 0} {$t < 8} {incr t} {
+    lappend writes [tree_arrival u_ring$t/u_ram_low/u_macro/wclk]
+  }
+
+  foreach entry $means {
+    lassign $entry iterm mean
+    tree_delay $iterm [expr {round(($target - $mean) / $delay_step)}]
+  }
+
+  set common [expr {round(($latest + $tile_delay - $target) / $delay_step)}]
+  tree_delay [[$block findInst tree_trunk_root] findITerm A] $common
+  set shift  [expr {$common * $delay_step}]
+  set target [expr {$target + $shift}]
+
+  for {set c 0} {$c < 4} {incr c} {
+    set count [expr {round(($target - $tile_delay - [lindex $pins $c]) / $delay_step)}]
+    tree_delay [[$block findInst tree_column_$c] findITerm A] $count
+  }
+  for {set t 0} {$t < 8} {incr t} {
+    set count [expr {round(($target - $ring_lead - [lindex $writes $t] - $shift) / $delay_step)}]
+    tree_delay [[$block findInst tree_write_clock_$t] findITerm A] $count
+  }
+
+  detailed_placement
+  tree_timing
+  utl::info FLW 978 [format "Balancing pass %d: target %.1f ps, %d delay buffers in all." $pass $target $tree_delays]
+}
+
+}
+
+# ----------------------------------------------------------------------------
+# Repair with the tree
+# ----------------------------------------------------------------------------
+
+if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne ""} {
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  report_clock_skew
+  report_worst_slack -max
+  report_worst_slack -min
+}
