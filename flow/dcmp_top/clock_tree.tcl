@@ -7,6 +7,13 @@
 # the post hook (once the trunk exists) it clocks the tiles and the ring
 # write clocks and balances the gated branches.
 
+# ORFS sources its hooks inside a procedure, while the procedures below
+# share this script's variables, so the script runs at global scope.
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
