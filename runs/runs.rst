@@ -119,6 +119,17 @@ whose RTL and scripts the run used.
      - n/a
      - n/a
      - 3e1130c
+   * - R10
+     - top
+     - clock tree with the top's own trunk (``make top-cts``), stopped in
+       hold repair
+     - -119
+     - -120,597
+     - -66 (repair under way)
+     - n/a
+     - n/a
+     - n/a
+     - 6b20199
 
 2 Records
 =========
@@ -433,3 +444,29 @@ from tiles up to 400 um away while each gate is clocked 150 to 200 ps
 ahead of its registers, and hold of -109 ps at the input skid, which is 5%
 OCV on about 840 ps of insertion. Moving clock gates before the tree
 changed nothing, since the builder moves them to their sinks itself.
+
+The same script then ran inside the flow's tree step on the placement of
+R9 (views of the tile's tree, ``make top-cts`` with the script of commit
+6b20199). The trunk took 10 buffers for 98 clock nets, the builder added
+no delay buffers of its own, and the balancing passes added 290. The
+repair after the tree brought setup from 313 violating endpoints to 80,
+with -119 ps left on scan inputs of the tiles, which are timed at the core
+clock only in the flow's constraints. Hold repair found 10,508 endpoints
+and was at -66 ps with 1,325 buffers, worst at the tiles' ring read data,
+when the stop that landed this record ended the run:
+
+::
+
+   [INFO FLW-0977] Built a trunk of 10 buffers for 98 clock nets.
+   [INFO CTS-0036]  inserted 0 delay buffers
+   [INFO FLW-0978] Balancing pass 2: target 836.3 ps, 290 delay buffers in all.
+   [INFO RSZ-0094] Found 313 endpoints with setup violations.
+       final | 57 | 472 | 34 | 1 | 35 | +0.0% | -119.237 | -120597.3 | -5170.0 | 80 | u_tile7/scan_in[3]
+   [INFO RSZ-0046] Found 10508 endpoints with hold violations.
+        5650 |  0 | 1325 |  0 | +0.5% | -66.173 | -35186.133 | u_tile6/ring_rdata[127]
+
+The read data's hold comes from the read clocks riding with the tile pins:
+the macro's data (218 ps from its clock, typical view) changes before the
+tile's registers, 391 ps behind their pin, have taken the previous word.
+Delaying each column's read clocks by part of the tile's insertion, instead
+of buffering 1,024 data pins, is the next step.

@@ -11,10 +11,12 @@ a request/acknowledge register port.
 ![Placed top](runs/pictures/dcmp_top_placed.png)
 
 **State: not signed off.** Both levels are placed at 833 ps. The tile's
-clock tree and global route are built and its detailed routing is running;
-the top's tree has been tried on views of the tile's tree stage (run table,
-section 2.8) and is open. GDS, hand-off views and the full sign-off runs
-do not exist yet, and the instance count is about twice the requirements'
+clock tree and global route are built; its detailed routing did not finish
+in this pass, so no level has a routed database, GDS, hand-off views or a
+full sign-off run yet. The top's clock tree now uses a trunk of its own
+(spread of 17.9 ps at SS in scratch sessions, tile pins 380 to 398 ps
+ahead), and its first run through the flow stopped in hold repair (run
+table, section 2.10). The instance count is about twice the requirements'
 estimate. The table below gives every target against what has been
 measured, with the run that measured it.
 
@@ -29,9 +31,9 @@ commit. No RTL freeze is declared yet.
 | Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` |
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` |
 | Tile setup at SS, 833 ps | no negative slack | -1.6 ps at global route with the tree built; -4.4 ps placed with ideal clocks | `make tile-route` (R8), `make tile-place` (R4) |
-| Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit; -303 ps after a trial tree on views of the tile's tree | `make top-place` (R7), trial R9 |
+| Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit; -119 ps after the top's own tree and its repair, on views of the tile's tree | `make top-place` (R7), `make top-cts` (R10) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` |
-| Hold at FF, both modes, every shift phase | no negative slack | tile: +10.0 ps with a 10 ps margin at global route, func only (2,198 hold buffers); top: not measured | `make tile-route` (R8) |
+| Hold at FF, both modes, every shift phase | no negative slack | tile: +10.0 ps with a 10 ps margin at global route, func only (2,198 hold buffers); top: -66 ps with hold repair under way, 10,508 endpoints, worst at the tiles' ring read data | `make tile-route` (R8), `make top-cts` (R10) |
 | Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run | `make top-ir` (R5) |
 | Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
 | SLVT share | 28% of cells or less | 0.0% of the placed tile | `make targets` |
