@@ -33,7 +33,7 @@ commit. No RTL freeze is declared yet.
 | Tile setup at SS, 833 ps | no negative slack | -1.6 ps at global route with the tree built; -4.4 ps placed with ideal clocks | `make tile-route` (R8), `make tile-place` (R4) |
 | Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit; -119 ps after the top's own tree and its repair, on views of the tile's tree | `make top-place` (R7), `make top-cts` (R10) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` |
-| Hold at FF, both modes, every shift phase | no negative slack | tile: +10.0 ps with a 10 ps margin at global route, func only (2,198 hold buffers); top: -66 ps with hold repair under way, 10,508 endpoints, worst at the tiles' ring read data | `make tile-route` (R8), `make top-cts` (R10) |
+| Hold at FF, both modes, every shift phase | no negative slack | tile: +10.0 ps with a 10 ps margin at global route, func only (2,198 hold buffers); top: -66 ps when the unfinished hold repair was stopped, 10,508 endpoints, worst at the tiles' ring read data | `make tile-route` (R8), `make top-cts` (R10) |
 | Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run | `make top-ir` (R5) |
 | Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
 | SLVT share | 28% of cells or less | 0.0% of the placed tile | `make targets` |
