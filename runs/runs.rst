@@ -130,6 +130,16 @@ whose RTL and scripts the run used.
      - n/a
      - n/a
      - 6b20199
+   * - R11
+     - tile
+     - routed and finished (``make tile-final``), own STA
+     - -5.8
+     - -42.5
+     - +2.1
+     - 0
+     - 0 (router)
+     - n/a
+     - 5a4d5a5
 
 2 Records
 =========
@@ -295,21 +305,39 @@ minimum outside delay is zero. Global routing found no overflow (M2 at
 it to -1.6 ps with 63 buffers and 649 resized cells, and hold needed 211
 more buffers.
 
-Detailed routing at four threads is slow. Its first pass took 70 minutes
-and left 18,874 violations, the first repair pass took 80 minutes and left
-2,493, and the second was at 1,909 after 45 minutes when this record was
-written. It had not finished at the stop that landed this record, so the
-tile has no routed database or GDS yet. The next run should give the
-router more threads and look at pin access in the densest rows first.
+Detailed routing at four threads took 4 h 27 min. Its first pass left
+18,874 violations, mostly end-of-line keep-out on M2 and spacing on M3,
+and the repair passes left 2,493, 1,910, then 3, and none after the
+stubborn-tile passes. The next run should give the router more threads and
+look at pin access in the densest rows, since M5 and M6 carry only 5% of
+the wire.
 
 ::
 
    [INFO DRT-0199]   Number of violations = 18874.
-   [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 2493.
-   [INFO DRT-0195] Start 2nd optimization iteration.
-       Completing 80% with 1909 violations.
-       elapsed time = 00:45:09, memory = 15486.16 (MB).
+   [INFO DRT-0199]   Number of violations = 1910.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 4:27:26[h:]min:sec. ... Peak memory: 16426336KB.
+
+``make tile-final`` then filled, extracted and wrote the GDS in 6 minutes
+(runs/pictures/dcmp_tile_routed.png is the routing picture that the flow's
+final report draws). An OpenSTA session of the project's on the routed
+database, with its own extraction, both corners loaded and the functional
+constraints, gave the figures below. These are not sign-off figures, which
+come from ``signoff run`` at each corner on its own, and that run has not
+been made. The flow's own drop analysis read 1.14% on VDD and 1.24% on VSS
+with its default feed, against the tile's share of 0.4%, so the tile's grid
+is likely to fail sign-off's ``ir``.
+
+::
+
+   worst slack max -5.8
+   worst slack min 2.1
+   tns max -42.5
+   g_lane[5].u_lane/select2[10]$_DFF_P_/D (SDFHx4_ASAP7_75t_R) 1137.04 1142.88 -5.83 (VIOLATED)
+   u_ctrl/entry_start[12]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  257.65  259.79    2.14 (MET)
 
 2.8 R9, the top's trials with views of the tile's tree
 ------------------------------------------------------
