@@ -323,13 +323,30 @@ the wire.
 
 ``make tile-final`` then filled, extracted and wrote the GDS in 6 minutes
 (runs/pictures/dcmp_tile_routed.png is the routing picture that the flow's
-final report draws). An OpenSTA session of the project's on the routed
+final report draws, scaled to 900 pixels). An OpenSTA session of the project's on the routed
 database, with its own extraction, both corners loaded and the functional
 constraints, gave the figures below. These are not sign-off figures, which
 come from ``signoff run`` at each corner on its own, and that run has not
 been made. The flow's own drop analysis read 1.14% on VDD and 1.24% on VSS
 with its default feed, against the tile's share of 0.4%, so the tile's grid
 is likely to fail sign-off's ``ir``.
+
+``make tile-clock-report`` on the routed database, with its own
+extraction:
+
+::
+
+   clock        corner    sinks     min ps    mean ps     max ps
+   clk_core     slow       8038      337.3      365.4      395.7
+   clk_core     fast       8038      181.8      196.7      227.8
+
+   clock        corner port regs     min ps     max ps    skew ps
+   clk_core     slow        297      337.3      393.5       56.2
+   clk_core     fast        297      181.8      225.8       43.9
+
+   hold buffers  2189
+   tree cells    1802
+   clock gates   74
 
 ::
 
