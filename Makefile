@@ -126,6 +126,25 @@ tile-final: tile-route
 	@$(call publish,$(tile_RESULTS)/6_final.gds,$(BUILD)/dcmp_tile/final.gds)
 	@$(call publish,$(tile_RESULTS)/6_final.v,$(BUILD)/dcmp_tile/final.v)
 
+# ECO on the routed tile: threshold-voltage swaps for slew and setup on its
+# own extraction, then the final report and GDS of flow variant eco. Its
+# results are the tile's hand-off and sign-off database. The swap starts
+# 10 ps under the Liberty's 320 ps transition limit.
+tile_ECO_RESULTS := $(BUILD)/dcmp_tile/results/asap7/dcmp_tile/eco
+TILE_ECO_MARGIN  ?= 10
+ECO_SLEW_LIMIT   ?= 310
+
+.PHONY: tile-eco
+tile-eco: tile-final
+	flow/stage.sh $(BUILD)/dcmp_tile/eco.stamp "$(SETTINGS) margin=$(TILE_ECO_MARGIN) slew=$(ECO_SLEW_LIMIT)" \
+	  --in $(tile_RESULTS)/6_final.odb $(tile_RESULTS)/6_final.sdc flow/common/eco.tcl $(TILE_LATE_CONFIG) $(TILE_LATE_HOOKS) \
+	  --out $(tile_ECO_RESULTS)/6_final.odb $(tile_ECO_RESULTS)/6_final.gds $(tile_ECO_RESULTS)/6_final.v \
+	  -- flow/eco.sh $(tile_RESULTS) $(tile_ECO_RESULTS) $(BUILD)/dcmp_tile/logs/asap7/dcmp_tile/eco \
+	       $(orfs_tile_late) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TILE_ECO_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
+	@$(call publish,$(tile_ECO_RESULTS)/6_final.odb,$(BUILD)/dcmp_tile/eco.odb)
+	@$(call publish,$(tile_ECO_RESULTS)/6_final.gds,$(BUILD)/dcmp_tile/eco.gds)
+	@$(call publish,$(tile_ECO_RESULTS)/6_final.v,$(BUILD)/dcmp_tile/eco.v)
+
 # ----------------------------------------------------------------------------
 # Checks of the placed tile
 # ----------------------------------------------------------------------------
@@ -170,21 +189,21 @@ openroad_top = openroad -no_splash -threads $(THREADS) -exit
 # Views of the tile for the top: its abstract, its GDS and one timing view a
 # corner, each corner in a session of its own, and a slow view with ideal
 # clocks for the top's stages ahead of its tree. They come from the tile's
-# routed database unless VIEW_ODB names another (a placed one gives views
-# with ideal clocks and no GDS).
-VIEW_ODB        ?= $(TILE_WORK)/final.odb
-VIEW_ROUTED     := $(if $(filter $(TILE_WORK)/final.odb,$(VIEW_ODB)),1,0)
+# database after its ECO unless VIEW_ODB names another (the routed one before
+# the ECO, or a placed one, which gives views with ideal clocks and no GDS).
+VIEW_ODB        ?= $(TILE_WORK)/eco.odb
+VIEW_ROUTED     := $(if $(filter $(TILE_WORK)/eco.odb $(TILE_WORK)/final.odb,$(VIEW_ODB)),1,0)
 VIEW_PARASITICS ?= $(if $(filter 1,$(VIEW_ROUTED)),extract,estimate)
 VIEW_CLOCKS     ?= $(if $(filter 1,$(VIEW_ROUTED)),propagated,ideal)
 
 .PHONY: tile-views
-tile-views: $(if $(filter 1,$(VIEW_ROUTED)),tile-final)
+tile-views: $(if $(filter $(TILE_WORK)/eco.odb,$(VIEW_ODB)),tile-eco,$(if $(filter 1,$(VIEW_ROUTED)),tile-final))
 	flow/stage.sh $(TILE_VIEWS)/views.stamp "$(SETTINGS) odb=$(VIEW_ODB) $(VIEW_PARASITICS) $(VIEW_CLOCKS)" \
 	  --in $(VIEW_ODB) constraints/dcmp_tile.func.sdc flow/dcmp_top/tile_views.tcl \
 	  --out $(TILE_VIEWS)/dcmp_tile.lef $(addprefix $(TILE_VIEWS)/dcmp_tile_,slow.lib typical.lib fast.lib) \
 	        $(TILE_VIEWS)/ideal/dcmp_tile_slow.lib \
 	  -- $(MAKE) --no-print-directory tile-views-write
-	$(if $(filter 1,$(VIEW_ROUTED)),@$(call publish,$(TILE_WORK)/final.gds,$(TILE_VIEWS)/dcmp_tile.gds))
+	$(if $(filter 1,$(VIEW_ROUTED)),@$(call publish,$(VIEW_ODB:.odb=.gds),$(TILE_VIEWS)/dcmp_tile.gds))
 
 .PHONY: tile-views-write
 tile-views-write:
@@ -273,6 +292,22 @@ top-final: top-route
 	@$(call publish,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/final.gds)
 	@$(call publish,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
 
+# ECO on the routed top, as on the tile
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
+TOP_ECO_MARGIN  ?= 10
+
+.PHONY: top-eco
+top-eco: top-final
+	flow/stage.sh $(TOP_WORK)/eco.stamp "$(TOP_SETTINGS) margin=$(TOP_ECO_MARGIN) slew=$(ECO_SLEW_LIMIT)" \
+	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
+	       $(TILE_VIEWS)/dcmp_tile.gds \
+	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
+	  -- flow/eco.sh $(TOP_RESULTS) $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dcmp_top/eco \
+	       $(orfs_top_late) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
+	@$(call publish,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_WORK)/eco.odb)
+	@$(call publish,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_WORK)/eco.gds)
+	@$(call publish,$(TOP_ECO_RESULTS)/6_final.v,$(TOP_WORK)/eco.v)
+
 top-early: top-place
 	signoff run signoff/dcmp_top.toml --early $(TOP_WORK)/placed.odb --out $(TOP_WORK)/early \
 	  | tee $(TOP_WORK)/early.log
@@ -308,8 +343,8 @@ TOP_REPORTS     := $(TOP_WORK)/reports/asap7/dcmp_top/base
 TILE_NETLIST    := $(OWN_WORK)/netlists/dcmp_tile.v
 TOP_NETLIST     := $(OWN_WORK)/netlists/dcmp_top.v
 SCAN_TILE_ODB   ?= $(VIEW_ODB)
-SCAN_TOP_ODB    ?= $(TOP_WORK)/final.odb
-RESET_NETLISTS  ?= $(TOP_WORK)/final.v $(TILE_WORK)/final.v
+SCAN_TOP_ODB    ?= $(TOP_WORK)/eco.odb
+RESET_NETLISTS  ?= $(TOP_WORK)/eco.v $(TILE_WORK)/eco.v
 TILE_POWER_IDLE ?= build/signoff/dcmp_tile_idle
 TILE_POWER_LOAD ?= build/signoff/dcmp_tile
 TOP_POWER_IDLE  ?= build/signoff/dcmp_top_idle $(TILE_POWER_IDLE):8
@@ -470,11 +505,11 @@ clock_report = PROJECT_ROOT=$(CURDIR) FLOW_LIBRARY=$(CURDIR)/flow/common CLOCK_O
                cat $(3)
 
 .PHONY: tile-clock-report top-clock-report
-tile-clock-report: tile-final
-	$(call clock_report,$(TILE_WORK)/final.odb,constraints/dcmp_tile.func.sdc,$(TILE_WORK)/clock_tree.rpt,u_root_gate/*)
+tile-clock-report: tile-eco
+	$(call clock_report,$(TILE_WORK)/eco.odb,constraints/dcmp_tile.func.sdc,$(TILE_WORK)/clock_tree.rpt,u_root_gate/*)
 
-top-clock-report: top-final
-	$(call clock_report,$(TOP_WORK)/final.odb,constraints/dcmp_top.func.sdc,$(TOP_WORK)/clock_tree.rpt,u_clk_rst/*mux/u_mux,\
+top-clock-report: top-eco
+	$(call clock_report,$(TOP_WORK)/eco.odb,constraints/dcmp_top.func.sdc,$(TOP_WORK)/clock_tree.rpt,u_clk_rst/*mux/u_mux,\
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/dcmp_tile_slow.lib,\
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/dcmp_tile_fast.lib)
 
@@ -485,23 +520,25 @@ top-clock-report: top-final
 # Each configuration writes its own folder, since a run empties it first.
 # OPEN and PARTIAL end a step without error, FAIL stops it: run with -k to
 # see every level.
-SIGNOFF_OUT := build/signoff
+# The thread count of sign-off is its own, since the flow stamps hold THREADS.
+SIGNOFF_OUT     := build/signoff
+SIGNOFF_THREADS ?= $(THREADS)
 signoff_run  = mkdir -p $(SIGNOFF_OUT); \
-               signoff run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(2) | tee $(SIGNOFF_OUT)/$(1).txt; \
+               signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) $(2) | tee $(SIGNOFF_OUT)/$(1).txt; \
                tail -n 1 $(SIGNOFF_OUT)/$(1).txt | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL) '
 
 .PHONY: signoff signoff-tile signoff-top own-checks
-signoff-tile: tile-final
+signoff-tile: tile-eco
 	$(call signoff_run,dcmp_tile)
 	$(call signoff_run,dcmp_tile_shift,--only power$(comma)ir)
 	$(call signoff_run,dcmp_tile_idle,--only power)
 
-signoff-top: top-final
+signoff-top: top-eco
 	$(call signoff_run,dcmp_top)
 	$(call signoff_run,dcmp_top_shift,--only power$(comma)ir)
 	$(call signoff_run,dcmp_top_idle,--only power)
 
-own-checks: tile-views top-final
+own-checks: tile-views top-eco
 	$(MAKE) --no-print-directory tile-clock-report top-clock-report scan-sim scan-sim-top reset-sim reset-sim-netlist flat-timing targets targets-top
 
 signoff: signoff-tile signoff-top own-checks

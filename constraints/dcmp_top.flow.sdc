@@ -15,3 +15,8 @@ unset_case_analysis [get_ports scan_en]
 # they would only pull setup repair away from the logic; its tree is
 # buffered for slew and load alone.
 set_false_path -from [get_ports scan_en]
+
+# The scan inputs feed only the tiles' first scan flops, which take them
+# with scan_en high, in shift mode at 100 MHz. Their setup at the core clock
+# is never exercised, and their hold stays timed for shift.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -47,5 +47,5 @@ reason = "scan flops are swapped and stitched after synthesis"
 
 [files]
 synth = "build/flow/dcmp_tile/synth.v"
-odb   = "build/flow/dcmp_tile/final.odb"
-gds   = "build/flow/dcmp_tile/final.gds"
+odb   = "build/flow/dcmp_tile/eco.odb"
+gds   = "build/flow/dcmp_tile/eco.gds"

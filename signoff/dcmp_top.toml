@@ -158,5 +158,5 @@ reason = "scan flops are swapped and stitched after synthesis"
 
 [files]
 synth = "build/flow/dcmp_top/synth.v"
-odb   = "build/flow/dcmp_top/final.odb"
-gds   = "build/flow/dcmp_top/final.gds"
+odb   = "build/flow/dcmp_top/eco.odb"
+gds   = "build/flow/dcmp_top/eco.gds"

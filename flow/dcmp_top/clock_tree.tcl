@@ -293,16 +293,23 @@ utl::info FLW 977 "Built a trunk of [llength $tree_taps] buffers for [llength $c
 # After the tree: tiles and ring write clocks
 # ----------------------------------------------------------------------------
 
+# The tiles lead the top's registers by the routed tile's mean insertion at
+# SS. Each ring's read clock trails its tile's pin by 100 ps less than that,
+# so the macro's data changes after the tile's input registers have taken
+# the previous word, while the tile's read address still meets the macro's
+# hold.
 set tree_delay_master BUFx4_ASAP7_75t_L
 set tree_delays       0
-set tile_delay        391.0
+set tile_delay        365.0
+set read_lag          265.0
 set ring_lead         75.0
 set delay_step        22.0
 set column_master     BUFx16f_ASAP7_75t_L
 set column_step       90.0
 
 # Column clocks run on repeaters along the spine to a buffer at the centre
-# of their two tiles and four read clocks.
+# of their two tiles and four read clocks. Each ring pair's read clock
+# leaves that buffer through a buffer of its own beside the pair.
 for {set c 0} {$c < 4} {incr c} {
   set net   [$block findNet "clk_column\\\[$c\\\]"]
   set loads {}
@@ -323,8 +330,23 @@ for {set c 0} {$c < 4} {incr c} {
     incr index
   }
   set drive [tree_buffer tree_column_$c $x $y $tree_master $drive]
+  foreach t [list $c [expr {$c + 4}]] {
+    set reads {}
+    foreach iterm $loads {
+      if {[string match "u_ring$t/*" [[$iterm getInst] getName]]} {
+        lappend reads $iterm
+      }
+    }
+    lassign [tree_centre $reads] rx ry
+    set read [tree_buffer tree_read_clock_$t $rx [expr {$ry < $spine_y ? $spine_y - 7.0 : $spine_y + 7.0}] $tree_master $drive]
+    foreach iterm $reads {
+      $iterm connect $read
+    }
+  }
   foreach iterm $loads {
-    $iterm connect $drive
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $drive
+    }
   }
 }
 
@@ -407,8 +429,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lappend pins [expr {($early + $late) / 2.0}]
   }
   set writes {}
+  set reads  {}
   for {set t 0} {$t < 8} {incr t} {
     lappend writes [tree_arrival u_ring$t/u_ram_low/u_macro/wclk]
+    lappend reads  [expr {[tree_arrival u_ring$t/u_ram_low/u_macro/rclk] - [tree_arrival u_tile$t/clk]}]
   }
 
   foreach entry $means {
@@ -428,6 +452,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
   for {set t 0} {$t < 8} {incr t} {
     set count [expr {round(($target - $ring_lead - [lindex $writes $t] - $shift) / $delay_step)}]
     tree_delay [[$block findInst tree_write_clock_$t] findITerm A] $count
+    set count [expr {round(($read_lag - [lindex $reads $t]) / $delay_step)}]
+    tree_delay [[$block findInst tree_read_clock_$t] findITerm A] $count
   }
 
   detailed_placement
@@ -445,7 +471,10 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  repair_timing_helper
+  # The input skid's hold (5% derate on the whole insertion) takes about
+  # five buffers on each of 2,048 entry bits, past the stock cap of 20% of
+  # the instances, at which the repair stops with an error.
+  repair_timing_helper -max_buffer_percent 50
   detailed_placement
   check_placement -verbose
   global_connect

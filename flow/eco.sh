@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco.sh
+# ECO round on a routed database in its own flow variant
+# ============================================================================
+#
+# eco.sh BASE_RESULTS ECO_RESULTS ECO_LOGS ORFS_MAKE...
+set -euo pipefail
+
+base=$1
+eco=$2
+logs=$3
+shift 3
+
+mkdir -p "$eco" "$logs"
+cp "$base/6_final.odb" "$eco/eco_input.odb"
+cp "$base/6_final.sdc" "$eco/eco_input.sdc"
+cp "$base/6_final.sdc" "$eco/6_1_fill.sdc"
+cp "$base/6_final.sdc" "$eco/5_route.sdc"
+rm -f "$eco/6_1_fill.odb" "$eco/6_final.odb" "$eco/6_final.gds" "$eco/6_final.v"
+
+"$@" run RUN_SCRIPT="$(pwd)/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+"$@" do-6_final.sdc do-6_report do-gds
