@@ -17,6 +17,7 @@ cp "$base/6_final.odb" "$eco/eco_input.odb"
 cp "$base/6_final.sdc" "$eco/eco_input.sdc"
 cp "$base/6_final.sdc" "$eco/6_1_fill.sdc"
 cp "$base/6_final.sdc" "$eco/5_route.sdc"
+cp "$base/6_final.spef" "$eco/eco_input.spef"
 rm -f "$eco/6_1_fill.odb" "$eco/6_final.odb" "$eco/6_final.gds" "$eco/6_final.v"
 
 "$@" run RUN_SCRIPT="$(pwd)/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco

@@ -19,10 +19,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Extraction of the routed database. One set of rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_input.spef
+# The final report's extraction of the routed database, for both corners.
+# Extracting here would rewrite the database's wires (14 lost on the tile).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
 }

@@ -18,6 +18,12 @@ set block [ord::get_db_block]
 # column, descriptor and capture registers of each tile, with their clock
 # gates, go to the rings.
 #
+# The collector's queues and group multiplexers are one crossbar from the
+# eight queues to the output words. Left free, the placer spreads the queues
+# along the spine towards their tiles, and the crossbar's wires then cost
+# 700 ps (6,207 endpoints failing after placement). It is kept at the
+# spine's east end, next to the output registers.
+#
 # The detailed placer keeps a fence's sites for its members, whatever its
 # type. So the port fences leave a strip along the die edge for the port
 # buffers: a fence over the whole margin left 300 output buffers beside the
@@ -32,6 +38,7 @@ set rows_high    [expr {$spine_high - $keep_out}]
 set die_low      $core_margin
 set die_high     [expr {$die_height - $core_margin}]
 set buffer_strip 3.24
+set collect_west [expr {$die_width - $west_margin - 160.0}]
 
 set fences [list \
   west [list [list [expr {$core_margin + $buffer_strip}] $die_low [expr {$west_margin - $keep_out}] $die_high]] \
@@ -39,6 +46,9 @@ set fences [list \
   east [list [list [expr {$die_width - $west_margin + $keep_out}] $die_low \
                    [expr {$die_width - $core_margin - $buffer_strip}] $die_high]] \
        {^u_collect/gen_group\\?\[\d+\\?\]\.|^u_collect/(main|skid)_(valid|first|last)\$} {} \
+  collect [list [list $collect_west $rows_low [expr {$die_width - $west_margin - $keep_out}] $rows_high]] \
+       {^u_collect/} \
+       {gen_group\\?\[\d+\\?\]\.|(main|skid)_(valid|first|last)\$} \
   dispatch [list [list $spine_west $rows_low [expr {$north_ring - $keep_out}] $rows_high] \
                  [list [expr {$north_ring - $keep_out}] $rows_low [expr {$south_ring - $keep_out}] [expr {$north_bottom - $keep_out}]]] \
        {^u_dispatch/} \
