@@ -137,7 +137,7 @@ ECO_SLEW_LIMIT   ?= 310
 .PHONY: tile-eco
 tile-eco: tile-final
 	flow/stage.sh $(BUILD)/dcmp_tile/eco.stamp "$(SETTINGS) margin=$(TILE_ECO_MARGIN) slew=$(ECO_SLEW_LIMIT)" \
-	  --in $(tile_RESULTS)/6_final.odb $(tile_RESULTS)/6_final.sdc flow/common/eco.tcl $(TILE_LATE_CONFIG) $(TILE_LATE_HOOKS) \
+	  --in $(tile_RESULTS)/6_final.odb $(tile_RESULTS)/6_final.sdc flow/eco.sh flow/common/eco.tcl $(TILE_LATE_CONFIG) $(TILE_LATE_HOOKS) \
 	  --out $(tile_ECO_RESULTS)/6_final.odb $(tile_ECO_RESULTS)/6_final.gds $(tile_ECO_RESULTS)/6_final.v \
 	  -- flow/eco.sh $(tile_RESULTS) $(tile_ECO_RESULTS) $(BUILD)/dcmp_tile/logs/asap7/dcmp_tile/eco \
 	       $(orfs_tile_late) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TILE_ECO_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
@@ -299,7 +299,7 @@ TOP_ECO_MARGIN  ?= 10
 .PHONY: top-eco
 top-eco: top-final
 	flow/stage.sh $(TOP_WORK)/eco.stamp "$(TOP_SETTINGS) margin=$(TOP_ECO_MARGIN) slew=$(ECO_SLEW_LIMIT)" \
-	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/common/eco.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
+	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/eco.sh flow/common/eco.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
 	       $(TILE_VIEWS)/dcmp_tile.gds \
 	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
 	  -- flow/eco.sh $(TOP_RESULTS) $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dcmp_top/eco \

@@ -467,10 +467,18 @@ Each ring macro takes ``wclk`` from ``clk_top`` and ``rclk`` from its tile's
 column clock. The macro's hold of 50 ps (55 ps derated) is met by the clock.
 Each ring pair's write clocks hang on a buffer of their own off the nearest
 point of the top's trunk, delayed to arrive 75 ps ahead of the registers
-that write them (63 to 79 ps in the scratch sessions of section 7.4). The
-read clocks stay on the column clock, which reaches them with the tile
-pins, so that a read launched by the macro's 218 ps clock-to-output lands
-after the tile's registers have taken the previous word.
+that write them (63 to 79 ps in the scratch sessions of section 7.4).
+
+Each ring pair's read clocks hang on a buffer of their own off the column
+clock, delayed to trail the tile's clock pin by 265 ps at SS, which is the
+tile's mean insertion less 100 ps. Two checks bound that lag. The macro's
+read data (218 ps typical, 196 ps with the early derate) must change after
+the tile's ``ring_rdata`` registers, one tile insertion behind the pin,
+have taken the previous word, which needs a lag of about 200 ps or more.
+The tile's read address, launched by port registers one insertion behind
+the pin, must meet the macro's 55 ps hold, which needs a lag of about
+330 ps or less. With the read clocks on the column clock itself, hold at
+the read data failed at 10,508 endpoints (run table, section 2.10).
 
 7.4 Clock trees
 ---------------
@@ -482,7 +490,9 @@ the tree is built and the port budgets count from it. The tile's root gate
 sits at the centre of its registers, 50 um from the clock pin, and its wake
 group stays on the ungated clock. At the tile's tree stage the registers see
 the clock pin 361 to 418 ps late at SS (mean 391 ps) and 199 to 240 ps late
-at FF, and the port registers lie within 49 ps of each other at SS.
+at FF, and the port registers lie within 49 ps of each other at SS. Once
+routed and extracted, the insertion is 337 to 396 ps at SS (mean 365 ps) and
+182 to 228 ps at FF, with the port registers within 56 ps at SS.
 
 A tile's registers trade data with the top's registers and ring macros, so
 the top's registers must see the clock about one tile insertion delay after
@@ -493,8 +503,8 @@ along the spine to the dispatcher, register port and collector regions, the
 tree builder buffers only the nets below the region taps, and the gated
 branches are then balanced with delay buffers. Each column clock runs on
 repeaters to a buffer at the centre of its two tile pins and four ring read
-clocks, and a shared delay at the trunk root sets the tile pins 391 ps ahead
-of the top's registers at SS. In scratch sessions on the placed top the
+clocks, and a shared delay at the trunk root sets the tile pins 365 ps ahead
+of the top's registers at SS, the routed tile's mean insertion. In scratch sessions on the placed top the
 registers spread over 17.9 ps (10th to 90th percentile) at SS with a mean
 insertion of 838 ps, and the tile pins led by 380 to 398 ps.
 

@@ -140,6 +140,28 @@ whose RTL and scripts the run used.
      - 0 (router)
      - n/a
      - 5a4d5a5
+   * - R12
+     - tile
+     - full sign-off of R11 (``signoff run``), FAIL on slack, electrical
+       and the missing record
+     - -5.8
+     - -42.5
+     - +3.8 (FF)
+     - 0
+     - 0 (13,938 markers in stock rules)
+     - 7,699
+     - 5a4d5a5
+   * - R13
+     - tile
+     - ECO of Vt swaps (``make tile-eco``) and full sign-off, FAIL on
+       slack and electrical
+     - -5.9
+     - -30.1
+     - +3.8 (FF)
+     - 0
+     - 0 (13,938 markers in stock rules)
+     - 7,699
+     - 4e31e28
 
 2 Records
 =========
@@ -515,3 +537,117 @@ the macro's data (218 ps from its clock, typical view) changes before the
 tile's registers, 391 ps behind their pin, have taken the previous word.
 Delaying each column's read clocks by part of the tile's insertion, instead
 of buffering 1,024 data pins, is the next step.
+
+2.11 R12, the tile's first full sign-off
+----------------------------------------
+
+``signoff run signoff/dcmp_tile.toml`` on the routed tile of R11 (flow of
+commit 5a4d5a5) passed 24 checks and failed three: slack, electrical and
+record (no row in ``runs/signoff.csv`` yet). Static IR drop passed at
+0.260% on VDD and 0.375% on VSS against the tile's share of 0.4%, on
+14.38 mW of workload power at TT, so the flow's own drop figure of R11
+(1.14%) was far too pessimistic. DRC, LVS, equivalence, crossings, the
+bench on the netlists, coverage and mutants passed.
+
+::
+
+   fail setup/func/SS: -0.005832 ns (at least 0), u_ctrl/bank_stage1$_DFFE_PN_/QN
+        to g_lane[5].u_lane/select2[10]$_DFF_P_/D; 16 of 16150 endpoints miss,
+        by 0.04246 ns in all
+   fail slew/func/SS: 3 pins over; worst u_tables/g_bank[0].u_cum_gate/u_icg/SE
+        0.3229 ns (at most 0.32)
+   fail port_buffers: 4 ports meet logic with no buffer or pad between:
+        scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   PASS  ir   drop/VDD 0.26014 % (at most 0.4), drop/VSS 0.37514 % (at most 0.4)
+
+The scan outputs meet logic because the chain stitching wires each chain's
+last flop straight to its port, and that flop's output also feeds the
+function. The slew miss is on the scan enable's tree.
+
+2.12 ECO on the routed tile
+---------------------------
+
+The last misses are fixed on the routed database by ``make tile-eco``
+(``flow/common/eco.tcl``), as a stage of its own whose result is the
+tile's hand-off. The first version buffered the four scan outputs, repaired
+slew, setup and hold with the resizer on the tile's own extraction (setup
++9.7 ps and hold +10.0 ps with 60 hold buffers), and routed the changed
+nets again. Its detailed route took up the whole die: pin access alone took
+13 minutes, memory grew to 19 GB, and the first pass stood at 685,145
+violations when it was stopped. ``global_route -start_incremental`` and
+``-end_incremental`` around the edits did not keep the router to the 479
+changed nets.
+
+The ECO therefore only swaps cells between threshold-voltage flavours of the
+same footprint, which leaves every wire in place, and checks that nothing
+else changed. The resizer's own swap move crashed in the global router's
+callbacks without a parasitics estimate and stopped with EST-0104 with one,
+so the script walks the failing paths itself. Two more faults were met on
+the way: extracting inside the ECO session rewrote the database's wires
+(the DEF lost 85% of its path statements and sign-off's LVS found 14 wires
+missing from the GDS), so the ECO reads the final report's SPEF instead;
+and the stock step that copies the constraints expects ``5_route.sdc`` in
+the variant's folder.
+
+::
+
+   [INFO FLW-0992] place7352 BUFx5_ASAP7_75t_R to BUFx5_ASAP7_75t_L, slew 312.9 ps
+   [INFO FLW-0992] place7366 BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_L, slew 322.9 ps
+   [INFO FLW-0998] Setup round 0: 88 paths under the margin, 37 cells swapped, worst -5.9 ps.
+   [INFO FLW-0998] Setup round 1: 77 paths under the margin, 9 cells swapped, worst -5.9 ps.
+   [INFO FLW-0998] Setup round 2: 73 paths under the margin, 0 cells swapped, worst -5.9 ps.
+   [INFO FLW-0997] 48 cells changed flavour.
+
+The full sign-off run after the ECO (R13, ``make signoff-tile`` with
+``--record``, which wrote the tile's rows of ``runs/signoff.csv``) passed
+slew and LVS again and left two misses, which stand in ``signoff/pending``:
+
+::
+
+   fail port_buffers: 4 ports meet logic with no buffer or pad between:
+        scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   fail setup/func/SS: -0.005869 ns (at least 0), u_ctrl/bank_stage1$_DFFE_PN_/QN
+        to g_lane[5].u_lane/select2[10]$_DFF_P_/D; 9 of 16150 endpoints miss,
+        by 0.03007 ns in all
+   PASS  ir   drop/VDD 0.26014 % (at most 0.4), drop/VSS 0.37514 % (at most 0.4)
+
+===========================  ============  ============
+Item                         R12           R13 (ECO)
+===========================  ============  ============
+Setup at SS (ps)             -5.8          -5.9
+Failing setup endpoints      16            9
+Setup TNS (ps)               -42.5         -30.1
+Hold at FF (ps)              +3.8          +3.8
+Pins over the slew limit     3             0
+Ports without a buffer       4             4
+===========================  ============  ============
+
+The swaps fix the slew but not the worst setup path: every data cell on
+the worst paths is already LVT, and the flow uses no SLVT. The scan output
+buffers need new cells and so a routing step that keeps the other wires.
+Both stay open for the next routing of the tile, where the chain stitching
+will put a buffer in front of each scan output.
+
+3 RTL freeze
+============
+
+The RTL is frozen at commit 93ba6a2. The tile's RTL has not changed since
+commit 0a23c50, on which its runs R4 and R8 to R13 were made, and the top's
+last change is the dispatcher's framing loop (run record 2.9). A later RTL change needs a reason from a report, a review finding or
+a failing test, and is recorded here. At freeze the bench passes its
+fifteen sign-off items on RTL and netlists, with 100% of lines and 100% of
+branches covered and 96.7% of the mutants (80% of the control mutants)
+caught (R13). The cell counts and outlines below are those of the frozen
+RTL.
+
+=====================  ================  ===================  =========================
+Level                  Cells at          Cells placed          Die outline (um)
+                       synthesis         (R13, routed tile)
+=====================  ================  ===================  =========================
+``dcmp_tile``          49,178            53,175               123.768 x 103.140
+``dcmp_top`` (own)     34,143            see R14              551.880 x 286.200
+=====================  ================  ===================  =========================
+
+The top's count excludes its eight tiles and sixteen ring macros. With eight
+tiles the block holds about 427,600 cells at synthesis, against the
+requirements' estimate of about 223,000 instances (run record 2.2).

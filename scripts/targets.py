@@ -83,7 +83,8 @@ def standard_cell_mw(path):
         except ValueError as error:
             raise CheckError("%s is not readable JSON: %s" % (path, error))
         figures = dict(report.get("figures") or {})
-        figures.update(((report.get("checks") or {}).get("power") or {}).get("figures") or {})
+        for name, entry in (((report.get("checks") or {}).get("power") or {}).get("figures") or {}).items():
+            figures[name] = entry.get("value") if isinstance(entry, dict) else entry
         if all(name in figures for name in FIGURES):
             return sum(float(figures[name]) for name in FIGURES)
         if "power_mw" in figures:

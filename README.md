@@ -10,40 +10,43 @@ a request/acknowledge register port.
 
 ![Placed top](runs/pictures/dcmp_top_placed.png)
 
-**State: not signed off.** The tile is routed with no router violations
-and has a GDS (`make tile-final`); its full sign-off run has not been made
-yet. The top's clock tree now uses a trunk of its own (spread of 17.9 ps at
-SS in scratch sessions, tile pins 380 to 398 ps ahead), and its first run
-through the flow stopped in hold repair (run table, section 2.10), so the
-top has no routed database or GDS yet. The instance count is about twice
-the requirements' estimate. The table below gives every target against what
-has been measured, with the run that measured it.
+**State: not signed off.** The RTL is frozen (run table, section 3). The
+tile is routed, has a GDS and a full `signoff run` in both modes (SIGNOFF
+FAIL on two misses that stand in `signoff/pending`: setup -5.9 ps at SS on
+9 endpoints, and the four scan outputs driven straight from their chains'
+last flops). Its IR drop, DRC, LVS, equivalence, crossings, bench,
+coverage and mutants pass. The top is in its flow run with its own clock
+tree; its figures below are from placement. The instance count is about
+twice the requirements' estimate. The table below gives every target
+against what has been measured, with the run that measured it.
 
 ![Routed tile](runs/pictures/dcmp_tile_routed.png)
 
 The figures come from the runs named in the last column, as the run table
-in `runs/runs.rst` details: placement on the RTL of commit e36183c and the
-flow of commit 8b7f4ea, the tile's tree, routing and GDS on the flow of commit 5a4d5a5,
-and the bench on the RTL of commit 93ba6a2, which is the RTL of this
-commit. No RTL freeze is declared yet.
+in `runs/runs.rst` details: the tile's sign-off on the RTL of commit
+93ba6a2 (the frozen RTL, whose tile part is that of commit 0a23c50) and the
+flow of commit 4e31e28 (R13), and the top's placement on the flow of commit
+4e31e28 with views of the routed tile before its ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` |
-| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` |
-| Tile setup at SS, 833 ps | no negative slack | -5.8 ps, TNS -42.5 ps routed (own STA, not sign-off); -1.6 ps at global route | `make tile-final` (R11), `make tile-route` (R8) |
-| Top setup at SS, 833 ps | no negative slack | 0 ps worst (ideal clocks, placed), 66 pins over the max-slew limit; -119 ps after the top's own tree and its repair, on views of the tile's tree | `make top-place` (R7), `make top-cts` (R10) |
-| Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` |
-| Hold at FF, both modes, every shift phase | no negative slack | tile: +2.1 ps routed, func only (own STA; 2,198 hold buffers); top: -66 ps when the unfinished hold repair was stopped, 10,508 endpoints, worst at the tiles' ring read data | `make tile-route` (R8), `make top-cts` (R10) |
-| Static IR drop at 1.25 times peak power | 3% (2.4% at workload power: top 2.0%, tile 0.4%) | top grid only 0.99% VDD, 0.92% VSS at 174 mW; tile 1.14% and 1.24% in the flow's own analysis (likely over its 0.4% share); sign-off `ir` not run | `make top-ir` (R5), `make tile-final` (R11) |
-| Idle standard-cell power | 15% of full load or less | not measured (no power run yet) | `make targets` fails until then |
-| SLVT share | 28% of cells or less | 0.0% of the placed tile | `make targets` |
-| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops (0.05%); top: 32 segments of 387 and 388 flops, so chains of 2,396 to 2,398; the top's shift simulation is not run yet | `make scan-sim`, `make targets` |
-| Tile floorplan | 1.2:1 at 58% | 1.200:1 at 57.9% (scan netlist) | `make check-floorplan` |
-| Instances | about 223,000 | about 430,000 at synthesis (8 x 49,178 tile cells plus 33,797 of the top's own) | `make tile-place`, `make top-place` |
-| Coverage | 90% of lines and branches | 100% and 99.7% (RTL of commit 93ba6a2) | `signoff run --only coverage`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% (RTL of commit 93ba6a2) | `signoff run --only mutants`, in CI |
-| DRC, LVS, antennas, routing | clean | tile: 0 router violations; sign-off's checks not run | `make tile-final` (R11) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R13) |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R13) |
+| Tile setup at SS, 833 ps, both modes | no negative slack | func -5.9 ps on 9 of 16,150 endpoints (TNS -30.1 ps); shift +3,426 ps | `make signoff-tile` (R13) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +3.8 ps (FF) | `make signoff-tile` (R13) |
+| Top setup and hold | no negative slack | see the top's run in the run table | `make top-final` |
+| Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
+| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.260% VDD, 0.375% VSS at 14.38 mW (TT) | `make signoff-tile` (R13) |
+| Static IR drop, tile, shift | 0.4% | 0.054% VDD, 0.063% VSS at 6.57 mW (TT, 100 MHz shift with random fill) | `make signoff-tile`, `signoff/dcmp_tile_shift.toml` (R13) |
+| Static IR drop, top | 2.0% | top grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run yet | `make top-ir` (R5) |
+| Idle standard-cell power | 15% of full load or less | tile: 1.104 of 14.380 mW, 7.7%; top: not measured yet | `make targets`, `signoff/dcmp_tile_idle.toml` (R13) |
+| SLVT share | 28% of cells or less | tile: 0 of 53,175 cells (the flow uses RVT and LVT only) | `make targets` (R13) |
+| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the routed netlist; top: 32 segments of 387 and 388 flops, so chains of 2,396 to 2,398 | `make scan-sim`, `make targets` |
+| Tile floorplan | 1.2:1 at 58% | 1.200:1 (123.768 x 103.140 um) at 57.9% (scan netlist) | `make check-floorplan` |
+| Instances | about 223,000 | about 427,600 at synthesis (8 x 49,178 tile cells plus 34,143 of the top's own) | `make tile-place`, `make top-place` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff run` (R13), in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 80% | `signoff run` (R13), in CI |
+| DRC, LVS, routing | clean | tile: 0 DRC (13,938 markers in rules that stock blocks break too), LVS and routing pass | `make signoff-tile` (R13) |
 
 ## Documents
 
@@ -69,6 +72,7 @@ Nothing else is installed by the project.
 | `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
 | `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
 | `make tile-final` | The tile's clock tree, routing, fill, final report and GDS |
+| `make tile-eco`, `make top-eco` | Vt swaps on the routed database, then its final report and GDS: each level's hand-off |
 | `make tile-views` | The tile's abstract, GDS and one timing view a corner for the top |
 | `make top-place`, `make top-final` | The top on the tile's views, to placement or to GDS |
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
