@@ -47,4 +47,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_ENABLE_PORT  = scan_en
 export SCAN_IN_PORT      = scan_in
 export SCAN_OUT_PORT     = scan_out
+export SCAN_OUT_BUFFER   = BUFx2_ASAP7_75t_R
 export SCAN_SKIP_PATTERN = *u_stage1*

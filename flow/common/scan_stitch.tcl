@@ -118,7 +118,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 932 "[$out_bterm getName] is not tied off in the netlist."
   }
   $sink disconnect
-  $sink connect $tail_net
+
+  # The last flop also feeds the function, and a port must meet a buffer,
+  # so a port that placement left without one gets its own at the pin.
+  if {$sink eq $out_bterm} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+    set box    [$out_bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail_net
+    set port_net [odb::dbNet_create $block "scan_chain${chain}_port"]
+    [$buffer findITerm Y] connect $port_net
+    $out_bterm connect $port_net
+  } else {
+    $sink connect $tail_net
+  }
   if {[llength [$out_net getITerms]] == 1 && ![llength [$out_net getBTerms]]} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $out_net
