@@ -111,7 +111,9 @@ gives the result on the design as it stands, with the run that gave it.
        near six of the eight pairs (run table, section 2.8). With the top's
        own trunk each pair's write clocks get a delayed buffer of their
        own and led their writers by 63 to 79 ps in scratch sessions
-       (section 2.10); the routed top is not built yet. Open.
+       (section 2.10). The read clocks, left on the column clock, failed
+       hold at the tiles' read data, and now trail the tile pins by 265 ps
+       (section 2.13). The routed top is not built yet. Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards

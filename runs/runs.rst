@@ -162,6 +162,17 @@ whose RTL and scripts the run used.
      - 0 (13,938 markers in stock rules)
      - 7,699
      - 4e31e28
+   * - R14
+     - top
+     - placement with the collector fenced, then the tree step
+       (``make top-cts``), stopped in its setup repair
+     - -199 placed; -352 after the tree and its repair
+     - -373,337 (2,735 endpoints) after the tree
+     - -188 after hold repair (11,270 buffers, placement estimates)
+     - n/a
+     - n/a
+     - n/a
+     - 4e31e28
 
 2 Records
 =========
@@ -627,6 +638,78 @@ the worst paths is already LVT, and the flow uses no SLVT. The scan output
 buffers need new cells and so a routing step that keeps the other wires.
 Both stay open for the next routing of the tile, where the chain stitching
 will put a buffer in front of each scan output.
+
+2.13 R14, the top on the routed tile's views
+--------------------------------------------
+
+The top was run again from synthesis on views of the routed tile (before
+its ECO) with the read clocks of section 2.10 delayed, the tile insertion
+set to the routed tile's 365 ps, and setup from ``scan_in`` left out of the
+flow's constraints (commit 14efbab).
+
+Its first placement spread the collector's queues along the spine towards
+their tiles (10th to 90th percentile of x from 106 to 532 um, against 396
+to 546 um in R7), and the crossbar from the eight queues to the output
+words then missed by 723 ps at 6,031 endpoints after placement repair. The
+netlist, the abstract and the constraints of placement were those of R7, so
+the spread came from the global placer alone. The collector is now fenced
+at the spine's east end beside the output registers (commit 4e31e28):
+
+===================================  ==============  ==================
+Placement                            Collector free  Collector fenced
+===================================  ==============  ==================
+Cells fenced with the collector      0               21,030 in 12,014 um2
+Nets repaired for slew and load      5,542           339
+Worst setup after placement (ps)     -723            -199, at scan_out
+Endpoints failing after placement    6,031           2
+===================================  ==============  ==================
+
+The picture ``runs/pictures/dcmp_top_placed.png`` shows this placement:
+the dispatcher and input skid at the west end, the collector fence at the
+east end, and the spine between them holding the column registers and the
+bus repeaters.
+
+The two endpoints left are scan outputs, which the functional constraints
+time at the core clock with 400 ps outside: each top segment ends in the
+spine, about 150 um from its pin on the north edge. Placement took 55
+minutes at eight threads, most of it in the detailed placer with its reach
+widened over the whole die.
+
+In the tree step the trunk took 10 buffers for 98 clock nets and the tree
+builder no delay buffers. Legalizing the tree moved 14,442 cells by up to
+97 um and lengthened the wires by 9%. The balancing passes did not settle:
+each raised the common target, from 852 to 904 to 953 ps, with 206, 688 and
+887 delay buffers in all, because delaying the early branches moved the
+90th percentile that the next pass aimed at. The repair after the tree
+started from 2,792 failing endpoints at the collector's group and queue
+gates:
+
+::
+
+   [INFO FLW-0977] Built a trunk of 10 buffers for 98 clock nets.
+   [INFO CTS-0036]  inserted 0 delay buffers
+   [INFO FLW-0978] Balancing pass 0: target 852.0 ps, 206 delay buffers in all.
+   [INFO FLW-0978] Balancing pass 1: target 903.6 ps, 688 delay buffers in all.
+   [INFO FLW-0978] Balancing pass 2: target 953.4 ps, 887 delay buffers in all.
+   [INFO RSZ-0094] Found 2792 endpoints with setup violations.
+       final | 36 | 2320 | 359 | 24 | 324 | +0.1% | -352.319 | -33289.8 | -373337.3 | 2735 | u_collect/gen_group\[5\].u_main_gate/u_icg/ENA
+   [INFO RSZ-0046] Found 10667 endpoints with hold violations.
+           0 |  0 |     0 | 0 | +0.0% | -214.409 | -221032.156 | u_collect/gen_queue[2].gen_entry[3].entry_data[23]$_DFF_P_/SI
+       final |  0 | 11270 | 0 | +0.7% | -187.985 |  -60501.230 | u_collect/gen_queue[2].gen_entry[3].entry_data[23]$_DFF_P_/SI
+
+Hold repair then found 10,667 endpoints, the worst on scan inputs inside the
+collector's queues, where consecutive flops of a chain sit on gated branches
+that the balancing delayed by different amounts, and stopped at -188 ps
+after 11,270 buffers. The same skew reaches the chains in shift mode, since
+the top's scan clock runs through the same tree. The run was stopped by the
+landing of this record, so the top has no routed database.
+
+The collector's gates are clocked one subtree ahead of their registers and
+take their enables from tiles up to 450 um away, so with the collector at
+the east end those enables need a register stage beside each column: an RTL
+change, which the freeze allows with this record as its reason. The
+balancing needs a fixed target, the tiles' lead set once from the slowest
+column clock, instead of a percentile that moves with each pass.
 
 3 RTL freeze
 ============

@@ -8,15 +8,17 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Placed top](runs/pictures/dcmp_top_placed.png)
+![Placed top, collector fenced at the east end (run R14)](runs/pictures/dcmp_top_placed.png)
 
 **State: not signed off.** The RTL is frozen (run table, section 3). The
 tile is routed, has a GDS and a full `signoff run` in both modes (SIGNOFF
 FAIL on two misses that stand in `signoff/pending`: setup -5.9 ps at SS on
 9 endpoints, and the four scan outputs driven straight from their chains'
 last flops). Its IR drop, DRC, LVS, equivalence, crossings, bench,
-coverage and mutants pass. The top is in its flow run with its own clock
-tree; its figures below are from placement. The instance count is about
+coverage and mutants pass. The top is placed and its own clock tree is
+built (R14), but the repair after the tree did not close setup at the
+collector's clock gates, so the top has no routed database, GDS or
+sign-off run yet. The instance count is about
 twice the requirements' estimate. The table below gives every target
 against what has been measured, with the run that measured it.
 
@@ -34,7 +36,8 @@ flow of commit 4e31e28 (R13), and the top's placement on the flow of commit
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R13) |
 | Tile setup at SS, 833 ps, both modes | no negative slack | func -5.9 ps on 9 of 16,150 endpoints (TNS -30.1 ps); shift +3,426 ps | `make signoff-tile` (R13) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +3.8 ps (FF) | `make signoff-tile` (R13) |
-| Top setup and hold | no negative slack | see the top's run in the run table | `make top-final` |
+| Top setup at SS, 833 ps | no negative slack | -199 ps after placement (ideal clocks; 2 endpoints, both scan outputs); after the top's own tree and its repair -352 ps (2,735 endpoints) at the collector's gate enables | `make top-place`, `make top-cts` (R14) |
+| Top hold, both modes | no negative slack | -188 ps after the tree step's hold repair (11,270 buffers; placement estimates), worst on scan inputs in the collector | `make top-cts` (R14) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.260% VDD, 0.375% VSS at 14.38 mW (TT) | `make signoff-tile` (R13) |
 | Static IR drop, tile, shift | 0.4% | 0.054% VDD, 0.063% VSS at 6.57 mW (TT, 100 MHz shift with random fill) | `make signoff-tile`, `signoff/dcmp_tile_shift.toml` (R13) |
