@@ -11,10 +11,12 @@ a request/acknowledge register port.
 ![Placed top, collector fenced at the east end (run R14)](runs/pictures/dcmp_top_placed.png)
 
 **State: not signed off.** The RTL is frozen (run table, section 3). The
-tile is routed, has a GDS and a full `signoff run` in both modes (SIGNOFF
-FAIL on two misses that stand in `signoff/pending`: setup -5.9 ps at SS on
-9 endpoints, and the four scan outputs driven straight from their chains'
-last flops). Its IR drop, DRC, LVS, equivalence, crossings, bench,
+tile is routed, has a GDS and a full `signoff run` in both modes, which
+gave SIGNOFF FAIL on two misses: setup -5.9 ps at SS on 9 endpoints, and
+the four scan outputs driven straight from their chains' last flops. Both
+now stand in `signoff/pending` (a run of those two checks reads them as
+open), and the chain stitching of commit 8e16495 adds the scan output
+buffers at the tile's next routing. Its IR drop, DRC, LVS, equivalence, crossings, bench,
 coverage and mutants pass. The top is placed and its own clock tree is
 built (R14), but the repair after the tree did not close setup at the
 collector's clock gates, so the top has no routed database, GDS or
