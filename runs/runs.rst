@@ -701,8 +701,13 @@ Hold repair then found 10,667 endpoints, the worst on scan inputs inside the
 collector's queues, where consecutive flops of a chain sit on gated branches
 that the balancing delayed by different amounts, and stopped at -188 ps
 after 11,270 buffers. The same skew reaches the chains in shift mode, since
-the top's scan clock runs through the same tree. The run was stopped by the
-landing of this record, so the top has no routed database.
+the top's scan clock runs through the same tree. Whether the read clocks' lag of 265 ps cleared hold at the tiles' ring read
+data was not checked on its own: the count of failing endpoints (10,667)
+is close to that of R10 (10,508), and the report by endpoint group was
+still to come. The run was stopped by the landing of this record in the
+detailed placement after hold repair (over 40 minutes with the placer's
+reach over the whole die), so the top has no tree database saved and no
+routed database.
 
 The collector's gates are clocked one subtree ahead of their registers and
 take their enables from tiles up to 450 um away, so with the collector at
