@@ -5,7 +5,7 @@
 
 SHELL   := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-THREADS ?= 4
+THREADS ?= 8
 BUILD   ?= build/flow
 
 # The platform's list is replaced on the command line, since its config.mk
@@ -15,8 +15,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFLQ* DFFHQx4* \
 
 SETTINGS = threads=$(THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
 
-# The top runs at a thread count of its own, since its routing takes the
-# most time. Results repeat exactly only at the same count.
+# The top has a thread count of its own. Detailed routing takes most of the
+# time at both levels, and results repeat exactly only at the same count.
 TOP_THREADS  ?= 8
 TOP_SETTINGS  = threads=$(TOP_THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
 
