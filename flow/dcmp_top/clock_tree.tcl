@@ -143,15 +143,17 @@ proc tree_mean {net} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Delay buffers in front of one input, or taken out again when count is negative
+# Delay buffers in front of one input, or taken out again when count is
+# negative. Returns the change in buffers that was made.
 proc tree_delay {iterm count} {
   set inst [$iterm getInst]
   lassign [tree_inst_xy $inst] x y
+  set made 0
   while {$count < 0} {
     set net    [$iterm getNet]
     set driver [[$net getFirstOutput] getInst]
     if {![string match "tree_delay_*" [$driver getName]] || [llength [$net getITerms]] != 2} {
-      return
+      return $made
     }
     set input [[$driver findITerm A] getNet]
     $iterm disconnect
@@ -161,6 +163,7 @@ proc tree_delay {iterm count} {
     odb::dbNet_destroy $net
     $iterm connect $input
     incr count
+    incr made -1
   }
   if {$count > 0} {
     set drive [$iterm getNet]
@@ -168,9 +171,11 @@ proc tree_delay {iterm count} {
     for {set k 0} {$k < $count} {incr k} {
       set drive [tree_buffer tree_delay_$::tree_delays $x $y $::tree_delay_master $drive]
       incr ::tree_delays
+      incr made
     }
     $iterm connect $drive
   }
+  return $made
 }
 
 proc tree_timing {} {
@@ -396,18 +401,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The first pass evens out the three regions at the head of their arms.
-# The later passes bring every branch to the 90th percentile of the branch
-# means. Each pass then delays the whole trunk until the tiles lead by
-# their insertion and sets the column clocks and the write clocks.
-for {set pass 0} {$pass < 3} {incr pass} {
+# The first pass evens out the three regions at the head of their arms. The
+# second sets the target once: the 90th percentile of the branch means, or
+# the latest tile pin plus the tile's insertion if that is later, with the
+# difference taken up by one delay at the trunk root. Every later pass brings
+# each branch, column clock and ring clock to that same target. A target
+# that is measured again in every pass rose by about 50 ps a pass, since
+# the delayed branches moved the percentile that the next pass aimed at.
+set target 0.0
+for {set pass 0} {$pass < 4} {incr pass} {
   set means {}
   if {$pass == 0} {
     foreach region {west east middle} {
       set iterm [[$block findInst tree_trunk_${region}_0] findITerm A]
       lappend means [list $iterm [tree_mean [[[$iterm getInst] findITerm Y] getNet]]]
     }
-    set target [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
+    set aim [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
   } else {
     foreach branch $branches {
       lassign $branch iterm net
@@ -417,7 +426,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
       }
     }
     set sorted [lsort -real [lmap entry $means {lindex $entry 1}]]
-    set target [lindex $sorted [expr {[llength $sorted] * 9 / 10}]]
+    set aim [lindex $sorted [expr {[llength $sorted] * 9 / 10}]]
+    utl::info FLW 979 [format "Balancing pass %d: branch means %.1f to %.1f ps, median %.1f, 90th percentile %.1f." \
+      $pass [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {[llength $sorted] / 2}]] $aim]
   }
 
   set latest 0.0
@@ -435,15 +446,23 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lappend reads  [expr {[tree_arrival u_ring$t/u_ram_low/u_macro/rclk] - [tree_arrival u_tile$t/clk]}]
   }
 
-  foreach entry $means {
-    lassign $entry iterm mean
-    tree_delay $iterm [expr {round(($target - $mean) / $delay_step)}]
+  # Passes 0 and 1 set the aim, later ones keep it
+  set shift 0.0
+  if {$pass <= 1} {
+    set target $aim
+    foreach entry $means {
+      lassign $entry iterm mean
+      tree_delay $iterm [expr {round(($target - $mean) / $delay_step)}]
+    }
+    set common [expr {round(($latest + $tile_delay - $target) / $delay_step)}]
+    set shift  [expr {[tree_delay [[$block findInst tree_trunk_root] findITerm A] $common] * $delay_step}]
+    set target [expr {$target + $shift}]
+  } else {
+    foreach entry $means {
+      lassign $entry iterm mean
+      tree_delay $iterm [expr {round(($target - $mean) / $delay_step)}]
+    }
   }
-
-  set common [expr {round(($latest + $tile_delay - $target) / $delay_step)}]
-  tree_delay [[$block findInst tree_trunk_root] findITerm A] $common
-  set shift  [expr {$common * $delay_step}]
-  set target [expr {$target + $shift}]
 
   for {set c 0} {$c < 4} {incr c} {
     set count [expr {round(($target - $tile_delay - [lindex $pins $c]) / $delay_step)}]
@@ -458,7 +477,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
   detailed_placement
   tree_timing
-  utl::info FLW 978 [format "Balancing pass %d: target %.1f ps, %d delay buffers in all." $pass $target $tree_delays]
+  utl::info FLW 978 [format "Balancing pass %d: target %.1f ps, latest tile pin %.1f ps, %d delay buffers in all." \
+    $pass $target $latest $tree_delays]
 }
 
 }
