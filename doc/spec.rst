@@ -499,15 +499,20 @@ A tile's registers trade data with the top's registers and ring macros, so
 the top's registers must see the clock about one tile insertion delay after
 the tile pins. The stock tree builder balances a tile pin as if it were a
 register, so the top builds a tree of its own (Jishui-DCMP run table,
-sections 2.8 and 2.10). A trunk of BUFx12 runs from the top multiplexer
-along the spine to the dispatcher, register port and collector regions, the
-tree builder buffers only the nets below the region taps, and the gated
-branches are then balanced with delay buffers. Each column clock runs on
-repeaters to a buffer at the centre of its two tile pins and four ring read
-clocks, and a shared delay at the trunk root sets the tile pins 365 ps ahead
-of the top's registers at SS, the routed tile's mean insertion. In scratch sessions on the placed top the
-registers spread over 17.9 ps (10th to 90th percentile) at SS with a mean
-insertion of 838 ps, and the tile pins led by 380 to 398 ps.
+sections 2.8, 2.10 and 2.15). A trunk of BUFx12 runs from the top
+multiplexer along the spine to the dispatcher, register port and collector
+regions, the tree builder buffers only the nets below the region taps, and
+the gated branches are then balanced with delay buffers in front of their
+gates. Each column clock runs on repeaters to a buffer at the centre of its
+two tile pins and four ring read clocks.
+
+The balancing aims at one target, set once: the 90th percentile of the
+branch means, or the latest tile pin plus the tile's insertion of 365 ps if
+that is later, with the difference taken up or given back at the trunk
+root. Every later pass brings each branch, column clock and ring clock back
+to that target, so the tile pins lead the top's registers by the routed
+tile's mean insertion at SS. A target measured again in every pass rose by
+about 50 ps a pass.
 
 7.5 Reset tree
 --------------
@@ -650,18 +655,18 @@ The top outline follows the tile abstract, with channels of at most 10 um
 between columns, port margins of 14 um on the west and east edges and a core
 margin of 1.08 um. Tiles and macros start on a grid of 0.432 um across and
 two rows up. ``make top-floorplan`` used the abstract that ``make tile-views``
-wrote, 121.824 by 101.520 um, and gives the figures below.
+wrote, 123.768 by 103.140 um, and gives the figures below.
 
 ========================================  ==========================================
 Item                                      Value
 ========================================  ==========================================
-die                                       544.752 by 282.960 um
-column pitch and channel                  131.760 um and 9.936 um
+die                                       551.880 by 286.200 um
+column pitch and channel                  133.488 um and 9.720 um
 west and east margins                     13.824 um
-north row, tiles 0 to 3                   R0, at x = 13.824 + 131.760p um,
-                                          y = 180.360 um
+north row, tiles 0 to 3                   R0, at x = 13.824 + 133.488p um,
+                                          y = 181.980 um
 south row, tiles 4 to 7                   MX, at the same x, y = 1.080 um
-spine                                     77.760 um high, y = 102.600 to 180.360 um
+spine                                     77.760 um high, y = 104.220 to 181.980 um
 ========================================  ==========================================
 
 Column ``p`` holds tiles ``p`` and ``p + 4``, and both rows face the spine
@@ -671,12 +676,14 @@ M2, M4 and M6, where M2 keeps half of its tracks for cell pins, M6 gives a
 fifth to the supply straps and long wires take half of the tracks that
 remain. Over a macro only M6 passes. By this count the spine needs 77.8 um.
 
-The input skid is fenced along the west edge from x = 1.080 to 12.744 um and
-the output register and its skid along the east edge from x = 532.008 to
-543.672 um. The flow also fences the dispatcher's control at the spine's west
-end and leaves its column, descriptor and capture registers free to go to the
-rings. ``make top-place`` stops in detailed placement with port buffers left
-unplaced (DPL-0036), so the placed top is not measured yet.
+The input skid is fenced along the west edge and the output register and
+its skid along the east edge, each beside a strip of 3.24 um kept for the
+port buffers. Every output flop is placed in the row of its ``out_data`` pin
+with its skid flop beside it, and each output group's two clock gates at the
+middle of their flops, so that a gated tree spans one group's band of about
+35 um rather than the die's height. The collector is fenced at the spine's
+east end and the dispatcher's control at its west end, while the
+dispatcher's column, descriptor and capture registers go to the rings.
 
 10.3 Ring macros
 ----------------
@@ -692,17 +699,17 @@ below in ``make top-floorplan``.
 ====  =====  ===================  ===================
 Ring  Edge   x, um                y, um
 ====  =====  ===================  ===================
-0     north  28.944 to 45.944     145.680 to 179.280
-1     north  160.704 to 177.704   145.680 to 179.280
-2     north  292.464 to 309.464   145.680 to 179.280
-3     north  424.224 to 441.224   145.680 to 179.280
-4     south  47.520 to 64.520     103.680 to 137.280
-5     south  179.280 to 196.280   103.680 to 137.280
-6     south  311.040 to 328.040   103.680 to 137.280
-7     south  442.800 to 459.800   103.680 to 137.280
+0     north  29.376 to 46.376     147.264 to 180.864
+1     north  162.864 to 179.864   147.264 to 180.864
+2     north  296.352 to 313.352   147.264 to 180.864
+3     north  429.840 to 446.840   147.264 to 180.864
+4     south  47.952 to 64.952     105.312 to 138.912
+5     south  181.440 to 198.440   105.312 to 138.912
+6     south  314.928 to 331.928   105.312 to 138.912
+7     south  448.416 to 465.416   105.312 to 138.912
 ====  =====  ===================  ===================
 
-A band of 8.400 um between y = 137.280 and 145.680 um is free of macros along
+A band of 8.352 um between y = 138.912 and 147.264 um is free of macros along
 the whole spine. Every tile and macro keeps a keep-out of 1.08 um, and macros
 stay R0 or MY.
 
