@@ -113,7 +113,9 @@ gives the result on the design as it stands, with the run that gave it.
        own and led their writers by 63 to 79 ps in scratch sessions
        (section 2.10). The read clocks, left on the column clock, failed
        hold at the tiles' read data, and now trail the tile pins by 265 ps
-       (section 2.13). The routed top is not built yet. Open.
+       (section 2.13). Before any repair, a scratch tree then gave hold
+       slack of +178 ps at the read data and +6.5 ps at the macros' write
+       data (section 2.15). The routed top is not built yet. Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards

@@ -173,6 +173,28 @@ whose RTL and scripts the run used.
      - n/a
      - n/a
      - 4e31e28
+   * - R15
+     - tile
+     - second routing with the scan output buffers (``make tile-views``)
+       and full sign-off, SIGNOFF PASS
+     - +9.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (13,946 markers in stock rules)
+     - 7,681
+     - 1ceebdf
+   * - R16
+     - top
+     - tree trials in scratch sessions on the placements of R14 and of the
+       output flops at their pins, no repair
+     - -589 before repair (R14 placement)
+     - n/a
+     - -226 before repair
+     - n/a
+     - n/a
+     - n/a
+     - 6231344, d114a4d
 
 2 Records
 =========
@@ -715,6 +737,140 @@ the east end those enables need a register stage beside each column: an RTL
 change, which the freeze allows with this record as its reason. The
 balancing needs a fixed target, the tiles' lead set once from the slowest
 column clock, instead of a percentile that moves with each pass.
+
+2.14 R15, the tile routed again and signed off
+----------------------------------------------
+
+The tile was run again from synthesis with the scan output buffers of
+commit 8e16495 and three routing settings (commit 1ceebdf). R11's global
+route had loaded M2 to 52% and M3 to 43% of their capacity while M5 and M6
+stayed under 7%, and its detailed route started from 18,874 violations and
+took 4 hours 10 minutes at four threads. A hook before global routing now
+takes half of M2's capacity, 40% of M3's, a quarter of M4's and 15% of M5's
+and M6's. The repair keeps 10 ps of setup margin, since sign-off had read
+setup about 6 ps worse than the flow's last repair, and the flow runs at
+eight threads.
+
+=====================================  ===========  ===========
+Item                                   R11          R15
+=====================================  ===========  ===========
+Global route usage M2 / M3 (%)         52.3 / 42.8  60.2 / 48.4
+Global route usage M5 / M6 (%)         6.9 / 5.7    14.0 / 8.6
+Violations after the first pass        18,874       15,092
+Detailed routing time                  4 h 10 min   2 h 07 min
+Threads                                4            8
+Setup after the tree's repair (ps)     +0.0         +10.0
+Setup after routing, own STA (ps)      -5.8         +9.2
+Hold at FF after routing (ps)          +2.1         +5.0
+=====================================  ===========  ===========
+
+The usage figures are against each layer's capacity after its adjustment,
+so R15's higher M2 share is of a smaller capacity. Demand moved from M2
+(157,841 to 120,438) to M4, M5 and M6. The ECO stage found one path under
+its 10 ps margin and swapped nothing.
+
+``make signoff-tile`` with ``--record`` then gave the tile's first SIGNOFF
+PASS, 26 checks passed:
+
+::
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+          note: 13946 markers lie in 13 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS dcmp_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+===========================  ============  ============
+Item                         R13           R15
+===========================  ============  ============
+Setup at SS (ps)             -5.9          +9.2
+Hold at FF (ps)              +3.8          +5.0
+Ports without a buffer       4             0
+Placed cells                 53,175        52,871
+Cell area (um2)              7,699         7,681
+Workload power at TT (mW)    14.38         14.33
+IR drop VDD / VSS (%)        0.260 / 0.375 0.272 / 0.298
+Mean insertion at SS (ps)    365           363
+Port register skew SS (ps)   n/a           31.1
+===========================  ============  ============
+
+The worst setup path is still the bank select to the lanes' ``select2``
+registers, now with 9.2 ps to spare. Both rows of ``signoff/pending`` are
+removed. The tile's shift and idle configurations were run after it (see
+the README for their figures), and the views for the top were written
+from this database, one corner a session.
+
+2.15 R16, trials of the top's tree and output flops
+---------------------------------------------------
+
+R14's tree step was judged again in scratch sessions, without the repair,
+on the placement of R14 (views of the routed tile before its ECO) with the
+tree script of commit 6231344. The balancing target is now set once and
+kept. In pass 1 the 90th percentile of the branch means was 852.3 ps, and
+since the latest tile pin (401.8 ps) plus the tile's 365 ps came to less,
+four delay buffers came off the trunk root and the target settled at
+764.3 ps:
+
+::
+
+   [INFO FLW-0978] Balancing pass 0: target 746.5 ps, latest tile pin 385.0 ps, 174 delay buffers in all.
+   [INFO FLW-0979] Balancing pass 1: branch means 621.2 to 983.8 ps, median 721.3, 90th percentile 852.3.
+   [INFO FLW-0978] Balancing pass 1: target 764.3 ps, latest tile pin 401.8 ps, 669 delay buffers in all.
+   [INFO FLW-0979] Balancing pass 2: branch means 748.3 to 883.2 ps, median 771.3, 90th percentile 791.7.
+   [INFO FLW-0979] Balancing pass 3: branch means 738.5 to 880.7 ps, median 766.9, 90th percentile 783.1.
+   [INFO FLW-0978] Balancing pass 3: target 764.3 ps, latest tile pin 413.1 ps, 685 delay buffers in all.
+
+=============================  ============  ==============
+Item                           R14           R16 trial
+=============================  ============  ==============
+Balancing target (ps)          852, 904, 953 764.3, kept
+Delay buffers                  887           685
+=============================  ============  ==============
+
+In this trial every buffer that the tree dropped inside a fence was first
+made a member of that fence (2,482 cells), which cut the first detailed
+placement after the tree from over 20 minutes to under 6. It also made the
+placer pack whole fences: that call raised the wire length by 53% (R14's
+tree raised it by 9%). The same rule in a placement trial raised it by 71%
+(R14's placement, 18%), so it was withdrawn (commit d114a4d), and the
+timing figures of this trial rest on the packed placement. Before any
+repair the trial read:
+
+=================================================  ==========  =========
+Endpoint group (before repair, placement estimate)  Worst (ps)  Failing
+=================================================  ==========  =========
+``out_data``, setup                                 -588.6      953
+output group gates, setup at ENA                    -487.1      16
+output and skid flops, setup at D                   -403.4      1,999
+input skid data, hold at D                          -187.6      1,609
+output and skid flops, hold at SI                   -226.0      333
+ring read data at the tiles, hold                   +178.1      0
+macro write data, hold                              +6.5        0
+macro read address, hold                            +35.7       0
+=================================================  ==========  =========
+
+The read-clock lag of R14 therefore clears hold at the tiles' read data.
+The eight output groups are the rest. Each gates its 128 output flops and
+its 128 skid flops with one gate apiece, and their gated trees took 230 to
+360 ps below the gate (gate clock near 520 ps, flops near 850 ps), since a
+group's flops were spread along the east edge. In R14's placement, before
+any tree, group 0's output flops already stood between y = 105 and 209 um
+while its pins lie between y = 249 and 284 um. A fence for each group's
+band of pins stopped the timing-driven global placer with RSZ-2008 (wire
+step options empty) in its virtual repair. The placement hook now puts
+each output flop in the row of its pin with its skid flop beside it, and
+each gate at the middle of its flops (commit d114a4d).
+
+A placement with that hook (same views and synthesis, scratch session)
+ended with 7 endpoints failing at ideal clocks, the worst at the skid gate
+of group 7 (-21.1 ps), which now stands about 90 um from the collector
+fence, where its enable is formed. Its tree trial was stopped after 25 minutes in the first
+detailed placement after the tree, since it could not end before this
+record was landed. The enables of the output gates need a register stage
+beside the groups, which is an RTL change; the input skid's two gates, one
+per 1,024-bit entry, span the whole west edge and are the same case.
+Neither is made yet.
 
 3 RTL freeze
 ============

@@ -10,17 +10,17 @@ dcmp_tile,bench_uneven_values_per_cycle,64
 dcmp_tile,bench_values_per_cycle,64
 dcmp_tile,bench_workload_end_ns,1064.6
 dcmp_tile,bench_workload_start_ns,265.7
-dcmp_tile,cell_area_um2,7698.6
+dcmp_tile,cell_area_um2,7681.18
 dcmp_tile,core_area_um2,12280
 dcmp_tile,die_area_um2,12765.4
 dcmp_tile,excepted_endpoints,0
 dcmp_tile,exceptions,2
-dcmp_tile,hold_slack_ns,0.003762
+dcmp_tile,hold_slack_ns,0.00504
 dcmp_tile,period_ns,0.833
-dcmp_tile,power_mw,14.3801
-dcmp_tile,setup_slack_ns,-0.005869
+dcmp_tile,power_mw,14.3284
+dcmp_tile,setup_slack_ns,0.009158
 dcmp_tile,synth_cells,49178
 dcmp_tile,timed_endpoints,32606
-dcmp_tile,wire_length_um,277612
+dcmp_tile,wire_length_um,276738
 dcmp_tile_idle,power_mw,1.10432
-dcmp_tile_shift,power_mw,6.5707
+dcmp_tile_shift,power_mw,6.52222
