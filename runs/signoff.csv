@@ -22,5 +22,5 @@ dcmp_tile,setup_slack_ns,0.009158
 dcmp_tile,synth_cells,49178
 dcmp_tile,timed_endpoints,32606
 dcmp_tile,wire_length_um,276738
-dcmp_tile_idle,power_mw,1.10432
+dcmp_tile_idle,power_mw,1.09984
 dcmp_tile_shift,power_mw,6.52222
