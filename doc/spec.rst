@@ -492,8 +492,8 @@ sits at the centre of its registers, 50 um from the clock pin, and its wake
 group stays on the ungated clock. At the tile's tree stage the registers see
 the clock pin 361 to 418 ps late at SS (mean 391 ps) and 199 to 240 ps late
 at FF, and the port registers lie within 49 ps of each other at SS. Once
-routed and extracted, the insertion is 337 to 396 ps at SS (mean 365 ps) and
-182 to 228 ps at FF, with the port registers within 56 ps at SS.
+routed and extracted (R15), the insertion is 340 to 395 ps at SS (mean
+363 ps) and 183 to 227 ps at FF, with the port registers within 53 ps at SS.
 
 A tile's registers trade data with the top's registers and ring macros, so
 the top's registers must see the clock about one tile insertion delay after
