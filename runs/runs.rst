@@ -797,9 +797,13 @@ Port register skew SS (ps)   n/a           31.1
 
 The worst setup path is still the bank select to the lanes' ``select2``
 registers, now with 9.2 ps to spare. Both rows of ``signoff/pending`` are
-removed. The tile's shift and idle configurations were run after it (see
-the README for their figures), and the views for the top were written
-from this database, one corner a session.
+removed. The tile's shift configuration then read 6.52 mW with IR drops of
+0.058% on VDD and 0.070% on VSS, and its idle configuration 1.100 mW, 7.7%
+of the workload (``make targets``, which also found no SLVT cell among
+52,871 and chains of 2,009 and 2,010 flops). The scan shift simulation
+passed on this netlist. The clock report gives 340 to 395 ps of insertion
+at SS (mean 363 ps), 1,905 hold buffers and 74 clock gates. The views for
+the top were written from this database, one corner a session.
 
 2.15 R16, trials of the top's tree and output flops
 ---------------------------------------------------
