@@ -74,16 +74,13 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0    [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan pins are wired in functional mode too: the chains start in the tiles
-# and end in top segments, all on clk_core in this mode.
+# and end in top segments, all on clk_core in this mode. The tester strobes
+# scan_out in shift mode only, so in this mode it gets no outside budget and
+# the segment's last flop has the whole period to reach the pin.
 set_input_delay  {*}$core_outside -max 400 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 0   [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
-
-# The tester strobes scan_out in shift mode only, at 100 MHz with 1 ns
-# outside. In this mode the pins follow the last flop of each top segment
-# and nothing samples them, so their setup is not timed. Hold stays.
-set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous inputs and crossings

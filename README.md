@@ -38,7 +38,7 @@ as the run table in `runs/runs.rst` details.
 | Tile setup at SS, both modes | no negative slack | func +9.2 ps (833 ps), shift +3,426 ps | `make signoff-tile` (R15) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.0 ps (FF) | `make signoff-tile` (R15) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `make signoff-tile` (R15) |
-| Top setup at SS, 833 ps | no negative slack | -199 ps after placement (R14, both misses on scan outputs, since untimed in func); with the output flops at their pins -21.1 ps at ideal clocks (7 endpoints, output gate enables, R16 trial); after the tree and its repair -352 ps (R14) | `make top-place`, `make top-cts` (R14), scratch trials (R16) |
+| Top setup at SS, 833 ps | no negative slack | -199 ps after placement (R14, both misses on scan outputs, which in func now have no outside budget); with the output flops at their pins -21.1 ps at ideal clocks (7 endpoints, output gate enables, R16 trial); after the tree and its repair -352 ps (R14) | `make top-place`, `make top-cts` (R14), scratch trials (R16) |
 | Top hold, both modes | no negative slack | -188 ps after the tree step's hold repair (R14, 11,270 buffers); ring read data +178 ps before repair (R16 trial) | `make top-cts` (R14), scratch trial (R16) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.272% VDD, 0.298% VSS at 14.33 mW (TT) | `make signoff-tile` (R15) |
