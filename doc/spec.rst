@@ -678,12 +678,9 @@ remain. Over a macro only M6 passes. By this count the spine needs 77.8 um.
 
 The input skid is fenced along the west edge and the output register and
 its skid along the east edge, each beside a strip of 3.24 um kept for the
-port buffers. Every output flop is placed in the row of its ``out_data`` pin
-with its skid flop beside it, and each output group's two clock gates at the
-middle of their flops, so that a gated tree spans one group's band of about
-35 um rather than the die's height. The collector is fenced at the spine's
-east end and the dispatcher's control at its west end, while the
-dispatcher's column, descriptor and capture registers go to the rings.
+port buffers. The collector is fenced at the spine's east end and the
+dispatcher's control at its west end, while the dispatcher's column,
+descriptor and capture registers go to the rings.
 
 10.3 Ring macros
 ----------------

@@ -195,6 +195,17 @@ whose RTL and scripts the run used.
      - n/a
      - n/a
      - 6231344, d114a4d
+   * - R17
+     - top
+     - placement on the views of R15 with the output flops at their pins
+       (``make top-place``), then the hook withdrawn
+     - -445.6
+     - -358,197
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52edf24
 
 2 Records
 =========
@@ -864,7 +875,8 @@ while its pins lie between y = 249 and 284 um. A fence for each group's
 band of pins stopped the timing-driven global placer with RSZ-2008 (wire
 step options empty) in its virtual repair. The placement hook now puts
 each output flop in the row of its pin with its skid flop beside it, and
-each gate at the middle of its flops (commit d114a4d).
+each gate at the middle of its flops (commit d114a4d, withdrawn after
+R17).
 
 A placement with that hook (same views and synthesis, scratch session)
 ended with 7 endpoints failing at ideal clocks, the worst at the skid gate
@@ -875,6 +887,39 @@ record was landed. The enables of the output gates need a register stage
 beside the groups, which is an RTL change; the input skid's two gates, one
 per 1,024-bit entry, span the whole west edge and are the same case.
 Neither is made yet.
+
+2.16 R17, the top placed on the signed-off tile's views
+-------------------------------------------------------
+
+``make top-place`` ran from synthesis on the views of R15 with the output
+flops at their pins (flow of commit d114a4d). It took 69 minutes. The last
+repair of the placement stage ended at -44.8 ps with 564 endpoints
+failing, and the legalization after it left -445.6 ps (TNS -358 ns):
+
+::
+
+   final |  143 | 2183 |  86 | 11 | 413 | +0.0% | -44.761 | -116627.5 | -10896.9 | 564 | out_data[1009]
+   wns max -445.6
+   tns max -358196.8
+
+The worst path runs from the beat counter through the collector's rotation
+to an output flop of group 5, and its select net crosses the collector
+fence on wires of 431 ps slew. With the output flops at their pins, every
+rotated word now travels up to 140 um from the fence to its flop after
+three levels of multiplexers. The same report lists 6,031 scan-enable pins
+in the collector's queues over the slew limit (867 ps at worst). Both come
+after the last legalization, which keeps a fence's sites for its members
+and so moves the buffers that the repair just placed inside a fence out of
+it. R14's placement, with the output flops free inside the east fence,
+ended at -199 ps on two scan outputs only, so the pin placement is
+withdrawn. The late enables of the output group gates at the tree (section
+2.15) stay the open cause there. The flow's SDC also changed after
+this run (``scan_out`` has no outside budget in func, commit 52edf24),
+so the top's stages rerun from synthesis.
+
+Not run on the top in this record: the tree step, routing, sign-off,
+flat timing, the scan shift simulation on its final netlist and the
+four-state simulation on netlists.
 
 3 RTL freeze
 ============

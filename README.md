@@ -15,12 +15,13 @@ tile is signed off: its second routing (R15, with the scan output buffers
 and more room on M2 and M3) gave SIGNOFF PASS with 26 checks passed, in
 both modes, and its shift and idle configurations pass their power and IR
 checks. The top is not routed. Its own clock tree now holds one balancing
-target, and the output flops are placed beside their pins, but trials of
-the tree (R16, scratch sessions without repair) show that the gates of the
-eight output groups and of the input skid take their enables too late
-once their gated trees are built, which needs an RTL change (a register
-stage for those enables) that is not made yet. So the top has no routed
-database, GDS or sign-off run. The instance count is about twice the
+target, but trials of the tree (R16, scratch sessions without repair) show
+that the gates of the eight output groups and of the input skid take their
+enables too late once their gated trees are built, which needs an RTL
+change (a register stage for those enables) that is not made yet. Placing
+the output flops at their pins (R17) made the placement worse and was
+withdrawn. So the top has no routed database, GDS or sign-off run, and its
+own checks stand in `signoff/pending`. The instance count is about twice the
 requirements' estimate. The table below gives every target against what
 has been measured, with the run that measured it.
 
@@ -28,8 +29,9 @@ has been measured, with the run that measured it.
 
 The tile's figures come from the flow of commit 1ceebdf on the frozen RTL
 (R15). The top's come from R14 (flow of commit 4e31e28, views of the routed
-tile before its ECO) and the trials of R16 (commits 6231344 and d114a4d),
-as the run table in `runs/runs.rst` details.
+tile before its ECO), the trials of R16 (commits 6231344 and d114a4d) and
+the placement of R17 (commit d114a4d, views of R15), as the run table in
+`runs/runs.rst` details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,7 +40,7 @@ as the run table in `runs/runs.rst` details.
 | Tile setup at SS, both modes | no negative slack | func +9.2 ps (833 ps), shift +3,426 ps | `make signoff-tile` (R15) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.0 ps (FF) | `make signoff-tile` (R15) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `make signoff-tile` (R15) |
-| Top setup at SS, 833 ps | no negative slack | -199 ps after placement (R14, both misses on scan outputs, which in func now have no outside budget); with the output flops at their pins -21.1 ps at ideal clocks (7 endpoints, output gate enables, R16 trial); after the tree and its repair -352 ps (R14) | `make top-place`, `make top-cts` (R14), scratch trials (R16) |
+| Top setup at SS, 833 ps | no negative slack | -199 ps after placement (R14, both misses on scan outputs, which in func now have no outside budget); with the output flops at their pins -445.6 ps (R17, withdrawn); after the tree and its repair -352 ps (R14) | `make top-place` (R14, R17), `make top-cts` (R14) |
 | Top hold, both modes | no negative slack | -188 ps after the tree step's hold repair (R14, 11,270 buffers); ring read data +178 ps before repair (R16 trial) | `make top-cts` (R14), scratch trial (R16) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.272% VDD, 0.298% VSS at 14.33 mW (TT) | `make signoff-tile` (R15) |
