@@ -562,19 +562,22 @@ parser segment lengths and bounds        2      word 3 lands, bounds shift
 output beat register                     1      stage 4 takes a step
 =======================================  =====  =============================================
 
-The top has no root gate. Its 91 gates, counted by ``make top-synth``, are
-listed below.
+The top has no root gate. Its 203 gates, counted by ``make top-synth``, are
+listed below. The port registers are gated in slices of 32 flops, so that
+each gate stands beside its flops and its enable, which follows ``in_valid``
+or ``out_ready``, reaches a gate that is clocked about as late as the flops.
 
 =======================================  =====
 Group                                    Gates
 =======================================  =====
-input skid entries                       2
+input skid data, 32 slices an entry      64
+input skid framing bits, one an entry    2
 header registers                         1
 column registers                         8
 descriptor registers                     8
 collector queue entries                  48
-output register, one a group             8
-output skid, one a group                 8
+output register, four slices a group     32
+output skid, four slices a group         32
 register port                            8
 =======================================  =====
 
@@ -680,7 +683,9 @@ The input skid is fenced along the west edge and the output register and
 its skid along the east edge, each beside a strip of 3.24 um kept for the
 port buffers. The collector is fenced at the spine's east end and the
 dispatcher's control at its west end, while the dispatcher's column,
-descriptor and capture registers go to the rings.
+descriptor and capture registers go to the rings. The fences guide global
+placement only and are lifted after it, because the detailed placer keeps a
+fence's sites for its members and moves every later buffer out of them.
 
 10.3 Ring macros
 ----------------

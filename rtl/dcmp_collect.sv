@@ -18,8 +18,10 @@ module dcmp_collect (
   output logic              event_chunk_out
 );
 
-  localparam int TILES   = 8;
-  localparam int ENTRIES = 6;
+  localparam int TILES      = 8;
+  localparam int ENTRIES    = 6;
+  localparam int SLICE_BITS = 32;
+  localparam int SLICES     = 128 / SLICE_BITS;
 
   logic                    pop;
   logic [TILES-1:0]        pushed;
@@ -166,35 +168,44 @@ module dcmp_collect (
   assign main_load = (pop | skid_valid) & (~main_valid | out_ready);
   assign skid_load = pop & (skid_valid | (main_valid & ~out_ready));
 
+  // Each group is gated in slices of 32 flops, so that every gate stands
+  // beside its flops at the east edge. One gate for a whole group put the
+  // gate 300 ps ahead of its flops, and its enable, which follows
+  // out_ready, then missed setup at the gate.
   for (genvar group = 0; group < TILES; group++) begin : gen_group
-    logic         main_clk;
-    logic         skid_clk;
-    logic [127:0] main_word;
-    logic [127:0] skid_word;
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      logic                   main_clk;
+      logic                   skid_clk;
+      logic [SLICE_BITS-1:0]  main_word;
+      logic [SLICE_BITS-1:0]  skid_word;
+      logic [SLICE_BITS-1:0]  incoming_word;
 
-    dcmp_clock_gate u_main_gate (
-      .clk       (clk),
-      .enable    (main_load | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (main_clk)
-    );
+      assign incoming_word = incoming[group][slice*SLICE_BITS +: SLICE_BITS];
 
-    dcmp_clock_gate u_skid_gate (
-      .clk       (clk),
-      .enable    (skid_load | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (skid_clk)
-    );
+      dcmp_clock_gate u_main_gate (
+        .clk       (clk),
+        .enable    (main_load | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (main_clk)
+      );
 
-    always_ff @(posedge main_clk) begin
-      main_word <= skid_valid ? skid_word : incoming[group];
+      dcmp_clock_gate u_skid_gate (
+        .clk       (clk),
+        .enable    (skid_load | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+      );
+
+      always_ff @(posedge main_clk) begin
+        main_word <= skid_valid ? skid_word : incoming_word;
+      end
+
+      always_ff @(posedge skid_clk) begin
+        skid_word <= incoming_word;
+      end
+
+      assign main_data[group][slice*SLICE_BITS +: SLICE_BITS] = main_word;
     end
-
-    always_ff @(posedge skid_clk) begin
-      skid_word <= incoming[group];
-    end
-
-    assign main_data[group] = main_word;
   end
 
   always_ff @(posedge clk) begin

@@ -31,9 +31,11 @@ module dcmp_dispatch (
   output logic [7:0][2:0]     tile_error
 );
 
-  localparam int         TILES   = 8;
-  localparam logic [7:0] LEN_MIN = 8'd42;
-  localparam logic [7:0] LEN_MAX = 8'd128;
+  localparam int         TILES      = 8;
+  localparam logic [7:0] LEN_MIN    = 8'd42;
+  localparam logic [7:0] LEN_MAX    = 8'd128;
+  localparam int         SLICE_BITS = 32;
+  localparam int         SLICES     = 1024 / SLICE_BITS;
 
   // --------------------------------------------------------------------------
   // Header check on arrival
@@ -72,6 +74,10 @@ module dcmp_dispatch (
 
   assign take = in_valid & in_ready;
 
+  // Each entry is gated in slices of 32 data flops beside their pins, with
+  // one more gate for the framing bits. One gate for the whole entry put
+  // the gate 300 ps ahead of flops spread along the west edge, and its
+  // enable, which follows in_valid, then missed setup at the gate.
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     logic          load;
     logic          entry_clk;
@@ -93,7 +99,24 @@ module dcmp_dispatch (
       first_q <= in_first;
       last_q  <= in_last;
       legal_q <= length_legal;
-      data_q  <= in_data;
+    end
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      logic                  slice_clk;
+      logic [SLICE_BITS-1:0] slice_q;
+
+      dcmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        slice_q <= in_data[slice*SLICE_BITS +: SLICE_BITS];
+      end
+
+      assign data_q[slice*SLICE_BITS +: SLICE_BITS] = slice_q;
     end
 
     assign entry_first[entry] = first_q;

@@ -74,14 +74,11 @@ export NORTH_PIN_LAYER   = M7
 
 export PLACE_DENSITY         = 0.60
 
-# Global placement leaves a few column registers inside the dispatcher's
-# fence or over a tile, up to 60 um from a free site, beyond the detailed
-# placer's default reach of 500 sites and 100 rows.
+# Global placement leaves a few column registers over a tile, up to 60 um
+# from a free site, beyond the detailed placer's default reach of 500 sites
+# and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 240}
 
-# The placement optimizer after legalization ignores fences and moved a
-# dozen of the dispatcher's cells out of theirs.
-export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_LIBRARY)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl

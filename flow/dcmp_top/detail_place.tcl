@@ -3,10 +3,9 @@
 # Repair on the legal placement, then the placement report
 # ============================================================================
 
-# Legalizing the fences moves cells up to 60 um and costs the dispatcher's
-# loop about 80 ps, so setup is repaired once more on the legal placement
-# and the new cells are legalized in turn. Slew is repaired on both sides
-# of it, since setup repair downsizes and removes buffers.
+# Setup is repaired once more on the legal placement, and the new cells are
+# legalized in turn. Slew is repaired on both sides of it, since setup
+# repair downsizes and removes buffers.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
