@@ -230,7 +230,9 @@ the pins in cycle ``c+4``, three cycles after the chunk's last ``val_valid``.
 --------------
 
 The dispatcher takes beats into a two-entry skid at the west edge and judges
-the head beat in one cycle. A legal header is accepted only while every tile
+the head beat in one cycle. The free entry loads the input bus on every
+cycle in which ``in_ready`` is 1, and only a taken beat moves the write
+pointer, so the entries' clock gates follow registers alone. A legal header is accepted only while every tile
 has a descriptor credit and ``CTRL.PAUSE`` is 0, and it takes one credit from
 every tile. A data beat is stored when every tile that still needs a word has
 space, which means fewer than 128 words between the tile's write pointer and
@@ -249,8 +251,10 @@ each tile's descriptor register drives ``chk_valid``, ``chk_base`` and
 The collector keeps six 128-bit entries for each tile. It pops beat ``k`` of a
 chunk when all eight queues hold a beat and the output stage has room,
 rotates the eight words in three levels of 1, 2 and 4 groups so that tile
-``t`` lands on group ``(t - k) & 7``, and loads the output register at the
-east edge, which has a skid of one beat. A pop sends ``val_credit`` to every
+``t`` lands on group ``(t - k) & 7``, and loads one of two output registers
+at the east edge. The two are written in turn and read in turn through a
+multiplexer at the pins, so ``out_ready`` reaches no clock gate, and the
+output stage holds two beats as a register with a skid would. A pop sends ``val_credit`` to every
 tile in the next cycle. The collector counts beats to drive ``out_first`` and
 ``out_last``.
 
@@ -323,7 +327,7 @@ buffers of two words each (2,048 flops), the raw buffer of four words (512),
 the two table banks with the frequency copy (1,320), the 128-bit ring input
 and output registers, and eight lanes with a 12 by 12 Booth multiplier each
 (3,624 to 3,721 cells a lane). In the top it is the collector's queues (6,144
-flops), the output register with its skid (2,052), the input skid (2,052),
+flops), the two output registers (2,052), the input skid (2,052),
 the column registers (1,088) and the three mux levels of the 1,024-bit
 rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
 and 8,038 flops.
@@ -564,8 +568,7 @@ output beat register                     1      stage 4 takes a step
 
 The top has no root gate. Its 203 gates, counted by ``make top-synth``, are
 listed below. The port registers are gated in slices of 32 flops, so that
-each gate stands beside its flops and its enable, which follows ``in_valid``
-or ``out_ready``, reaches a gate that is clocked about as late as the flops.
+each gate stands beside its flops and is clocked about as late as they are.
 
 =======================================  =====
 Group                                    Gates
@@ -576,8 +579,7 @@ header registers                         1
 column registers                         8
 descriptor registers                     8
 collector queue entries                  48
-output register, four slices a group     32
-output skid, four slices a group         32
+output registers, four slices a group    64
 register port                            8
 =======================================  =====
 
@@ -655,7 +657,7 @@ setup slack of -3.8 ps and a total of -11.1 ps (``place_timing.rpt``).
 ----------------
 
 The top outline follows the tile abstract, with channels of at most 10 um
-between columns, port margins of 14 um on the west and east edges and a core
+between columns, port margins of 22 um on the west and east edges and a core
 margin of 1.08 um. Tiles and macros start on a grid of 0.432 um across and
 two rows up. ``make top-floorplan`` used the abstract that ``make tile-views``
 wrote, 123.768 by 103.140 um, and gives the figures below.
@@ -663,13 +665,14 @@ wrote, 123.768 by 103.140 um, and gives the figures below.
 ========================================  ==========================================
 Item                                      Value
 ========================================  ==========================================
-die                                       551.880 by 286.200 um
+die                                       567.432 by 286.200 um
 column pitch and channel                  133.488 um and 9.720 um
-west and east margins                     13.824 um
-north row, tiles 0 to 3                   R0, at x = 13.824 + 133.488p um,
+west and east margins                     21.600 um
+north row, tiles 0 to 3                   R0, at x = 21.600 + 133.488p um,
                                           y = 181.980 um
 south row, tiles 4 to 7                   MX, at the same x, y = 1.080 um
 spine                                     77.760 um high, y = 104.220 to 181.980 um
+NoC pins and port registers               y = 80.220 to 205.980 um
 ========================================  ==========================================
 
 Column ``p`` holds tiles ``p`` and ``p + 4``, and both rows face the spine
@@ -679,9 +682,13 @@ M2, M4 and M6, where M2 keeps half of its tracks for cell pins, M6 gives a
 fifth to the supply straps and long wires take half of the tracks that
 remain. Over a macro only M6 passes. By this count the spine needs 77.8 um.
 
-The input skid is fenced along the west edge and the output register and
-its skid along the east edge, each beside a strip of 3.24 um kept for the
-port buffers. The collector is fenced at the spine's east end and the
+The NoC pins stand in a band that reaches 24 um beyond the spine on either
+side, and the input skid with its head multiplexer is fenced in that band
+of the west margin, the two output registers with their multiplexer in that
+band of the east margin, each beside a strip of 3.24 um kept for the port
+buffers. Spread over the whole edge, the pins' wires turned into the spine
+at its corners and overflowed global routing there (run record 2.17), and
+the wider margins hold the port registers within the band. The collector is fenced at the spine's east end and the
 dispatcher's control at its west end, while the dispatcher's column,
 descriptor and capture registers go to the rings. The fences guide global
 placement only and are lifted after it, because the detailed placer keeps a
@@ -720,8 +727,8 @@ stay R0 or MY.
 
 ``make top-floorplan`` places 1,028 pins on the west edge, 1,028 on the east
 edge and 149 on the north edge. The ``in_*`` pins lie on the west edge and the
-``out_*`` pins on the east edge, on M4 and M6 in turn over the whole height
-between corner keep-outs of 2 um. On each edge the words of tiles 0 to 3 come
+``out_*`` pins on the east edge, on M4 and M6 in turn over the port band
+from y = 80.220 to 205.980 um. On each edge the words of tiles 0 to 3 come
 first from the north, then the handshake near the spine, then the words of
 tiles 4 to 7. The north pins are on M7. The scan pins of each column sit
 above that column, and the clocks, resets, mode pins and register port at the

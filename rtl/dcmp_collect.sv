@@ -151,90 +151,81 @@ module dcmp_collect (
   end
 
   // --------------------------------------------------------------------------
-  // Output register and skid at the east edge
+  // Output register pair at the east edge
   // --------------------------------------------------------------------------
 
-  logic                    main_valid;
-  logic                    main_first;
-  logic                    main_last;
-  logic [TILES-1:0][127:0] main_data;
-  logic                    skid_valid;
-  logic                    skid_first;
-  logic                    skid_last;
-  logic                    main_load;
-  logic                    skid_load;
+  // The two output registers are written in turn and read in turn through a
+  // multiplexer at the pins. Their gates follow pop alone, which comes from
+  // registers: with a main register and a skid, the main gate followed
+  // out_ready and missed setup at the gate by 140 ps once the tree was built.
+  logic                         output_valid;
+  logic                         write_entry;
+  logic [TILES-1:0]             read_entry;
+  logic [1:0]                   output_first;
+  logic [1:0]                   output_last;
+  logic [1:0][TILES-1:0][127:0] output_data;
 
-  assign transfer  = main_valid & out_ready;
-  assign main_load = (pop | skid_valid) & (~main_valid | out_ready);
-  assign skid_load = pop & (skid_valid | (main_valid & ~out_ready));
+  assign transfer = output_valid & out_ready;
 
-  // Each group is gated in slices of 32 flops, so that every gate stands
-  // beside its flops at the east edge. One gate for a whole group put the
-  // gate 300 ps ahead of its flops, and its enable, which follows
-  // out_ready, then missed setup at the gate.
-  for (genvar group = 0; group < TILES; group++) begin : gen_group
-    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
-      logic                   main_clk;
-      logic                   skid_clk;
-      logic [SLICE_BITS-1:0]  main_word;
-      logic [SLICE_BITS-1:0]  skid_word;
-      logic [SLICE_BITS-1:0]  incoming_word;
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_output
+    logic load;
 
-      assign incoming_word = incoming[group][slice*SLICE_BITS +: SLICE_BITS];
+    assign load = pop & (write_entry == 1'(entry));
 
-      dcmp_clock_gate u_main_gate (
-        .clk       (clk),
-        .enable    (main_load | ~rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (main_clk)
-      );
+    // Gated in slices of 32 flops, so that every gate stands beside its
+    // flops at the east edge
+    for (genvar group = 0; group < TILES; group++) begin : gen_group
+      for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+        logic                  slice_clk;
+        logic [SLICE_BITS-1:0] slice_q;
 
-      dcmp_clock_gate u_skid_gate (
-        .clk       (clk),
-        .enable    (skid_load | ~rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (skid_clk)
-      );
+        dcmp_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (load | ~rst_n),
+          .scan_en   (scan_en),
+          .gated_clk (slice_clk)
+        );
 
-      always_ff @(posedge main_clk) begin
-        main_word <= skid_valid ? skid_word : incoming_word;
+        always_ff @(posedge slice_clk) begin
+          slice_q <= incoming[group][slice*SLICE_BITS +: SLICE_BITS];
+        end
+
+        assign output_data[entry][group][slice*SLICE_BITS +: SLICE_BITS] = slice_q;
       end
+    end
 
-      always_ff @(posedge skid_clk) begin
-        skid_word <= incoming_word;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        output_first[entry] <= 1'b0;
+        output_last[entry]  <= 1'b0;
+      end else if (load) begin
+        output_first[entry] <= beat == 6'd0;
+        output_last[entry]  <= beat == 6'd63;
       end
-
-      assign main_data[group][slice*SLICE_BITS +: SLICE_BITS] = main_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid      <= 1'b0;
-      main_first      <= 1'b0;
-      main_last       <= 1'b0;
-      skid_valid      <= 1'b0;
-      skid_first      <= 1'b0;
-      skid_last       <= 1'b0;
+      output_valid    <= 1'b0;
+      write_entry     <= 1'b0;
+      read_entry      <= '0;
       event_chunk_out <= 1'b0;
     end else begin
-      main_valid <= main_load | (main_valid & ~out_ready);
-      skid_valid <= skid_load | (skid_valid & ~main_load);
-      if (main_load) begin
-        main_first <= skid_valid ? skid_first : (beat == 6'd0);
-        main_last  <= skid_valid ? skid_last : (beat == 6'd63);
-      end
-      if (skid_load) begin
-        skid_first <= beat == 6'd0;
-        skid_last  <= beat == 6'd63;
-      end
-      event_chunk_out <= transfer & main_last;
+      output_valid    <= out_count_next != 2'd0;
+      write_entry     <= write_entry ^ pop;
+      read_entry      <= read_entry ^ {TILES{transfer}};
+      event_chunk_out <= transfer & out_last;
     end
   end
 
-  assign out_valid = main_valid;
-  assign out_first = main_first;
-  assign out_last  = main_last;
-  assign out_data  = main_data;
+  // One copy of the read pointer a group, each beside its 128 pins
+  for (genvar group = 0; group < TILES; group++) begin : gen_read
+    assign out_data[group*128 +: 128] = output_data[read_entry[group]][group];
+  end
+
+  assign out_valid = output_valid;
+  assign out_first = output_first[read_entry[0]];
+  assign out_last  = output_last[read_entry[0]];
 
 endmodule

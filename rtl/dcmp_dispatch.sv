@@ -75,9 +75,10 @@ module dcmp_dispatch (
   assign take = in_valid & in_ready;
 
   // Each entry is gated in slices of 32 data flops beside their pins, with
-  // one more gate for the framing bits. One gate for the whole entry put
-  // the gate 300 ps ahead of flops spread along the west edge, and its
-  // enable, which follows in_valid, then missed setup at the gate.
+  // one more gate for the framing bits. The free entry under write_select
+  // loads on every cycle with in_ready, valid or not, and only a taken beat
+  // advances the pointer. So the gates follow registers alone: gated on
+  // in_valid, they missed setup at the gate once the tree was built.
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     logic          load;
     logic          entry_clk;
@@ -86,7 +87,7 @@ module dcmp_dispatch (
     logic [7:0]    legal_q;
     logic [1023:0] data_q;
 
-    assign load = take & (write_select == 1'(entry));
+    assign load = in_ready & (write_select == 1'(entry));
 
     dcmp_clock_gate u_gate (
       .clk       (clk),
