@@ -48,7 +48,7 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Channel between tiles at most, port register margin on the west and east
 # edges, and the keep-out around every tile and macro.
 export TOP_CHANNEL     = 10.0
-export TOP_PORT_MARGIN = 14.0
+export TOP_PORT_MARGIN = 22.0
 export TOP_CORE_MARGIN = 1.08
 export TOP_KEEP_OUT    = 1.08
 
@@ -73,6 +73,13 @@ export NORTH_PIN_LAYER   = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+
+# The timing-driven placer's trial buffering stopped with RSZ-2008 (wire
+# step options empty) on the output registers' read pointers, and with them
+# held out, its kept repair made the collector's fence diverge (wire length
+# up by 200%). Placement follows the fences and wire length alone, and the
+# repair after it does the timing.
+export GPL_TIMING_DRIVEN     = 0
 
 # Global placement leaves a few column registers over a tile, up to 60 um
 # from a free site, beyond the detailed placer's default reach of 500 sites

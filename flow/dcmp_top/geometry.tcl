@@ -72,6 +72,13 @@ set die_width       [expr {2.0 * $west_margin + 3.0 * $column_pitch + $tile_widt
 set die_height      [expr {2.0 * $core_margin + 2.0 * $tile_height + $spine_height}]
 set spine_low       [expr {$core_margin + $tile_height}]
 set spine_high      [expr {$spine_low + $spine_height}]
+
+# The NoC pins and their registers stand in a band around the spine's ends.
+# Spread over the whole edge, their 2,048 wires turned into the spine at its
+# corners, where global routing overflowed.
+set port_reach      24.0
+set port_band_low   [expr {$spine_low - $port_reach}]
+set port_band_high  [expr {$spine_high + $port_reach}]
 if {$channel_width < 2.0 * $keep_out} {
   utl::error FLW 941 [format "The tile pitch leaves a channel of %.3f um." $channel_width]
 }

@@ -1,6 +1,6 @@
 # ============================================================================
 # global_place.tcl
-# Scan segments, supplies and fence removal after global placement
+# Scan segments, supplies and fences after global placement
 # ============================================================================
 
 source $::env(BLOCK_DIR)/scan_stitch.tcl

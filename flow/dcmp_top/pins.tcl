@@ -99,16 +99,15 @@ proc on_track {block tech layer value} {
   return [expr {$origin + $pitch * round(($value - $origin) / $pitch)}]
 }
 
-# West and east edges, spread over the whole height, layers taken in turn
-set corner_keep_out 2.0
-set layers          $::env(PIN_LAYERS)
+# West and east edges, spread over the port band, layers taken in turn
+set layers $::env(PIN_LAYERS)
 foreach {edge_x names} [list 0.0 $west_order $die_width $east_order] {
-  set step [expr {($die_height - 2.0 * $corner_keep_out) / ([llength $names] - 1)}]
+  set step [expr {($port_band_high - $port_band_low) / ([llength $names] - 1)}]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
-    set y     [on_track $block $tech $layer [expr {$die_height - $corner_keep_out - $index * $step}]]
+    set y     [on_track $block $tech $layer [expr {$port_band_high - $index * $step}]]
     place_pin -pin_name $name -layer $layer -location [list $edge_x $y] \
       -pin_size [list $pin_length $width] -force_to_die_boundary
     incr index

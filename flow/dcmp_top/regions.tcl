@@ -41,14 +41,14 @@ set buffer_strip 3.24
 set collect_west [expr {$die_width - $west_margin - 160.0}]
 
 set fences [list \
-  west [list [list [expr {$core_margin + $buffer_strip}] $die_low [expr {$west_margin - $keep_out}] $die_high]] \
+  west [list [list [expr {$core_margin + $buffer_strip}] $port_band_low [expr {$west_margin - $keep_out}] $port_band_high]] \
        {^u_dispatch/gen_entry\\?\[\d+\\?\]\.|^u_dispatch/in_ready\$} {} \
-  east [list [list [expr {$die_width - $west_margin + $keep_out}] $die_low \
-                   [expr {$die_width - $core_margin - $buffer_strip}] $die_high]] \
-       {^u_collect/gen_group\\?\[\d+\\?\]\.|^u_collect/(main|skid)_(valid|first|last)\$} {} \
+  east [list [list [expr {$die_width - $west_margin + $keep_out}] $port_band_low \
+                   [expr {$die_width - $core_margin - $buffer_strip}] $port_band_high]] \
+       {^u_collect/gen_output\\?\[\d+\\?\]\.|^u_collect/(output_(valid|first|last)|read_entry)} {} \
   collect [list [list $collect_west $rows_low [expr {$die_width - $west_margin - $keep_out}] $rows_high]] \
        {^u_collect/} \
-       {gen_group\\?\[\d+\\?\]\.|(main|skid)_(valid|first|last)\$} \
+       {gen_output\\?\[\d+\\?\]\.|output_(valid|first|last)|read_entry} \
   dispatch [list [list $spine_west $rows_low [expr {$north_ring - $keep_out}] $rows_high] \
                  [list [expr {$north_ring - $keep_out}] $rows_low [expr {$south_ring - $keep_out}] [expr {$north_bottom - $keep_out}]]] \
        {^u_dispatch/} \
@@ -68,9 +68,55 @@ foreach {name boxes pattern exception} $fences {
   set members 0
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     if {[regexp $pattern $inst_name] && ($exception eq "" || ![regexp $exception $inst_name])} {
       $group addInst $inst
       incr members
+    }
+  }
+
+  # The input skid's head multiplexer stands with the skid, so that only
+  # the selected word enters the spine. It has no names of its own: it is
+  # the dispatcher's logic that the skid's data flops drive.
+  if {$name eq "west"} {
+    foreach inst [$group getInsts] {
+      if {![string match "*gen_slice*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {[$load isInputSignal] && [$cell getGroup] eq "NULL" && ![[$cell getMaster] isSequential] \
+                && [string match "u_dispatch/*" [$cell getName]]} {
+            $group addInst $cell
+            incr members
+          }
+        }
+      }
+    }
+  }
+
+  # The output multiplexers have no names of their own: they are the
+  # drivers of the output ports.
+  if {$name eq "east"} {
+    foreach bterm [$block getBTerms] {
+      if {![string match "out_*" [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[$inst getGroup] eq "NULL" && [string match "u_collect/*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
     }
   }
   if {!$members} {
