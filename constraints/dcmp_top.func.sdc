@@ -74,12 +74,11 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0    [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan pins are wired in functional mode too: the chains start in the tiles
-# and end in top segments, all on clk_core in this mode. The tester strobes
-# scan_out in shift mode only, so in this mode it gets no outside budget and
-# the segment's last flop has the whole period to reach the pin.
+# and end in top segments, all on clk_core in this mode. Sign-off wants an
+# outside budget on every output in this mode, so scan_out keeps the NoC's.
 set_input_delay  {*}$core_outside -max 400 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
