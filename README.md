@@ -8,51 +8,50 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Placed top, collector fenced at the east end (run R14)](runs/pictures/dcmp_top_placed.png)
+![Placed top, NoC pins and port registers in a band around the spine (run R19)](runs/pictures/dcmp_top_placed.png)
 
-**State: not signed off.** The RTL is frozen (run table, section 3). The
-tile is signed off: its second routing (R15, with the scan output buffers
-and more room on M2 and M3) gave SIGNOFF PASS with 26 checks passed, in
-both modes, and its shift and idle configurations pass their power and IR
-checks. The top is not routed. Its own clock tree now holds one balancing
-target, but trials of the tree (R16, scratch sessions without repair) show
-that the gates of the eight output groups and of the input skid take their
-enables too late once their gated trees are built, which needs an RTL
-change (a register stage for those enables) that is not made yet. Placing
-the output flops at their pins (R17) made the placement worse and was
-withdrawn. So the top has no routed database, GDS or sign-off run, and its
-own checks stand in `signoff/pending`. The instance count is about twice the
-requirements' estimate. The table below gives every target against what
-has been measured, with the run that measured it.
+**State: not signed off.** The tile is signed off: its second routing (R15,
+with the scan output buffers and more room on M2 and M3) gave SIGNOFF PASS
+with 26 checks passed, in both modes, and its shift and idle configurations
+pass their power and IR checks. The top is not signed off and has no GDS
+yet. Two RTL changes after freeze, each with its reason in the run record,
+took the NoC ports out of every clock gate enable (R18, R19). The NoC pins
+now stand in a band around the spine, because global routing of R18
+overflowed at the spine's corners. R19 placed the top at -3.2 ps with ideal
+clocks, but after its clock tree setup misses by 172.9 ps, mostly at clock
+gate enables through the reset term of review finding DR-3, whose register
+stood at the far end of the die. ROUTE_STATE The top's own checks stand in
+`signoff/pending`. The instance count is about twice the requirements'
+estimate. The table below gives every target against what has been
+measured, with the run that measured it.
 
 ![Routed tile (R15)](runs/pictures/dcmp_tile_routed.png)
 
 The tile's figures come from the flow of commit 1ceebdf on the frozen RTL
-(R15). The top's come from R14 (flow of commit 4e31e28, views of the routed
-tile before its ECO), the trials of R16 (commits 6231344 and d114a4d) and
-the placement of R17 (commit d114a4d, views of R15), as the run table in
-`runs/runs.rst` details.
+(R15). The top's come from R19 (commit f4febac, views of R15), and from
+R14 and R16 where the table says so, as the run table in `runs/runs.rst`
+details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R15) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R15, and on the RTL of d1cbc76) |
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R15) |
 | Tile setup at SS, both modes | no negative slack | func +9.2 ps (833 ps), shift +3,426 ps | `make signoff-tile` (R15) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.0 ps (FF) | `make signoff-tile` (R15) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `make signoff-tile` (R15) |
-| Top setup at SS, 833 ps | no negative slack | -199 ps after placement (R14, both misses on scan outputs, which in func now have no outside budget); with the output flops at their pins -445.6 ps (R17, withdrawn); after the tree and its repair -352 ps (R14) | `make top-place` (R14, R17), `make top-cts` (R14) |
-| Top hold, both modes | no negative slack | -188 ps after the tree step's hold repair (R14, 11,270 buffers); ring read data +178 ps before repair (R16 trial) | `make top-cts` (R14), scratch trial (R16) |
+| Top setup at SS, 833 ps | no negative slack | -3.2 ps after placement (ideal clocks); -172.9 ps (TNS -43.6 ns) after the tree and its repair, placement estimates | `make top-place`, `make top-cts` (R19) |
+| Top hold, both modes | no negative slack | -13.5 ps after the tree step's hold repair (9,442 buffers, placement estimates) | `make top-cts` (R19) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.272% VDD, 0.298% VSS at 14.33 mW (TT) | `make signoff-tile` (R15) |
 | Static IR drop, tile, shift | 0.4% | 0.058% VDD, 0.070% VSS at 6.52 mW (TT, 100 MHz shift with random fill) | `make signoff-tile`, `signoff/dcmp_tile_shift.toml` (R15) |
-| Static IR drop, top | 2.0% | top grid only 0.99% VDD, 0.92% VSS at 174 mW; sign-off `ir` not run yet | `make top-ir` (R5) |
+| Static IR drop, top | 2.0% | top grid only 0.76% VDD at 174 mW (R19 floorplan); sign-off `ir` not run yet | `make top-ir` (R19) |
 | Idle standard-cell power | 15% of full load or less | tile: 1.100 of 14.328 mW, 7.7%; top: not measured yet | `make targets`, `signoff/dcmp_tile_idle.toml` (R15) |
 | SLVT share | 28% of cells or less | tile: 0 of 52,871 cells (the flow uses RVT and LVT only) | `make targets` (R15) |
-| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the R15 netlist; top: 32 segments of 387 and 388 flops, so chains of 2,396 to 2,398 | `make scan-sim`, `make targets` |
+| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the R15 netlist; top: 32 segments of 388 and 389 flops (R19), so chains of 2,397 to 2,399 | `make scan-sim`, `make targets` |
 | Tile floorplan | 1.2:1 at 58% | 1.200:1 (123.768 x 103.140 um) at 57.9% (scan netlist) | `make check-floorplan` |
-| Instances | about 223,000 | about 427,600 at synthesis (8 x 49,178 tile cells plus 34,143 of the top's own); the tile has 52,871 placed | `make tile-place`, `make top-place` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff run` (R15), in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 80% | `signoff run` (R15), in CI |
+| Instances | about 223,000 | about 426,200 at synthesis (8 x 49,178 tile cells plus 32,773 of the top's own, R19); the tile has 52,871 placed | `make tile-place`, `make top-synth` |
+| Coverage | 90% of lines and branches | tile 100% and 100% (R15); top 100% and 99.7% (RTL of d1cbc76) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 80% (R15); top 96.7% and 95% (RTL of d1cbc76) | `signoff run`, in CI |
 | DRC, LVS, routing | clean | tile: 0 DRC (13,946 markers in rules that stock blocks break too), LVS and routing pass | `make signoff-tile` (R15) |
 
 ## Documents
