@@ -74,18 +74,19 @@ export NORTH_PIN_LAYER   = M7
 
 export PLACE_DENSITY         = 0.60
 
-# The timing-driven placer's trial buffering stopped with RSZ-2008 (wire
-# step options empty) on the output registers' read pointers, and with them
-# held out, its kept repair made the collector's fence diverge (wire length
-# up by 200%). Placement follows the fences and wire length alone, and the
-# repair after it does the timing.
-export GPL_TIMING_DRIVEN     = 0
+# The timing-driven placer's trial buffering stops with RSZ-2008 (wire step
+# options empty) on the output registers' read pointers, which the hook
+# holds out of it. The repair that it keeps at the end made the collector's
+# fence diverge (wire length up by 200%), so none is kept: the repair after
+# global placement does that work.
+export GPL_KEEP_OVERFLOW     = 0
 
 # Global placement leaves a few column registers over a tile, up to 60 um
 # from a free site, beyond the detailed placer's default reach of 500 sites
 # and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 240}
 
+export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_LIBRARY)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl

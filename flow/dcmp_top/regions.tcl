@@ -40,7 +40,17 @@ set die_high     [expr {$die_height - $core_margin}]
 set buffer_strip 3.24
 set collect_west [expr {$die_width - $west_margin - 160.0}]
 
+# Every clock gate enable is forced open by the core reset, so the reset
+# register's net reaches gates at both ends of the die in one cycle, and
+# those gates are clocked ahead of their flops. Left free, the register
+# went to the east end (R19: -173 ps at the west gates). It stands in the
+# middle of the spine with its synchronizer.
+set reset_x [expr {0.5 * $die_width}]
+set reset_y [expr {0.5 * ($spine_low + $spine_high)}]
+
 set fences [list \
+  reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
+       {^u_clk_rst/(rst_top_n|u_core_sync/)} {} \
   west [list [list [expr {$core_margin + $buffer_strip}] $port_band_low [expr {$west_margin - $keep_out}] $port_band_high]] \
        {^u_dispatch/gen_entry\\?\[\d+\\?\]\.|^u_dispatch/in_ready\$} {} \
   east [list [list [expr {$die_width - $west_margin + $keep_out}] $port_band_low \
