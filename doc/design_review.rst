@@ -99,7 +99,8 @@ gives the result on the design as it stands, with the run that gave it.
      - The spine is about 80 um high, leaving a band free of macros. As
        built it is 77.76 um with a band of 8.4 um.
      - Global route of the top with no overflow, congestion map in the run
-       record. Not routed yet. Open.
+       record. Open: global routing overflowed in R18 and R19, not at the
+       macro pair cuts but at the spine's ends (run records 2.17 and 2.18).
    * - DR-9
      - Hold buffers for the macros' 50 ps hold add about 6,400 cells and
        take the top about 30% over its estimate.
