@@ -690,7 +690,10 @@ buffers. Spread over the whole edge, the pins' wires turned into the spine
 at its corners and overflowed global routing there (run record 2.17), and
 the wider margins hold the port registers within the band. The collector is fenced at the spine's east end and the
 dispatcher's control at its west end, while the dispatcher's column,
-descriptor and capture registers go to the rings. The fences guide global
+descriptor and capture registers go to the rings. The core reset register
+and its synchronizer are fenced in the middle of the spine, because the
+reset holds every clock gate open and so reaches gates at both ends of the
+die within one cycle. The fences guide global
 placement only and are lifted after it, because the detailed placer keeps a
 fence's sites for its members and moves every later buffer out of them.
 

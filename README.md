@@ -24,7 +24,9 @@ stood at the far end of the die. With that register fenced in the middle
 of the spine, R20 missed by 66.1 ps after the tree. Global routing of R19
 still overflowed, most at the spine's east end where the collector stands (an overflow of
 about 23,000 after 15 extra iterations, against over 60,000 in R18), and
-was stopped, so the top has no routed database, GDS or sign-off run yet.
+was stopped, as was R20's (35,300 after 5 iterations). So the top has no
+routed database, GDS or sign-off run yet, and the collector's room at the
+spine's east end is the next floorplan change.
 The top's own checks stand in
 `signoff/pending`. The instance count is about twice the requirements'
 estimate. The table below gives every target against what has been
