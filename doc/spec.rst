@@ -657,7 +657,7 @@ setup slack of -3.8 ps and a total of -11.1 ps (``place_timing.rpt``).
 ----------------
 
 The top outline follows the tile abstract, with channels of at most 10 um
-between columns, port margins of 22 um on the west and east edges and a core
+between columns, port margins of 40 um on the west and east edges and a core
 margin of 1.08 um. Tiles and macros start on a grid of 0.432 um across and
 two rows up. ``make top-floorplan`` used the abstract that ``make tile-views``
 wrote, 123.768 by 103.140 um, and gives the figures below.
@@ -665,37 +665,48 @@ wrote, 123.768 by 103.140 um, and gives the figures below.
 ========================================  ==========================================
 Item                                      Value
 ========================================  ==========================================
-die                                       567.432 by 286.200 um
+die                                       603.720 by 308.880 um
 column pitch and channel                  133.488 um and 9.720 um
-west and east margins                     21.600 um
-north row, tiles 0 to 3                   R0, at x = 21.600 + 133.488p um,
-                                          y = 181.980 um
+west and east margins                     39.744 um
+north row, tiles 0 to 3                   R0, at x = 39.744 + 133.488p um,
+                                          y = 204.660 um
 south row, tiles 4 to 7                   MX, at the same x, y = 1.080 um
-spine                                     77.760 um high, y = 104.220 to 181.980 um
-NoC pins and port registers               y = 80.220 to 205.980 um
+spine                                     100.440 um high, y = 104.220 to 204.660 um
+NoC pins and port margin fences           y = 64.220 to 244.660 um
 ========================================  ==========================================
 
 Column ``p`` holds tiles ``p`` and ``p + 4``, and both rows face the spine
 with their pin edge. The spine height comes from the 1,024 bus wires and about
 150 control wires that cross every vertical cut. Its horizontal layers are
 M2, M4 and M6, where M2 keeps half of its tracks for cell pins, M6 gives a
-fifth to the supply straps and long wires take half of the tracks that
-remain. Over a macro only M6 passes. By this count the spine needs 77.8 um.
+fifth to the supply straps and long wires take 35% of the tracks that
+remain, since global routing holds a quarter of every layer back and the
+head words turn round each macro pair. Over a macro only M6 passes. By this
+count the spine needs 100.4 um. With half of the tracks for long wires
+(77.8 um), every macro pair's cut overflowed in global routing, and with
+40% (91.3 um) the pairs of column 3 (run records 2.20 and 2.21).
 
-The NoC pins stand in a band that reaches 24 um beyond the spine on either
-side, and the input skid with its head multiplexer is fenced in that band
-of the west margin, the two output registers with their multiplexer in that
-band of the east margin, each beside a strip of 3.24 um kept for the port
-buffers. Spread over the whole edge, the pins' wires turned into the spine
-at its corners and overflowed global routing there (run record 2.17), and
-the wider margins hold the port registers within the band. The collector is fenced at the spine's east end and the
-dispatcher's control at its west end, while the dispatcher's column,
-descriptor and capture registers go to the rings. The core reset register
-and its synchronizer are fenced in the middle of the spine, because the
-reset holds every clock gate open and so reaches gates at both ends of the
-die within one cycle. The fences guide global
-placement only and are lifted after it, because the detailed placer keeps a
-fence's sites for its members and moves every later buffer out of them.
+The NoC pins stand in a band that reaches 40 um beyond the spine on either
+side. Each port margin is fenced in two columns over that band. In the west
+margin the input skid with its head multiplexer stands at the pins and the
+dispatcher's control beside it, towards the spine. In the east margin the
+two output registers with their multiplexer stand at the pins and the
+collector's rotation beside them. Each column at the pins leaves a strip of
+3.24 um for the port buffers. Spread over the whole edge, the pins' wires
+turned into the spine at its corners and overflowed global routing there
+(run record 2.17). With the rotation and all eight queues at the spine's
+east end, and later with the rotation alone there, global routing
+overflowed at that end (run records 2.18 and 2.20).
+
+Each of the collector's queues is fenced under its tile's ``val_data`` pins,
+16.2 to 16.7 um deep from the spine's edge, with the logic that its own
+flops and tile feed, so that only its head word runs along the spine. The
+dispatcher's column, descriptor and capture registers go to the rings. The
+core reset register and its synchronizer are fenced in the middle of the
+spine, because the reset holds every clock gate open and so reaches gates at
+both ends of the die within one cycle. The fences guide global placement
+only and are lifted after it, because the detailed placer keeps a fence's
+sites for its members and moves every later buffer out of them.
 
 10.3 Ring macros
 ----------------
@@ -711,19 +722,19 @@ below in ``make top-floorplan``.
 ====  =====  ===================  ===================
 Ring  Edge   x, um                y, um
 ====  =====  ===================  ===================
-0     north  29.376 to 46.376     147.264 to 180.864
-1     north  162.864 to 179.864   147.264 to 180.864
-2     north  296.352 to 313.352   147.264 to 180.864
-3     north  429.840 to 446.840   147.264 to 180.864
-4     south  47.952 to 64.952     105.312 to 138.912
-5     south  181.440 to 198.440   105.312 to 138.912
-6     south  314.928 to 331.928   105.312 to 138.912
-7     south  448.416 to 465.416   105.312 to 138.912
+0     north  55.296 to 72.296     169.968 to 203.568
+1     north  188.784 to 205.784   169.968 to 203.568
+2     north  322.272 to 339.272   169.968 to 203.568
+3     north  455.760 to 472.760   169.968 to 203.568
+4     south  73.872 to 90.872     105.312 to 138.912
+5     south  207.360 to 224.360   105.312 to 138.912
+6     south  340.848 to 357.848   105.312 to 138.912
+7     south  474.336 to 491.336   105.312 to 138.912
 ====  =====  ===================  ===================
 
-A band of 8.352 um between y = 138.912 and 147.264 um is free of macros along
-the whole spine. Every tile and macro keeps a keep-out of 1.08 um, and macros
-stay R0 or MY.
+A band of 31.056 um between y = 138.912 and 169.968 um is free of macros
+along the whole spine. Every tile and macro keeps a keep-out of 1.08 um, and
+macros stay R0 or MY.
 
 10.4 Pins and layers
 --------------------
@@ -731,11 +742,14 @@ stay R0 or MY.
 ``make top-floorplan`` places 1,028 pins on the west edge, 1,028 on the east
 edge and 149 on the north edge. The ``in_*`` pins lie on the west edge and the
 ``out_*`` pins on the east edge, on M4 and M6 in turn over the port band
-from y = 80.220 to 205.980 um. On each edge the words of tiles 0 to 3 come
+from y = 64.220 to 244.660 um. On each edge the words of tiles 0 to 3 come
 first from the north, then the handshake near the spine, then the words of
 tiles 4 to 7. The north pins are on M7. The scan pins of each column sit
-above that column, and the clocks, resets, mode pins and register port at the
-middle of the die. Top signals route on M2 to M7, and M8 and M9 carry supply
+above the channel beside it (west of columns 0 and 1, east of columns 2 and
+3), and the clocks, resets, mode pins and register port at the middle of the
+die, above the channel between columns 1 and 2. Over a tile only M7 is free
+to the top, and the scan nets overflowed global routing there when their
+pins stood over the tiles (run record 2.21). Top signals route on M2 to M7, and M8 and M9 carry supply
 only.
 
 10.5 Supply grid and IR drop
@@ -749,8 +763,8 @@ M6 pins, and each ring macro gets M5 straps at a 1.08 um pitch across its M4
 supply pins.
 
 A bump array at 50 um pitch covers the block, centred, with VDD and VSS
-alternating like a chessboard. ``make top-bumps`` places 11 by 6 bumps, 33 on
-each rail, and writes each bump to sign-off as its pad footprint, 660 feed
+alternating like a chessboard. ``make top-bumps`` places 12 by 6 bumps, 36 on
+each rail, and writes each bump to sign-off as its pad footprint, 720 feed
 points a rail at 2 um along the M9 straps under the pads. Its output
 ``signoff/dcmp_top.bumps.toml`` is generated.
 
@@ -760,8 +774,9 @@ Static IR drop must be 3% or less per rail at 1.25 times peak power, which is
 
 ``make top-ir`` solves the floorplan's grid alone from the bumps at 0.70 V,
 with 150 mW of logic spread evenly over the tap cells and the tiles and 1.5
-mW in each macro, 174.0 mW in all. It gives a worst drop of 6.96 mV (0.99%)
-on VDD and 6.46 mV (0.92%) on VSS, within the top's 2.0% (``grid_ir.rpt``).
+mW in each macro, 174.0 mW in all. On the floorplan of R23 it gives a worst
+drop of 6.09 mV (0.87%) on VDD and 5.37 mV (0.77%) on VSS, within the top's
+2.0% (``grid_ir.rpt``).
 The drop with placed cells and the workload's power is not measured yet.
 
 11 Verification

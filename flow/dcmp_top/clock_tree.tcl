@@ -196,7 +196,8 @@ source $::env(FLOW_LIBRARY)/placement_reach.tcl
 
 set tree_master BUFx12_ASAP7_75t_L
 set tree_step   80.0
-set spine_y     141.5
+source $::env(BLOCK_DIR)/geometry.tcl
+set spine_y     [expr {0.5 * ($spine_low + $spine_high)}]
 set tree_taps   {}
 
 # Column clocks and ring clocks off the tree
@@ -491,6 +492,46 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
+  # The header's length bytes reach the skid's flops and the length check
+  # on one net. The check needs the port's setup budget, so the repair
+  # could not delay that net for the skid's hold and stopped there (R20:
+  # RSZ-0064 at in_data[53], 124 hold buffers). The skid's loads of every
+  # such net get a buffer of their own, which the repair can then delay.
+  set split 0
+  foreach bterm [$block getBTerms] {
+    if {![string match "in_*" [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach net $nets {
+      set skid  {}
+      set other 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^u_dispatch/gen_entry} [$inst getName]] && [[$inst getMaster] isSequential]} {
+          lappend skid [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        } elseif {![string match "BUF*" [[$inst getMaster] getName]]} {
+          incr other
+        }
+      }
+      if {[llength $skid] && $other} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -load_pins $skid \
+          -buffer_name skid_split_$split -net_name skid_split_net_$split
+        incr split
+      }
+    }
+  }
+  utl::info FLW 980 "Gave the skid's loads a buffer of their own on $split input nets."
+
   # The input skid's hold (5% derate on the whole insertion) takes about
   # five buffers on each of 2,048 entry bits, past the stock cap of 20% of
   # the instances, at which the repair stops with an error.

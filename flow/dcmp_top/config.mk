@@ -45,10 +45,14 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Channel between tiles at most, port register margin on the west and east
-# edges, and the keep-out around every tile and macro.
+# Channel between tiles at most, port margin on the west and east edges,
+# and the keep-out around every tile and macro. Each port margin holds a
+# port register and the logic that serves the whole bus there: the skid and
+# the dispatcher's control in the west, the rotation and the output
+# registers in the east. At 22 um the east end of the spine held them, and
+# global routing overflowed there (R19 to R21).
 export TOP_CHANNEL     = 10.0
-export TOP_PORT_MARGIN = 22.0
+export TOP_PORT_MARGIN = 40.0
 export TOP_CORE_MARGIN = 1.08
 export TOP_KEEP_OUT    = 1.08
 
@@ -75,18 +79,16 @@ export NORTH_PIN_LAYER   = M7
 export PLACE_DENSITY         = 0.60
 
 # The timing-driven placer's trial buffering stops with RSZ-2008 (wire step
-# options empty) on the output registers' read pointers, which the hook
-# holds out of it. The repair that it keeps at the end made the collector's
-# fence diverge (wire length up by 200%), so none is kept: the repair after
-# global placement does that work.
-export GPL_KEEP_OVERFLOW     = 0
+# options empty) on wide select nets: the output registers' read pointers
+# (R19) and, with the queues at their tiles, the queues' read slots (R21).
+# The fences and the repair after global placement do its work.
+export GPL_TIMING_DRIVEN     = 0
 
 # Global placement leaves a few column registers over a tile, up to 60 um
 # from a free site, beyond the detailed placer's default reach of 500 sites
 # and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 240}
 
-export PRE_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_RESIZE_TCL       = $(FLOW_LIBRARY)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl

@@ -47,11 +47,14 @@ proc snap_up {value grid} {
 # the spine. Its horizontal layers are M2, M4 and M6. M2 keeps half of its
 # six free tracks a row for cell pins and M6 gives a fifth to the supply
 # straps. A cut meets at most one macro pair, where only M6 passes, over the
-# macro's height and its keep-out towards the tile. Long wires may take half
-# of the tracks that remain.
+# macro's height and its keep-out towards the tile. Long wires may take 35%
+# of the tracks that remain, since global routing holds a quarter of every
+# layer back, and the head words leave the queues at the spine's edges and
+# turn round each macro pair on their way east. At half, every pair's cut
+# overflowed (R21), and at 40% the pairs of column 3 (R23).
 set keep_out        $::env(TOP_KEEP_OUT)
 set spine_wires     [expr {1024 + 150}]
-set spine_usage     0.5
+set spine_usage     0.35
 set tracks_m2       [expr {0.5 * 6.0 / $row_height}]
 set tracks_m4       [expr {1.0 / 0.048}]
 set tracks_m6       [expr {0.8 / 0.064}]
@@ -76,7 +79,7 @@ set spine_high      [expr {$spine_low + $spine_height}]
 # The NoC pins and their registers stand in a band around the spine's ends.
 # Spread over the whole edge, their 2,048 wires turned into the spine at its
 # corners, where global routing overflowed.
-set port_reach      24.0
+set port_reach      40.0
 set port_band_low   [expr {$spine_low - $port_reach}]
 set port_band_high  [expr {$spine_high + $port_reach}]
 if {$channel_width < 2.0 * $keep_out} {

@@ -3,9 +3,6 @@
 # Scan segments, supplies and fences after global placement
 # ============================================================================
 
-# Nets held out of the placer's trial buffering go back to the repair
-unset_dont_touch [get_nets $::held_nets]
-
 source $::env(BLOCK_DIR)/scan_stitch.tcl
 
 # Buffers that timing-driven placement inserts come without supply

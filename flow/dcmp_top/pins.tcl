@@ -51,8 +51,10 @@ set west_order [concat [bus_range in_data 0 511] \
 set east_order [concat [bus_range out_data 0 511] \
   [matching $port_names {out_valid out_ready out_first out_last}] [bus_range out_data 512 1023]]
 
-# North: the scan pins of each column above that column, and the clocks,
-# resets, mode pins and register port in the middle.
+# North: the scan pins of each column above the channel beside it, and the
+# clocks, resets, mode pins and register port in the middle, which is the
+# channel between columns 1 and 2. Over a tile only M7 is free, and the scan
+# nets overflowed there when their pins stood over the tiles (R23).
 set north_pitch  0.64
 set north_groups {}
 for {set column 0} {$column < 4} {incr column} {
@@ -61,7 +63,11 @@ for {set column 0} {$column < 4} {incr column} {
     lappend names {*}[bus_range scan_in [expr {4 * $tile}] [expr {4 * $tile + 3}]]
     lappend names {*}[bus_range scan_out [expr {4 * $tile}] [expr {4 * $tile + 3}]]
   }
-  set centre [expr {$west_margin + $column * $column_pitch + 0.5 * $tile_width}]
+  if {$column < 2} {
+    set centre [expr {$west_margin + $column * $column_pitch - 0.5 * $channel_width}]
+  } else {
+    set centre [expr {$west_margin + $column * $column_pitch + $tile_width + 0.5 * $channel_width}]
+  }
   lappend north_groups $centre $names
 }
 set central [matching $port_names {clk_core rst_core_n clk_reg rst_reg_n test_mode scan_en scan_clk* reg_*}]

@@ -7,64 +7,45 @@ source $::env(BLOCK_DIR)/geometry.tcl
 
 set block [ord::get_db_block]
 
-# The input skid and the output register and skid sit at their pins. Left
-# free, the placer pulls each bit towards the column that it serves, up to
-# 400 um from its pin.
+# The input skid and the output registers sit at their pins. Left free,
+# the placer pulls each bit towards the column that it serves, up to 400 um
+# from its pin.
 #
 # The dispatcher decides each beat in one cycle from the pointers, credits
 # and room of all eight tiles. Left free, that state spreads out to the
-# column registers, and the loop gathers 400 ps of wire. It is kept at the
-# spine's west end, next to the skid, with the head multiplexer. Only the
-# column, descriptor and capture registers of each tile, with their clock
-# gates, go to the rings.
+# column registers, and the loop gathers 400 ps of wire. It is kept in the
+# west margin beside the skid and its head multiplexer. Only the column,
+# descriptor and capture registers of each tile, with their clock gates, go
+# to the rings.
 #
-# The collector's queues and group multiplexers are one crossbar from the
-# eight queues to the output words. Left free, the placer spreads the queues
-# along the spine towards their tiles, and the crossbar's wires then cost
-# 700 ps (6,207 endpoints failing after placement). It is kept at the
-# spine's east end, next to the output registers.
+# Each of the collector's queues stands under its tile's val_data pins,
+# with the multiplexer that selects its head word, so that only the head
+# word runs along the spine. The rotation between the head words and the
+# output registers is kept in the east margin beside them: left free, the
+# placer spread it along the spine with the queues, and its wires cost
+# 700 ps (R14). At the spine's east end, with or without the queues, global
+# routing overflowed (R19, R21).
+#
+# Each margin is split in two columns over the port band: the skid and the
+# output registers at the pins, the dispatcher's control and the rotation
+# towards the spine.
 #
 # The detailed placer keeps a fence's sites for its members, whatever its
 # type. So the port fences leave a strip along the die edge for the port
 # buffers: a fence over the whole margin left 300 output buffers beside the
 # tiles more than 100 rows from a free site. Netlist names keep the
 # backslash of escaped brackets.
-set spine_west   [expr {$west_margin + $keep_out}]
-set north_ring   [lindex [dict get $macro_places "0 low"] 0]
-set south_ring   [lindex [dict get $macro_places "4 low"] 0]
-set north_bottom [lindex [dict get $macro_places "0 low"] 1]
 set rows_low     [expr {$spine_low + $keep_out}]
 set rows_high    [expr {$spine_high - $keep_out}]
-set die_low      $core_margin
-set die_high     [expr {$die_height - $core_margin}]
 set buffer_strip 3.24
-set collect_west [expr {$die_width - $west_margin - 160.0}]
+set west_edge    [expr {$core_margin + $buffer_strip}]
+set west_inner   [expr {$west_margin - $keep_out}]
+set west_split   [snap_down [expr {0.5 * ($west_edge + $west_inner)}] $x_grid]
+set east_inner   [expr {$die_width - $west_margin + $keep_out}]
+set east_edge    [expr {$die_width - $core_margin - $buffer_strip}]
+set east_split   [snap_up [expr {0.5 * ($east_inner + $east_edge)}] $x_grid]
 
-# Every clock gate enable is forced open by the core reset, so the reset
-# register's net reaches gates at both ends of the die in one cycle, and
-# those gates are clocked ahead of their flops. Left free, the register
-# went to the east end (R19: -173 ps at the west gates). It stands in the
-# middle of the spine with its synchronizer.
-set reset_x [expr {0.5 * $die_width}]
-set reset_y [expr {0.5 * ($spine_low + $spine_high)}]
-
-set fences [list \
-  reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
-       {^u_clk_rst/(rst_top_n|u_core_sync/)} {} \
-  west [list [list [expr {$core_margin + $buffer_strip}] $port_band_low [expr {$west_margin - $keep_out}] $port_band_high]] \
-       {^u_dispatch/gen_entry\\?\[\d+\\?\]\.|^u_dispatch/in_ready\$} {} \
-  east [list [list [expr {$die_width - $west_margin + $keep_out}] $port_band_low \
-                   [expr {$die_width - $core_margin - $buffer_strip}] $port_band_high]] \
-       {^u_collect/gen_output\\?\[\d+\\?\]\.|^u_collect/(output_(valid|first|last)|read_entry)} {} \
-  collect [list [list $collect_west $rows_low [expr {$die_width - $west_margin - $keep_out}] $rows_high]] \
-       {^u_collect/} \
-       {gen_output\\?\[\d+\\?\]\.|output_(valid|first|last)|read_entry} \
-  dispatch [list [list $spine_west $rows_low [expr {$north_ring - $keep_out}] $rows_high] \
-                 [list [expr {$north_ring - $keep_out}] $rows_low [expr {$south_ring - $keep_out}] [expr {$north_bottom - $keep_out}]]] \
-       {^u_dispatch/} \
-       {gen_entry|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
-
-foreach {name boxes pattern exception} $fences {
+proc create_fence {block name boxes} {
   set region [odb::dbRegion_create $block fence_$name]
   $region setRegionType INCLUSIVE
   set area 0.0
@@ -74,11 +55,207 @@ foreach {name boxes pattern exception} $fences {
       [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]
     set area [expr {$area + ($x_high - $x_low) * ($y_high - $y_low)}]
   }
-  set group   [odb::dbGroup_create $region fence_$name]
+  return [list [odb::dbGroup_create $region fence_$name] $area]
+}
+
+# ----------------------------------------------------------------------------
+# Queue fences
+# ----------------------------------------------------------------------------
+
+# A queue's head multiplexer and pointer logic have no names of their own.
+# They are the cone of logic fed by that queue's flops and its tile's pins,
+# besides the reset. Rotation cells take head words of two queues, so they
+# stay out.
+#
+# The collector's reset reaches it through inverters and buffers of its
+# own, which belong to no queue. They stay outside every fence, or each
+# queue's pointers would take their reset from the collector's fence at the
+# east end (R21: -84 ps at tile 0's write pointer).
+set queue_density 0.45
+set queue_cells   {}
+set queue_boxes   {}
+set candidates    {}
+foreach inst [$block getInsts] {
+  if {[string match u_collect/* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    lappend candidates $inst
+  }
+}
+
+proc input_sources {inst} {
+  set sources {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend sources [$driver getInst]
+    }
+  }
+  return $sources
+}
+
+# Registers outside the collector, and logic fed by them alone
+set ::reset_memo [dict create]
+proc is_reset {inst} {
+  set name [$inst getName]
+  if {[dict exists $::reset_memo $name]} {
+    return [dict get $::reset_memo $name]
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set reset 0
+  } elseif {[$master isSequential]} {
+    set reset [expr {![string match u_collect/* $name]}]
+  } else {
+    set reset 1
+    foreach source [input_sources $inst] {
+      if {![is_reset $source]} {
+        set reset 0
+        break
+      }
+    }
+  }
+  dict set ::reset_memo $name $reset
+  return $reset
+}
+set reset_cells [dict create]
+foreach inst $candidates {
+  if {[is_reset $inst]} {
+    dict set reset_cells [$inst getName] $inst
+  }
+}
+
+for {set tile 0} {$tile < 8} {incr tile} {
+  set tile_inst [$block findInst u_tile$tile]
+  set members   [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp [format {^u_collect/gen_queue\\?\[%d\\?\]\.} $tile] [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  set seeds [dict size $members]
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst $candidates {
+      if {[dict exists $members [$inst getName]] || [dict exists $reset_cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set inside 0
+      set outside 0
+      foreach source [input_sources $inst] {
+        set name [$source getName]
+        if {$source eq $tile_inst || [dict exists $members $name]} {
+          set inside 1
+        } elseif {[is_reset $source]} {
+          continue
+        } elseif {[string match u_collect/* $name] || ![[$source getMaster] isSequential]} {
+          set outside 1
+        }
+      }
+      if {$inside && !$outside} {
+        dict set members [$inst getName] $inst
+        set added 1
+      }
+    }
+  }
+
+  # Logic whose every load is in the queue, such as the read slots' next
+  # state under pop, which comes from the collector's control (R23: -326 ps
+  # at tile 4's read slot, with that logic in the east margin)
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst $candidates {
+      if {[dict exists $members [$inst getName]] || [dict exists $reset_cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+            if {![dict exists $members [[$load getInst] getName]]} {
+              set inside 0
+            }
+          }
+        }
+      }
+      if {$loads && $inside} {
+        dict set members [$inst getName] $inst
+        set added 1
+      }
+    }
+  }
+
+  # Box under the val_data pins, from the spine's edge on the tile's side
+  set pin_low  1e9
+  set pin_high -1e9
+  foreach iterm [$tile_inst getITerms] {
+    if {[string match val_data* [[$iterm getMTerm] getName]]} {
+      set box      [$iterm getBBox]
+      set pin_low  [expr {min($pin_low, [ord::dbu_to_microns [$box xMin]])}]
+      set pin_high [expr {max($pin_high, [ord::dbu_to_microns [$box xMax]])}]
+    }
+  }
+  set area 0.0
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set area   [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set depth [snap_up [expr {$area / ($queue_density * ($pin_high - $pin_low))}] $y_grid]
+  if {$tile < 4} {
+    set box [list $pin_low [expr {$rows_high - $depth}] $pin_high $rows_high]
+  } else {
+    set box [list $pin_low $rows_low $pin_high [expr {$rows_low + $depth}]]
+  }
+  lappend queue_cells [dict values $members]
+  lappend queue_boxes $box
+  utl::info FLW 968 [format "Queue %d: %d flops and gates, %d cells of its logic, %.1f um deep." \
+                       $tile $seeds [expr {[dict size $members] - $seeds}] $depth]
+}
+
+# Every clock gate enable is forced open by the core reset, so the reset
+# register's net reaches gates at both ends of the die in one cycle, and
+# those gates are clocked ahead of their flops. Left free, the register
+# went to the east end (R19: -173 ps at the west gates). It stands in the
+# middle of the spine with its synchronizer.
+set reset_x [expr {0.5 * $die_width}]
+set reset_y [expr {0.5 * ($spine_low + $spine_high)}]
+
+foreach cells $queue_cells box $queue_boxes tile {0 1 2 3 4 5 6 7} {
+  lassign [create_fence $block queue$tile [list $box]] group area
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  utl::info FLW 957 [format "Fence queue%d: %d cells in %.0f um2." $tile [llength $cells] $area]
+}
+
+set fences [list \
+  reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
+       {^u_clk_rst/(rst_top_n|u_core_sync/)} {} \
+  west [list [list $west_edge $port_band_low $west_split $port_band_high]] \
+       {^u_dispatch/gen_entry\\?\[\d+\\?\]\.|^u_dispatch/in_ready\$} {} \
+  east [list [list $east_split $port_band_low $east_edge $port_band_high]] \
+       {^u_collect/gen_output\\?\[\d+\\?\]\.|^u_collect/(output_(valid|first|last)|read_entry)} {} \
+  collect [list [list $east_inner $port_band_low $east_split $port_band_high]] \
+       {^u_collect/} \
+       {gen_output\\?\[\d+\\?\]\.|output_(valid|first|last)|read_entry} \
+  dispatch [list [list $west_split $port_band_low $west_inner $port_band_high]] \
+       {^u_dispatch/} \
+       {gen_entry|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
+
+foreach {name boxes pattern exception} $fences {
+  lassign [create_fence $block $name $boxes] group area
   set members 0
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {[$inst getGroup] ne "NULL"} {
+    if {[$inst getGroup] ne "NULL" || [dict exists $reset_cells $inst_name]} {
       continue
     }
     if {[regexp $pattern $inst_name] && ($exception eq "" || ![regexp $exception $inst_name])} {
