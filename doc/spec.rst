@@ -774,8 +774,8 @@ Static IR drop must be 3% or less per rail at 1.25 times peak power, which is
 
 ``make top-ir`` solves the floorplan's grid alone from the bumps at 0.70 V,
 with 150 mW of logic spread evenly over the tap cells and the tiles and 1.5
-mW in each macro, 174.0 mW in all. On the floorplan of R23 it gives a worst
-drop of 6.09 mV (0.87%) on VDD and 5.37 mV (0.77%) on VSS, within the top's
+mW in each macro, 174.0 mW in all. On the floorplan of R24 it gives a worst
+drop of 5.76 mV (0.82%) on VDD and 5.47 mV (0.78%) on VSS, within the top's
 2.0% (``grid_ir.rpt``).
 The drop with placed cells and the workload's power is not measured yet.
 

@@ -33,6 +33,18 @@ export PRE_CTS_TCL  = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 
 # ----------------------------------------------------------------------------
+# Repair after the tree and at global routing
+# ----------------------------------------------------------------------------
+
+# The placement still misses by about 300 ps where the head words cross the
+# die to the output registers (R24), which no later repair can close. Each
+# repair therefore works on the worst 10% of the failing endpoints, and
+# global routing skips its own repair, so that the top reaches a routed
+# database in hours, not days.
+export TNS_END_PERCENT         = 10
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
 
