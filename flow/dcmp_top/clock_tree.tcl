@@ -196,8 +196,9 @@ source $::env(FLOW_LIBRARY)/placement_reach.tcl
 
 set tree_master BUFx12_ASAP7_75t_L
 set tree_step   80.0
-source $::env(BLOCK_DIR)/geometry.tcl
-set spine_y     [expr {0.5 * ($spine_low + $spine_high)}]
+set spine_low   [[[$block findInst u_tile4] getBBox] yMax]
+set spine_high  [[[$block findInst u_tile0] getBBox] yMin]
+set spine_y     [expr {0.5 * ($spine_low + $spine_high) / $dbu}]
 set tree_taps   {}
 
 # Column clocks and ring clocks off the tree

@@ -8,26 +8,23 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Placed top, NoC pins and port registers in a band around the spine (run R19)](runs/pictures/dcmp_top_placed.png)
+![Placed top: skid and dispatcher control in the west margin, queues at their tiles, rotation and output registers in the east margin (run R24)](runs/pictures/dcmp_top_placed.png)
 
 **State: not signed off.** The tile is signed off: its second routing (R15,
 with the scan output buffers and more room on M2 and M3) gave SIGNOFF PASS
 with 26 checks passed, in both modes, and its shift and idle configurations
 pass their power and IR checks. The top is not signed off and has no GDS
-yet. Two RTL changes after freeze, each with its reason in the run record,
-took the NoC ports out of every clock gate enable (R18, R19). The NoC pins
-now stand in a band around the spine, because global routing of R18
-overflowed at the spine's corners. R19 placed the top at -3.2 ps with ideal
-clocks, but after its clock tree setup missed by 172.9 ps, mostly at clock
-gate enables through the reset term of review finding DR-3, whose register
-stood at the far end of the die. With that register fenced in the middle
-of the spine, R20 missed by 66.1 ps after the tree. Global routing of R19
-still overflowed, most at the spine's east end where the collector stands (an overflow of
-about 23,000 after 15 extra iterations, against over 60,000 in R18), and
-was stopped, as was R20's (35,300 after 5 iterations). So the top has no
-routed database, GDS or sign-off run yet, and the collector's room at the
-spine's east end is the next floorplan change.
-The top's own checks stand in
+yet. Global routing of the top overflowed at the spine's east end in every
+run up to R20, where the collector's queues, rotation and output registers
+all stood. From R21 each queue stands at its tile, and from R23 the
+rotation and the dispatcher's control stand in port margins of 40 um. With
+a spine of 100.4 um and the scan pins over the channels (R24, die 603.720
+by 308.880 um), global routing of the global placement, before the tree,
+fell from 75,390 overflow (R21) to 3,253. Timing went the other way: R24
+placed at -219.7 ps (TNS -216 ns) with ideal clocks, since the head words
+and the core reset now cross the die in one cycle. R24 goes on to routing
+to learn the top's routing and sign-off items; its timing needs the next
+floorplan or register stages on those paths. The top's own checks stand in
 `signoff/pending`. The instance count is about twice the requirements'
 estimate. The table below gives every target against what has been
 measured, with the run that measured it.
@@ -35,9 +32,9 @@ measured, with the run that measured it.
 ![Routed tile (R15)](runs/pictures/dcmp_tile_routed.png)
 
 The tile's figures come from the flow of commit 1ceebdf on the frozen RTL
-(R15). The top's come from R19 (commit f4febac) and R20 (commit e0e13c4),
-both on the views of R15, as the run table in `runs/runs.rst`
-details.
+(R15). The top's come from R19 (commit f4febac), R20 (commit e0e13c4) and
+R24 (commits 1a77686 and 18e9074), all on the views of R15, as the run table
+in `runs/runs.rst` details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,15 +43,15 @@ details.
 | Tile setup at SS, both modes | no negative slack | func +9.2 ps (833 ps), shift +3,426 ps | `make signoff-tile` (R15) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.0 ps (FF) | `make signoff-tile` (R15) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `make signoff-tile` (R15) |
-| Top setup at SS, 833 ps | no negative slack | -66.1 ps (TNS -4.9 ns) after the tree and its repair, placement estimates (R20); -26.1 ps after placement (R20, ideal clocks) | `make top-place`, `make top-cts` (R20) |
+| Top setup at SS, 833 ps | no negative slack | -219.7 ps (TNS -216 ns) after placement, ideal clocks (R24); R20 on the old floorplan: -26.1 ps placed, -66.1 ps after the tree | `make top-place` (R24), `make top-cts` (R20) |
 | Top hold, both modes | no negative slack | -29.4 ps after the tree step's hold repair, which stopped after 124 buffers (R20); -13.5 ps with 9,442 buffers (R19); placement estimates | `make top-cts` (R19, R20) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.272% VDD, 0.298% VSS at 14.33 mW (TT) | `make signoff-tile` (R15) |
 | Static IR drop, tile, shift | 0.4% | 0.058% VDD, 0.070% VSS at 6.52 mW (TT, 100 MHz shift with random fill) | `make signoff-tile`, `signoff/dcmp_tile_shift.toml` (R15) |
-| Static IR drop, top | 2.0% | top grid only 0.76% VDD, 0.82% VSS at 174 mW (R19 floorplan); sign-off `ir` not run yet | `make top-ir` (R19) |
+| Static IR drop, top | 2.0% | top grid only 0.82% VDD, 0.78% VSS at 174 mW (R24 floorplan); sign-off `ir` not run yet | `make top-ir` (R24) |
 | Idle standard-cell power | 15% of full load or less | tile: 1.100 of 14.328 mW, 7.7%; top: not measured yet | `make targets`, `signoff/dcmp_tile_idle.toml` (R15) |
 | SLVT share | 28% of cells or less | tile: 0 of 52,871 cells (the flow uses RVT and LVT only) | `make targets` (R15) |
-| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the R15 netlist; top: 32 segments of 388 and 389 flops (R19), so chains of 2,397 to 2,399 | `make scan-sim`, `make targets` |
+| Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the R15 netlist; top: 32 segments of 388 and 389 flops (R24), so chains of 2,397 to 2,399 | `make scan-sim`, `make targets` |
 | Tile floorplan | 1.2:1 at 58% | 1.200:1 (123.768 x 103.140 um) at 57.9% (scan netlist) | `make check-floorplan` |
 | Instances | about 223,000 | about 426,200 at synthesis (8 x 49,178 tile cells plus 32,773 of the top's own, R19); the tile has 52,871 placed | `make tile-place`, `make top-synth` |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R15); top 100% and 99.7% (RTL of d1cbc76) | `signoff run`, in CI |
