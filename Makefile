@@ -276,11 +276,18 @@ top-cts: top-place
 	  --out $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
 	  -- $(orfs_top_late) do-cts
 
+# Global routing keeps its result where overflow is left, and detailed
+# routing stops after 24 passes, so that a congested top still ends in a
+# routed database whose violations are counted (R24). These settings reach
+# the routing stage alone.
+TOP_ROUTE_ARGS := 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
+                  DETAILED_ROUTE_END_ITERATION=24
+
 top-route: top-cts
-	flow/stage.sh $(TOP_WORK)/route.stamp "$(TOP_SETTINGS)" \
+	flow/stage.sh $(TOP_WORK)/route.stamp "$(TOP_SETTINGS) $(TOP_ROUTE_ARGS)" \
 	  --in $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
 	  --out $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-	  -- $(orfs_top_late) do-route
+	  -- $(orfs_top_late) $(TOP_ROUTE_ARGS) do-route
 
 top-final: top-route
 	flow/stage.sh $(TOP_WORK)/final.stamp "$(TOP_SETTINGS)" \
