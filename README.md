@@ -20,12 +20,16 @@ all stood. From R21 each queue stands at its tile, and from R23 the
 rotation and the dispatcher's control stand in port margins of 40 um. With
 a spine of 100.4 um and the scan pins over the channels (R24, die 603.720
 by 308.880 um), global routing of the global placement, before the tree,
-fell from 75,390 overflow (R21) to 3,253. Timing went the other way: R24
-placed at -219.7 ps (TNS -216 ns) with ideal clocks, since the head words
-and the core reset now cross the die in one cycle. R24 goes on to routing
-to learn the top's routing and sign-off items; its timing needs the next
-floorplan or register stages on those paths. The top's own checks stand in
-`signoff/pending`. The instance count is about twice the requirements'
+fell from 75,390 overflow (R21) to 3,253, and in the flow's own global
+routing of R24 after the tree it was still falling (2,075 after 15 of 30
+iterations) when these figures were taken. Timing went the other way: R24
+placed at -219.7 ps (TNS -216 ns) with ideal clocks and missed by 386.9 ps
+after its tree, since the head words and the core reset now cross the die
+in one cycle. A trial with the rotation back at the spine's east end (R25)
+gained 93 ps on the head words but tripled the overflow. So the top still
+has no routed database, GDS or sign-off run, and the next changes are RTL
+register stages on those paths (run record 2.23). The top's own checks
+stand in `signoff/pending`. The instance count is about twice the requirements'
 estimate. The table below gives every target against what has been
 measured, with the run that measured it.
 
@@ -43,9 +47,10 @@ in `runs/runs.rst` details.
 | Tile setup at SS, both modes | no negative slack | func +9.2 ps (833 ps), shift +3,426 ps | `make signoff-tile` (R15) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.0 ps (FF) | `make signoff-tile` (R15) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `make signoff-tile` (R15) |
-| Top setup at SS, 833 ps | no negative slack | -219.7 ps (TNS -216 ns) after placement, ideal clocks (R24); R20 on the old floorplan: -26.1 ps placed, -66.1 ps after the tree | `make top-place` (R24), `make top-cts` (R20) |
-| Top hold, both modes | no negative slack | -29.4 ps after the tree step's hold repair, which stopped after 124 buffers (R20); -13.5 ps with 9,442 buffers (R19); placement estimates | `make top-cts` (R19, R20) |
-| Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases | `make tile-early`, `make top-early` (CI) |
+| Top setup at SS, 833 ps | no negative slack | -386.9 ps (TNS -327 ns) after the tree and its repair, placement estimates (R24); -219.7 ps after placement, ideal clocks (R24); R20 on the old floorplan: -66.1 ps after the tree | `make top-place`, `make top-cts` (R24) |
+| Top hold, both modes | no negative slack | -56.7 ps after the tree step's hold repair with 16,607 buffers, placement estimates (R24) | `make top-cts` (R24) |
+| Top global routing | no overflow | 2,075 after 15 of 30 iterations, still running (R24, congestion report); 3,253 after 5 on the global placement (R24, scratch session) | `make top-route` (R24) |
+| Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases (top: R24) | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.272% VDD, 0.298% VSS at 14.33 mW (TT) | `make signoff-tile` (R15) |
 | Static IR drop, tile, shift | 0.4% | 0.058% VDD, 0.070% VSS at 6.52 mW (TT, 100 MHz shift with random fill) | `make signoff-tile`, `signoff/dcmp_tile_shift.toml` (R15) |
 | Static IR drop, top | 2.0% | top grid only 0.82% VDD, 0.78% VSS at 174 mW (R24 floorplan); sign-off `ir` not run yet | `make top-ir` (R24) |
@@ -53,7 +58,7 @@ in `runs/runs.rst` details.
 | SLVT share | 28% of cells or less | tile: 0 of 52,871 cells (the flow uses RVT and LVT only) | `make targets` (R15) |
 | Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the R15 netlist; top: 32 segments of 388 and 389 flops (R24), so chains of 2,397 to 2,399 | `make scan-sim`, `make targets` |
 | Tile floorplan | 1.2:1 at 58% | 1.200:1 (123.768 x 103.140 um) at 57.9% (scan netlist) | `make check-floorplan` |
-| Instances | about 223,000 | about 426,200 at synthesis (8 x 49,178 tile cells plus 32,773 of the top's own, R19); the tile has 52,871 placed | `make tile-place`, `make top-synth` |
+| Instances | about 223,000 | about 426,200 at synthesis (8 x 49,178 tile cells plus 32,773 of the top's own); the tile has 52,871 placed, the placed top 47,370 cells of its own (R24, by threshold flavour in `place_vt.rpt`) | `make tile-place`, `make top-synth`, `make top-place` |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R15); top 100% and 99.7% (RTL of d1cbc76) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 80% (R15); top 96.7% and 95% (RTL of d1cbc76) | `signoff run`, in CI |
 | DRC, LVS, routing | clean | tile: 0 DRC (13,946 markers in rules that stock blocks break too), LVS and routing pass | `make signoff-tile` (R15) |
