@@ -397,8 +397,9 @@ With one cycle more, six credits give six beats in seven cycles.
 The top's port budgets are those of the block's specification limits, counted
 outside the block. They are 400 ps on the NoC input, 450 ps on the value
 output and 4 ns on the register port. In mode ``func`` the scan pins take 400
-ps like the NoC input on ``scan_in``, while ``scan_out`` gets no outside
-budget, since the tester strobes it only in mode ``shift``.
+ps like the NoC input, on ``scan_in`` and on ``scan_out``, because sign-off
+wants an outside budget on every output of that mode, although the tester
+strobes ``scan_out`` only in mode ``shift``.
 
 Every tile port has a register next to its pin, so a path inside the tile is
 that register's clock-to-output, or a short wire and its setup. The tile
