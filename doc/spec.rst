@@ -248,13 +248,17 @@ each tile's descriptor register drives ``chk_valid``, ``chk_base`` and
 4.2 Collector
 -------------
 
-The collector keeps six 128-bit entries for each tile. It pops beat ``k`` of a
-chunk when all eight queues hold a beat and the output stage has room,
-rotates the eight words in three levels of 1, 2 and 4 groups so that tile
-``t`` lands on group ``(t - k) & 7``, and loads one of two output registers
-at the east edge. The two are written in turn and read in turn through a
-multiplexer at the pins, so ``out_ready`` reaches no clock gate, and the
-output stage holds two beats as a register with a skid would. A pop sends ``val_credit`` to every
+The collector keeps six 128-bit entries for each tile, beside that tile. Each
+queue's head word is a register of its own, which takes the entry under the
+next read slot, or the word written into that entry in the same cycle, so
+that the wire along the spine to the east end starts at a flop. The
+collector pops beat ``k`` of a chunk when all eight queues hold a beat and
+the output stage has room, rotates the eight head words in three levels of
+1, 2 and 4 groups so that tile ``t`` lands on group ``(t - k) & 7``, and
+loads one of two output registers at the east edge. The two are written in turn and read in turn through a
+multiplexer at the pins, with a copy of the read pointer for each slice of
+32 pins, so ``out_ready`` reaches no clock gate, and the output stage holds
+two beats as a register with a skid would. A pop sends ``val_credit`` to every
 tile in the next cycle. The collector counts beats to drive ``out_first`` and
 ``out_last``.
 

@@ -75,13 +75,47 @@ module dcmp_collect (
       end
     end
 
-    // Head word
+    // Head word register
+    //
+    // The head word is a register beside the queue, so that the wire along
+    // the spine starts at a flop. It takes the entry under the read slot
+    // that follows, or the word written into that entry in this cycle. Both
+    // choices are made ahead of pop, which comes last from the east end.
+    logic [ENTRIES-1:0] read_after;
+    logic [127:0]       move_entry;
+    logic               write_stay;
+    logic               write_move;
+    logic [127:0]       stay_word;
+    logic [127:0]       move_word;
+    logic               head_clk;
+    logic [127:0]       head_q;
+
+    assign read_after = {read_slot[ENTRIES-2:0], read_slot[ENTRIES-1]};
+
     always_comb begin
-      head[tile] = '0;
+      move_entry = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        head[tile] = head[tile] | ({128{read_slot[entry]}} & slot_data[entry]);
+        move_entry = move_entry | ({128{read_after[entry]}} & slot_data[entry]);
       end
     end
+
+    assign write_stay = val_valid[tile] & (|(write_slot & read_slot));
+    assign write_move = val_valid[tile] & (|(write_slot & read_after));
+    assign stay_word  = write_stay ? val_data[tile] : head_q;
+    assign move_word  = write_move ? val_data[tile] : move_entry;
+
+    dcmp_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (pop | val_valid[tile] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= pop ? move_word : stay_word;
+    end
+
+    assign head[tile] = head_q;
 
     assign val_credit[tile] = pop_q;
     assign pushed[tile]     = push_q;
@@ -160,7 +194,7 @@ module dcmp_collect (
   // out_ready and missed setup at the gate by 140 ps once the tree was built.
   logic                         output_valid;
   logic                         write_entry;
-  logic [TILES-1:0]             read_entry;
+  logic [TILES*SLICES-1:0]      read_entry;
   logic [1:0]                   output_first;
   logic [1:0]                   output_last;
   logic [1:0][TILES-1:0][127:0] output_data;
@@ -214,14 +248,19 @@ module dcmp_collect (
     end else begin
       output_valid    <= out_count_next != 2'd0;
       write_entry     <= write_entry ^ pop;
-      read_entry      <= read_entry ^ {TILES{transfer}};
+      read_entry      <= read_entry ^ {(TILES*SLICES){transfer}};
       event_chunk_out <= transfer & out_last;
     end
   end
 
-  // One copy of the read pointer a group, each beside its 128 pins
+  // One copy of the read pointer a slice, each beside its 32 pins. With a
+  // copy a group, its 128 multiplexers took three buffer levels and out_data
+  // missed by 103 ps at placement (R24).
   for (genvar group = 0; group < TILES; group++) begin : gen_read
-    assign out_data[group*128 +: 128] = output_data[read_entry[group]][group];
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_read_slice
+      assign out_data[group*128 + slice*SLICE_BITS +: SLICE_BITS] =
+        output_data[read_entry[group*SLICES + slice]][group][slice*SLICE_BITS +: SLICE_BITS];
+    end
   end
 
   assign out_valid = output_valid;

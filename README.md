@@ -27,9 +27,13 @@ placed at -219.7 ps (TNS -216 ns) with ideal clocks and missed by 386.9 ps
 after its tree, since the head words and the core reset now cross the die
 in one cycle. A trial with the rotation back at the spine's east end (R25)
 gained 93 ps on the head words but tripled the overflow. So the top still
-has no routed database, GDS or sign-off run, and the next changes are RTL
-register stages on those paths (run record 2.23). The top's own checks
-stand in `signoff/pending`. The instance count is about twice the requirements'
+has no routed database, GDS or sign-off run. After R24 the collector's
+queues got a head word register each and the output multiplexers a read
+pointer copy for every 32 pins, which take about 174 ps and 148 ps off the
+two largest failing groups with port behaviour unchanged (bench 20 of 20);
+no flow run has used that RTL yet, and a second stage of the core reset
+along the spine is still to come (run records 2.23 and 3.1). The top's own
+checks stand in `signoff/pending`. The instance count is about twice the requirements'
 estimate. The table below gives every target against what has been
 measured, with the run that measured it.
 
