@@ -46,7 +46,7 @@ in `runs/runs.rst` details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R15, and on the RTL of d1cbc76) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R15, and on the RTL of fe5d5f1) |
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R15) |
 | Tile setup at SS, both modes | no negative slack | func +9.2 ps (833 ps), shift +3,426 ps | `make signoff-tile` (R15) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.0 ps (FF) | `make signoff-tile` (R15) |
@@ -63,8 +63,8 @@ in `runs/runs.rst` details.
 | Scan chains | 32, lengths within 5% | tile: 4 chains of 2,009 and 2,010 flops, shifted on the R15 netlist; top: 32 segments of 388 and 389 flops (R24), so chains of 2,397 to 2,399 | `make scan-sim`, `make targets` |
 | Tile floorplan | 1.2:1 at 58% | 1.200:1 (123.768 x 103.140 um) at 57.9% (scan netlist) | `make check-floorplan` |
 | Instances | about 223,000 | about 426,200 at synthesis (8 x 49,178 tile cells plus 32,773 of the top's own); the tile has 52,871 placed, the placed top 47,370 cells of its own (R24, by threshold flavour in `place_vt.rpt`) | `make tile-place`, `make top-synth`, `make top-place` |
-| Coverage | 90% of lines and branches | tile 100% and 100% (R15); top 100% and 99.7% (RTL of d1cbc76) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 80% (R15); top 96.7% and 95% (RTL of d1cbc76) | `signoff run`, in CI |
+| Coverage | 90% of lines and branches | tile 100% and 100% (R15); top 100% and 99.7% (RTL of fe5d5f1) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 80% (R15); top 96.7% and 95% (RTL of fe5d5f1) | `signoff run`, in CI |
 | DRC, LVS, routing | clean | tile: 0 DRC (13,946 markers in rules that stock blocks break too), LVS and routing pass | `make signoff-tile` (R15) |
 
 ## Documents
