@@ -90,17 +90,22 @@ gives the result on the design as it stands, with the run that gave it.
      - Each bump is given to sign-off as its pad footprint, and each rail has
        M8 and M9 straps under every one of its bumps.
      - Grid-only IR run on the top floorplan (``make top-ir``): 0.99% on
-       VDD and 0.92% on VSS at 174 mW (run R5). Sign-off ``ir`` at both
-       levels in both modes is not run yet. Open.
+       VDD and 0.92% on VSS at 174 mW (run R5), 0.82% and 0.78% on the
+       floorplan of R24. Sign-off ``ir`` at both levels in both modes is
+       not run yet. Open.
    * - DR-8
      - A 64 um spine has no band free of macros, and a cut through a macro
        pair lacks tracks for 1,024 bus wires and the control wires.
      - high
      - The spine is about 80 um high, leaving a band free of macros. As
-       built it is 77.76 um with a band of 8.4 um.
+       built from R24 it is 100.44 um with a band of 31.1 um, since at
+       77.76 um (band of 8.4 um) the macro pair cuts overflowed once the
+       spine's ends were relieved.
      - Global route of the top with no overflow, congestion map in the run
-       record. Open: global routing overflowed in R18 and R19, not at the
-       macro pair cuts but at the spine's ends (run records 2.17 and 2.18).
+       record. Open: global routing overflowed in R18 to R20 at the spine's
+       ends, in R21 at the ends and the pair cuts, and in R24 it fell to
+       1,723 after 20 of 30 iterations, most at column 3's north pair (run
+       records 2.17 to 2.22).
    * - DR-9
      - Hold buffers for the macros' 50 ps hold add about 6,400 cells and
        take the top about 30% over its estimate.
@@ -116,7 +121,8 @@ gives the result on the design as it stands, with the run that gave it.
        hold at the tiles' read data, and now trail the tile pins by 265 ps
        (section 2.13). Before any repair, a scratch tree then gave hold
        slack of +178 ps at the read data and +6.5 ps at the macros' write
-       data (section 2.15). The routed top is not built yet. Open.
+       data (section 2.15). R24's tree step inserted 16,607 hold buffers
+       (section 2.22). The routed top is not built yet. Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards
