@@ -29,12 +29,13 @@ in one cycle. A trial with the rotation back at the spine's east end (R25)
 gained 93 ps on the head words but tripled the overflow. So the top still
 has no routed database, GDS or sign-off run. After R24 the collector's
 queues got a head word register each and the output multiplexers a read
-pointer copy for every 32 pins, which take about 174 ps and 148 ps off the
-two largest failing groups with port behaviour unchanged (bench 20 of 20);
-no flow run has used that RTL yet, and a second stage of the core reset
+pointer copy for every 32 pins, aimed at the two largest failing groups,
+where the head multiplexer took 174 ps (R24) and the pointer's buffer
+levels 148 ps (R21); port behaviour is unchanged (bench 20 of 20), but no
+flow run has used that RTL yet, and a second stage of the core reset
 along the spine is still to come (run records 2.23 and 3.1). The top's own
-checks stand in `signoff/pending`. The instance count is about twice the requirements'
-estimate. The table below gives every target against what has been
+checks stand in `signoff/pending`. The instance count is about twice the
+requirements' estimate. The table below gives every target against what has been
 measured, with the run that measured it.
 
 ![Routed tile (R15)](runs/pictures/dcmp_tile_routed.png)
