@@ -21,9 +21,9 @@ rotation and the dispatcher's control stand in port margins of 40 um. With
 a spine of 100.4 um and the scan pins over the channels (R24, die 603.720
 by 308.880 um), global routing of the global placement, before the tree,
 fell from 75,390 overflow (R21) to 3,253, and in the flow's own global
-routing of R24 after the tree it was still falling (1,723 after 20 of 30
-iterations) when these figures were taken. Timing went the other way: R24
-placed at -219.7 ps (TNS -216 ns) with ideal clocks and missed by 386.9 ps
+routing of R24 after the tree it hovered near 2,000 (1,723 after 20 and
+2,249 after 25 of 30 iterations, at column 3's north pair) when the run
+was stopped. Timing went the other way: R24 placed at -219.7 ps (TNS -216 ns) with ideal clocks and missed by 386.9 ps
 after its tree, since the head words and the core reset now cross the die
 in one cycle. A trial with the rotation back at the spine's east end (R25)
 gained 93 ps on the head words but tripled the overflow. So the top still
@@ -54,7 +54,7 @@ in `runs/runs.rst` details.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `make signoff-tile` (R15) |
 | Top setup at SS, 833 ps | no negative slack | -386.9 ps (TNS -327 ns) after the tree and its repair, placement estimates (R24); -219.7 ps after placement, ideal clocks (R24); R20 on the old floorplan: -66.1 ps after the tree | `make top-place`, `make top-cts` (R24) |
 | Top hold, both modes | no negative slack | -56.7 ps after the tree step's hold repair with 16,607 buffers, placement estimates (R24) | `make top-cts` (R24) |
-| Top global routing | no overflow | 1,723 after 20 of 30 iterations, still running (R24, congestion report); 3,253 after 5 on the global placement (R24, scratch session) | `make top-route` (R24) |
+| Top global routing | no overflow | 1,723 after 20 and 2,249 after 25 of 30 iterations, not finished (R24, congestion reports); 3,253 after 5 on the global placement (R24, scratch session) | `make top-route` (R24) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels, on their placed databases (top: R24) | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.272% VDD, 0.298% VSS at 14.33 mW (TT) | `make signoff-tile` (R15) |
 | Static IR drop, tile, shift | 0.4% | 0.058% VDD, 0.070% VSS at 6.52 mW (TT, 100 MHz shift with random fill) | `make signoff-tile`, `signoff/dcmp_tile_shift.toml` (R15) |
