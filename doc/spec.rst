@@ -531,9 +531,12 @@ is synchronous. ``rst_core_n`` enters a two-flop synchronizer on ``clk_top``
 and ``rst_reg_n`` one on ``clk_regs``, and ``test_mode`` holds each result
 inactive. The synchronized core reset goes to the ``rst_n`` port of all eight
 tiles, where the tile's ``rst_n`` port register is the pipeline stage, and to
-one register on ``clk_top`` that resets the dispatcher, the collector and the
-core side of the register port. Tiles and top therefore leave reset on the
-same edge. The register domain takes its synchronizer's output directly. A
+the top's copies of that stage on ``clk_top``. Each of the collector's eight
+queues, the collector's control, the dispatcher's control, each of its eight
+column groups and the core side of the register port has a copy of its own
+beside its loads, 19 registers in all, so that no reset net crosses the die
+in the cycle in which it acts (run record 2.22). Tiles and top therefore
+leave reset on the same edge. The register domain takes its synchronizer's output directly. A
 third synchronizer brings the top's core reset into the register domain for
 ``REG_STATUS.CORE_RESET``.
 
@@ -707,9 +710,9 @@ Each of the collector's queues is fenced under its tile's ``val_data`` pins,
 16.2 to 16.7 um deep from the spine's edge, with the logic that its own
 flops and tile feed, so that only its head word runs along the spine. The
 dispatcher's column, descriptor and capture registers go to the rings. The
-core reset register and its synchronizer are fenced in the middle of the
-spine, because the reset holds every clock gate open and so reaches gates at
-both ends of the die within one cycle. The fences guide global placement
+core reset's synchronizer is fenced in the middle of the spine, so that its
+output reaches the tiles and the top's reset copies at both ends of the die
+within one cycle. The fences guide global placement
 only and are lifted after it, because the detailed placer keeps a fence's
 sites for its members and moves every later buffer out of them.
 

@@ -14,7 +14,6 @@ module dcmp_clk_rst (
   output logic       clk_top,
   output logic       clk_regs,
   output logic       rst_tile_n,
-  output logic       rst_top_n,
   output logic       rst_regs_n
 );
 
@@ -58,13 +57,10 @@ module dcmp_clk_rst (
   );
 
   // The pipeline has one stage after the synchronizer. Each tile registers
-  // rst_tile_n in its rst_n port register, and rst_top_n is the top's copy of
-  // that stage, so tiles and top leave reset on the same edge.
+  // rst_tile_n in its rst_n port register, and the top's units register it
+  // in copies of their own beside their loads, so tiles and top leave reset
+  // on the same edge.
   assign rst_tile_n = core_sync_n | test_mode;
-
-  always_ff @(posedge clk_top) begin
-    rst_top_n <= rst_tile_n;
-  end
 
   // --------------------------------------------------------------------------
   // Register reset

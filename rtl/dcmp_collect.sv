@@ -5,7 +5,7 @@
 
 module dcmp_collect (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_sync_n,
   input  logic              scan_en,
   input  logic [7:0]        val_valid,
   input  logic [7:0][127:0] val_data,
@@ -23,9 +23,22 @@ module dcmp_collect (
   localparam int SLICE_BITS = 32;
   localparam int SLICES     = 128 / SLICE_BITS;
 
+  logic                    rst_n;
   logic                    pop;
   logic [TILES-1:0]        pushed;
   logic [TILES-1:0][127:0] head;
+
+  // Reset copies
+  //
+  // Every queue and the control at the east end load their own copy of the
+  // reset's last stage from the synchronizer in the middle of the spine.
+  // With one register for the whole top, the reset crossed the die to its
+  // loads in one cycle (R24: -192.9 ps at the queues' pointers). The copies
+  // are kept, or synthesis merges them into one register again.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_n <= rst_sync_n;
+  end
 
   // --------------------------------------------------------------------------
   // Queues beside the tile columns
@@ -37,6 +50,12 @@ module dcmp_collect (
     logic                      push_q;
     logic                      pop_q;
     logic [ENTRIES-1:0][127:0] slot_data;
+    logic                      queue_rst_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      queue_rst_n <= rst_sync_n;
+    end
 
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
       logic         entry_clk;
@@ -44,7 +63,7 @@ module dcmp_collect (
 
       dcmp_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((val_valid[tile] & write_slot[entry]) | ~rst_n),
+        .enable    ((val_valid[tile] & write_slot[entry]) | ~queue_rst_n),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -58,7 +77,7 @@ module dcmp_collect (
 
     // Slot pointers, one-hot
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!queue_rst_n) begin
         write_slot <= ENTRIES'(1);
         read_slot  <= ENTRIES'(1);
         push_q     <= 1'b0;
@@ -106,7 +125,7 @@ module dcmp_collect (
 
     dcmp_clock_gate u_head_gate (
       .clk       (clk),
-      .enable    (pop | val_valid[tile] | ~rst_n),
+      .enable    (pop | val_valid[tile] | ~queue_rst_n),
       .scan_en   (scan_en),
       .gated_clk (head_clk)
     );

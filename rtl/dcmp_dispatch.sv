@@ -5,7 +5,7 @@
 
 module dcmp_dispatch (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_sync_n,
   input  logic                scan_en,
   input  logic                in_valid,
   output logic                in_ready,
@@ -36,6 +36,22 @@ module dcmp_dispatch (
   localparam logic [7:0] LEN_MAX    = 8'd128;
   localparam int         SLICE_BITS = 32;
   localparam int         SLICES     = 1024 / SLICE_BITS;
+
+  // --------------------------------------------------------------------------
+  // Reset copies
+  // --------------------------------------------------------------------------
+
+  // The control in the west margin and each column's registers at its ring
+  // load their own copy of the reset's last stage from the synchronizer in
+  // the middle of the spine, so that no reset net crosses the die in the
+  // cycle that it acts (R24). The copies are kept, or synthesis merges them
+  // into one register again.
+  logic rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_n <= rst_sync_n;
+  end
 
   // --------------------------------------------------------------------------
   // Header check on arrival
@@ -312,6 +328,7 @@ module dcmp_dispatch (
     logic         done_local;
     logic [2:0]   error_column;
     logic         word_write;
+    logic         column_rst_n;
     logic         column_clk;
     logic         column_wen;
     logic [6:0]   column_addr;
@@ -356,28 +373,40 @@ module dcmp_dispatch (
         remaining           <= 8'd0;
         need[tile]          <= 1'b0;
         credit              <= 2'd3;
-        rptr_column         <= 8'd0;
         rptr_local          <= 8'd0;
-        done_column         <= 1'b0;
         done_local          <= 1'b0;
-        error_column        <= 3'd0;
       end else begin
         write_pointer[tile] <= pointer_next;
         remaining           <= remaining_next;
         need[tile]          <= accept | (store ? need_stored[tile] : need_kept[tile]);
         credit              <= credit_next;
-        rptr_column         <= ring_rptr[tile];
         rptr_local          <= rptr_column;
-        done_column         <= chk_done[tile];
         done_local          <= done_column;
-        error_column        <= sts_error[tile];
+      end
+    end
+
+    // Column registers and their reset copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_rst_n <= rst_sync_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!column_rst_n) begin
+        rptr_column  <= 8'd0;
+        done_column  <= 1'b0;
+        error_column <= 3'd0;
+      end else begin
+        rptr_column  <= ring_rptr[tile];
+        done_column  <= chk_done[tile];
+        error_column <= sts_error[tile];
       end
     end
 
     // Column register beside the ring
     dcmp_clock_gate u_column_gate (
       .clk       (clk),
-      .enable    (word_write | ~rst_n),
+      .enable    (word_write | ~column_rst_n),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );
@@ -388,7 +417,7 @@ module dcmp_dispatch (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n) begin
         column_wen <= 1'b0;
       end else begin
         column_wen <= word_write;
@@ -398,7 +427,7 @@ module dcmp_dispatch (
     // Descriptor after the final write
     dcmp_clock_gate u_descriptor_gate (
       .clk       (clk),
-      .enable    (commit_q | ~rst_n),
+      .enable    (commit_q | ~column_rst_n),
       .scan_en   (scan_en),
       .gated_clk (descriptor_clk)
     );
@@ -409,7 +438,7 @@ module dcmp_dispatch (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n) begin
         descriptor_valid <= 1'b0;
       end else begin
         descriptor_valid <= commit_q;

@@ -13,7 +13,7 @@ module dcmp_regs (
   input  logic [31:0]     reg_wdata,
   output logic [31:0]     reg_rdata,
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic            rst_sync_n,
   input  logic            scan_en,
   input  logic            event_dropped,
   input  logic            event_header_error,
@@ -36,6 +36,16 @@ module dcmp_regs (
   localparam logic [7:0]  ADDR_DROPPED    = 8'h0A;
   localparam logic [7:0]  ADDR_ERRORS     = 8'h0B;
   localparam logic [31:0] ID_VALUE        = 32'h4443_0801;
+
+  // The core-domain registers load their own copy of the reset's last stage
+  // from the synchronizer in the middle of the spine (R24: -219.7 ps with one
+  // register for the whole top).
+  logic rst_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst_n <= rst_sync_n;
+  end
 
   // ==========================================================================
   // Register domain

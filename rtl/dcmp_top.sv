@@ -42,7 +42,6 @@ module dcmp_top (
   logic               clk_top;
   logic               clk_regs;
   logic               rst_tile_n;
-  logic               rst_top_n;
   logic               rst_regs_n;
   logic               pause;
   logic [7:0]         ring_wen;
@@ -88,7 +87,6 @@ module dcmp_top (
     .clk_top    (clk_top),
     .clk_regs   (clk_regs),
     .rst_tile_n (rst_tile_n),
-    .rst_top_n  (rst_top_n),
     .rst_regs_n (rst_regs_n)
   );
 
@@ -98,7 +96,7 @@ module dcmp_top (
 
   dcmp_dispatch u_dispatch (
     .clk                (clk_top),
-    .rst_n              (rst_top_n),
+    .rst_sync_n         (rst_tile_n),
     .scan_en            (scan_en),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
@@ -387,7 +385,7 @@ module dcmp_top (
 
   dcmp_collect u_collect (
     .clk             (clk_top),
-    .rst_n           (rst_top_n),
+    .rst_sync_n      (rst_tile_n),
     .scan_en         (scan_en),
     .val_valid       (val_valid),
     .val_data        (val_data),
@@ -414,7 +412,7 @@ module dcmp_top (
     .reg_wdata          (reg_wdata),
     .reg_rdata          (reg_rdata),
     .clk                (clk_top),
-    .rst_n              (rst_top_n),
+    .rst_sync_n         (rst_tile_n),
     .scan_en            (scan_en),
     .event_dropped      (event_dropped),
     .event_header_error (event_header_error),

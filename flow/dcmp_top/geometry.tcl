@@ -51,10 +51,11 @@ proc snap_up {value grid} {
 # of the tracks that remain, since global routing holds a quarter of every
 # layer back, and the head words leave the queues at the spine's edges and
 # turn round each macro pair on their way east. At half, every pair's cut
-# overflowed (R21), and at 40% the pairs of column 3 (R23).
+# overflowed (R21), at 40% the pairs of column 3 (R23), and at 35% still
+# column 3's north pair, where the north queues' head words pass it (R24).
 set keep_out        $::env(TOP_KEEP_OUT)
 set spine_wires     [expr {1024 + 150}]
-set spine_usage     0.35
+set spine_usage     0.30
 set tracks_m2       [expr {0.5 * 6.0 / $row_height}]
 set tracks_m4       [expr {1.0 / 0.048}]
 set tracks_m6       [expr {0.8 / 0.064}]

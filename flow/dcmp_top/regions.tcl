@@ -220,11 +220,10 @@ for {set tile 0} {$tile < 8} {incr tile} {
                        $tile $seeds [expr {[dict size $members] - $seeds}] $depth]
 }
 
-# Every clock gate enable is forced open by the core reset, so the reset
-# register's net reaches gates at both ends of the die in one cycle, and
-# those gates are clocked ahead of their flops. Left free, the register
-# went to the east end (R19: -173 ps at the west gates). It stands in the
-# middle of the spine with its synchronizer.
+# The core reset's synchronizer stands in the middle of the spine, so that
+# its output reaches the tiles' port registers and the top's reset copies at
+# both ends of the die in one cycle. Left free, the reset register went to
+# the east end (R19: -173 ps at the west gates).
 set reset_x [expr {0.5 * $die_width}]
 set reset_y [expr {0.5 * ($spine_low + $spine_high)}]
 
@@ -238,7 +237,7 @@ foreach cells $queue_cells box $queue_boxes tile {0 1 2 3 4 5 6 7} {
 
 set fences [list \
   reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
-       {^u_clk_rst/(rst_top_n|u_core_sync/)} {} \
+       {^u_clk_rst/u_core_sync/} {} \
   west [list [list $west_edge $port_band_low $west_split $port_band_high]] \
        {^u_dispatch/gen_entry\\?\[\d+\\?\]\.|^u_dispatch/in_ready\$} {} \
   east [list [list $east_split $port_band_low $east_edge $port_band_high]] \

@@ -58,7 +58,21 @@ proc segment_length {chain chains count} {
   return [expr {($chain + 1) * $count / $chains - $chain * $count / $chains}]
 }
 
-set band     [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# Clock gate or clock net that drives a flop
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 964 "Scan flop [$inst getName] has no clock."
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
+  }
+  return [[$driver getInst] getName]
+}
+
+set band         [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set gate_changes 0
 set by_x     [lsort -integer -index 1 $flops]
 set first    0
 set segments [dict create]
@@ -94,11 +108,22 @@ for {set column 0} {$column < 4} {incr column} {
         set along    [expr {$row_band % 2 ? -$x : $x}]
         lappend keyed [list $row_band $along [$inst getName] $inst]
       }
-      set order {}
+      # Flops behind one clock gate stay together, in the order of the
+      # strip, and the gates follow in the order in which the strip meets
+      # them. Shifting from one gate's branch to another's needed a hold
+      # buffer at nearly every flop of the queues' entries, whose six gates
+      # share one area (R24: 4,621 of 16,566 buffers on their SI pins alone).
+      set by_gate [dict create]
       foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-        lappend order [lindex $entry 3]
+        set inst [lindex $entry 3]
+        dict lappend by_gate [clock_source $inst] $inst
+      }
+      set order {}
+      dict for {source members} $by_gate {
+        lappend order {*}$members
       }
       dict set segments [expr {$tile * $tile_chains + $j}] $order
+      incr gate_changes [expr {[dict size $by_gate] - 1}]
       incr strip_start $length
     }
   }
@@ -169,4 +194,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $report "$chain [llength $order] [[lindex $order 0] getName] [$tail getName]"
 }
 close $report
-utl::info FLW 963 "Stitched $flop_count scan flops into $chains top segments."
+utl::info FLW 963 "Stitched $flop_count scan flops into $chains top segments, with $gate_changes changes of clock gate."
