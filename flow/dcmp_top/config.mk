@@ -78,6 +78,13 @@ export NORTH_PIN_LAYER   = M7
 
 export PLACE_DENSITY         = 0.60
 
+# Synthesis buffers every wide fanout by logic alone, so that a buffer of
+# the collector's pop fed queues at both ends of the die (R27: 2,516 nets
+# over 200 um, most of 11 loads, and the placement's buffering took over an
+# hour). Its buffers are removed at the floorplan, and the buffering after
+# global placement builds each tree by location.
+export REMOVE_ABC_BUFFERS    = 1
+
 # The timing-driven placer's trial buffering stops with RSZ-2008 (wire step
 # options empty) on wide select nets: the output registers' read pointers
 # (R19) and, with the queues at their tiles, the queues' read slots (R21).
