@@ -41,9 +41,6 @@ proc past_port_buffers {net direction} {
 
 # Scan enable, behind the port's buffer
 set enable [past_port_buffers [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] in]
-foreach flop $flops {
-  [[lindex $flop 0] findITerm SE] connect $enable
-}
 
 # ----------------------------------------------------------------------------
 # Segments by location
@@ -128,6 +125,54 @@ for {set column 0} {$column < 4} {incr column} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Each run of flops along a segment takes the scan enable from a buffer at
+# its centre, and those buffers from one at the segment's centre. With all
+# 13,500 SE pins on one net, every flop that the buffering after global
+# placement resized made it estimate that net again, and the step ran for
+# more than an hour (R27, R28).
+set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set enable_run    24
+if {$enable_master eq "NULL"} {
+  utl::error FLW 965 "No scan enable buffer master."
+}
+
+proc enable_buffer {block master name insts input} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set enable_buffers 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order   [dict get $segments $chain]
+  set segment [enable_buffer $block $enable_master scan_enable_$chain $order $enable]
+  incr enable_buffers
+  for {set first_flop 0} {$first_flop < [llength $order]} {incr first_flop $enable_run} {
+    set run  [lrange $order $first_flop [expr {$first_flop + $enable_run - 1}]]
+    set leaf [enable_buffer $block $enable_master scan_enable_${chain}_[expr {$first_flop / $enable_run}] $run $segment]
+    incr enable_buffers
+    foreach inst $run {
+      [$inst findITerm SE] connect $leaf
+    }
+  }
+}
+utl::info FLW 966 "Scan enable reaches $flop_count flops through $enable_buffers buffers."
 
 # ----------------------------------------------------------------------------
 # Stitch
