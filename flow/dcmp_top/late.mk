@@ -36,12 +36,12 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 # Repair after the tree and at global routing
 # ----------------------------------------------------------------------------
 
-# The placement still misses by about 300 ps where the head words cross the
-# die to the output registers (R24), which no later repair can close. Each
-# repair therefore works on the worst 10% of the failing endpoints, and
-# global routing skips its own repair, so that the top reaches a routed
-# database in hours, not days.
-export TNS_END_PERCENT         = 10
+# With a copy of the core reset beside each unit the placement ends within
+# 50 ps of the clock at ideal clocks (R29), so the repair after the tree
+# works on every failing endpoint again (R24 repaired the worst 10% of a
+# placement that missed by 220 ps). Global routing skips its own repair,
+# which the ECO on the extracted database does in its place.
+export TNS_END_PERCENT         = 100
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ----------------------------------------------------------------------------
