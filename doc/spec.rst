@@ -673,26 +673,29 @@ wrote, 123.768 by 103.140 um, and gives the figures below.
 ========================================  ==========================================
 Item                                      Value
 ========================================  ==========================================
-die                                       603.720 by 308.880 um
+die                                       603.720 by 321.840 um
 column pitch and channel                  133.488 um and 9.720 um
 west and east margins                     39.744 um
 north row, tiles 0 to 3                   R0, at x = 39.744 + 133.488p um,
-                                          y = 204.660 um
+                                          y = 217.620 um
 south row, tiles 4 to 7                   MX, at the same x, y = 1.080 um
-spine                                     100.440 um high, y = 104.220 to 204.660 um
-NoC pins and port margin fences           y = 64.220 to 244.660 um
+spine                                     113.400 um high, y = 104.220 to 217.620 um
+NoC pins and port margin fences           y = 64.220 to 257.620 um
 ========================================  ==========================================
 
 Column ``p`` holds tiles ``p`` and ``p + 4``, and both rows face the spine
 with their pin edge. The spine height comes from the 1,024 bus wires and about
 150 control wires that cross every vertical cut. Its horizontal layers are
 M2, M4 and M6, where M2 keeps half of its tracks for cell pins, M6 gives a
-fifth to the supply straps and long wires take 35% of the tracks that
+fifth to the supply straps and long wires take 30% of the tracks that
 remain, since global routing holds a quarter of every layer back and the
 head words turn round each macro pair. Over a macro only M6 passes. By this
-count the spine needs 100.4 um. With half of the tracks for long wires
-(77.8 um), every macro pair's cut overflowed in global routing, and with
-40% (91.3 um) the pairs of column 3 (run records 2.20 and 2.21).
+count the spine needs 113.4 um. With half of the tracks for long wires
+(77.8 um), every macro pair's cut overflowed in global routing, with 40%
+(91.3 um) the pairs of column 3, and with 35% (100.4 um) column 3's north
+pair still held 1,611 of the overflow after 25 iterations (run records 2.20
+to 2.22). At 113.4 um global routing ends without overflow (run record
+2.27).
 
 The NoC pins stand in a band that reaches 40 um beyond the spine on either
 side. Each port margin is fenced in two columns over that band. In the west
@@ -707,10 +710,13 @@ east end, and later with the rotation alone there, global routing
 overflowed at that end (run records 2.18 and 2.20).
 
 Each of the collector's queues is fenced under its tile's ``val_data`` pins,
-16.2 to 16.7 um deep from the spine's edge, with the logic that its own
+19.4 um deep from the spine's edge (R31), with the logic that its own
 flops and tile feed, so that only its head word runs along the spine. The
-dispatcher's column, descriptor and capture registers go to the rings. The
-core reset's synchronizer is fenced in the middle of the spine, so that its
+dispatcher's column, descriptor and capture registers stay out of its
+fence. Nothing else pulls them to their column, and in R31 the placer put
+the column and descriptor registers of every tile beside the fence in the
+west margin, so that their wires to the rings and tiles run along the
+spine. The core reset's synchronizer is fenced in the middle of the spine, so that its
 output reaches the tiles and the top's reset copies at both ends of the die
 within one cycle. The fences guide global placement
 only and are lifted after it, because the detailed placer keeps a fence's
