@@ -37,6 +37,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
+# The tiles' timing views carry no transition limit on their inputs, so a
+# net that only a tile reads was never buffered for slew (R31: 1,460 ps at
+# u_tile3/chk_len[3]). The library's own limit is set on the whole design.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -98,14 +98,16 @@ gives the result on the design as it stands, with the run that gave it.
        pair lacks tracks for 1,024 bus wires and the control wires.
      - high
      - The spine is about 80 um high, leaving a band free of macros. As
-       built from R24 it is 100.44 um with a band of 31.1 um, since at
+       built from R27 it is 113.4 um with a band of 44.0 um, since at
        77.76 um (band of 8.4 um) the macro pair cuts overflowed once the
-       spine's ends were relieved.
-     - Global route of the top with no overflow, congestion map in the run
-       record. Open: global routing overflowed in R18 to R20 at the spine's
-       ends, in R21 at the ends and the pair cuts, and in R24 it fell to
-       1,723 after 20 of 30 iterations, most at column 3's north pair (run
-       records 2.17 to 2.22).
+       spine's ends were relieved, and at 100.44 um column 3's north pair
+       still did.
+     - Global route of the top with no overflow, congestion report in the
+       run record. Global routing overflowed in R18 to R20 at the spine's
+       ends, in R21 at the ends and the pair cuts, and in R24 at column 3's
+       north pair (1,723 after 20 of 30 iterations). On the 113.4 um spine
+       the flow's global routing after the tree ended without overflow in
+       R30, R31 and R33 (run records 2.27 and 2.28). Closed.
    * - DR-9
      - Hold buffers for the macros' 50 ps hold add about 6,400 cells and
        take the top about 30% over its estimate.

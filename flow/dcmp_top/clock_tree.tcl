@@ -271,9 +271,13 @@ dict for {region iterms} $regions {
       lappend ungated $iterm
     }
   }
+  # The ungated buffer is fed from the trunk ahead of the tap, since its
+  # registers otherwise came one buffer after the gated ones (R31: up to
+  # 871 ps against a target of 786).
   if {[llength $ungated]} {
     lassign [tree_centre $ungated] x y
-    set net [tree_buffer tree_ungated_$region $x $y $tree_master $tap]
+    set feed [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+    set net [tree_buffer tree_ungated_$region $x $y $tree_master $feed]
     foreach iterm $ungated {
       $iterm connect $net
     }

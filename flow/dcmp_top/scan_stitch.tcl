@@ -153,7 +153,7 @@ proc enable_buffer {block master name insts input} {
   $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm Y] connect $output
   return $output
 }
