@@ -89,13 +89,13 @@ proc tree_leg {name drive x0 y0 x1 y1 ymid} {
   return $drive
 }
 
-proc tree_arrival {name} {
+proc tree_arrival {name {clock clk_core}} {
   sta::worst_slack_cmd max
   set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
-  if {![dict exists $found clk_core slow]} {
+  if {![dict exists $found $clock slow]} {
     return ""
   }
-  return [expr {[dict get $found clk_core slow] * 1e12}]
+  return [expr {[dict get $found $clock slow] * 1e12}]
 }
 
 # Register clock pins below a net, through buffers and clock gates
@@ -129,10 +129,10 @@ proc tree_sinks {net} {
   return $pins
 }
 
-proc tree_mean {net} {
+proc tree_mean {net {clock clk_core}} {
   set values {}
   foreach pin [tree_sinks $net] {
-    set time [tree_arrival $pin]
+    set time [tree_arrival $pin $clock]
     if {$time ne ""} {
       lappend values $time
     }
@@ -200,6 +200,35 @@ set spine_low   [[[$block findInst u_tile4] getBBox] yMax]
 set spine_high  [[[$block findInst u_tile0] getBBox] yMin]
 set spine_y     [expr {0.5 * ($spine_low + $spine_high) / $dbu}]
 set tree_taps   {}
+
+# Port buffers
+#
+# Every clock port meets a buffer at its pin, ahead of the clock muxes
+# (R31: clk_core drove its five muxes from the pin).
+set port_buffers 0
+foreach name {clk_core clk_reg scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 981 "No clock port $name."
+  }
+  set net   [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x   [expr {[$box xCenter] / double($dbu)}]
+  set y   [expr {[$box yCenter] / double($dbu) - 3.0}]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set buffered [tree_buffer tree_port_$name $x $y BUFx8_ASAP7_75t_L $net]
+  foreach iterm $loads {
+    $iterm connect $buffered
+  }
+  incr port_buffers
+}
+utl::info FLW 982 "Buffered $port_buffers clock ports."
 
 # Column clocks and ring clocks off the tree
 #
@@ -486,6 +515,37 @@ for {set pass 0} {$pass < 4} {incr pass} {
   utl::info FLW 978 [format "Balancing pass %d: target %.1f ps, latest tile pin %.1f ps, %d delay buffers in all." \
     $pass $target $latest $tree_delays]
 }
+
+# Register port clock
+#
+# In shift mode the register port's flops share scan_clk0 with the core's,
+# and chains run from one to the other. Their own tree is about 600 ps
+# shorter, which failed hold on 68 scan inputs in R31 (-617.9 ps), so the
+# tree is delayed to the core's target behind one buffer at its root.
+set regs_net  [$block findNet clk_regs]
+set regs_mux  [[$regs_net getFirstOutput] getInst]
+lassign [tree_inst_xy $regs_mux] x y
+set regs_loads {}
+foreach iterm [$regs_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend regs_loads $iterm
+    $iterm disconnect
+  }
+}
+set regs_root [tree_buffer tree_regs_root $x $y $tree_master $regs_net]
+foreach iterm $regs_loads {
+  $iterm connect $regs_root
+}
+tree_timing
+set regs_mean [tree_mean $regs_root clk_reg]
+if {$regs_mean eq ""} {
+  utl::error FLW 983 "No clk_reg arrival below clk_regs."
+}
+tree_delay [[$block findInst tree_regs_root] findITerm A] [expr {round(($target - $regs_mean) / $delay_step)}]
+detailed_placement
+tree_timing
+utl::info FLW 984 [format "Register port clock: mean %.1f ps before, %.1f ps after, against %.1f ps." \
+  $regs_mean [tree_mean $regs_root clk_reg] $target]
 
 }
 

@@ -230,7 +230,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 962 "[$out_bterm getName] is not tied off in the netlist."
   }
   $sink disconnect
-  $sink connect $tail_net
+
+  # A port that placement left without a buffer gets its own at the pin
+  # (R31: five scan_out ports driven by their last flop alone).
+  if {$sink eq $out_bterm} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
+    set box    [$out_bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * $band}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail_net
+    set port_net [odb::dbNet_create $block "scan_chain${chain}_port"]
+    [$buffer findITerm Y] connect $port_net
+    $out_bterm connect $port_net
+  } else {
+    $sink connect $tail_net
+  }
   if {![llength [$out_net getBTerms]] && [llength [$out_net getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $out_net
