@@ -541,11 +541,23 @@ set regs_mean [tree_mean $regs_root clk_reg]
 if {$regs_mean eq ""} {
   utl::error FLW 983 "No clk_reg arrival below clk_regs."
 }
-tree_delay [[$block findInst tree_regs_root] findITerm A] [expr {round(($target - $regs_mean) / $delay_step)}]
-detailed_placement
-tree_timing
+set regs_start $regs_mean
+
+# A chain of delay buffers at one spot is slower per buffer than the step,
+# so the count is corrected from the arrivals (R34 scratch: 1,051 ps after
+# one pass against 950).
+for {set pass 0} {$pass < 4} {incr pass} {
+  set count [expr {round(($target - $regs_mean) / $delay_step)}]
+  if {$count == 0} {
+    break
+  }
+  tree_delay [[$block findInst tree_regs_root] findITerm A] $count
+  detailed_placement
+  tree_timing
+  set regs_mean [tree_mean $regs_root clk_reg]
+}
 utl::info FLW 984 [format "Register port clock: mean %.1f ps before, %.1f ps after, against %.1f ps." \
-  $regs_mean [tree_mean $regs_root clk_reg] $target]
+  $regs_start $regs_mean $target]
 
 }
 
