@@ -17,7 +17,7 @@ SETTINGS = threads=$(THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
 
 # The top has a thread count of its own. Detailed routing takes most of the
 # time at both levels, and results repeat exactly only at the same count.
-TOP_THREADS  ?= 8
+TOP_THREADS  ?= 12
 TOP_SETTINGS  = threads=$(TOP_THREADS) dont_use=$(DONT_USE) flow=$(FLOW_HOME)
 
 # ORFS for block $(1) in work area $(2)
