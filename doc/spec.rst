@@ -820,8 +820,9 @@ Case            Chunks
                 middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
                 one with rare ranges at frequencies 1 and 2, and six all-zero
                 chunks of 42-word sub-streams in a row
-``malformed``   26 entries with illegal headers, misplaced ``in_first`` and
-                ``in_last``, bad tables and bad segments, 20 of them committed
+``malformed``   31 entries with illegal headers, misplaced ``in_first`` and
+                ``in_last``, bad tables, bad segments and initial states below
+                2^16, 25 of them committed
 ==============  ===================================================================
 
 11.2 Bench runs
@@ -850,7 +851,9 @@ special         special       edge cases of the tables and resident short chunks
 stalls          workload      random input gaps and output stalls in four phases,
                               seed 1, with the scan clocks running in ``func``
 reset_core      workload      core reset in mid-chunk on input, during output with a
-                              register read, and between chunks
+                              register read, and between chunks; then resets in
+                              mid-decode, each followed by a chunk with one busy
+                              lane per tile
 reset_reg       workload      register reset during a core read, a register read
                               and a write, decoding running
 malformed       malformed     every error, ``STATUS`` read and cleared after each

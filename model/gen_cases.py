@@ -245,6 +245,93 @@ def replace_table(words, table):
     return table.words() + words[model.TABLE_WORDS:]
 
 
+def low_state_lane(symbols, offsets, table, index, last_bytes):
+    """Lane segment in which state index starts and stays below 4096.
+
+    Every step of that state leaves x' = 0 and takes the next state from its
+    two renormalization bytes, except the last, which leaves x' = 1 and takes
+    last_bytes. The other three states are coded as usual.
+    """
+    cum = table.cum()
+    states = [model.STATE_LOW] * model.STATES
+    renorm = [None] * model.LANE_STEPS
+    steps = list(range(index, model.LANE_STEPS, model.STATES))
+    if table.freq[symbols[steps[-1]]] < 2:
+        return None
+
+    # low state
+    following = cum[symbols[steps[-1]]] + 1
+    renorm[steps[-1]] = list(last_bytes)
+    for step in reversed(steps[:-1]):
+        renorm[step] = [following >> 8, following & 0xFF]
+        following = cum[symbols[step]]
+    states[index] = following
+
+    # other states
+    for step in reversed(range(model.LANE_STEPS)):
+        if step & 3 == index:
+            continue
+        s = symbols[step]
+        freq = table.freq[s]
+        state = states[step & 3]
+        emitted = []
+        while state >= freq << model.SCALE_BITS:
+            emitted.append(state & 0xFF)
+            state >>= 8
+        states[step & 3] = ((state // freq) << model.SCALE_BITS) + state % freq + cum[s]
+        renorm[step] = emitted[::-1]
+
+    writer = model.BitWriter()
+    for step in range(model.LANE_STEPS):
+        writer.put(offsets[step], table.nb[symbols[step]])
+        for byte in renorm[step]:
+            writer.put(byte, 8)
+    return states, writer
+
+
+def low_state_chunk(values, lanes, last_bytes=(0, 0)):
+    """Chunk whose tile 0 has one state below 2^16 in each lane listed.
+
+    Such a state ends after a step with x' = 1 and two renormalization bytes,
+    which a legal state never reaches, so the final check meets both bytes.
+    """
+    chunk = model.encode_chunk(values)
+    encoded = chunk.tiles[0]
+    table = encoded.table
+    lane_values = model.tile_values(values, 0)
+    _, symbol_of = model.build_table([model.exponent_of(value) for lane in lane_values for value in lane])
+    state_bits = model.words_to_bits(encoded.words[model.STATE_WORD:model.RAW_WORD])
+    raw_words = encoded.words[model.RAW_WORD:model.SEGMENT_WORD]
+
+    segments = []
+    segment_bits = []
+    for lane in range(model.LANES):
+        exponents = [model.exponent_of(value) for value in lane_values[lane]]
+        symbols = [symbol_of[exponent] for exponent in exponents]
+        offsets = [(exponent - table.base[s]) & 0xFF for exponent, s in zip(exponents, symbols)]
+        if lane in lanes:
+            tries = (low_state_lane(symbols, offsets, table, (lane + shift) & 3, last_bytes) for shift in range(model.STATES))
+            coded = next((result for result in tries if result), None)
+            if coded is None:
+                raise RuntimeError(f"tile 0 lane {lane} ends every state on a range of freq 1")
+        else:
+            coded = model.encode_lane(symbols, offsets, table)[:2]
+        states, writer = coded
+        for i, state in enumerate(states):
+            state_bits &= ~(model.STATE_MASK << (24 * (4 * lane + i)))
+            state_bits |= state << (24 * (4 * lane + i))
+        seg_len = (writer.length + model.WORD_BITS - 1) // model.WORD_BITS
+        segments.append(model.bits_to_words(writer.bits, seg_len))
+        segment_bits.append(writer.length)
+
+    table.seg_len = [len(segment) for segment in segments]
+    words = table.words() + model.bits_to_words(state_bits, model.STATE_WORDS) + raw_words
+    for segment in segments:
+        words += segment
+    chunk.tiles[0] = model.EncodedTile(words, table, segment_bits, model.MAX_RENORM)
+    return chunk
+
+
 def case_malformed():
     rng = random.Random(0x5705)
     case = Case("malformed")
@@ -367,6 +454,19 @@ def case_malformed():
         raise RuntimeError("no state corruption gives STATE_ERR alone")
     substreams[6] = words
     faulty(f"tile 6 lane 3 state 1 with bit {bit} inverted", substreams)
+    good()
+
+    # initial states below 2^16
+    chunk = low_state_chunk(workload_values(rng), range(model.LANES))
+    case.add(chunk, ["tile 0 has a state below 2^16 in every lane, each ends on 2^16 from x' = 1 and two zero bytes"],
+             reserved=reserved(), padding=junk)
+
+    chunk = low_state_chunk(workload_values(rng), [5], (0x00, 0x40))
+    faulty("tile 0 lane 5 ends from x' = 1 with a second byte of 0x40", chunk.substreams())
+    good()
+
+    chunk = low_state_chunk(workload_values(rng), [2], (0x01, 0x00))
+    faulty("tile 0 lane 2 ends from x' = 1 with a first byte of 0x01", chunk.substreams())
     good()
     return case
 

@@ -236,6 +236,9 @@ def test_malformed_case():
         model.TILE_ERR, 0,
         None, 0,
         model.STATE_ERR, 0,
+        0,
+        model.STATE_ERR, 0,
+        model.STATE_ERR, 0,
     ]
     assert len(statuses) == len(expected)
     for status, wanted in zip(statuses, expected):
@@ -255,14 +258,20 @@ def test_malformed_case():
         if entry.header in sources:
             assert entry.decoded.values == sources[entry.header]
 
+    # states below 2^16 in tile 0, one per lane of the good chunk
+    low = result.entries[-5]
+    state_bits = model.words_to_bits(low.substreams()[0][model.STATE_WORD:model.RAW_WORD])
+    for lane in range(model.LANES):
+        assert min((state_bits >> (24 * (4 * lane + i))) & model.STATE_MASK for i in range(model.STATES)) < 4096
+
     # flagged chunks give zeros
     for entry in result.entries:
         if entry.output is not None and entry.status:
             assert result.expect[64 * entry.output:64 * entry.output + 64] == [0] * 64
 
     assert result.status == 0x1F
-    assert result.chunks_in == 20
-    assert result.errors == 3 + 6
+    assert result.chunks_in == 25
+    assert result.errors == 3 + 8
     header_lengths = [model.header_lengths(case.beats[entry.header].data) for entry in result.entries[1:5:2]]
     assert result.dropped == (1 + max(header_lengths[0])) + (1 + 129) + 1 + 3
 

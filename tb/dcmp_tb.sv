@@ -66,11 +66,14 @@ module dcmp_tb;
   localparam int STYLE_GAPS       = 2;
   localparam int STYLE_QUIET      = 3;
   localparam int STYLE_HEAVY      = 4;
+  localparam int STYLE_SINGLE     = 5;
   localparam int SWEEP_PAIRS      = 12;
   localparam int SWEEP_STEP       = 4;
   localparam int LONG_CHUNKS      = 12;
   localparam int GAP_CHUNKS       = 20;
   localparam int DAMAGE_CHUNKS    = 192;
+  localparam int RESET_POINTS     = 4;
+  localparam int RESET_STEP       = 5;
 
   localparam int GAP_PATTERN [14] = '{LANE_DENSE, LANE_QUIET, LANE_DENSE, LANE_QUIET, LANE_QUIET,
                                       LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET,
@@ -221,6 +224,7 @@ module dcmp_tb;
   int            damage_lane        = -1;
   int            damage_state       = 0;
   int            damage_kind        = DAMAGE_NONE;
+  int            single_lane        = 0;
   int            output_next        = 0;
   logic [127:0]  sub_words    [8][SUB_WORDS];
   int            sub_length   [8];
@@ -729,11 +733,12 @@ module dcmp_tb;
       for (int t = 0; t < tiles; t++) begin
         for (int l = 0; l < lanes; l++) begin
           case (style)
-            STYLE_DENSE: lane_kind[t][l] = (c + t + l) % 8 == 0 ? LANE_QUIET : LANE_DENSE;
-            STYLE_GAPS:  lane_kind[t][l] = GAP_PATTERN[(c + 3 * t + l) % $size(GAP_PATTERN)];
-            STYLE_QUIET: lane_kind[t][l] = LANE_QUIET;
-            STYLE_HEAVY: lane_kind[t][l] = LANE_HEAVY;
-            default:     lane_kind[t][l] = LANE_SPARSE;
+            STYLE_DENSE:  lane_kind[t][l] = (c + t + l) % 8 == 0 ? LANE_QUIET : LANE_DENSE;
+            STYLE_GAPS:   lane_kind[t][l] = GAP_PATTERN[(c + 3 * t + l) % $size(GAP_PATTERN)];
+            STYLE_QUIET:  lane_kind[t][l] = LANE_QUIET;
+            STYLE_HEAVY:  lane_kind[t][l] = LANE_HEAVY;
+            STYLE_SINGLE: lane_kind[t][l] = l == single_lane ? LANE_DENSE : LANE_QUIET;
+            default:      lane_kind[t][l] = LANE_SPARSE;
           endcase
         end
       end
@@ -1411,6 +1416,26 @@ module dcmp_tb;
     wait_drained(1500, "reset_core after idle reset");
     wait_core(40);
     check_registers(32'h0, 2, 2, 0, 0, "reset_core");
+
+    // Resets in mid-decode, each followed by a chunk with one busy lane per
+    // tile. That lane's buffer then holds two words when its first segment
+    // starts, and the older one must come first. A dense lane ends a word
+    // about every ten beats, so the resets step by half that.
+    for (int lane = 0; lane < 8; lane++) begin
+      single_lane = lane;
+      for (int round = 0; round <= RESET_POINTS; round++) begin
+        mark = beats_out;
+        queue_chunks(1, STYLE_SINGLE);
+        if (round < RESET_POINTS) begin
+          wait_beats_out(mark + RESET_STEP * (round + 1), 600, "reset_core single lane");
+          core_reset_pulse(8, 1'b0);
+        end else begin
+          wait_drained(1500, "reset_core single lane");
+        end
+      end
+    end
+    wait_core(40);
+    check_registers(32'h0, 1, 1, 0, 0, "reset_core single lane");
   endtask
 
   // Cuts an access short with a register reset. The next request comes in
