@@ -142,6 +142,39 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "pin resets, synchronized in their own domains"
 
+# Register port handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.core_ack", "u_regs.cross_request"]
+reason = "request and acknowledge of the four-phase handshake, two flops each way"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.rst_n"]
+reason = "the core's reset state, synchronized into clk_reg for REG_STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cross_address", "u_regs.cross_wdata", "u_regs.cross_write"]
+to     = ["u_regs.core_value", "u_regs.pause", "u_regs.status"]
+reason = "held in clk_reg while the request is high, used in clk_core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_value"]
+to     = ["u_regs.reg_rdata"]
+reason = "held in clk_core while the acknowledge is high, taken in clk_reg only behind the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# No register has write bits above bit 4 (CTRL takes bit 0, CLEAR bits 4:0).
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data bits that no register holds"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
