@@ -91,8 +91,10 @@ gives the result on the design as it stands, with the run that gave it.
        M8 and M9 straps under every one of its bumps.
      - Grid-only IR run on the top floorplan (``make top-ir``): 0.99% on
        VDD and 0.92% on VSS at 174 mW (run R5), 0.82% and 0.78% on the
-       floorplan of R24. Sign-off ``ir`` at both levels in both modes is
-       not run yet. Open.
+       floorplan of R24. Sign-off ``ir`` passes at both levels in both
+       modes: the tile 0.272% and 0.298% in func and under 0.07% in shift
+       (R15), the top 1.954% at 293.69 mW in func and 1.02% at 160.98 mW in
+       shift (R34, run record 2.29). Closed.
    * - DR-8
      - A 64 um spine has no band free of macros, and a cut through a macro
        pair lacks tracks for 1,024 bus wires and the control wires.
@@ -124,7 +126,10 @@ gives the result on the design as it stands, with the run that gave it.
        (section 2.13). Before any repair, a scratch tree then gave hold
        slack of +178 ps at the read data and +6.5 ps at the macros' write
        data (section 2.15). R24's tree step inserted 16,607 hold buffers
-       (section 2.22). The routed top is not built yet. Open.
+       (section 2.22). The routed top of R34 holds 9,715 hold buffers and
+       62,154 cells of its own (35,896 logic cells at synthesis), and still
+       misses hold at its input skid by 63.6 ps at FF (run record 2.29).
+       Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards
