@@ -14,8 +14,9 @@ a request/acknowledge register port.
 machine from the same inputs as R15, it repeated R15 exactly and gave
 SIGNOFF PASS with 27 checks passed, and its shift and idle configurations
 pass their power and IR checks. The top is routed without violations to a
-GDS, but `signoff run` does not pass it: setup misses by 176.8 ps across the die at SS, hold by 63.6 ps at the input skid at FF, and electrical, clock and shift-budget items stay open. The misses stand in
-`signoff/pending` with their figures and causes, and run record 2.29 gives
+GDS, but `signoff run` does not pass it: setup misses by 176.8 ps across the die at SS, hold by 63.6 ps at the input skid at FF, and electrical, clock and shift-budget items stay open. With the crossing and
+unread-input entries added since, every remaining miss is open under its
+row in `signoff/pending`, with its figure and cause, and run record 2.29 gives
 the details. The instance count is about twice the requirements' estimate.
 
 The tile's figures come from the flow of commit 1ceebdf on the frozen RTL
