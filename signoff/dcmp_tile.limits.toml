@@ -34,3 +34,13 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# The tile's outline at the frozen RTL: 123.768 x 103.140 um, which is 1.2:1
+# at 58% utilization of its placed cells. It may not grow.
+[[goal]]
+figure = "die_area_um2"
+max    = 12800

@@ -85,3 +85,9 @@ load_ff   = 2.0
 [[goal]]
 figure = "bench_values_per_cycle"
 min    = 63.5
+
+# The top's outline at the frozen RTL: four tiles a row with channels of at
+# most 10 um, two rows about the spine, 603.720 x 321.840 um. It may not grow.
+[[goal]]
+figure = "die_area_um2"
+max    = 194400
