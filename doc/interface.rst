@@ -299,7 +299,8 @@ reset as seen in the register domain, two ``clk_reg`` cycles late.
 
 ``CTRL.PAUSE`` stops the dispatcher from taking a header. A chunk already
 started is taken to its end. ``in_ready`` is 0 in state search while
-``PAUSE`` is 1.
+``PAUSE`` is 1, and inside a chunk it is 1 in every other cycle at most, so
+that it is 0 in the cycle after the chunk's final beat is taken.
 
 5.2 Status bits
 ---------------

@@ -229,21 +229,75 @@ the pins in cycle ``c+4``, three cycles after the chunk's last ``val_valid``.
 4.1 Dispatcher
 --------------
 
-The dispatcher takes beats into a two-entry skid at the west edge and judges
-the head beat in one cycle. The free entry loads the input bus on every
-cycle in which ``in_ready`` is 1, and only a taken beat moves the write
-pointer, so the entries' clock gates follow registers alone. A legal header is accepted only while every tile
-has a descriptor credit and ``CTRL.PAUSE`` is 0, and it takes one credit from
-every tile. A data beat is stored when every tile that still needs a word has
-space, which means fewer than 128 words between the tile's write pointer and
-its ``ring_rptr`` as seen through two registers. Each tile's word goes into a
-column register beside its ring, so a word is in its ring two cycles after
-the beat is taken. On a discard the write pointers return to their values at
-the header and the credits come back.
+The dispatcher takes beats into a two-entry skid at the west edge. The free
+entry loads the input bus on every cycle in which ``in_ready`` is 1, and only
+a taken beat moves the write pointer, so the entries' clock gates follow
+registers alone and the input pins reach nothing but the entry flops and the
+skid pointers. The oldest entry moves into a head register beside the skid
+whenever the head is empty or its beat leaves. It carries the beat's flags
+and the result of the header check made on the entry, so the framing judges
+the head from registers in one cycle.
 
-When the final beat is stored the chunk is committed, and two cycles later
-each tile's descriptor register drives ``chk_valid``, ``chk_base`` and
-``chk_len``. A tile's ``chk_done`` returns its credit after two registers.
+A legal header is accepted only while every tile has a descriptor credit and
+``CTRL.PAUSE`` is 0, and it takes one credit from every tile. A data beat is
+stored when every tile that still needs a word has space, which means fewer
+than 128 words between the tile's write pointer and its ``ring_rptr`` as seen
+through two registers. Each tile keeps its room, credit and last-word flags as
+registers, formed one cycle ahead from its own pointer, count and credit, and
+the framing takes the AND of the eight. On a discard the write pointers
+return to their values at the header and the credits come back.
+
+``in_ready`` is set for the next cycle only when the skid keeps a free entry
+even if a beat is taken in the present one, so ``in_valid`` is not in its
+cone. While ``CTRL.PAUSE`` is 1, ``in_ready`` falls after every cycle in which
+it was 1, and stays 0 while the framing is in state search or a beat with
+``in_last`` waits in the skid or the head. A beat taken in one cycle is seen
+by the control only in the next, so an open port in every other cycle is what
+lets it close behind a chunk's final beat.
+
+A stored beat reaches its ring through two registers for each tile. The
+transport register takes the tile's word and write address from the head
+whenever the head holds a beat, with a write flag that only a stored word
+sets. The column register beside the ring takes them from there, so the
+word and its address reach the ring together. Both run at most about half
+the die in a cycle. The descriptor takes the same path. One cycle after the
+commit a carry register of each tile loads the chunk's base and length, and
+the tile's descriptor register loads them from there. The dispatcher's
+latencies are given below, in cycles after the beat is taken.
+
+================================================  =======
+Event                                             Cycle
+================================================  =======
+beat in the skid                                  1
+beat in the head, judged there                    2 or later
+word in the transport register                    judgement + 1
+``ring_wen`` and the word at the ring             judgement + 2
+commit counted (``event_commit``)                 judgement + 1
+``chk_valid``, ``chk_base``, ``chk_len``          judgement + 3
+================================================  =======
+
+A tile therefore gets its descriptor one cycle after the last word of the
+chunk is written into its ring. The dispatcher's own write pointer runs two
+cycles ahead of the ring, which only makes its room check stricter. A
+tile's ``chk_done`` returns its credit after two registers.
+
+The registers that the floorplan places by name are listed below. The
+names are those of the synthesized netlist, where ``T`` is the tile.
+
+==================  ==========================================================
+Place               Registers
+==================  ==========================================================
+input pins          ``gen_entry[*].gen_slice[*].slice_q``
+beside the skid     ``gen_head[*].head_q``, ``gen_head[*].head_select``
+halfway to ring T   ``gen_tile[T].transport_data``, ``transport_addr``,
+                    ``transport_write``, ``transport_rst_n``, ``carry_valid``,
+                    ``carry_base``, ``carry_length``
+beside ring T       ``gen_tile[T].column_data``, ``column_addr``,
+                    ``column_wen``, ``column_rst_n``
+at tile T's pins    ``gen_tile[T].descriptor_valid``, ``descriptor_base``,
+                    ``descriptor_length``, ``rptr_column``, ``done_column``,
+                    ``error_column``
+==================  ==========================================================
 
 4.2 Collector
 -------------
@@ -313,6 +367,15 @@ Unit                Function                                                    
 top                                                                              33,797  12,415
 ==================  ===========================================================  ======  ======
 
+The dispatcher of section 4.1, with its head and transport stages, has not
+been through ``make top-synth`` yet. Synthesized alone from the RTL and mapped
+to the kit's RVT cells at SS, it has 10,963 cells and 6,050 flops, against
+8,516 cells and 3,767 flops for the dispatcher that the table counts, by the
+same script (Yosys with ``synth -flatten``, ``dfflibmap`` and ``abc -D 833``
+on the kit's RVT Liberty at SS). Added to the 38,626 cells of the top's own
+logic in ``make top-synth`` (R31), the 2,447 more cells give an estimate of
+41,073, under the limit of 45,000.
+
 Wrappers hold every cell that the kit supplies by name. ``dcmp_ring_ram``
 holds the macro, ``dcmp_clock_gate`` an ``ICGx1_ASAP7_75t_R`` with ``SE`` on
 ``scan_en``, and ``dcmp_clock_mux`` an ``AO22x2_ASAP7_75t_R`` with an
@@ -331,8 +394,9 @@ buffers of two words each (2,048 flops), the raw buffer of four words (512),
 the two table banks with the frequency copy (1,320), the 128-bit ring input
 and output registers, and eight lanes with a 12 by 12 Booth multiplier each
 (3,624 to 3,721 cells a lane). In the top it is the collector's queues (6,144
-flops), the two output registers (2,052), the input skid (2,052),
-the column registers (1,088) and the three mux levels of the 1,024-bit
+flops), the two output registers (2,052), the input skid (2,052), the
+dispatcher's head register (1,024), its transport and column registers
+(1,088 each) and the three mux levels of the 1,024-bit
 rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
 and 8,038 flops.
 
@@ -699,7 +763,7 @@ to 2.22). At 113.4 um global routing ends without overflow (run record
 
 The NoC pins stand in a band that reaches 40 um beyond the spine on either
 side. Each port margin is fenced in two columns over that band. In the west
-margin the input skid with its head multiplexer stands at the pins and the
+margin the input skid with its head register stands at the pins and the
 dispatcher's control beside it, towards the spine. In the east margin the
 two output registers with their multiplexer stand at the pins and the
 collector's rotation beside them. Each column at the pins leaves a strip of
@@ -910,3 +974,39 @@ passes all three.
 ``scripts/ci_test.sh`` runs the model check, the sign-off function runs of
 both levels with mutants at the top, ``make ci-flow``, ``make
 check-floorplan``, ``make tile-early`` and ``make top-early``.
+
+12 RTL freeze
+=============
+
+The RTL is frozen. A change takes its reason from a named report or a failing
+bench run, and is listed below. The slacks and slews are those of R34 at SS
+in mode ``func``, from the sign-off timing reports of the top.
+
+=====  ========================================  ==============================================
+Entry  Reason                                    Change
+=====  ========================================  ==============================================
+F-1    Setup: ``read_select`` to the column      The skid's oldest entry moves into a head
+       registers' data -163 ps (276 endpoints),  register at the west edge, and each tile's word
+       to ``remaining`` -154 ps, to              and write address pass a transport register
+       ``chunk_length`` -117 ps, column data to  before the column register at its ring
+       the ring's ``wdata_in`` -125 ps, column   (section 4.1). A word reaches its ring two
+       address to ``waddr_in`` -48 ps.           cycles after its judgement, one more than
+                                                 before.
+F-2    Setup: ``in_valid`` to ``in_ready``       ``in_ready`` is formed from the skid fill and
+       -52 ps, ``in_data`` to the head's         registers alone, the header check is made on
+       length check -46 ps, the write pointer    the stored entry, and each tile keeps its
+       to ``room_ok`` -45 ps, ``in_data`` to     room, credit and last-word flags as registers.
+       the skid entries -40 ps (87 endpoints).   Under ``CTRL.PAUSE`` the port opens in every
+                                                 other cycle at most.
+F-3    Slew: 446 pins over the 320 ps limit,     Each slice of 32 head flops has its own copy
+       worst 605 ps, most of them on the         of the read pointer, each tile's transport
+       buffers of the 1,024-bit ``read_select``  gate has its own copy of the head's valid bit,
+       multiplexer. Capacitance: that            and every column and descriptor gate is
+       multiplexer's output ``head_data[12]``.   enabled from a register.
+F-4    Setup: the descriptor registers to the    A carry register for each tile loads the
+       tiles' ``chk_len`` and ``chk_base``       chunk's base and length one cycle after the
+       pins -129 and -121 ps, worst in tiles 3   commit, and the descriptor register beside
+       and 7.                                    the tile loads from it. The descriptor
+                                                 follows the chunk's last ring write by one
+                                                 cycle, as before.
+=====  ========================================  ==============================================

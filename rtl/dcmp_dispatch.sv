@@ -41,11 +41,11 @@ module dcmp_dispatch (
   // Reset copies
   // --------------------------------------------------------------------------
 
-  // The control in the west margin and each column's registers at its ring
-  // load their own copy of the reset's last stage from the synchronizer in
-  // the middle of the spine, so that no reset net crosses the die in the
-  // cycle that it acts (R24). The copies are kept, or synthesis merges them
-  // into one register again.
+  // The control in the west margin, each column's transport registers and
+  // each column's registers at its ring load their own copy of the reset's
+  // last stage from the synchronizer in the middle of the spine, so that no
+  // reset net crosses the die in the cycle that it acts (R24). The copies are
+  // kept, or synthesis merges them into one register again.
   logic rst_n;
 
   (* keep *)
@@ -54,54 +54,37 @@ module dcmp_dispatch (
   end
 
   // --------------------------------------------------------------------------
-  // Header check on arrival
-  // --------------------------------------------------------------------------
-
-  logic [7:0][7:0] in_length;
-  logic [7:0]      length_legal;
-
-  assign in_length = in_data[63:0];
-
-  for (genvar tile = 0; tile < TILES; tile++) begin : gen_length
-    assign length_legal[tile] = (in_length[tile] >= LEN_MIN) & (in_length[tile] <= LEN_MAX);
-  end
-
-  // --------------------------------------------------------------------------
   // Input skid at the west edge
   // --------------------------------------------------------------------------
 
-  logic [1:0]          fill;
-  logic [1:0]          fill_next;
-  logic                write_select;
-  logic                read_select;
-  logic                take;
-  logic                pop;
-  logic [1:0]          entry_first;
-  logic [1:0]          entry_last;
-  logic [1:0][7:0]     entry_legal;
-  logic [1:0][1023:0]  entry_data;
-  logic                head_valid;
-  logic                head_first;
-  logic                head_last;
-  logic [7:0]          head_length_legal;
-  logic                header_legal;
-  logic [1023:0]       head_data;
-  logic [7:0][7:0]     header_length;
+  logic [1:0]         fill;
+  logic               write_select;
+  logic               read_select;
+  logic               read_select_next;
+  logic               take;
+  logic               skid_valid;
+  logic               skid_pop;
+  logic               pop;
+  logic [1:0]         entry_first;
+  logic [1:0]         entry_last;
+  logic [1:0]         entry_legal;
+  logic [1:0][1023:0] entry_data;
 
   assign take = in_valid & in_ready;
 
   // Each entry is gated in slices of 32 data flops beside their pins, with
   // one more gate for the framing bits. The free entry under write_select
   // loads on every cycle with in_ready, valid or not, and only a taken beat
-  // advances the pointer. So the gates follow registers alone: gated on
-  // in_valid, they missed setup at the gate once the tree was built.
+  // advances the pointer. So the gates follow registers alone, and the input
+  // pins reach nothing but the entry flops.
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-    logic          load;
-    logic          entry_clk;
-    logic          first_q;
-    logic          last_q;
-    logic [7:0]    legal_q;
-    logic [1023:0] data_q;
+    logic            load;
+    logic            entry_clk;
+    logic            first_q;
+    logic            last_q;
+    logic [1023:0]   data_q;
+    logic [7:0][7:0] length;
+    logic [7:0]      length_legal;
 
     assign load = in_ready & (write_select == 1'(entry));
 
@@ -115,7 +98,6 @@ module dcmp_dispatch (
     always_ff @(posedge entry_clk) begin
       first_q <= in_first;
       last_q  <= in_last;
-      legal_q <= length_legal;
     end
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
@@ -136,16 +118,84 @@ module dcmp_dispatch (
       assign data_q[slice*SLICE_BITS +: SLICE_BITS] = slice_q;
     end
 
+    // Header check of the stored beat
+    assign length = data_q[63:0];
+
+    for (genvar tile = 0; tile < TILES; tile++) begin : gen_length
+      assign length_legal[tile] = (length[tile] >= LEN_MIN) & (length[tile] <= LEN_MAX);
+    end
+
     assign entry_first[entry] = first_q;
     assign entry_last[entry]  = last_q;
-    assign entry_legal[entry] = legal_q;
+    assign entry_legal[entry] = (&length_legal) & ~last_q;
     assign entry_data[entry]  = data_q;
   end
 
-  assign head_valid    = fill != 2'd0;
-  assign header_legal  = (&head_length_legal) & ~head_last;
-  assign head_data     = entry_data[read_select];
-  assign header_length = head_data[63:0];
+  assign skid_valid       = fill != 2'd0;
+  assign read_select_next = read_select ^ skid_pop;
+
+  // --------------------------------------------------------------------------
+  // Head stage at the west edge
+  // --------------------------------------------------------------------------
+
+  logic          head_valid;
+  logic          head_valid_next;
+  logic          head_first;
+  logic          head_last;
+  logic          header_legal;
+  logic [1023:0] head_data;
+
+  // The head register takes the skid's oldest entry whenever it is empty or
+  // its beat leaves, so the framing judges registered flags and every column
+  // takes its word from a flop at the west edge.
+  assign skid_pop        = skid_valid & (pop | ~head_valid);
+  assign head_valid_next = skid_pop | (head_valid & ~pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      head_first   <= entry_first[read_select];
+      head_last    <= entry_last[read_select];
+      header_legal <= entry_legal[read_select];
+    end
+  end
+
+  // Each slice of 32 head flops has its own copy of the read pointer for its
+  // multiplexer, so that no select net fans out to the whole word.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_head
+    logic                  head_clk;
+    logic                  head_select;
+    logic [SLICE_BITS-1:0] head_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_select <= 1'b0;
+      end else begin
+        head_select <= read_select_next;
+      end
+    end
+
+    dcmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (skid_pop | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= entry_data[head_select][slice*SLICE_BITS +: SLICE_BITS];
+    end
+
+    assign head_data[slice*SLICE_BITS +: SLICE_BITS] = head_q;
+  end
 
   // --------------------------------------------------------------------------
   // Framing
@@ -153,17 +203,25 @@ module dcmp_dispatch (
 
   logic       in_chunk;
   logic       in_chunk_next;
-  logic       final_beat;
-  logic       credit_ok;
   logic       pause_q;
-  logic [7:0] need;
+  logic [7:0] tile_room;
+  logic [7:0] tile_credit;
+  logic [7:0] tile_last;
   logic       room_ok;
+  logic       credit_ok;
+  logic       final_beat;
   logic       drop;
   logic       header_error;
   logic       accept;
   logic       store;
   logic       discard;
   logic       commit;
+
+  // Each tile keeps its own flags for room, credit and last word, and the
+  // framing gathers them here from registers.
+  assign room_ok    = &tile_room;
+  assign credit_ok  = &tile_credit;
+  assign final_beat = &tile_last;
 
   always_comb begin
     pop          = 1'b0;
@@ -205,67 +263,36 @@ module dcmp_dispatch (
   assign in_chunk_next = accept | (in_chunk & ~discard & ~commit);
 
   // Skid pointers and ready
-  logic [1:0] last_count;
-  logic [1:0] last_count_next;
-  logic [1:0] fill_kept;
-  logic [1:0] fill_popped;
-  logic [1:0] last_count_kept;
-  logic [1:0] last_count_popped;
-  logic       ready_kept;
-  logic       ready_popped;
+  logic [1:0] fill_bound;
+  logic       last_waiting;
+  logic       ready_next;
 
-  assign fill_kept         = fill + {1'b0, take};
-  assign fill_popped       = fill_kept - 2'd1;
-  assign last_count_kept   = last_count + {1'b0, take & in_last};
-  assign last_count_popped = last_count_kept - {1'b0, head_last};
-  assign fill_next         = pop ? fill_popped : fill_kept;
-  assign last_count_next   = pop ? last_count_popped : last_count_kept;
-
-  // Every beat with in_last leaves the framing in state search, so a pause
-  // closes the port as soon as one is taken, ahead of the skid.
-  assign ready_kept   = (fill_kept != 2'd2) & ~(pause_q & (~in_chunk_next | (last_count_kept != 2'd0)));
-  assign ready_popped = (fill_popped != 2'd2) & ~(pause_q & (~in_chunk_next | (last_count_popped != 2'd0)));
+  // in_ready is set only where the skid keeps a free entry even if a beat is
+  // taken in this cycle, so in_valid stays out of its cone. A pause closes
+  // the port after every open cycle, and keeps it closed while the framing
+  // is in search or a beat with in_last waits, because a beat taken in this
+  // cycle is seen only in the next.
+  assign fill_bound   = fill + {1'b0, in_ready} - {1'b0, skid_pop};
+  assign last_waiting = (head_valid & head_last)
+                      | ((fill == 2'd2) & (|entry_last))
+                      | ((fill == 2'd1) & entry_last[read_select]);
+  assign ready_next   = (fill_bound != 2'd2) & ~(pause_q & (in_ready | ~in_chunk_next | last_waiting));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill         <= 2'd0;
-      last_count   <= 2'd0;
       write_select <= 1'b0;
       read_select  <= 1'b0;
       in_ready     <= 1'b0;
       in_chunk     <= 1'b0;
       pause_q      <= 1'b0;
     end else begin
-      fill         <= fill_next;
-      last_count   <= last_count_next;
+      fill         <= fill + {1'b0, take} - {1'b0, skid_pop};
       write_select <= write_select ^ take;
-      read_select  <= read_select ^ pop;
-      in_ready     <= pop ? ready_popped : ready_kept;
+      read_select  <= read_select_next;
+      in_ready     <= ready_next;
       in_chunk     <= in_chunk_next;
       pause_q      <= pause;
-    end
-  end
-
-  // Head flags for the framing
-  logic       head_moves;
-  logic       following_first;
-  logic       following_last;
-  logic [7:0] following_legal;
-
-  // The framing reads its own copies of the head entry's flags, so that
-  // read_select drives only the data multiplexer. When the head leaves or the
-  // skid is empty, the copies load the beat taken in this cycle, or else the
-  // entry written last.
-  assign head_moves      = pop | ~head_valid;
-  assign following_first = take ? in_first     : entry_first[~write_select];
-  assign following_last  = take ? in_last      : entry_last[~write_select];
-  assign following_legal = take ? length_legal : entry_legal[~write_select];
-
-  always_ff @(posedge clk) begin
-    if (head_moves) begin
-      head_first        <= following_first;
-      head_last         <= following_last;
-      head_length_legal <= following_legal;
     end
   end
 
@@ -274,9 +301,12 @@ module dcmp_dispatch (
   // --------------------------------------------------------------------------
 
   logic            header_clk;
+  logic [7:0][7:0] header_length;
   logic [7:0][7:0] chunk_length;
   logic [7:0][7:0] chunk_pointer;
   logic [7:0][7:0] write_pointer;
+
+  assign header_length = head_data[63:0];
 
   dcmp_clock_gate u_header_gate (
     .clk       (clk),
@@ -294,18 +324,7 @@ module dcmp_dispatch (
   // Per-tile pointers, credits and column registers
   // --------------------------------------------------------------------------
 
-  // Each tile forms its next state both for a stored beat and for none, and
-  // the framing decision selects last.
-  logic [7:0] need_kept;
-  logic [7:0] need_stored;
-  logic [7:0] room_kept;
-  logic [7:0] room_stored;
-  logic [7:0] room_rewound;
-  logic [7:0] last_word_kept;
-  logic [7:0] last_word_stored;
-  logic [7:0] credit_free_kept;
-  logic [7:0] credit_free_taken;
-  logic [7:0] credit_free_returned;
+  logic [7:0] need;
   logic       commit_q;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
@@ -317,6 +336,14 @@ module dcmp_dispatch (
     logic [7:0]   used_kept;
     logic [7:0]   used_more;
     logic [7:0]   used_rewound;
+    logic         need_kept;
+    logic         need_stored;
+    logic         room_kept;
+    logic         room_stored;
+    logic         room_rewound;
+    logic         room_next;
+    logic         last_word_kept;
+    logic         last_word_stored;
     logic [1:0]   credit;
     logic [1:0]   credit_kept;
     logic [1:0]   credit_taken;
@@ -328,6 +355,16 @@ module dcmp_dispatch (
     logic         done_local;
     logic [2:0]   error_column;
     logic         word_write;
+    logic         head_held;
+    logic         transport_rst_n;
+    logic         transport_clk;
+    logic         transport_write;
+    logic [6:0]   transport_addr;
+    logic [127:0] transport_data;
+    logic         carry_clk;
+    logic         carry_valid;
+    logic [6:0]   carry_base;
+    logic [7:0]   carry_length;
     logic         column_rst_n;
     logic         column_clk;
     logic         column_wen;
@@ -345,17 +382,24 @@ module dcmp_dispatch (
     assign used_more      = pointer_more - rptr_local;
     assign used_rewound   = chunk_pointer[tile] - rptr_local;
 
-    assign need_kept[tile]        = remaining != 8'd0;
-    assign need_stored[tile]      = need[tile] ? remaining_less != 8'd0 : need_kept[tile];
-    assign room_kept[tile]        = used_kept < 8'd128;
-    assign room_stored[tile]      = need[tile] ? used_more < 8'd128 : room_kept[tile];
-    assign room_rewound[tile]     = used_rewound < 8'd128;
-    assign last_word_kept[tile]   = remaining <= 8'd1;
-    assign last_word_stored[tile] = need[tile] ? remaining_less <= 8'd1 : last_word_kept[tile];
+    assign need_kept        = remaining != 8'd0;
+    assign need_stored      = need[tile] ? remaining_less != 8'd0 : need_kept;
+    assign room_kept        = used_kept < 8'd128;
+    assign room_stored      = need[tile] ? used_more < 8'd128 : room_kept;
+    assign room_rewound     = used_rewound < 8'd128;
+    assign last_word_kept   = remaining <= 8'd1;
+    assign last_word_stored = need[tile] ? remaining_less <= 8'd1 : last_word_kept;
 
     assign word_write     = store & need[tile];
     assign remaining_next = accept ? header_length[tile] : word_write ? remaining_less : remaining;
     assign pointer_next   = discard ? chunk_pointer[tile] : word_write ? pointer_more : write_pointer[tile];
+
+    // An accepted header is legal, so after it the tile needs a word and is
+    // not on its last.
+    assign room_next = accept  ? room_kept :
+                       discard ? room_rewound | ~need_kept :
+                       store   ? room_stored | ~need_stored :
+                                 room_kept | ~need_kept;
 
     // Descriptor credits
     assign credit_kept     = credit + {1'b0, done_local};
@@ -363,34 +407,75 @@ module dcmp_dispatch (
     assign credit_returned = credit_kept + 2'd1;
     assign credit_next     = accept ? credit_taken : discard ? credit_returned : credit_kept;
 
-    assign credit_free_kept[tile]     = credit_kept != 2'd0;
-    assign credit_free_taken[tile]    = credit_taken != 2'd0;
-    assign credit_free_returned[tile] = credit_returned != 2'd0;
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer[tile] <= 8'd0;
         remaining           <= 8'd0;
         need[tile]          <= 1'b0;
         credit              <= 2'd3;
+        tile_room[tile]     <= 1'b1;
+        tile_credit[tile]   <= 1'b1;
+        tile_last[tile]     <= 1'b0;
         rptr_local          <= 8'd0;
         done_local          <= 1'b0;
       end else begin
         write_pointer[tile] <= pointer_next;
         remaining           <= remaining_next;
-        need[tile]          <= accept | (store ? need_stored[tile] : need_kept[tile]);
+        need[tile]          <= accept | (store ? need_stored : need_kept);
         credit              <= credit_next;
+        tile_room[tile]     <= room_next;
+        tile_credit[tile]   <= credit_next != 2'd0;
+        tile_last[tile]     <= ~accept & (store ? last_word_stored : last_word_kept);
         rptr_local          <= rptr_column;
         done_local          <= done_column;
       end
     end
 
-    // Column registers and their reset copy
+    // Head copy and reset copies of the column
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_held <= 1'b0;
+      end else begin
+        head_held <= head_valid_next;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      transport_rst_n <= rst_sync_n;
+    end
+
     (* keep *)
     always_ff @(posedge clk) begin
       column_rst_n <= rst_sync_n;
     end
 
+    // Transport registers halfway to the ring
+    // The word and address load whenever the head holds a beat, stored or
+    // not, so the gate follows a register copy. Only transport_write marks a
+    // word for the ring.
+    dcmp_clock_gate u_transport_gate (
+      .clk       (clk),
+      .enable    (head_held | ~transport_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (transport_clk)
+    );
+
+    always_ff @(posedge transport_clk) begin
+      transport_addr <= write_pointer[tile][6:0];
+      transport_data <= head_data[128*tile +: 128];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!transport_rst_n) begin
+        transport_write <= 1'b0;
+      end else begin
+        transport_write <= word_write;
+      end
+    end
+
+    // Tile status beside the tile
     always_ff @(posedge clk) begin
       if (!column_rst_n) begin
         rptr_column  <= 8'd0;
@@ -406,42 +491,63 @@ module dcmp_dispatch (
     // Column register beside the ring
     dcmp_clock_gate u_column_gate (
       .clk       (clk),
-      .enable    (word_write | ~column_rst_n),
+      .enable    (transport_write | ~column_rst_n),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );
 
     always_ff @(posedge column_clk) begin
-      column_addr <= write_pointer[tile][6:0];
-      column_data <= head_data[128*tile +: 128];
+      column_addr <= transport_addr;
+      column_data <= transport_data;
     end
 
     always_ff @(posedge clk) begin
       if (!column_rst_n) begin
         column_wen <= 1'b0;
       end else begin
-        column_wen <= word_write;
+        column_wen <= transport_write;
+      end
+    end
+
+    // Descriptor carry halfway to the tile
+    dcmp_clock_gate u_carry_gate (
+      .clk       (clk),
+      .enable    (commit_q | ~transport_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (carry_clk)
+    );
+
+    always_ff @(posedge carry_clk) begin
+      carry_base   <= chunk_pointer[tile][6:0];
+      carry_length <= chunk_length[tile];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!transport_rst_n) begin
+        carry_valid <= 1'b0;
+      end else begin
+        carry_valid <= commit_q;
       end
     end
 
     // Descriptor after the final write
     dcmp_clock_gate u_descriptor_gate (
       .clk       (clk),
-      .enable    (commit_q | ~column_rst_n),
+      .enable    (carry_valid | ~column_rst_n),
       .scan_en   (scan_en),
       .gated_clk (descriptor_clk)
     );
 
     always_ff @(posedge descriptor_clk) begin
-      descriptor_base   <= chunk_pointer[tile][6:0];
-      descriptor_length <= chunk_length[tile];
+      descriptor_base   <= carry_base;
+      descriptor_length <= carry_length;
     end
 
     always_ff @(posedge clk) begin
       if (!column_rst_n) begin
         descriptor_valid <= 1'b0;
       end else begin
-        descriptor_valid <= commit_q;
+        descriptor_valid <= carry_valid;
       end
     end
 
@@ -456,39 +562,16 @@ module dcmp_dispatch (
   end
 
   // --------------------------------------------------------------------------
-  // Chunk flags and events
+  // Events
   // --------------------------------------------------------------------------
-
-  logic room_ok_next;
-  logic final_beat_next;
-  logic credit_ok_next;
-
-  // An accepted header is legal, so after it every tile needs a word and none
-  // is on its last.
-  assign room_ok_next = accept  ? &room_kept :
-                        discard ? &(room_rewound | ~need_kept) :
-                        store   ? &(room_stored | ~need_stored) :
-                                  &(room_kept | ~need_kept);
-
-  assign final_beat_next = ~accept & (store ? &last_word_stored : &last_word_kept);
-
-  assign credit_ok_next = accept  ? &credit_free_taken :
-                          discard ? &credit_free_returned :
-                                    &credit_free_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room_ok            <= 1'b1;
-      final_beat         <= 1'b0;
-      credit_ok          <= 1'b1;
       commit_q           <= 1'b0;
       event_dropped      <= 1'b0;
       event_header_error <= 1'b0;
       event_frame_error  <= 1'b0;
     end else begin
-      room_ok            <= room_ok_next;
-      final_beat         <= final_beat_next;
-      credit_ok          <= credit_ok_next;
       commit_q           <= commit;
       event_dropped      <= drop;
       event_header_error <= header_error;
