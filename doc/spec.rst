@@ -597,8 +597,8 @@ inactive. The synchronized core reset goes to the ``rst_n`` port of all eight
 tiles, where the tile's ``rst_n`` port register is the pipeline stage, and to
 the top's copies of that stage on ``clk_top``. Each of the collector's eight
 queues, the collector's control, the dispatcher's control, each of its eight
-column groups and the core side of the register port has a copy of its own
-beside its loads, 19 registers in all, so that no reset net crosses the die
+transport groups, each of its eight column groups and the core side of the
+register port has a copy of its own beside its loads, 27 registers in all, so that no reset net crosses the die
 in the cycle in which it acts (run record 2.22). Tiles and top therefore
 leave reset on the same edge. The register domain takes its synchronizer's output directly. A
 third synchronizer brings the top's core reset into the register domain for
@@ -638,8 +638,10 @@ parser segment lengths and bounds        2      word 3 lands, bounds shift
 output beat register                     1      stage 4 takes a step
 =======================================  =====  =============================================
 
-The top has no root gate. Its 203 gates, counted by ``make top-synth``, are
-listed below. The port registers are gated in slices of 32 flops, so that
+The top has no root gate. Its 251 gates are listed below. ``make top-synth``
+counted 203 before the dispatcher's head, transport and carry gates were
+added, and the synthesis of the dispatcher alone in section 5.1 counts the
+48 more. The port registers are gated in slices of 32 flops, so that
 each gate stands beside its flops and is clocked about as late as they are.
 
 =======================================  =====
@@ -647,8 +649,11 @@ Group                                    Gates
 =======================================  =====
 input skid data, 32 slices an entry      64
 input skid framing bits, one an entry    2
+head register, 32 slices                 32
 header registers                         1
+transport registers                      8
 column registers                         8
+descriptor carry registers               8
 descriptor registers                     8
 collector queue entries                  48
 output registers, four slices a group    64
