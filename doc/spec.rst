@@ -368,13 +368,21 @@ top                                                                             
 ==================  ===========================================================  ======  ======
 
 The dispatcher of section 4.1, with its head and transport stages, has not
-been through ``make top-synth`` yet. Synthesized alone from the RTL and mapped
-to the kit's RVT cells at SS, it has 10,963 cells and 6,050 flops, against
-8,516 cells and 3,767 flops for the dispatcher that the table counts, by the
-same script (Yosys with ``synth -flatten``, ``dfflibmap`` and ``abc -D 833``
-on the kit's RVT Liberty at SS). Added to the 38,626 cells of the top's own
-logic in ``make top-synth`` (R31), the 2,447 more cells give an estimate of
-41,073, under the limit of 45,000.
+been through ``make top-synth`` yet. The counts below come from Yosys alone
+(``synth``, ``dfflibmap`` and ``abc -D 833`` on the kit's RVT Liberty at SS),
+once for the dispatcher on its own and once for the top with the tile and
+the ring macro as black boxes. The top's own logic grows by 2,437 cells, so
+the 38,626 of ``make top-synth`` (R31) become about 41,100, under the limit of
+45,000.
+
+==============================================  ==========  ==========
+Synthesis                                       Before      After
+==============================================  ==========  ==========
+dispatcher alone, cells                         8,516       10,963
+dispatcher alone, flops                         3,767       6,050
+top, the dispatcher's cells                     8,440       10,833
+top, all cells, a tile or macro counting one    36,606      39,043
+==============================================  ==========  ==========
 
 Wrappers hold every cell that the kit supplies by name. ``dcmp_ring_ram``
 holds the macro, ``dcmp_clock_gate`` an ``ICGx1_ASAP7_75t_R`` with ``SE`` on
