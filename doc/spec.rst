@@ -249,7 +249,9 @@ return to their values at the header and the credits come back.
 
 ``in_ready`` is set for the next cycle only when the skid keeps a free entry
 even if a beat is taken in the present one, so ``in_valid`` is not in its
-cone. While ``CTRL.PAUSE`` is 1, ``in_ready`` falls after every cycle in which
+cone. The head takes a new entry in the cycle in which its beat leaves, so
+with two entries the port stays open in every cycle while the head moves,
+and closes for a cycle only behind a head that waits. While ``CTRL.PAUSE`` is 1, ``in_ready`` falls after every cycle in which
 it was 1, and stays 0 while the framing is in state search or a beat with
 ``in_last`` waits in the skid or the head. A beat taken in one cycle is seen
 by the control only in the next, so an open port in every other cycle is what
