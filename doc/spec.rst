@@ -1014,10 +1014,13 @@ F-2    Setup: ``in_valid`` to ``in_ready``       ``in_ready`` is formed from the
        the skid entries -40 ps (87 endpoints).   Under ``CTRL.PAUSE`` the port opens in every
                                                  other cycle at most.
 F-3    Slew: 446 pins over the 320 ps limit,     Each slice of 32 head flops has its own copy
-       worst 605 ps, most of them on the         of the read pointer, each tile's transport
-       buffers of the 1,024-bit ``read_select``  gate has its own copy of the head's valid bit,
-       multiplexer. Capacitance: that            and every column and descriptor gate is
-       multiplexer's output ``head_data[12]``.   enabled from a register.
+       most of them on the buffers of the        of the read pointer, each tile's transport
+       1,024-bit ``read_select`` multiplexer.    gate has its own copy of the head's valid bit,
+       Capacitance: that multiplexer's output    and every column and descriptor gate is
+       ``head_data[12]``. The worst slew,        enabled from a register. The register names
+       605 ps on tile 5's ``ring_rptr[42]``,     of section 4.1 let the floorplan place the
+       comes from its column register placed     column registers by their tiles.
+       in the west margin.
 F-4    Setup: the descriptor registers to the    A carry register for each tile loads the
        tiles' ``chk_len`` and ``chk_base``       chunk's base and length one cycle after the
        pins -129 and -121 ps, worst in tiles 3   commit, and the descriptor register beside
