@@ -1,6 +1,6 @@
 // ============================================================================
 // dcmp_collect.sv
-// Per-tile output queues, rotation and output register
+// Per-tile output queues, transport, rotation and output stage
 // ============================================================================
 
 module dcmp_collect (
@@ -20,38 +20,43 @@ module dcmp_collect (
 
   localparam int TILES      = 8;
   localparam int ENTRIES    = 6;
+  localparam int SKID       = 4;
+  localparam int CREDITS    = SKID + 1;
   localparam int SLICE_BITS = 32;
   localparam int SLICES     = 128 / SLICE_BITS;
+  localparam int PINS       = TILES * SLICES;
 
-  logic                    rst_n;
-  logic                    pop;
+  logic                    pop_decision;
+  logic                    credit_return;
   logic [TILES-1:0]        pushed;
-  logic [TILES-1:0][127:0] head;
-
-  // Reset copies
-  //
-  // Every queue and the control at the east end load their own copy of the
-  // reset's last stage from the synchronizer in the middle of the spine.
-  // With one register for the whole top, the reset crossed the die to its
-  // loads in one cycle (R24: -192.9 ps at the queues' pointers). The copies
-  // are kept, or synthesis merges them into one register again.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    rst_n <= rst_sync_n;
-  end
+  logic [TILES-1:0]        local_pop;
+  logic [TILES-1:0]        local_rst_n;
+  logic [TILES-1:0][127:0] read_word;
+  logic [TILES-1:0]        carried;
+  logic [TILES-1:0][127:0] carry;
 
   // --------------------------------------------------------------------------
   // Queues beside the tile columns
   // --------------------------------------------------------------------------
 
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_queue
+    logic                      queue_rst_n;
     logic [ENTRIES-1:0]        write_slot;
     logic [ENTRIES-1:0]        read_slot;
     logic                      push_q;
     logic                      pop_q;
+    logic                      credit_q;
     logic [ENTRIES-1:0][127:0] slot_data;
-    logic                      queue_rst_n;
+    logic [127:0]              read_data;
 
+    // Reset copies
+    //
+    // Every queue, the control in the middle of the spine and the output
+    // stage at the east edge load their own copy of the reset's last stage
+    // from the synchronizer in the middle of the spine. With one register
+    // for the whole top, the reset crossed the die to its loads in one cycle
+    // (R24: -192.9 ps at the queues' pointers). The copies are kept, or
+    // synthesis merges them into one register again.
     (* keep *)
     always_ff @(posedge clk) begin
       queue_rst_n <= rst_sync_n;
@@ -81,209 +86,285 @@ module dcmp_collect (
         write_slot <= ENTRIES'(1);
         read_slot  <= ENTRIES'(1);
         push_q     <= 1'b0;
-        pop_q      <= 1'b0;
       end else begin
         if (val_valid[tile]) begin
           write_slot <= {write_slot[ENTRIES-2:0], write_slot[ENTRIES-1]};
         end
-        if (pop) begin
+        if (pop_q) begin
           read_slot <= {read_slot[ENTRIES-2:0], read_slot[ENTRIES-1]};
         end
         push_q <= val_valid[tile];
-        pop_q  <= pop;
       end
     end
 
-    // Head word register
+    // Local copies of the pop decision
     //
-    // The head word is a register beside the queue, so that the wire along
-    // the spine starts at a flop. It takes the entry under the read slot
-    // that follows, or the word written into that entry in this cycle. Both
-    // choices are made ahead of pop, which comes last from the east end.
-    logic [ENTRIES-1:0] read_after;
-    logic [127:0]       move_entry;
-    logic               write_stay;
-    logic               write_move;
-    logic [127:0]       stay_word;
-    logic [127:0]       move_word;
-    logic               head_clk;
-    logic [127:0]       head_q;
+    // The queue pops in the cycle in which it drives val_credit, one cycle
+    // after the decision, so the credit still reaches the tile three cycles
+    // after val_valid. Both copies are kept apart, or synthesis merges all
+    // sixteen into one register beside the control.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pop_q <= pop_decision;
+    end
 
-    assign read_after = {read_slot[ENTRIES-2:0], read_slot[ENTRIES-1]};
+    (* keep *)
+    always_ff @(posedge clk) begin
+      credit_q <= pop_decision;
+    end
 
+    // Read multiplexer
     always_comb begin
-      move_entry = '0;
+      read_data = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        move_entry = move_entry | ({128{read_after[entry]}} & slot_data[entry]);
+        read_data = read_data | ({128{read_slot[entry]}} & slot_data[entry]);
       end
     end
 
-    assign write_stay = val_valid[tile] & (|(write_slot & read_slot));
-    assign write_move = val_valid[tile] & (|(write_slot & read_after));
-    assign stay_word  = write_stay ? val_data[tile] : head_q;
-    assign move_word  = write_move ? val_data[tile] : move_entry;
-
-    dcmp_clock_gate u_head_gate (
-      .clk       (clk),
-      .enable    (pop | val_valid[tile] | ~queue_rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (head_clk)
-    );
-
-    always_ff @(posedge head_clk) begin
-      head_q <= pop ? move_word : stay_word;
-    end
-
-    assign head[tile] = head_q;
-
-    assign val_credit[tile] = pop_q;
-    assign pushed[tile]     = push_q;
+    assign pushed[tile]      = push_q;
+    assign local_pop[tile]   = pop_q;
+    assign local_rst_n[tile] = queue_rst_n;
+    assign read_word[tile]   = read_data;
+    assign val_credit[tile]  = credit_q;
   end
 
   // --------------------------------------------------------------------------
-  // Pop control
+  // Pop control in the middle of the spine
   // --------------------------------------------------------------------------
 
-  logic [TILES-1:0] nonempty;
-  logic [1:0]       out_count;
-  logic [1:0]       out_count_next;
-  logic             out_room;
-  logic [5:0]       beat;
-  logic             transfer;
+  logic                control_rst_n;
+  logic [TILES-1:0]    filled;
+  logic [2:0]          credit_count;
+  logic [2:0]          credit_next;
+  logic                relay_pop;
 
-  // The queue heads are always on their way to the output, so a pop loads
-  // the output register on the next edge and the queues advance with it.
-  assign pop = (&nonempty) & out_room;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    control_rst_n <= rst_sync_n;
+  end
 
-  // Queue fill as seen from here
+  // Queue fill as seen from here, one cycle behind the queues
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_fill
     logic [2:0] occupancy;
     logic [2:0] occupancy_next;
 
-    assign occupancy_next = occupancy + {2'd0, pushed[tile]} - {2'd0, pop};
+    assign occupancy_next = occupancy + {2'd0, pushed[tile]} - {2'd0, pop_decision};
+    assign filled[tile]   = occupancy_next != 3'd0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        occupancy      <= 3'd0;
-        nonempty[tile] <= 1'b0;
+      if (!control_rst_n) begin
+        occupancy <= 3'd0;
       end else begin
-        occupancy      <= occupancy_next;
-        nonempty[tile] <= occupancy_next != 3'd0;
+        occupancy <= occupancy_next;
       end
     end
   end
 
-  // Output space and beat count
-  assign out_count_next = out_count + {1'b0, pop} - {1'b0, transfer};
+  // Output credits
+  //
+  // One credit for each place in the output stage. A credit is busy for
+  // five cycles: the decision, the local pop, the transport, the pin
+  // register and the return from the east edge, so five keep a beat a cycle.
+  assign credit_next = credit_count - {2'd0, pop_decision} + {2'd0, credit_return};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_count <= 2'd0;
-      out_room  <= 1'b0;
-      beat      <= 6'd0;
+    if (!control_rst_n) begin
+      credit_count <= 3'(CREDITS);
+      pop_decision <= 1'b0;
     end else begin
-      out_count <= out_count_next;
-      out_room  <= ~out_count_next[1];
-      beat      <= beat + {5'd0, pop};
+      credit_count <= credit_next;
+      pop_decision <= (&filled) & (credit_next != 3'd0);
     end
+  end
+
+  // Decision on its way east, kept apart from the queues' copies
+  (* keep *)
+  always_ff @(posedge clk) begin
+    relay_pop <= pop_decision;
+  end
+
+  // --------------------------------------------------------------------------
+  // Transport registers between the columns and the east edge
+  // --------------------------------------------------------------------------
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_carry
+    logic carry_valid;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      logic                  slice_clk;
+      logic [SLICE_BITS-1:0] carry_q;
+
+      dcmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (local_pop[tile] | ~local_rst_n[tile]),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        carry_q <= read_word[tile][slice*SLICE_BITS +: SLICE_BITS];
+      end
+
+      assign carry[tile][slice*SLICE_BITS +: SLICE_BITS] = carry_q;
+    end
+
+    always_ff @(posedge clk) begin
+      carry_valid <= local_pop[tile];
+    end
+
+    assign carried[tile] = carry_valid;
   end
 
   // --------------------------------------------------------------------------
   // Rotation
   // --------------------------------------------------------------------------
 
+  logic                    output_rst_n;
   logic [TILES-1:0][127:0] rotate_one;
   logic [TILES-1:0][127:0] rotate_two;
   logic [TILES-1:0][127:0] incoming;
 
-  // Group g takes tile (g + k) & 7, in three steps of 1, 2 and 4 groups
-  for (genvar group = 0; group < TILES; group++) begin : gen_rotate
-    assign rotate_one[group] = beat[0] ? head[(group + 1) % TILES] : head[group];
-    assign rotate_two[group] = beat[1] ? rotate_one[(group + 2) % TILES] : rotate_one[group];
-    assign incoming[group]   = beat[2] ? rotate_two[(group + 4) % TILES] : rotate_two[group];
+  (* keep *)
+  always_ff @(posedge clk) begin
+    output_rst_n <= rst_sync_n;
   end
 
-  // --------------------------------------------------------------------------
-  // Output register pair at the east edge
-  // --------------------------------------------------------------------------
+  // Group g takes tile (g + k) & 7, in three steps of 1, 2 and 4 groups.
+  // Each group counts the beats itself, so that its selects start beside it.
+  for (genvar group = 0; group < TILES; group++) begin : gen_rotate
+    logic [2:0] rotate_beat;
 
-  // The two output registers are written in turn and read in turn through a
-  // multiplexer at the pins. Their gates follow pop alone, which comes from
-  // registers: with a main register and a skid, the main gate followed
-  // out_ready and missed setup at the gate by 140 ps once the tree was built.
-  logic                         output_valid;
-  logic                         write_entry;
-  logic [TILES*SLICES-1:0]      read_entry;
-  logic [1:0]                   output_first;
-  logic [1:0]                   output_last;
-  logic [1:0][TILES-1:0][127:0] output_data;
-
-  assign transfer = output_valid & out_ready;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : gen_output
-    logic load;
-
-    assign load = pop & (write_entry == 1'(entry));
-
-    // Gated in slices of 32 flops, so that every gate stands beside its
-    // flops at the east edge
-    for (genvar group = 0; group < TILES; group++) begin : gen_group
-      for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
-        logic                  slice_clk;
-        logic [SLICE_BITS-1:0] slice_q;
-
-        dcmp_clock_gate u_gate (
-          .clk       (clk),
-          .enable    (load | ~rst_n),
-          .scan_en   (scan_en),
-          .gated_clk (slice_clk)
-        );
-
-        always_ff @(posedge slice_clk) begin
-          slice_q <= incoming[group][slice*SLICE_BITS +: SLICE_BITS];
-        end
-
-        assign output_data[entry][group][slice*SLICE_BITS +: SLICE_BITS] = slice_q;
+    always_ff @(posedge clk) begin
+      if (!output_rst_n) begin
+        rotate_beat <= 3'd0;
+      end else if (carried[group]) begin
+        rotate_beat <= rotate_beat + 3'd1;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        output_first[entry] <= 1'b0;
-        output_last[entry]  <= 1'b0;
-      end else if (load) begin
-        output_first[entry] <= beat == 6'd0;
-        output_last[entry]  <= beat == 6'd63;
+    assign rotate_one[group] = rotate_beat[0] ? carry[(group + 1) % TILES] : carry[group];
+    assign rotate_two[group] = rotate_beat[1] ? rotate_one[(group + 2) % TILES] : rotate_one[group];
+    assign incoming[group]   = rotate_beat[2] ? rotate_two[(group + 4) % TILES] : rotate_two[group];
+  end
+
+  // --------------------------------------------------------------------------
+  // Output stage at the east edge
+  // --------------------------------------------------------------------------
+
+  // A beat goes straight into the pin register when the skid is empty and
+  // the pin register is free or being taken, and into the skid otherwise.
+  // out_ready reaches only the clock gates and the pointers here.
+  logic                    arrive;
+  logic [5:0]              pin_beat;
+  logic [SKID-1:0]         skid_write;
+  logic [SKID-1:0]         skid_read;
+  logic [2:0]              skid_count;
+  logic [2:0]              skid_count_next;
+  logic                    skid_empty;
+  logic                    pin_free;
+  logic                    pin_load;
+  logic                    skid_push;
+  logic                    skid_pop;
+  logic                    transfer;
+  logic [1023:0]           incoming_beat;
+  logic [SKID-1:0][1023:0] skid_data;
+
+  assign incoming_beat   = incoming;
+  assign pin_free        = ~out_valid | out_ready;
+  assign pin_load        = pin_free & (arrive | ~skid_empty);
+  assign skid_pop        = pin_free & ~skid_empty;
+  assign skid_push       = arrive & ~(pin_free & skid_empty);
+  assign transfer        = out_valid & out_ready;
+  assign skid_count_next = skid_count + {2'd0, skid_push} - {2'd0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    arrive        <= relay_pop;
+    credit_return <= transfer;
+  end
+
+  // Skid entries, in slices of 32 flops
+  for (genvar entry = 0; entry < SKID; entry++) begin : gen_skid
+    logic load;
+
+    assign load = skid_push & skid_write[entry];
+
+    for (genvar slice = 0; slice < PINS; slice++) begin : gen_slice
+      logic                  slice_clk;
+      logic [SLICE_BITS-1:0] skid_q;
+
+      dcmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load | ~output_rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        skid_q <= incoming_beat[slice*SLICE_BITS +: SLICE_BITS];
       end
+
+      assign skid_data[entry][slice*SLICE_BITS +: SLICE_BITS] = skid_q;
+    end
+  end
+
+  // Pin register, in slices of 32 flops
+  for (genvar slice = 0; slice < PINS; slice++) begin : gen_pin
+    logic                  slice_clk;
+    logic [SLICE_BITS-1:0] skid_word;
+    logic [SLICE_BITS-1:0] pin_q;
+
+    always_comb begin
+      skid_word = '0;
+      for (int entry = 0; entry < SKID; entry++) begin
+        skid_word = skid_word | ({SLICE_BITS{skid_read[entry]}} & skid_data[entry][slice*SLICE_BITS +: SLICE_BITS]);
+      end
+    end
+
+    dcmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pin_load | ~output_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      pin_q <= skid_empty ? incoming_beat[slice*SLICE_BITS +: SLICE_BITS] : skid_word;
+    end
+
+    assign out_data[slice*SLICE_BITS +: SLICE_BITS] = pin_q;
+  end
+
+  // Pointers, pin flags and beat count
+  always_ff @(posedge clk) begin
+    if (!output_rst_n) begin
+      out_valid  <= 1'b0;
+      out_first  <= 1'b0;
+      out_last   <= 1'b0;
+      pin_beat   <= 6'd0;
+      skid_write <= SKID'(1);
+      skid_read  <= SKID'(1);
+      skid_count <= 3'd0;
+      skid_empty <= 1'b1;
+    end else begin
+      out_valid <= arrive | ~skid_empty | ~pin_free;
+      if (pin_load) begin
+        out_first <= pin_beat == 6'd0;
+        out_last  <= pin_beat == 6'd63;
+        pin_beat  <= pin_beat + 6'd1;
+      end
+      if (skid_push) begin
+        skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
+      end
+      if (skid_pop) begin
+        skid_read <= {skid_read[SKID-2:0], skid_read[SKID-1]};
+      end
+      skid_count <= skid_count_next;
+      skid_empty <= skid_count_next == 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_valid    <= 1'b0;
-      write_entry     <= 1'b0;
-      read_entry      <= '0;
-      event_chunk_out <= 1'b0;
-    end else begin
-      output_valid    <= out_count_next != 2'd0;
-      write_entry     <= write_entry ^ pop;
-      read_entry      <= read_entry ^ {(TILES*SLICES){transfer}};
-      event_chunk_out <= transfer & out_last;
-    end
+    event_chunk_out <= transfer & out_last;
   end
-
-  // One copy of the read pointer a slice, each beside its 32 pins. With a
-  // copy a group, its 128 multiplexers took three buffer levels and out_data
-  // missed by 103 ps at placement (R24).
-  for (genvar group = 0; group < TILES; group++) begin : gen_read
-    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_read_slice
-      assign out_data[group*128 + slice*SLICE_BITS +: SLICE_BITS] =
-        output_data[read_entry[group*SLICES + slice]][group][slice*SLICE_BITS +: SLICE_BITS];
-    end
-  end
-
-  assign out_valid = output_valid;
-  assign out_first = output_first[read_entry[0]];
-  assign out_last  = output_last[read_entry[0]];
 
 endmodule
