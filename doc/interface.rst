@@ -383,3 +383,8 @@ The collector has six entries for each tile. The tile keeps a count of six
 credits, takes one for each ``val_valid`` and gets one back for each
 ``val_credit``. A tile sends the beats of a chunk in order, and of chunks in
 the order of their descriptors.
+
+The collector returns ``val_credit`` for a beat three cycles after its
+``val_valid`` at the earliest. An output beat is on ``out_data`` with
+``out_valid`` five cycles after the last of its eight tile beats arrived on
+``val_valid``, as long as ``out_ready`` has stayed high.

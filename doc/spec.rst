@@ -248,19 +248,91 @@ each tile's descriptor register drives ``chk_valid``, ``chk_base`` and
 4.2 Collector
 -------------
 
-The collector keeps six 128-bit entries for each tile, beside that tile. Each
-queue's head word is a register of its own, which takes the entry under the
-next read slot, or the word written into that entry in the same cycle, so
-that the wire along the spine to the east end starts at a flop. The
-collector pops beat ``k`` of a chunk when all eight queues hold a beat and
-the output stage has room, rotates the eight head words in three levels of
-1, 2 and 4 groups so that tile ``t`` lands on group ``(t - k) & 7``, and
-loads one of two output registers at the east edge. The two are written in turn and read in turn through a
-multiplexer at the pins, with a copy of the read pointer for each slice of
-32 pins, so ``out_ready`` reaches no clock gate, and the output stage holds
-two beats as a register with a skid would. A pop sends ``val_credit`` to every
-tile in the next cycle. The collector counts beats to drive ``out_first`` and
-``out_last``.
+The collector keeps a queue of six 128-bit entries for each tile, beside that
+tile's column, and sends beat ``k`` of a chunk when all eight queues hold a
+beat and the output stage has a free place. The pop is decided at one
+control point, which is placed near the middle of the spine, and every
+stage after it starts and ends at a register, so that no path crosses more
+than about half the die in a cycle. With the pop decided from all eight
+queues and broadcast in the same cycle, and the head words rotated straight
+into the output registers at the east edge, those paths missed setup at SS
+by up to 177 ps in R34. A beat whose last tile word arrives on
+``val_valid`` in cycle ``V`` moves as below while ``out_ready`` is high.
+
+=====  ============================================================================
+Cycle  Step
+=====  ============================================================================
+V      the queue's entry under the write slot takes ``val_data``
+V+1    the queue's push flag reaches the control, which registers the pop decision
+       when every queue will hold a beat in the next cycle and a credit is free
+V+2    the decision loads a pop register and a ``val_credit`` register at each
+       queue
+V+3    each queue drives ``val_credit``, pops, and loads the entry under its read
+       slot into its transport register through the six-way read multiplexer
+V+4    the rotation takes the transport registers into the pin register or the
+       skid at the east edge
+V+5    ``out_valid`` is 1 with the beat on ``out_data``
+=====  ============================================================================
+
+The control counts each queue's fill from the queue's registered push flag
+and from its own decisions, so that it knows one cycle ahead whether every
+queue will hold a beat. ``val_credit`` is driven in the cycle of the pop,
+three cycles after ``val_valid``, as the tile's credit loop requires
+(section 6.3), so six entries still hold every beat in flight.
+
+The transport register holds each tile's 128 bits unrotated and is placed
+between the tile's column and the east edge, so that neither the wire into
+it nor the one out of it crosses more than about half the die. The rotation
+selects for group ``g`` the transport word of tile ``(g + k) & 7`` in three
+levels of 1, 2 and 4 groups, so that tile ``t`` lands on group
+``(t - k) & 7``. Each group keeps its own count of ``k``, advanced by the
+transport's valid flag of its tile, so that no select line runs from one
+counter across the die.
+
+The output stage is the pin register, which drives ``out_data``,
+``out_valid``, ``out_first`` and ``out_last`` from flops with no logic after
+them, and a skid of four beats behind it. A beat goes straight into the pin
+register when the skid is empty and the pin register is free or being taken,
+and into the skid otherwise, so each beat is written once while ``out_ready``
+stays high. ``out_ready`` reaches only the clock gates of the skid and the
+pin register and the output stage's pointers, because its outside budget is
+450 ps (section 6.4). ``out_first`` and ``out_last`` follow a count of the
+beats loaded into the pin register.
+
+Output credits are counted at the control. A pop decision takes a credit, and
+a beat that leaves the pin register returns it through a register at the east
+edge, which the control counts in the next cycle. A credit is therefore busy
+for five cycles (the decision, the local pop, the transport, the pin register
+and the return), and the five places of the output stage keep one beat a
+cycle. The registers of the collector are listed below by place.
+
+=============================================  ==============  ==================================
+Register                                       Place           Contents
+=============================================  ==============  ==================================
+``gen_queue[t].gen_entry[e].entry_data``       queue ``t``     six entries of 128 bits
+``gen_queue[t].write_slot``, ``read_slot``     queue ``t``     one-hot slot pointers
+``gen_queue[t].push_q``                        queue ``t``     push flag to the control
+``gen_queue[t].pop_q``, ``credit_q``           queue ``t``     local pop and ``val_credit``
+``gen_queue[t].queue_rst_n``                   queue ``t``     reset copy
+``gen_fill[t].occupancy``                      control         fill of queue ``t``, 0 to 6
+``credit_count``                               control         free output credits, 0 to 5
+``pop_decision``                               control         the pop decision
+``control_rst_n``                              control         reset copy
+``relay_pop``                                  on the way      the decision, for the output stage
+``gen_carry[t].gen_slice[s].carry_q``          transport       128 bits of tile ``t``, 4 slices
+``gen_carry[t].carry_valid``                   transport       the transport holds a new beat
+``gen_rotate[g].rotate_beat``                  rotation        ``k`` modulo 8 for group ``g``
+``arrive``                                     output stage    a beat reaches the output stage
+``gen_skid[e].gen_slice[s].skid_q``            output stage    four skid beats, 32 slices each
+``skid_write``, ``skid_read``                  output stage    one-hot skid pointers
+``skid_count``, ``skid_empty``                 output stage    beats in the skid
+``pin_beat``                                   output stage    index of the next beat to load
+``credit_return``                              output stage    a beat left the pin register
+``event_chunk_out``                            output stage    a chunk's last beat left
+``output_rst_n``                               output stage    reset copy
+``gen_pin[s].pin_q``                           pins            ``out_data``, 32 slices
+``out_valid``, ``out_first``, ``out_last``     pins            pin flags
+=============================================  ==============  ==================================
 
 4.3 Register port
 -----------------
@@ -331,9 +403,9 @@ buffers of two words each (2,048 flops), the raw buffer of four words (512),
 the two table banks with the frequency copy (1,320), the 128-bit ring input
 and output registers, and eight lanes with a 12 by 12 Booth multiplier each
 (3,624 to 3,721 cells a lane). In the top it is the collector's queues (6,144
-flops), the two output registers (2,052), the input skid (2,052),
-the column registers (1,088) and the three mux levels of the 1,024-bit
-rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
+flops), its transport register (1,024), its pin register and skid (5,120),
+the input skid (2,052), the column registers (1,088) and the three mux
+levels of the 1,024-bit rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
 and 8,038 flops.
 
 6 Sizes and margins
@@ -387,9 +459,10 @@ the credits hold back a fourth header until the first chunk finishes.
 A tile keeps six output credits, one for each collector entry. A credit is
 taken in the cycle in which the control lets stage 4 take a step, the beat
 goes out on ``val_valid`` two cycles later, and the collector writes the
-entry at the end of that cycle. With ``out_ready`` high, the collector sees
-the entry two cycles later, pops it, and drives ``val_credit`` in the next
-cycle, three cycles after ``val_valid``. The tile registers ``val_credit``,
+entry at the end of that cycle. With ``out_ready`` high, the collector's
+control counts the entry in the next cycle and registers the pop decision,
+and the queue pops and drives ``val_credit`` two cycles after that, three
+cycles after ``val_valid`` (section 4.2). The tile registers ``val_credit``,
 and the decision of the following cycle counts it. A credit is therefore busy
 for six cycles, and six credits keep one beat per cycle. Full rate needs
 ``val_credit`` back at the tile pin within three cycles of ``val_valid``.
@@ -532,10 +605,10 @@ and ``rst_reg_n`` one on ``clk_regs``, and ``test_mode`` holds each result
 inactive. The synchronized core reset goes to the ``rst_n`` port of all eight
 tiles, where the tile's ``rst_n`` port register is the pipeline stage, and to
 the top's copies of that stage on ``clk_top``. Each of the collector's eight
-queues, the collector's control, the dispatcher's control, each of its eight
-column groups and the core side of the register port has a copy of its own
-beside its loads, 19 registers in all, so that no reset net crosses the die
-in the cycle in which it acts (run record 2.22). Tiles and top therefore
+queues, the collector's control, its output stage, the dispatcher's control,
+each of its eight column groups and the core side of the register port has a
+copy of its own beside its loads, 20 registers in all, so that no reset net
+crosses the die in the cycle in which it acts (run record 2.22). Tiles and top therefore
 leave reset on the same edge. The register domain takes its synchronizer's output directly. A
 third synchronizer brings the top's core reset into the register domain for
 ``REG_STATUS.CORE_RESET``.
@@ -574,9 +647,10 @@ parser segment lengths and bounds        2      word 3 lands, bounds shift
 output beat register                     1      stage 4 takes a step
 =======================================  =====  =============================================
 
-The top has no root gate. Its 203 gates, counted by ``make top-synth``, are
-listed below. The port registers are gated in slices of 32 flops, so that
-each gate stands beside its flops and is clocked about as late as they are.
+The top has no root gate. Its 331 gates, counted in the flow's synthesis of
+the current RTL (Jishui-DCMP run table, section 3.1), are listed below. The
+port registers are gated in slices of 32 flops, so that each gate stands
+beside its flops and is clocked about as late as they are.
 
 =======================================  =====
 Group                                    Gates
@@ -587,7 +661,9 @@ header registers                         1
 column registers                         8
 descriptor registers                     8
 collector queue entries                  48
-output registers, four slices a group    64
+collector transport, four slices a tile  32
+collector skid, 32 slices an entry       128
+collector pin register                   32
 register port                            8
 =======================================  =====
 
