@@ -11,24 +11,22 @@ set block [ord::get_db_block]
 # the placer pulls each bit towards the column that it serves, up to 400 um
 # from its pin.
 #
-# The dispatcher decides each beat in one cycle from the pointers, credits
-# and room of all eight tiles. Left free, that state spreads out to the
-# column registers, and the loop gathers 400 ps of wire. It is kept in the
-# west margin beside the skid and its head multiplexer. Only the column,
-# descriptor and capture registers of each tile, with their clock gates, go
-# to the rings.
+# The dispatcher's framing takes each beat from registered state of all
+# eight tiles, and that state is kept in the west margin beside the skid and
+# its head register. Only each tile's transport stage, its column,
+# descriptor and capture registers, with their clock gates, go east.
 #
 # Each of the collector's queues stands under its tile's val_data pins,
-# with the multiplexer that selects its head word, so that only the head
-# word runs along the spine. The rotation between the head words and the
-# output registers is kept in the east margin beside them: left free, the
-# placer spread it along the spine with the queues, and its wires cost
-# 700 ps (R14). At the spine's east end, with or without the queues, global
-# routing overflowed (R19, R21).
+# with its read multiplexer, so that only the popped word runs along the
+# spine. The rotation and the skid behind the pin registers are kept in the
+# east margin beside them: left free, the placer spread the rotation along
+# the spine with the queues, and its wires cost 700 ps (R14). At the spine's
+# east end, with or without the queues, global routing overflowed (R19,
+# R21).
 #
-# Each margin is split in two columns over the port band: the skid and the
-# output registers at the pins, the dispatcher's control and the rotation
-# towards the spine.
+# Each margin is split in two columns over the port band: the input skid
+# and head register, and the output skid and pin registers, at the pins; the
+# dispatcher's control and the rotation towards the spine.
 #
 # The detailed placer keeps a fence's sites for its members, whatever its
 # type. So the port fences leave a strip along the die edge for the port
@@ -235,19 +233,145 @@ foreach cells $queue_cells box $queue_boxes tile {0 1 2 3 4 5 6 7} {
   utl::info FLW 957 [format "Fence queue%d: %d cells in %.0f um2." $tile [llength $cells] $area]
 }
 
+# ----------------------------------------------------------------------------
+# Pipeline stages along the spine
+# ----------------------------------------------------------------------------
+
+# Each stage that splits a path across the die serves only near the middle
+# of that path, so it gets a fence of its own there. Left to the placer, a
+# register goes to the side with more pins. The fences stand in the spine's
+# centre band, clear of the macro pairs, the north tiles' stages above its
+# middle and the south tiles' below it.
+set stage_density 0.45
+set band_middle   [expr {0.5 * ($spine_low + $spine_high)}]
+
+proc cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area   [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc matching_cells {block pattern} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [regexp $pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Box of a stage, centred on x, on the tile's side of the band's middle.
+# Hooks are sourced inside a procedure, so the grid comes as arguments.
+proc stage_box {cells x tile width density middle x_grid y_grid} {
+  set height [snap_up [expr {[cell_area $cells] / ($density * $width)}] $y_grid]
+  set x_low  [snap_down [expr {$x - 0.5 * $width}] $x_grid]
+  if {$tile < 4} {
+    set y_low [expr {$middle + 0.5 * $y_grid}]
+  } else {
+    set y_low [expr {$middle - 0.5 * $y_grid - $height}]
+  }
+  return [list $x_low $y_low [expr {$x_low + $width}] [expr {$y_low + $height}]]
+}
+
+set stage_width 14.0
+for {set tile 0} {$tile < 8} {incr tile} {
+  set tile_x [lindex [dict get $tile_places u_tile$tile] 0]
+
+  # Dispatcher transport, midway from the west margin to the tile's ring
+  lassign [dict get $macro_places "$tile low"] ring_x
+  set cells [matching_cells $block [format {^u_dispatch/gen_tile\\?\[%d\\?\]\.(transport_|carry_|head_held|u_transport_gate|u_carry_gate)} $tile]]
+  if {![llength $cells]} {
+    utl::error FLW 976 "No transport stage of the dispatcher for tile $tile."
+  }
+  set box [stage_box $cells [expr {0.5 * ($west_margin + $ring_x)}] $tile $stage_width \
+             $stage_density $band_middle $x_grid $y_grid]
+  lassign [create_fence $block dispatch_stage$tile [list $box]] group area
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  utl::info FLW 977 [format "Fence dispatch_stage%d: %d cells at x %.1f um." $tile [llength $cells] [lindex $box 0]]
+
+  # Collector transport, midway from the tile's queue to the east margin
+  lassign [lindex $queue_boxes $tile] queue_low _ queue_high
+  set cells [matching_cells $block [format {^u_collect/gen_carry\\?\[%d\\?\]\.} $tile]]
+  if {![llength $cells]} {
+    utl::error FLW 978 "No transport stage of the collector for tile $tile."
+  }
+  set box [stage_box $cells [expr {0.5 * (0.5 * ($queue_low + $queue_high) + $east_inner)}] $tile $stage_width \
+             $stage_density $band_middle $x_grid $y_grid]
+  lassign [create_fence $block collect_stage$tile [list $box]] group area
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  utl::info FLW 977 [format "Fence collect_stage%d: %d cells at x %.1f um." $tile [llength $cells] [lindex $box 0]]
+}
+
+# The collector's pop control stands beside the reset synchronizer in the
+# middle of the spine, so that the queues' push flags reach it and its
+# decision reaches every queue in half the die. Its logic has no names of
+# its own: it is the cone fed only by the control's registers and the
+# queues' push flags.
+set control_seeds [matching_cells $block {^u_collect/(pop_decision|credit_count|control_rst_n|gen_fill)}]
+if {![llength $control_seeds]} {
+  utl::error FLW 979 "No pop control registers in the collector."
+}
+set control_members [dict create]
+foreach inst $control_seeds {
+  dict set control_members [$inst getName] $inst
+}
+set added 1
+while {$added} {
+  set added 0
+  foreach inst $candidates {
+    if {[dict exists $control_members [$inst getName]] || [dict exists $reset_cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set inside 0
+    set outside 0
+    foreach source [input_sources $inst] {
+      set name [$source getName]
+      if {[dict exists $control_members $name] || [regexp {^u_collect/gen_queue\\?\[\d\\?\]\.push_q} $name]} {
+        set inside 1
+      } elseif {[is_reset $source]} {
+        continue
+      } else {
+        set outside 1
+      }
+    }
+    if {$inside && !$outside} {
+      dict set control_members [$inst getName] $inst
+      set added 1
+    }
+  }
+}
+set control_cells [dict values $control_members]
+set control_width 12.0
+set control_height [snap_up [expr {[cell_area $control_cells] / ($stage_density * $control_width)}] $y_grid]
+set control_box [list [expr {$reset_x + 7.0}] [expr {$band_middle - 0.5 * $control_height}] \
+                      [expr {$reset_x + 7.0 + $control_width}] [expr {$band_middle + 0.5 * $control_height}]]
+lassign [create_fence $block pop_control [list $control_box]] group area
+foreach inst $control_cells {
+  $group addInst $inst
+}
+utl::info FLW 957 [format "Fence pop_control: %d cells in %.0f um2." [llength $control_cells] $area]
+
 set fences [list \
   reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
        {^u_clk_rst/u_core_sync/} {} \
   west [list [list $west_edge $port_band_low $west_split $port_band_high]] \
-       {^u_dispatch/gen_entry\\?\[\d+\\?\]\.|^u_dispatch/in_ready\$} {} \
+       {^u_dispatch/(gen_entry\\?\[\d+\\?\]\.|gen_head\\?\[\d+\\?\]\.|in_ready\$)} {} \
   east [list [list $east_split $port_band_low $east_edge $port_band_high]] \
-       {^u_collect/gen_output\\?\[\d+\\?\]\.|^u_collect/(output_(valid|first|last)|read_entry)} {} \
+       {^u_collect/(gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last))} {} \
   collect [list [list $east_inner $port_band_low $east_split $port_band_high]] \
        {^u_collect/} \
-       {gen_output\\?\[\d+\\?\]\.|output_(valid|first|last)|read_entry} \
+       {gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop} \
   dispatch [list [list $west_split $port_band_low $west_inner $port_band_high]] \
        {^u_dispatch/} \
-       {gen_entry|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
+       {gen_entry|gen_head|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
 
 foreach {name boxes pattern exception} $fences {
   lassign [create_fence $block $name $boxes] group area
