@@ -552,3 +552,50 @@ signoff: signoff-tile signoff-top own-checks
 
 test:
 	scripts/ci_test.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off of both levels
+# ----------------------------------------------------------------------------
+
+# Each level's views come from its final database: GDS, abstract, Liberty and
+# SPEF at three corners, netlists with and without physical cells, and each
+# mode's constraints as read, with a manifest of checksums. The manifest
+# names the run and the commit of the flow that made each database, which
+# default to HEAD, e.g.
+#   make handoff HANDOFF_RUN=R34 TILE_COMMIT=1165bac TOP_COMMIT=1d7cdf8
+HANDOFF          ?= build/handoff
+HANDOFF_RUN      ?= unnamed
+HANDOFF_JOBS     ?= 3
+TILE_COMMIT      ?= $(shell git rev-parse --short HEAD)
+TOP_COMMIT       ?= $(shell git rev-parse --short HEAD)
+HANDOFF_SCRIPTS  := flow/handoff/write.sh flow/handoff/views.tcl
+HANDOFF_RING_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+HANDOFF_CORNERS  := slow typical fast
+handoff_files     = $(addprefix $(1).,gds lef v phys.v func.sdc shift.sdc) \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+
+# Level $(1) from work area $(2), after target $(3), with macro views $(4)
+# (%c for the corner), commit $(5)
+define handoff_level
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(3)
+	flow/stage.sh $(HANDOFF)/$(1)/views.stamp "flow=$(FLOW_HOME) views=$(4)" \
+	  --in $(2)/eco.odb $(2)/eco.gds constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_SCRIPTS) \
+	       $(foreach corner,$(HANDOFF_CORNERS),$(subst %c,$(corner),$(4))) \
+	  --out $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) \
+	  -- flow/handoff/write.sh $(2)/eco.odb $(2)/eco.gds $(HANDOFF)/$(1) $(HANDOFF_JOBS) "$(4)" \
+	       constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	flow/stage.sh $(HANDOFF)/$(1)/manifest.stamp "run=$(HANDOFF_RUN) commit=$(5)" \
+	  --in $(2)/eco.odb $(HANDOFF)/$(1)/logs/commit $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) \
+	  --out $(HANDOFF)/$(1)/manifest.txt \
+	  -- python3 flow/handoff/manifest.py --dir $(HANDOFF)/$(1) --database $(2)/eco.odb \
+	       --run $(HANDOFF_RUN) --commit $(5) --files $(call handoff_files,$(1))
+
+endef
+
+$(eval $(call handoff_level,dcmp_tile,$(TILE_WORK),tile-eco,,$(TILE_COMMIT)))
+$(eval $(call handoff_level,dcmp_top,$(TOP_WORK),top-eco,$(HANDOFF_RING_LIB) $(TILE_VIEWS)/dcmp_tile_%c.lib,$(TOP_COMMIT)))
+
+.PHONY: handoff
+handoff: handoff-dcmp_tile handoff-dcmp_top
