@@ -599,3 +599,36 @@ $(eval $(call handoff_level,dcmp_top,$(TOP_WORK),top-eco,$(HANDOFF_RING_LIB) $(T
 
 .PHONY: handoff
 handoff: handoff-dcmp_tile handoff-dcmp_top
+
+# The top's abstract and timing models read as the chip reads them: OpenROAD
+# with the abstract, OpenSTA at each corner, a wrapper that instantiates the
+# block from its netlist's ports, and every port's arcs and clocks. It needs
+# the top's hand-off (make handoff), so it runs with the release and not in
+# CI, which does not route the top.
+HANDOFF_CHECKS := $(OWN_WORK)/handoff_check
+handoff_check   = python3 flow/handoff/check.py --block dcmp_top --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                    --clock clk_core --clock clk_reg --untimed 'scan_clk*' --untimed scan_en --untimed test_mode \
+                    --setup-only 'rst_*' $(foreach bit,$(shell seq 5 31),--unread 'reg_wdata[$(bit)]') \
+                    --views $(1) --work $(2)
+
+.PHONY: handoff-check handoff-check-fails
+handoff-check:
+	$(call handoff_check,$(HANDOFF)/dcmp_top,$(HANDOFF_CHECKS)/views)
+
+# A slow model cut in half, and a view set without its abstract
+handoff-check-fails:
+	rm -rf $(HANDOFF_CHECKS)/fails
+	mkdir -p $(HANDOFF_CHECKS)/fails/truncated/dcmp_top $(HANDOFF_CHECKS)/fails/missing/dcmp_top
+	cp $(HANDOFF)/dcmp_top/dcmp_top.v $(HANDOFF)/dcmp_top/dcmp_top.lef $(HANDOFF)/dcmp_top/dcmp_top_*.lib \
+	  $(HANDOFF_CHECKS)/fails/truncated/dcmp_top
+	cp $(HANDOFF)/dcmp_top/dcmp_top.v $(HANDOFF)/dcmp_top/dcmp_top_*.lib $(HANDOFF_CHECKS)/fails/missing/dcmp_top
+	head -c $$(( $$(stat -c %s $(HANDOFF)/dcmp_top/dcmp_top_slow.lib) / 2 )) $(HANDOFF)/dcmp_top/dcmp_top_slow.lib \
+	  > $(HANDOFF_CHECKS)/fails/truncated/dcmp_top/dcmp_top_slow.lib
+	! cmp -s $(HANDOFF)/dcmp_top/dcmp_top_slow.lib $(HANDOFF_CHECKS)/fails/truncated/dcmp_top/dcmp_top_slow.lib
+	! $(call handoff_check,$(HANDOFF_CHECKS)/fails/truncated/dcmp_top,$(HANDOFF_CHECKS)/fails/truncated/work) \
+	  > $(HANDOFF_CHECKS)/fails/truncated.log 2>&1
+	grep "^FAIL sta slow: Liberty not read" $(HANDOFF_CHECKS)/fails/truncated.log
+	grep "^PASS sta fast" $(HANDOFF_CHECKS)/fails/truncated.log
+	! $(call handoff_check,$(HANDOFF_CHECKS)/fails/missing/dcmp_top,$(HANDOFF_CHECKS)/fails/missing/work) \
+	  > $(HANDOFF_CHECKS)/fails/missing.log 2>&1
+	grep "^FAIL missing view: .*/missing/dcmp_top/dcmp_top.lef" $(HANDOFF_CHECKS)/fails/missing.log
