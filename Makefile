@@ -632,3 +632,22 @@ handoff-check-fails:
 	! $(call handoff_check,$(HANDOFF_CHECKS)/fails/missing/dcmp_top,$(HANDOFF_CHECKS)/fails/missing/work) \
 	  > $(HANDOFF_CHECKS)/fails/missing.log 2>&1
 	grep "^FAIL missing view: .*/missing/dcmp_top/dcmp_top.lef" $(HANDOFF_CHECKS)/fails/missing.log
+
+# ----------------------------------------------------------------------------
+# IR drop maps
+# ----------------------------------------------------------------------------
+
+# Each rail's static drop in both sign-off configurations of each level,
+# drawn at 1.25 times the workload's power, and the drop of top and tile
+# added against the 3% limit. IR_SIGNOFF names the sign-off output folders.
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
+IR_SCALE   ?= 1.25
+IR_RUN     ?= unnamed
+IR_MAPS    ?= build/ir_maps
+IR_CONFIGS := dcmp_top:func=$(IR_SIGNOFF)/dcmp_top,dcmp_top:shift=$(IR_SIGNOFF)/dcmp_top_shift, \
+              dcmp_tile:func=$(IR_SIGNOFF)/dcmp_tile,dcmp_tile:shift=$(IR_SIGNOFF)/dcmp_tile_shift
+
+.PHONY: ir-maps
+ir-maps:
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/ir_map.py -rd configs=$(subst $(space),,$(IR_CONFIGS)) \
+	  -rd out=$(IR_MAPS) -rd scale=$(IR_SCALE) -rd run=$(IR_RUN) -rd blocks='u_tile[0-9]'
