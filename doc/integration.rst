@@ -300,8 +300,9 @@ Chains  Tile  Phase  Clock            Lengths, chain by chain
 
 Each length is the tile chain (2,009 or 2,010 flops) plus the top segment
 (422 or 423). The chains of odd length invert. ``make scan-sim-top`` traces
-every chain in the final netlists of R34 and flushes a random pattern through
-each in Icarus, measuring its length and polarity.
+every chain in the final netlists and flushes a random pattern through each
+in Icarus. On R34 it measured every length above and the inversion of exactly
+the odd chains (SCAN SHIFT PASS, 20 minutes on one thread).
 
 7.2 Tester timing
 -----------------
