@@ -552,3 +552,102 @@ signoff: signoff-tile signoff-top own-checks
 
 test:
 	scripts/ci_test.sh
+
+# ----------------------------------------------------------------------------
+# Hand-off of both levels
+# ----------------------------------------------------------------------------
+
+# Each level's views come from its final database: GDS, abstract, Liberty and
+# SPEF at three corners, netlists with and without physical cells, and each
+# mode's constraints as read, with a manifest of checksums. The manifest
+# names the run and the commit of the flow that made each database, which
+# default to HEAD, e.g.
+#   make handoff HANDOFF_RUN=R34 TILE_COMMIT=1165bac TOP_COMMIT=1d7cdf8
+HANDOFF          ?= build/handoff
+HANDOFF_RUN      ?= unnamed
+HANDOFF_JOBS     ?= 3
+TILE_COMMIT      ?= $(shell git rev-parse --short HEAD)
+TOP_COMMIT       ?= $(shell git rev-parse --short HEAD)
+HANDOFF_SCRIPTS  := flow/handoff/write.sh flow/handoff/views.tcl
+HANDOFF_RING_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+HANDOFF_CORNERS  := slow typical fast
+handoff_files     = $(addprefix $(1).,gds lef v phys.v func.sdc shift.sdc) \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+
+# Level $(1) from work area $(2), after target $(3), with macro views $(4)
+# (%c for the corner), commit $(5)
+define handoff_level
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(3)
+	flow/stage.sh $(HANDOFF)/$(1)/views.stamp "flow=$(FLOW_HOME) views=$(4)" \
+	  --in $(2)/eco.odb $(2)/eco.gds constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_SCRIPTS) \
+	       $(foreach corner,$(HANDOFF_CORNERS),$(subst %c,$(corner),$(4))) \
+	  --out $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) \
+	  -- flow/handoff/write.sh $(2)/eco.odb $(2)/eco.gds $(HANDOFF)/$(1) $(HANDOFF_JOBS) "$(4)" \
+	       constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	flow/stage.sh $(HANDOFF)/$(1)/manifest.stamp "run=$(HANDOFF_RUN) commit=$(5)" \
+	  --in $(2)/eco.odb $(HANDOFF)/$(1)/logs/commit $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) \
+	  --out $(HANDOFF)/$(1)/manifest.txt \
+	  -- python3 flow/handoff/manifest.py --dir $(HANDOFF)/$(1) --database $(2)/eco.odb \
+	       --run $(HANDOFF_RUN) --commit $(5) --files $(call handoff_files,$(1))
+
+endef
+
+$(eval $(call handoff_level,dcmp_tile,$(TILE_WORK),tile-eco,,$(TILE_COMMIT)))
+$(eval $(call handoff_level,dcmp_top,$(TOP_WORK),top-eco,$(HANDOFF_RING_LIB) $(TILE_VIEWS)/dcmp_tile_%c.lib,$(TOP_COMMIT)))
+
+.PHONY: handoff
+handoff: handoff-dcmp_tile handoff-dcmp_top
+
+# The top's abstract and timing models read as the chip reads them: OpenROAD
+# with the abstract, OpenSTA at each corner, a wrapper that instantiates the
+# block from its netlist's ports, and every port's arcs and clocks. It needs
+# the top's hand-off (make handoff), so it runs with the release and not in
+# CI, which does not route the top.
+HANDOFF_CHECKS := $(OWN_WORK)/handoff_check
+handoff_check   = python3 flow/handoff/check.py --block dcmp_top --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                    --clock clk_core --clock clk_reg --untimed 'scan_clk*' --untimed scan_en --untimed test_mode \
+                    --setup-only 'rst_*' $(foreach bit,$(shell seq 5 31),--unread 'reg_wdata[$(bit)]') \
+                    --views $(1) --work $(2)
+
+.PHONY: handoff-check handoff-check-fails
+handoff-check:
+	$(call handoff_check,$(HANDOFF)/dcmp_top,$(HANDOFF_CHECKS)/views)
+
+# A slow model cut in half, and a view set without its abstract
+handoff-check-fails:
+	rm -rf $(HANDOFF_CHECKS)/fails
+	mkdir -p $(HANDOFF_CHECKS)/fails/truncated/dcmp_top $(HANDOFF_CHECKS)/fails/missing/dcmp_top
+	cp $(HANDOFF)/dcmp_top/dcmp_top.v $(HANDOFF)/dcmp_top/dcmp_top.lef $(HANDOFF)/dcmp_top/dcmp_top_*.lib \
+	  $(HANDOFF_CHECKS)/fails/truncated/dcmp_top
+	cp $(HANDOFF)/dcmp_top/dcmp_top.v $(HANDOFF)/dcmp_top/dcmp_top_*.lib $(HANDOFF_CHECKS)/fails/missing/dcmp_top
+	head -c $$(( $$(stat -c %s $(HANDOFF)/dcmp_top/dcmp_top_slow.lib) / 2 )) $(HANDOFF)/dcmp_top/dcmp_top_slow.lib \
+	  > $(HANDOFF_CHECKS)/fails/truncated/dcmp_top/dcmp_top_slow.lib
+	! cmp -s $(HANDOFF)/dcmp_top/dcmp_top_slow.lib $(HANDOFF_CHECKS)/fails/truncated/dcmp_top/dcmp_top_slow.lib
+	! $(call handoff_check,$(HANDOFF_CHECKS)/fails/truncated/dcmp_top,$(HANDOFF_CHECKS)/fails/truncated/work) \
+	  > $(HANDOFF_CHECKS)/fails/truncated.log 2>&1
+	grep "^FAIL sta slow: Liberty not read" $(HANDOFF_CHECKS)/fails/truncated.log
+	grep "^PASS sta fast" $(HANDOFF_CHECKS)/fails/truncated.log
+	! $(call handoff_check,$(HANDOFF_CHECKS)/fails/missing/dcmp_top,$(HANDOFF_CHECKS)/fails/missing/work) \
+	  > $(HANDOFF_CHECKS)/fails/missing.log 2>&1
+	grep "^FAIL missing view: .*/missing/dcmp_top/dcmp_top.lef" $(HANDOFF_CHECKS)/fails/missing.log
+
+# ----------------------------------------------------------------------------
+# IR drop maps
+# ----------------------------------------------------------------------------
+
+# Each rail's static drop in both sign-off configurations of each level,
+# drawn at 1.25 times the workload's power, and the drop of top and tile
+# added against the 3% limit. IR_SIGNOFF names the sign-off output folders.
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
+IR_SCALE   ?= 1.25
+IR_RUN     ?= unnamed
+IR_MAPS    ?= build/ir_maps
+IR_CONFIGS := dcmp_top:func=$(IR_SIGNOFF)/dcmp_top,dcmp_top:shift=$(IR_SIGNOFF)/dcmp_top_shift, \
+              dcmp_tile:func=$(IR_SIGNOFF)/dcmp_tile,dcmp_tile:shift=$(IR_SIGNOFF)/dcmp_tile_shift
+
+.PHONY: ir-maps
+ir-maps:
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/ir_map.py -rd configs=$(subst $(space),,$(IR_CONFIGS)) \
+	  -rd out=$(IR_MAPS) -rd scale=$(IR_SCALE) -rd run=$(IR_RUN) -rd blocks='u_tile[0-9]'
