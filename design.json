@@ -81,9 +81,9 @@
       "+test=uneven",
       "+test=boundary",
       "+test=special",
+      "+test=dense",
       "+test=stalls +seed=1",
       "+test=reset_core",
-      "+test=reset_reg",
       "+test=malformed",
       "+test=idle_gaps",
       "+test=registers",

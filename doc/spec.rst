@@ -800,7 +800,7 @@ The drop with placed cells and the workload's power is not measured yet.
 --------------------
 
 ``model/dcmp_model.py`` is the bit-exact reference model. ``model/gen_cases.py``
-writes the five cases below into ``tests/cases``. Each case has its input
+writes the six cases below into ``tests/cases``. Each case has its input
 beats, expected output beats, chunk list and summary of the expected
 ``STATUS`` and counters, and an info file with the words and reads of every
 sub-stream. ``model/test_model.py`` checks the model's round trips, value
@@ -823,6 +823,12 @@ Case            Chunks
 ``malformed``   31 entries with illegal headers, misplaced ``in_first`` and
                 ``in_last``, bad tables, bad segments and initial states below
                 2^16, 25 of them committed
+``dense``       16 chunks at 4.65 bits per value, each with two tiles whose
+                sub-streams take 63 words and whose long codes sit in one or two
+                lanes. Those lanes code in ranges of frequency 1 with 7-bit
+                offsets, so that all four states take two renormalization bytes
+                on the same steps. Every tile is stressed four times, and every
+                lane at least once.
 ==============  ===================================================================
 
 11.2 Bench runs
@@ -837,9 +843,9 @@ accesses, and access times of two and eight ``clk_reg`` cycles. Each run but
 ``shift`` ends by reading every register against the case's summary. The rate
 of a run is the values of its chunks from the second on, over the cycles from
 that chunk's first output beat to the last chunk's last beat. The runs
-``uneven`` and ``boundary`` fail below 63.5 values per cycle, the goal that
-sign-off applies to the workload figure. ``design.json`` lists the twelve runs
-below.
+``uneven``, ``boundary`` and ``dense`` fail below 63.5 values per cycle, the
+goal that sign-off applies to the workload figure. ``design.json`` lists the
+twelve runs below, the most that sign-off accepts.
 
 ==============  ============  ======================================================
 Run             Case          Purpose
@@ -848,20 +854,22 @@ workload        workload      ``out_ready`` high, ``FIGURE values_per_cycle``
 uneven          uneven        full rate on unevenly coded column groups
 boundary        boundary      no output cycle lost between chunks
 special         special       edge cases of the tables and resident short chunks
+dense           dense         full rate under dense renormalization,
+                              ``FIGURE dense_values_per_cycle``
 stalls          workload      random input gaps and output stalls in four phases,
                               seed 1, with the scan clocks running in ``func``
 reset_core      workload      core reset in mid-chunk on input, during output with a
                               register read, and between chunks; then resets in
                               mid-decode, each followed by a chunk with one busy
                               lane per tile
-reset_reg       workload      register reset during a core read, a register read
-                              and a write, decoding running
 malformed       malformed     every error, ``STATUS`` read and cleared after each
 idle_gaps       workload      ``out_ready`` low before each chunk's last beats, tiles
                               idle for 250 to 450 cycles
 registers       workload      every register, read-only and unlisted numbers,
                               ``PAUSE`` between and within chunks, sticky bits,
-                              ``CLEAR`` and counters
+                              ``CLEAR`` and counters, then register resets during
+                              a core read, a register read and a write, decoding
+                              running
 idle            none          3,000 cycles with clocks running and no chunk
 shift           none          ``test_mode`` and ``scan_en`` high, 300 periods of the
                               four phased scan clocks

@@ -1241,6 +1241,8 @@ module dcmp_tb;
       report_window("values_per_cycle", 1'b0);
     end else if (test_name == "uneven") begin
       report_window("uneven_values_per_cycle", 1'b1);
+    end else if (test_name == "dense") begin
+      report_window("dense_values_per_cycle", 1'b1);
     end else if (test_name == "boundary") begin
       for (int i = 2; i < chunk_last_cycle.size(); i++) begin
         if (chunk_first_cycle[i] != chunk_last_cycle[i-1] + 1) begin
@@ -1459,26 +1461,24 @@ module dcmp_tb;
     @(negedge clk_reg);
   endtask
 
-  task automatic run_reset_reg();
+  // Register resets with decoding running, after the counts given
+  task automatic register_resets(int chunks_before, int dropped, int errors);
     logic [31:0] value;
     int          chunks;
-    load_case("workload");
-    power_up(1'b0);
-    start_watchdog(40000);
     chunks = 5;
     out_ready_percent = 10;
     for (int i = 0; i < chunks; i++) begin
       send_chunk(good_chunk(i));
     end
-    wait_sent(3000, "reset_reg");
+    wait_sent(3000, "register resets");
     wait_core(60);
 
     // core read cut short
     reg_reset_during(1'b0, ADDR_CHUNKS_OUT, '0, 2);
     reg_start(1'b0, ADDR_CHUNKS_IN, '0);
     reg_finish(value);
-    if (value !== chunks) begin
-      fail($sformatf("CHUNKS_IN reads %08h after register reset, expected %0d", value, chunks));
+    if (value !== chunks_before + chunks) begin
+      fail($sformatf("CHUNKS_IN reads %08h after register reset, expected %0d", value, chunks_before + chunks));
     end
 
     // register read cut short
@@ -1499,9 +1499,9 @@ module dcmp_tb;
     end
 
     out_ready_percent = 100;
-    wait_drained(4000, "reset_reg");
+    wait_drained(4000, "register resets");
     wait_core(40);
-    check_registers(32'h0, chunks, chunks, 0, 0, "reset_reg");
+    check_registers(32'h0, chunks_before + chunks, chunks_before + chunks, dropped, errors, "register resets");
   endtask
 
   // Drops out_ready just before each chunk's last beats, so that tiles
@@ -1664,6 +1664,7 @@ module dcmp_tb;
 
     wait_core(20);
     check_registers(32'h0, 5, 5, 2, 1, "registers");
+    register_resets(5, 2, 1);
   endtask
 
   task automatic run_idle();
@@ -1739,11 +1740,11 @@ module dcmp_tb;
       "workload",
       "uneven",
       "boundary",
-      "special":    run_playback();
+      "special",
+      "dense":      run_playback();
       "malformed":  run_malformed();
       "stalls":     run_stalls();
       "reset_core": run_reset_core();
-      "reset_reg":  run_reset_reg();
       "idle_gaps":  run_idle_gaps();
       "registers":  run_registers();
       "idle":       run_idle();
