@@ -816,10 +816,12 @@ Case            Chunks
                 without the rotation
 ``boundary``    10 chunks whose tables differ from the previous chunk's in every
                 range, in ``freq``, ``base`` and ``nb``
-``special``     11 chunks, one all zero, one with an empty top range, one with empty
+``special``     17 chunks, one all zero, one with an empty top range, one with empty
                 middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
-                one with rare ranges at frequencies 1 and 2, and six all-zero
-                chunks of 42-word sub-streams in a row
+                one with rare ranges at frequencies 1 and 2, six all-zero chunks
+                of 42-word sub-streams in a row, and six chunks in which every
+                lane segment ends 66 to 74 bits into a word and carries two
+                words after it that no step reads
 ``malformed``   31 entries with illegal headers, misplaced ``in_first`` and
                 ``in_last``, bad tables, bad segments and initial states below
                 2^16, 25 of them committed
@@ -853,7 +855,8 @@ Run             Case          Purpose
 workload        workload      ``out_ready`` high, ``FIGURE values_per_cycle``
 uneven          uneven        full rate on unevenly coded column groups
 boundary        boundary      no output cycle lost between chunks
-special         special       edge cases of the tables and resident short chunks
+special         special       edge cases of the tables, resident short chunks, and
+                              lane words that land after their lane has moved on
 dense           dense         full rate under dense renormalization,
                               ``FIGURE dense_values_per_cycle``
 stalls          workload      random input gaps and output stalls in four phases,

@@ -26,6 +26,9 @@ WORKLOAD_SPREAD = 0.02
 ROW_VALUES      = 512
 HEAVY_SCALE     = 5.1
 LIGHT_SCALE     = 2.1
+PADDED_CHUNKS   = 6
+PADDED_WORDS    = 2
+PADDED_END      = (66, 74)
 
 
 def laplace(rng, scale):
@@ -231,7 +234,58 @@ def special_chunks():
     # resident all-zero chunks
     for _ in range(6):
         chunks.append(("all-zero chunk, 42-word sub-streams", model.encode_chunk(zero)))
+
+    # segments with words that the decoder never reads
+    for _ in range(PADDED_CHUNKS):
+        chunks.append(("every lane segment ends 66 to 74 bits into a word and has two unread words after it",
+                       padded_chunk(rng)))
     return chunks
+
+
+def padded_chunk(rng):
+    """Chunk whose lane segments each carry two unread words at their ends.
+
+    The table is fixed, so that each lane can be drawn again on its own until
+    its coded bits end 66 to 74 bits into a word. The lane then takes the
+    last piece of that word in its last steps, and asks for an unread word
+    that lands after the lane has moved on to its next segment.
+    """
+    sample = workload_values(rng)
+    table, _ = model.build_table([model.exponent_of(value) for value in sample])
+    layout = [(base, nb) if freq else None for base, nb, freq in zip(table.base, table.nb, table.freq)]
+    fixed = {s: freq for s, freq in enumerate(table.freq) if freq}
+    covered = [exponent for exponent in range(256) if any(entry and model.covers(*entry, exponent) for entry in layout)]
+    symbol_of = {exponent: min((s for s in range(model.RANGES) if layout[s] and model.covers(*layout[s], exponent)),
+                               key=lambda s: (layout[s][1], s)) for exponent in covered}
+
+    values = [0] * model.CHUNK_VALUES
+    for tile in range(model.TILES):
+        for lane in range(model.LANES):
+            while True:
+                exponents = [peaked_exponent(rng, WORKLOAD_SCALE) for _ in range(model.LANE_STEPS)]
+                if any(exponent not in symbol_of for exponent in exponents):
+                    continue
+                symbols = [symbol_of[exponent] for exponent in exponents]
+                offsets = [(exponent - table.base[s]) & 0xFF for exponent, s in zip(exponents, symbols)]
+                _, writer, _ = model.encode_lane(symbols, offsets, table)
+                if PADDED_END[0] <= writer.length % model.WORD_BITS <= PADDED_END[1]:
+                    break
+            for step, exponent in enumerate(exponents):
+                values[model.value_index(tile, lane, step)] = bf16(rng, exponent)
+
+    chunk = model.encode_chunk(values, [layout] * model.TILES, [fixed] * model.TILES)
+    for tile, encoded in enumerate(chunk.tiles):
+        words = encoded.words[:model.SEGMENT_WORD]
+        start = model.SEGMENT_WORD
+        for lane in range(model.LANES):
+            length = encoded.table.seg_len[lane]
+            words += encoded.words[start:start + length]
+            words += [rng.getrandbits(model.WORD_BITS) for _ in range(PADDED_WORDS)]
+            start += length
+            encoded.table.seg_len[lane] = length + PADDED_WORDS
+        words[:model.TABLE_WORDS] = encoded.table.words()
+        chunk.tiles[tile] = model.EncodedTile(words, encoded.table, encoded.segment_bits, encoded.max_renorm)
+    return chunk
 
 
 def case_special():
@@ -645,9 +699,10 @@ def render(case):
         "# Coded bits per value count the initial states and the lane segment bits",
         "# that the decoder takes. Each sub-stream word has one reader and is read",
         "# once, so reads equal words. The reads below are the words that the decode",
-        "# model touches. A sub-stream that fails the table check may leave words",
-        "# unread, and the tile still releases all len_t words. The output index",
-        "# counts committed chunks in the expect file.",
+        "# model touches. A sub-stream that fails the table check, or whose lane",
+        "# segments end in words that no step needs, leaves words unread, and the",
+        "# tile still releases all len_t words. The output index counts committed",
+        "# chunks in the expect file.",
     ]
     headers = [entry.header for entry in result.entries]
     for fault_beat, fault in case.faults:

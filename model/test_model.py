@@ -147,7 +147,8 @@ def test_decode_step():
 
 def test_special_cases():
     chunks = [chunk for _, chunk in gen_cases.special_chunks()]
-    decoded = [decode_clean(chunk) for chunk in chunks]
+    padded = len(chunks) - gen_cases.PADDED_CHUNKS
+    decoded = [decode_clean(chunk) for chunk in chunks[:padded]]
 
     # all zero
     for index in [0, 5, 6, 7, 8, 9, 10]:
@@ -181,6 +182,16 @@ def test_special_cases():
         check_table(tile.table)
         assert tile.table.freq[14] == 1 and tile.table.freq[15] == 2
     assert max(result.max_renorm for result in decoded[4].tiles) == 2
+
+    # unread words at the segment ends
+    for chunk in chunks[padded:]:
+        result = model.decode_chunk(chunk.substreams())
+        assert result.status == 0
+        assert result.values == chunk.values
+        for tile in result.tiles:
+            assert tile.reads == tile.words - gen_cases.PADDED_WORDS * model.LANES
+            for bits in tile.segment_bits:
+                assert gen_cases.PADDED_END[0] <= bits % model.WORD_BITS <= gen_cases.PADDED_END[1]
 
 
 # ============================================================================
