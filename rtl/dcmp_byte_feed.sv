@@ -54,8 +54,10 @@ module dcmp_byte_feed
   localparam logic [1:0] KIND_LANE   = 2'd0;
   localparam logic [1:0] KIND_RAW    = 2'd1;
   localparam logic [1:0] KIND_PARSER = 2'd2;
-  localparam int         RAW_SLOTS   = 4;
+  localparam int         RAW_SLOTS   = 10;
+  localparam logic [3:0] LAST_RAW    = 4'(RAW_SLOTS - 1);
   localparam logic [6:0] FIRST_RAW   = 7'd10;
+  localparam logic [6:0] FAST_WORDS  = 7'd5;
 
   typedef struct packed {
     logic       valid;
@@ -72,7 +74,7 @@ module dcmp_byte_feed
   logic [LANES-1:0]        lane_request;
   logic [LANES-1:0]        lane_urgent;
   logic [LANES-1:0]        lane_current;
-  logic [LANES-1:0]        class_starving;
+  logic [LANES-1:0]        class_low;
   logic [LANES-1:0]        class_current;
   logic [LANES-1:0]        lane_grant;
   logic [LANES-1:0][6:0]   fetch_address;
@@ -81,10 +83,10 @@ module dcmp_byte_feed
   logic                    raw_request;
   logic                    raw_grant;
   logic                    raw_low;
-  logic [2:0]              raw_fill;
-  logic [2:0]              raw_count;
-  logic [1:0]              raw_read;
-  logic [1:0]              raw_write;
+  logic [3:0]              raw_fill;
+  logic [3:0]              raw_count;
+  logic [3:0]              raw_read;
+  logic [3:0]              raw_write;
   logic [4:0]              raw_word;
   logic                    raw_arrive;
 
@@ -99,20 +101,20 @@ module dcmp_byte_feed
   logic [2:0]       lane_index;
   logic [1:0]       lane_tag;
 
-  // The grant goes first to a raw buffer running low, then to a lane with no word ahead in its
-  // current segment, the parser, other lanes in their current segment, a lane with no word of its
-  // next segment, the raw buffer and last the other lanes.
-  assign raw_request    = raw_available & (raw_fill != 3'(RAW_SLOTS));
-  assign raw_low        = raw_request & (raw_fill < 3'd3);
-  assign class_starving = lane_urgent & lane_current;
+  // The grant goes first to a raw buffer running low, then to a lane running low in its current
+  // segment, other lanes in their current segment, the parser, a lane with no word of its next
+  // segment, the raw buffer and last the other lanes.
+  assign raw_request    = raw_available & (raw_fill != 4'(RAW_SLOTS));
+  assign raw_low        = raw_request & (raw_fill < 4'd3);
+  assign class_low      = lane_urgent & lane_current;
   assign class_current  = lane_request & lane_current;
   assign raw_grant      = raw_low | (raw_request & ~parse_request & ~(|class_current) & ~(|lane_urgent));
-  assign parse_grant    = parse_request & ~raw_low & ~(|class_starving);
+  assign parse_grant    = parse_request & ~raw_low & ~(|class_current);
   assign lane_turn      = ~raw_grant & ~parse_grant;
 
   always_comb begin
-    if (|class_starving) begin
-      lane_pick = class_starving;
+    if (|class_low) begin
+      lane_pick = class_low;
     end else if (|class_current) begin
       lane_pick = class_current;
     end else if (|lane_urgent) begin
@@ -198,14 +200,14 @@ module dcmp_byte_feed
 
   logic [RAW_SLOTS-1:0]                raw_clk;
   logic [RAW_SLOTS-1:0][WORD_BITS-1:0] raw_slot;
-  logic [2:0]                          raw_count_next;
+  logic [3:0]                          raw_count_next;
 
   for (genvar j = 0; j < RAW_SLOTS; j++) begin : g_raw_slot
     logic [WORD_BITS-1:0] word;
 
     dcmp_clock_gate u_raw_gate (
       .clk       (clk),
-      .enable    ((raw_arrive & (raw_write == 2'(j))) | ~rst_n),
+      .enable    ((raw_arrive & (raw_write == 4'(j))) | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (raw_clk[j])
     );
@@ -217,8 +219,8 @@ module dcmp_byte_feed
     assign raw_slot[j] = word;
   end
 
-  assign raw_count_next = raw_count + {2'd0, raw_arrive} - {2'd0, raw_pop};
-  assign raw_ready_next = raw_count_next != 3'd0;
+  assign raw_count_next = raw_count + {3'd0, raw_arrive} - {3'd0, raw_pop};
+  assign raw_ready_next = raw_count_next != 4'd0;
   assign raw_fetched    = raw_grant & (raw_word == 5'd31);
   assign raw_bytes      = raw_slot[raw_read][64*raw_half +: 64];
 
@@ -230,13 +232,13 @@ module dcmp_byte_feed
       raw_write <= '0;
       raw_word  <= '0;
     end else begin
-      raw_fill  <= raw_fill + {2'd0, raw_grant} - {2'd0, raw_pop};
+      raw_fill  <= raw_fill + {3'd0, raw_grant} - {3'd0, raw_pop};
       raw_count <= raw_count_next;
       if (raw_arrive) begin
-        raw_write <= raw_write + 2'd1;
+        raw_write <= (raw_write == LAST_RAW) ? 4'd0 : raw_write + 4'd1;
       end
       if (raw_pop) begin
-        raw_read <= raw_read + 2'd1;
+        raw_read <= (raw_read == LAST_RAW) ? 4'd0 : raw_read + 4'd1;
       end
       if (raw_grant) begin
         raw_word <= raw_word + 5'd1;
@@ -282,6 +284,11 @@ module dcmp_byte_feed
     logic [1:0]                  new_tag;
     logic [1:0]                  level;
     logic                        fetch_ahead;
+    logic                        current_held;
+    logic                        fast;
+    logic                        fast_next;
+    logic                        pieces_low;
+    logic                        running_low;
     logic                        request_flag;
     logic                        urgent_flag;
     logic                        current_flag;
@@ -292,6 +299,7 @@ module dcmp_byte_feed
     logic                        abort;
     logic                        word_done;
     logic                        head_new;
+    logic                        second_current;
     logic                        second_new;
     logic                        next_slot;
 
@@ -317,9 +325,19 @@ module dcmp_byte_feed
 
     // Requests are registered. A flag is a cycle old, so it rests for a cycle after a grant or a
     // change of segment, and a buffer that has drained since only asks a cycle later.
-    assign level       = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + pending;
-    assign fetch_ahead = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
+    assign level        = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + pending;
+    assign fetch_ahead  = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
+    assign current_held = |(slot_valid & {slot_tag[1] == window_tag, slot_tag[0] == window_tag});
 
+    // A lane runs low when its one word ahead is down to its last piece after this cycle, or to its
+    // last two in a segment of five words or more. Such a segment averages 10 bits a step or more
+    // and can take 23 bits a cycle, so two pieces and the window cover the five cycles to a new word.
+    assign fast_next   = info_count[l] >= FAST_WORDS;
+    assign pieces_low  = fast ? (piece_index[1] | (piece_index[0] & piece_take[l])) : (piece_index[1] & (piece_index[0] | piece_take[l]));
+    assign running_low = (fetch_tag[l] == window_tag) & (pending == 2'd0) & ~second_current & piece_valid[l] & pieces_low;
+
+    // At a change of segment the words of the old one are dropped, so the request is set in that
+    // cycle, and a fast lane with one word of its new segment runs low.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         request_flag <= 1'b0;
@@ -327,9 +345,9 @@ module dcmp_byte_feed
         current_flag <= 1'b0;
         settle       <= 1'b0;
       end else begin
-        request_flag <= (remaining != 7'd0) & (level != 2'd2);
-        urgent_flag  <= ~fetch_ahead;
-        current_flag <= fetch_tag[l] == window_tag;
+        request_flag <= (remaining != 7'd0) & ((level != 2'd2) | (segment_switch[l] & current_held));
+        urgent_flag  <= ~fetch_ahead | running_low | (segment_switch[l] & fast_next & ~(head_new & second_new));
+        current_flag <= fetch_tag[l] == (segment_switch[l] ? new_tag : window_tag);
         settle       <= lane_grant[l] | load | abort;
       end
     end
@@ -364,6 +382,7 @@ module dcmp_byte_feed
     assign new_tag        = window_tag + 2'd1;
     assign head_new       = slot_valid[read_slot] & (slot_tag[read_slot] == new_tag);
     assign second_new     = slot_valid[~read_slot] & (slot_tag[~read_slot] == new_tag);
+    assign second_current = slot_valid[~read_slot] & (slot_tag[~read_slot] == window_tag);
     assign next_slot      = head_new ? read_slot : ~read_slot;
     assign next_valid[l]  = head_new | second_new;
     assign next_half[l]   = slot_data[next_slot][63:0];
@@ -384,6 +403,7 @@ module dcmp_byte_feed
         words_left       <= '0;
         words_left_minus <= '0;
         window_tag       <= 2'd3;
+        fast             <= 1'b0;
       end else begin
         pending <= pending + {1'b0, lane_grant[l]} - {1'b0, arrive};
 
@@ -404,6 +424,7 @@ module dcmp_byte_feed
         if (segment_switch[l]) begin
           window_tag       <= new_tag;
           words_left       <= info_count[l];
+          fast             <= fast_next;
           words_left_minus <= info_count[l] - 7'd1;
           read_slot        <= next_valid[l] ? next_slot : write_slot;
           piece_index      <= next_valid[l] ? 2'd2 : 2'd0;
