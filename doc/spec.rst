@@ -167,22 +167,36 @@ registers that it stops. A stall closes the lanes' loop gates.
 --------------------------
 
 The byte feed makes at most one ring read a cycle. Its readers are the header
-parser, a raw buffer of four words and a buffer of two words for each lane.
+parser, a raw buffer of ten words and a buffer of two words for each lane.
 Each word in a lane buffer carries the tag of its chunk. Each reader keeps
 the address of its next word and the words left in its block, and reads only
 inside the chunk's sub-stream, with each lane segment cut at the sub-stream's
-end. The
-raw buffer fetches the 32 raw words of a chunk in order. A lane fetches its
-segment of the next chunk as soon as the parser has published that chunk's
-bounds and its current segment is fully fetched. A lane asks while it has
-words left and fewer than two words held or on the way. Its request is a
-register, so it rests for a cycle after a grant or a change of segment.
+end. The raw buffer fetches the 32 raw words of a chunk in order. A lane
+fetches its segment of the next chunk as soon as the parser has published
+that chunk's bounds and its current segment is fully fetched. A lane asks
+while it has words left and fewer than two words held or on the way. Its
+request is a register, so it rests for a cycle after a grant or a change of
+segment. When the window moves to a new segment, the request is set in that
+same cycle, because the words of the old segment are dropped then.
 
-The grant goes, in this order, to the raw buffer when it holds or awaits
-fewer than three words, a lane with no word of its current segment ahead, the
-parser, other lanes in their current segment, a lane with no word of its next
-segment, the raw buffer, and the other lanes. Within a class the lowest lane
-wins.
+A lane runs low when no word of its current segment is ahead, or when its
+one word ahead is down to its last piece. A lane whose segment has five words
+or more averages 10 bits a step or more and can take 23 bits a cycle, so it
+runs low already at two pieces, and at a change of segment when it holds one
+word of the new segment. Two pieces and the window cover the five cycles from
+the request register to a new word. The grant goes, in this order, to the raw
+buffer when it holds or awaits fewer than three words, a lane running low,
+other lanes in their current segment, the parser, a lane with no word of its
+next segment, the raw buffer, and the other lanes. Within a class the lowest
+lane wins.
+
+With 63-word sub-streams the tile reads 63 words in the 64 cycles of a chunk.
+The ring holds a chunk's segments until the chunk ends, so it holds the next
+chunk complete only about 30 cycles into the chunk, and the parser's ten
+reads and the lanes' first words of the next segment fall into the last 35
+cycles or so. The raw buffer takes its words early in the chunk while the
+read port has room, which frees those last cycles. Bench run ``dense`` gives
+63.80 values per cycle (``signoff run`` with the bench group).
 
 Each read carries an ID with the reader's kind, the lane and the chunk tag
 through three registers that follow the read. The arbiter grants the read in
@@ -327,14 +341,15 @@ The first estimate put a tile at 26,000 instances and the top's own logic at
 15,000. Synthesis gives 48,796 and 33,797, and the sizes are corrected to the
 synthesized figures. The estimate counted the decode logic and left out the
 storage that the chunk format and the rates fix. In the tile that is the lane
-buffers of two words each (2,048 flops), the raw buffer of four words (512),
+buffers of two words each (2,048 flops), the raw buffer of ten words (1,280),
 the two table banks with the frequency copy (1,320), the 128-bit ring input
 and output registers, and eight lanes with a 12 by 12 Booth multiplier each
 (3,624 to 3,721 cells a lane). In the top it is the collector's queues (6,144
 flops), the two output registers (2,052), the input skid (2,052),
 the column registers (1,088) and the three mux levels of the 1,024-bit
 rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
-and 8,038 flops.
+and 8,038 flops. With the raw buffer of ten words, ``make tile-synth`` gives
+51,614 cells and 8,820 flops.
 
 6 Sizes and margins
 ===================
@@ -554,7 +569,7 @@ group on the ungated column clock. The wake group holds the ``rst_n``,
 ``chk_*`` and ``val_credit`` port registers, the descriptor queue, the output
 credit counter and the root gate's enable. The enable is on while the queue
 holds or receives a descriptor, or while a read, a beat or ``chk_done`` is in
-flight. The tile's 74 gates are listed below, as counted by ``make
+flight. The tile's 80 gates are listed below, as counted by ``make
 tile-synth``.
 
 =======================================  =====  =============================================
@@ -566,7 +581,7 @@ lane loop registers, one a lane          8      loop busy and no stall
 lane window, one a lane                  8      stage 3 or 4 busy, or a piece waiting
 lane next-state pieces, three a lane     24     the piece's state word lands
 lane buffer words, two a lane            16     a word lands in the slot
-raw buffer words                         4      a raw word lands in the slot
+raw buffer words                         10     a raw word lands in the slot
 table words, three a bank                6      the parser writes the word
 table ``cum``, one a bank                2      the parser shifts in a ``cum``
 frequency copy of stage 2                1      the copy reloads
