@@ -329,11 +329,11 @@ module dcmp_byte_feed
     assign fetch_ahead  = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
     assign current_held = |(slot_valid & {slot_tag[1] == window_tag, slot_tag[0] == window_tag});
 
-    // A lane runs low when its one word ahead is down to its last piece after this cycle, or to its
-    // last two in a segment of five words or more. Such a segment averages 10 bits a step or more
-    // and can take 23 bits a cycle, so two pieces and the window cover the five cycles to a new word.
+    // A lane runs low when its one word ahead is down to its last piece, or to its last two in a
+    // segment of five words or more. Such a segment averages 10 bits a step or more and can take
+    // 23 bits a cycle, so it asks while two pieces and the window still cover the wait for a word.
     assign fast_next   = info_count[l] >= FAST_WORDS;
-    assign pieces_low  = fast ? (piece_index[1] | (piece_index[0] & piece_take[l])) : (piece_index[1] & (piece_index[0] | piece_take[l]));
+    assign pieces_low  = fast ? piece_index[1] : (&piece_index);
     assign running_low = (fetch_tag[l] == window_tag) & (pending == 2'd0) & ~second_current & piece_valid[l] & pieces_low;
 
     // At a change of segment the words of the old one are dropped, so the request is set in that
