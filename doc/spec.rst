@@ -349,7 +349,7 @@ flops), the two output registers (2,052), the input skid (2,052),
 the column registers (1,088) and the three mux levels of the 1,024-bit
 rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
 and 8,038 flops. With the raw buffer of ten words, ``make tile-synth`` gives
-51,614 cells and 8,820 flops.
+51,742 cells and 8,820 flops.
 
 6 Sizes and margins
 ===================
