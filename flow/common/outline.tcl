@@ -34,6 +34,12 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspec
 set die_height [expr {2.0 * $row_height * round($die_height / (2.0 * $row_height))}]
 set die_width  [expr {$site_width * round($aspect * $die_height / $site_width)}]
 
+# The frozen outline, where the block gives one, stands in place of the
+# derived one, since the top's floorplan is built around it.
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+}
+
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 

@@ -30,6 +30,11 @@ export FLOORPLAN_UTILIZATION = 58
 export FLOORPLAN_ASPECT      = 1.2
 export FLOORPLAN_MARGIN      = 1.08
 
+# The outline frozen with the RTL, which the top's floorplan is built
+# around. The byte feed's raw buffer of ten words came after it, so the
+# scan netlist now fills more of the core than the utilization above.
+export FLOORPLAN_DIE         = 123.768 103.140
+
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL           = $(BLOCK_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(FLOW_LIBRARY)/check_grid.tcl
