@@ -242,7 +242,7 @@ foreach cells $queue_cells box $queue_boxes tile {0 1 2 3 4 5 6 7} {
 # register goes to the side with more pins. The fences stand in the spine's
 # centre band, clear of the macro pairs, the north tiles' stages above its
 # middle and the south tiles' below it.
-set stage_density 0.45
+set stage_density 0.30
 set band_middle   [expr {0.5 * ($spine_low + $spine_high)}]
 
 proc cell_area {cells} {
