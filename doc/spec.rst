@@ -284,20 +284,23 @@ cycles ahead of the ring, which only makes its room check stricter. A
 tile's ``chk_done`` returns its credit after two registers.
 
 The registers that the floorplan places by name are listed below. The
-names are those of the synthesized netlist, where ``T`` is the tile.
+names are those of the synthesized netlist, where ``T`` is the tile. A data
+or descriptor register named with ``_n`` holds its value inverted, because
+the scan flops have an inverted output only and each copy then loads from
+the last one's output without an inverter.
 
 ==================  ==========================================================
 Place               Registers
 ==================  ==========================================================
 input pins          ``gen_entry[*].gen_slice[*].slice_q``
-beside the skid     ``gen_head[*].head_q``, ``gen_head[*].head_select``
+beside the skid     ``gen_head[*].head_n``, ``gen_head[*].head_select``
 halfway to ring T   ``gen_tile[T].transport_data``, ``transport_addr``,
                     ``transport_write``, ``transport_rst_n``, ``carry_valid``,
                     ``carry_base``, ``carry_length``
-beside ring T       ``gen_tile[T].column_data``, ``column_addr``,
-                    ``column_wen``, ``column_rst_n``
-at tile T's pins    ``gen_tile[T].descriptor_valid``, ``descriptor_base``,
-                    ``descriptor_length``, ``rptr_column``, ``done_column``,
+beside ring T       ``gen_tile[T].column_data_n``, ``column_addr_n``,
+                    ``column_wen_n``, ``column_rst_n``
+at tile T's pins    ``gen_tile[T].descriptor_valid_n``, ``descriptor_base_n``,
+                    ``descriptor_length_n``, ``rptr_column``, ``done_column``,
                     ``error_column``
 ==================  ==========================================================
 
@@ -362,33 +365,33 @@ for five cycles (the decision, the local pop, the transport, the pin register
 and the return), and the five places of the output stage keep one beat a
 cycle. The registers of the collector are listed below by place.
 
-=============================================  ==============  ==================================
-Register                                       Place           Contents
-=============================================  ==============  ==================================
-``gen_queue[t].gen_entry[e].entry_data``       queue ``t``     six entries of 128 bits
-``gen_queue[t].write_slot``, ``read_slot``     queue ``t``     one-hot slot pointers
-``gen_queue[t].push_q``                        queue ``t``     push flag to the control
-``gen_queue[t].pop_q``, ``credit_q``           queue ``t``     local pop and ``val_credit``
-``gen_queue[t].queue_rst_n``                   queue ``t``     reset copy
-``gen_fill[t].occupancy``                      control         fill of queue ``t``, 0 to 6
-``credit_count``                               control         free output credits, 0 to 5
-``pop_decision``                               control         the pop decision
-``control_rst_n``                              control         reset copy
-``relay_pop``                                  on the way      the decision, for the output stage
-``gen_carry[t].gen_slice[s].carry_q``          transport       128 bits of tile ``t``, 4 slices
-``gen_carry[t].carry_valid``                   transport       the transport holds a new beat
-``gen_rotate[g].rotate_beat``                  rotation        ``k`` modulo 8 for group ``g``
-``arrive``                                     output stage    a beat reaches the output stage
-``gen_skid[e].gen_slice[s].skid_q``            output stage    four skid beats, 32 slices each
-``skid_write``, ``skid_read``                  output stage    one-hot skid pointers
-``skid_count``, ``skid_empty``                 output stage    beats in the skid
-``pin_beat``                                   output stage    index of the next beat to load
-``credit_return``                              output stage    a beat left the pin register
-``event_chunk_out``                            output stage    a chunk's last beat left
-``output_rst_n``                               output stage    reset copy
-``gen_pin[s].pin_q``                           pins            ``out_data``, 32 slices
-``out_valid``, ``out_first``, ``out_last``     pins            pin flags
-=============================================  ==============  ==================================
+=================================================  ==============  ==================================
+Register                                           Place           Contents
+=================================================  ==============  ==================================
+``gen_queue[t].gen_entry[e].entry_data``           queue ``t``     six entries of 128 bits
+``gen_queue[t].write_slot``, ``read_slot``         queue ``t``     one-hot slot pointers
+``gen_queue[t].push_q``                            queue ``t``     push flag to the control
+``gen_queue[t].pop_q``, ``credit_q``               queue ``t``     local pop and ``val_credit``
+``gen_queue[t].queue_rst_n``                       queue ``t``     reset copy
+``gen_fill[t].occupancy``                          control         fill of queue ``t``, 0 to 6
+``credit_count``                                   control         free output credits, 0 to 5
+``pop_decision``                                   control         the pop decision
+``control_rst_n``                                  control         reset copy
+``relay_pop``                                      on the way      the decision, for the output stage
+``gen_carry[t].gen_slice[s].carry_n``              transport       128 bits of tile ``t`` inverted
+``gen_carry[t].carry_valid``                       transport       the transport holds a new beat
+``gen_rotate[g].rotate_beat``                      rotation        ``k`` modulo 8 for group ``g``
+``arrive``                                         output stage    a beat reaches the output stage
+``gen_skid[e].gen_slice[s].skid_q``                output stage    four skid beats, 32 slices each
+``skid_write``, ``skid_read``                      output stage    one-hot skid pointers
+``skid_count``, ``skid_empty``                     output stage    beats in the skid
+``pin_beat``                                       output stage    index of the next beat to load
+``credit_return``                                  output stage    a beat left the pin register
+``event_chunk_out``                                output stage    a chunk's last beat left
+``output_rst_n``                                   output stage    reset copy
+``gen_pin[s].pin_n``                               pins            ``out_data`` inverted, 32 slices
+``out_valid_n``, ``out_first_n``, ``out_last_n``   pins            pin flags, inverted
+=================================================  ==============  ==================================
 
 4.3 Register port
 -----------------

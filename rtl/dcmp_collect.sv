@@ -187,12 +187,16 @@ module dcmp_collect (
   // Transport registers between the columns and the east edge
   // --------------------------------------------------------------------------
 
+  // The scan flops have QN only, so alternate stages of a copy chain are
+  // stored inverted (_n) and each stage loads from the last one's QN without
+  // an inverter. The transport and pin registers hold the inverted word.
+
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_carry
     logic carry_valid;
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
       logic                  slice_clk;
-      logic [SLICE_BITS-1:0] carry_q;
+      logic [SLICE_BITS-1:0] carry_n;
 
       dcmp_clock_gate u_gate (
         .clk       (clk),
@@ -202,10 +206,10 @@ module dcmp_collect (
       );
 
       always_ff @(posedge slice_clk) begin
-        carry_q <= read_word[tile][slice*SLICE_BITS +: SLICE_BITS];
+        carry_n <= ~read_word[tile][slice*SLICE_BITS +: SLICE_BITS];
       end
 
-      assign carry[tile][slice*SLICE_BITS +: SLICE_BITS] = carry_q;
+      assign carry[tile][slice*SLICE_BITS +: SLICE_BITS] = ~carry_n;
     end
 
     always_ff @(posedge clk) begin
@@ -254,6 +258,9 @@ module dcmp_collect (
   // A beat goes straight into the pin register when the skid is empty and
   // the pin register is free or being taken, and into the skid otherwise.
   // out_ready reaches only the clock gates and the pointers here.
+  logic                    out_valid_n;
+  logic                    out_first_n;
+  logic                    out_last_n;
   logic                    arrive;
   logic [5:0]              pin_beat;
   logic [SKID-1:0]         skid_write;
@@ -307,11 +314,11 @@ module dcmp_collect (
     end
   end
 
-  // Pin register, in slices of 32 flops
+  // Pin register, in slices of 32 flops, inverted
   for (genvar slice = 0; slice < PINS; slice++) begin : gen_pin
     logic                  slice_clk;
     logic [SLICE_BITS-1:0] skid_word;
-    logic [SLICE_BITS-1:0] pin_q;
+    logic [SLICE_BITS-1:0] pin_n;
 
     always_comb begin
       skid_word = '0;
@@ -328,29 +335,29 @@ module dcmp_collect (
     );
 
     always_ff @(posedge slice_clk) begin
-      pin_q <= skid_empty ? incoming_beat[slice*SLICE_BITS +: SLICE_BITS] : skid_word;
+      pin_n <= ~(skid_empty ? incoming_beat[slice*SLICE_BITS +: SLICE_BITS] : skid_word);
     end
 
-    assign out_data[slice*SLICE_BITS +: SLICE_BITS] = pin_q;
+    assign out_data[slice*SLICE_BITS +: SLICE_BITS] = ~pin_n;
   end
 
   // Pointers, pin flags and beat count
   always_ff @(posedge clk) begin
     if (!output_rst_n) begin
-      out_valid  <= 1'b0;
-      out_first  <= 1'b0;
-      out_last   <= 1'b0;
-      pin_beat   <= 6'd0;
-      skid_write <= SKID'(1);
-      skid_read  <= SKID'(1);
-      skid_count <= 3'd0;
-      skid_empty <= 1'b1;
+      out_valid_n <= 1'b1;
+      out_first_n <= 1'b1;
+      out_last_n  <= 1'b1;
+      pin_beat    <= 6'd0;
+      skid_write  <= SKID'(1);
+      skid_read   <= SKID'(1);
+      skid_count  <= 3'd0;
+      skid_empty  <= 1'b1;
     end else begin
-      out_valid <= arrive | ~skid_empty | ~pin_free;
+      out_valid_n <= ~(arrive | ~skid_empty | ~pin_free);
       if (pin_load) begin
-        out_first <= pin_beat == 6'd0;
-        out_last  <= pin_beat == 6'd63;
-        pin_beat  <= pin_beat + 6'd1;
+        out_first_n <= pin_beat != 6'd0;
+        out_last_n  <= pin_beat != 6'd63;
+        pin_beat    <= pin_beat + 6'd1;
       end
       if (skid_push) begin
         skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
@@ -366,5 +373,9 @@ module dcmp_collect (
   always_ff @(posedge clk) begin
     event_chunk_out <= transfer & out_last;
   end
+
+  assign out_valid = ~out_valid_n;
+  assign out_first = ~out_first_n;
+  assign out_last  = ~out_last_n;
 
 endmodule

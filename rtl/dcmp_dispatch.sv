@@ -169,10 +169,14 @@ module dcmp_dispatch (
 
   // Each slice of 32 head flops has its own copy of the read pointer for its
   // multiplexer, so that no select net fans out to the whole word.
+  //
+  // The scan flops have QN only, so alternate stages of a copy chain are
+  // stored inverted (_n) and each stage loads from the last one's QN without
+  // an inverter. The head holds the inverted word.
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_head
     logic                  head_clk;
     logic                  head_select;
-    logic [SLICE_BITS-1:0] head_q;
+    logic [SLICE_BITS-1:0] head_n;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -191,10 +195,10 @@ module dcmp_dispatch (
     );
 
     always_ff @(posedge head_clk) begin
-      head_q <= entry_data[head_select][slice*SLICE_BITS +: SLICE_BITS];
+      head_n <= ~entry_data[head_select][slice*SLICE_BITS +: SLICE_BITS];
     end
 
-    assign head_data[slice*SLICE_BITS +: SLICE_BITS] = head_q;
+    assign head_data[slice*SLICE_BITS +: SLICE_BITS] = ~head_n;
   end
 
   // --------------------------------------------------------------------------
@@ -302,11 +306,13 @@ module dcmp_dispatch (
 
   logic            header_clk;
   logic [7:0][7:0] header_length;
-  logic [7:0][7:0] chunk_length;
+  logic [7:0][7:0] chunk_length_n;
+  logic [7:0][7:0] chunk_pointer_n;
   logic [7:0][7:0] chunk_pointer;
   logic [7:0][7:0] write_pointer;
 
   assign header_length = head_data[63:0];
+  assign chunk_pointer = ~chunk_pointer_n;
 
   dcmp_clock_gate u_header_gate (
     .clk       (clk),
@@ -316,8 +322,8 @@ module dcmp_dispatch (
   );
 
   always_ff @(posedge header_clk) begin
-    chunk_length  <= header_length;
-    chunk_pointer <= write_pointer;
+    chunk_length_n  <= ~header_length;
+    chunk_pointer_n <= ~write_pointer;
   end
 
   // --------------------------------------------------------------------------
@@ -367,13 +373,13 @@ module dcmp_dispatch (
     logic [7:0]   carry_length;
     logic         column_rst_n;
     logic         column_clk;
-    logic         column_wen;
-    logic [6:0]   column_addr;
-    logic [127:0] column_data;
+    logic         column_wen_n;
+    logic [6:0]   column_addr_n;
+    logic [127:0] column_data_n;
     logic         descriptor_clk;
-    logic         descriptor_valid;
-    logic [6:0]   descriptor_base;
-    logic [7:0]   descriptor_length;
+    logic         descriptor_valid_n;
+    logic [6:0]   descriptor_base_n;
+    logic [7:0]   descriptor_length_n;
 
     // Pointer and space
     assign remaining_less = remaining - 8'd1;
@@ -488,7 +494,7 @@ module dcmp_dispatch (
       end
     end
 
-    // Column register beside the ring
+    // Column register beside the ring, inverted
     dcmp_clock_gate u_column_gate (
       .clk       (clk),
       .enable    (transport_write | ~column_rst_n),
@@ -497,15 +503,15 @@ module dcmp_dispatch (
     );
 
     always_ff @(posedge column_clk) begin
-      column_addr <= transport_addr;
-      column_data <= transport_data;
+      column_addr_n <= ~transport_addr;
+      column_data_n <= ~transport_data;
     end
 
     always_ff @(posedge clk) begin
       if (!column_rst_n) begin
-        column_wen <= 1'b0;
+        column_wen_n <= 1'b1;
       end else begin
-        column_wen <= transport_write;
+        column_wen_n <= ~transport_write;
       end
     end
 
@@ -518,8 +524,8 @@ module dcmp_dispatch (
     );
 
     always_ff @(posedge carry_clk) begin
-      carry_base   <= chunk_pointer[tile][6:0];
-      carry_length <= chunk_length[tile];
+      carry_base   <= ~chunk_pointer_n[tile][6:0];
+      carry_length <= ~chunk_length_n[tile];
     end
 
     always_ff @(posedge clk) begin
@@ -530,7 +536,7 @@ module dcmp_dispatch (
       end
     end
 
-    // Descriptor after the final write
+    // Descriptor after the final write, inverted
     dcmp_clock_gate u_descriptor_gate (
       .clk       (clk),
       .enable    (carry_valid | ~column_rst_n),
@@ -539,24 +545,24 @@ module dcmp_dispatch (
     );
 
     always_ff @(posedge descriptor_clk) begin
-      descriptor_base   <= carry_base;
-      descriptor_length <= carry_length;
+      descriptor_base_n   <= ~carry_base;
+      descriptor_length_n <= ~carry_length;
     end
 
     always_ff @(posedge clk) begin
       if (!column_rst_n) begin
-        descriptor_valid <= 1'b0;
+        descriptor_valid_n <= 1'b1;
       end else begin
-        descriptor_valid <= carry_valid;
+        descriptor_valid_n <= ~carry_valid;
       end
     end
 
-    assign ring_wen[tile]   = column_wen;
-    assign ring_waddr[tile] = column_addr;
-    assign ring_wdata[tile] = column_data;
-    assign chk_valid[tile]  = descriptor_valid;
-    assign chk_base[tile]   = descriptor_base;
-    assign chk_len[tile]    = descriptor_length;
+    assign ring_wen[tile]   = ~column_wen_n;
+    assign ring_waddr[tile] = ~column_addr_n;
+    assign ring_wdata[tile] = ~column_data_n;
+    assign chk_valid[tile]  = ~descriptor_valid_n;
+    assign chk_base[tile]   = ~descriptor_base_n;
+    assign chk_len[tile]    = ~descriptor_length_n;
     assign tile_done[tile]  = done_column;
     assign tile_error[tile] = error_column;
   end
