@@ -62,12 +62,35 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
 
-# Chain c starts in tile c / 4, whose column shifts on scan_clk<(c / 4) % 4>.
-# The output budget leaves a phase 1 chain 1.5 ns from the top's launch at
-# 0 ns to its strobe at 2.5 ns.
+# Mean arrival of a scan clock at the registers of its two tiles. With the
+# tiles as timing views the helper finds no register on scan_clk1 to 3 and
+# counts from the ideal edge, 0.76 to 0.80 ns before the tiles' flops see it
+# at SS (R34). Each view's registers are then taken at its clock pin plus the
+# view's internal latency. With the tiles linked as logic their flops count.
+proc tile_register_mean {clock tiles} {
+  if {[get_property [get_cells [lindex $tiles 0]] is_hierarchical]} {
+    return [mean_clock_arrival $clock]
+  }
+  sta::redirect_string_begin
+  report_clock_latency -include_internal_latency -clock $clock -digits 4
+  set report [sta::redirect_string_end]
+  if {![regexp {\n\s*\S+\s+([-0-9.]+)\s+internal clock latency} $report -> internal]} {
+    error "no internal latency of $clock in [join $tiles {, }]"
+  }
+  set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  set sum  0.0
+  foreach tile $tiles {
+    set sum [expr {$sum + [get_property [get_pins $tile/clk] arrival_max_rise] - $edge + $internal}]
+  }
+  return [expr {$sum / [llength $tiles]}]
+}
+
+# Chain c starts in tile c / 4, whose column shifts on scan_clk<(c / 4) % 4>,
+# so scan_in[c] is captured on that phase inside the tile. Every chain ends
+# in a top segment, so every scan_out is launched on scan_clk0.
+set top_outside [at_mean_arrival scan_clk0]
 foreach phase {0 1 2 3} {
-  set outside [at_mean_arrival scan_clk$phase]
-  set chains  {}
+  set chains {}
   foreach tile [list $phase [expr {$phase + 4}]] {
     foreach chain {0 1 2 3} {
       lappend chains [expr {4 * $tile + $chain}]
@@ -75,10 +98,16 @@ foreach phase {0 1 2 3} {
   }
   set scan_inputs  [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
   set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
-  set_input_delay  {*}$outside -max 1000 $scan_inputs
-  set_input_delay  {*}$outside -min 0    $scan_inputs
-  set_output_delay {*}$outside -max 1000 $scan_outputs
-  set_output_delay {*}$outside -min 0    $scan_outputs
+  if {$phase == 0} {
+    set_input_delay {*}$top_outside -max 1000 $scan_inputs
+    set_input_delay {*}$top_outside -min 0    $scan_inputs
+  } else {
+    set mean [tile_register_mean scan_clk$phase [list u_tile$phase u_tile[expr {$phase + 4}]]]
+    set_input_delay -clock scan_clk$phase -max [expr {$mean + 1000}] $scan_inputs
+    set_input_delay -clock scan_clk$phase -min $mean                 $scan_inputs
+  }
+  set_output_delay {*}$top_outside -max 1000 $scan_outputs
+  set_output_delay {*}$top_outside -min 0    $scan_outputs
 }
 
 # Functional pins still reach the top's flops, which shift on scan_clk0.
