@@ -402,6 +402,27 @@ reset-sim-fails:
 	    --work $(OWN_WORK)/reset_fails > $(OWN_WORK)/reset_fails/check.log 2>&1
 	grep "^UNKNOWN" $(OWN_WORK)/reset_fails/check.log
 
+# No scan_in bit reaches a state with scan_en low, on both final netlists
+SCAN_FUNC_TILE ?= $(TILE_WORK)/eco.v
+SCAN_FUNC_TOP  ?= $(TOP_WORK)/eco.v
+SCAN_FUNC_BOXES = --black-box $(TILE_VIEWS)/dcmp_tile_typical.lib \
+                  --black-box $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: scan-func-proof scan-func-proof-fails
+scan-func-proof:
+	python3 scripts/scan_func_proof.py --netlist $(SCAN_FUNC_TILE) --top dcmp_tile --work $(OWN_WORK)/scan_func/tile
+	python3 scripts/scan_func_proof.py --netlist $(SCAN_FUNC_TOP) --top dcmp_top $(SCAN_FUNC_BOXES) \
+	  --tile-cell dcmp_tile --work $(OWN_WORK)/scan_func/top
+
+# The tile netlist's first flop takes scan_in[0] on D
+scan-func-proof-fails:
+	mkdir -p $(OWN_WORK)/scan_func_fails
+	sed "0,/\.D(/s/\.D([^)]*)/.D(scan_in[0])/" $(SCAN_FUNC_TILE) > $(OWN_WORK)/scan_func_fails/dcmp_tile.v
+	! cmp -s $(SCAN_FUNC_TILE) $(OWN_WORK)/scan_func_fails/dcmp_tile.v
+	! python3 scripts/scan_func_proof.py --netlist $(OWN_WORK)/scan_func_fails/dcmp_tile.v --top dcmp_tile \
+	    --work $(OWN_WORK)/scan_func_fails > $(OWN_WORK)/scan_func_fails/check.log 2>&1
+	grep "^FAIL: scan_in\[0\] reaches" $(OWN_WORK)/scan_func_fails/check.log
+
 .PHONY: targets targets-top targets-fails
 targets:
 	$(call own_netlist,$(SCAN_TILE_ODB),$(TILE_NETLIST))
@@ -546,7 +567,7 @@ signoff-top: top-eco
 	$(call signoff_run,dcmp_top_idle,--only power)
 
 own-checks: tile-views top-eco
-	$(MAKE) --no-print-directory tile-clock-report top-clock-report scan-sim scan-sim-top reset-sim reset-sim-netlist flat-timing targets targets-top
+	$(MAKE) --no-print-directory tile-clock-report top-clock-report scan-sim scan-sim-top scan-func-proof reset-sim reset-sim-netlist flat-timing targets targets-top
 
 signoff: signoff-tile signoff-top own-checks
 

@@ -105,3 +105,16 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg]  -to [get_clo
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+
+# scan_in reaches only the SI pins of the tiles' first scan flops, and this
+# mode holds scan_en at 0, so every scan flop captures D and no state takes
+# a scan_in bit. The own check scan-func-proof proves it on the tile and top
+# netlists: with scan_en tied to 0 and constants propagated, no scan_in bit
+# has a path to the data input of any flop, latch or macro, and at the top
+# scan_in reaches only the tiles' scan_in pins, whose scan_en is then 0.
+# Setup is not checked for that reason. Hold stays, as on every clocked port.
+set_false_path -setup -from [get_ports {scan_in[*]}]
