@@ -109,14 +109,14 @@ def main():
         verdict = None
         with open(log) as handle:
             for line in handle:
-                if line.startswith(("UNKNOWN", "READ", "CHECKED", "RESET X")):
+                if line.startswith(("UNKNOWN", "HIGH", "READ", "CHECKED", "RESET X")):
                     print(line.rstrip())
                 if line.startswith("RESET X"):
                     verdict = line.split()[2].rstrip(":")
         if verdict is None:
             failures.append("the bench gave no verdict, see %s" % log)
         elif verdict != "PASS":
-            failures.append("unknown outputs or unfinished reads, see %s" % log)
+            failures.append("unknown outputs, scan_out high outside test mode or unfinished reads, see %s" % log)
     except CheckError as error:
         failures.append(str(error))
 

@@ -68,8 +68,7 @@ proc clock_source {inst} {
   return [[$driver getInst] getName]
 }
 
-set band         [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set gate_changes 0
+set band     [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set by_x     [lsort -integer -index 1 $flops]
 set first    0
 set segments [dict create]
@@ -120,9 +119,50 @@ for {set column 0} {$column < 4} {incr column} {
         lappend order {*}$members
       }
       dict set segments [expr {$tile * $tile_chains + $j}] $order
-      incr gate_changes [expr {[dict size $by_gate] - 1}]
       incr strip_start $length
     }
+  }
+}
+
+# Each segment ends on its flop nearest the scan_out pin, so that the last
+# flop drives the pin's gate over a short wire. R34's segment 20 ended in the
+# west margin and crossed the north edge to its pin (-51 ps in shift at SS).
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set out_bterm [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  if {$out_bterm eq "NULL"} {
+    utl::error FLW 967 "No port $::env(SCAN_OUT_PORT)\[$chain\]."
+  }
+  lassign [pin_centre $out_bterm] pin_x pin_y
+  set order   [dict get $segments $chain]
+  set nearest 0
+  set best    -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    lassign [[lindex $order $index] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best < 0 || $distance < $best} {
+      set best    $distance
+      set nearest $index
+    }
+  }
+  set last [lindex $order $nearest]
+  dict set segments $chain [concat [lreplace $order $nearest $nearest] [list $last]]
+}
+
+# Changes of clock gate along the final segments
+set gate_changes 0
+dict for {chain order} $segments {
+  set previous ""
+  foreach inst $order {
+    set source [clock_source $inst]
+    if {$previous ne "" && $source ne $previous} {
+      incr gate_changes
+    }
+    set previous $source
   }
 }
 
@@ -178,6 +218,18 @@ utl::info FLW 966 "Scan enable reaches $flop_count flops through $enable_buffers
 # Stitch
 # ----------------------------------------------------------------------------
 
+# scan_out follows the chain only while test_mode is high, and stays low in
+# function as the RTL's tie-off does, so the pins never toggle there.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 968 "No scan_out gate master."
+}
+set test_port [$block findBTerm test_mode]
+if {$test_port eq "NULL" || [$test_port getNet] eq "NULL"} {
+  utl::error FLW 969 "No test_mode net for the scan_out gates."
+}
+set gates [dict create]
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "chain flops first last"
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -208,7 +260,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [[lindex $order $index] findITerm SI] connect $data
   }
 
-  # Tail: the RTL ties scan_out low, and the last flop takes the tie's place.
+  # Tail: the RTL ties scan_out low, and the last flop's gate takes the
+  # tie's place.
   set tail     [lindex $order end]
   set tail_net [[$tail findITerm QN] getNet]
   if {$tail_net eq "NULL"} {
@@ -231,19 +284,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $sink disconnect
 
+  set box  [$out_bterm getBBox]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  $gate setLocation [$box xMin] [expr {[$box yMin] - 3 * $band}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $tail_net
+  set gated_net [odb::dbNet_create $block "scan_chain${chain}_gated"]
+  [$gate findITerm Y] connect $gated_net
+  dict lappend gates [expr {$tile % 4}] $gate
+
   # A port that placement left without a buffer gets its own at the pin
   # (R31: five scan_out ports driven by their last flop alone).
   if {$sink eq $out_bterm} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] scan_out_buffer_$chain]
-    set box    [$out_bterm getBBox]
     $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * $band}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm A] connect $gated_net
     set port_net [odb::dbNet_create $block "scan_chain${chain}_port"]
     [$buffer findITerm Y] connect $port_net
     $out_bterm connect $port_net
   } else {
-    $sink connect $tail_net
+    $sink connect $gated_net
   }
   if {![llength [$out_net getBTerms]] && [llength [$out_net getITerms]] == 1} {
     odb::dbInst_destroy $tie
@@ -253,4 +314,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts $report "$chain [llength $order] [[lindex $order 0] getName] [$tail getName]"
 }
 close $report
-utl::info FLW 963 "Stitched $flop_count scan flops into $chains top segments, with $gate_changes changes of clock gate."
+
+# Each column's eight gates take test_mode from a buffer at their centre,
+# away from the spine's middle, where the test_mode buffer sits.
+dict for {column members} $gates {
+  set test_net [enable_buffer $block $enable_master scan_out_test_$column $members [$test_port getNet]]
+  foreach gate $members {
+    [$gate findITerm B] connect $test_net
+  }
+}
+utl::info FLW 963 "Stitched $flop_count scan flops into $chains top segments, with $gate_changes changes of clock gate and $chains scan_out gates."

@@ -111,6 +111,16 @@ module reset_x_bench;
     end
   endtask
 
+  // scan_out is low whenever test_mode is low
+  task automatic check_low(string name, logic [31:0] value);
+    if (test_mode === 1'b0 && (^value) !== 1'bx && value !== '0) begin
+      failures++;
+      if (failures <= REPORT_LIMIT) begin
+        $display("HIGH %s = %h at %t", name, value, $realtime);
+      end
+    end
+  endtask
+
   always @(negedge clk_core) begin
     if (core_armed) begin
       core_checks++;
@@ -119,6 +129,7 @@ module reset_x_bench;
       check("out_first", out_first);
       check("out_last", out_last);
       check("scan_out", scan_out);
+      check_low("scan_out", scan_out);
     end
   end
 
@@ -186,12 +197,12 @@ module reset_x_bench;
     read_register(8'h08);
     repeat (IDLE_REG_CYCLES / 2) @(posedge clk_reg);
 
-    $display("CHECKED %0d core cycles, %0d register cycles, %0d unknown samples",
+    $display("CHECKED %0d core cycles, %0d register cycles, %0d unknown or high samples",
              core_checks, reg_checks, failures);
     if (accesses != 4) begin
       $display("RESET X FAIL: %0d of 4 register reads ended", accesses);
     end else if (failures != 0) begin
-      $display("RESET X FAIL: %0d unknown samples", failures);
+      $display("RESET X FAIL: %0d unknown or high samples", failures);
     end else begin
       $display("RESET X PASS");
     end
