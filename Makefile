@@ -393,14 +393,19 @@ reset-sim:
 reset-sim-netlist:
 	python3 scripts/reset_x_sim.py $(addprefix --netlist ,$(RESET_NETLISTS)) --work $(OWN_WORK)/reset_netlist
 
-# The core reset never leaves the synchronizer
+# The core reset never leaves the synchronizer, and scan_out is tied high
 reset-sim-fails:
-	mkdir -p $(OWN_WORK)/reset_fails
+	mkdir -p $(OWN_WORK)/reset_fails $(OWN_WORK)/reset_fails_high
 	sed "s/core_sync_n | test_mode/1'b1/" rtl/dcmp_clk_rst.sv > $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! cmp -s rtl/dcmp_clk_rst.sv $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_clk_rst.sv=$(OWN_WORK)/reset_fails/dcmp_clk_rst.sv \
 	    --work $(OWN_WORK)/reset_fails > $(OWN_WORK)/reset_fails/check.log 2>&1
 	grep "^UNKNOWN" $(OWN_WORK)/reset_fails/check.log
+	sed "s/assign scan_out = 32'd0;/assign scan_out = 32'd1;/" rtl/dcmp_top.sv > $(OWN_WORK)/reset_fails_high/dcmp_top.sv
+	! cmp -s rtl/dcmp_top.sv $(OWN_WORK)/reset_fails_high/dcmp_top.sv
+	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_top.sv=$(OWN_WORK)/reset_fails_high/dcmp_top.sv \
+	    --work $(OWN_WORK)/reset_fails_high > $(OWN_WORK)/reset_fails_high/check.log 2>&1
+	grep "^HIGH scan_out" $(OWN_WORK)/reset_fails_high/check.log
 
 # No scan_in bit reaches a state with scan_en low, on both final netlists
 SCAN_FUNC_TILE ?= $(TILE_WORK)/eco.v
