@@ -55,12 +55,14 @@ Port                Dir  Width  Edge   Clock and function
 ``test_mode``       in   1      north  static, 1 in scan shift
 ``scan_en``         in   1      north  static in each mode, 1 in scan shift
 ``scan_clk0`` to 3  in   1      north  shift clocks, 100 MHz, phases 0, 2.5, 5, 7.5 ns
-``scan_in``         in   32     north  shift data, chain ``c`` on bit ``c``
-``scan_out``        out  32     north  shift data, chain ``c`` on bit ``c``
+``scan_in``         in   32     north  ``scan_clk<p>``, chain ``c`` on bit ``c``
+``scan_out``        out  32     north  ``scan_clk0``, chain ``c`` on bit ``c``
 ==================  ===  =====  =====  ===============================================
 
-Chain ``c`` is shifted by ``scan_clk`` of phase ``(c >> 2) & 3``, because it
-starts in tile ``c >> 2``.
+Chain ``c`` starts in tile ``c >> 2``, so ``scan_in[c]`` is shift data taken
+on ``scan_clk<p>`` with ``p = (c >> 2) & 3``. Every chain ends in the top, so
+every ``scan_out`` bit is launched on ``scan_clk0``. ``scan_out`` is 0 while
+``test_mode`` is 0, and follows the chains only while ``test_mode`` is 1.
 
 2.2 Stream transfers
 --------------------

@@ -619,9 +619,17 @@ The top has 32 chains. Chain ``4t + j`` runs from ``scan_in[4t+j]`` through
 tile ``t``'s chain ``j`` and then through top segment ``4t + j`` to
 ``scan_out[4t+j]``. Column ``p`` holds the segments of tiles ``p`` and ``p +
 4``, and each segment starts at its tile's edge of the spine. The 32 segments
-are balanced to one flop. In ``make top-place`` the top's 12,410 scan flops
-form segments of 387 and 388 flops, and its five synchronizer first stages
-stay plain. With the tile chains above, a chain holds 2,378 or 2,379 flops.
+are balanced to one flop. In ``make top-place`` of R34 the top's 13,517 scan
+flops form segments of 422 and 423 flops, and its five synchronizer first
+stages stay plain. ``make scan-sim-top`` traced chains of 2,431 to 2,433 flops
+on R34's final netlists.
+
+Each segment ends on its flop nearest the ``scan_out`` pin. That flop drives
+the pin through an ``AND2x2`` with ``test_mode`` and the port buffer, both
+placed beside the pin, so ``scan_out`` is 0 whenever ``test_mode`` is 0. The
+RTL ties ``scan_out`` to 0, so the two agree in function, and the pins do not
+toggle there. The gates of each column take ``test_mode`` from a buffer of
+their own.
 
 9.2 Shift timing
 ----------------
@@ -630,10 +638,59 @@ Column ``p``'s tiles shift on ``scan_clk<p>``, which rises at ``2.5p`` ns, and
 the top's registers shift on ``scan_clk0``. Every crossing between phases is
 from a tile's phase ``p`` to the top's phase 0. Data launched at ``2.5p`` ns is
 captured at 10 ns, so setup has ``10 - 2.5p`` ns and hold has ``2.5p`` ns
-less skew, and no lockup latch is needed. The tester drives ``scan_in[c]`` and
-strobes ``scan_out[c]`` on the phase of chain ``c``'s tile with 1 ns outside,
-so a chain of phase 1 has 1.5 ns from the top's launch at 0 ns to its strobe
-at 2.5 ns.
+less skew, and no lockup latch is needed.
+
+Each ``scan_in[c]`` is captured by the first flop of tile ``c / 4``, on that
+tile's phase, and every ``scan_out`` is launched by the last flop of a top
+segment, on ``scan_clk0``. The tester therefore drives ``scan_in`` on four
+phases and strobes all of ``scan_out`` on ``scan_clk0``. Its windows are given
+below in ns after the rising edge of the pins' clock, counted like every port
+budget from that clock's mean arrival at the registers that take or launch
+the pins. ``scan_in`` may change only inside its window and is stable from its
+end to the next edge. ``scan_out`` changes only inside its window and can be
+strobed from its end to the next edge of ``scan_clk0``.
+
+===============================  =============  ==========  ======================
+Pins                             Clock          Edge (ns)   Window after the edge
+===============================  =============  ==========  ======================
+``scan_in[3:0]``, ``[19:16]``    ``scan_clk0``  0           0 to 1.0 ns
+``scan_in[7:4]``, ``[23:20]``    ``scan_clk1``  2.5         0 to 1.0 ns
+``scan_in[11:8]``, ``[27:24]``   ``scan_clk2``  5.0         0 to 1.0 ns
+``scan_in[15:12]``, ``[31:28]``  ``scan_clk3``  7.5         0 to 1.0 ns
+``scan_out[31:0]``               ``scan_clk0``  0           0 to 9.0 ns
+===============================  =============  ==========  ======================
+
+The mean arrivals are listed below. The mean of ``scan_clk0`` is taken over
+the top's registers, and the inputs of phase 0 count from it as well. The
+registers of ``scan_clk1`` to ``scan_clk3`` all lie inside the tiles, so
+their mean is the arrival at the two tiles' clock pins plus the timing view's
+internal latency (358 ps at SS, 267 ps at TT and 216 ps at FF), which the
+shift constraints compute in each session. The figures are those of R34's
+layout with its extracted parasitics.
+
+=============  ========  ========  ========
+Clock          SS (ns)   TT (ns)   FF (ns)
+=============  ========  ========  ========
+``scan_clk0``  0.782     0.583     0.468
+``scan_clk1``  0.803     0.591     0.474
+``scan_clk2``  0.782     0.580     0.465
+``scan_clk3``  0.760     0.569     0.461
+=============  ========  ========  ========
+
+9.3 Scan in functional mode
+---------------------------
+
+Mode ``func`` holds ``scan_en`` at 0, so every scan flop takes ``D`` and no
+state takes a ``scan_in`` bit. Setup from ``scan_in`` is therefore not
+checked in that mode, while its hold stays timed. The own check
+``scan-func-proof`` proves the exception on the final netlists of both
+levels. It reads each netlist with the cell functions of the kit's Liberty,
+ties ``scan_en`` to 0, propagates the constant and lets ABC simplify the
+logic without don't-cares, and then follows every ``scan_in`` bit. In the
+tile no bit reaches a flop, a latch, a clock gate or an output. At the top
+each bit reaches only its tile's ``scan_in`` pin, whose ``scan_en`` is then 0.
+A copy of the tile netlist with one flop's ``D`` on ``scan_in[0]`` fails it
+(``scan-func-proof-fails``).
 
 10 Floorplan
 ============
@@ -874,8 +931,8 @@ for the idle and shift power runs.
 ----------------------
 
 The Makefile's own checks read what the flows left and start no flow run.
-The scan, reset and target checks each have a counterpart that breaks a copy
-and must fail. They are listed below.
+The scan, scan proof, reset and target checks each have a counterpart that
+breaks a copy and must fail. They are listed below.
 
 ================================  =================================================================
 Target                            Coverage
@@ -884,12 +941,15 @@ Target                            Coverage
                                   and ``scan_en`` on every chain flop, and flushes a random pattern
                                   through each chain in Icarus with the kit's cell models,
                                   measuring its length and polarity.
+``scan-func-proof``               Proves on the final netlists that no ``scan_in`` bit reaches a
+                                  flop, latch, clock gate or macro with ``scan_en`` at 0 (section
+                                  9.3).
 ``reset-sim``,                    Simulates the top in four states from power-up, from the RTL or
 ``reset-sim-netlist``             the synthesized netlists. Checks that ``in_ready``,
                                   ``out_valid``, ``out_first``, ``out_last``, ``scan_out``,
                                   ``reg_ack`` and ``reg_rdata`` are never unknown once each reset
-                                  has been held for eight cycles, and that four register reads
-                                  complete.
+                                  has been held for eight cycles, that ``scan_out`` is 0 with
+                                  ``test_mode`` at 0, and that four register reads complete.
 ``targets``, ``targets-top``      Checks that SLVT cells are 28% of cells or less, that chain
                                   lengths spread by 5% or less and that idle standard-cell power is
                                   15% of the workload's or less.
@@ -897,9 +957,10 @@ Target                            Coverage
 ``top-check``                     and layer, supply pin and routing layers, macro orientation and
                                   keep-outs, the chains and their balance, and at the top the tile
                                   rows, the ring pairs and the spine.
-``scan-sim-fails``,               Run the checks on a copy with a scan enable tied low, a core
-``reset-sim-fails``,              reset that never leaves its synchronizer, all cells SLVT, a chain
-``targets-fails``                 cut by a tenth and no power result, and pass when they fail.
+``scan-sim-fails``,               Run the checks on a copy with a scan enable tied low, a flop that
+``scan-func-proof-fails``,        takes ``scan_in[0]`` on ``D``, a core reset that never leaves its
+``reset-sim-fails``,              synchronizer, ``scan_out`` tied high, all cells SLVT, a chain cut
+``targets-fails``                 by a tenth and no power result, and pass when they fail.
 ================================  =================================================================
 
 No result of the checks themselves is on record yet. ``make ci-flow`` builds
