@@ -24,7 +24,8 @@ Exit codes: 0 PASS, 1 FAIL, 2 usage or a tool that did not run.
 """
 
 KINDS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
-STATE = ("$_DFF_", "$_DFFE_", "$_SDFF", "$_DLATCH", "$_SR_", "$_ALDFF", "$_DFFSR")
+STATE = ("$_DFF", "$_SDFF", "$_DLATCH", "$_SR_", "$_ALDFF", "$dff", "$ff", "$adff", "$sdff", "$aldff",
+         "$dlatch", "$adlatch", "$sr", "$mem")
 
 
 # ----------------------------------------------------------------------------
