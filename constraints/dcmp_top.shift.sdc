@@ -62,15 +62,12 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 source /opt/signoff/sdc.tcl
 
-# Mean arrival of a scan clock at the registers of its two tiles. With the
-# tiles as timing views the helper finds no register on scan_clk1 to 3 and
-# counts from the ideal edge, 0.76 to 0.80 ns before the tiles' flops see it
-# at SS (R34). Each view's registers are then taken at its clock pin plus the
-# view's internal latency. With the tiles linked as logic their flops count.
+# Mean arrival of a scan clock at the registers of its two tiles, once the
+# tree is built. With the tiles as timing views the helper finds no register
+# on scan_clk1 to 3 and counts from the ideal edge, 0.76 to 0.80 ns before
+# the tiles' flops see it at SS (R34). Each view's registers are taken at its
+# clock pin plus the view's internal latency instead.
 proc tile_register_mean {clock tiles} {
-  if {[get_property [get_cells [lindex $tiles 0]] is_hierarchical]} {
-    return [mean_clock_arrival $clock]
-  }
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock $clock -digits 4
   set report [sta::redirect_string_end]
@@ -87,9 +84,13 @@ proc tile_register_mean {clock tiles} {
 
 # Chain c starts in tile c / 4, whose column shifts on scan_clk<(c / 4) % 4>,
 # so scan_in[c] is captured on that phase inside the tile. Every chain ends
-# in a top segment, so every scan_out is launched on scan_clk0.
+# in a top segment, so every scan_out is launched on scan_clk0. Linked as
+# logic, as in the flat timing, the tiles' flops are the helper's own.
 set top_outside [at_mean_arrival scan_clk0]
+set tree_built  [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 foreach phase {0 1 2 3} {
+  set clock  scan_clk$phase
+  set tiles  [list u_tile$phase u_tile[expr {$phase + 4}]]
   set chains {}
   foreach tile [list $phase [expr {$phase + 4}]] {
     foreach chain {0 1 2 3} {
@@ -101,10 +102,14 @@ foreach phase {0 1 2 3} {
   if {$phase == 0} {
     set_input_delay {*}$top_outside -max 1000 $scan_inputs
     set_input_delay {*}$top_outside -min 0    $scan_inputs
+  } elseif {$tree_built && ![get_property [get_cells [lindex $tiles 0]] is_hierarchical]} {
+    set mean [tile_register_mean $clock $tiles]
+    set_input_delay -clock $clock -max [expr {$mean + 1000}] $scan_inputs
+    set_input_delay -clock $clock -min $mean                 $scan_inputs
   } else {
-    set mean [tile_register_mean scan_clk$phase [list u_tile$phase u_tile[expr {$phase + 4}]]]
-    set_input_delay -clock scan_clk$phase -max [expr {$mean + 1000}] $scan_inputs
-    set_input_delay -clock scan_clk$phase -min $mean                 $scan_inputs
+    set inside [at_mean_arrival $clock]
+    set_input_delay {*}$inside -max 1000 $scan_inputs
+    set_input_delay {*}$inside -min 0    $scan_inputs
   }
   set_output_delay {*}$top_outside -max 1000 $scan_outputs
   set_output_delay {*}$top_outside -min 0    $scan_outputs
