@@ -15,12 +15,13 @@ USAGE = """\
 Reads a netlist with the kit's cell functions from Liberty, ties scan_en to
 0, propagates the constant and lets ABC simplify the logic, which keeps its
 function. Undriven nets become free inputs and no optimisation may use a
-don't-care, so that a path that stays is real and a path that goes is gone
-for every state and input. It then follows every scan_in bit forward through the logic. The
-check passes if no bit reaches a flop, a latch, a black box (clock gates,
-ring macros) or an output, except, with --tile-cell, the scan_in pin of that
-cell whose bit index matches; each such cell's scan_en pin must then be 0.
-Exit codes: 0 PASS, 1 FAIL, 2 usage or a tool that did not run.
+don't-care, so a scan_in bit that reaches no state after simplification
+reaches none in the netlist, for every state and input. The check follows
+every scan_in bit forward through the logic and passes if none reaches a
+flop, a latch, a black box (clock gates, ring macros) or an output, except,
+with --tile-cell, a scan_in pin of such a cell, whose scan_en pin must then
+be 0. Exit codes: 0 PASS, 1 FAIL, also for a missing input or a tool that
+did not finish, 2 usage.
 """
 
 KINDS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
