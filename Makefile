@@ -509,8 +509,9 @@ flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_NETLISTS) $(FLAT_PARASITICS) --work $(FLAT_WORK) \
 	  | tee $(FLAT_WORK)/summary.log
 
-# clk_core cut to 500 ps must give negative setup slack, and a missing tile
-# SPEF must stop the check before any session starts
+# clk_core cut to 500 ps must give negative setup slack, a missing tile
+# SPEF must stop the check before any session starts, and a tile SPEF cut
+# after its first net must fail on drivers without parasitics
 flat-timing-fails:
 	mkdir -p $(FLAT_FAILS)/tile_parasitics
 	sed 's/\(-name clk_core -period\) 833 /\1 500 /' constraints/dcmp_top.func.sdc > $(FLAT_FAILS)/dcmp_top.func.sdc
@@ -523,6 +524,12 @@ flat-timing-fails:
 	! python3 scripts/flat_timing.py $(FLAT_NETLISTS) --top-parasitics $(FLAT_TOP_SPEF) \
 	    --tile-parasitics $(FLAT_FAILS)/tile_parasitics --work $(FLAT_FAILS) > $(FLAT_FAILS)/missing.log 2>&1
 	grep "^ERROR missing input: .*/tile_parasitics/FF.spef (the tile's SPEF at FF)" $(FLAT_FAILS)/missing.log
+	mkdir -p $(FLAT_FAILS)/cut_parasitics
+	awk '{ print } /^\*END/ { exit }' $(FLAT_TILE_SPEF)/SS.spef > $(FLAT_FAILS)/cut_parasitics/SS.spef
+	! python3 scripts/flat_timing.py $(FLAT_NETLISTS) --top-parasitics $(FLAT_TOP_SPEF) \
+	    --tile-parasitics $(FLAT_FAILS)/cut_parasitics --session func/SS --work $(FLAT_FAILS)/cut \
+	    > $(FLAT_FAILS)/cut.log 2>&1
+	grep "^FAIL func/SS: [0-9]* drivers with a sink lack parasitics" $(FLAT_FAILS)/cut.log
 
 # ----------------------------------------------------------------------------
 # Clock tree reports of the routed levels

@@ -34,8 +34,9 @@ setup or hold slack, a missing input file, a session that crashes or times
 out, a report line that cannot be parsed, a register clock pin that no clock
 reaches, more than --max-unlinked leaf cells without a Liberty cell (default
 0), and more than --max-unannotated drivers that the SPEF files leave wholly
-or partly unannotated (default 32, since the placement estimate of the top
-leaves 27 unused register write-data inputs without a wire). Times are in ps.
+or partly unannotated (default 0). Only a driver whose net reaches another pin
+or a port counts, since a net without a sink, such as a clock tree's dummy
+load or an unread input, has no wire to annotate. Times are in ps.
 """
 
 
@@ -59,7 +60,7 @@ def arguments():
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5), metavar="1..4")
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for one session")
     parser.add_argument("--max-unlinked", type=int, default=0)
-    parser.add_argument("--max-unannotated", type=int, default=32)
+    parser.add_argument("--max-unannotated", type=int, default=0)
     args = parser.parse_args()
     if args.no_parasitics == bool(args.top_parasitics or args.tile_parasitics):
         parser.error("give --top-parasitics and --tile-parasitics, or --no-parasitics")
@@ -174,16 +175,26 @@ def read_links(path, warnings):
     return count
 
 
-def read_annotation(path, warnings):
-    counts = {}
+def read_annotation(path, warnings, listed):
+    found = {}
+    marked = {}
     for index, line in lines_of(path, warnings):
         if match := re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line):
-            counts[match[2]] = int(match[1])
-        elif not re.fullmatch(r" \S+", line):
+            found[match[2]] = int(match[1])
+        elif match := re.fullmatch(r"(loaded|sinkless) (unannotated|partially unannotated) \S+", line):
+            marked[match[1], match[2]] = marked.get((match[1], match[2]), 0) + 1
+        elif not re.fullmatch(r"  \S+", line):
             refuse(path, index, line)
-    if set(counts) != {"unannotated", "partially unannotated"}:
+    if set(found) != {"unannotated", "partially unannotated"}:
         raise Unreadable(f"{path} lacks a count of unannotated drivers")
-    return counts["unannotated"], counts["partially unannotated"]
+    if not listed:
+        return {"loaded": found["unannotated"] + found["partially unannotated"], "sinkless": 0, **found}
+    for kind, count in found.items():
+        if marked.get(("loaded", kind), 0) + marked.get(("sinkless", kind), 0) != count:
+            raise Unreadable(f"{path} lists other than {count} {kind} drivers")
+    loaded = sum(count for (state, _), count in marked.items() if state == "loaded")
+    sinkless = sum(count for (state, _), count in marked.items() if state == "sinkless")
+    return {"loaded": loaded, "sinkless": sinkless, **found}
 
 
 def read_checks(path, warnings):
@@ -237,12 +248,12 @@ def read_references(path, warnings):
     return found
 
 
-def read_session(folder):
+def read_session(folder, listed):
     warnings = set()
     slack = read_slack(folder / "slack.rpt", warnings)
     return {
         "unlinked": read_links(folder / "links.rpt", warnings),
-        "annotation": read_annotation(folder / "annotation.rpt", warnings),
+        "annotation": read_annotation(folder / "annotation.rpt", warnings, listed),
         "checks": read_checks(folder / "checks.rpt", warnings),
         "setup": (slack["worst slack", "max"], slack["tns", "max"], slack["violating", "max"]),
         "hold": (slack["worst slack", "min"], slack["tns", "min"], slack["violating", "min"]),
@@ -268,15 +279,16 @@ def judge(args, session, result, failures, notes):
     if result["unlinked"] > args.max_unlinked:
         failures.append(f"FAIL {session}: {result['unlinked']} leaf cells without a Liberty cell "
                         f"(limit {args.max_unlinked}), see links.rpt")
-    unannotated, partial = result["annotation"]
+    annotation = result["annotation"]
     if args.no_parasitics:
-        notes.append(f"{session}: no SPEF read, {unannotated} drivers without parasitics")
+        notes.append(f"{session}: no SPEF read, {annotation['unannotated']} drivers without parasitics")
     else:
-        notes.append(f"{session}: report_parasitic_annotation found {unannotated} unannotated and "
-                     f"{partial} partially unannotated drivers (limit {args.max_unannotated} together)")
-        if unannotated + partial > args.max_unannotated:
-            failures.append(f"FAIL {session}: {unannotated} unannotated and {partial} partially unannotated "
-                            f"drivers (limit {args.max_unannotated}), see annotation.rpt")
+        notes.append(f"{session}: report_parasitic_annotation found {annotation['unannotated']} unannotated and "
+                     f"{annotation['partially unannotated']} partially unannotated drivers, "
+                     f"{annotation['sinkless']} of them on nets without a sink")
+        if annotation["loaded"] > args.max_unannotated:
+            failures.append(f"FAIL {session}: {annotation['loaded']} drivers with a sink lack parasitics "
+                            f"(limit {args.max_unannotated}), see annotation.rpt")
     for clock, pin in result["references"]:
         notes.append(f"{session}: port budgets of {clock} count from {pin}")
     for warning in result["warnings"]:
@@ -327,7 +339,7 @@ def main():
             rows.append([mode, corner] + ["-"] * 6 + [f"{seconds:.0f}"] + [f"exit {code}"] * 4)
             continue
         try:
-            result = read_session(folder)
+            result = read_session(folder, not args.no_parasitics)
         except Unreadable as problem:
             failures.append(f"FAIL {session}: {problem}")
             rows.append([mode, corner] + ["-"] * 6 + [f"{seconds:.0f}"] + ["unreadable"] * 4)

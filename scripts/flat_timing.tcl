@@ -81,10 +81,51 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)
   }
-  report_parasitic_annotation -report_unannotated > $work/annotation.rpt
-} else {
-  report_parasitic_annotation > $work/annotation.rpt
 }
+sta::redirect_string_begin
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  report_parasitic_annotation -report_unannotated
+} else {
+  report_parasitic_annotation
+}
+set annotation_text [sta::redirect_string_end]
+
+# A driver whose net reaches no other pin or port has no wire to annotate:
+# the tree's dummy loads (clkload*) drive nothing, and the unread reg_wdata
+# bits reach no cell. Each listed driver is marked loaded or sinkless.
+proc has_sink {name} {
+  set pin  [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {$port ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  foreach other [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    if {[get_full_name $other] ne $name} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set annotation [open $work/annotation.rpt w]
+set kind ""
+foreach line [split $annotation_text "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> kind]} {
+    puts $annotation $line
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $kind ne ""} {
+    puts $annotation "[expr {[has_sink $name] ? {loaded} : {sinkless}}] $kind $name"
+  } elseif {[string trim $line] ne ""} {
+    puts $annotation $line
+  }
+}
+close $annotation
 
 # ----------------------------------------------------------------------------
 # Constraints
