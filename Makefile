@@ -393,14 +393,40 @@ reset-sim:
 reset-sim-netlist:
 	python3 scripts/reset_x_sim.py $(addprefix --netlist ,$(RESET_NETLISTS)) --work $(OWN_WORK)/reset_netlist
 
-# The core reset never leaves the synchronizer
+# The core reset never leaves the synchronizer, and scan_out is tied high
 reset-sim-fails:
-	mkdir -p $(OWN_WORK)/reset_fails
+	mkdir -p $(OWN_WORK)/reset_fails $(OWN_WORK)/reset_fails_high
 	sed "s/core_sync_n | test_mode/1'b1/" rtl/dcmp_clk_rst.sv > $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! cmp -s rtl/dcmp_clk_rst.sv $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_clk_rst.sv=$(OWN_WORK)/reset_fails/dcmp_clk_rst.sv \
 	    --work $(OWN_WORK)/reset_fails > $(OWN_WORK)/reset_fails/check.log 2>&1
 	grep "^UNKNOWN" $(OWN_WORK)/reset_fails/check.log
+	sed "s/assign scan_out = 32'd0;/assign scan_out = 32'd1;/" rtl/dcmp_top.sv > $(OWN_WORK)/reset_fails_high/dcmp_top.sv
+	! cmp -s rtl/dcmp_top.sv $(OWN_WORK)/reset_fails_high/dcmp_top.sv
+	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_top.sv=$(OWN_WORK)/reset_fails_high/dcmp_top.sv \
+	    --work $(OWN_WORK)/reset_fails_high > $(OWN_WORK)/reset_fails_high/check.log 2>&1
+	grep "^HIGH scan_out" $(OWN_WORK)/reset_fails_high/check.log
+
+# No scan_in bit reaches a state with scan_en low, on both final netlists
+SCAN_FUNC_TILE ?= $(TILE_WORK)/eco.v
+SCAN_FUNC_TOP  ?= $(TOP_WORK)/eco.v
+SCAN_FUNC_BOXES = --black-box $(TILE_VIEWS)/dcmp_tile_typical.lib \
+                  --black-box $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: scan-func-proof scan-func-proof-fails
+scan-func-proof:
+	python3 scripts/scan_func_proof.py --netlist $(SCAN_FUNC_TILE) --top dcmp_tile --work $(OWN_WORK)/scan_func/tile
+	python3 scripts/scan_func_proof.py --netlist $(SCAN_FUNC_TOP) --top dcmp_top $(SCAN_FUNC_BOXES) \
+	  --tile-cell dcmp_tile --work $(OWN_WORK)/scan_func/top
+
+# The tile netlist's first flop takes scan_in[0] on D
+scan-func-proof-fails:
+	mkdir -p $(OWN_WORK)/scan_func_fails
+	sed "0,/\.D(/s/\.D([^)]*)/.D(scan_in[0])/" $(SCAN_FUNC_TILE) > $(OWN_WORK)/scan_func_fails/dcmp_tile.v
+	! cmp -s $(SCAN_FUNC_TILE) $(OWN_WORK)/scan_func_fails/dcmp_tile.v
+	! python3 scripts/scan_func_proof.py --netlist $(OWN_WORK)/scan_func_fails/dcmp_tile.v --top dcmp_tile \
+	    --work $(OWN_WORK)/scan_func_fails > $(OWN_WORK)/scan_func_fails/check.log 2>&1
+	grep "^FAIL: scan_in\[0\] reaches" $(OWN_WORK)/scan_func_fails/check.log
 
 .PHONY: targets targets-top targets-fails
 targets:
@@ -483,8 +509,9 @@ flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_NETLISTS) $(FLAT_PARASITICS) --work $(FLAT_WORK) \
 	  | tee $(FLAT_WORK)/summary.log
 
-# clk_core cut to 500 ps must give negative setup slack, and a missing tile
-# SPEF must stop the check before any session starts
+# clk_core cut to 500 ps must give negative setup slack, a missing tile
+# SPEF must stop the check before any session starts, and a tile SPEF cut
+# after its first net must fail on drivers without parasitics
 flat-timing-fails:
 	mkdir -p $(FLAT_FAILS)/tile_parasitics
 	sed 's/\(-name clk_core -period\) 833 /\1 500 /' constraints/dcmp_top.func.sdc > $(FLAT_FAILS)/dcmp_top.func.sdc
@@ -497,6 +524,12 @@ flat-timing-fails:
 	! python3 scripts/flat_timing.py $(FLAT_NETLISTS) --top-parasitics $(FLAT_TOP_SPEF) \
 	    --tile-parasitics $(FLAT_FAILS)/tile_parasitics --work $(FLAT_FAILS) > $(FLAT_FAILS)/missing.log 2>&1
 	grep "^ERROR missing input: .*/tile_parasitics/FF.spef (the tile's SPEF at FF)" $(FLAT_FAILS)/missing.log
+	mkdir -p $(FLAT_FAILS)/cut_parasitics
+	awk '{ print } /^\*END/ { exit }' $(FLAT_TILE_SPEF)/SS.spef > $(FLAT_FAILS)/cut_parasitics/SS.spef
+	! python3 scripts/flat_timing.py $(FLAT_NETLISTS) --top-parasitics $(FLAT_TOP_SPEF) \
+	    --tile-parasitics $(FLAT_FAILS)/cut_parasitics --session func/SS --work $(FLAT_FAILS)/cut \
+	    > $(FLAT_FAILS)/cut.log 2>&1
+	grep "^FAIL func/SS: [0-9]* drivers with a sink lack parasitics" $(FLAT_FAILS)/cut.log
 
 # ----------------------------------------------------------------------------
 # Clock tree reports of the routed levels
@@ -546,7 +579,7 @@ signoff-top: top-eco
 	$(call signoff_run,dcmp_top_idle,--only power)
 
 own-checks: tile-views top-eco
-	$(MAKE) --no-print-directory tile-clock-report top-clock-report scan-sim scan-sim-top reset-sim reset-sim-netlist flat-timing targets targets-top
+	$(MAKE) --no-print-directory tile-clock-report top-clock-report scan-sim scan-sim-top scan-func-proof reset-sim reset-sim-netlist flat-timing targets targets-top
 
 signoff: signoff-tile signoff-top own-checks
 
