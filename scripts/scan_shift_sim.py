@@ -18,6 +18,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 BUFFER    = re.compile(r"^(BUF|HB[0-9])\w*_ASAP7_75t_\w+$")
 INVERTER  = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+AND_GATE  = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
 PHYSICAL  = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 KIT_CELL  = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -343,8 +344,11 @@ def index_of(design, name):
     return module.index
 
 
-def follow(design, top, frames, bit, inverted, scan_out):
-    """Scan inputs and scan outputs reached from one net through buffers and hierarchy."""
+def follow(design, top, frames, bit, inverted, scan_out, mode_nets=frozenset()):
+    """Scan inputs and scan outputs reached from one net through buffers and hierarchy.
+
+    An AND2 passes the chain where its other input is test_mode, which is 1
+    in shift: each scan_out pin is gated low outside test mode."""
     ends = []
     queue = [(frames, bit, inverted)]
     seen = set()
@@ -367,6 +371,10 @@ def follow(design, top, frames, bit, inverted, scan_out):
                 queue.append((frames, instance.pins["Y"][0], inverted))
             elif pin == "A" and INVERTER.match(master):
                 queue.append((frames, instance.pins["Y"][0], not inverted))
+            elif pin in ("A", "B") and AND_GATE.match(master):
+                other = instance.pins["B" if pin == "A" else "A"][0]
+                if (key[0], index.find(other)) in mode_nets:
+                    queue.append((frames, instance.pins["Y"][0], inverted))
             elif pin == "SI" and SCAN_FLOP.match(master):
                 ends.append(("flop", frames, instance, inverted))
         for port, position in index.outputs.get(net, []):
@@ -382,6 +390,7 @@ def follow(design, top, frames, bit, inverted, scan_out):
 def trace_chains(design, top, chains, scan_in="scan_in", scan_out="scan_out"):
     """Each chain's flops from its scan input to its scan output, with polarity."""
     traced = []
+    mode_nets = reach(design, top, "test_mode") if "test_mode" in design[top].directions else frozenset()
     for chain in range(chains):
         frames, bit, inverted = (), "%s[%d]" % (scan_in, chain), False
         flops = []
@@ -390,7 +399,7 @@ def trace_chains(design, top, chains, scan_in="scan_in", scan_out="scan_out"):
         visited = set()
         where = "%s[%d]" % (scan_in, chain)
         while True:
-            ends = follow(design, top, frames, bit, inverted, scan_out)
+            ends = follow(design, top, frames, bit, inverted, scan_out, mode_nets)
             if not ends:
                 raise CheckError("chain %d is broken after %s" % (chain, where))
             if len(ends) > 1:
