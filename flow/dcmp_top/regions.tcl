@@ -128,10 +128,13 @@ for {set tile 0} {$tile < 8} {incr tile} {
   set tile_inst [$block findInst u_tile$tile]
   set members   [dict create]
   foreach inst [$block getInsts] {
-    if {[regexp [format {^u_collect/gen_queue\\?\[%d\\?\]\.} $tile] [$inst getName]]} {
+    if {[regexp [format {^u_collect/gen_queue\\?\[%d\\?\]\.} $tile] [$inst getName]] \
+          && ![string match "*push_q*" [$inst getName]]} {
       dict set members [$inst getName] $inst
     }
   }
+  # The push flag stays out, so that it can stand between the tile's
+  # val_valid pin and the pop control in the middle of the spine.
   set seeds [dict size $members]
   set added 1
   while {$added} {
