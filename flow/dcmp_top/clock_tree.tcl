@@ -143,6 +143,125 @@ proc tree_mean {net {clock clk_core}} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Registers whose data pin the nets reach through logic alone
+proc tree_fanout_registers {nets} {
+  set seen      {}
+  set registers {}
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] 1
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Registers that reach the nets through logic alone
+proc tree_fanin_registers {nets} {
+  set seen      {}
+  set registers {}
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Port class of a clock net: input or output when most of its registers
+# take or drive a port, port when some do, else core
+proc tree_net_class {net} {
+  set counts {input 0 output 0}
+  set pins   [tree_sinks $net]
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[dict exists $::port_registers $name]} {
+      dict incr counts [dict get $::port_registers $name]
+    }
+  }
+  foreach class {input output} {
+    if {2 * [dict get $counts $class] > [llength $pins]} {
+      return $class
+    }
+  }
+  if {[dict get $counts input] + [dict get $counts output]} {
+    return port
+  }
+  return core
+}
+
+proc tree_load_class {iterm} {
+  set inst [$iterm getInst]
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    return [tree_net_class [[$inst findITerm GCLK] getNet]]
+  }
+  if {[dict exists $::port_registers [$inst getName]]} {
+    return [dict get $::port_registers [$inst getName]]
+  }
+  return core
+}
+
+# Mean arrival that a branch of the class aims at
+proc tree_aim {class target offset} {
+  switch $class {
+    input   { return [expr {$target + $offset - $::port_lead}] }
+    core    { return $target }
+    default { return [expr {$target + $offset}] }
+  }
+}
+
+# Mean arrival at every register of the core clock, as the port budgets
+# count it
+proc tree_register_mean {} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  return [expr {[dict get $means slow] * 1e12}]
+}
+
 # Delay buffers in front of one input, or taken out again when count is
 # negative. Returns the change in buffers that was made.
 proc tree_delay {iterm count} {
@@ -253,9 +372,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Loads by region
+# Port registers
+#
+# The NoC and scan ports' budgets count from the registers' mean arrival,
+# so the registers behind them get taps of their own (R34: the input skid
+# came 25 ps after the mean at SS and 60 at FF, and took 9,715 hold
+# buffers). A register that both takes and drives a port counts as input.
+set port_inputs  {}
+set port_outputs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(in_|out_|scan_out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend port_inputs [$bterm getNet]
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    lappend port_outputs [$bterm getNet]
+  }
+}
+set port_registers {}
+foreach name [tree_fanin_registers $port_outputs] {
+  dict set port_registers $name output
+}
+foreach name [tree_fanout_registers $port_inputs] {
+  dict set port_registers $name input
+}
+utl::info FLW 985 [format "Port registers: %d input, %d output." \
+  [llength [lsearch -all [dict values $port_registers] input]] \
+  [llength [lsearch -all [dict values $port_registers] output]]]
+
+# Loads by region and class
 set top_net [$block findNet clk_top]
 set regions {west {} east {} middle {}}
+set classes {}
 foreach iterm [$top_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -268,6 +417,7 @@ foreach iterm [$top_net getITerms] {
   } else {
     dict lappend regions middle $iterm
   }
+  dict set classes $iterm [tree_load_class $iterm]
   $iterm disconnect
 }
 
@@ -282,7 +432,13 @@ set junction [tree_leg down $root $mux_x $root_y $mux_x $spine_y $spine_y]
 #
 # Every region has a tap at its centre, with its clock gates on it and its
 # ungated registers behind one more buffer. That buffer is a branch root
-# like a gate, so that the balancing can delay it alone.
+# like a gate, so that the balancing can delay it alone. A region's input
+# port loads hang on a tap of their own at their centre, fed ahead of the
+# region's tap, and so do the other port loads among them (the column
+# registers beside the input skid): they aim at the registers' mean rather
+# than at the tree's target, the input ones ahead of it, and need the
+# shorter path for that.
+set port_reach 20.0
 set clock_nets {}
 dict for {region iterms} $regions {
   lassign [tree_centre $iterms] x y
@@ -291,26 +447,64 @@ dict for {region iterms} $regions {
   } else {
     set tap [tree_leg $region $junction $mux_x $spine_y $x $spine_y $spine_y]
   }
-  lappend clock_nets [$tap getName]
-  set ungated {}
+  set feed [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+
+  set groups {core {} input {}}
+  set inputs {}
   foreach iterm $iterms {
-    if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
-      $iterm connect $tap
-    } else {
-      lappend ungated $iterm
+    if {[dict get $classes $iterm] eq "input"} {
+      lappend inputs $iterm
     }
   }
-  # The ungated buffer is fed from the trunk ahead of the tap, since its
-  # registers otherwise came one buffer after the gated ones (R31: up to
-  # 871 ps against a target of 786).
-  if {[llength $ungated]} {
-    lassign [tree_centre $ungated] x y
-    set feed [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
-    set net [tree_buffer tree_ungated_$region $x $y $tree_master $feed]
-    foreach iterm $ungated {
-      $iterm connect $net
+  if {[llength $inputs]} {
+    set xs [lmap iterm $inputs {lindex [tree_iterm_xy $iterm] 0}]
+    set ys [lmap iterm $inputs {lindex [tree_iterm_xy $iterm] 1}]
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $port_reach}] [expr {[tcl::mathfunc::min {*}$ys] - $port_reach}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $port_reach}] [expr {[tcl::mathfunc::max {*}$ys] + $port_reach}]]
+  }
+  foreach iterm $iterms {
+    set class [dict get $classes $iterm]
+    lassign [tree_iterm_xy $iterm] lx ly
+    if {$class eq "input" || ($class ne "core" && [llength $inputs]
+        && $lx >= [lindex $box 0] && $ly >= [lindex $box 1] && $lx <= [lindex $box 2] && $ly <= [lindex $box 3])} {
+      dict lappend groups input $iterm
+    } else {
+      dict lappend groups core $iterm
     }
-    lappend clock_nets [$net getName]
+  }
+
+  dict for {group loads} $groups {
+    if {![llength $loads]} {
+      continue
+    }
+    if {$group eq "core"} {
+      set group_tap $tap
+      set suffix    $region
+    } else {
+      lassign [tree_centre $loads] x y
+      set group_tap [tree_buffer tree_${group}_$region $x $y $tree_master $feed]
+      set suffix    ${group}_$region
+    }
+    lappend clock_nets [$group_tap getName]
+    set ungated {}
+    foreach iterm $loads {
+      if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+        $iterm connect $group_tap
+      } else {
+        lappend ungated $iterm
+      }
+    }
+    # The ungated buffer is fed from the trunk ahead of the tap, since its
+    # registers otherwise came one buffer after the gated ones (R31: up to
+    # 871 ps against a target of 786).
+    if {[llength $ungated]} {
+      lassign [tree_centre $ungated] x y
+      set net [tree_buffer tree_ungated_$suffix $x $y $tree_master $feed]
+      foreach iterm $ungated {
+        $iterm connect $net
+      }
+      lappend clock_nets [$net getName]
+    }
   }
 }
 
@@ -344,8 +538,83 @@ set tile_delay        365.0
 set read_lag          265.0
 set ring_lead         75.0
 set delay_step        22.0
+set port_lead         20.0
 set column_master     BUFx16f_ASAP7_75t_L
 set column_step       90.0
+set leaf_reach        40.0
+
+# Leaf drivers at their loads
+#
+# The tree builder drops its leaf buffers on the points of its H-tree, and
+# where the registers of a cluster lie apart from those points, the leaf
+# wire ran up to 72 um (R34: 186 ps of clock slew at TT on the control
+# registers of queues 3 and 7, against 60). A leaf buffer whose farthest
+# load lies beyond leaf_reach moves to its loads' centre, and a clock gate
+# that drives its registers itself gets a buffer there, sized for them.
+set leaf_moves   0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set kind   [[$driver getMaster] getName]
+  if {![string match "BUF*" $kind] && ![string match "ICG*" $kind]} {
+    continue
+  }
+  # The tree builder's dummy loads have no output net and go along.
+  set loads   {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend loads $iterm
+      continue
+    }
+    set driven 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set driven 1
+      }
+    }
+    if {$driven || [$master isBlock]} {
+      set loads {}
+      break
+    }
+    lappend dummies $inst
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [tree_centre $loads] x y
+  lassign [tree_iterm_xy [$net getFirstOutput]] dx dy
+  set reach 0.0
+  foreach iterm $loads {
+    lassign [tree_iterm_xy $iterm] lx ly
+    set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  if {[string match "BUF*" $kind] && $reach > $leaf_reach} {
+    foreach inst [list $driver {*}$dummies] {
+      $inst setLocation [tree_um $x] [tree_um $y]
+    }
+    incr leaf_moves
+  } elseif {[string match "ICG*" $kind] && ($reach > $leaf_reach || [llength $loads] > 16)} {
+    set master [expr {[llength $loads] > 16 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    set leaf [tree_buffer tree_leaf_$leaf_buffers $x $y $master $net]
+    foreach iterm $loads {
+      $iterm connect $leaf
+    }
+    incr leaf_buffers
+  }
+}
+utl::info FLW 987 "Moved $leaf_moves leaf buffers to their loads and buffered $leaf_buffers gated branches."
 
 # Column clocks run on repeaters along the spine to a buffer at the centre
 # of their two tiles and four read clocks. Each ring pair's read clock
@@ -435,6 +704,7 @@ foreach inst [$block getInsts] {
     lappend branches [list [$inst findITerm A] [[$inst findITerm Y] getNet]]
   }
 }
+set branches [lmap branch $branches {list {*}$branch [tree_net_class [lindex $branch 1]]}]
 
 # The first pass evens out the three regions at the head of their arms. The
 # second sets the target once: the 90th percentile of the branch means, or
@@ -443,21 +713,31 @@ foreach inst [$block getInsts] {
 # each branch, column clock and ring clock to that same target. A target
 # that is measured again in every pass rose by about 50 ps a pass, since
 # the delayed branches moved the percentile that the next pass aimed at.
+#
+# Branches with port registers aim at the registers' mean instead, which
+# the passes from the third on measure as an offset from the target. Input
+# branches aim port_lead ahead of it, so that the input skid meets hold by
+# its clock (the NoC inputs have no minimum delay outside) while staying
+# within the 41.65 ps of port skew at every corner.
 set target 0.0
+set offset 0.0
 for {set pass 0} {$pass < 4} {incr pass} {
   set means {}
   if {$pass == 0} {
     foreach region {west east middle} {
       set iterm [[$block findInst tree_trunk_${region}_0] findITerm A]
-      lappend means [list $iterm [tree_mean [[[$iterm getInst] findITerm Y] getNet]]]
+      lappend means [list $iterm [tree_mean [[[$iterm getInst] findITerm Y] getNet]] core]
     }
     set aim [tcl::mathfunc::max {*}[lmap entry $means {lindex $entry 1}]]
   } else {
+    if {$pass >= 2} {
+      set offset [expr {[tree_register_mean] - $target}]
+    }
     foreach branch $branches {
-      lassign $branch iterm net
+      lassign $branch iterm net class
       set mean [tree_mean $net]
       if {$mean ne ""} {
-        lappend means [list $iterm $mean]
+        lappend means [list $iterm $mean $class]
       }
     }
     set sorted [lsort -real [lmap entry $means {lindex $entry 1}]]
@@ -486,16 +766,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {$pass <= 1} {
     set target $aim
     foreach entry $means {
-      lassign $entry iterm mean
-      tree_delay $iterm [expr {round(($target - $mean) / $delay_step)}]
+      lassign $entry iterm mean class
+      tree_delay $iterm [expr {round(([tree_aim $class $target $offset] - $mean) / $delay_step)}]
     }
     set common [expr {round(($latest + $tile_delay - $target) / $delay_step)}]
     set shift  [expr {[tree_delay [[$block findInst tree_trunk_root] findITerm A] $common] * $delay_step}]
     set target [expr {$target + $shift}]
   } else {
     foreach entry $means {
-      lassign $entry iterm mean
-      tree_delay $iterm [expr {round(($target - $mean) / $delay_step)}]
+      lassign $entry iterm mean class
+      tree_delay $iterm [expr {round(([tree_aim $class $target $offset] - $mean) / $delay_step)}]
     }
   }
 
@@ -512,8 +792,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
   detailed_placement
   tree_timing
-  utl::info FLW 978 [format "Balancing pass %d: target %.1f ps, latest tile pin %.1f ps, %d delay buffers in all." \
-    $pass $target $latest $tree_delays]
+  utl::info FLW 978 [format "Balancing pass %d: target %.1f ps, register mean %+.1f ps from it, latest tile pin %.1f ps, %d delay buffers in all." \
+    $pass $target $offset $latest $tree_delays]
 }
 
 # Register port clock
@@ -594,7 +874,7 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
           continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^u_dispatch/gen_entry} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        if {[dict exists $port_registers [$inst getName]] && [[$inst getMaster] isSequential]} {
           lappend skid [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         } elseif {![string match "BUF*" [[$inst getMaster] getName]]} {
           incr other
@@ -609,13 +889,36 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   }
   utl::info FLW 980 "Gave the skid's loads a buffer of their own on $split input nets."
 
-  # The input skid's hold (5% derate on the whole insertion) takes about
-  # five buffers on each of 2,048 entry bits, past the stock cap of 20% of
-  # the instances, at which the repair stops with an error.
+  # Slew and capacitance first, with the limit of the constraints
+  repair_design_helper
+
+  # The NoC inputs' hold is repaired against a minimum delay outside of
+  # -input_hold_margin rather than 0, for the routing's share (R34: the
+  # skid's hold went from -10 ps after this repair to -63.6 ps at FF after
+  # routing). The constraints are read again afterwards, so that the
+  # written ones keep the budget of the constraints.
+  set input_hold_margin 50
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] \
+    [get_ports -filter "direction == input" in_*]
+
+  # The input skid's hold takes a buffer or two on each of its 2,048 entry
+  # bits, past the stock cap of 20% of the instances, at which the repair
+  # stops with an error.
   repair_timing_helper -max_buffer_percent 50
+  tree_timing
+  report_worst_slack -min
+  repair_design_helper
   detailed_placement
   check_placement -verbose
   global_connect
+
+  set holds 0
+  foreach inst [$block getInsts] {
+    if {[string match "hold*" [$inst getName]]} {
+      incr holds
+    }
+  }
+  utl::info FLW 986 "$holds hold buffers in the top."
   report_clock_skew
   report_worst_slack -max
   report_worst_slack -min
