@@ -97,7 +97,7 @@ export GPL_TIMING_DRIVEN     = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 240}
 
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
-export POST_RESIZE_TCL       = $(FLOW_LIBRARY)/place_repair.tcl
+export POST_RESIZE_TCL       = $(BLOCK_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place.tcl
 export SCAN_CHAINS           = 32
 export TILE_SCAN_CHAINS      = 4
