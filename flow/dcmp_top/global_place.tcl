@@ -37,6 +37,74 @@ utl::info FLW 975 "test_mode reaches [llength $test_pins] pins through one buffe
 # connections, and ORFS ties them only at routing.
 global_connect
 
+# ----------------------------------------------------------------------------
+# Pipeline registers along the data flow
+# ----------------------------------------------------------------------------
+
+# A register that splits a path across the die serves only at the middle of
+# that path, while the placer pulls it towards the side with more pins.
+# Every register whose name matches a pattern of pipeline_patterns moves
+# midway between the centre of the pins that drive its data and the centre
+# of the pins that its output drives, and detailed placement legalizes it
+# there. The list stays empty until the RTL names such registers.
+set pipeline_patterns {}
+set pipeline_moves    0
+
+# Centre of the pins across the register's data (in) or output (out) nets
+proc pipeline_centre {inst side} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$side eq "in" && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    if {$side eq "out" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set box [$other getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+               [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set matched 0
+  foreach pattern $pipeline_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  set source [pipeline_centre $inst in]
+  set sink   [pipeline_centre $inst out]
+  if {![llength $source] || ![llength $sink]} {
+    continue
+  }
+  lassign $source x0 y0
+  lassign $sink x1 y1
+  $inst setLocation [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]
+  incr pipeline_moves
+}
+utl::info FLW 960 "Placed $pipeline_moves pipeline registers along their paths."
+
 # The fences have served once the global placement stands. The detailed
 # placer keeps a fence's sites for its members, so every repair, tree and
 # hold buffer dropped inside one was moved out of it again (R17 lost 400 ps
