@@ -162,7 +162,7 @@ tile-early: tile-place
 check-floorplan: tile-place
 	python3 scripts/check_floorplan.py --def $(TILE_WORK)/placed.def --netlist $(TILE_WORK)/synth.v \
 	  $(addprefix --lef ,$(LEFS)) --config flow/dcmp_tile/config.mk --config flow/common.mk \
-	  --utilization 58 --aspect 1.2 --pin-edge '*=south' --pin-layers M3,M5 --supply-layer M6 \
+	  --utilization 58 --aspect 1.2 --outline 123.768 103.140 --pin-edge '*=south' --pin-layers M3,M5 --supply-layer M6 \
 	  --layers M1-M6 --chains 4
 
 # Sign-off modes and the flow constraint held to the global placement
@@ -475,7 +475,7 @@ check-floorplan-fails: tile-place
 	! cmp -s $(TILE_WORK)/placed.def build/own_checks/floorplan_fails/placed.def
 	! python3 scripts/check_floorplan.py --def build/own_checks/floorplan_fails/placed.def --netlist $(TILE_WORK)/synth.v \
 	  $(addprefix --lef ,$(LEFS)) --config flow/dcmp_tile/config.mk --config flow/common.mk \
-	  --utilization 58 --aspect 1.2 --pin-edge '*=south' --pin-layers M3,M5 --supply-layer M6 \
+	  --utilization 58 --aspect 1.2 --outline 123.768 103.140 --pin-edge '*=south' --pin-layers M3,M5 --supply-layer M6 \
 	  --layers M1-M6 --chains 4 > build/own_checks/floorplan_fails/check.log 2>&1
 	grep "MISS pin val_credit" build/own_checks/floorplan_fails/check.log
 

@@ -170,3 +170,94 @@ gives the result on the design as it stands, with the run that gave it.
      - Model case and bench run ``uneven`` with its own figure. Passed at
        64.0 values per cycle, where the unrotated mapping would need a
        66-word sub-stream (commit 0a23c50).
+   * - DR-14
+     - The specification promises full rate while every sub-stream has 63
+       words or fewer, in any order of values. With the long codes of a
+       chunk in one lane, all four of its states take two renormalization
+       bytes on the same steps, the parser's header reads come ahead of the
+       lane's refill, and the lane waits up to 17 cycles for a word. The run
+       ``dense`` gave 57.31 values per cycle.
+     - high
+     - The byte feed serves lanes running low and lanes in their current
+       segment ahead of the parser, and its raw buffer holds ten words, so
+       that it reads ahead while the port has room. The tile keeps its
+       frozen outline, so its utilization rises from 57.9% to 61.7%.
+     - Model case and bench run ``dense`` with its own figure: 63.80 values
+       per cycle at both levels (``signoff run --only bench`` on e33a08f).
+       Three cycles are still lost in chunks 8 to 10, where two fast lanes
+       of one tile need a read in the same cycle. Closed at the bench; the
+       tile's layout on this RTL is R35.
+   * - DR-15
+     - The queues' head words crossed the die to the output registers
+       through three rotation levels in one cycle, and the pop was decided
+       and broadcast to all eight queues in the same cycle. Likewise the
+       input skid's head word crossed the die to the east column's ring
+       registers, and the framing took all eight tiles' state in one
+       cycle. R34 missed setup by 176.8 ps at 2,784 endpoints at SS.
+     - high
+     - The pop is decided into a register at one control point in the
+       middle of the spine, each queue pops from a local copy, and each
+       word passes a transport register placed midway to the east margin,
+       where the rotation feeds a pin register with a skid of four beats.
+       The dispatcher adds a head register and a transport register for
+       each tile, and takes its framing and ``in_ready`` from registered
+       state. Latency grows by two cycles at each end.
+     - Bench runs at 64.00 values per cycle (workload, uneven). Trial
+       placement of the new RTL: no path across the die remains among the
+       failing paths (run record 2.30). Open until the top's sign-off.
+   * - DR-16
+     - The output pins were driven through a multiplexer of two output
+       registers with read-pointer copies, 43.6 ps short at 329 ports, and
+       ``scan_out[20]`` by a top flop in the west margin across the north
+       edge.
+     - medium
+     - Every output pin is driven from the output of a flop placed at the
+       pin, with the skid behind it. Each scan chain ends on its flop
+       nearest its ``scan_out`` pin, gated low by ``test_mode``.
+     - Synthesized netlist: every ``out_*`` net is driven by a flop output
+       (run record 3.1). Open until the top's sign-off.
+   * - DR-17
+     - The NoC inputs have a minimum outside delay of 0 ns, and the skid
+       registers saw the clock after its mean. The tree step's repair
+       stopped at -10 ps, routing lost 50 ps more, and the routed top
+       missed hold by 63.6 ps at FF with 9,715 hold buffers.
+     - high
+     - The input port registers hang on a tap of their own ahead of the
+       mean, hold is repaired after the tree with 50 ps for routing, and
+       the routed ECO inserts and routes hold and slew buffers.
+     - Tree step on R34's placement: hold +5.3 ps with 9,426 hold buffers
+       (run record 2.30). Open until the top's sign-off; DR-9 follows it.
+   * - DR-18
+     - The shift constraints counted every scan pin's budget from the mean
+       arrival of the top's phase 0 registers, while each ``scan_in`` is
+       captured in its tile about 0.78 ns later and each ``scan_out`` is
+       launched on phase 0. Shift hold missed by 551 ps at SS.
+     - high
+     - Each ``scan_in`` is timed on the phase clock of the tile that
+       captures it, from that clock's mean arrival at the tiles' registers,
+       and each ``scan_out`` on ``scan_clk0``.
+     - ``signoff run --only sdc,slack`` on R34's layout: shift hold at the
+       scan inputs +231 ps, ``scan_out`` budgets pass. The input budgets of
+       phases 1 to 3 stay open under a row whose reason starts with
+       'tool:', since sign-off takes the mean arrival of a clock whose
+       registers all lie in the tile views as 0 ns.
+   * - DR-19
+     - The dispatcher's head multiplexer select reached 1,024 bits through
+       one buffer tree, with 446 pins over the 320 ps transition limit and
+       one capacitance miss at R34.
+     - medium
+     - Each slice of 32 head flops has its own copy of the read pointer,
+       each tile's transport gate its own copy of the valid bit, and every
+       column and descriptor gate is enabled from a register. Placement
+       repairs slew and capacitance again after its setup repair.
+     - Open until the top's sign-off.
+   * - DR-20
+     - A gated branch of queue 3's write slot was left with one driver
+       (186 ps of clock slew at TT against 60 ps), and the west margin's
+       column registers missed the port skew limit by up to 25 ps.
+     - medium
+     - The clock script moves every leaf buffer whose farthest register is
+       more than 40 um away to its registers' centre, and places the port
+       registers found by their cones on taps balanced to the port target.
+     - Tree step on R34's placement (run record 2.30). Open until the
+       top's sign-off.

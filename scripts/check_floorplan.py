@@ -253,6 +253,13 @@ def check(args):
     aspect = (x1 - x0) / (y1 - y0)
     if args.aspect is not None and abs(aspect / args.aspect - 1.0) > args.aspect_tolerance:
         misses.append(f"die aspect {aspect:.4f}, not {args.aspect}")
+    if args.outline is not None:
+        width, height = args.outline
+        if abs((x1 - x0) - width) > 0.001 or abs((y1 - y0) - height) > 0.001:
+            misses.append(f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, not the frozen {width:.3f} x {height:.3f} um")
+        frozen = [float(value) for value in settings.get("FLOORPLAN_DIE", "").split()]
+        if frozen != [width, height]:
+            misses.append(f"setting FLOORPLAN_DIE is {settings.get('FLOORPLAN_DIE')}, not {width} {height}")
 
     # Utilization of the scan netlist
     core_area = 0.0
@@ -262,8 +269,16 @@ def check(args):
         core_area += width * pitch
     netlist_area = read_netlist(args.netlist, macros, args.scan_skip)(settings.get("DESIGN_NAME", args.top))
     utilization = 100.0 * netlist_area / core_area
-    if args.utilization is not None and abs(utilization - args.utilization) > args.utilization_tolerance:
-        misses.append(f"scan netlist fills {utilization:.2f}% of the core, not {args.utilization}%")
+    # A frozen outline holds the utilization as a floor: the die may be no
+    # looser than the utilization that sized it, and RTL changed after the
+    # freeze may fill it further.
+    if args.utilization is not None:
+        below = utilization < args.utilization - args.utilization_tolerance
+        above = utilization > args.utilization + args.utilization_tolerance
+        if below or (above and args.outline is None):
+            misses.append(f"scan netlist fills {utilization:.2f}% of the core, not {args.utilization}%")
+        elif above:
+            print(f"note: scan netlist fills {utilization:.2f}% of the frozen outline, sized at {args.utilization}%")
 
     # Flow settings
     wanted = {"FLOORPLAN_UTILIZATION": args.utilization, "FLOORPLAN_ASPECT": args.aspect}
@@ -390,6 +405,8 @@ def main():
     parser.add_argument("--utilization", type=float)
     parser.add_argument("--utilization-tolerance", type=float, default=0.5)
     parser.add_argument("--aspect", type=float)
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die size in um, which FLOORPLAN_DIE must give")
     parser.add_argument("--aspect-tolerance", type=float, default=0.002)
     parser.add_argument("--pin-edge", action="append", type=lambda text: tuple(text.split("=")), required=True)
     parser.add_argument("--pin-layers", required=True)
