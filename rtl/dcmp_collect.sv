@@ -234,21 +234,33 @@ module dcmp_collect (
   end
 
   // Group g takes tile (g + k) & 7, in three steps of 1, 2 and 4 groups.
-  // Each group counts the beats itself, so that its selects start beside it.
+  // Each group counts the beats itself, and each 32-bit slice of a group
+  // loads its own copy of the count, so that a select net stays within its
+  // slice. The copies are kept apart, or synthesis merges them again.
   for (genvar group = 0; group < TILES; group++) begin : gen_rotate
     logic [2:0] rotate_beat;
+    logic [2:0] rotate_next;
+
+    assign rotate_next = !output_rst_n   ? 3'd0 :
+                         carried[group] ? rotate_beat + 3'd1 :
+                                          rotate_beat;
 
     always_ff @(posedge clk) begin
-      if (!output_rst_n) begin
-        rotate_beat <= 3'd0;
-      end else if (carried[group]) begin
-        rotate_beat <= rotate_beat + 3'd1;
-      end
+      rotate_beat <= rotate_next;
     end
 
-    assign rotate_one[group] = rotate_beat[0] ? carry[(group + 1) % TILES] : carry[group];
-    assign rotate_two[group] = rotate_beat[1] ? rotate_one[(group + 2) % TILES] : rotate_one[group];
-    assign incoming[group]   = rotate_beat[2] ? rotate_two[(group + 4) % TILES] : rotate_two[group];
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      logic [2:0] slice_beat;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        slice_beat <= rotate_next;
+      end
+
+      assign rotate_one[group][slice*SLICE_BITS +: SLICE_BITS] = slice_beat[0] ? carry[(group + 1) % TILES][slice*SLICE_BITS +: SLICE_BITS] : carry[group][slice*SLICE_BITS +: SLICE_BITS];
+      assign rotate_two[group][slice*SLICE_BITS +: SLICE_BITS] = slice_beat[1] ? rotate_one[(group + 2) % TILES][slice*SLICE_BITS +: SLICE_BITS] : rotate_one[group][slice*SLICE_BITS +: SLICE_BITS];
+      assign incoming[group][slice*SLICE_BITS +: SLICE_BITS]   = slice_beat[2] ? rotate_two[(group + 4) % TILES][slice*SLICE_BITS +: SLICE_BITS] : rotate_two[group][slice*SLICE_BITS +: SLICE_BITS];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -258,31 +270,37 @@ module dcmp_collect (
   // A beat goes straight into the pin register when the skid is empty and
   // the pin register is free or being taken, and into the skid otherwise.
   // out_ready reaches only the clock gates and the pointers here.
-  logic                    out_valid_n;
-  logic                    out_first_n;
-  logic                    out_last_n;
-  logic                    arrive;
-  logic [5:0]              pin_beat;
-  logic [SKID-1:0]         skid_write;
-  logic [SKID-1:0]         skid_read;
-  logic [2:0]              skid_count;
-  logic [2:0]              skid_count_next;
-  logic                    skid_empty;
-  logic                    pin_free;
-  logic                    pin_load;
-  logic                    skid_push;
-  logic                    skid_pop;
-  logic                    transfer;
-  logic [1023:0]           incoming_beat;
-  logic [SKID-1:0][1023:0] skid_data;
+  //
+  // The control below drives the pin flags. Each 32-bit pin slice keeps its
+  // own copy of the arrival, the pin valid, the skid pointers and the empty
+  // flag, updated by the same rules, for its own gate enables and selects.
+  // The skid is empty after a pop without a push when the read pointer
+  // moves onto the write pointer, so no count is kept.
+  logic                       out_valid_n;
+  logic                       out_first_n;
+  logic                       out_last_n;
+  logic                       arrive;
+  logic [5:0]                 pin_beat;
+  logic [SKID-1:0]            skid_write;
+  logic [SKID-1:0]            skid_read;
+  logic                       skid_empty;
+  logic                       pin_free;
+  logic                       pin_load;
+  logic                       skid_push;
+  logic                       skid_pop;
+  logic                       skid_drain;
+  logic                       transfer;
+  logic [1023:0]              incoming_beat;
+  logic [PINS-1:0][SKID-1:0]  skid_load;
+  logic [SKID-1:0][1023:0]    skid_data;
 
-  assign incoming_beat   = incoming;
-  assign pin_free        = ~out_valid | out_ready;
-  assign pin_load        = pin_free & (arrive | ~skid_empty);
-  assign skid_pop        = pin_free & ~skid_empty;
-  assign skid_push       = arrive & ~(pin_free & skid_empty);
-  assign transfer        = out_valid & out_ready;
-  assign skid_count_next = skid_count + {2'd0, skid_push} - {2'd0, skid_pop};
+  assign incoming_beat = incoming;
+  assign pin_free      = ~out_valid | out_ready;
+  assign pin_load      = pin_free & (arrive | ~skid_empty);
+  assign skid_pop      = pin_free & ~skid_empty;
+  assign skid_push     = arrive & ~(pin_free & skid_empty);
+  assign skid_drain    = skid_pop & ~skid_push & (|({skid_read[SKID-2:0], skid_read[SKID-1]} & skid_write));
+  assign transfer      = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
     arrive        <= relay_pop;
@@ -291,17 +309,13 @@ module dcmp_collect (
 
   // Skid entries, in slices of 32 flops
   for (genvar entry = 0; entry < SKID; entry++) begin : gen_skid
-    logic load;
-
-    assign load = skid_push & skid_write[entry];
-
     for (genvar slice = 0; slice < PINS; slice++) begin : gen_slice
       logic                  slice_clk;
       logic [SLICE_BITS-1:0] skid_q;
 
       dcmp_clock_gate u_gate (
         .clk       (clk),
-        .enable    (load | ~output_rst_n),
+        .enable    (skid_load[slice][entry] | ~output_rst_n),
         .scan_en   (scan_en),
         .gated_clk (slice_clk)
       );
@@ -317,25 +331,69 @@ module dcmp_collect (
   // Pin register, in slices of 32 flops, inverted
   for (genvar slice = 0; slice < PINS; slice++) begin : gen_pin
     logic                  slice_clk;
+    logic                  slice_arrive;
+    logic                  slice_valid;
+    logic                  slice_empty;
+    logic [SKID-1:0]       slice_write;
+    logic [SKID-1:0]       slice_read;
+    logic                  slice_free;
+    logic                  slice_load;
+    logic                  slice_push;
+    logic                  slice_pop;
+    logic                  slice_drain;
     logic [SLICE_BITS-1:0] skid_word;
     logic [SLICE_BITS-1:0] pin_n;
 
+    // Local control
+    assign slice_free  = ~slice_valid | out_ready;
+    assign slice_load  = slice_free & (slice_arrive | ~slice_empty);
+    assign slice_pop   = slice_free & ~slice_empty;
+    assign slice_push  = slice_arrive & ~(slice_free & slice_empty);
+    assign slice_drain = slice_pop & ~slice_push & (|({slice_read[SKID-2:0], slice_read[SKID-1]} & slice_write));
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_arrive <= relay_pop;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!output_rst_n) begin
+        slice_valid <= 1'b0;
+        slice_write <= SKID'(1);
+        slice_read  <= SKID'(1);
+        slice_empty <= 1'b1;
+      end else begin
+        slice_valid <= slice_arrive | ~slice_empty | ~slice_free;
+        if (slice_push) begin
+          slice_write <= {slice_write[SKID-2:0], slice_write[SKID-1]};
+        end
+        if (slice_pop) begin
+          slice_read <= {slice_read[SKID-2:0], slice_read[SKID-1]};
+        end
+        slice_empty <= slice_empty ? ~slice_push : slice_drain;
+      end
+    end
+
+    assign skid_load[slice] = {SKID{slice_push}} & slice_write;
+
+    // Pin word
     always_comb begin
       skid_word = '0;
       for (int entry = 0; entry < SKID; entry++) begin
-        skid_word = skid_word | ({SLICE_BITS{skid_read[entry]}} & skid_data[entry][slice*SLICE_BITS +: SLICE_BITS]);
+        skid_word = skid_word | ({SLICE_BITS{slice_read[entry]}} & skid_data[entry][slice*SLICE_BITS +: SLICE_BITS]);
       end
     end
 
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (pin_load | ~output_rst_n),
+      .enable    (slice_load | ~output_rst_n),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      pin_n <= ~(skid_empty ? incoming_beat[slice*SLICE_BITS +: SLICE_BITS] : skid_word);
+      pin_n <= ~(slice_empty ? incoming_beat[slice*SLICE_BITS +: SLICE_BITS] : skid_word);
     end
 
     assign out_data[slice*SLICE_BITS +: SLICE_BITS] = ~pin_n;
@@ -350,7 +408,6 @@ module dcmp_collect (
       pin_beat    <= 6'd0;
       skid_write  <= SKID'(1);
       skid_read   <= SKID'(1);
-      skid_count  <= 3'd0;
       skid_empty  <= 1'b1;
     end else begin
       out_valid_n <= ~(arrive | ~skid_empty | ~pin_free);
@@ -365,8 +422,7 @@ module dcmp_collect (
       if (skid_pop) begin
         skid_read <= {skid_read[SKID-2:0], skid_read[SKID-1]};
       end
-      skid_count <= skid_count_next;
-      skid_empty <= skid_count_next == 3'd0;
+      skid_empty <= skid_empty ? ~skid_push : skid_drain;
     end
   end
 
