@@ -359,8 +359,9 @@ it nor the one out of it crosses more than about half the die. The rotation
 selects for group ``g`` the transport word of tile ``(g + k) & 7`` in three
 levels of 1, 2 and 4 groups, so that tile ``t`` lands on group
 ``(t - k) & 7``. Each group keeps its own count of ``k``, advanced by the
-transport's valid flag of its tile, so that no select line runs from one
-counter across the die.
+transport's valid flag of its tile, and each 32-bit slice of a group loads
+its own copy of the count. A select line therefore serves the 32 bits of one
+slice and never runs from one counter across the die.
 
 The output stage is the pin register, which drives ``out_data``,
 ``out_valid``, ``out_first`` and ``out_last`` from flops with no logic after
@@ -371,6 +372,15 @@ stays high. ``out_ready`` reaches only the clock gates of the skid and the
 pin register and the output stage's pointers, because its outside budget is
 450 ps (section 6.4). ``out_first`` and ``out_last`` follow a count of the
 beats loaded into the pin register.
+
+Each 32-bit slice of the pin register keeps its own copy of the arrival flag,
+the pin valid flag, the one-hot skid pointers and the skid's empty flag. The
+copies follow the same rules as the control's registers, which drive the pin
+flags, and every clock gate and select of a slice is driven from its own
+copies. ``out_ready`` thus reaches each slice's gate enables through a few
+local gates, and no register drives the selects of more than one slice. The
+skid becomes empty when a pop without a push moves the read pointer onto the
+write pointer, so no count of the skid is kept.
 
 Output credits are counted at the control. A pop decision takes a credit, and
 a beat that leaves the pin register returns it through a register at the east
@@ -395,15 +405,19 @@ Register                                           Place           Contents
 ``gen_carry[t].gen_slice[s].carry_n``              transport       128 bits of tile ``t`` inverted
 ``gen_carry[t].carry_valid``                       transport       the transport holds a new beat
 ``gen_rotate[g].rotate_beat``                      rotation        ``k`` modulo 8 for group ``g``
+``gen_rotate[g].gen_slice[s].slice_beat``          rotation        copy of ``k`` for each slice
 ``arrive``                                         output stage    a beat reaches the output stage
 ``gen_skid[e].gen_slice[s].skid_q``                output stage    four skid beats, 32 slices each
 ``skid_write``, ``skid_read``                      output stage    one-hot skid pointers
-``skid_count``, ``skid_empty``                     output stage    beats in the skid
+``skid_empty``                                     output stage    the skid holds no beat
 ``pin_beat``                                       output stage    index of the next beat to load
 ``credit_return``                                  output stage    a beat left the pin register
 ``event_chunk_out``                                output stage    a chunk's last beat left
 ``output_rst_n``                                   output stage    reset copy
 ``gen_pin[s].pin_n``                               pins            ``out_data`` inverted, 32 slices
+``gen_pin[s].slice_arrive``, ``slice_valid``       pins            copies of arrival and pin valid
+``gen_pin[s].slice_write``, ``slice_read``         pins            copies of the skid pointers
+``gen_pin[s].slice_empty``                         pins            copy of the empty flag
 ``out_valid_n``, ``out_first_n``, ``out_last_n``   pins            pin flags, inverted
 =================================================  ==============  ==================================
 
