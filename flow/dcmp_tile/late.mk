@@ -18,3 +18,9 @@ include $(PROJECT_ROOT)/flow/late.mk
 export SETUP_SLACK_MARGIN = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_route.tcl
+
+# Leaf clusters at most 40 um across. With the raw buffer of ten words the
+# placement fills 61.7% of the frozen outline, and the automatic clustering
+# gave one of lane 0's loop-clock leaves registers 64 um from its buffer, at
+# 66.7 ps of clock slew at TT against 60 (R35).
+export CTS_CLUSTER_DIAMETER = 40

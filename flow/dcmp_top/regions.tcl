@@ -316,8 +316,10 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # The collector's pop control stands beside the reset synchronizer in the
 # middle of the spine, so that the queues' push flags reach it and its
 # decision reaches every queue in half the die. Its logic has no names of
-# its own: it is the cone fed only by the control's registers and the
-# queues' push flags.
+# its own: it is the cone fed only by the control's registers, the queues'
+# push flags and the credit returned from the east edge. The push flags
+# and the credit register stay unfenced, so that each stands midway along
+# its path (R35: the decision's last gates, left out, stood apart from it).
 set control_seeds [matching_cells $block {^u_collect/(pop_decision|credit_count|control_rst_n|gen_fill)}]
 if {![llength $control_seeds]} {
   utl::error FLW 979 "No pop control registers in the collector."
@@ -337,7 +339,7 @@ while {$added} {
     set outside 0
     foreach source [input_sources $inst] {
       set name [$source getName]
-      if {[dict exists $control_members $name] || [regexp {^u_collect/gen_queue\\?\[\d\\?\]\.push_q} $name]} {
+      if {[dict exists $control_members $name] || [regexp {^u_collect/(gen_queue\\?\[\d\\?\]\.push_q|credit_return)} $name]} {
         set inside 1
       } elseif {[is_reset $source]} {
         continue
@@ -371,7 +373,7 @@ set fences [list \
        {^u_collect/(gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last))} {} \
   collect [list [list $east_inner $port_band_low $east_split $port_band_high]] \
        {^u_collect/} \
-       {gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop} \
+       {gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop|credit_return} \
   dispatch [list [list $west_split $port_band_low $west_inner $port_band_high]] \
        {^u_dispatch/} \
        {gen_entry|gen_head|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
