@@ -299,18 +299,25 @@ top-final: top-route
 	@$(call publish,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/final.gds)
 	@$(call publish,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
 
-# ECO on the routed top, as on the tile
+# ECO on the routed top: flavour swaps for setup, slew and capacitance
+# repair, hold buffers and delay cells, placed among the routed cells and
+# routed again incrementally
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
 TOP_ECO_MARGIN  ?= 10
+TOP_ECO_HOLD    ?= 10
+TOP_ECO_DELAY   ?= HB1xp67_ASAP7_75t_R
+TOP_ECO_ARGS     = ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) ECO_DELAY_CELL=$(TOP_ECO_DELAY) \
+                   DETAILED_ROUTE_END_ITERATION=24
 
 .PHONY: top-eco
 top-eco: top-final
-	flow/stage.sh $(TOP_WORK)/eco.stamp "$(TOP_SETTINGS) margin=$(TOP_ECO_MARGIN) slew=$(ECO_SLEW_LIMIT)" \
-	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc flow/eco.sh flow/common/eco.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
+	flow/stage.sh $(TOP_WORK)/eco.stamp "$(TOP_SETTINGS) $(TOP_ECO_ARGS)" \
+	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
+	       flow/dcmp_top/eco.sh flow/dcmp_top/eco.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
 	       $(TILE_VIEWS)/dcmp_tile.gds \
 	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
-	  -- flow/eco.sh $(TOP_RESULTS) $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dcmp_top/eco \
-	       $(orfs_top_late) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT)
+	  -- flow/dcmp_top/eco.sh $(TOP_RESULTS) $(TOP_ECO_RESULTS) flow/dcmp_top/eco.tcl \
+	       $(orfs_top_late) FLOW_VARIANT=eco $(TOP_ECO_ARGS)
 	@$(call publish,$(TOP_ECO_RESULTS)/6_final.odb,$(TOP_WORK)/eco.odb)
 	@$(call publish,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_WORK)/eco.gds)
 	@$(call publish,$(TOP_ECO_RESULTS)/6_final.v,$(TOP_WORK)/eco.v)

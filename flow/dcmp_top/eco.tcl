@@ -1,0 +1,250 @@
+# ============================================================================
+# eco.tcl
+# Hold, slew and flavour repair of the routed top
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Constraints with the tree built, as in the late stages
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The final report's extraction of the routed database, for each corner.
+# Extracting here would rewrite the database's wires.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
+}
+
+proc eco_report {label} {
+  set holds [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max 0]]
+  utl::info FLW 990 [format "%s: setup %.1f ps, hold %.1f ps at %d endpoints, %d slew and %d capacitance misses." \
+    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] $holds \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report "Before the ECO"
+
+# Cells as routed, fillers aside
+set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    continue
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Filler and decap cells leave, so that new cells find sites beside their
+# nets, and come back after the routing.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+utl::info FLW 993 "Removed $fillers filler and decap cells."
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Setup by flavour
+# ----------------------------------------------------------------------------
+
+# Data cells of every path under the margin take their low-Vt twins, round
+# by round. Registers, clock gates and clock buffers keep their flavour, and
+# the flow uses no super-low Vt.
+proc eco_faster {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return NULL
+    }
+  }
+  if {[string match "*_ASAP7_75t_R" $master]} {
+    return [[ord::get_db] findMaster [string replace $master end end L]]
+  }
+  return NULL
+}
+
+for {set round 0} {$round < 20} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+              -slack_max $::env(ECO_SETUP_MARGIN)]
+  set count 0
+  set swapped {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set twin [eco_faster $inst]
+      if {$twin ne "NULL"} {
+        dict set swapped [$inst getName] 1
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+  }
+  utl::info FLW 998 [format "Setup round %d: %d paths under the margin, %d cells swapped, worst %.1f ps." \
+    $round [llength $ends] $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$count == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and hold
+# ----------------------------------------------------------------------------
+
+repair_design -verbose
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+
+# The repair leaves a few endpoints in every round (RSZ-0064). Each gets
+# delay cells of its own in front of its data pin, one a round. The
+# platform bars the delay cells from the flow's own repairs.
+unset_dont_use [get_lib_cells */$::env(ECO_DELAY_CELL)]
+set delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} {
+    break
+  }
+  foreach end $ends {
+    set pin  [lindex [[$end path] pins] 0]
+    set name [get_full_name $pin]
+    set cut  [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [[$iterm getNet] getName] -load_pins $pin \
+      -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
+    incr delays
+  }
+  utl::info FLW 991 "Delay round $round: [llength $ends] endpoints under 0 ps, $delays delay cells in all."
+}
+
+eco_report "After the repairs, new nets unextracted"
+
+# ----------------------------------------------------------------------------
+# Placement of the new and resized cells
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells move: every other cell stays where it was
+# routed, so that its wires stand.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement {*}$::env(LATE_PLACEMENT_ARGS)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets lose their wires: those of every new, resized or moved cell.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    if {[$inst getLocation] eq $location && [[$inst getMaster] getWidth] == $width} {
+      continue
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 992 "$changed cells new, resized or moved, [dict size $touched] nets to route again."
+
+global_connect
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# A pin without an access point (DRT-1231) can stop the router on a net
+# that was not touched. The nets of the named instance lose their wires
+# too, and the router runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt >= 2 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  utl::warn FLW 994 "Detailed routing stopped: $message"
+  foreach name [regexp -all -inline {\S+/\S+} $message] {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+
+# Rerouted long nets can break the antenna rule again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  if {[catch {repair_antennas} message] || !$message} {
+    break
+  }
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
