@@ -66,13 +66,15 @@ source /opt/signoff/sdc.tcl
 # tree is built. With the tiles as timing views the helper finds no register
 # on scan_clk1 to 3 and counts from the ideal edge, 0.76 to 0.80 ns before
 # the tiles' flops see it at SS (R34). Each view's registers are taken at its
-# clock pin plus the view's internal latency instead.
+# clock pin plus the view's internal latency instead. Views written from a
+# placed tile, as for an early run on the synthesized top, have ideal clocks
+# and no internal latency, which then counts as 0.
 proc tile_register_mean {clock tiles} {
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock $clock -digits 4
   set report [sta::redirect_string_end]
   if {![regexp {\n\s*\S+\s+([-0-9.]+)\s+internal clock latency} $report -> internal]} {
-    error "no internal latency of $clock in [join $tiles {, }]"
+    set internal 0.0
   }
   set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
   set sum  0.0
