@@ -68,13 +68,13 @@ source /opt/signoff/sdc.tcl
 # the tiles' flops see it at SS (R34). Each view's registers are taken at its
 # clock pin plus the view's internal latency instead. Views written from a
 # placed tile, as for an early run on the synthesized top, have ideal clocks
-# and no internal latency, which then counts as 0.
+# and no internal latency, and there the helper's reference stands.
 proc tile_register_mean {clock tiles} {
   sta::redirect_string_begin
   report_clock_latency -include_internal_latency -clock $clock -digits 4
   set report [sta::redirect_string_end]
   if {![regexp {\n\s*\S+\s+([-0-9.]+)\s+internal clock latency} $report -> internal]} {
-    set internal 0.0
+    return {}
   }
   set edge [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
   set sum  0.0
@@ -104,8 +104,8 @@ foreach phase {0 1 2 3} {
   if {$phase == 0} {
     set_input_delay {*}$top_outside -max 1000 $scan_inputs
     set_input_delay {*}$top_outside -min 0    $scan_inputs
-  } elseif {$tree_built && ![get_property [get_cells [lindex $tiles 0]] is_hierarchical]} {
-    set mean [tile_register_mean $clock $tiles]
+  } elseif {$tree_built && ![get_property [get_cells [lindex $tiles 0]] is_hierarchical]
+            && [set mean [tile_register_mean $clock $tiles]] ne ""} {
     set_input_delay -clock $clock -max [expr {$mean + 1000}] $scan_inputs
     set_input_delay -clock $clock -min $mean                 $scan_inputs
   } else {
