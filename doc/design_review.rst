@@ -129,7 +129,8 @@ gives the result on the design as it stands, with the run that gave it.
        (section 2.22). The routed top of R34 holds 9,715 hold buffers and
        62,154 cells of its own (35,896 logic cells at synthesis), and still
        misses hold at its input skid by 63.6 ps at FF (run record 2.29).
-       Open.
+       The pipelined RTL's tree step inserted 12,329 hold buffers (R35,
+       run record 2.32). Open.
    * - DR-10
      - After power-up, or a core reset between chunks, the first beat is a
        header. A rule that drops beats up to the next ``in_last`` discards
@@ -202,9 +203,11 @@ gives the result on the design as it stands, with the run that gave it.
        The dispatcher adds a head register and a transport register for
        each tile, and takes its framing and ``in_ready`` from registered
        state. Latency grows by two cycles at each end.
-     - Bench runs at 64.00 values per cycle (workload, uneven). Trial
-       placement of the new RTL: no path across the die remains among the
-       failing paths (run record 2.30). Open until the top's sign-off.
+     - Bench runs at 64.00 values per cycle (workload, uneven). The trial
+       placement and R35's placement hold no path across the die among the
+       failing ones (run records 2.30 and 2.32). After R35's tree the
+       output stage misses by 175.9 ps from ``out_ready`` to its gate
+       enables. Open.
    * - DR-16
      - The output pins were driven through a multiplexer of two output
        registers with read-pointer copies, 43.6 ps short at 329 ports, and
@@ -226,7 +229,10 @@ gives the result on the design as it stands, with the run that gave it.
        mean, hold is repaired after the tree with 50 ps for routing, and
        the routed ECO inserts and routes hold and slew buffers.
      - Tree step on R34's placement: hold +5.3 ps with 9,426 hold buffers
-       (run record 2.30). Open until the top's sign-off; DR-9 follows it.
+       (run record 2.31). On the pipelined RTL the tree step left -22.5 ps
+       with 12,329 hold buffers (R35, run record 2.32), and the routed ECO
+       with hold buffers did not finish its detailed route on R34. Open;
+       DR-9 follows it.
    * - DR-18
      - The shift constraints counted every scan pin's budget from the mean
        arrival of the top's phase 0 registers, while each ``scan_in`` is
@@ -259,5 +265,5 @@ gives the result on the design as it stands, with the run that gave it.
      - The clock script moves every leaf buffer whose farthest register is
        more than 40 um away to its registers' centre, and places the port
        registers found by their cones on taps balanced to the port target.
-     - Tree step on R34's placement (run record 2.30). Open until the
+     - Tree step on R34's placement (run record 2.31). Open until the
        top's sign-off.
