@@ -67,6 +67,7 @@ tree figures from R35 (commit f5b3397), as the run table in
 |---|---|
 | `doc/spec.rst` | Design specification: algorithm, units, budgets, clocks, floorplan, test |
 | `doc/interface.rst` | Ports, registers, chunk format, framing and error rules |
+| `doc/integration.rst` | Integration notes: outline, pins, bumps, clocks, port budgets, scan and tester timing, power, open items |
 | `doc/design_review.rst` | Review findings, their fixes and the runs that cover them |
 | `runs/runs.rst` | Table of flow runs and a record of each run that decided something |
 
@@ -85,13 +86,16 @@ Nothing else is installed by the project.
 | `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
 | `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
 | `make tile-final` | The tile's clock tree, routing, fill, final report and GDS |
-| `make tile-eco`, `make top-eco` | Vt swaps on the routed database, then its final report and GDS: each level's hand-off |
+| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps on the tile; on the top also slew and hold buffers, placed and routed incrementally |
 | `make tile-views` | The tile's abstract, GDS and one timing view a corner for the top |
 | `make top-place`, `make top-final` | The top on the tile's views, to placement or to GDS |
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
 | `make check-floorplan`, `make top-check` | Floorplan and scan targets of the placed levels |
 | `make tile-clock-report`, `make top-clock-report` | Insertion delay, skew at port registers, hold buffers |
 | `make scan-sim`, `make scan-sim-top`, `make reset-sim-netlist`, `make targets`, `make targets-top`, `make flat-timing` | The project's own checks |
+| `make scan-func-proof` | Proof that no `scan_in` bit reaches a captured value with `scan_en` at 0, behind the functional mode's exception |
+| `make handoff`, `make handoff-check` | Hand-off views of both levels with their manifest, and a read test of the top's abstract and Liberty |
+| `make ir-maps` | Static drop maps of each rail from the sign-off IR results, at 1.25 times the measured power |
 | `make signoff` | Every level to GDS, `signoff run` on each configuration, and the own checks (run with `-k`) |
 | `python3 model/gen_cases.py` | Rewrites the bench cases in `tests/cases/` |
 
