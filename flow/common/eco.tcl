@@ -68,51 +68,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 993 "Slew: $swapped drivers swapped."
 
-# A low-Vt driver whose loads still see more than the limit passes on the
-# slow edge at its input: its own driver takes its low-Vt twin (R36: 34 scan
-# enable pins at 339 ps at FF behind a BUFx24 whose driver stayed regular).
-set upstream 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match "*_ASAP7_75t_L" $master] || [[$inst getMaster] isSequential]} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
-      }
-    }
-  }
-  if {$worst <= $limit} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set source [[$iterm getNet] getFirstOutput]
-    if {$source eq "NULL"} {
-      continue
-    }
-    set driver [$source getInst]
-    set name   [[$driver getMaster] getName]
-    if {[string match "*_ASAP7_75t_R" $name] && ![[$driver getMaster] isSequential]} {
-      set twin [[ord::get_db] findMaster [string replace $name end end L]]
-      if {$twin ne "NULL"} {
-        utl::info FLW 992 "[$driver getName] $name to [$twin getName], ahead of [$inst getName] at [format %.1f $worst] ps"
-        $driver swapMaster $twin
-        incr upstream
-      }
-    }
-  }
-}
-utl::info FLW 993 "Slew: $upstream drivers ahead of low-Vt drivers swapped."
-
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
