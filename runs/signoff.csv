@@ -1,27 +1,30 @@
 name,figure,value
 dcmp_tile,bench_cycles,1860
+dcmp_tile,bench_dense_end_ns,1074.6
+dcmp_tile,bench_dense_start_ns,273.2
+dcmp_tile,bench_dense_values_per_cycle,63.8
 dcmp_tile,bench_idle_end_ns,2627.3
 dcmp_tile,bench_idle_start_ns,128.3
 dcmp_tile,bench_shift_end_ns,3010
 dcmp_tile,bench_shift_start_ns,10
-dcmp_tile,bench_uneven_end_ns,1065.4
-dcmp_tile,bench_uneven_start_ns,266.6
+dcmp_tile,bench_uneven_end_ns,1068.7
+dcmp_tile,bench_uneven_start_ns,269.9
 dcmp_tile,bench_uneven_values_per_cycle,64
 dcmp_tile,bench_values_per_cycle,64
-dcmp_tile,bench_workload_end_ns,1064.6
-dcmp_tile,bench_workload_start_ns,265.7
-dcmp_tile,cell_area_um2,7681.18
+dcmp_tile,bench_workload_end_ns,1067.9
+dcmp_tile,bench_workload_start_ns,269.1
+dcmp_tile,cell_area_um2,8210.95
 dcmp_tile,core_area_um2,12280
 dcmp_tile,die_area_um2,12765.4
 dcmp_tile,excepted_endpoints,0
 dcmp_tile,exceptions,2
-dcmp_tile,hold_slack_ns,0.00504
+dcmp_tile,hold_slack_ns,0.00233
 dcmp_tile,period_ns,0.833
-dcmp_tile,power_mw,14.3284
-dcmp_tile,setup_slack_ns,0.009158
-dcmp_tile,synth_cells,49178
-dcmp_tile,timed_endpoints,32606
-dcmp_tile,wire_length_um,276738
+dcmp_tile,power_mw,14.6419
+dcmp_tile,setup_slack_ns,0.004968
+dcmp_tile,synth_cells,51742
+dcmp_tile,timed_endpoints,35746
+dcmp_tile,wire_length_um,294944
 dcmp_tile_idle,power_mw,1.09984
 dcmp_tile_shift,power_mw,6.52222
 dcmp_top,bench_cycles,1860
