@@ -70,11 +70,73 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend chain_list $order
 }
 
-# Scan enable, behind the port's buffer
-set enable [past_port_buffers [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] in]
-foreach flop $flops {
-  [[lindex $flop 0] findITerm SE] connect $enable
+# Scan enable, behind the port's buffer, as a tree along the chains
+#
+# Each run of enable_run flops along a chain takes the enable from a buffer
+# at its centre, each group of enable_group runs from a buffer at theirs,
+# and each chain's groups from one buffer at the chain's centre. Left on one
+# net, the repair strung buffers of 60 to 100 loads each into a chain, and
+# the last of them gave 339 ps of slew at FF against 320 (R36: 34 SE pins
+# behind load_slew7740, a BUFx24 with 89 loads fed by one with 92).
+set enable        [past_port_buffers [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] in]
+set enable_leaf   [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set enable_branch [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set enable_run    24
+set enable_group  8
+if {$enable_leaf eq "NULL" || $enable_branch eq "NULL"} {
+  utl::error FLW 934 "No scan enable buffer master."
 }
+
+proc enable_buffer {block master name insts input} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $output
+  return [list $buffer $output]
+}
+
+set enable_buffers 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $chain_list $chain]
+  lassign [enable_buffer $block $enable_branch scan_enable_$chain $order $enable] root root_net
+  incr enable_buffers
+  set span [expr {$enable_run * $enable_group}]
+  set groups {}
+  for {set first 0} {$first < [llength $order]} {incr first $span} {
+    set part  [lrange $order $first [expr {$first + $span - 1}]]
+    set index [expr {$first / $span}]
+    lassign [enable_buffer $block $enable_branch scan_enable_${chain}_$index $part $root_net] branch branch_net
+    lappend groups $branch
+    incr enable_buffers
+    for {set run_first 0} {$run_first < [llength $part]} {incr run_first $enable_run} {
+      set run [lrange $part $run_first [expr {$run_first + $enable_run - 1}]]
+      lassign [enable_buffer $block $enable_leaf scan_enable_${chain}_${index}_[expr {$run_first / $enable_run}] $run $branch_net] leaf leaf_net
+      incr enable_buffers
+      foreach inst $run {
+        [$inst findITerm SE] connect $leaf_net
+      }
+    }
+  }
+  # The chain's buffer goes to the centre of its groups' buffers.
+  set x 0
+  set y 0
+  foreach branch $groups {
+    lassign [$branch getLocation] bx by
+    incr x $bx
+    incr y $by
+  }
+  $root setLocation [expr {$x / [llength $groups]}] [expr {$y / [llength $groups]}]
+}
+utl::info FLW 935 "Scan enable reaches $flop_count flops through $enable_buffers buffers."
 
 # Stitch
 # SDFH has only QN, so every flop inverts the shifted data: a bit leaves a
