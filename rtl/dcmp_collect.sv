@@ -267,15 +267,27 @@ module dcmp_collect (
   // Output stage at the east edge
   // --------------------------------------------------------------------------
 
-  // A beat goes straight into the pin register when the skid is empty and
-  // the pin register is free or being taken, and into the skid otherwise.
-  // out_ready reaches only the clock gates and the pointers here.
+  // Every beat that arrives is written into the skid, a four-place queue,
+  // whatever out_ready says, and goes on into the pin register when that is
+  // free: straight from the rotation when the skid holds nothing older,
+  // else from the skid's oldest place. A beat that passes straight through
+  // is written and read in the same cycle, so the skid stays empty. The
+  // skid's clock gates thus depend on registered state only. out_ready
+  // reaches no clock gate: it selects, on the pin register's D side, between
+  // the next word and the word held (R35: out_ready to the skid's and the
+  // pin register's gate enables missed setup by 175.9 ps after the tree,
+  // since a gate sees the clock ahead of its registers).
+  //
+  // Five credits cover the pin register and the four places, so a beat
+  // reaches a full skid only in a cycle in which the pin register takes the
+  // oldest place: that place is read before the clock edge and written at
+  // it.
   //
   // The control below drives the pin flags. Each 32-bit pin slice keeps its
   // own copy of the arrival, the pin valid, the skid pointers and the empty
   // flag, updated by the same rules, for its own gate enables and selects.
-  // The skid is empty after a pop without a push when the read pointer
-  // moves onto the write pointer, so no count is kept.
+  // The skid becomes empty when the pin register takes the oldest place
+  // without an arrival and the read pointer moves onto the write pointer.
   logic                       out_valid_n;
   logic                       out_first_n;
   logic                       out_last_n;
@@ -286,8 +298,6 @@ module dcmp_collect (
   logic                       skid_empty;
   logic                       pin_free;
   logic                       pin_load;
-  logic                       skid_push;
-  logic                       skid_pop;
   logic                       skid_drain;
   logic                       transfer;
   logic [1023:0]              incoming_beat;
@@ -297,9 +307,7 @@ module dcmp_collect (
   assign incoming_beat = incoming;
   assign pin_free      = ~out_valid | out_ready;
   assign pin_load      = pin_free & (arrive | ~skid_empty);
-  assign skid_pop      = pin_free & ~skid_empty;
-  assign skid_push     = arrive & ~(pin_free & skid_empty);
-  assign skid_drain    = skid_pop & ~skid_push & (|({skid_read[SKID-2:0], skid_read[SKID-1]} & skid_write));
+  assign skid_drain    = ~arrive & pin_load & (|({skid_read[SKID-2:0], skid_read[SKID-1]} & skid_write));
   assign transfer      = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
@@ -307,7 +315,7 @@ module dcmp_collect (
     credit_return <= transfer;
   end
 
-  // Skid entries, in slices of 32 flops
+  // Skid places, in slices of 32 flops
   for (genvar entry = 0; entry < SKID; entry++) begin : gen_skid
     for (genvar slice = 0; slice < PINS; slice++) begin : gen_slice
       logic                  slice_clk;
@@ -338,18 +346,14 @@ module dcmp_collect (
     logic [SKID-1:0]       slice_read;
     logic                  slice_free;
     logic                  slice_load;
-    logic                  slice_push;
-    logic                  slice_pop;
     logic                  slice_drain;
-    logic [SLICE_BITS-1:0] skid_word;
+    logic [SLICE_BITS-1:0] next_word;
     logic [SLICE_BITS-1:0] pin_n;
 
     // Local control
     assign slice_free  = ~slice_valid | out_ready;
     assign slice_load  = slice_free & (slice_arrive | ~slice_empty);
-    assign slice_pop   = slice_free & ~slice_empty;
-    assign slice_push  = slice_arrive & ~(slice_free & slice_empty);
-    assign slice_drain = slice_pop & ~slice_push & (|({slice_read[SKID-2:0], slice_read[SKID-1]} & slice_write));
+    assign slice_drain = ~slice_arrive & slice_load & (|({slice_read[SKID-2:0], slice_read[SKID-1]} & slice_write));
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -365,35 +369,38 @@ module dcmp_collect (
         slice_empty <= 1'b1;
       end else begin
         slice_valid <= slice_arrive | ~slice_empty | ~slice_free;
-        if (slice_push) begin
+        if (slice_arrive) begin
           slice_write <= {slice_write[SKID-2:0], slice_write[SKID-1]};
         end
-        if (slice_pop) begin
+        if (slice_load) begin
           slice_read <= {slice_read[SKID-2:0], slice_read[SKID-1]};
         end
-        slice_empty <= slice_empty ? ~slice_push : slice_drain;
+        slice_empty <= (slice_arrive & ~slice_load) ? 1'b0 : (slice_empty | slice_drain);
       end
     end
 
-    assign skid_load[slice] = {SKID{slice_push}} & slice_write;
+    assign skid_load[slice] = {SKID{slice_arrive}} & slice_write;
 
-    // Pin word
+    // Next word: the oldest place, or the rotation's beat when the skid is
+    // empty. Both selects are registered state.
     always_comb begin
-      skid_word = '0;
+      next_word = {SLICE_BITS{slice_empty}} & incoming_beat[slice*SLICE_BITS +: SLICE_BITS];
       for (int entry = 0; entry < SKID; entry++) begin
-        skid_word = skid_word | ({SLICE_BITS{slice_read[entry]}} & skid_data[entry][slice*SLICE_BITS +: SLICE_BITS]);
+        next_word = next_word | ({SLICE_BITS{~slice_empty & slice_read[entry]}} & skid_data[entry][slice*SLICE_BITS +: SLICE_BITS]);
       end
     end
 
+    // The gate opens whenever there is a word to take; out_ready decides on
+    // the D side whether it is taken.
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (slice_load | ~output_rst_n),
+      .enable    (slice_arrive | ~slice_empty | ~output_rst_n),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      pin_n <= ~(slice_empty ? incoming_beat[slice*SLICE_BITS +: SLICE_BITS] : skid_word);
+      pin_n <= slice_load ? ~next_word : pin_n;
     end
 
     assign out_data[slice*SLICE_BITS +: SLICE_BITS] = ~pin_n;
@@ -416,13 +423,13 @@ module dcmp_collect (
         out_last_n  <= pin_beat != 6'd63;
         pin_beat    <= pin_beat + 6'd1;
       end
-      if (skid_push) begin
+      if (arrive) begin
         skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
       end
-      if (skid_pop) begin
+      if (pin_load) begin
         skid_read <= {skid_read[SKID-2:0], skid_read[SKID-1]};
       end
-      skid_empty <= skid_empty ? ~skid_push : skid_drain;
+      skid_empty <= (arrive & ~pin_load) ? 1'b0 : (skid_empty | skid_drain);
     end
   end
 
