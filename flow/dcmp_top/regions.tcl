@@ -24,9 +24,10 @@ set block [ord::get_db_block]
 # east end, with or without the queues, global routing overflowed (R19,
 # R21).
 #
-# Each margin is split in two columns over the port band: the input skid
-# and head register, and the output skid and pin registers, at the pins; the
-# dispatcher's control and the rotation towards the spine.
+# Each margin is split in two columns: the input skid and head register,
+# and the pin registers, at the pins and over the port band; the
+# dispatcher's control, and the rotation with the output skid, towards the
+# spine (the latter over the whole edge).
 #
 # The detailed placer keeps a fence's sites for its members, whatever its
 # type. So the port fences leave a strip along the die edge for the port
@@ -41,7 +42,16 @@ set west_inner   [expr {$west_margin - $keep_out}]
 set west_split   [snap_down [expr {0.5 * ($west_edge + $west_inner)}] $x_grid]
 set east_inner   [expr {$die_width - $west_margin + $keep_out}]
 set east_edge    [expr {$die_width - $core_margin - $buffer_strip}]
-set east_split   [snap_up [expr {0.5 * ($east_inner + $east_edge)}] $x_grid]
+# The east margin's outer column holds only the pin register and the
+# multiplexers on its D side, about 600 um2: the skid went to the inner
+# column with the rotation, since its gates no longer wait for out_ready.
+# That column spans the whole edge, not only the port band (R35: global
+# routing overflowed in both columns, with 22,000 cells in 35 x 193 um,
+# the inner one at 62% of its area).
+set pin_column   9.0
+set east_split   [snap_up [expr {$east_edge - $pin_column}] $x_grid]
+set east_low     $core_margin
+set east_high    [expr {$die_height - $core_margin}]
 
 proc create_fence {block name boxes} {
   set region [odb::dbRegion_create $block fence_$name]
@@ -370,10 +380,10 @@ set fences [list \
   west [list [list $west_edge $port_band_low $west_split $port_band_high]] \
        {^u_dispatch/(gen_entry\\?\[\d+\\?\]\.|gen_head\\?\[\d+\\?\]\.|in_ready\$)} {} \
   east [list [list $east_split $port_band_low $east_edge $port_band_high]] \
-       {^u_collect/(gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last))} {} \
-  collect [list [list $east_inner $port_band_low $east_split $port_band_high]] \
+       {^u_collect/(gen_pin\\?\[\d+\\?\]\.|out_(valid|first|last))} {} \
+  collect [list [list $east_inner $east_low $east_split $east_high]] \
        {^u_collect/} \
-       {gen_pin\\?\[\d+\\?\]\.|gen_skid\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop|credit_return} \
+       {gen_pin\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop|credit_return} \
   dispatch [list [list $west_split $port_band_low $west_inner $port_band_high]] \
        {^u_dispatch/} \
        {gen_entry|gen_head|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
@@ -430,6 +440,22 @@ foreach {name boxes pattern exception} $fences {
       set inst [$driver getInst]
       if {[$inst getGroup] eq "NULL" && [string match "u_collect/*" [$inst getName]]} {
         $group addInst $inst
+        incr members
+      }
+    }
+    # The multiplexer on each pin register flop's D side stands beside it.
+    foreach inst [$group getInsts] {
+      if {![string match "*gen_pin*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$data getNet] eq "NULL" || [[$data getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set cell [[[$data getNet] getFirstOutput] getInst]
+      if {[$cell getGroup] eq "NULL" && ![[$cell getMaster] isSequential] \
+            && [string match "u_collect/*" [$cell getName]]} {
+        $group addInst $cell
         incr members
       }
     }
