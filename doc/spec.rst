@@ -365,22 +365,33 @@ slice and never runs from one counter across the die.
 
 The output stage is the pin register, which drives ``out_data``,
 ``out_valid``, ``out_first`` and ``out_last`` from flops with no logic after
-them, and a skid of four beats behind it. A beat goes straight into the pin
-register when the skid is empty and the pin register is free or being taken,
-and into the skid otherwise, so each beat is written once while ``out_ready``
-stays high. ``out_ready`` reaches only the clock gates of the skid and the
-pin register and the output stage's pointers, because its outside budget is
-450 ps (section 6.4). ``out_first`` and ``out_last`` follow a count of the
-beats loaded into the pin register.
+them, and a skid of four places behind it. Every beat that reaches the
+output stage is written into the skid's next place, whatever ``out_ready``
+says. The pin register, when free or being taken, loads the skid's oldest
+place, or the rotation's beat straight when the skid holds nothing older; a
+beat that passes straight through is written and read in the same cycle,
+so the skid stays empty. ``out_ready`` reaches no clock gate: because its
+outside budget is 450 ps (section 6.4), it only selects, on the D side of
+the pin register, between the next word and the word held, and steers the
+output stage's pointers. The skid's and the pin register's clock gates open
+on registered state (a beat arriving, or the skid holding one).
+``out_first`` and ``out_last`` follow a count of the beats loaded into the
+pin register.
+
+Five credits cover the pin register and the four places, so a beat reaches
+a full skid only in a cycle in which the pin register takes the oldest
+place: that place is read before the clock edge and written at it.
 
 Each 32-bit slice of the pin register keeps its own copy of the arrival flag,
 the pin valid flag, the one-hot skid pointers and the skid's empty flag. The
 copies follow the same rules as the control's registers, which drive the pin
 flags, and every clock gate and select of a slice is driven from its own
-copies. ``out_ready`` thus reaches each slice's gate enables through a few
+copies. ``out_ready`` thus reaches each slice's D-side selects through a few
 local gates, and no register drives the selects of more than one slice. The
-skid becomes empty when a pop without a push moves the read pointer onto the
-write pointer, so no count of the skid is kept.
+write pointer moves with every arrival and the read pointer with every load
+of the pin register. The skid becomes empty when a load without an arrival
+moves the read pointer onto the write pointer, so no count of the skid is
+kept.
 
 Output credits are counted at the control. A pop decision takes a credit, and
 a beat that leaves the pin register returns it through a register at the east
@@ -407,7 +418,7 @@ Register                                           Place           Contents
 ``gen_rotate[g].rotate_beat``                      rotation        ``k`` modulo 8 for group ``g``
 ``gen_rotate[g].gen_slice[s].slice_beat``          rotation        copy of ``k`` for each slice
 ``arrive``                                         output stage    a beat reaches the output stage
-``gen_skid[e].gen_slice[s].skid_q``                output stage    four skid beats, 32 slices each
+``gen_skid[e].gen_slice[s].skid_q``                output stage    four skid places, 32 slices each
 ``skid_write``, ``skid_read``                      output stage    one-hot skid pointers
 ``skid_empty``                                     output stage    the skid holds no beat
 ``pin_beat``                                       output stage    index of the next beat to load
@@ -418,6 +429,7 @@ Register                                           Place           Contents
 ``gen_pin[s].slice_arrive``, ``slice_valid``       pins            copies of arrival and pin valid
 ``gen_pin[s].slice_write``, ``slice_read``         pins            copies of the skid pointers
 ``gen_pin[s].slice_empty``                         pins            copy of the empty flag
+``gen_pin[s].pin_rst_n``                           pins            reset copy of the slice
 ``out_valid_n``, ``out_first_n``, ``out_last_n``   pins            pin flags, inverted
 =================================================  ==============  ==================================
 

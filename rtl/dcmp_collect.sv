@@ -302,6 +302,7 @@ module dcmp_collect (
   logic                       transfer;
   logic [1023:0]              incoming_beat;
   logic [PINS-1:0][SKID-1:0]  skid_load;
+  logic [PINS-1:0]            slice_rst_n;
   logic [SKID-1:0][1023:0]    skid_data;
 
   assign incoming_beat = incoming;
@@ -323,7 +324,7 @@ module dcmp_collect (
 
       dcmp_clock_gate u_gate (
         .clk       (clk),
-        .enable    (skid_load[slice][entry] | ~output_rst_n),
+        .enable    (skid_load[slice][entry] | ~slice_rst_n[slice]),
         .scan_en   (scan_en),
         .gated_clk (slice_clk)
       );
@@ -349,6 +350,19 @@ module dcmp_collect (
     logic                  slice_drain;
     logic [SLICE_BITS-1:0] next_word;
     logic [SLICE_BITS-1:0] pin_n;
+    logic                  pin_rst_n;
+
+    // Reset copy of the slice, for its control and its gates and those of
+    // its skid places. With one copy for the output stage, the reset
+    // reached the slices' pointers through seven buffers along the edge
+    // (trial placement: -46.9 ps at gen_pin[3].slice_write). The copies are
+    // kept apart, or synthesis merges them into one register again.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pin_rst_n <= rst_sync_n;
+    end
+
+    assign slice_rst_n[slice] = pin_rst_n;
 
     // Local control
     assign slice_free  = ~slice_valid | out_ready;
@@ -362,7 +376,7 @@ module dcmp_collect (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!output_rst_n) begin
+      if (!pin_rst_n) begin
         slice_valid <= 1'b0;
         slice_write <= SKID'(1);
         slice_read  <= SKID'(1);
@@ -394,7 +408,7 @@ module dcmp_collect (
     // the D side whether it is taken.
     dcmp_clock_gate u_gate (
       .clk       (clk),
-      .enable    (slice_arrive | ~slice_empty | ~output_rst_n),
+      .enable    (slice_arrive | ~slice_empty | ~pin_rst_n),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );
