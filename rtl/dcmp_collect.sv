@@ -296,7 +296,6 @@ module dcmp_collect (
   logic [SKID-1:0]            skid_write;
   logic [SKID-1:0]            skid_read;
   logic                       skid_empty;
-  logic                       pin_free;
   logic                       pin_load;
   logic                       skid_drain;
   logic                       transfer;
@@ -306,10 +305,17 @@ module dcmp_collect (
   logic [SKID-1:0][1023:0]    skid_data;
 
   assign incoming_beat = incoming;
-  assign pin_free      = ~out_valid | out_ready;
-  assign pin_load      = pin_free & (arrive | ~skid_empty);
   assign skid_drain    = ~arrive & pin_load & (|({skid_read[SKID-2:0], skid_read[SKID-1]} & skid_write));
   assign transfer      = out_valid & out_ready;
+
+  // The pin register loads when it is free (empty, or taken in this cycle)
+  // and has a word to take.
+  dcmp_ready_select u_load (
+    .out_ready  (out_ready),
+    .load_ready (arrive | ~skid_empty),
+    .load_held  (~out_valid & (arrive | ~skid_empty)),
+    .load       (pin_load)
+  );
 
   always_ff @(posedge clk) begin
     arrive        <= relay_pop;
@@ -345,7 +351,6 @@ module dcmp_collect (
     logic                  slice_empty;
     logic [SKID-1:0]       slice_write;
     logic [SKID-1:0]       slice_read;
-    logic                  slice_free;
     logic                  slice_load;
     logic                  slice_drain;
     logic [SLICE_BITS-1:0] next_word;
@@ -365,8 +370,13 @@ module dcmp_collect (
     assign slice_rst_n[slice] = pin_rst_n;
 
     // Local control
-    assign slice_free  = ~slice_valid | out_ready;
-    assign slice_load  = slice_free & (slice_arrive | ~slice_empty);
+    dcmp_ready_select u_load (
+      .out_ready  (out_ready),
+      .load_ready (slice_arrive | ~slice_empty),
+      .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
+      .load       (slice_load)
+    );
+
     assign slice_drain = ~slice_arrive & slice_load & (|({slice_read[SKID-2:0], slice_read[SKID-1]} & slice_write));
 
     (* keep *)
@@ -382,7 +392,7 @@ module dcmp_collect (
         slice_read  <= SKID'(1);
         slice_empty <= 1'b1;
       end else begin
-        slice_valid <= slice_arrive | ~slice_empty | ~slice_free;
+        slice_valid <= slice_load | (slice_valid & ~out_ready);
         if (slice_arrive) begin
           slice_write <= {slice_write[SKID-2:0], slice_write[SKID-1]};
         end
@@ -431,7 +441,7 @@ module dcmp_collect (
       skid_read   <= SKID'(1);
       skid_empty  <= 1'b1;
     end else begin
-      out_valid_n <= ~(arrive | ~skid_empty | ~pin_free);
+      out_valid_n <= ~(pin_load | (out_valid & ~out_ready));
       if (pin_load) begin
         out_first_n <= pin_beat != 6'd0;
         out_last_n  <= pin_beat != 6'd63;
