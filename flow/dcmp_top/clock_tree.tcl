@@ -213,10 +213,10 @@ proc tree_fanin_registers {nets} {
   return [dict keys $registers]
 }
 
-# Port class of a clock net: input or output when most of its registers
+# Port class of a clock net: input, output or ready when most of its registers
 # take or drive a port, port when some do, else core
 proc tree_net_class {net} {
-  set counts {input 0 output 0}
+  set counts {input 0 output 0 ready 0}
   set pins   [tree_sinks $net]
   foreach pin $pins {
     set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
@@ -224,12 +224,12 @@ proc tree_net_class {net} {
       dict incr counts [dict get $::port_registers $name]
     }
   }
-  foreach class {input output} {
+  foreach class {input output ready} {
     if {2 * [dict get $counts $class] > [llength $pins]} {
       return $class
     }
   }
-  if {[dict get $counts input] + [dict get $counts output]} {
+  if {[dict get $counts input] + [dict get $counts output] + [dict get $counts ready]} {
     return port
   }
   return core
@@ -250,6 +250,7 @@ proc tree_load_class {iterm} {
 proc tree_aim {class target offset} {
   switch $class {
     input   { return [expr {$target + $offset - $::port_lead}] }
+    ready   { return [expr {$target + $offset + $::ready_lag}] }
     core    { return $target }
     default { return [expr {$target + $offset}] }
   }
@@ -378,13 +379,23 @@ foreach inst [$block getInsts] {
 # so the registers behind them get taps of their own (R34: the input skid
 # came 25 ps after the mean at SS and 60 at FF, and took 9,715 hold
 # buffers). A register that both takes and drives a port counts as input.
+#
+# out_ready is the exception. It reaches the output stage's registers only
+# through the load decision and the D-side multiplexers, so their hold is
+# safe, while its setup budget is the tightest of the top (trial tree: the
+# pin register, clocked ahead of the mean as an input class, missed by up to
+# 157 ps). Its registers form the class ready, which aims ready_lag after
+# the mean, within the port skew of 41.65 ps.
 set port_inputs  {}
+set port_ready   {}
 set port_outputs {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(in_|out_|scan_out)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
-  if {[$bterm getIoType] eq "INPUT"} {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] eq "out_ready"} {
+    lappend port_ready [$bterm getNet]
+  } elseif {[$bterm getIoType] eq "INPUT"} {
     lappend port_inputs [$bterm getNet]
   } elseif {[$bterm getIoType] eq "OUTPUT"} {
     lappend port_outputs [$bterm getNet]
@@ -394,12 +405,16 @@ set port_registers {}
 foreach name [tree_fanin_registers $port_outputs] {
   dict set port_registers $name output
 }
+foreach name [tree_fanout_registers $port_ready] {
+  dict set port_registers $name ready
+}
 foreach name [tree_fanout_registers $port_inputs] {
   dict set port_registers $name input
 }
-utl::info FLW 985 [format "Port registers: %d input, %d output." \
+utl::info FLW 985 [format "Port registers: %d input, %d output, %d on out_ready." \
   [llength [lsearch -all [dict values $port_registers] input]] \
-  [llength [lsearch -all [dict values $port_registers] output]]]
+  [llength [lsearch -all [dict values $port_registers] output]] \
+  [llength [lsearch -all [dict values $port_registers] ready]]]
 
 # Loads by region and class
 set top_net [$block findNet clk_top]
@@ -539,6 +554,7 @@ set read_lag          265.0
 set ring_lead         75.0
 set delay_step        22.0
 set port_lead         20.0
+set ready_lag         20.0
 set column_master     BUFx16f_ASAP7_75t_L
 set column_step       90.0
 set leaf_reach        40.0
