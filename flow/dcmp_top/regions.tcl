@@ -290,7 +290,10 @@ proc stage_box {cells x tile width density middle x_grid y_grid} {
   return [list $x_low $y_low [expr {$x_low + $width}] [expr {$y_low + $height}]]
 }
 
-set stage_width 14.0
+# 20 um wide, about 9 um tall: at 14 um wide and 13.5 um tall, global
+# placement of dispatch_stage7 diverged (GPL-0305) with its overflow stuck
+# at 0.17 on R38's netlist, and had needed 823 iterations on the trial's.
+set stage_width 20.0
 for {set tile 0} {$tile < 8} {incr tile} {
   set tile_x [lindex [dict get $tile_places u_tile$tile] 0]
 
