@@ -32,6 +32,7 @@
       "rtl/dcmp_ring_ram.sv",
       "rtl/dcmp_ring.sv",
       "rtl/dcmp_dispatch.sv",
+      "rtl/dcmp_ready_select.sv",
       "rtl/dcmp_collect.sv",
       "rtl/dcmp_regs.sv",
       "rtl/dcmp_clk_rst.sv",
