@@ -375,8 +375,10 @@ outside budget is 450 ps (section 6.4), it only selects, on the D side of
 the pin register, between the next word and the word held, and steers the
 output stage's pointers. The skid's and the pin register's clock gates open
 on registered state (a beat arriving, or the skid holding one).
-``out_first`` and ``out_last`` follow a count of the beats loaded into the
-pin register.
+``out_first`` and ``out_last`` come from a count of the beats that arrive:
+each beat is tagged first or last as it arrives, its tags wait in the skid
+beside it, and the flags load with the beat under the same decision as the
+data.
 
 Five credits cover the pin register and the four places, so a beat reaches
 a full skid only in a cycle in which the pin register takes the oldest
@@ -421,7 +423,8 @@ Register                                           Place           Contents
 ``gen_skid[e].gen_slice[s].skid_q``                output stage    four skid places, 32 slices each
 ``skid_write``, ``skid_read``                      output stage    one-hot skid pointers
 ``skid_empty``                                     output stage    the skid holds no beat
-``pin_beat``                                       output stage    index of the next beat to load
+``arrive_beat``                                    output stage    index of the next beat to arrive
+``gen_tag[e].skid_first``, ``skid_last``          output stage    frame flags of each skid place
 ``credit_return``                                  output stage    a beat left the pin register
 ``event_chunk_out``                                output stage    a chunk's last beat left
 ``output_rst_n``                                   output stage    reset copy

@@ -292,7 +292,11 @@ module dcmp_collect (
   logic                       out_first_n;
   logic                       out_last_n;
   logic                       arrive;
-  logic [5:0]                 pin_beat;
+  logic [5:0]                 arrive_beat;
+  logic [SKID-1:0]            skid_first;
+  logic [SKID-1:0]            skid_last;
+  logic                       next_first;
+  logic                       next_last;
   logic [SKID-1:0]            skid_write;
   logic [SKID-1:0]            skid_read;
   logic                       skid_empty;
@@ -430,23 +434,46 @@ module dcmp_collect (
     assign out_data[slice*SLICE_BITS +: SLICE_BITS] = ~pin_n;
   end
 
-  // Pointers, pin flags and beat count
+  // Beat count and frame flags
+  //
+  // Each beat is tagged first or last as it arrives, from a count of the
+  // arrivals, and its tags wait in the skid beside it, so that the flags
+  // load with the beat under the same decision as the data. Counted at
+  // each load instead, the count's compare lay behind out_ready (R38
+  // placement: -153.7 ps at out_last_n through the count's four gates).
+  always_ff @(posedge clk) begin
+    if (!output_rst_n) begin
+      arrive_beat <= 6'd0;
+    end else if (arrive) begin
+      arrive_beat <= arrive_beat + 6'd1;
+    end
+  end
+
+  for (genvar entry = 0; entry < SKID; entry++) begin : gen_tag
+    always_ff @(posedge clk) begin
+      if (arrive & skid_write[entry]) begin
+        skid_first[entry] <= arrive_beat == 6'd0;
+        skid_last[entry]  <= arrive_beat == 6'd63;
+      end
+    end
+  end
+
+  assign next_first = skid_empty ? (arrive_beat == 6'd0)  : |(skid_read & skid_first);
+  assign next_last  = skid_empty ? (arrive_beat == 6'd63) : |(skid_read & skid_last);
+
+  // Pointers and pin flags
   always_ff @(posedge clk) begin
     if (!output_rst_n) begin
       out_valid_n <= 1'b1;
       out_first_n <= 1'b1;
       out_last_n  <= 1'b1;
-      pin_beat    <= 6'd0;
       skid_write  <= SKID'(1);
       skid_read   <= SKID'(1);
       skid_empty  <= 1'b1;
     end else begin
       out_valid_n <= ~(pin_load | (out_valid & ~out_ready));
-      if (pin_load) begin
-        out_first_n <= pin_beat != 6'd0;
-        out_last_n  <= pin_beat != 6'd63;
-        pin_beat    <= pin_beat + 6'd1;
-      end
+      out_first_n <= pin_load ? ~next_first : out_first_n;
+      out_last_n  <= pin_load ? ~next_last  : out_last_n;
       if (arrive) begin
         skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
       end
