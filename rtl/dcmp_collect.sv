@@ -356,6 +356,8 @@ module dcmp_collect (
     logic [SKID-1:0]       slice_write;
     logic [SKID-1:0]       slice_read;
     logic                  slice_load;
+    logic                  slice_load_n;
+    logic [SLICE_BITS-1:0] pin_next_n;
     logic                  slice_drain;
     logic [SLICE_BITS-1:0] next_word;
     logic [SLICE_BITS-1:0] pin_n;
@@ -379,6 +381,13 @@ module dcmp_collect (
       .load_ready (slice_arrive | ~slice_empty),
       .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
       .load       (slice_load)
+    );
+
+    dcmp_ready_select_n u_load_n (
+      .out_ready  (out_ready),
+      .load_ready (slice_arrive | ~slice_empty),
+      .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
+      .load_n     (slice_load_n)
     );
 
     assign slice_drain = ~slice_arrive & slice_load & (|({slice_read[SKID-2:0], slice_read[SKID-1]} & slice_write));
@@ -427,8 +436,16 @@ module dcmp_collect (
       .gated_clk (slice_clk)
     );
 
+    dcmp_ready_hold #(.WIDTH(SLICE_BITS)) u_hold (
+      .load        (slice_load),
+      .load_n      (slice_load_n),
+      .next_word   (next_word),
+      .word        (~pin_n),
+      .word_next_n (pin_next_n)
+    );
+
     always_ff @(posedge slice_clk) begin
-      pin_n <= slice_load ? ~next_word : pin_n;
+      pin_n <= pin_next_n;
     end
 
     assign out_data[slice*SLICE_BITS +: SLICE_BITS] = ~pin_n;
