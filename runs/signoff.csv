@@ -13,18 +13,18 @@ dcmp_tile,bench_uneven_values_per_cycle,64
 dcmp_tile,bench_values_per_cycle,64
 dcmp_tile,bench_workload_end_ns,1067.9
 dcmp_tile,bench_workload_start_ns,269.1
-dcmp_tile,cell_area_um2,8210.95
+dcmp_tile,cell_area_um2,8215.98
 dcmp_tile,core_area_um2,12280
 dcmp_tile,die_area_um2,12765.4
 dcmp_tile,excepted_endpoints,0
 dcmp_tile,exceptions,2
-dcmp_tile,hold_slack_ns,0.00233
+dcmp_tile,hold_slack_ns,0.005153
 dcmp_tile,period_ns,0.833
-dcmp_tile,power_mw,14.6419
-dcmp_tile,setup_slack_ns,0.004968
+dcmp_tile,power_mw,14.6525
+dcmp_tile,setup_slack_ns,0.007616
 dcmp_tile,synth_cells,51742
 dcmp_tile,timed_endpoints,35746
-dcmp_tile,wire_length_um,294944
+dcmp_tile,wire_length_um,297905
 dcmp_tile_idle,power_mw,1.09984
 dcmp_tile_shift,power_mw,6.52222
 dcmp_top,bench_cycles,1860
