@@ -34,30 +34,30 @@ tree figures from R35 (commit f5b3397), as the run table in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R36 tile; top bench at f5b3397) |
-| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R36 tile; top bench at f5b3397) |
-| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R36 tile; top bench at f5b3397) |
-| Tile setup at SS, both modes | no negative slack | func +5.0 ps (833 ps) | `make signoff-tile` (R36) |
-| Tile hold, both modes, SS, TT and FF | no negative slack | +2.3 ps (FF) | `make signoff-tile` (R36) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed: electrical (slew at 14 scan enable pins at TT, 321.8 ps, and 34 at FF, 339.0 ps, limit 320 ps) | `make signoff-tile` (R36) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R37 tile; top bench at 93da2a4) |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R37 tile; top bench at 93da2a4) |
+| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R37 tile; top bench at 93da2a4) |
+| Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed on the frozen RTL; open: slack, clocks, electrical, sdc | `signoff run signoff/dcmp_top.toml` (R34) |
 | Top setup at SS, 833 ps | no negative slack | routed: -176.8 ps across the die (R34); placed on the pipelined RTL: -19.3 ps at 8 endpoints with ideal clocks, none across the die (R35); after the tree: -175.9 ps from `out_ready` to the output stage's gate enables (R35) | `signoff run` (R34), OpenSTA and `make top-cts` (R35) |
 | Top hold, func, SS, TT and FF | no negative slack | routed: -63.6 ps at FF (R34); after the tree: -22.5 ps with 12,329 hold buffers (R35) | `signoff run` (R34), `make top-cts` (R35) |
 | Top hold, shift | no negative slack | -64.8 ps at SS, -73.9 ps at FF between the top's own registers, with the scan budgets counted from the tiles' registers (R34's layout) | `signoff run --only sdc,slack` (R34) |
 | Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35) | `make top-route` |
-| DRC, LVS, routing | clean | tile: 0 DRC (14,063 markers in rules that stock blocks break too), LVS and routing pass (R36); top: 0 DRC on 403 of 2,013 windows (444,808 markers in 18 rules that stock blocks break too), LVS and routing pass (R34) | `signoff run` |
+| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: 0 DRC on 403 of 2,013 windows (444,808 markers in 18 rules that stock blocks break too), LVS and routing pass (R34) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
-| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.329% (2.31 mV) at 14.64 mW (TT) | `make signoff-tile` (R36) |
+| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.058% VDD, 0.070% VSS at 6.52 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R15, repeated) |
 | Static IR drop, top, functional workload | 2.0% | 1.954% (13.68 mV) at 293.69 mW (TT; the ring macros at 1.5 mW each, an estimate) | `signoff run` (R34) |
 | Static IR drop, top, shift | 2.0% | 1.02% (7.15 mV) at 160.98 mW | `signoff/dcmp_top_shift.toml` (R34) |
 | Idle standard-cell power | 15% of full load or less | tile: 1.100 of 14.328 mW, 7.7%; top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `make targets`, `make targets-top` (R15, R34) |
 | SLVT share | 28% of cells or less | 0 of 485,122 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R34) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,431 to 2,433 flops (spread 0.08%), each shifted on the final netlists | `make scan-sim-top`, `make targets-top` (R34) |
-| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35, R36) |
+| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
 | Instances | about 223,000 | 458,451 at synthesis (8 x 51,742 tile cells plus 44,515 of the top's own, under the size bar of 45,000); 485,122 in R34's final netlists | `make tile-synth` (R35), the top's synthesis at 8820a1f, `make targets-top` (R34) |
-| Coverage | 90% of lines and branches | tile 100% and 100% (R36); top 100% and 99.7% (bench at f5b3397) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R36); top 29 of 30 and 19 of 20 (8820a1f) | `signoff run`, in CI |
+| Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% and 99.7% (bench at 28a7bb3) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 29 of 30 and 19 of 20 (28a7bb3) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS setup -176.8 ps, func FF hold -83.4 ps, shift FF hold -73.9 ps; every driver with a sink annotated | `make flat-timing` (R34) |
 | Four-state reset simulation | no control output unknown | R34's netlists fail on `scan_out`; a copy of R34's top netlist with the stitch's new `test_mode` gate at each pin passes | `make reset-sim-netlist` (R34) |
 
