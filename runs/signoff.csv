@@ -25,8 +25,8 @@ dcmp_tile,setup_slack_ns,0.007616
 dcmp_tile,synth_cells,51742
 dcmp_tile,timed_endpoints,35746
 dcmp_tile,wire_length_um,297905
-dcmp_tile_idle,power_mw,1.09984
-dcmp_tile_shift,power_mw,6.52222
+dcmp_tile_idle,power_mw,1.18074
+dcmp_tile_shift,power_mw,7.04084
 dcmp_top,bench_cycles,1860
 dcmp_top,bench_idle_end_ns,2627.3
 dcmp_top,bench_idle_start_ns,128.3

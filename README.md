@@ -48,10 +48,10 @@ tree figures from R35 (commit f5b3397), as the run table in
 | DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: 0 DRC on 403 of 2,013 windows (444,808 markers in 18 rules that stock blocks break too), LVS and routing pass (R34) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
-| Static IR drop, tile, shift | 0.4% | 0.058% VDD, 0.070% VSS at 6.52 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R15, repeated) |
+| Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
 | Static IR drop, top, functional workload | 2.0% | 1.954% (13.68 mV) at 293.69 mW (TT; the ring macros at 1.5 mW each, an estimate) | `signoff run` (R34) |
 | Static IR drop, top, shift | 2.0% | 1.02% (7.15 mV) at 160.98 mW | `signoff/dcmp_top_shift.toml` (R34) |
-| Idle standard-cell power | 15% of full load or less | tile: 1.100 of 14.328 mW, 7.7%; top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `make targets`, `make targets-top` (R15, R34) |
+| Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R37's idle and functional sign-off runs); top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `signoff/dcmp_tile_idle.toml` (R37), `make targets-top` (R34) |
 | SLVT share | 28% of cells or less | 0 of 485,122 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R34) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,431 to 2,433 flops (spread 0.08%), each shifted on the final netlists | `make scan-sim-top`, `make targets-top` (R34) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
