@@ -91,6 +91,13 @@ export REMOVE_ABC_BUFFERS    = 1
 # The fences and the repair after global placement do its work.
 export GPL_TIMING_DRIVEN     = 0
 
+# The routability mode's rounds of cell inflation and reverts to a snapshot
+# ended in GPL-0305 (divergence) in two of the four global placements of
+# the top's 29 fences: at a324db0 in dispatch_stage7 and at 93da2a4 in
+# collect_stage4 with the unfenced area stuck at an overflow of 0.33 after
+# 16 rounds. The fences set the density where it matters.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Global placement leaves a few column registers over a tile, up to 60 um
 # from a free site, beyond the detailed placer's default reach of 500 sites
 # and 100 rows.
