@@ -206,8 +206,8 @@ gives the result on the design as it stands, with the run that gave it.
      - Bench runs at 64.00 values per cycle (workload, uneven). The trial
        placement and R35's placement hold no path across the die among the
        failing ones (run records 2.30 and 2.32). After R35's tree the
-       output stage misses by 175.9 ps from ``out_ready`` to its gate
-       enables. Open.
+       output stage missed by 175.9 ps from ``out_ready`` to its gate
+       enables, which DR-21 follows. Open.
    * - DR-16
      - The output pins were driven through a multiplexer of two output
        registers with read-pointer copies, 43.6 ps short at 329 ports, and
@@ -215,7 +215,8 @@ gives the result on the design as it stands, with the run that gave it.
        edge.
      - medium
      - Every output pin is driven from the output of a flop placed at the
-       pin, with the skid behind it. Each scan chain ends on its flop
+       pin, with the skid behind it; the flop's output also feeds back to
+       its own hold multiplexer (DR-21). Each scan chain ends on its flop
        nearest its ``scan_out`` pin, gated low by ``test_mode``.
      - Synthesized netlist: every ``out_*`` net is driven by a flop output
        (run record 3.1). Open until the top's sign-off.
@@ -267,3 +268,35 @@ gives the result on the design as it stands, with the run that gave it.
        registers found by their cones on taps balanced to the port target.
      - Tree step on R34's placement (run record 2.31). Open until the
        top's sign-off.
+   * - DR-21
+     - ``out_ready`` reached the clock gates of the output skid and of the
+       pin register. A gate sees the clock ahead of its registers, while
+       ``out_ready``'s 450 ps outside budget counts from the registers'
+       mean arrival, and the 5% derates on both sides of about 800 ps of
+       insertion take about 80 ps more. After R35's tree the gate enables
+       missed by 175.9 ps.
+     - high
+     - Every beat is written into the skid, whatever ``out_ready`` says,
+       and ``out_ready`` only selects on the pin register's D side: an
+       AO21 and an AOI21 from the kit form each slice's load decision and
+       its complement from registered state, and an AOI22 from the kit
+       beside each pin flop holds or loads it. The frame flags are tagged
+       at arrival and wait in the skid beside their beat. The registers
+       behind ``out_ready`` aim 20 ps after the mean in the clock script.
+     - Bench 20 of 20 after each change (workload and uneven 64.00, dense
+       63.80). The R37 trial tree left -157.4 ps at the pin register,
+       which the kept decision and the tree class answer; R38's
+       placements showed the frame flags' count (-153.7 ps) and the
+       folded hold multiplexer (-178.4 ps) behind the decision, which the
+       tags and the AOI22 answer (run record 2.34). Open until R39's
+       tree and the top's sign-off.
+   * - DR-22
+     - The tile's scan enable reached its 8,820 flops through one net,
+       which the repair strung into buffers of 60 to 100 loads each; 34 SE
+       pins reached 339 ps of slew at FF against 320 ps (R36).
+     - medium
+     - The scan stitch builds the enable as a tree along the chains: a
+       buffer for each run of 24 flops, for each group of eight runs and
+       for each chain, 420 buffers.
+     - ``make signoff-tile`` on R37: electrical passes, and the tile is
+       SIGNOFF PASS with 27 checks (run record 2.34). Closed.
