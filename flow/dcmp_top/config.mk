@@ -93,7 +93,7 @@ export GPL_TIMING_DRIVEN     = 0
 
 # The routability mode's rounds of cell inflation and reverts to a snapshot
 # ended in GPL-0305 (divergence) in two of the four global placements of
-# the top's 30 fences: at a324db0 in dispatch_stage7 and at 93da2a4 in
+# the top's 29 fences: at a324db0 in dispatch_stage7 and at 93da2a4 in
 # collect_stage4 with the unfenced area stuck at an overflow of 0.33 after
 # 16 rounds. The fences set the density where it matters.
 export GPL_ROUTABILITY_DRIVEN = 0
