@@ -424,7 +424,7 @@ Register                                           Place           Contents
 ``skid_write``, ``skid_read``                      output stage    one-hot skid pointers
 ``skid_empty``                                     output stage    the skid holds no beat
 ``arrive_beat``                                    output stage    index of the next beat to arrive
-``gen_tag[e].skid_first``, ``skid_last``           output stage    frame flags of each skid place
+``skid_first``, ``skid_last``                      output stage    frame flags of each skid place
 ``credit_return``                                  output stage    a beat left the pin register
 ``event_chunk_out``                                output stage    a chunk's last beat left
 ``output_rst_n``                                   output stage    reset copy
