@@ -59,7 +59,7 @@ table in `runs/runs.rst` details.
 | SLVT share | 28% of cells or less | 0 of 485,122 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R34) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,431 to 2,433 flops (spread 0.08%), each shifted on the final netlists | `make scan-sim-top`, `make targets-top` (R34) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
-| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counted 41,520 logic cells of the top at f5b3397 against its bar of 45,000 (1.5 x 30,000 planned), buffers and ties aside; 485,122 in R34's final netlists | `make tile-synth` (R35), `signoff run --only size` on R35's netlist, `make targets-top` (R34) |
+| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,350 logic cells of the top (47,221 with buffers and ties) against its bar of 45,000 (1.5 x 30,000 planned); 485,122 in R34's final netlists | `make tile-synth` (R35), `signoff run --only size` on R39's netlist, `make targets-top` (R34) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% and 99.7% (bench at 28a7bb3) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 29 of 30 and 19 of 20 (28a7bb3) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS setup -176.8 ps, func FF hold -83.4 ps, shift FF hold -73.9 ps; every driver with a sink annotated | `make flat-timing` (R34) |
