@@ -247,7 +247,8 @@ gives the result on the design as it stands, with the run that gave it.
        scan inputs +231 ps, ``scan_out`` budgets pass. The input budgets of
        phases 1 to 3 stay open under a row whose reason starts with
        'tool:', since sign-off takes the mean arrival of a clock whose
-       registers all lie in the tile views as 0 ns.
+       registers all lie in the tile views as 0 ns; sign-off 1.6d read
+       them the same way again (run record 2.35).
    * - DR-19
      - The dispatcher's head multiplexer select reached 1,024 bits through
        one buffer tree, with 446 pins over the 320 ps transition limit and
