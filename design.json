@@ -16,6 +16,9 @@
     "rtl/dcmp_ring.sv",
     "rtl/dcmp_dispatch.sv",
     "rtl/dcmp_ready_select.sv",
+    "rtl/dcmp_ready_select_n.sv",
+    "rtl/dcmp_ready_hold.sv",
+    "rtl/dcmp_ready_valid.sv",
     "rtl/dcmp_collect.sv",
     "rtl/dcmp_regs.sv",
     "rtl/dcmp_clk_rst.sv",

@@ -388,12 +388,20 @@ Each 32-bit slice of the pin register keeps its own copy of the arrival flag,
 the pin valid flag, the one-hot skid pointers and the skid's empty flag. The
 copies follow the same rules as the control's registers, which drive the pin
 flags, and every clock gate and select of a slice is driven from its own
-copies. ``out_ready`` thus reaches each slice's D-side selects through a few
-local gates, and no register drives the selects of more than one slice. The
-write pointer moves with every arrival and the read pointer with every load
-of the pin register. The skid becomes empty when a load without an arrival
-moves the read pointer onto the write pointer, so no count of the skid is
-kept.
+copies. The write pointer moves with every arrival and the read pointer with
+every load of the pin register. The skid becomes empty when a load without
+an arrival moves the read pointer onto the write pointer, so no count of the
+skid is kept.
+
+``out_ready`` enters every register behind it at the last gate, and these
+gates are kit cells placed as drawn. Each half of a slice has a pair of
+decision gates, an AO21 for the load and an OA21 for its complement from
+``out_ready``'s inverse, each driving at most 21 multiplexers. Every data
+bit, read pointer bit, empty flag and frame flag is an AOI22 multiplexer
+between the value loaded and the value held, both from registered state
+with the reset folded in, so these registers hold their values inverted.
+The valid flags are one OA21 each. The flow buffers ``out_ready`` as a tree
+of its own along the east edge (section 10.2).
 
 Output credits are counted at the control. A pop decision takes a credit, and
 a beat that leaves the pin register returns it through a register at the east
@@ -421,19 +429,19 @@ Register                                           Place           Contents
 ``gen_rotate[g].gen_slice[s].slice_beat``          rotation        copy of ``k`` for each slice
 ``arrive``                                         output stage    a beat reaches the output stage
 ``gen_skid[e].gen_slice[s].skid_q``                output stage    four skid places, 32 slices each
-``skid_write``, ``skid_read``                      output stage    one-hot skid pointers
-``skid_empty``                                     output stage    the skid holds no beat
+``skid_write``                                     output stage    one-hot write pointer
+``control_n``                                      output stage    read pointer, empty flag, pin flags
 ``arrive_beat``                                    output stage    index of the next beat to arrive
 ``skid_first``, ``skid_last``                      output stage    frame flags of each skid place
 ``credit_return``                                  output stage    a beat left the pin register
 ``event_chunk_out``                                output stage    a chunk's last beat left
 ``output_rst_n``                                   output stage    reset copy
 ``gen_pin[s].pin_n``                               pins            ``out_data`` inverted, 32 slices
-``gen_pin[s].slice_arrive``, ``slice_valid``       pins            copies of arrival and pin valid
-``gen_pin[s].slice_write``, ``slice_read``         pins            copies of the skid pointers
-``gen_pin[s].slice_empty``                         pins            copy of the empty flag
+``gen_pin[s].slice_arrive``, ``slice_write``       pins            copies of arrival and write pointer
+``gen_pin[s].state_n``                             pins            copies of read pointer and empty flag
+``gen_pin[s].valid_n``                             pins            copy of pin valid
 ``gen_pin[s].pin_rst_n``                           pins            reset copy of the slice
-``out_valid_n``, ``out_first_n``, ``out_last_n``   pins            pin flags, inverted
+``out_valid_n``                                    pins            ``out_valid``
 =================================================  ==============  ==================================
 
 4.3 Register port
@@ -974,11 +982,22 @@ dispatcher's column, descriptor and capture registers stay out of its
 fence. Nothing else pulls them to their column, and in R31 the placer put
 the column and descriptor registers of every tile beside the fence in the
 west margin, so that their wires to the rings and tiles run along the
-spine. The core reset's synchronizer is fenced in the middle of the spine, so that its
-output reaches the tiles and the top's reset copies at both ends of the die
-within one cycle. The fences guide global placement
-only and are lifted after it, because the detailed placer keeps a fence's
-sites for its members and moves every later buffer out of them.
+spine. Each tile's column reset copy and its status registers are fenced
+beside the tile's control pins in the middle of the band, since the placer
+otherwise pulled them into the west margin, and the column and descriptor
+gates beside the tile took their enables from there (R39). The core reset's
+synchronizer is fenced in the middle of the spine, so that its output
+reaches the tiles and the top's reset copies at both ends of the die within
+one cycle. The fences guide global placement only and are lifted after it,
+because the detailed placer keeps a fence's sites for its members and moves
+every later buffer out of them.
+
+Two nets are buffered by script after global placement, and the repairs
+leave them as drawn. The tiles' ``rst_n`` pins take repeaters of their own
+every 80 um along the spine's centre line, with one buffer for each column
+between its two tiles. ``out_ready`` takes one buffer at its pin, which
+drives, for each 45 um of the east edge, a buffer for the decision gates
+and an inverter for the gates of the complement.
 
 10.3 Ring macros
 ----------------

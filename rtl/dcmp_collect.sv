@@ -301,16 +301,24 @@ module dcmp_collect (
   logic [SKID-1:0]            skid_read;
   logic                       skid_empty;
   logic                       pin_load;
-  logic                       skid_drain;
+  logic                       pin_load_n;
+  logic [SKID+2:0]            control_next_n;
+  logic [SKID+2:0]            control_n;
+  logic                       out_valid_next_n;
+  logic [SKID-1:0]            skid_turn;
+  logic                       skid_match;
   logic                       transfer;
+  logic                       out_ready_n;
   logic [1023:0]              incoming_beat;
   logic [PINS-1:0][SKID-1:0]  skid_load;
   logic [PINS-1:0]            slice_rst_n;
   logic [SKID-1:0][1023:0]    skid_data;
 
   assign incoming_beat = incoming;
-  assign skid_drain    = ~arrive & pin_load & (|({skid_read[SKID-2:0], skid_read[SKID-1]} & skid_write));
+  assign skid_turn     = {skid_read[SKID-2:0], skid_read[SKID-1]};
+  assign skid_match    = |(skid_turn & skid_write);
   assign transfer      = out_valid & out_ready;
+  assign out_ready_n   = ~out_ready;
 
   // The pin register loads when it is free (empty, or taken in this cycle)
   // and has a word to take.
@@ -319,6 +327,13 @@ module dcmp_collect (
     .load_ready (arrive | ~skid_empty),
     .load_held  (~out_valid & (arrive | ~skid_empty)),
     .load       (pin_load)
+  );
+
+  dcmp_ready_select_n u_load_n (
+    .out_ready_n  (out_ready_n),
+    .load_ready_n (~(arrive | ~skid_empty)),
+    .load_held_n  (~(~out_valid & (arrive | ~skid_empty))),
+    .load_n       (pin_load_n)
   );
 
   always_ff @(posedge clk) begin
@@ -355,10 +370,15 @@ module dcmp_collect (
     logic                  slice_empty;
     logic [SKID-1:0]       slice_write;
     logic [SKID-1:0]       slice_read;
-    logic                  slice_load;
-    logic                  slice_load_n;
+    logic [1:0]            slice_load;
+    logic [1:0]            slice_load_n;
     logic [SLICE_BITS-1:0] pin_next_n;
-    logic                  slice_drain;
+    logic [SKID-1:0]       slice_turn;
+    logic                  slice_match;
+    logic [SKID:0]         state_next_n;
+    logic [SKID:0]         state_n;
+    logic                  valid_next_n;
+    logic                  valid_n;
     logic [SLICE_BITS-1:0] next_word;
     logic [SLICE_BITS-1:0] pin_n;
     logic                  pin_rst_n;
@@ -376,21 +396,28 @@ module dcmp_collect (
     assign slice_rst_n[slice] = pin_rst_n;
 
     // Local control
-    dcmp_ready_select u_load (
-      .out_ready  (out_ready),
-      .load_ready (slice_arrive | ~slice_empty),
-      .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
-      .load       (slice_load)
-    );
+    //
+    // Each half of the slice has its own pair of decision gates, so that
+    // every gate drives at most 21 multiplexers beside it (R39 tree: one
+    // pair drove 32 through a slew buffer, 96 ps after the decision). The
+    // read pointer and the empty flag are held inverted behind the first
+    // half's multiplexers, and the valid flag behind one gate of its own,
+    // so that every register behind out_ready sees it at its last gate.
+    for (genvar half = 0; half < 2; half++) begin : gen_half
+      dcmp_ready_select u_load (
+        .out_ready  (out_ready),
+        .load_ready (slice_arrive | ~slice_empty),
+        .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
+        .load       (slice_load[half])
+      );
 
-    dcmp_ready_select_n u_load_n (
-      .out_ready  (out_ready),
-      .load_ready (slice_arrive | ~slice_empty),
-      .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
-      .load_n     (slice_load_n)
-    );
-
-    assign slice_drain = ~slice_arrive & slice_load & (|({slice_read[SKID-2:0], slice_read[SKID-1]} & slice_write));
+      dcmp_ready_select_n u_load_n (
+        .out_ready_n  (out_ready_n),
+        .load_ready_n (~(slice_arrive | ~slice_empty)),
+        .load_held_n  (~(~slice_valid & (slice_arrive | ~slice_empty))),
+        .load_n       (slice_load_n[half])
+      );
+    end
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -400,21 +427,43 @@ module dcmp_collect (
     (* keep *)
     always_ff @(posedge clk) begin
       if (!pin_rst_n) begin
-        slice_valid <= 1'b0;
         slice_write <= SKID'(1);
-        slice_read  <= SKID'(1);
-        slice_empty <= 1'b1;
-      end else begin
-        slice_valid <= slice_load | (slice_valid & ~out_ready);
-        if (slice_arrive) begin
-          slice_write <= {slice_write[SKID-2:0], slice_write[SKID-1]};
-        end
-        if (slice_load) begin
-          slice_read <= {slice_read[SKID-2:0], slice_read[SKID-1]};
-        end
-        slice_empty <= (slice_arrive & ~slice_load) ? 1'b0 : (slice_empty | slice_drain);
+      end else if (slice_arrive) begin
+        slice_write <= {slice_write[SKID-2:0], slice_write[SKID-1]};
       end
     end
+
+    // Pointer and empty flag: on a load the read pointer turns, and the
+    // skid empties when the turned pointer meets the write pointer with no
+    // arrival. Without a load an arrival fills it. Reset forces both words
+    // to the reset state.
+    assign slice_turn  = {slice_read[SKID-2:0], slice_read[SKID-1]};
+    assign slice_match = |(slice_turn & slice_write);
+
+    dcmp_ready_hold #(.WIDTH(SKID + 1)) u_state (
+      .load        (slice_load[0]),
+      .load_n      (slice_load_n[0]),
+      .next_word   (pin_rst_n ? {slice_empty | (~slice_arrive & slice_match), slice_turn} : {1'b1, SKID'(1)}),
+      .word        (pin_rst_n ? {~slice_arrive & slice_empty, slice_read}                 : {1'b1, SKID'(1)}),
+      .word_next_n (state_next_n)
+    );
+
+    dcmp_ready_valid u_valid (
+      .out_ready    (out_ready),
+      .valid_held_n (~(pin_rst_n & slice_valid)),
+      .word_ready_n (~(pin_rst_n & (slice_arrive | ~slice_empty))),
+      .valid_next_n (valid_next_n)
+    );
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      state_n <= state_next_n;
+      valid_n <= valid_next_n;
+    end
+
+    assign slice_read  = ~state_n[SKID-1:0];
+    assign slice_empty = ~state_n[SKID];
+    assign slice_valid = ~valid_n;
 
     assign skid_load[slice] = {SKID{slice_arrive}} & slice_write;
 
@@ -436,13 +485,15 @@ module dcmp_collect (
       .gated_clk (slice_clk)
     );
 
-    dcmp_ready_hold #(.WIDTH(SLICE_BITS)) u_hold (
-      .load        (slice_load),
-      .load_n      (slice_load_n),
-      .next_word   (next_word),
-      .word        (~pin_n),
-      .word_next_n (pin_next_n)
-    );
+    for (genvar half = 0; half < 2; half++) begin : gen_hold
+      dcmp_ready_hold #(.WIDTH(SLICE_BITS / 2)) u_hold (
+        .load        (slice_load[half]),
+        .load_n      (slice_load_n[half]),
+        .next_word   (next_word[half*(SLICE_BITS/2) +: SLICE_BITS/2]),
+        .word        (~pin_n[half*(SLICE_BITS/2) +: SLICE_BITS/2]),
+        .word_next_n (pin_next_n[half*(SLICE_BITS/2) +: SLICE_BITS/2])
+      );
+    end
 
     always_ff @(posedge slice_clk) begin
       pin_n <= pin_next_n;
@@ -478,28 +529,40 @@ module dcmp_collect (
   assign next_first = skid_empty ? (arrive_beat == 6'd0)  : |(skid_read & skid_first);
   assign next_last  = skid_empty ? (arrive_beat == 6'd63) : |(skid_read & skid_last);
 
-  // Pointers and pin flags
+  // Pointers and pin flags, held inverted behind the load decision as in
+  // the slices
   always_ff @(posedge clk) begin
     if (!output_rst_n) begin
-      out_valid_n <= 1'b1;
-      out_first_n <= 1'b1;
-      out_last_n  <= 1'b1;
-      skid_write  <= SKID'(1);
-      skid_read   <= SKID'(1);
-      skid_empty  <= 1'b1;
-    end else begin
-      out_valid_n <= ~(pin_load | (out_valid & ~out_ready));
-      out_first_n <= pin_load ? ~next_first : out_first_n;
-      out_last_n  <= pin_load ? ~next_last  : out_last_n;
-      if (arrive) begin
-        skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
-      end
-      if (pin_load) begin
-        skid_read <= {skid_read[SKID-2:0], skid_read[SKID-1]};
-      end
-      skid_empty <= (arrive & ~pin_load) ? 1'b0 : (skid_empty | skid_drain);
+      skid_write <= SKID'(1);
+    end else if (arrive) begin
+      skid_write <= {skid_write[SKID-2:0], skid_write[SKID-1]};
     end
   end
+
+  dcmp_ready_hold #(.WIDTH(SKID + 3)) u_control (
+    .load        (pin_load),
+    .load_n      (pin_load_n),
+    .next_word   (output_rst_n ? {next_last, next_first, skid_empty | (~arrive & skid_match), skid_turn} : {3'b001, SKID'(1)}),
+    .word        (output_rst_n ? {out_last, out_first, ~arrive & skid_empty, skid_read}              : {3'b001, SKID'(1)}),
+    .word_next_n (control_next_n)
+  );
+
+  dcmp_ready_valid u_valid (
+    .out_ready    (out_ready),
+    .valid_held_n (~(output_rst_n & out_valid)),
+    .word_ready_n (~(output_rst_n & (arrive | ~skid_empty))),
+    .valid_next_n (out_valid_next_n)
+  );
+
+  always_ff @(posedge clk) begin
+    control_n   <= control_next_n;
+    out_valid_n <= out_valid_next_n;
+  end
+
+  assign skid_read   = ~control_n[SKID-1:0];
+  assign skid_empty  = ~control_n[SKID];
+  assign out_first_n = control_n[SKID+1];
+  assign out_last_n  = control_n[SKID+2];
 
   always_ff @(posedge clk) begin
     event_chunk_out <= transfer & out_last;
