@@ -177,7 +177,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/base
 TOP_CONFIG  := flow/dcmp_top/config.mk flow/common.mk
 TOP_RTL     := $(wildcard rtl/*_pkg.sv) $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 TOP_SDC     := $(wildcard constraints/dcmp_top.*.sdc)
-TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl place_repair.tcl scan_stitch.tcl detail_place.tcl) \
+TOP_SCRIPTS := $(addprefix flow/dcmp_top/,geometry.tcl floorplan.tcl macros.tcl regions.tcl pins.tcl pdn.tcl global_place.tcl ready_tree.tcl reset_tree.tcl place_repair.tcl scan_stitch.tcl detail_place.tcl) \
                $(addprefix flow/common/,check_grid.tcl place_repair.tcl place_report.tcl scan_swap.tcl scan_stitch.tcl outline.tcl)
 TILE_VIEWS  ?= build/views
 TOP_VIEWS   := $(TILE_VIEWS)/dcmp_tile.lef $(TILE_VIEWS)/ideal/dcmp_tile_slow.lib

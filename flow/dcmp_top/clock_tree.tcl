@@ -453,6 +453,10 @@ set junction [tree_leg down $root $mux_x $root_y $mux_x $spine_y $spine_y]
 # registers beside the input skid): they aim at the registers' mean rather
 # than at the tree's target, the input ones ahead of it, and need the
 # shorter path for that.
+#
+# The registers behind out_ready get a branch of their own in the same way
+# (R39: sharing the east region's ungated branch, they came 25 ps ahead of
+# the mean, although the class aims after it).
 set port_reach 20.0
 set clock_nets {}
 dict for {region iterms} $regions {
@@ -464,7 +468,7 @@ dict for {region iterms} $regions {
   }
   set feed [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
 
-  set groups {core {} input {}}
+  set groups {core {} input {} ready {}}
   set inputs {}
   foreach iterm $iterms {
     if {[dict get $classes $iterm] eq "input"} {
@@ -483,6 +487,8 @@ dict for {region iterms} $regions {
     if {$class eq "input" || ($class ne "core" && [llength $inputs]
         && $lx >= [lindex $box 0] && $ly >= [lindex $box 1] && $lx <= [lindex $box 2] && $ly <= [lindex $box 3])} {
       dict lappend groups input $iterm
+    } elseif {$class eq "ready"} {
+      dict lappend groups ready $iterm
     } else {
       dict lappend groups core $iterm
     }
@@ -492,22 +498,31 @@ dict for {region iterms} $regions {
     if {![llength $loads]} {
       continue
     }
-    if {$group eq "core"} {
-      set group_tap $tap
-      set suffix    $region
-    } else {
-      lassign [tree_centre $loads] x y
-      set group_tap [tree_buffer tree_${group}_$region $x $y $tree_master $feed]
-      set suffix    ${group}_$region
-    }
-    lappend clock_nets [$group_tap getName]
+    set gated   {}
     set ungated {}
     foreach iterm $loads {
       if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
-        $iterm connect $group_tap
+        lappend gated $iterm
       } else {
         lappend ungated $iterm
       }
+    }
+    if {$group eq "core"} {
+      set group_tap $tap
+      set suffix    $region
+    } elseif {[llength $gated]} {
+      lassign [tree_centre $gated] x y
+      set group_tap [tree_buffer tree_${group}_$region $x $y $tree_master $feed]
+      set suffix    ${group}_$region
+    } else {
+      set group_tap ""
+      set suffix    ${group}_$region
+    }
+    if {$group_tap ne ""} {
+      lappend clock_nets [$group_tap getName]
+    }
+    foreach iterm $gated {
+      $iterm connect $group_tap
     }
     # The ungated buffer is fed from the trunk ahead of the tap, since its
     # registers otherwise came one buffer after the gated ones (R31: up to

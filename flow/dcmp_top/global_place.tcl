@@ -121,3 +121,10 @@ if {!$lifted} {
   utl::error FLW 958 "No fence found to lift after global placement."
 }
 utl::info FLW 959 "Lifted $lifted fences after global placement."
+
+# ----------------------------------------------------------------------------
+# out_ready and the tiles' reset
+# ----------------------------------------------------------------------------
+
+source $::env(BLOCK_DIR)/ready_tree.tcl
+source $::env(BLOCK_DIR)/reset_tree.tcl

@@ -377,6 +377,61 @@ foreach inst $control_cells {
 }
 utl::info FLW 957 [format "Fence pop_control: %d cells in %.0f um2." [llength $control_cells] $area]
 
+# Each tile's column reset copy and its status registers stand beside the
+# tile's control pins, on the tile's side of the band. Left free, the placer
+# pulled them to the dispatcher's control in the west margin, and the column
+# and descriptor gates beside the tile then took their enables from there
+# (R39 tree: -85.4 ps at tile 3's descriptor gate, through 500 um of wire).
+# The box takes the free place nearest to the pins' centre.
+proc box_free {block box} {
+  lassign $box x_low y_low x_high y_high
+  foreach region [$block getRegions] {
+    foreach other [$region getBoundaries] {
+      set o_low  [ord::dbu_to_microns [$other xMin]]
+      set o_high [ord::dbu_to_microns [$other xMax]]
+      set p_low  [ord::dbu_to_microns [$other yMin]]
+      set p_high [ord::dbu_to_microns [$other yMax]]
+      if {$x_low < $o_high && $o_low < $x_high && $y_low < $p_high && $p_low < $y_high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+for {set tile 0} {$tile < 8} {incr tile} {
+  set cells [matching_cells $block [format {^u_dispatch/gen_tile\\?\[%d\\?\]\.(column_rst_n|rptr_column|done_column|error_column)} $tile]]
+  if {![llength $cells]} {
+    utl::error FLW 954 "No column reset or status registers of the dispatcher for tile $tile."
+  }
+  set tile_inst [$block findInst u_tile$tile]
+  set pin_xs {}
+  foreach iterm [$tile_inst getITerms] {
+    if {[regexp {^(chk_|ring_rptr|sts_error)} [[$iterm getMTerm] getName]]} {
+      lappend pin_xs [ord::dbu_to_microns [[$iterm getBBox] xCenter]]
+    }
+  }
+  set centre [expr {0.5 * ([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs])}]
+  set placed 0
+  for {set step 0} {$step < 200 && !$placed} {incr step} {
+    foreach x [list [expr {$centre + $step}] [expr {$centre - $step}]] {
+      set box [stage_box $cells $x $tile $stage_width $stage_density $band_middle $x_grid $y_grid]
+      if {[box_free $block $box]} {
+        set placed 1
+        break
+      }
+    }
+  }
+  if {!$placed} {
+    utl::error FLW 953 "No free place for the column registers of tile $tile."
+  }
+  lassign [create_fence $block column_status$tile [list $box]] group area
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  utl::info FLW 977 [format "Fence column_status%d: %d cells at x %.1f um." $tile [llength $cells] [lindex $box 0]]
+}
+
 set fences [list \
   reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
        {^u_clk_rst/u_core_sync/} {} \
