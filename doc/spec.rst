@@ -992,8 +992,8 @@ one cycle. The fences guide global placement only and are lifted after it,
 because the detailed placer keeps a fence's sites for its members and moves
 every later buffer out of them.
 
-Two nets are buffered by script after global placement, and the repairs
-leave them as drawn. The tiles' ``rst_n`` pins take repeaters of their own
+Two nets are buffered by script after global placement, ahead of the
+repairs. The tiles' ``rst_n`` pins take repeaters of their own
 every 80 um along the spine's centre line, with one buffer for each column
 between its two tiles. ``out_ready`` takes one buffer at its pin, which
 drives, for each 45 um of the east edge, a buffer for the decision gates

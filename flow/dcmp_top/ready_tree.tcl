@@ -8,8 +8,9 @@
 # 450 ps outside. The repairs buffered it as a chain along the edge (R39:
 # 160 ps from the pin to the far slices). Here one buffer at the pin drives,
 # for each group of slices, a buffer for the true loads and an inverter for
-# the complement's loads at the group's centre. The repairs keep off these
-# nets, so the tree stays as drawn.
+# the complement's loads at the group's centre. Neither the nets nor the
+# cells are marked dont_touch: the repairs then stop with ODB-0372 or
+# RSZ-3006 on their neighbours.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -122,12 +123,6 @@ foreach group $groups {
     }
   }
   incr index
-}
-$ready_net setDoNotTouch 1
-foreach net [$block getNets] {
-  if {[string match "ready_*_net" [$net getName]]} {
-    $net setDoNotTouch 1
-  }
 }
 utl::info FLW 991 [format "out_ready: %d loads in %d groups, %d buffers and inverters taken out." \
   [llength $ready_loads] [llength $groups] $removed]

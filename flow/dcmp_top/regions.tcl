@@ -432,6 +432,54 @@ for {set tile 0} {$tile < 8} {incr tile} {
   utl::info FLW 977 [format "Fence column_status%d: %d cells at x %.1f um." $tile [llength $cells] [lindex $box 0]]
 }
 
+# The logic in front of each tile's column, descriptor and status registers
+# and gates stays out of the dispatcher's fence as well. It is the
+# dispatcher's logic whose every load is one of those cells, or more of that
+# logic (R40 placement: the column reset's inverter and the gates' enables
+# stood in the west margin, 400 um from their loads).
+set column_pattern {^u_dispatch/gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}
+set column_cone [dict create]
+set dispatch_logic {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {[regexp $column_pattern $inst_name]} {
+    dict set column_cone $inst_name 1
+  } elseif {[string match u_dispatch/* $inst_name] && ![[$inst getMaster] isSequential]} {
+    lappend dispatch_logic $inst
+  }
+}
+set seeds [dict size $column_cone]
+set added 1
+while {$added} {
+  set added 0
+  foreach inst $dispatch_logic {
+    if {[dict exists $column_cone [$inst getName]]} {
+      continue
+    }
+    set loads  0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+          if {![dict exists $column_cone [[$load getInst] getName]]} {
+            set inside 0
+          }
+        }
+      }
+    }
+    if {$loads && $inside} {
+      dict set column_cone [$inst getName] 1
+      set added 1
+    }
+  }
+}
+utl::info FLW 952 [format "Column cells left out of the dispatcher's fence: %d named, %d of their logic." \
+  $seeds [expr {[dict size $column_cone] - $seeds}]]
+
 set fences [list \
   reset [list [list [expr {$reset_x - 6.0}] [expr {$reset_y - 3.0}] [expr {$reset_x + 6.0}] [expr {$reset_y + 3.0}]]] \
        {^u_clk_rst/u_core_sync/} {} \
@@ -452,6 +500,9 @@ foreach {name boxes pattern exception} $fences {
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     if {[$inst getGroup] ne "NULL" || [dict exists $reset_cells $inst_name]} {
+      continue
+    }
+    if {$name eq "dispatch" && [dict exists $column_cone $inst_name]} {
       continue
     }
     if {[regexp $pattern $inst_name] && ($exception eq "" || ![regexp $exception $inst_name])} {

@@ -8,7 +8,7 @@
 # shared its buffers with the top's reset copies and left three of them
 # heavily loaded (R39 tree: 400 ps to u_tile0/rst_n, -64.7 ps). The tile
 # pins get repeaters of their own along the spine, one buffer for each
-# column between its two tiles, and the repairs keep off these nets.
+# column between its two tiles.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -89,11 +89,6 @@ foreach side {east west} {
     foreach tile [list $column [expr {$column + 4}]] {
       [dict get $tile_pins $tile] connect $net
     }
-  }
-}
-foreach net [$block getNets] {
-  if {[string match "reset_tile_*_net" [$net getName]]} {
-    $net setDoNotTouch 1
   }
 }
 utl::info FLW 996 [format "Tile reset: root at x %.1f um, %d repeaters, 4 column buffers." $root_x $repeaters]
