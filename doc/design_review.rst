@@ -282,15 +282,20 @@ gives the result on the design as it stands, with the run that gave it.
        AO21 and an AOI21 from the kit form each slice's load decision and
        its complement from registered state, and an AOI22 from the kit
        beside each pin flop holds or loads it. The frame flags are tagged
-       at arrival and wait in the skid beside their beat. The registers
-       behind ``out_ready`` aim 20 ps after the mean in the clock script.
+       at arrival and wait in the skid beside their beat. Each half slice
+       has its own decision pair, the complement is an OA21 from
+       ``out_ready``'s inverse, and the pointers and flags are held behind
+       AOI22 multiplexers too. The flow buffers ``out_ready`` as a tree of
+       its own along the east edge, and the registers behind it hang on
+       branches of their own that aim 20 ps after the mean.
      - Bench 20 of 20 after each change (workload and uneven 64.00, dense
        63.80). The R37 trial tree left -157.4 ps at the pin register,
        which the kept decision and the tree class answer; R38's
        placements showed the frame flags' count (-153.7 ps) and the
        folded hold multiplexer (-178.4 ps) behind the decision, which the
-       tags and the AOI22 answer (run record 2.34). Open until R39's
-       tree and the top's sign-off.
+       tags and the AOI22 answer (run record 2.34). R39's tree left
+       -115.5 ps behind ``out_ready`` (run record 2.35), R40's -35.9 ps
+       (run record 2.36). Open until the top's sign-off.
    * - DR-22
      - The tile's scan enable reached its 8,820 flops through one net,
        which the repair strung into buffers of 60 to 100 loads each; 34 SE
