@@ -20,21 +20,20 @@ with SIGNOFF PASS (R37, commit 597ac7b: 27 checks, setup +7.6 ps, hold
 
 The top's collector and dispatcher are pipelined along the spine, every
 output pin is driven from a flop, and the output stage no longer gates a
-clock on `out_ready`: the skid takes every beat, and `out_ready` selects
-on the pin register's D side through kit cells kept as drawn. On that RTL
-the top (R39, commit 4e2cc0d) places at -19.8 ps with ideal clocks and
-global-routes with no overflow, where R35 overflowed. After its clock tree
-the paths from `out_ready` to the output stage still miss by up to
-115.5 ps at 1,275 endpoints, and hold by 52.5 ps with 10,005 hold buffers;
-its detailed routing had not finished when these figures were written, and
-no routed or signed-off figure of the top exists on this RTL. The last
-routed and signed-off top is R34, on the RTL before these changes. Every
-remaining miss is open under its row in `signoff/pending`.
+clock on `out_ready`: the skid takes every beat, and `out_ready` enters
+every register behind it at one kit gate, on a buffer tree of its own along
+the east edge. On that RTL the top (R40, commit c7ac184) places at -4.8 ps
+with ideal clocks, ends its clock tree at -34.5 ps setup and -6.9 ps hold
+(10,009 hold buffers), global-routes with no overflow and routes to 0
+violations. Its final step, ECO and sign-off were not run before these
+figures were written, so the top has no extracted or signed-off figure on
+this RTL. The last signed-off top is R34, on the RTL before these changes.
+Every remaining miss is open under its row in `signoff/pending`.
 
-The tile's figures come from R37 (commit 597ac7b); the top's routed
-figures from R34 (commit 1d7cdf8) on the frozen RTL, and its placement,
-tree and global routing figures from R39 (commit 4e2cc0d), as the run
-table in `runs/runs.rst` details.
+The tile's figures come from R37 (commit 597ac7b); the top's extracted
+and signed-off figures from R34 (commit 1d7cdf8) on the frozen RTL, and
+its placement, tree and routing figures from R40 (commit c7ac184), as the
+run table in `runs/runs.rst` details.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,10 +44,10 @@ table in `runs/runs.rst` details.
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed on the frozen RTL; open: slack, clocks, electrical, sdc. Not run on the current RTL | `signoff run signoff/dcmp_top.toml` (R34) |
-| Top setup at SS, 833 ps | no negative slack | routed: -176.8 ps across the die (R34); current RTL placed: -19.8 ps with ideal clocks (R39); after the tree: -115.5 ps, 1,275 endpoints, all but about 40 behind `out_ready` (R39) | `signoff run` (R34), `make top-cts` and OpenSTA (R39) |
-| Top hold, func, SS, TT and FF | no negative slack | routed: -63.6 ps at FF (R34); after the tree: -52.5 ps with 10,005 hold buffers (R39) | `signoff run` (R34), `make top-cts` (R39) |
+| Top setup at SS, 833 ps | no negative slack | signed off: -176.8 ps across the die (R34); current RTL placed: -4.8 ps with ideal clocks; after the tree: -34.5 ps, 1,435 endpoints, 1,185 behind `out_ready` and 209 at the input skid (R40) | `signoff run` (R34), `make top-cts` and OpenSTA (R40) |
+| Top hold, func, SS, TT and FF | no negative slack | signed off: -63.6 ps at FF (R34); after the tree: -6.9 ps with 10,009 hold buffers (R40) | `signoff run` (R34), `make top-cts` (R40) |
 | Top hold, shift | no negative slack | -64.8 ps at SS, -73.9 ps at FF between the top's own registers, with the scan budgets counted from the tiles' registers (R34's layout) | `signoff run --only sdc,slack` (R34) |
-| Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35); 0 after 12 extra iterations on the current RTL (R39) | `make top-route` |
+| Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35); 0 with no extra iteration on the current RTL (R40) | `make top-route` |
 | DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: 0 DRC on 403 of 2,013 windows (444,808 markers in 18 rules that stock blocks break too), LVS and routing pass (R34) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
@@ -59,9 +58,9 @@ table in `runs/runs.rst` details.
 | SLVT share | 28% of cells or less | 0 of 485,122 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R34) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,431 to 2,433 flops (spread 0.08%), each shifted on the final netlists | `make scan-sim-top`, `make targets-top` (R34) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
-| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,350 logic cells of the top (47,221 with buffers and ties) against its bar of 45,000 (1.5 x 30,000 planned); 485,122 in R34's final netlists | `make tile-synth` (R35), `signoff run --only size` on R39's netlist, `make targets-top` (R34) |
-| Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% and 99.7% (bench at 28a7bb3) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 29 of 30 and 19 of 20 (28a7bb3) | `signoff run`, in CI |
+| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 485,122 in R34's final netlists | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R34) |
+| Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 18 of 20 (6d3f182; survivors 108 and 110 listed in run record 2.36) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS setup -176.8 ps, func FF hold -83.4 ps, shift FF hold -73.9 ps; every driver with a sink annotated | `make flat-timing` (R34) |
 | Four-state reset simulation | no control output unknown | R34's netlists fail on `scan_out`; a copy of R34's top netlist with the stitch's new `test_mode` gate at each pin passes | `make reset-sim-netlist` (R34) |
 
