@@ -25,9 +25,10 @@ every register behind it at one kit gate, on a buffer tree of its own along
 the east edge. On that RTL the top (R40, commit c7ac184) places at -4.8 ps
 with ideal clocks, ends its clock tree at -34.5 ps setup and -6.9 ps hold
 (10,009 hold buffers), global-routes with no overflow and routes to 0
-violations. Its final step, ECO and sign-off were not run before these
-figures were written, so the top has no extracted or signed-off figure on
-this RTL. The last signed-off top is R34, on the RTL before these changes.
+violations. OpenSTA on its final SPEF at SS reads -135.1 ps setup at 1,009
+endpoints (worst in the register port's status counters) and -11.3 ps
+hold. Its ECO and `signoff run` were not run before these figures were
+written, so the top has no signed-off figure on this RTL. The last signed-off top is R34, on the RTL before these changes.
 Every remaining miss is open under its row in `signoff/pending`.
 
 The tile's figures come from R37 (commit 597ac7b); the top's extracted
@@ -44,7 +45,7 @@ run table in `runs/runs.rst` details.
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed on the frozen RTL; open: slack, clocks, electrical, sdc. Not run on the current RTL | `signoff run signoff/dcmp_top.toml` (R34) |
-| Top setup at SS, 833 ps | no negative slack | signed off: -176.8 ps across the die (R34); current RTL placed: -4.8 ps with ideal clocks; after the tree: -34.5 ps, 1,435 endpoints, 1,185 behind `out_ready` and 209 at the input skid (R40) | `signoff run` (R34), `make top-cts` and OpenSTA (R40) |
+| Top setup at SS, 833 ps | no negative slack | signed off: -176.8 ps across the die (R34); current RTL placed: -4.8 ps with ideal clocks; after the tree: -34.5 ps, 1,435 endpoints, 1,185 behind `out_ready` and 209 at the input skid; routed and extracted: -135.1 ps at 1,009 endpoints (R40) | `signoff run` (R34), `make top-cts`, `make top-final` and OpenSTA (R40) |
 | Top hold, func, SS, TT and FF | no negative slack | signed off: -63.6 ps at FF (R34); after the tree: -6.9 ps with 10,009 hold buffers (R40) | `signoff run` (R34), `make top-cts` (R40) |
 | Top hold, shift | no negative slack | -64.8 ps at SS, -73.9 ps at FF between the top's own registers, with the scan budgets counted from the tiles' registers (R34's layout) | `signoff run --only sdc,slack` (R34) |
 | Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35); 0 with no extra iteration on the current RTL (R40) | `make top-route` |
