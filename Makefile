@@ -304,7 +304,7 @@ top-final: top-route
 # routed again incrementally
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
 TOP_ECO_MARGIN  ?= 10
-TOP_ECO_HOLD    ?= 10
+TOP_ECO_HOLD    ?= 5
 TOP_ECO_DELAY   ?= HB1xp67_ASAP7_75t_R
 TOP_ECO_ARGS     = ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) ECO_DELAY_CELL=$(TOP_ECO_DELAY) \
                    DETAILED_ROUTE_END_ITERATION=24

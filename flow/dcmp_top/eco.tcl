@@ -147,7 +147,12 @@ eco_report "After the repairs, new nets unextracted"
 
 # Only new and resized cells move: every other cell stays where it was
 # routed, so that its wires stand.
+#
+# New cells keep a site clear on each side. Abutting the routed cells, they
+# left a register's D pin with no access point, and the router stopped
+# with DRT-1231 (R40's first ECO).
 set locked {}
+set padded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -155,9 +160,15 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+      continue
     }
   }
+  if {[$inst getPlacementStatus] in {PLACED UNPLACED NONE SUGGESTED}} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded
+  }
 }
+utl::info FLW 995 "$padded new or resized cells placed with a site clear on each side."
 detailed_placement {*}$::env(LATE_PLACEMENT_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
