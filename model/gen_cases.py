@@ -239,6 +239,9 @@ def special_chunks():
     for _ in range(PADDED_CHUNKS):
         chunks.append(("every lane segment ends 66 to 74 bits into a word and has two unread words after it",
                        padded_chunk(rng)))
+
+    # header reads behind a busy ring port
+    chunks += gap_chunks(rng)
     return chunks
 
 
@@ -286,6 +289,88 @@ def padded_chunk(rng):
         words[:model.TABLE_WORDS] = encoded.table.words()
         chunk.tiles[tile] = model.EncodedTile(words, encoded.table, encoded.segment_bits, encoded.max_renorm)
     return chunk
+
+
+# Header reads behind a busy ring port. In each pair a heavy chunk, whose
+# lanes all take their first 40 steps in ranges of frequency 1 with 7-bit
+# offsets, is followed by a light chunk that fits into the ring beside it only
+# after some of the heavy chunk's raw words are released. The light chunk's
+# descriptor then arrives in the heavy lanes' first bursts of requests, its
+# word 0 takes a free cycle between two bursts and word 1 waits until the
+# lanes have fetched their segments. An unread word after each lane segment
+# of the light chunk sets that arrival.
+#
+# The timing is narrow: 39, 41 or 42 heavy steps miss the free cycle, and
+# the first pair, which follows other chunks, reads its light header without
+# a gap.
+GAP_PAIRS       = 4
+GAP_HEAVY_STEPS = 40
+GAP_CHEAP       = 120
+GAP_SPARE       = 121
+GAP_RARE        = [(0, 7), (128, 7)]
+
+
+def gap_table(variant):
+    """Layout and fixed frequencies of a chunk of the header-gap pairs.
+
+    Word 1 of the table set holds bits 11:8 of freq[10] and freq[11] to
+    freq[15]. The three variants put 15, 0 and 13 into those bits of freq[10],
+    so that a chunk never agrees there with the chunk before it or with the
+    one two before, whose table bank it shares.
+    """
+    layout = [None] * model.RANGES
+    layout[14], layout[15] = GAP_RARE
+    fixed = {14: 1, 15: 1}
+    if variant == 0:
+        layout[10] = (GAP_CHEAP, 0)
+        fixed[10] = 0xFFE
+    elif variant == 1:
+        layout[9] = (GAP_CHEAP, 0)
+        fixed[9] = 0xFFE
+    else:
+        layout[10] = (GAP_CHEAP, 0)
+        layout[11] = (GAP_SPARE, 0)
+        fixed[10] = 0xDFE
+        fixed[11] = 0x200
+    return layout, fixed
+
+
+def gap_chunk(rng, variant, heavy_steps, unread=False):
+    rare = [exponent for exponent in range(256) if exponent not in (GAP_CHEAP, GAP_SPARE)]
+    values = [bf16(rng, GAP_CHEAP) for _ in range(model.CHUNK_VALUES)]
+    for tile in range(model.TILES):
+        for lane in range(model.LANES):
+            for step in heavy_steps:
+                values[model.value_index(tile, lane, step)] = bf16(rng, rng.choice(rare))
+    layout, fixed = gap_table(variant)
+    chunk = model.encode_chunk(values, [layout] * model.TILES, [fixed] * model.TILES)
+    if not unread:
+        return chunk
+
+    # one unread word after each lane segment
+    for tile, encoded in enumerate(chunk.tiles):
+        words = encoded.words[:model.SEGMENT_WORD]
+        start = model.SEGMENT_WORD
+        for lane in range(model.LANES):
+            length = encoded.table.seg_len[lane]
+            words += encoded.words[start:start + length]
+            words.append(rng.getrandbits(model.WORD_BITS))
+            start += length
+            encoded.table.seg_len[lane] = length + 1
+        words[:model.TABLE_WORDS] = encoded.table.words()
+        chunk.tiles[tile] = model.EncodedTile(words, encoded.table, encoded.segment_bits, encoded.max_renorm)
+    return chunk
+
+
+def gap_chunks(rng):
+    chunks = []
+    light = "light: one unread word after each lane segment, committed while the heavy lanes hold the ring port"
+    for pair in range(GAP_PAIRS):
+        heavy = gap_chunk(rng, (2 * pair) % 3, range(GAP_HEAVY_STEPS))
+        chunks.append((f"header-gap pair {pair}, heavy: every lane takes steps 0 to {GAP_HEAVY_STEPS - 1} "
+                       "in ranges of frequency 1 with 7-bit offsets", heavy))
+        chunks.append((f"header-gap pair {pair}, {light}", gap_chunk(rng, (2 * pair + 1) % 3, range(0), True)))
+    return chunks
 
 
 def case_special():

@@ -147,7 +147,8 @@ def test_decode_step():
 
 def test_special_cases():
     chunks = [chunk for _, chunk in gen_cases.special_chunks()]
-    padded = len(chunks) - gen_cases.PADDED_CHUNKS
+    gap = len(chunks) - 2 * gen_cases.GAP_PAIRS
+    padded = gap - gen_cases.PADDED_CHUNKS
     decoded = [decode_clean(chunk) for chunk in chunks[:padded]]
 
     # all zero
@@ -184,7 +185,7 @@ def test_special_cases():
     assert max(result.max_renorm for result in decoded[4].tiles) == 2
 
     # unread words at the segment ends
-    for chunk in chunks[padded:]:
+    for chunk in chunks[padded:gap]:
         result = model.decode_chunk(chunk.substreams())
         assert result.status == 0
         assert result.values == chunk.values
@@ -192,6 +193,26 @@ def test_special_cases():
             assert tile.reads == tile.words - gen_cases.PADDED_WORDS * model.LANES
             for bits in tile.segment_bits:
                 assert gen_cases.PADDED_END[0] <= bits % model.WORD_BITS <= gen_cases.PADDED_END[1]
+
+    # header-gap pairs, word 1 of each table set against the two before
+    word_one = []
+    for index, chunk in enumerate(chunks[gap:]):
+        heavy = index % 2 == 0
+        result = model.decode_chunk(chunk.substreams())
+        assert result.status == 0
+        assert result.values == chunk.values
+        for tile, decoded_tile in zip(chunk.tiles, result.tiles):
+            check_table(tile.table)
+            assert tile.table.words()[1] == chunk.tiles[0].table.words()[1]
+            assert decoded_tile.reads == decoded_tile.words - (0 if heavy else model.LANES)
+            for lane in decoded_tile.values:
+                for step, value in enumerate(lane):
+                    rare = heavy and step < gen_cases.GAP_HEAVY_STEPS
+                    assert (model.exponent_of(value) != gen_cases.GAP_CHEAP) == rare
+        word_one.append((chunk.tiles[0].table.pack() >> model.WORD_BITS) & ((1 << 64) - 1))
+    for index in range(1, len(word_one)):
+        assert word_one[index] != word_one[index - 1]
+        assert index < 2 or word_one[index] != word_one[index - 2]
 
 
 # ============================================================================
