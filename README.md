@@ -61,7 +61,7 @@ run table in `runs/runs.rst` details.
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
 | Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 485,122 in R34's final netlists | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R34) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 18 of 20 (6d3f182; survivors 108 and 110 listed in run record 2.36) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 19 of 20 (c56b909: 110 now caught by the run `special`; survivor 108 changes no output, argued and proved by k-induction outside the repository, run record 2.37) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS setup -176.8 ps, func FF hold -83.4 ps, shift FF hold -73.9 ps; every driver with a sink annotated | `make flat-timing` (R34) |
 | Four-state reset simulation | no control output unknown | R34's netlists fail on `scan_out`; a copy of R34's top netlist with the stitch's new `test_mode` gate at each pin passes | `make reset-sim-netlist` (R34) |
 
