@@ -217,7 +217,7 @@ tile-views-write:
 	  VIEW_SDC=constraints/dcmp_tile.func.sdc VIEW_LEF=0 \
 	  VIEW_DIR=$(TILE_VIEWS)/ideal $(openroad_top) flow/dcmp_top/tile_views.tcl > $(TILE_VIEWS)/ideal/dcmp_tile_slow.log 2>&1
 
-.PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture
+.PHONY: top-synth top-floorplan top-bumps top-ir top-place top-hold top-early top-check top-picture top-picture-routed
 top-synth: tile-views
 	flow/stage.sh $(TOP_WORK)/synth.stamp "$(TOP_SETTINGS)" \
 	  --in design.json $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEWS) \
@@ -344,6 +344,12 @@ top-picture: top-place
 	klayout -b -r flow/dcmp_top/picture.py -rd design=$(TOP_WORK)/placed.def \
 	  -rd lefs=$(subst $(space),$(comma),$(abspath $(TOP_LEFS))) -rd picture=$(TOP_WORK)/placed.png \
 	  > $(TOP_WORK)/picture.log 2>&1
+
+# The routed top as handed off, from the ECO's DEF
+top-picture-routed: top-eco
+	klayout -b -r flow/dcmp_top/picture.py -rd design=$(TOP_ECO_RESULTS)/6_final.def \
+	  -rd lefs=$(subst $(space),$(comma),$(abspath $(TOP_LEFS))) -rd picture=$(TOP_WORK)/routed.png \
+	  > $(TOP_WORK)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, reset in four states, targets

@@ -211,8 +211,10 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 # A pin without an access point (DRT-1231) can stop the router on a net
-# that was not touched. The nets of the named instance lose their wires
-# too, and the router runs again.
+# that was not touched. That pin's net loses its wires too, and the router
+# runs again. Taking the wires of every net of the pin's instance, the
+# clock and scan enable among them, left 3,749 violations after 25 passes
+# (R40's first ECO).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 for {set attempt 0} {1} {incr attempt} {
@@ -228,11 +230,14 @@ for {set attempt 0} {1} {incr attempt} {
     if {$inst eq "NULL"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set iterm [$inst findITerm [file tail $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 996 "Routing [$net getName] again, at [$inst getName]/[file tail $name]."
     }
   }
   global_route -start_incremental
