@@ -299,15 +299,17 @@ top-final: top-route
 	@$(call publish,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/final.gds)
 	@$(call publish,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
 
-# ECO on the routed top: flavour swaps for setup, slew and capacitance
-# repair, hold buffers and delay cells, placed among the routed cells and
-# routed again incrementally
+# ECO on the routed top: flavour swaps for setup. With TOP_ECO_BUFFERS=1
+# also slew and capacitance repair, hold buffers and delay cells, placed
+# among the routed cells and routed again incrementally, which R40's
+# router could not finish (DRT-1231).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
 TOP_ECO_MARGIN  ?= 10
 TOP_ECO_HOLD    ?= 5
 TOP_ECO_DELAY   ?= HB1xp67_ASAP7_75t_R
+TOP_ECO_BUFFERS ?= 0
 TOP_ECO_ARGS     = ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) ECO_DELAY_CELL=$(TOP_ECO_DELAY) \
-                   DETAILED_ROUTE_END_ITERATION=24
+                   ECO_BUFFERS=$(TOP_ECO_BUFFERS) DETAILED_ROUTE_END_ITERATION=24
 
 .PHONY: top-eco
 top-eco: top-final

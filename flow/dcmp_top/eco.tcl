@@ -106,37 +106,44 @@ for {set round 0} {$round < 20} {incr round} {
 # Slew, capacitance and hold
 # ----------------------------------------------------------------------------
 
-repair_design -verbose
+# Without ECO_BUFFERS the round only swaps flavours, so that the routed
+# wires stand as they are (R40: the router stopped at a pin without access
+# in every ECO that added buffers).
+if {$::env(ECO_BUFFERS)} {
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+  repair_design -verbose
 
-# The repair leaves a few endpoints in every round (RSZ-0064). Each gets
-# delay cells of its own in front of its data pin, one a round. The
-# platform bars the delay cells from the flow's own repairs.
-unset_dont_use [get_lib_cells */$::env(ECO_DELAY_CELL)]
-set delays 0
-for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
-  if {![llength $ends]} {
-    break
-  }
-  foreach end $ends {
-    set pin  [lindex [[$end path] pins] 0]
-    set name [get_full_name $pin]
-    set cut  [string last / $name]
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
-    if {$inst eq "NULL"} {
-      continue
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+
+  # The repair leaves a few endpoints in every round (RSZ-0064). Each gets
+  # delay cells of its own in front of its data pin, one a round. The
+  # platform bars the delay cells from the flow's own repairs.
+  unset_dont_use [get_lib_cells */$::env(ECO_DELAY_CELL)]
+  set delays 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+    if {![llength $ends]} {
+      break
     }
-    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
+    foreach end $ends {
+      set pin  [lindex [[$end path] pins] 0]
+      set name [get_full_name $pin]
+      set cut  [string last / $name]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [[$iterm getNet] getName] -load_pins $pin \
+        -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
+      incr delays
     }
-    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [[$iterm getNet] getName] -load_pins $pin \
-      -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
-    incr delays
+    utl::info FLW 991 "Delay round $round: [llength $ends] endpoints under 0 ps, $delays delay cells in all."
   }
-  utl::info FLW 991 "Delay round $round: [llength $ends] endpoints under 0 ps, $delays delay cells in all."
+
 }
 
 eco_report "After the repairs, new nets unextracted"
@@ -217,7 +224,7 @@ global_route -end_incremental
 # (R40's first ECO).
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 0} {1} {incr attempt} {
+for {set attempt 0} {$changed} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }

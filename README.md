@@ -90,7 +90,7 @@ Nothing else is installed by the project.
 | `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
 | `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
 | `make tile-final` | The tile's clock tree, routing, fill, final report and GDS |
-| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps on the tile; on the top also slew and hold buffers, placed and routed incrementally |
+| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps; on the top with `TOP_ECO_BUFFERS=1` also slew and hold buffers, placed and routed incrementally (off, since the router could not finish it on R40) |
 | `make tile-views` | The tile's abstract, GDS and one timing view a corner for the top |
 | `make top-place`, `make top-final` | The top on the tile's views, to placement or to GDS |
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
