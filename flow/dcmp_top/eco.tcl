@@ -51,7 +51,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 993 "Removed $fillers filler and decap cells."
 
-global_route -start_incremental
+# Incremental global routing takes the wires of every net whose cells
+# change, a flavour swap included (the swaps-only ECO of R40 left 1,129 nets
+# unrouted). Only a round that adds buffers uses it.
+if {$::env(ECO_BUFFERS)} {
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Setup by flavour
@@ -211,7 +216,9 @@ dict for {name net} $touched {
 utl::info FLW 992 "$changed cells new, resized or moved, [dict size $touched] nets to route again."
 
 global_connect
-global_route -end_incremental
+if {$::env(ECO_BUFFERS)} {
+  global_route -end_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Routing
