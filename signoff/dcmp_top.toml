@@ -142,6 +142,13 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "pin resets, synchronized in their own domains"
 
+# Scan data in functional mode
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in func, so no scan_in bit reaches a captured value (make scan-func-proof on both final netlists)"
+
 # Register port handshake between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
