@@ -652,10 +652,13 @@ handoff: handoff-dcmp_tile handoff-dcmp_top
 # with the abstract, OpenSTA at each corner, a wrapper that instantiates the
 # block from its netlist's ports, and every port's arcs and clocks. It needs
 # the top's hand-off (make handoff), so it runs with the release and not in
-# CI, which does not route the top.
+# CI, which does not route the top. The views are functional, where no
+# scan pin is timed: scan_out is held low by test_mode, and scan_in is a
+# false path for setup (make scan-func-proof), with hold arcs only.
 HANDOFF_CHECKS := $(OWN_WORK)/handoff_check
 handoff_check   = python3 flow/handoff/check.py --block dcmp_top --tech-lef $(LEF_DIR)/asap7_tech_1x_201209.lef \
                     --clock clk_core --clock clk_reg --untimed 'scan_clk*' --untimed scan_en --untimed test_mode \
+                    --untimed 'scan_in*' --untimed 'scan_out*' \
                     --setup-only 'rst_*' $(foreach bit,$(shell seq 5 31),--unread 'reg_wdata[$(bit)]') \
                     --views $(1) --work $(2)
 

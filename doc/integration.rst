@@ -282,27 +282,26 @@ The block has 32 chains of full scan, shifted at 100 MHz. Chain ``c`` runs
 from ``scan_in[c]`` through chain ``c & 3`` of tile ``c >> 2`` and then
 through top segment ``c`` to ``scan_out[c]``, and shifts on the scan clock of
 phase ``(c >> 2) & 3``. Each flop has an inverting output, so a bit leaves a
-chain of ``n`` flops inverted ``n`` times. The chains of R34 are listed below,
-from the chain reports of ``make tile-place`` and ``make top-place``.
+chain of ``n`` flops inverted ``n`` times. The chains of R40 are listed below,
+as ``make scan-sim-top`` traced them in the final netlists.
 
 ======  ====  =====  ===============  ============================
 Chains  Tile  Phase  Clock            Lengths, chain by chain
 ======  ====  =====  ===============  ============================
-0-3     0     0      ``scan_clk0``    2,431  2,432  2,432  2,432
-4-7     1     1      ``scan_clk1``    2,432  2,432  2,431  2,433
-8-11    2     2      ``scan_clk2``    2,431  2,433  2,431  2,432
-12-15   3     3      ``scan_clk3``    2,432  2,432  2,432  2,432
-16-19   4     0      ``scan_clk0``    2,431  2,433  2,431  2,433
-20-23   5     1      ``scan_clk1``    2,431  2,432  2,432  2,432
-24-27   6     2      ``scan_clk2``    2,432  2,432  2,431  2,433
-28-31   7     3      ``scan_clk3``    2,431  2,433  2,431  2,433
+0-3     0     0      ``scan_clk0``    2,809  2,810  2,809  2,810
+4-7     1     1      ``scan_clk1``    2,809  2,810  2,809  2,810
+8-11    2     2      ``scan_clk2``    2,810  2,809  2,810  2,809
+12-15   3     3      ``scan_clk3``    2,810  2,809  2,810  2,810
+16-19   4     0      ``scan_clk0``    2,809  2,810  2,809  2,810
+20-23   5     1      ``scan_clk1``    2,809  2,810  2,809  2,810
+24-27   6     2      ``scan_clk2``    2,810  2,809  2,810  2,809
+28-31   7     3      ``scan_clk3``    2,810  2,809  2,810  2,810
 ======  ====  =====  ===============  ============================
 
-Each length is the tile chain (2,009 or 2,010 flops) plus the top segment
-(422 or 423). The chains of odd length invert. ``make scan-sim-top`` traces
-every chain in the final netlists and flushes a random pattern through each
-in Icarus. On R34 it measured every length above and the inversion of exactly
-the odd chains (SCAN SHIFT PASS, 20 minutes on one thread).
+Each length is the tile chain (2,205 flops) plus the top segment (604 or
+605), 89,906 scan flops in all. The chains of odd length invert. ``make
+scan-sim-top`` traces every chain in the final netlists and flushes a random
+pattern through each in Icarus. On R40 (the ECO of commit b984e61) it measured every length above and the inversion of exactly the odd chains (SCAN SHIFT PASS, 1,696 s on one thread).
 
 7.2 Tester timing
 -----------------

@@ -8,7 +8,7 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R34)](runs/pictures/dcmp_top_routed.png)
+![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R40)](runs/pictures/dcmp_top_routed.png)
 
 **State: the tile is signed off; the top is not.** The RTL changed after
 the freeze for the failing runs named in the run table's freeze section.
@@ -19,22 +19,28 @@ with SIGNOFF PASS (R37, commit 597ac7b: 27 checks, setup +7.6 ps, hold
 +5.2 ps), its scan enable now a tree along the chains.
 
 The top's collector and dispatcher are pipelined along the spine, every
-output pin is driven from a flop, and the output stage no longer gates a
-clock on `out_ready`: the skid takes every beat, and `out_ready` enters
-every register behind it at one kit gate, on a buffer tree of its own along
-the east edge. On that RTL the top (R40, commit c7ac184) places at -4.8 ps
-with ideal clocks, ends its clock tree at -34.5 ps setup and -6.9 ps hold
-(10,009 hold buffers), global-routes with no overflow and routes to 0
-violations. OpenSTA on its final SPEF at SS reads -135.1 ps setup at 1,009
-endpoints (worst in the register port's status counters) and -11.3 ps
-hold. Its ECO and `signoff run` were not run before these figures were
-written, so the top has no signed-off figure on this RTL. The last signed-off top is R34, on the RTL before these changes.
-Every remaining miss is open under its row in `signoff/pending`.
+output pin is driven from a flop, and `out_ready` enters every register
+behind it at one kit gate, on a buffer tree of its own along the east edge.
+On that RTL the top (R40, flow at commit c7ac184) routes to 0 violations,
+and its routed ECO (commit b984e61) swaps 868 cells to low Vt on the routed
+wires. The ECO's slew and hold buffers could not be routed: the router
+stopped at a register pin without an access point (DRT-1231) in three
+rounds (run record 2.38). `signoff run` on that database, without `drc`,
+`bench`, `coverage` and `mutants` (they run in CI on the RTL), gives
+SIGNOFF FAIL: setup -95.0 ps at SS at 903 endpoints (worst in the register
+port's dropped chunk counter, the rest mostly behind `out_ready`), hold
+-23.7 ps at FF at 116 endpoints and -62.8 ps in shift, and 301 pins over
+the 320 ps slew limit at SS. The paths across the die, the output ports,
+the clock branches, the input skid's hold and the capacitance miss of R34
+are gone. The causes and the planned fixes are in run record 2.38. The top
+is therefore not signed off, and every remaining miss is open under its row
+in `signoff/pending`.
 
-The tile's figures come from R37 (commit 597ac7b); the top's extracted
-and signed-off figures from R34 (commit 1d7cdf8) on the frozen RTL, and
-its placement, tree and routing figures from R40 (commit c7ac184), as the
-run table in `runs/runs.rst` details.
+The tile's figures come from R37 (commit 597ac7b); the top's from R40
+with its ECO (commits c7ac184 and b984e61) and the partial `signoff run`
+of that database, as the run table in `runs/runs.rst` details. Where a row
+below names R34, the figure is from the last full sign-off of the top, on
+the RTL before the changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
