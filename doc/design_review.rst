@@ -207,7 +207,9 @@ gives the result on the design as it stands, with the run that gave it.
        placement and R35's placement hold no path across the die among the
        failing ones (run records 2.30 and 2.32). After R35's tree the
        output stage missed by 175.9 ps from ``out_ready`` to its gate
-       enables, which DR-21 follows. Open.
+       enables, which DR-21 follows. ``signoff run`` on R40 with its ECO
+       finds no path across the die among its 903 setup misses (run
+       record 2.38). Open until the top's sign-off.
    * - DR-16
      - The output pins were driven through a multiplexer of two output
        registers with read-pointer copies, 43.6 ps short at 329 ports, and
@@ -219,7 +221,8 @@ gives the result on the design as it stands, with the run that gave it.
        its own hold multiplexer (DR-21). Each scan chain ends on its flop
        nearest its ``scan_out`` pin, gated low by ``test_mode``.
      - Synthesized netlist: every ``out_*`` net is driven by a flop output
-       (run record 3.1). Open until the top's sign-off.
+       (run record 3.1). ``signoff run`` on R40 with its ECO: output setup
+       passes in both modes (run record 2.38). Closed for the ports.
    * - DR-17
      - The NoC inputs have a minimum outside delay of 0 ns, and the skid
        registers saw the clock after its mean. The tree step's repair
@@ -232,8 +235,12 @@ gives the result on the design as it stands, with the run that gave it.
      - Tree step on R34's placement: hold +5.3 ps with 9,426 hold buffers
        (run record 2.31). On the pipelined RTL the tree step left -22.5 ps
        with 12,329 hold buffers (R35, run record 2.32), and the routed ECO
-       with hold buffers did not finish its detailed route on R34. Open;
-       DR-9 follows it.
+       with hold buffers did not finish its detailed route on R34. R40
+       after its tree: -6.9 ps with 10,009 hold buffers; signed off with
+       its swaps-only ECO, hold at FF misses by 23.7 ps at 116 endpoints,
+       now at the ring macros' write data, not the skid, since the ECO's
+       hold buffers could not be routed (run record 2.38). Open; DR-9
+       follows it.
    * - DR-18
      - The shift constraints counted every scan pin's budget from the mean
        arrival of the top's phase 0 registers, while each ``scan_in`` is
@@ -258,7 +265,9 @@ gives the result on the design as it stands, with the run that gave it.
        each tile's transport gate its own copy of the valid bit, and every
        column and descriptor gate is enabled from a register. Placement
        repairs slew and capacitance again after its setup repair.
-     - Open until the top's sign-off.
+     - ``signoff run`` on R40 with its ECO: no capacitance miss, 301 slew
+       misses at SS (worst 489 ps), none of them at the header check's
+       clones (run record 2.38). Open until the top's sign-off.
    * - DR-20
      - A gated branch of queue 3's write slot was left with one driver
        (186 ps of clock slew at TT against 60 ps), and the west margin's

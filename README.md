@@ -50,26 +50,26 @@ the RTL before the changes.
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed on the frozen RTL; open: slack, clocks, electrical, sdc. Not run on the current RTL | `signoff run signoff/dcmp_top.toml` (R34) |
-| Top setup at SS, 833 ps | no negative slack | signed off: -176.8 ps across the die (R34); current RTL placed: -4.8 ps with ideal clocks; after the tree: -34.5 ps, 1,435 endpoints, 1,185 behind `out_ready` and 209 at the input skid; routed and extracted: -135.1 ps at 1,009 endpoints (R40) | `signoff run` (R34), `make top-cts`, `make top-final` and OpenSTA (R40) |
-| Top hold, func, SS, TT and FF | no negative slack | signed off: -63.6 ps at FF (R34); after the tree: -6.9 ps with 10,009 hold buffers (R40) | `signoff run` (R34), `make top-cts` (R40) |
-| Top hold, shift | no negative slack | -64.8 ps at SS, -73.9 ps at FF between the top's own registers, with the scan budgets counted from the tiles' registers (R34's layout) | `signoff run --only sdc,slack` (R34) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`, CLOCKS_RESULT; R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
+| Top setup at SS, 833 ps | no negative slack | -95.0 ps at 903 endpoints, worst in the register port's dropped chunk counter (R40 with its ECO); R34: -176.8 ps across the die | `signoff run` (R40, b984e61) |
+| Top hold, func, SS, TT and FF | no negative slack | -11.3 ps (SS), -5.9 ps (TT), -23.7 ps at 116 endpoints (FF), with 10,009 hold buffers from the tree step; R34: -63.6 ps at FF | `signoff run` (R40, b984e61) |
+| Top hold, shift | no negative slack | -62.8 ps at SS, -52.6 ps at FF between the top's own registers on `scan_clk0` (R40 with its ECO) | `signoff run` (R40, b984e61) |
 | Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35); 0 with no extra iteration on the current RTL (R40) | `make top-route` |
-| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: 0 DRC on 403 of 2,013 windows (444,808 markers in 18 rules that stock blocks break too), LVS and routing pass (R34) | `signoff run` |
+| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS passes, ROUTING_RESULT (R40 with its ECO); `drc` not run on R40 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
 | Static IR drop, top, functional workload | 2.0% | 1.954% (13.68 mV) at 293.69 mW (TT; the ring macros at 1.5 mW each, an estimate) | `signoff run` (R34) |
-| Static IR drop, top, shift | 2.0% | 1.02% (7.15 mV) at 160.98 mW | `signoff/dcmp_top_shift.toml` (R34) |
+| Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.25 mW (R40 with its ECO) | `signoff/dcmp_top_shift.toml` (R40, b984e61) |
 | Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R37's idle and functional sign-off runs); top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `signoff/dcmp_tile_idle.toml` (R37), `make targets-top` (R34) |
-| SLVT share | 28% of cells or less | 0 of 485,122 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R34) |
-| Scan chains | 32, lengths within 5% | 32 chains of 2,431 to 2,433 flops (spread 0.08%), each shifted on the final netlists | `make scan-sim-top`, `make targets-top` (R34) |
+| SLVT share | 28% of cells or less | 0 of 523,729 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R40, b984e61) |
+| Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted on the final netlists (SCAN SHIFT PASS) | `make scan-sim-top`, `make targets-top` (R40, b984e61) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
-| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 485,122 in R34's final netlists | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R34) |
+| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 523,729 cells in R40's final netlists, tiles included | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R40) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 19 of 20 (c56b909: 110 now caught by the run `special`; survivor 108 changes no output, argued and proved by k-induction outside the repository, run record 2.37) | `signoff run`, in CI |
-| Flat timing across the hierarchy | no negative slack | func SS setup -176.8 ps, func FF hold -83.4 ps, shift FF hold -73.9 ps; every driver with a sink annotated | `make flat-timing` (R34) |
-| Four-state reset simulation | no control output unknown | R34's netlists fail on `scan_out`; a copy of R34's top netlist with the stitch's new `test_mode` gate at each pin passes | `make reset-sim-netlist` (R34) |
+| Flat timing across the hierarchy | no negative slack | hold: func FF -23.68 ps, shift SS -77.72 ps, shift FF -52.65 ps; setup met in func FF and shift; func SS not measured (its session ran out of memory) | `make flat-timing` (R40, b984e61) |
+| Four-state reset simulation | no control output unknown | RTL passes; R40's netlists fail: `out_valid`, `out_first` and `out_last` read X at 100.8 ns (not analysed) | `make reset-sim`, `make reset-sim-netlist` (R40, b984e61) |
 
 ## Documents
 
