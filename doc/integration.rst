@@ -370,24 +370,27 @@ interface specification, which the chip takes it from.
 11 Open items
 =============
 
-R34 does not pass sign-off. The items below affect the chip and stand in the
-sign-off's pending list with their causes.
+R40 with its ECO does not pass sign-off. The items below affect the chip
+and stand in the sign-off's pending list with their causes (run record
+2.38 of the run table).
 
 =====================================  ======================================================
-Item                                   R34
+Item                                   R40 with its ECO (commit b984e61)
 =====================================  ======================================================
-setup, ``func``, SS                    -176.8 ps inside the top; output ports -43.6 ps
-hold, ``func``                         -63.6 ps at FF at the input skid behind ``in_data``
-hold, ``shift``                        -551 ps at SS at scan inputs of phases 1 to 3
-setup, ``shift``, ``scan_out``         -51.0 ps at four ports
-shift budgets of ``scan_in``,          counted from the top's phase 0 registers, not the
-``scan_out``                           tiles' pins
-slew and capacitance                   446 pins over 320 ps at SS, one pin over its
-                                       capacitance
-clocks                                 port skew 61 to 67 ps against 41.65, clock slew
-                                       186 ps on 36 pins at TT
-flat timing                            setup -188.0 ps at SS, hold -83.4 ps at FF
-reset simulation                       ``scan_out`` unknown after reset, since the last
-                                       flop of each chain has no reset
+setup, ``func``, SS                    -95.0 ps at 903 endpoints inside the top, worst in
+                                       the register port's dropped chunk counter; output
+                                       ports met
+hold, ``func``                         -23.7 ps at FF at 116 endpoints, the ring macros'
+                                       write data
+hold, ``shift``                        -62.8 ps at SS between the top's own registers on
+                                       ``scan_clk0``; no scan port among them
+shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
+                                       sign-off (a fault of the command)
+slew                                   301 pins over 320 ps at SS, worst 489 ps
+flat timing                            hold -23.68 ps at FF in ``func``, -77.72 ps at SS in
+                                       ``shift``; ``func`` SS not measured
+reset simulation                       ``out_valid``, ``out_first`` and ``out_last`` unknown
+                                       after reset in the netlist
+DRC                                    not run on R40 (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================

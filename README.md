@@ -50,12 +50,12 @@ the RTL before the changes.
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`, CLOCKS_RESULT; R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`; `clocks`, `sdc`, `exceptions` and `constrained` did not finish before landing; R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
 | Top setup at SS, 833 ps | no negative slack | -95.0 ps at 903 endpoints, worst in the register port's dropped chunk counter (R40 with its ECO); R34: -176.8 ps across the die | `signoff run` (R40, b984e61) |
 | Top hold, func, SS, TT and FF | no negative slack | -11.3 ps (SS), -5.9 ps (TT), -23.7 ps at 116 endpoints (FF), with 10,009 hold buffers from the tree step; R34: -63.6 ps at FF | `signoff run` (R40, b984e61) |
 | Top hold, shift | no negative slack | -62.8 ps at SS, -52.6 ps at FF between the top's own registers on `scan_clk0` (R40 with its ECO) | `signoff run` (R40, b984e61) |
 | Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35); 0 with no extra iteration on the current RTL (R40) | `make top-route` |
-| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS passes, ROUTING_RESULT (R40 with its ECO); `drc` not run on R40 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
+| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R40 with its ECO); `drc` not run on R40 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
