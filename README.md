@@ -59,7 +59,7 @@ the RTL before the changes.
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
-| Static IR drop, top, functional workload | 2.0% | 1.954% (13.68 mV) at 293.69 mW (TT; the ring macros at 1.5 mW each, an estimate) | `signoff run` (R34) |
+| Static IR drop, top, functional workload | 2.0% | VDD 1.94% (13.6 mV), VSS 1.80% (12.6 mV) at 299 mW in the grid analysis (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.22% of the 2.4% at workload power | `signoff run --only ir` (R40, b984e61), figures from its analysis log |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.25 mW (R40 with its ECO) | `signoff/dcmp_top_shift.toml` (R40, b984e61) |
 | Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R37's idle and functional sign-off runs); top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `signoff/dcmp_tile_idle.toml` (R37), `make targets-top` (R34) |
 | SLVT share | 28% of cells or less | 0 of 523,729 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R40, b984e61) |
