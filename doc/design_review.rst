@@ -276,8 +276,11 @@ gives the result on the design as it stands, with the run that gave it.
      - The clock script moves every leaf buffer whose farthest register is
        more than 40 um away to its registers' centre, and places the port
        registers found by their cones on taps balanced to the port target.
-     - Tree step on R34's placement (run record 2.31). Open until the
-       top's sign-off.
+     - Tree step on R34's placement (run record 2.31). ``signoff run`` on
+       R40 with its ECO: the west margin meets the port skew, and queue
+       3's write slot the clock slew; port skew misses by up to 9.6 ps at
+       the registers behind ``out_ready`` and clock slew reads 97.8 ps on
+       three pins (run record 2.38). Open until the top's sign-off.
    * - DR-21
      - ``out_ready`` reached the clock gates of the output skid and of the
        pin register. A gate sees the clock ahead of its registers, while
@@ -304,7 +307,10 @@ gives the result on the design as it stands, with the run that gave it.
        folded hold multiplexer (-178.4 ps) behind the decision, which the
        tags and the AOI22 answer (run record 2.34). R39's tree left
        -115.5 ps behind ``out_ready`` (run record 2.35), R40's -35.9 ps
-       (run record 2.36). Open until the top's sign-off.
+       (run record 2.36); signed off with its swaps-only ECO, setup misses
+       by 95.0 ps at 903 endpoints, worst in the register port, and the
+       registers behind ``out_ready`` miss the port skew by up to 9.6 ps
+       (run record 2.38). Open until the top's sign-off.
    * - DR-22
      - The tile's scan enable reached its 8,820 flops through one net,
        which the repair strung into buffers of 60 to 100 loads each; 34 SE

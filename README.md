@@ -50,7 +50,7 @@ the RTL before the changes.
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`; `clocks`, `sdc`, `exceptions` and `constrained` did not finish before landing; R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`, open `clocks` (port skew 51.2 ps against 41.65, clock slew 97.8 ps on 3 pins) and `sdc` (the 'tool:' row); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
 | Top setup at SS, 833 ps | no negative slack | -95.0 ps at 903 endpoints, worst in the register port's dropped chunk counter (R40 with its ECO); R34: -176.8 ps across the die | `signoff run` (R40, b984e61) |
 | Top hold, func, SS, TT and FF | no negative slack | -11.3 ps (SS), -5.9 ps (TT), -23.7 ps at 116 endpoints (FF), with 10,009 hold buffers from the tree step; R34: -63.6 ps at FF | `signoff run` (R40, b984e61) |
 | Top hold, shift | no negative slack | -62.8 ps at SS, -52.6 ps at FF between the top's own registers on `scan_clk0` (R40 with its ECO) | `signoff run` (R40, b984e61) |
