@@ -171,6 +171,12 @@ R34, with the worst point named. The worst func point is the supply terminal
 of ring macro ``u_ring0/u_ram_low/u_macro``, whose power is an estimate from
 its Liberty.
 
+The sign-off of R40 with its ECO reads the top's drop at the workload's
+own power as 1.94% on VDD and 1.80% on VSS in func (1.954% in R34) and
+1.046% in shift (1.02%). Its maps were not drawn, since the partial
+sign-off run that solved the func drop recorded no power figure for the
+map script, so the table above stays R34's.
+
 4 Clocks
 ========
 
