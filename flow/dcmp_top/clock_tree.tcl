@@ -580,10 +580,13 @@ set leaf_reach        40.0
 # where the registers of a cluster lie apart from those points, the leaf
 # wire ran up to 72 um (R34: 186 ps of clock slew at TT on the control
 # registers of queues 3 and 7, against 60). A leaf buffer whose farthest
-# load lies beyond leaf_reach moves to its loads' centre, and a clock gate
-# that drives its registers itself gets a buffer there, sized for them.
-set leaf_moves   0
-set leaf_buffers 0
+# load (a register or a clock gate) lies beyond leaf_reach moves to its
+# loads' centre, and a clock gate that drives its registers itself gets a
+# buffer there, sized for them.
+set leaf_moves       0
+set leaf_buffers     0
+set leaf_sizes       0
+set leaf_gate_master BUFx12_ASAP7_75t_L
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -602,7 +605,7 @@ foreach net [$block getNets] {
     }
     set inst   [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock]} {
+    if {([$master isSequential] || [string match "ICG*" [$master getName]]) && ![$master isBlock]} {
       lappend loads $iterm
       continue
     }
@@ -633,6 +636,21 @@ foreach net [$block getNets] {
       $inst setLocation [tree_um $x] [tree_um $y]
     }
     incr leaf_moves
+  }
+
+  # The tree builder sizes a leaf for registers, and a clock gate's setup
+  # grows with its clock's slew (R40: 14 gates on a leaf at 110 ps took a
+  # transport gate's check to -51.6 ps). A leaf with gates among its loads
+  # gets the largest tree buffer.
+  set gates 0
+  foreach iterm $loads {
+    if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      incr gates
+    }
+  }
+  if {[string match "BUF*" $kind] && $gates && $kind ne $leaf_gate_master} {
+    $driver swapMaster [[ord::get_db] findMaster $leaf_gate_master]
+    incr leaf_sizes
   } elseif {[string match "ICG*" $kind] && ($reach > $leaf_reach || [llength $loads] > 16)} {
     set master [expr {[llength $loads] > 16 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
     foreach iterm $loads {
@@ -645,7 +663,7 @@ foreach net [$block getNets] {
     incr leaf_buffers
   }
 }
-utl::info FLW 987 "Moved $leaf_moves leaf buffers to their loads and buffered $leaf_buffers gated branches."
+utl::info FLW 987 "Moved $leaf_moves leaf buffers to their loads, sized $leaf_sizes leaves of clock gates and buffered $leaf_buffers gated branches."
 
 # Column clocks run on repeaters along the spine to a buffer at the centre
 # of their two tiles and four read clocks. Each ring pair's read clock
@@ -935,7 +953,24 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   # The input skid's hold takes a buffer or two on each of its 2,048 entry
   # bits, past the stock cap of 20% of the instances, at which the repair
   # stops with an error.
+  # The ring macros' write pins lost about 17 ps of hold between this
+  # repair and routing (R40: -6.9 ps after the tree, -23.7 ps at FF on
+  # wdata_in after routing), so their write clocks carry that share as hold
+  # uncertainty while the repair runs.
+  set macro_hold_margin 25
+  set write_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      lappend write_clocks [sta::find_pin [$inst getName]/wclk]
+    }
+  }
+  if {[llength $write_clocks] != 16} {
+    utl::error FLW 937 "Found [llength $write_clocks] ring macro write clocks, not 16."
+  }
+  set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $write_clocks
+
   repair_timing_helper -max_buffer_percent 50
+  unset_clock_uncertainty -hold $write_clocks
   tree_timing
   report_worst_slack -min
   repair_design_helper

@@ -432,6 +432,34 @@ for {set tile 0} {$tile < 8} {incr tile} {
   utl::info FLW 977 [format "Fence column_status%d: %d cells at x %.1f um." $tile [llength $cells] [lindex $box 0]]
 }
 
+# Register port
+#
+# The register port stands in the channel above the spine's middle, under
+# its pins on the north edge, with its event registers beside the counters
+# that they feed. Left free, the placer put the event registers midway to
+# their sources in the margins, 186 um from the counters' increment logic
+# (R40: -135.1 ps from u_regs/dropped_q). The long wires then run between
+# registers alone.
+set regs_density 0.40
+set regs_cells   [matching_cells $block {^u_regs/}]
+if {![llength $regs_cells]} {
+  utl::error FLW 938 "No register port cells."
+}
+set regs_column  [expr {int(floor(0.5 * $die_width / $column_pitch - $west_margin / $column_pitch))}]
+set regs_west    [expr {[lindex [dict get $tile_places u_tile$regs_column] 0] + $tile_width + $keep_out}]
+set regs_east    [expr {[lindex [dict get $tile_places u_tile[expr {$regs_column + 1}]] 0] - $keep_out}]
+set regs_low     [expr {$spine_high + $keep_out}]
+set regs_height  [snap_up [expr {[cell_area $regs_cells] / ($regs_density * ($regs_east - $regs_west))}] $y_grid]
+set regs_box     [list $regs_west $regs_low $regs_east [expr {$regs_low + $regs_height}]]
+if {$regs_west > 0.5 * $die_width || $regs_east < 0.5 * $die_width || ![box_free $block $regs_box]} {
+  utl::error FLW 939 [format "The register port's box at x %.1f to %.1f um is not free." $regs_west $regs_east]
+}
+lassign [create_fence $block registers [list $regs_box]] group area
+foreach inst $regs_cells {
+  $group addInst $inst
+}
+utl::info FLW 957 [format "Fence registers: %d cells in %.0f um2." [llength $regs_cells] $area]
+
 # The logic in front of each tile's column, descriptor and status registers
 # and gates stays out of the dispatcher's fence as well. It is the
 # dispatcher's logic whose every load is one of those cells, or more of that
