@@ -119,12 +119,15 @@ foreach phase {0 1 2 3} {
 
 # Functional pins still reach the top's flops, which shift on scan_clk0.
 set outside [at_mean_arrival scan_clk0]
-set_input_delay  {*}$outside -max 4000 [get_ports {rst_core_n rst_reg_n in_valid in_first in_last in_data[*] out_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {rst_core_n rst_reg_n in_valid in_first in_last in_data[*] out_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -max 4000 [get_ports {in_valid in_first in_last in_data[*] out_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {in_valid in_first in_last in_data[*] out_ready reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {in_ready out_valid out_first out_last out_data[*] reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {in_ready out_valid out_first out_last out_data[*] reg_ack reg_rdata[*]}]
 
 # The pin resets enter their two-flop synchronizers in this mode too, whose
-# outputs test_mode overrides. Hold has no meaning for an asynchronous input
-# (R40: -62.8 ps at SS from rst_reg_n to its synchronizer's first stage).
+# outputs test_mode overrides. As in the functional mode they have no input
+# delay, the bound of one core period keeps their wires short, and hold has
+# no meaning for an asynchronous input (R40 timed them against scan_clk0:
+# -62.8 ps of hold at SS at rst_reg_n's first synchronizer stage).
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

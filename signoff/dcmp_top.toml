@@ -56,8 +56,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.0
 
 # In shift the top's registers and the tiles run on the scan clocks. The
-# functional pins and the resets get 40% of the period outside, the scan
-# pins 10%.
+# functional pins get 40% of the period outside, the scan pins 10%.
 [[timing.port]]
 name      = "in_*"
 modes     = ["shift"]
@@ -76,14 +75,6 @@ load_ff   = 2.0
 
 [[timing.port]]
 name      = "reg_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
-
-[[timing.port]]
-name      = "rst_*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
