@@ -44,6 +44,11 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export TNS_END_PERCENT         = 100
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The repair after the tree cloned a clock branch's buffer (R41 tree:
+# clone_1_tree_ungated_ready_east clocked u_collect/credit_return 480 ps
+# ahead of its branch, -289.9 ps), so it clones no gates.
+export SKIP_GATE_CLONING = 1
+
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------

@@ -8,10 +8,9 @@
 # 450 ps outside. The repairs buffered it as a chain along the edge (R39:
 # 160 ps from the pin to the far slices). Here one buffer at the pin drives,
 # for each group of slices, a buffer for the true loads and an inverter for
-# the complement's loads at the group's centre, far groups through a
-# repeater on their arm. Neither the nets nor the cells are marked
-# dont_touch: the repairs then stop with ODB-0372 or RSZ-3006 on their
-# neighbours.
+# the complement's loads at the group's centre. Neither the nets nor the
+# cells are marked dont_touch: the repairs then stop with ODB-0372 or
+# RSZ-3006 on their neighbours.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -106,20 +105,8 @@ foreach entry [lsort -real -index 2 $ready_loads] {
 }
 lappend groups $current
 
-# A group farther than ready_reach from the pin takes its arm through a
-# repeater halfway (R40: 51.3 ps in 115 um of arm wire, and the group
-# buffer behind it slowed by the arm's slew).
-set ready_reach 60.0
-set repeaters   0
 set index 0
 foreach group $groups {
-  lassign [ready_centre $group] group_x group_y
-  set arm $trunk
-  if {abs($group_x - $pin_x) + abs($group_y - $pin_y) > $ready_reach} {
-    set arm [ready_cell ready_arm_$index $ready_buffer [expr {0.5 * ($pin_x + $group_x)}] \
-               [expr {0.5 * ($pin_y + $group_y)}] $trunk]
-    incr repeaters
-  }
   foreach polarity {1 0} {
     set loads [lsearch -all -inline -index 1 $group $polarity]
     if {![llength $loads]} {
@@ -127,9 +114,9 @@ foreach group $groups {
     }
     lassign [ready_centre $loads] x y
     if {$polarity} {
-      set net [ready_cell ready_group_$index $ready_buffer $x $y $arm]
+      set net [ready_cell ready_group_$index $ready_buffer $x $y $trunk]
     } else {
-      set net [ready_cell ready_group_n_$index $ready_inverter $x $y $arm]
+      set net [ready_cell ready_group_n_$index $ready_inverter $x $y $trunk]
     }
     foreach entry $loads {
       [lindex $entry 0] connect $net
@@ -137,5 +124,5 @@ foreach group $groups {
   }
   incr index
 }
-utl::info FLW 991 [format "out_ready: %d loads in %d groups, %d arm repeaters, %d buffers and inverters taken out." \
-  [llength $ready_loads] [llength $groups] $repeaters $removed]
+utl::info FLW 991 [format "out_ready: %d loads in %d groups, %d buffers and inverters taken out." \
+  [llength $ready_loads] [llength $groups] $removed]

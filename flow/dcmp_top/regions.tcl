@@ -439,9 +439,16 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # that they feed. Left free, the placer put the event registers midway to
 # their sources in the margins, 186 um from the counters' increment logic
 # (R40: -135.1 ps from u_regs/dropped_q). The long wires then run between
-# registers alone.
+# registers alone. The tiles' done and error flags stay free: they feed
+# only slot flags, and fenced here they took the dispatcher's buffer chain
+# to the west margin on the way (R41 tree: -61.7 ps at done_q).
 set regs_density 0.40
-set regs_cells   [matching_cells $block {^u_regs/}]
+set regs_cells   {}
+foreach inst [matching_cells $block {^u_regs/}] {
+  if {![regexp {^u_regs/(done|error)_q} [$inst getName]]} {
+    lappend regs_cells $inst
+  }
+}
 if {![llength $regs_cells]} {
   utl::error FLW 938 "No register port cells."
 }
