@@ -57,6 +57,39 @@ proc tree_buffer {name x y master input} {
   return $output
 }
 
+# Loads in groups, each no wider and no taller than span um
+proc tree_clusters {iterms span} {
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list $iterm {*}[tree_iterm_xy $iterm]]
+  }
+  set clusters {}
+  set column   {}
+  foreach point [lsort -real -index 1 $points] {
+    if {[llength $column] && [lindex $point 1] - [lindex $column 0 1] > $span} {
+      lappend clusters {*}[tree_rows $column $span]
+      set column {}
+    }
+    lappend column $point
+  }
+  lappend clusters {*}[tree_rows $column $span]
+  return $clusters
+}
+
+proc tree_rows {points span} {
+  set rows {}
+  set row  {}
+  foreach point [lsort -real -index 2 $points] {
+    if {[llength $row] && [lindex $point 2] - [lindex $row 0 2] > $span} {
+      lappend rows [lmap entry $row { lindex $entry 0 }]
+      set row {}
+    }
+    lappend row $point
+  }
+  lappend rows [lmap entry $row { lindex $entry 0 }]
+  return $rows
+}
+
 # Buffer positions every step um along a path that runs upright, then across
 proc tree_path {x0 y0 x1 y1 ymid step} {
   set points {}
@@ -586,6 +619,7 @@ set leaf_reach        40.0
 set leaf_moves       0
 set leaf_buffers     0
 set leaf_sizes       0
+set leaf_splits      0
 set leaf_gate_master BUFx12_ASAP7_75t_L
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -648,9 +682,30 @@ foreach net [$block getNets] {
       incr gates
     }
   }
-  if {[string match "BUF*" $kind] && $gates && $kind ne $leaf_gate_master} {
-    $driver swapMaster [[ord::get_db] findMaster $leaf_gate_master]
-    incr leaf_sizes
+  if {[string match "BUF*" $kind] && $gates} {
+    if {$kind ne $leaf_gate_master} {
+      $driver swapMaster [[ord::get_db] findMaster $leaf_gate_master]
+      incr leaf_sizes
+    }
+
+    # Gates spread along the spine stay slow behind one leaf however large
+    # (R41 tree: 114 ps at a transport gate 30 ps of wire from its BUFx12
+    # leaf, which drove 14 gates over 43.5 fF). Each group within
+    # leaf_reach gets a leaf of its own, which the balancing then evens out.
+    set clusters [tree_clusters $loads $leaf_reach]
+    if {[llength $clusters] > 1} {
+      foreach cluster $clusters {
+        lassign [tree_centre $cluster] cluster_x cluster_y
+        foreach iterm $cluster {
+          $iterm disconnect
+        }
+        set leaf [tree_buffer tree_gate_leaf_$leaf_splits $cluster_x $cluster_y $leaf_gate_master $net]
+        foreach iterm $cluster {
+          $iterm connect $leaf
+        }
+        incr leaf_splits
+      }
+    }
   } elseif {[string match "ICG*" $kind] && ($reach > $leaf_reach || [llength $loads] > 16)} {
     set master [expr {[llength $loads] > 16 ? "BUFx12_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
     foreach iterm $loads {
@@ -663,7 +718,7 @@ foreach net [$block getNets] {
     incr leaf_buffers
   }
 }
-utl::info FLW 987 "Moved $leaf_moves leaf buffers to their loads, sized $leaf_sizes leaves of clock gates and buffered $leaf_buffers gated branches."
+utl::info FLW 987 "Moved $leaf_moves leaf buffers to their loads, sized $leaf_sizes leaves of clock gates, split them into $leaf_splits leaves and buffered $leaf_buffers gated branches."
 
 # Column clocks run on repeaters along the spine to a buffer at the centre
 # of their two tiles and four read clocks. Each ring pair's read clock

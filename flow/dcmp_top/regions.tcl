@@ -469,9 +469,11 @@ utl::info FLW 957 [format "Fence registers: %d cells in %.0f um2." [llength $reg
 
 # The logic in front of each tile's column, descriptor and status registers
 # and gates stays out of the dispatcher's fence as well. It is the
-# dispatcher's logic whose every load is one of those cells, or more of that
-# logic (R40 placement: the column reset's inverter and the gates' enables
-# stood in the west margin, 400 um from their loads).
+# dispatcher's logic whose every load is one of those cells, the register
+# port or more of that logic (R40 placement: the column reset's inverter and
+# the gates' enables stood in the west margin, 400 um from their loads; R41
+# tree: the status flags' inverters to the register port stood there too,
+# and their wires ran 400 ps through the margin, -52.0 ps at error_q).
 set column_pattern {^u_dispatch/gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}
 set column_cone [dict create]
 set dispatch_logic {}
@@ -500,7 +502,8 @@ while {$added} {
       foreach load [[$iterm getNet] getITerms] {
         if {[$load isInputSignal]} {
           incr loads
-          if {![dict exists $column_cone [[$load getInst] getName]]} {
+          set load_name [[$load getInst] getName]
+          if {![dict exists $column_cone $load_name] && ![string match u_regs/* $load_name]} {
             set inside 0
           }
         }
