@@ -321,18 +321,20 @@ module dcmp_collect (
   assign out_ready_n   = ~out_ready;
 
   // The pin register loads when it is free (empty, or taken in this cycle)
-  // and has a word to take.
+  // and has a word to take, and always in reset. The hold multiplexers
+  // reset through their word inputs, and with both selects unknown a
+  // four-state simulation kept the control unknown through reset.
   dcmp_ready_select u_load (
     .out_ready  (out_ready),
     .load_ready (arrive | ~skid_empty),
-    .load_held  (~out_valid & (arrive | ~skid_empty)),
+    .load_held  (~out_valid & (arrive | ~skid_empty) | ~output_rst_n),
     .load       (pin_load)
   );
 
   dcmp_ready_select_n u_load_n (
     .out_ready_n  (out_ready_n),
     .load_ready_n (~(arrive | ~skid_empty)),
-    .load_held_n  (~(~out_valid & (arrive | ~skid_empty))),
+    .load_held_n  (~(~out_valid & (arrive | ~skid_empty)) & output_rst_n),
     .load_n       (pin_load_n)
   );
 
@@ -407,14 +409,14 @@ module dcmp_collect (
       dcmp_ready_select u_load (
         .out_ready  (out_ready),
         .load_ready (slice_arrive | ~slice_empty),
-        .load_held  (~slice_valid & (slice_arrive | ~slice_empty)),
+        .load_held  (~slice_valid & (slice_arrive | ~slice_empty) | ~pin_rst_n),
         .load       (slice_load[half])
       );
 
       dcmp_ready_select_n u_load_n (
         .out_ready_n  (out_ready_n),
         .load_ready_n (~(slice_arrive | ~slice_empty)),
-        .load_held_n  (~(~slice_valid & (slice_arrive | ~slice_empty))),
+        .load_held_n  (~(~slice_valid & (slice_arrive | ~slice_empty)) & pin_rst_n),
         .load_n       (slice_load_n[half])
       );
     end
