@@ -331,8 +331,12 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # decision reaches every queue in half the die. Its logic has no names of
 # its own: it is the cone fed only by the control's registers, the queues'
 # push flags and the credit returned from the east edge. The push flags
-# and the credit register stay unfenced, so that each stands midway along
-# its path (R35: the decision's last gates, left out, stood apart from it).
+# stay unfenced, so that each stands midway along its path (R35: the
+# decision's last gates, left out, stood apart from it). The credit register
+# takes out_ready within the port's budget, so it stands in the east margin
+# with the collector's fence, and its long wire to the decision has the
+# whole cycle (R41b tree: midway it took 150 ps of wire behind out_ready,
+# -44.7 ps).
 set control_seeds [matching_cells $block {^u_collect/(pop_decision|credit_count|control_rst_n|gen_fill)}]
 if {![llength $control_seeds]} {
   utl::error FLW 979 "No pop control registers in the collector."
@@ -527,7 +531,7 @@ set fences [list \
        {^u_collect/(gen_pin\\?\[\d+\\?\]\.|out_(valid|first|last))} {} \
   collect [list [list $east_inner $east_low $east_split $east_high]] \
        {^u_collect/} \
-       {gen_pin\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop|credit_return} \
+       {gen_pin\\?\[\d+\\?\]\.|out_(valid|first|last)|gen_queue|relay_pop} \
   dispatch [list [list $west_split $port_band_low $west_inner $port_band_high]] \
        {^u_dispatch/} \
        {gen_entry|gen_head|in_ready\$|gen_tile\\?\[\d+\\?\]\.(column_|descriptor_|rptr_column|done_column|error_column|u_column_gate|u_descriptor_gate)}]
