@@ -15,8 +15,10 @@ the freeze for the failing runs named in the run table's freeze section.
 The byte feed holds full rate under dense renormalization (bench run
 `dense` 57.31 to 63.80 values per cycle), and the tile keeps its frozen
 outline at 61.7% utilization. On that RTL the tile passes `signoff run`
-with SIGNOFF PASS (R37, commit 597ac7b: 27 checks, setup +7.6 ps, hold
-+5.2 ps), its scan enable now a tree along the chains.
+with SIGNOFF PASS, its scan enable a tree along the chains: R37 (commit
+597ac7b), and R41, rebuilt from committed files on a new machine with
+unchanged inputs and signed off at commit b8b7ce3 with the current bench
+(28 checks passed, setup +7.6 ps, hold +5.2 ps, the same figures).
 
 The top's collector and dispatcher are pipelined along the spine, every
 output pin is driven from a flop, and `out_ready` enters every register
@@ -47,9 +49,9 @@ the RTL before the changes.
 | Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R37 tile; top bench at 93da2a4) |
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R37 tile; top bench at 93da2a4) |
 | Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R37 tile; top bench at 93da2a4) |
-| Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37) |
-| Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37) |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R37) |
+| Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R41 at b8b7ce3; R37: 27 checks) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`, open `clocks` (port skew 51.2 ps against 41.65, clock slew 97.8 ps on 3 pins) and `sdc` (the 'tool:' row); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
 | Top setup at SS, 833 ps | no negative slack | -95.0 ps at 903 endpoints, worst in the register port's dropped chunk counter (R40 with its ECO); R34: -176.8 ps across the die | `signoff run` (R40, b984e61) |
 | Top hold, func, SS, TT and FF | no negative slack | -11.3 ps (SS), -5.9 ps (TT), -23.7 ps at 116 endpoints (FF), with 10,009 hold buffers from the tree step; R34: -63.6 ps at FF | `signoff run` (R40, b984e61) |
@@ -69,7 +71,7 @@ the RTL before the changes.
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 19 of 20 (c56b909: 110 now caught by the run `special`; survivor 108 changes no output, argued and proved by k-induction outside the repository, run record 2.37) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | hold: func FF -23.68 ps, shift SS -77.72 ps, shift FF -52.65 ps; setup met in func FF and shift; func SS not measured (its session ran out of memory) | `make flat-timing` (R40, b984e61) |
-| Four-state reset simulation | no control output unknown | RTL passes; R40's netlists fail: `out_valid`, `out_first` and `out_last` read X at 100.8 ns (not analysed) | `make reset-sim`, `make reset-sim-netlist` (R40, b984e61) |
+| Four-state reset simulation | no control output unknown | RTL: RESET X PASS at cf49180, whose reset enters the output stage's load decisions; at b8b7ce3 the RTL failed as R40's netlists did (`out_valid`, `out_first` and `out_last` unknown from 100.8 ns, run record 2.39). No netlist on cf49180 has been built, so the netlist check stays open | `make reset-sim` (cf49180), `make reset-sim-netlist` (R40, b984e61) |
 
 ## Documents
 
