@@ -8,7 +8,7 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R40)](runs/pictures/dcmp_top_routed.png)
+![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R41b)](runs/pictures/dcmp_top_routed.png)
 
 **State: the tile is signed off; the top is not.** The RTL changed after
 the freeze for the failing runs named in the run table's freeze section.
@@ -23,26 +23,31 @@ unchanged inputs and signed off at commit b8b7ce3 with the current bench
 The top's collector and dispatcher are pipelined along the spine, every
 output pin is driven from a flop, and `out_ready` enters every register
 behind it at one kit gate, on a buffer tree of its own along the east edge.
-On that RTL the top (R40, flow at commit c7ac184) routes to 0 violations,
-and its routed ECO (commit b984e61) swaps 868 cells to low Vt on the routed
-wires. The ECO's slew and hold buffers could not be routed: the router
-stopped at a register pin without an access point (DRT-1231) in three
-rounds (run record 2.38). `signoff run` on that database, without `drc`,
-`bench`, `coverage` and `mutants` (they run in CI on the RTL), gives
-SIGNOFF FAIL: setup -95.0 ps at SS at 903 endpoints (worst in the register
-port's dropped chunk counter, the rest mostly behind `out_ready`), hold
--23.7 ps at FF at 116 endpoints and -62.8 ps in shift, and 301 pins over
-the 320 ps slew limit at SS. The paths across the die, the output ports,
-the clock branches, the input skid's hold and the capacitance miss of R34
-are gone. The causes and the planned fixes are in run record 2.38. The top
+The latest top, R41b (flow at commit e91043a, rebuilt from committed files
+on a new machine), routes to 0 violations, and its routed ECO swaps 78
+cells to low Vt on the routed wires. `signoff run` on that database,
+without `drc`, `bench`, `coverage`, `mutants` and `record` (the bench,
+coverage and mutants run in CI on the RTL), gives SIGNOFF FAIL with 19
+checks passed: setup -50.7 ps at SS at 1,176 endpoints, all behind
+`out_ready`; hold -30.9 ps at FF (50 endpoints in the dispatcher's column
+registers) and -57.6 ps in shift; 284 pins over the 320 ps slew limit at
+SS, worst on the test_mode net; port skew 53.4 ps and clock slew 136.1 ps
+at TT; and the sdc row whose reason starts with 'tool:'. The register
+port's counter path, R40's worst (-95.0 ps), and the ring macros' hold
+are gone. The causes and the next fixes are in run record 2.39. The top
 is therefore not signed off, and every remaining miss is open under its row
 in `signoff/pending`.
 
-The tile's figures come from R37 (commit 597ac7b); the top's from R40
-with its ECO (commits c7ac184 and b984e61) and the partial `signoff run`
-of that database, as the run table in `runs/runs.rst` details. Where a row
-below names R34, the figure is from the last full sign-off of the top, on
-the RTL before the changes.
+After R41b the RTL changed once more (commit cf49180): the output stage's
+load decisions select the next word in reset, so that the four-state reset
+simulation passes on the RTL. No top netlist on that RTL has been built
+yet.
+
+The tile's figures come from R41 (tile at d3f1c25, signed off at b8b7ce3)
+and R37 (commit 597ac7b); the top's from R41b with its ECO (commit
+e91043a) and the partial `signoff run` of that database, as the run table
+in `runs/runs.rst` details. Where a row below names R40 or R34, the figure
+is from that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,16 +57,16 @@ the RTL before the changes.
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R41 at b8b7ce3; R37: 27 checks) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R40 with its ECO, without `drc`, `bench`, `coverage` and `mutants`: failed `slack` and `electrical`, open `clocks` (port skew 51.2 ps against 41.65, clock slew 97.8 ps on 3 pins) and `sdc` (the 'tool:' row); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R40, b984e61), `signoff run` (R34) |
-| Top setup at SS, 833 ps | no negative slack | -95.0 ps at 903 endpoints, worst in the register port's dropped chunk counter (R40 with its ECO); R34: -176.8 ps across the die | `signoff run` (R40, b984e61) |
-| Top hold, func, SS, TT and FF | no negative slack | -11.3 ps (SS), -5.9 ps (TT), -23.7 ps at 116 endpoints (FF), with 10,009 hold buffers from the tree step; R34: -63.6 ps at FF | `signoff run` (R40, b984e61) |
-| Top hold, shift | no negative slack | -62.8 ps at SS, -52.6 ps at FF between the top's own registers on `scan_clk0` (R40 with its ECO) | `signoff run` (R40, b984e61) |
-| Top global routing | no overflow | 0 after 7 iterations (R34); overflow left after 30 iterations (R35); 0 with no extra iteration on the current RTL (R40) | `make top-route` |
-| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R40 with its ECO); `drc` not run on R40 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R41b with its ECO, without `drc`, `bench`, `coverage`, `mutants` and `record`: 19 checks passed, open `slack`, `electrical`, `clocks` and `sdc` (the 'tool:' row), `goals` without the bench's rate figure; R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R41b, e91043a), `signoff run` (R34) |
+| Top setup at SS, 833 ps | no negative slack | -50.7 ps at 1,176 endpoints, all behind `out_ready` (R41b with its ECO); R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R41b, e91043a) |
+| Top hold, func, SS, TT and FF | no negative slack | -20.0 ps (SS), -19.3 ps (TT), -30.9 ps at 50 endpoints (FF, the dispatcher's column registers), with 10,192 hold buffers from the tree step; the ring macros pass; R34: -63.6 ps at FF | `signoff run` (R41b, e91043a) |
+| Top hold, shift | no negative slack | -36.1 ps at SS, -48.0 ps at TT, -57.6 ps at FF, between the top's own registers on `scan_clk0` (R41b with its ECO) | `signoff run` (R41b, e91043a) |
+| Top global routing | no overflow | 0 after 8 extra iterations (R41b); 0 with none (R40); overflow left after 30 iterations (R35) | `make top-route` (R41b, e91043a) |
+| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R41b with its ECO, tile at R41 too); `drc` not run on R40 or R41b (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
-| Static IR drop, top, functional workload | 2.0% | VDD 1.94% (13.6 mV), VSS 1.80% (12.6 mV) at 299 mW in the grid analysis (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.22% of the 2.4% at workload power | `signoff run --only ir` (R40, b984e61), figures from its analysis log |
+| Static IR drop, top, functional workload | 2.0% | 1.94% (13.59 mV) at 299.4 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.22% of the 2.4% at workload power | `signoff run --only ...,ir` (R41b, e91043a) |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.25 mW (R40 with its ECO) | `signoff/dcmp_top_shift.toml` (R40, b984e61) |
 | Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R37's idle and functional sign-off runs); top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `signoff/dcmp_tile_idle.toml` (R37), `make targets-top` (R34) |
 | SLVT share | 28% of cells or less | 0 of 523,729 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R40, b984e61) |
