@@ -376,27 +376,28 @@ interface specification, which the chip takes it from.
 11 Open items
 =============
 
-R40 with its ECO does not pass sign-off. The items below affect the chip
+R41b with its ECO does not pass sign-off. The items below affect the chip
 and stand in the sign-off's pending list with their causes (run record
-2.38 of the run table).
+2.39 of the run table).
 
 =====================================  ======================================================
-Item                                   R40 with its ECO (commit b984e61)
+Item                                   R41b with its ECO (commit e91043a)
 =====================================  ======================================================
-setup, ``func``, SS                    -95.0 ps at 903 endpoints inside the top, worst in
-                                       the register port's dropped chunk counter; output
-                                       ports met
-hold, ``func``                         -23.7 ps at FF at 116 endpoints, the ring macros'
-                                       write data
-hold, ``shift``                        -62.8 ps at SS between the top's own registers on
+setup, ``func``, SS                    -50.7 ps at 1,176 endpoints inside the top, all
+                                       behind ``out_ready``; output ports met
+hold, ``func``                         -30.9 ps at FF at 50 endpoints, the dispatcher's
+                                       column registers; ring macros met
+hold, ``shift``                        -57.6 ps at FF between the top's own registers on
                                        ``scan_clk0``; no scan port among them
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
                                        sign-off (a fault of the command)
-slew                                   301 pins over 320 ps at SS, worst 489 ps
-flat timing                            hold -23.68 ps at FF in ``func``, -77.72 ps at SS in
-                                       ``shift``; ``func`` SS not measured
-reset simulation                       ``out_valid``, ``out_first`` and ``out_last`` unknown
-                                       after reset in the netlist
-DRC                                    not run on R40 (R34 passed)
+slew                                   284 pins over 320 ps at SS, worst 592 ps on the
+                                       test_mode net
+clocks                                 port skew 53.4 ps at SS against 41.65, clock slew
+                                       136.1 ps at TT against 60
+flat timing                            not run on R41b; R40: hold -23.68 ps at FF in
+                                       ``func``, -77.72 ps at SS in ``shift``
+reset simulation                       RTL passes since commit cf49180; no netlist on it yet
+DRC                                    not run on R40 or R41b (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================
