@@ -239,8 +239,11 @@ gives the result on the design as it stands, with the run that gave it.
        after its tree: -6.9 ps with 10,009 hold buffers; signed off with
        its swaps-only ECO, hold at FF misses by 23.7 ps at 116 endpoints,
        now at the ring macros' write data, not the skid, since the ECO's
-       hold buffers could not be routed (run record 2.38). Open; DR-9
-       follows it.
+       hold buffers could not be routed (run record 2.38). R41b, whose
+       tree step repaired the ring macros' write pins with 25 ps of extra
+       hold uncertainty: the macros pass, and hold at FF misses by 30.9 ps
+       at 50 of the dispatcher's column registers, with 10,192 hold
+       buffers (run record 2.39). Open; DR-9 follows it.
    * - DR-18
      - The shift constraints counted every scan pin's budget from the mean
        arrival of the top's phase 0 registers, while each ``scan_in`` is
@@ -267,7 +270,9 @@ gives the result on the design as it stands, with the run that gave it.
        repairs slew and capacitance again after its setup repair.
      - ``signoff run`` on R40 with its ECO: no capacitance miss, 301 slew
        misses at SS (worst 489 ps), none of them at the header check's
-       clones (run record 2.38). Open until the top's sign-off.
+       clones (run record 2.38). R41b with its ECO: 284 slew misses at SS,
+       worst 592 ps on the test_mode net to the ``scan_out`` gates, which
+       no repair buffers (run record 2.39). Open until the top's sign-off.
    * - DR-20
      - A gated branch of queue 3's write slot was left with one driver
        (186 ps of clock slew at TT against 60 ps), and the west margin's
@@ -280,7 +285,9 @@ gives the result on the design as it stands, with the run that gave it.
        R40 with its ECO: the west margin meets the port skew, and queue
        3's write slot the clock slew; port skew misses by up to 9.6 ps at
        the registers behind ``out_ready`` and clock slew reads 97.8 ps on
-       three pins (run record 2.38). Open until the top's sign-off.
+       three pins (run record 2.38). R41b with its ECO: port skew 53.4 ps
+       at SS on 9 registers behind ``out_ready``, clock slew 136.1 ps at
+       TT on 12 pins (run record 2.39). Open until the top's sign-off.
    * - DR-21
      - ``out_ready`` reached the clock gates of the output skid and of the
        pin register. A gate sees the clock ahead of its registers, while
@@ -310,7 +317,10 @@ gives the result on the design as it stands, with the run that gave it.
        (run record 2.36); signed off with its swaps-only ECO, setup misses
        by 95.0 ps at 903 endpoints, worst in the register port, and the
        registers behind ``out_ready`` miss the port skew by up to 9.6 ps
-       (run record 2.38). Open until the top's sign-off.
+       (run record 2.38). R41b with its ECO misses setup by 50.7 ps at
+       1,176 endpoints, all behind ``out_ready``, with repair buffers on
+       the star from the tree step (run record 2.39). Open until the top's
+       sign-off.
    * - DR-22
      - The tile's scan enable reached its 8,820 flops through one net,
        which the repair strung into buffers of 60 to 100 loads each; 34 SE
