@@ -74,7 +74,7 @@ is from that run.
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
 | Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 523,729 cells in R40's final netlists, tiles included | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R40) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 19 of 20 (c56b909: 110 now caught by the run `special`; survivor 108 changes no output, argued and proved by k-induction outside the repository, run record 2.37) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 19 of 20 (c56b909: 110 now caught by the run `special`; survivor 108 changes no output, argued and proved by k-induction outside the repository, run record 2.37; the same with survivor 108 alone on the RTL of ac1986b) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | hold: func FF -23.68 ps, shift SS -77.72 ps, shift FF -52.65 ps; setup met in func FF and shift; func SS not measured (its session ran out of memory) | `make flat-timing` (R40, b984e61) |
 | Four-state reset simulation | no control output unknown | RTL: RESET X PASS at cf49180, whose reset enters the output stage's load decisions; at b8b7ce3 the RTL failed as R40's netlists did (`out_valid`, `out_first` and `out_last` unknown from 100.8 ns, run record 2.39). No netlist on cf49180 has been built, so the netlist check stays open | `make reset-sim` (cf49180), `make reset-sim-netlist` (R40, b984e61) |
 
