@@ -68,9 +68,9 @@ is from that run.
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
 | Static IR drop, top, functional workload | 2.0% | 1.94% (13.59 mV) at 299.4 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.22% of the 2.4% at workload power | `signoff run --only ...,ir` (R41b, e91043a) |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.25 mW (R40 with its ECO) | `signoff/dcmp_top_shift.toml` (R40, b984e61) |
-| Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R37's idle and functional sign-off runs); top: 19.43 of 163.84 mW, 11.9% (tiles counted with their own runs) | `signoff/dcmp_tile_idle.toml` (R37), `make targets-top` (R34) |
-| SLVT share | 28% of cells or less | 0 of 523,729 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R40, b984e61) |
-| Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted on the final netlists (SCAN SHIFT PASS) | `make scan-sim-top`, `make targets-top` (R40, b984e61) |
+| Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.11 of 169.57 mW, 14.2% (tiles counted with their own runs; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R41b, e91043a) |
+| SLVT share | 28% of cells or less | 0 of 524,453 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R41b, e91043a) |
+| Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted on R40's netlists (SCAN SHIFT PASS); R41b's chains are not yet shifted | `make scan-sim-top` (R40, b984e61), `make targets-top` (R41b, e91043a) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
 | Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 523,729 cells in R40's final netlists, tiles included | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R40) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
