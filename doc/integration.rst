@@ -149,33 +149,31 @@ workload's own power, with 2.0% for the top and 0.4% for the tile. Sign-off
 solves the static drop of each level with ideal supplies at the bumps (top)
 or at the tile's M6 pins (tile), so the two levels add. The table below gives
 the worst drop of each rail at 1.25 times the workload's power, from ``make
-ir-maps`` on the R34 sign-off results, and what is left of the 3% for the
+ir-maps`` on the sign-off results of R41b (top) and R41 (tile), and what is left of the 3% for the
 chip's package, bumps and grid. Static drop is linear in current, so the
 figures are the sign-off figures times 1.25.
 
 =====  ====  ==========  ==========  ===========  =============
 Mode   Rail  Top         Tile        Top + tile   Left to chip
 =====  ====  ==========  ==========  ===========  =============
-func   VDD   2.442%      0.340%      2.783%       0.217%
-func   VSS   2.254%      0.373%      2.626%       0.374%
-shift  VDD   1.276%      0.073%      1.349%       1.651%
-shift  VSS   1.210%      0.088%      1.298%       1.702%
+func   VDD   2.427%      0.346%      2.773%       0.227%
+func   VSS   2.248%      0.353%      2.601%       0.399%
+shift  VDD   1.307%      0.072%      1.379%       1.621%
+shift  VSS   1.236%      0.084%      1.319%       1.681%
 =====  ====  ==========  ==========  ===========  =============
 
 The sum adds the worst points of both levels, wherever they lie. At the
 tiles' supply terminals the top's drop is lower, and the func sums there are
-1.800% on VDD and 1.650% on VSS. In func the chip may therefore lose no more
-than 1.5 mV on VDD and 2.6 mV on VSS at 1.25 times peak between its supply
+1.831% on VDD and 1.653% on VSS. In func the chip may therefore lose no more
+than 1.6 mV on VDD and 2.8 mV on VSS at 1.25 times peak between its supply
 and the bumps. The maps of each rail are in ``runs/pictures/ir``, labelled
-R34, with the worst point named. The worst func point is the supply terminal
+R41b, with the worst point named. The worst func point is the supply terminal
 of ring macro ``u_ring0/u_ram_low/u_macro``, whose power is an estimate from
 its Liberty.
 
-The sign-off of R40 with its ECO reads the top's drop at the workload's
-own power as 1.94% on VDD and 1.80% on VSS in func (1.954% in R34) and
-1.046% in shift (1.02%). Its maps were not drawn, since the partial
-sign-off run that solved the func drop recorded no power figure for the
-map script, so the table above stays R34's.
+The sign-off of R41b with its ECO reads the top's worst drop at the
+workload's own power as 1.94% (13.59 mV at 299.4 mW) in func and 1.046%
+(7.32 mV at 166.5 mW) in shift, as R40 did.
 
 4 Clocks
 ========

@@ -67,7 +67,8 @@ is from that run.
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
 | Static IR drop, top, functional workload | 2.0% | 1.94% (13.59 mV) at 299.4 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.22% of the 2.4% at workload power | `signoff run --only ...,ir` (R41b, e91043a) |
-| Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.25 mW (R40 with its ECO) | `signoff/dcmp_top_shift.toml` (R40, b984e61) |
+| Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.48 mW (R41b with its ECO) | `signoff/dcmp_top_shift.toml` (R41b, e91043a) |
+| Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.773%, VSS 2.601%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R41b` |
 | Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.11 of 169.57 mW, 14.2% (tiles counted with their own runs; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R41b, e91043a) |
 | SLVT share | 28% of cells or less | 0 of 524,453 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R41b, e91043a) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted on R40's netlists (SCAN SHIFT PASS); R41b's chains are not yet shifted | `make scan-sim-top` (R40, b984e61), `make targets-top` (R41b, e91043a) |
