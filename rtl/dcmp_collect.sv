@@ -372,8 +372,8 @@ module dcmp_collect (
     logic                  slice_empty;
     logic [SKID-1:0]       slice_write;
     logic [SKID-1:0]       slice_read;
-    logic [1:0]            slice_load;
-    logic [1:0]            slice_load_n;
+    logic [3:0]            slice_load;
+    logic [3:0]            slice_load_n;
     logic [SLICE_BITS-1:0] pin_next_n;
     logic [SKID-1:0]       slice_turn;
     logic                  slice_match;
@@ -399,25 +399,27 @@ module dcmp_collect (
 
     // Local control
     //
-    // Each half of the slice has its own pair of decision gates, so that
-    // every gate drives at most 21 multiplexers beside it (R39 tree: one
-    // pair drove 32 through a slew buffer, 96 ps after the decision). The
-    // read pointer and the empty flag are held inverted behind the first
-    // half's multiplexers, and the valid flag behind one gate of its own,
-    // so that every register behind out_ready sees it at its last gate.
-    for (genvar half = 0; half < 2; half++) begin : gen_half
+    // Each quarter of the slice has its own pair of decision gates, so
+    // that every gate drives at most 13 multiplexers beside it (R41b: a
+    // pair for each half drove 16 to 21, and the complement's gate took
+    // 111.6 ps at 144 ps of slew, on the worst path at -50.7 ps). The read
+    // pointer and the empty flag are held inverted behind the first
+    // quarter's multiplexers, and the valid flag behind one gate of its
+    // own, so that every register behind out_ready sees it at its last
+    // gate.
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : gen_quarter
       dcmp_ready_select u_load (
         .out_ready  (out_ready),
         .load_ready (slice_arrive | ~slice_empty),
         .load_held  (~slice_valid & (slice_arrive | ~slice_empty) | ~pin_rst_n),
-        .load       (slice_load[half])
+        .load       (slice_load[quarter])
       );
 
       dcmp_ready_select_n u_load_n (
         .out_ready_n  (out_ready_n),
         .load_ready_n (~(slice_arrive | ~slice_empty)),
         .load_held_n  (~(~slice_valid & (slice_arrive | ~slice_empty)) & pin_rst_n),
-        .load_n       (slice_load_n[half])
+        .load_n       (slice_load_n[quarter])
       );
     end
 
@@ -487,13 +489,13 @@ module dcmp_collect (
       .gated_clk (slice_clk)
     );
 
-    for (genvar half = 0; half < 2; half++) begin : gen_hold
-      dcmp_ready_hold #(.WIDTH(SLICE_BITS / 2)) u_hold (
-        .load        (slice_load[half]),
-        .load_n      (slice_load_n[half]),
-        .next_word   (next_word[half*(SLICE_BITS/2) +: SLICE_BITS/2]),
-        .word        (~pin_n[half*(SLICE_BITS/2) +: SLICE_BITS/2]),
-        .word_next_n (pin_next_n[half*(SLICE_BITS/2) +: SLICE_BITS/2])
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : gen_hold
+      dcmp_ready_hold #(.WIDTH(SLICE_BITS / 4)) u_hold (
+        .load        (slice_load[quarter]),
+        .load_n      (slice_load_n[quarter]),
+        .next_word   (next_word[quarter*(SLICE_BITS/4) +: SLICE_BITS/4]),
+        .word        (~pin_n[quarter*(SLICE_BITS/4) +: SLICE_BITS/4]),
+        .word_next_n (pin_next_n[quarter*(SLICE_BITS/4) +: SLICE_BITS/4])
       );
     end
 

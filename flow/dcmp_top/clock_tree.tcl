@@ -1024,11 +1024,109 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   }
   set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $write_clocks
 
+  # The dispatcher's column registers, on the east and west arms, take their
+  # words from the transport registers in the spine's middle, and lost about
+  # 35 ps of hold between this repair and routing (R41b: -30.9 ps at FF at
+  # 40 column_data_n registers after routing, 137 ps of clock skew). They
+  # carry the same share as the ring clocks.
+  set column_clocks {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_dispatch/gen_tile*.column_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend column_clocks [sta::find_pin [$inst getName]/CLK]
+    }
+  }
+  if {![llength $column_clocks]} {
+    utl::error FLW 938 "Found no column registers in the dispatcher."
+  }
+  set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $column_clocks
+  utl::info FLW 939 "[llength $column_clocks] column registers repaired with $macro_hold_margin ps of hold margin."
+
   repair_timing_helper -max_buffer_percent 50
   unset_clock_uncertainty -hold $write_clocks
+  unset_clock_uncertainty -hold $column_clocks
+
+  # The setup repair rebuffers the out_ready tree, and each of its buffers
+  # sits on the port's path to the output registers (R41b: a BUFx6f of
+  # 42.2 ps between the pin buffer and a group's inverter, on the worst path
+  # at -50.7 ps). Repair buffers between the pin buffer and the groups are
+  # taken out again.
+  set ready_extra {}
+  set ready_start [$block findInst ready_pin]
+  if {$ready_start eq "NULL"} {
+    utl::error FLW 940 "No ready_pin buffer."
+  }
+  set nets [list [[$ready_start findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match "rebuffer*" [$inst getName]]} {
+        continue
+      }
+      lappend ready_extra [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  if {[llength $ready_extra]} {
+    remove_buffers {*}$ready_extra
+  }
+  utl::info FLW 941 "Took [llength $ready_extra] repair buffers out of the out_ready tree."
+
   tree_timing
   report_worst_slack -min
   repair_design_helper
+
+  # Shift hold
+  #
+  # The flow's constraints are the functional ones, where the register
+  # port's clock is asynchronous to the core's and scan_in is timed against
+  # clk_core, so two kinds of shift paths were never repaired (R41b shift at
+  # FF: -57.6 ps from u_regs/cross_request into the request synchronizer,
+  # -54.1 ps from scan_in into tile 3 on its phase). The shift constraints
+  # are read over the functional ones, and each endpoint under the margin
+  # whose functional setup has room gets a delay cell in front of it, one a
+  # round. Both clock sets then stand, each passed by the muxes in its own
+  # mode only.
+  set shift_hold_margin  20
+  set shift_setup_room   150
+  set shift_delay_master HB1xp67_ASAP7_75t_R
+  set shift_delays       0
+  unset_dont_use [get_lib_cells */$shift_delay_master]
+  for {set round 0} {$round < 4} {incr round} {
+    set ::clock_tree_built 1
+    source $::env(PROJECT_ROOT)/constraints/dcmp_top.shift.sdc
+    set_propagated_clock [all_clocks]
+    set shift_ends {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                   -slack_max $shift_hold_margin] {
+      lappend shift_ends [get_property $end endpoint]
+    }
+    tree_timing
+    set inserted 0
+    foreach pin $shift_ends {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack < $shift_setup_room} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      insert_buffer -buffer_cell $shift_delay_master -net [[$iterm getNet] getName] -load_pins $pin \
+        -buffer_name shift_delay_$shift_delays -net_name shift_delay_net_$shift_delays
+      incr shift_delays
+      incr inserted
+    }
+    utl::info FLW 942 [format "Shift hold round %d: %d endpoints under %d ps, %d delay cells." \
+      $round [llength $shift_ends] $shift_hold_margin $inserted]
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set_dont_use [get_lib_cells */$shift_delay_master]
+
   detailed_placement
   check_placement -verbose
   global_connect

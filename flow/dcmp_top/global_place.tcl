@@ -19,19 +19,37 @@ if {$test_port eq "NULL"} {
   utl::error FLW 973 "No test_mode port."
 }
 set test_net   [$test_port getNet]
-set test_pins  [$test_net getITerms]
+set test_pins  {}
 set test_loads {}
-foreach iterm $test_pins {
-  lappend test_loads [$iterm getInst]
+set north_pins {}
+set north_loads {}
+foreach iterm [$test_net getITerms] {
+  if {[string match "scan_out_test_*" [[$iterm getInst] getName]]} {
+    lappend north_pins $iterm
+    lappend north_loads [$iterm getInst]
+  } else {
+    lappend test_pins $iterm
+    lappend test_loads [$iterm getInst]
+  }
 }
-if {![llength $test_loads]} {
-  utl::error FLW 974 "test_mode has no load."
+if {![llength $test_loads] || ![llength $north_loads]} {
+  utl::error FLW 974 "test_mode has no load in the spine or none at the scan_out gates."
 }
 set test_buffered [enable_buffer $block $enable_master test_mode_buffer $test_loads $test_net]
 foreach iterm $test_pins {
   $iterm connect $test_buffered
 }
-utl::info FLW 975 "test_mode reaches [llength $test_pins] pins through one buffer."
+
+# The scan_out gates' four column buffers lie along the north edge, up to
+# 200 um from the spine's middle, and shared the spine buffer's net (R41b:
+# 592 ps of slew at scan_out_test_3/A at SS). They get a strong buffer of
+# their own at their centre.
+set north_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set north_buffered [enable_buffer $block $north_master test_mode_north $north_loads $test_net]
+foreach iterm $north_pins {
+  $iterm connect $north_buffered
+}
+utl::info FLW 975 "test_mode reaches [llength $test_pins] pins through one buffer and [llength $north_pins] column buffers through another."
 
 # Buffers that timing-driven placement inserts come without supply
 # connections, and ORFS ties them only at routing.

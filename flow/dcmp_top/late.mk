@@ -49,6 +49,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ahead of its branch, -289.9 ps), so it clones no gates.
 export SKIP_GATE_CLONING = 1
 
+# Routing added up to 32% to the slew that the repair after the tree had
+# left under the limit (R41b: 284 pins from 320 to 422 ps at SS, register
+# outputs and gate inputs on long spine nets), so that repair aims 20% lower.
+export SLEW_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------

@@ -14,10 +14,13 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set ready_span     45.0
+# Each slice has four decision pairs, 293 loads in all. Groups of 30 um
+# keep each group's driver near 20 loads (R41b: 45 um groups with two pairs
+# a slice gave 20 to 32, and an INVx4 took 54.8 ps).
+set ready_span     30.0
 set ready_pin      BUFx16f_ASAP7_75t_L
 set ready_buffer   BUFx12f_ASAP7_75t_L
-set ready_inverter INVx4_ASAP7_75t_L
+set ready_inverter INVx6_ASAP7_75t_L
 
 set ready_port [$block findBTerm out_ready]
 if {$ready_port eq "NULL" || [$ready_port getNet] eq "NULL"} {
