@@ -1080,51 +1080,60 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   # Shift hold
   #
   # The flow's constraints are the functional ones, where the register
-  # port's clock is asynchronous to the core's and scan_in is timed against
-  # clk_core, so two kinds of shift paths were never repaired (R41b shift at
-  # FF: -57.6 ps from u_regs/cross_request into the request synchronizer,
-  # -54.1 ps from scan_in into tile 3 on its phase). The shift constraints
-  # are read over the functional ones, and each endpoint under the margin
-  # whose functional setup has room gets a delay cell in front of it, one a
-  # round. Both clock sets then stand, each passed by the muxes in its own
-  # mode only.
+  # port's clock is asynchronous to the core's, so shift paths between the
+  # two were never repaired (R41b shift at FF: -57.6 ps from
+  # u_regs/cross_request into the request synchronizer). The shift
+  # constraints cannot be read over the functional ones in one session, so
+  # a session of its own lists the shift hold endpoints at FF, and each one
+  # whose functional setup has room gets delay cells in front of it.
   set shift_hold_margin  20
   set shift_setup_room   150
   set shift_delay_master HB1xp67_ASAP7_75t_R
+  set shift_delay_step   12
   set shift_delays       0
+  set shift_odb          $::env(RESULTS_DIR)/4_shift_hold.odb
+  set shift_list         $::env(RESULTS_DIR)/4_shift_hold.txt
   unset_dont_use [get_lib_cells */$shift_delay_master]
-  for {set round 0} {$round < 4} {incr round} {
-    set ::clock_tree_built 1
-    source $::env(PROJECT_ROOT)/constraints/dcmp_top.shift.sdc
-    set_propagated_clock [all_clocks]
-    set shift_ends {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-                   -slack_max $shift_hold_margin] {
-      lappend shift_ends [get_property $end endpoint]
-    }
-    tree_timing
+  for {set round 0} {$round < 3} {incr round} {
+    write_db $shift_odb
+    exec env SHIFT_HOLD_ODB=$shift_odb SHIFT_HOLD_LIST=$shift_list SHIFT_HOLD_MARGIN=$shift_hold_margin \
+      $::env(OPENROAD_EXE) -no_init -threads 4 -exit $::env(BLOCK_DIR)/shift_hold.tcl \
+      > $::env(LOG_DIR)/4_shift_hold_$round.log 2>@1
+    set file [open $shift_list]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
     set inserted 0
-    foreach pin $shift_ends {
-      set slack [get_property $pin slack_max]
-      if {![string is double -strict $slack] || $slack < $shift_setup_room} {
+    foreach line $lines {
+      if {$line eq ""} {
         continue
       }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      lassign [split $line "\t"] inst_name pin_name slack
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 944 "Shift hold endpoint $inst_name/$pin_name is not in the database."
+      }
+      set iterm [$inst findITerm $pin_name]
+      set pin   [sta::find_pin $inst_name/$pin_name]
+      set room  [get_property $pin slack_max]
+      if {[$iterm getNet] eq "NULL" || ![string is double -strict $room] || $room < $shift_setup_room} {
         continue
       }
-      insert_buffer -buffer_cell $shift_delay_master -net [[$iterm getNet] getName] -load_pins $pin \
-        -buffer_name shift_delay_$shift_delays -net_name shift_delay_net_$shift_delays
-      incr shift_delays
-      incr inserted
+      set count [expr {min(6, int(ceil(($shift_hold_margin - $slack) / $shift_delay_step)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $shift_delay_master -net [[$iterm getNet] getName] -load_pins $pin \
+          -buffer_name shift_delay_$shift_delays -net_name shift_delay_net_$shift_delays
+        incr shift_delays
+        incr inserted
+      }
     }
-    utl::info FLW 942 [format "Shift hold round %d: %d endpoints under %d ps, %d delay cells." \
-      $round [llength $shift_ends] $shift_hold_margin $inserted]
+    utl::info FLW 942 [format "Shift hold round %d: %d endpoints under %d ps at FF, %d delay cells." \
+      $round [llength $lines] $shift_hold_margin $inserted]
     if {!$inserted} {
       break
     }
     estimate_parasitics -placement
   }
+  file delete $shift_odb
   set_dont_use [get_lib_cells */$shift_delay_master]
 
   detailed_placement
