@@ -64,7 +64,10 @@ if {$::env(ECO_BUFFERS)} {
 
 # Data cells of every path under the margin take their low-Vt twins, round
 # by round. Registers, clock gates and clock buffers keep their flavour, and
-# the flow uses no super-low Vt.
+# the flow uses no super-low Vt. A cell whose output has less hold slack
+# than ECO_HOLD_ROOM keeps its flavour too, since the swap takes delay off
+# its short paths (R41b: out_ready to u_collect/event_chunk_out at -30.9 ps
+# at FF after the swaps).
 proc eco_faster {inst} {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
@@ -73,6 +76,12 @@ proc eco_faster {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       return NULL
+    }
+    if {[$iterm isOutputSignal]} {
+      set hold [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+      if {[string is double -strict $hold] && $hold < $::env(ECO_HOLD_ROOM)} {
+        return NULL
+      }
     }
   }
   if {[string match "*_ASAP7_75t_R" $master]} {
