@@ -123,6 +123,16 @@ name      = "scan_en"
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.0
 
+# The registers behind out_ready form a clock branch of their own, which the
+# tree aims 20 ps after the registers' mean at SS to widen out_ready's setup
+# budget (the flow's ready_lag). Their hold from the port is repaired in the
+# flow like any other.
+[[timing.offset]]
+name   = ["u_collect/gen_pin*.pin_n*", "u_collect/gen_pin*.state_n*", "u_collect/gen_pin*.valid_n*",
+          "u_collect/control_n*", "u_collect/out_valid_n*", "u_collect/event_chunk_out*",
+          "u_collect/credit_return*"]
+reason = "clocked after the mean on a branch of their own for the setup budget of out_ready"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
