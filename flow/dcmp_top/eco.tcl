@@ -117,6 +117,61 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold by flavour
+# ----------------------------------------------------------------------------
+
+# Data cells on each path under the hold margin take their regular-Vt twins,
+# which are slower at every corner, where their own setup slack leaves
+# ECO_SETUP_ROOM. No wire changes, so this mends the hold that routing took
+# without the buffers that the router could not place (R42: -31.2 ps at 268
+# endpoints after routing).
+proc eco_slower {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master] || ![string match "*_ASAP7_75t_L" $master]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return NULL
+    }
+    set setup [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {![string is double -strict $setup] || $setup < $::env(ECO_SETUP_ROOM)} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster [string replace $master end end R]]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+              -slack_max $::env(ECO_HOLD_MARGIN)]
+  set count 0
+  set swapped {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set twin [eco_slower $inst]
+      if {$twin ne "NULL"} {
+        dict set swapped [$inst getName] 1
+        $inst swapMaster $twin
+        incr count
+      }
+    }
+  }
+  utl::info FLW 989 [format "Hold round %d: %d endpoints under the margin, %d cells swapped, hold %.1f ps, setup %.1f ps." \
+    $round [llength $ends] $count [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$count == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and hold
 # ----------------------------------------------------------------------------
 
