@@ -62,6 +62,33 @@ if {$::env(ECO_BUFFERS)} {
 # Setup by flavour
 # ----------------------------------------------------------------------------
 
+# Twins for the cells of the paths, all chosen before any cell is swapped:
+# a slack read after a swap times the design again, which took over 20
+# minutes a round on the top. The cells are collected before the first
+# slack is read, since that read can free the path objects.
+proc eco_twins {ends choose} {
+  set insts {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && $inst ne ""} {
+        dict set insts [$inst getName] $inst
+      }
+    }
+  }
+  set twins {}
+  dict for {name inst} $insts {
+    set twin [$choose $inst]
+    if {$twin ne "NULL"} {
+      dict set twins $name $twin
+    }
+  }
+  return $twins
+}
+
 # Data cells of every path under the margin take their low-Vt twins, round
 # by round. Registers, clock gates and clock buffers keep their flavour, and
 # the flow uses no super-low Vt. A cell whose output has less hold slack
@@ -94,20 +121,10 @@ for {set round 0} {$round < 20} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
               -slack_max $::env(ECO_SETUP_MARGIN)]
   set count 0
-  set swapped {}
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
-        continue
-      }
-      set twin [eco_faster $inst]
-      if {$twin ne "NULL"} {
-        dict set swapped [$inst getName] 1
-        $inst swapMaster $twin
-        incr count
-      }
-    }
+  set twins [eco_twins $ends eco_faster]
+  dict for {name twin} $twins {
+    [$block findInst $name] swapMaster $twin
+    incr count
   }
   utl::info FLW 998 [format "Setup round %d: %d paths under the margin, %d cells swapped, worst %.1f ps." \
     $round [llength $ends] $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
@@ -149,20 +166,10 @@ for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
               -slack_max $::env(ECO_HOLD_MARGIN)]
   set count 0
-  set swapped {}
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
-        continue
-      }
-      set twin [eco_slower $inst]
-      if {$twin ne "NULL"} {
-        dict set swapped [$inst getName] 1
-        $inst swapMaster $twin
-        incr count
-      }
-    }
+  set twins [eco_twins $ends eco_slower]
+  dict for {name twin} $twins {
+    [$block findInst $name] swapMaster $twin
+    incr count
   }
   utl::info FLW 989 [format "Hold round %d: %d endpoints under the margin, %d cells swapped, hold %.1f ps, setup %.1f ps." \
     $round [llength $ends] $count [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
