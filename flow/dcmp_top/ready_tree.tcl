@@ -14,10 +14,12 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Each slice has four decision pairs, 293 loads in all. Groups of 30 um
-# keep each group's driver near 20 loads (R41b: 45 um groups with two pairs
-# a slice gave 20 to 32, and an INVx4 took 54.8 ps).
+# Each slice has four decision pairs, 293 loads in all. A group ends at 30
+# um or at 24 loads, so that each driver takes about 12 (R42 tree: 30 um
+# groups held up to 35 loads, and their buffers took 124 ps at SS against
+# 69 ps at 16).
 set ready_span     30.0
+set ready_size     24
 set ready_pin      BUFx16f_ASAP7_75t_L
 set ready_buffer   BUFx12f_ASAP7_75t_L
 set ready_inverter INVx6_ASAP7_75t_L
@@ -96,11 +98,12 @@ set pin_x [expr {[$box xCenter] / double($dbu) - 6.0}]
 set pin_y [expr {[$box yCenter] / double($dbu)}]
 set trunk [ready_cell ready_pin $ready_pin $pin_x $pin_y $ready_net]
 
-# Groups along the edge, each no longer than ready_span
+# Groups along the edge, each no longer than ready_span and no larger than
+# ready_size
 set groups  {}
 set current {}
 foreach entry [lsort -real -index 2 $ready_loads] {
-  if {[llength $current] && [lindex $entry 2] - [lindex $current 0 2] > $ready_span} {
+  if {[llength $current] && ([lindex $entry 2] - [lindex $current 0 2] > $ready_span || [llength $current] >= $ready_size)} {
     lappend groups $current
     set current {}
   }
