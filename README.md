@@ -8,7 +8,7 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R41b)](runs/pictures/dcmp_top_routed.png)
+![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R42)](runs/pictures/dcmp_top_routed.png)
 
 **State: the tile is signed off; the top is not.** The RTL changed after
 the freeze for the failing runs named in the run table's freeze section.
@@ -23,31 +23,37 @@ unchanged inputs and signed off at commit b8b7ce3 with the current bench
 The top's collector and dispatcher are pipelined along the spine, every
 output pin is driven from a flop, and `out_ready` enters every register
 behind it at one kit gate, on a buffer tree of its own along the east edge.
-The latest top, R41b (flow at commit e91043a, rebuilt from committed files
-on a new machine), routes to 0 violations, and its routed ECO swaps 78
-cells to low Vt on the routed wires. `signoff run` on that database,
-without `drc`, `bench`, `coverage`, `mutants` and `record` (the bench,
-coverage and mutants run in CI on the RTL), gives SIGNOFF FAIL with 19
-checks passed: setup -50.7 ps at SS at 1,176 endpoints, all behind
-`out_ready`; hold -30.9 ps at FF (50 endpoints in the dispatcher's column
-registers) and -57.6 ps in shift; 284 pins over the 320 ps slew limit at
-SS, worst on the test_mode net; port skew 53.4 ps and clock slew 136.1 ps
-at TT; and the sdc row whose reason starts with 'tool:'. The register
-port's counter path, R40's worst (-95.0 ps), and the ring macros' hold
-are gone. The causes and the next fixes are in run record 2.39. The top
-is therefore not signed off, and every remaining miss is open under its row
-in `signoff/pending`.
+The latest top, R42 (flow at commit 88d552b, routed ECO at 202c1e0, RTL of
+eb15ae5 with a decision pair for each quarter of a pin slice), routes to 0
+violations; its ECO swaps 510 cells to low Vt and 36 to regular Vt on the
+routed wires. `signoff run` on that database, without `drc`, `coverage`,
+`mutants` and `record` (coverage and mutants run in CI on the RTL), gives
+SIGNOFF FAIL with 21 checks passed: setup -30.7 ps at SS at 856 endpoints,
+all behind `out_ready`; hold -9.0 ps at SS behind `out_ready`, -27.2 ps at
+FF at the dispatcher's column registers and -32.7 ps in shift at the
+register port's read data; 7 pins over the 320 ps slew limit at SS (worst
+390 ps on the test_mode buffer's longest arm); clock slew 126.2 ps at TT on
+3 pins; the sdc row whose reason starts with 'tool:'; and `levels`, which
+asks for the tile's sign-off on the current RTL list (rerun below). Port
+skew passes with the registers behind `out_ready` listed as clocked apart
+for that port's timing. Against R41b, setup went from -50.7 ps, shift hold
+from -57.6 ps and the slew misses from 284 pins. The causes and the next
+fixes are in run record 2.40: the `out_ready` class lies in a narrow window
+between setup at SS and hold at FF, since its budget counts from a
+reference register with no reconvergence credit, so about 70 ps of the 383
+ps go to on-chip variation on the tree's 830 ps. The top is therefore not
+signed off, and every remaining miss is open under its row in
+`signoff/pending`.
 
-After R41b the RTL changed once more (commit cf49180): the output stage's
-load decisions select the next word in reset, so that the four-state reset
-simulation passes on the RTL. No top netlist on that RTL has been built
-yet.
+After R42 one flow change was made and run only to the tree in a trial
+(commit 7ca308d: `out_ready` groups end at 24 loads, -36.6 ps against
+-47.3 ps at the tree).
 
 The tile's figures come from R41 (tile at d3f1c25, signed off at b8b7ce3)
-and R37 (commit 597ac7b); the top's from R41b with its ECO (commit
-e91043a) and the partial `signoff run` of that database, as the run table
-in `runs/runs.rst` details. Where a row below names R40 or R34, the figure
-is from that run.
+and R37 (commit 597ac7b); the top's from R42 with its ECO (flow at commit
+88d552b, ECO at 202c1e0) and the partial `signoff run` of that database,
+as the run table in `runs/runs.rst` details. Where a row below names R41b,
+R40 or R34, the figure is from that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
