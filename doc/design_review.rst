@@ -243,7 +243,10 @@ gives the result on the design as it stands, with the run that gave it.
        tree step repaired the ring macros' write pins with 25 ps of extra
        hold uncertainty: the macros pass, and hold at FF misses by 30.9 ps
        at 50 of the dispatcher's column registers, with 10,192 hold
-       buffers (run record 2.39). Open; DR-9 follows it.
+       buffers (run record 2.39). R42, with 25 ps of extra hold
+       uncertainty at the column registers and regular-Vt swaps in the
+       routed ECO: -27.2 ps at FF at 45 endpoints, with 12,224 hold
+       buffers (run record 2.40). Open; DR-9 follows it.
    * - DR-18
      - The shift constraints counted every scan pin's budget from the mean
        arrival of the top's phase 0 registers, while each ``scan_in`` is
@@ -272,7 +275,10 @@ gives the result on the design as it stands, with the run that gave it.
        misses at SS (worst 489 ps), none of them at the header check's
        clones (run record 2.38). R41b with its ECO: 284 slew misses at SS,
        worst 592 ps on the test_mode net to the ``scan_out`` gates, which
-       no repair buffers (run record 2.39). Open until the top's sign-off.
+       no repair buffers (run record 2.39). R42, with a buffer of its own
+       for those gates and a 20% slew margin in the tree step's repairs:
+       7 slew misses at SS, worst 390 ps on that buffer's longest arm
+       (run record 2.40). Open until the top's sign-off.
    * - DR-20
      - A gated branch of queue 3's write slot was left with one driver
        (186 ps of clock slew at TT against 60 ps), and the west margin's
@@ -287,7 +293,10 @@ gives the result on the design as it stands, with the run that gave it.
        the registers behind ``out_ready`` and clock slew reads 97.8 ps on
        three pins (run record 2.38). R41b with its ECO: port skew 53.4 ps
        at SS on 9 registers behind ``out_ready``, clock slew 136.1 ps at
-       TT on 12 pins (run record 2.39). Open until the top's sign-off.
+       TT on 12 pins (run record 2.39). R42, with those registers listed
+       as clocked after the mean for ``out_ready``'s timing: port skew
+       passes, clock slew 126.2 ps at TT on 3 pins (run record 2.40).
+       Open until the top's sign-off.
    * - DR-21
      - ``out_ready`` reached the clock gates of the output skid and of the
        pin register. A gate sees the clock ahead of its registers, while
@@ -301,7 +310,7 @@ gives the result on the design as it stands, with the run that gave it.
        AO21 and an AOI21 from the kit form each slice's load decision and
        its complement from registered state, and an AOI22 from the kit
        beside each pin flop holds or loads it. The frame flags are tagged
-       at arrival and wait in the skid beside their beat. Each half slice
+       at arrival and wait in the skid beside their beat. Each quarter slice
        has its own decision pair, the complement is an OA21 from
        ``out_ready``'s inverse, and the pointers and flags are held behind
        AOI22 multiplexers too. The flow buffers ``out_ready`` as a tree of
@@ -319,8 +328,12 @@ gives the result on the design as it stands, with the run that gave it.
        registers behind ``out_ready`` miss the port skew by up to 9.6 ps
        (run record 2.38). R41b with its ECO misses setup by 50.7 ps at
        1,176 endpoints, all behind ``out_ready``, with repair buffers on
-       the star from the tree step (run record 2.39). Open until the top's
-       sign-off.
+       the star from the tree step (run record 2.39). R42, with a decision
+       pair for each quarter slice: -30.7 ps at 856 endpoints; the
+       budget's reference register gets no reconvergence credit, so 70.5
+       ps of it go to on-chip variation on the tree's insertion, and
+       setup at SS and hold at FF leave a narrow window (run record 2.40).
+       Open until the top's sign-off.
    * - DR-22
      - The tile's scan enable reached its 8,820 flops through one net,
        which the repair strung into buffers of 60 to 100 loads each; 34 SE

@@ -374,28 +374,30 @@ interface specification, which the chip takes it from.
 11 Open items
 =============
 
-R41b with its ECO does not pass sign-off. The items below affect the chip
+R42 with its ECO does not pass sign-off. The items below affect the chip
 and stand in the sign-off's pending list with their causes (run record
-2.39 of the run table).
+2.40 of the run table).
 
 =====================================  ======================================================
-Item                                   R41b with its ECO (commit e91043a)
+Item                                   R42 with its ECO (commits 88d552b and 202c1e0)
 =====================================  ======================================================
-setup, ``func``, SS                    -50.7 ps at 1,176 endpoints inside the top, all
+setup, ``func``, SS                    -30.7 ps at 856 endpoints inside the top, all
                                        behind ``out_ready``; output ports met
-hold, ``func``                         -30.9 ps at FF at 50 endpoints, the dispatcher's
-                                       column registers; ring macros met
-hold, ``shift``                        -57.6 ps at FF between the top's own registers on
-                                       ``scan_clk0``; no scan port among them
+hold, ``func``                         -9.0 ps at SS behind ``out_ready``, -27.2 ps at FF
+                                       at 45 endpoints, the dispatcher's column registers;
+                                       ring macros met
+hold, ``shift``                        -32.7 ps at SS at the register port's read data,
+                                       -27.2 ps at FF at scan links; no scan port among them
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
                                        sign-off (a fault of the command)
-slew                                   284 pins over 320 ps at SS, worst 592 ps on the
-                                       test_mode net
-clocks                                 port skew 53.4 ps at SS against 41.65, clock slew
-                                       136.1 ps at TT against 60
-flat timing                            not run on R41b; R40: hold -23.68 ps at FF in
+slew                                   7 pins over 320 ps at SS, worst 390 ps on the
+                                       test_mode buffer's longest arm
+clocks                                 clock slew 126.2 ps at TT against 60 on 3 pins; port
+                                       skew passes with the registers behind ``out_ready``
+                                       listed as clocked after the mean
+flat timing                            not run on R41b or R42; R40: hold -23.68 ps at FF in
                                        ``func``, -77.72 ps at SS in ``shift``
-reset simulation                       RTL passes since commit cf49180; no netlist on it yet
-DRC                                    not run on R40 or R41b (R34 passed)
+reset simulation                       passes on R42's netlists
+DRC                                    not run on R40, R41b or R42 (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================

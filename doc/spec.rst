@@ -394,9 +394,9 @@ an arrival moves the read pointer onto the write pointer, so no count of the
 skid is kept.
 
 ``out_ready`` enters every register behind it at the last gate, and these
-gates are kit cells placed as drawn. Each half of a slice has a pair of
-decision gates, an AO21 for the load and an OA21 for its complement from
-``out_ready``'s inverse, each driving at most 21 multiplexers. Every data
+gates are kit cells placed as drawn. Each quarter of a slice has a pair
+of decision gates, an AO21 for the load and an OA21 for its complement
+from ``out_ready``'s inverse, each driving at most 13 multiplexers. Every data
 bit, read pointer bit, empty flag and frame flag is an AOI22 multiplexer
 between the value loaded and the value held, both from registered state
 with the reset folded in, so these registers hold their values inverted.

@@ -63,27 +63,27 @@ R40 or R34, the figure is from that run.
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R41 at b8b7ce3; R37: 27 checks) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R41b with its ECO, without `drc`, `bench`, `coverage`, `mutants` and `record`: 19 checks passed, open `slack`, `electrical`, `clocks` and `sdc` (the 'tool:' row), `goals` without the bench's rate figure; R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R41b, e91043a), `signoff run` (R34) |
-| Top setup at SS, 833 ps | no negative slack | -50.7 ps at 1,176 endpoints, all behind `out_ready` (R41b with its ECO); R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R41b, e91043a) |
-| Top hold, func, SS, TT and FF | no negative slack | -20.0 ps (SS), -19.3 ps (TT), -30.9 ps at 50 endpoints (FF, the dispatcher's column registers), with 10,192 hold buffers from the tree step; the ring macros pass; R34: -63.6 ps at FF | `signoff run` (R41b, e91043a) |
-| Top hold, shift | no negative slack | -36.1 ps at SS, -48.0 ps at TT, -57.6 ps at FF, between the top's own registers on `scan_clk0` (R41b with its ECO) | `signoff run` (R41b, e91043a) |
-| Top global routing | no overflow | 0 after 8 extra iterations (R41b); 0 with none (R40); overflow left after 30 iterations (R35) | `make top-route` (R41b, e91043a) |
-| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R41b with its ECO, tile at R41 too); `drc` not run on R40 or R41b (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R42 with its ECO, without `drc`, `coverage`, `mutants` and `record`: 21 checks passed (`bench` and `goals` among them), open `slack`, `electrical` and `sdc` (the 'tool:' row), failed `clocks` (clock slew, and the port skew row that nothing fails any more) and `levels` (the tile's sign-off predates the current RTL list); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R42, 202c1e0), `signoff run` (R34) |
+| Top setup at SS, 833 ps | no negative slack | -30.7 ps at 856 endpoints, all behind `out_ready` (R42 with its ECO); R41b: -50.7 ps; R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R42, 202c1e0) |
+| Top hold, func, SS, TT and FF | no negative slack | -9.0 ps (SS, 5 endpoints behind `out_ready`), -6.0 ps (TT), -27.2 ps at 45 endpoints (FF, the dispatcher's column registers), with 12,224 hold buffers from the tree step; R41b: -20.0, -19.3, -30.9 ps; R34: -63.6 ps at FF | `signoff run` (R42, 202c1e0) |
+| Top hold, shift | no negative slack | -32.7 ps at SS and -29.0 ps at TT (the register port's read data), -27.2 ps at FF (scan links) (R42 with its ECO); R41b: -36.1, -48.0, -57.6 ps | `signoff run` (R42, 202c1e0) |
+| Top global routing | no overflow | 0 after 7 extra iterations (R42); 0 after 8 (R41b); overflow left after 30 iterations (R35) | `make top-route` (R42, 88d552b) |
+| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R42 with its ECO, tile at R41 too); `drc` not run on R40, R41b or R42 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
-| Static IR drop, top, functional workload | 2.0% | 1.94% (13.59 mV) at 299.4 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.22% of the 2.4% at workload power | `signoff run --only ...,ir` (R41b, e91043a) |
+| Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.48 mW (R41b with its ECO) | `signoff/dcmp_top_shift.toml` (R41b, e91043a) |
 | Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.773%, VSS 2.601%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R41b` |
 | Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.11 of 169.57 mW, 14.2% (tiles counted with their own runs; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R41b, e91043a) |
 | SLVT share | 28% of cells or less | 0 of 524,453 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R41b, e91043a) |
-| Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted on R40's netlists (SCAN SHIFT PASS); R41b's chains are not yet shifted | `make scan-sim-top` (R40, b984e61), `make targets-top` (R41b, e91043a) |
+| Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
-| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,585 logic cells of the top, buffers and ties aside, against its bar of 45,000 (1.5 x 30,000 planned); 523,729 cells in R40's final netlists, tiles included | `make tile-synth` (R35), `signoff run --only size` on R40's netlist, `make targets-top` (R40) |
+| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,731 cells of the top's synthesized netlist against its bar of 45,000 (1.5 x 30,000 planned); 425,644 cells at all levels (sign-off's `all_levels_cells` figure) | `make tile-synth` (R35), `signoff run` (R42, 202c1e0) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 30 of 30 and 19 of 20 (c56b909: 110 now caught by the run `special`; survivor 108 changes no output, argued and proved by k-induction outside the repository, run record 2.37; the same with survivor 108 alone on the RTL of ac1986b) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | hold: func FF -23.68 ps, shift SS -77.72 ps, shift FF -52.65 ps; setup met in func FF and shift; func SS not measured (its session ran out of memory) | `make flat-timing` (R40, b984e61) |
-| Four-state reset simulation | no control output unknown | RTL: RESET X PASS at cf49180, whose reset enters the output stage's load decisions; at b8b7ce3 the RTL failed as R40's netlists did (`out_valid`, `out_first` and `out_last` unknown from 100.8 ns, run record 2.39). No netlist on cf49180 has been built, so the netlist check stays open | `make reset-sim` (cf49180), `make reset-sim-netlist` (R40, b984e61) |
+| Four-state reset simulation | no control output unknown | RESET X PASS on the RTL (cf49180 on) and on R42's netlists with the tile of R41 (2,808 core cycles, 227 register cycles, no unknown or high sample); R40's netlists failed (`out_valid`, `out_first` and `out_last` unknown from 100.8 ns, run record 2.39) | `make reset-sim`, `make reset-sim-netlist` (R42, 202c1e0) |
 
 ## Documents
 
