@@ -34,7 +34,9 @@ FF at the dispatcher's column registers and -32.7 ps in shift at the
 register port's read data; 7 pins over the 320 ps slew limit at SS (worst
 390 ps on the test_mode buffer's longest arm); clock slew 126.2 ps at TT on
 3 pins; the sdc row whose reason starts with 'tool:'; and `levels`, which
-asks for the tile's sign-off on the current RTL list (rerun below). Port
+asked for the tile's sign-off on the current RTL list: the tile passed
+again at commit 7ca308d (SIGNOFF PASS, 28 checks), after which `--only
+levels` on the top passes. Port
 skew passes with the registers behind `out_ready` listed as clocked apart
 for that port's timing. Against R41b, setup went from -50.7 ps, shift hold
 from -57.6 ps and the slew misses from 284 pins. The causes and the next
@@ -62,7 +64,7 @@ R40 or R34, the figure is from that run.
 | Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R37 tile; top bench at 93da2a4) |
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps) | `make signoff-tile` (R41 at b8b7ce3; R37: 27 checks) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps), again at commit 7ca308d, whose RTL list holds the collector of eb15ae5 | `make signoff-tile` (R41 at b8b7ce3; `signoff run` again on R41's database at the current RTL) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R42 with its ECO, without `drc`, `coverage`, `mutants` and `record`: 21 checks passed (`bench` and `goals` among them), open `slack`, `electrical` and `sdc` (the 'tool:' row), failed `clocks` (clock slew, and the port skew row that nothing fails any more) and `levels` (the tile's sign-off predates the current RTL list); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R42, 202c1e0), `signoff run` (R34) |
 | Top setup at SS, 833 ps | no negative slack | -30.7 ps at 856 endpoints, all behind `out_ready` (R42 with its ECO); R41b: -50.7 ps; R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R42, 202c1e0) |
 | Top hold, func, SS, TT and FF | no negative slack | -9.0 ps (SS, 5 endpoints behind `out_ready`), -6.0 ps (TT), -27.2 ps at 45 endpoints (FF, the dispatcher's column registers), with 12,224 hold buffers from the tree step; R41b: -20.0, -19.3, -30.9 ps; R34: -63.6 ps at FF | `signoff run` (R42, 202c1e0) |
@@ -73,10 +75,10 @@ R40 or R34, the figure is from that run.
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
 | Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
-| Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.48 mW (R41b with its ECO) | `signoff/dcmp_top_shift.toml` (R41b, e91043a) |
-| Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.773%, VSS 2.601%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R41b` |
-| Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.11 of 169.57 mW, 14.2% (tiles counted with their own runs; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R41b, e91043a) |
-| SLVT share | 28% of cells or less | 0 of 524,453 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R41b, e91043a) |
+| Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.57 mW (R42 with its ECO) | `signoff/dcmp_top_shift.toml` (R42, 202c1e0) |
+| Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.778%, VSS 2.597%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R42` |
+| Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.64 of 170.52 mW, 14.4% (tiles counted with their own runs; R41b: 14.2%; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R42, 202c1e0) |
+| SLVT share | 28% of cells or less | 0 of 527,091 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R42, 202c1e0) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
 | Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,731 cells of the top's synthesized netlist against its bar of 45,000 (1.5 x 30,000 planned); 425,644 cells at all levels (sign-off's `all_levels_cells` figure) | `make tile-synth` (R35), `signoff run` (R42, 202c1e0) |
