@@ -149,31 +149,31 @@ workload's own power, with 2.0% for the top and 0.4% for the tile. Sign-off
 solves the static drop of each level with ideal supplies at the bumps (top)
 or at the tile's M6 pins (tile), so the two levels add. The table below gives
 the worst drop of each rail at 1.25 times the workload's power, from ``make
-ir-maps`` on the sign-off results of R41b (top) and R41 (tile), and what is left of the 3% for the
+ir-maps`` on the sign-off results of R42 (top) and R41 (tile), and what is left of the 3% for the
 chip's package, bumps and grid. Static drop is linear in current, so the
 figures are the sign-off figures times 1.25.
 
 =====  ====  ==========  ==========  ===========  =============
 Mode   Rail  Top         Tile        Top + tile   Left to chip
 =====  ====  ==========  ==========  ===========  =============
-func   VDD   2.427%      0.346%      2.773%       0.227%
-func   VSS   2.248%      0.353%      2.601%       0.399%
+func   VDD   2.432%      0.346%      2.778%       0.222%
+func   VSS   2.244%      0.353%      2.597%       0.403%
 shift  VDD   1.307%      0.072%      1.379%       1.621%
-shift  VSS   1.236%      0.084%      1.319%       1.681%
+shift  VSS   1.235%      0.084%      1.319%       1.681%
 =====  ====  ==========  ==========  ===========  =============
 
 The sum adds the worst points of both levels, wherever they lie. At the
 tiles' supply terminals the top's drop is lower, and the func sums there are
-1.831% on VDD and 1.653% on VSS. In func the chip may therefore lose no more
+1.832% on VDD and 1.652% on VSS. In func the chip may therefore lose no more
 than 1.6 mV on VDD and 2.8 mV on VSS at 1.25 times peak between its supply
 and the bumps. The maps of each rail are in ``runs/pictures/ir``, labelled
-R41b, with the worst point named. The worst func point is the supply terminal
+R42, with the worst point named. The worst func point is the supply terminal
 of ring macro ``u_ring0/u_ram_low/u_macro``, whose power is an estimate from
 its Liberty.
 
-The sign-off of R41b with its ECO reads the top's worst drop at the
-workload's own power as 1.94% (13.59 mV at 299.4 mW) in func and 1.046%
-(7.32 mV at 166.5 mW) in shift, as R40 did.
+The sign-off of R42 with its ECO reads the top's worst drop at the
+workload's own power as 1.946% (13.62 mV at 300.3 mW) in func and 1.046%
+(7.32 mV at 166.6 mW) in shift, as R41b did.
 
 4 Clocks
 ========
@@ -348,20 +348,21 @@ own on this port.
 9 Power
 =======
 
-The power of each mode is given below at TT from sign-off (R34), with the
-workload at 4.81 bits per value for ``func`` and random fill for ``shift``.
+The power of each mode is given below at TT from sign-off (R42 with its
+ECO for the top, R41 for the tile), with the workload at 4.81 bits per
+value for ``func`` and random fill for ``shift``.
 
 ======  ===============  ===================================================================
 Mode    Power            Contents
 ======  ===============  ===================================================================
-func    293.69 mW        the whole block; the ring macros' share comes from their Liberty
+func    300.33 mW        the whole block; the ring macros' share comes from their Liberty
                          and is an estimate
-func    163.84 mW        standard cells of the top (49.21 mW) and of the eight tiles
-                         (14.33 mW each)
-idle    19.43 mW         standard cells, clocks running with no chunk, 11.9% of full load
-shift   160.98 mW        the whole block at 100 MHz; sign-off counts each tile at the
-                         14.33 mW of its functional run, where the tile's own shift run
-                         gives 6.52 mW
+func    170.52 mW        standard cells of the top (53.30 mW) and of the eight tiles
+                         (14.65 mW each)
+idle    24.64 mW         standard cells, clocks running with no chunk, 14.4% of full load
+shift   166.57 mW        the whole block at 100 MHz; sign-off counts each tile at the
+                         14.65 mW of its functional run, where the tile's own shift run
+                         gives 7.04 mW
 ======  ===============  ===================================================================
 
 10 Latency
