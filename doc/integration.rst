@@ -396,8 +396,8 @@ slew                                   7 pins over 320 ps at SS, worst 390 ps on
 clocks                                 clock slew 126.2 ps at TT against 60 on 3 pins; port
                                        skew passes with the registers behind ``out_ready``
                                        listed as clocked after the mean
-flat timing                            not run on R41b or R42; R40: hold -23.68 ps at FF in
-                                       ``func``, -77.72 ps at SS in ``shift``
+flat timing                            R42: setup -27.92 ps at SS, hold -27.21 ps at FF in
+                                       ``func``, -32.67 ps at SS in ``shift``
 reset simulation                       passes on R42's netlists
 DRC                                    not run on R40, R41b or R42 (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate

@@ -84,7 +84,7 @@ R40 or R34, the figure is from that run.
 | Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,731 cells of the top's synthesized netlist against its bar of 45,000 (1.5 x 30,000 planned); 425,644 cells at all levels (sign-off's `all_levels_cells` figure) | `make tile-synth` (R35), `signoff run` (R42, 202c1e0) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 29 of 30 and 20 of 20 on the RTL of eb15ae5 (CI dry run on 13d524d): survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
-| Flat timing across the hierarchy | no negative slack | hold: func FF -23.68 ps, shift SS -77.72 ps, shift FF -52.65 ps; setup met in func FF and shift; func SS not measured (its session ran out of memory) | `make flat-timing` (R40, b984e61) |
+| Flat timing across the hierarchy | no negative slack | func SS: setup -27.92 ps (681 endpoints behind `out_ready`), hold -17.09 ps; func FF hold -27.21 ps; shift SS hold -32.67 ps; shift FF hold -27.21 ps; setup met in func FF and shift (R42 with its ECO, all four sessions ran) | `make flat-timing` (R42, 202c1e0) |
 | Four-state reset simulation | no control output unknown | RESET X PASS on the RTL (cf49180 on) and on R42's netlists with the tile of R41 (2,808 core cycles, 227 register cycles, no unknown or high sample); R40's netlists failed (`out_valid`, `out_first` and `out_last` unknown from 100.8 ns, run record 2.39) | `make reset-sim`, `make reset-sim-netlist` (R42, 202c1e0) |
 
 ## Documents
