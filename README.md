@@ -59,9 +59,9 @@ R40 or R34, the figure is from that run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R37 tile; top bench at 93da2a4) |
-| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R37 tile; top bench at 93da2a4) |
-| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R37 tile; top bench at 93da2a4) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R37 tile; top bench on R42's RTL, eb15ae5) |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R37 tile; top bench on R42's RTL, eb15ae5) |
+| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R37 tile; top bench on R42's RTL, eb15ae5) |
 | Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps), again at commit 7ca308d, whose RTL list holds the collector of eb15ae5 | `make signoff-tile` (R41 at b8b7ce3; `signoff run` again on R41's database at the current RTL) |
@@ -112,7 +112,7 @@ Nothing else is installed by the project.
 | `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
 | `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
 | `make tile-final` | The tile's clock tree, routing, fill, final report and GDS |
-| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps; on the top with `TOP_ECO_BUFFERS=1` also slew and hold buffers, placed and routed incrementally (off, since the router could not finish it on R40) |
+| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps, low Vt on setup paths and, on the top, regular Vt on hold paths with setup room; on the top with `TOP_ECO_BUFFERS=1` also slew and hold buffers, placed and routed incrementally (off, since the router could not finish it on R40) |
 | `make tile-views` | The tile's abstract, GDS and one timing view a corner for the top |
 | `make top-place`, `make top-final` | The top on the tile's views, to placement or to GDS |
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
