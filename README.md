@@ -36,10 +36,12 @@ register port's read data; 7 pins over the 320 ps slew limit at SS (worst
 3 pins; the sdc row whose reason starts with 'tool:'; and `levels`, which
 asked for the tile's sign-off on the current RTL list: the tile passed
 again at commit 7ca308d (SIGNOFF PASS, 28 checks), after which `--only
-levels` on the top passes. Port
-skew passes with the registers behind `out_ready` listed as clocked apart
-for that port's timing. Against R41b, setup went from -50.7 ps, shift hold
-from -57.6 ps and the slew misses from 284 pins. The causes and the next
+levels` on the top passes. Port skew passes with the registers behind
+`out_ready` listed as clocked apart for that port's timing. Against R41b,
+setup went from -50.7 ps, shift hold from -57.6 ps and the slew misses
+from 284 pins. On R42's netlists the reset and scan shift simulations, the
+targets and the hand-off read test pass, and flat timing fails with the
+same classes as sign-off. The causes and the next
 fixes are in run record 2.40: the `out_ready` class lies in a narrow window
 between setup at SS and hold at FF, since its budget counts from a
 reference register with no reconvergence credit, so about 70 ps of the 383
