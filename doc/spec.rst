@@ -158,8 +158,10 @@ whether stage 4 may take its next step, and holds every stage for a cycle
 when that step cannot complete. That is the case when a lane's window would
 hold fewer than 23 bits after the current step while its segment still has
 words, when the raw word of the beat is not in the raw buffer, or when the
-tile has no output credit. At a change of segment, every lane whose new
-segment is not empty must also hold its first 64 bits. Each lane repeats the
+tile has no output credit. The change of segment itself, when stage 3 holds
+step 0 of a new chunk, waits until every lane whose new segment is not empty
+holds the first word of it, because the windows load from that word in the
+cycle of the change. Each lane repeats the
 decision from the same inputs, so that its hold register sits beside the
 registers that it stops. A stall closes the lanes' loop gates.
 
@@ -167,36 +169,46 @@ registers that it stops. A stall closes the lanes' loop gates.
 --------------------------
 
 The byte feed makes at most one ring read a cycle. Its readers are the header
-parser, a raw buffer of ten words and a buffer of two words for each lane.
-Each word in a lane buffer carries the tag of its chunk. Each reader keeps
-the address of its next word and the words left in its block, and reads only
-inside the chunk's sub-stream, with each lane segment cut at the sub-stream's
-end. The raw buffer fetches the 32 raw words of a chunk in order. A lane
-fetches its segment of the next chunk as soon as the parser has published
-that chunk's bounds and its current segment is fully fetched. A lane asks
-while it has words left and fewer than two words held or on the way. Its
-request is a register, so it rests for a cycle after a grant or a change of
-segment. When the window moves to a new segment, the request is set in that
-same cycle, because the words of the old segment are dropped then.
+parser, a raw buffer of ten words and, for each lane, a first-word register
+and a buffer of two words. Each lane word carries the tag of its chunk. Each
+reader keeps the address of its next word and the words left in its block,
+and reads only inside the chunk's sub-stream, with each lane segment cut at
+the sub-stream's end. The raw buffer fetches the 32 raw words of a chunk in
+order.
+
+A lane fetches the first word of its next segment into its first-word
+register as soon as the parser has published that chunk's bounds, whatever
+its current segment still holds. At the change of segment the window loads
+the word's low 64 bits, its high 64 bits move to a half-word register that
+the window reads next, and the first-word register is free for the segment
+after. The two-word buffer holds a segment from its second word on. It
+fetches the next segment's second word once the current segment is fully
+fetched. It asks while its segment has words left and fewer than two words
+are held or on the way. A request is a register, so it rests for a cycle
+after a grant or a change of segment. When the window moves to a new
+segment, the buffer's request is set in that same cycle, because the words
+of the old segment are dropped then, unread words at the segment's end
+among them.
 
 A lane runs low when no word of its current segment is ahead, or when its
 one word ahead is down to its last piece. A lane whose segment has five words
 or more averages 10 bits a step or more and can take 23 bits a cycle, so it
-runs low already at two pieces, and at a change of segment when it holds one
-word of the new segment. Two pieces and the window cover the five cycles from
-the request register to a new word. The grant goes, in this order, to the raw
-buffer when it holds or awaits fewer than three words, a lane running low,
-other lanes in their current segment, the parser, a lane with no word of its
-next segment, the raw buffer, and the other lanes. Within a class the lowest
-lane wins.
+runs low already at two pieces, and at a change of segment when its buffer
+holds no word of the new segment. Two pieces and the window cover the five
+cycles from the request register to a new word. The grant goes, in this
+order, to the raw buffer when it holds or awaits fewer than three words, a
+lane running low, other lanes in their current segment, the parser, a lane
+without the first word of its next segment, a lane whose buffer has no word
+of its next segment, the raw buffer, and the other lanes. Within a class the
+lowest lane wins.
 
 With 63-word sub-streams the tile reads 63 words in the 64 cycles of a chunk.
 The ring holds a chunk's segments until the chunk ends, so it holds the next
 chunk complete only about 30 cycles into the chunk, and the parser's ten
 reads and the lanes' first words of the next segment fall into the last 35
 cycles or so. The raw buffer takes its words early in the chunk while the
-read port has room, which frees those last cycles. Bench run ``dense`` gives
-63.80 values per cycle (``signoff run`` with the bench group).
+read port has room, which frees those last cycles. The rates of the bench
+runs are given in section 6.1.
 
 Each read carries an ID with the reader's kind, the lane and the chunk tag
 through three registers that follow the read. The arbiter grants the read in
@@ -769,6 +781,8 @@ lane loop registers, one a lane          8      loop busy and no stall
 lane window, one a lane                  8      stage 3 or 4 busy, or a piece waiting
 lane next-state pieces, three a lane     24     the piece's state word lands
 lane buffer words, two a lane            16     a word lands in the slot
+lane first word, one a lane              8      the first word of a segment lands
+lane half word, one a lane               8      the window moves to a new segment
 raw buffer words                         10     a raw word lands in the slot
 table words, three a bank                6      the parser writes the word
 table ``cum``, one a bank                2      the parser shifts in a ``cum``

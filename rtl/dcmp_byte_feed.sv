@@ -54,6 +54,7 @@ module dcmp_byte_feed
   localparam logic [1:0] KIND_LANE   = 2'd0;
   localparam logic [1:0] KIND_RAW    = 2'd1;
   localparam logic [1:0] KIND_PARSER = 2'd2;
+  localparam logic [1:0] KIND_FIRST  = 2'd3;
   localparam int         RAW_SLOTS   = 10;
   localparam logic [3:0] LAST_RAW    = 4'(RAW_SLOTS - 1);
   localparam logic [6:0] FIRST_RAW   = 7'd10;
@@ -73,12 +74,16 @@ module dcmp_byte_feed
 
   logic [LANES-1:0]        lane_request;
   logic [LANES-1:0]        lane_urgent;
+  logic [LANES-1:0]        lane_first_class;
   logic [LANES-1:0]        lane_current;
   logic [LANES-1:0]        class_low;
   logic [LANES-1:0]        class_current;
   logic [LANES-1:0]        lane_grant;
   logic [LANES-1:0][6:0]   fetch_address;
   logic [LANES-1:0][1:0]   fetch_tag;
+  logic [LANES-1:0]        request_first;
+  logic [LANES-1:0][6:0]   request_address;
+  logic [LANES-1:0][1:0]   request_tag;
 
   logic                    raw_request;
   logic                    raw_grant;
@@ -100,15 +105,16 @@ module dcmp_byte_feed
   logic [6:0]       lane_address;
   logic [2:0]       lane_index;
   logic [1:0]       lane_tag;
+  logic             lane_first_word;
 
   // The grant goes first to a raw buffer running low, then to a lane running low in its current
-  // segment, other lanes in their current segment, the parser, a lane with no word of its next
-  // segment, the raw buffer and last the other lanes.
+  // segment, other lanes in their current segment, the parser, a lane without the first word of
+  // its next segment, a lane with no other word of it, the raw buffer and last the other lanes.
   assign raw_request    = raw_available & (raw_fill != 4'(RAW_SLOTS));
   assign raw_low        = raw_request & (raw_fill < 4'd3);
   assign class_low      = lane_urgent & lane_current;
   assign class_current  = lane_request & lane_current;
-  assign raw_grant      = raw_low | (raw_request & ~parse_request & ~(|class_current) & ~(|lane_urgent));
+  assign raw_grant      = raw_low | (raw_request & ~parse_request & ~(|class_current) & ~(|lane_first_class) & ~(|lane_urgent));
   assign parse_grant    = parse_request & ~raw_low & ~(|class_current);
   assign lane_turn      = ~raw_grant & ~parse_grant;
 
@@ -117,6 +123,8 @@ module dcmp_byte_feed
       lane_pick = class_low;
     end else if (|class_current) begin
       lane_pick = class_current;
+    end else if (|lane_first_class) begin
+      lane_pick = lane_first_class;
     end else if (|lane_urgent) begin
       lane_pick = lane_urgent;
     end else begin
@@ -133,13 +141,15 @@ module dcmp_byte_feed
   assign lane_grant = lane_turn ? lane_first : '0;
 
   always_comb begin
-    lane_address = '0;
-    lane_index   = '0;
-    lane_tag     = '0;
+    lane_address    = '0;
+    lane_index      = '0;
+    lane_tag        = '0;
+    lane_first_word = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      lane_address = lane_address | ({7{lane_first[l]}} & fetch_address[l]);
-      lane_index   = lane_index | ({3{lane_first[l]}} & 3'(l));
-      lane_tag     = lane_tag | ({2{lane_first[l]}} & fetch_tag[l]);
+      lane_address    = lane_address | ({7{lane_first[l]}} & request_address[l]);
+      lane_index      = lane_index | ({3{lane_first[l]}} & 3'(l));
+      lane_tag        = lane_tag | ({2{lane_first[l]}} & request_tag[l]);
+      lane_first_word = lane_first_word | (lane_first[l] & request_first[l]);
     end
   end
 
@@ -154,7 +164,7 @@ module dcmp_byte_feed
       issue.kind   = KIND_PARSER;
       ring_address = parse_address;
     end else begin
-      issue.kind   = KIND_LANE;
+      issue.kind   = lane_first_word ? KIND_FIRST : KIND_LANE;
       ring_address = lane_address;
     end
   end
@@ -299,11 +309,35 @@ module dcmp_byte_feed
     logic                        abort;
     logic                        word_done;
     logic                        head_new;
-    logic                        second_current;
     logic                        second_new;
-    logic                        next_slot;
+    logic                        head_current;
+    logic                        second_current;
+    logic                        ahead_current;
+    logic                        fetch_current;
+    logic                        ring_grant;
+    logic                        first_grant;
+    logic                        first_arrive;
+    logic                        first_want;
+    logic                        first_flag;
+    logic                        first_pending;
+    logic                        first_valid;
+    logic                        upper_active;
+    logic [1:0]                  first_tag;
+    logic [1:0]                  first_request_tag;
+    logic [6:0]                  first_address;
+    logic [WORD_BITS-1:0]        first_data;
+    logic [WORD_BITS/2-1:0]      upper_data;
+    logic                        first_clk;
+    logic                        upper_clk;
 
-    // Fetch pointer
+    // Request source, the first word of the next segment unless the current segment asks
+    assign request_first[l]   = first_flag & ~(request_flag & current_flag);
+    assign request_address[l] = request_first[l] ? first_address : fetch_address[l];
+    assign request_tag[l]     = request_first[l] ? first_request_tag : fetch_tag[l];
+    assign ring_grant         = lane_grant[l] & ~request_first[l];
+    assign first_grant        = lane_grant[l] & request_first[l];
+
+    // Fetch pointer of the two-word buffer, which holds a segment from its second word on
     assign load  = info_valid & (fetch_tag[l] != info_sequence) & ((remaining == 7'd0) | segment_switch[l]);
     assign abort = chunk_ended & (fetch_tag[l] == ended_sequence);
 
@@ -312,12 +346,12 @@ module dcmp_byte_feed
         remaining    <= '0;
         fetch_tag[l] <= 2'd3;
       end else if (load) begin
-        fetch_address[l] <= info_start[l];
-        remaining        <= info_count[l];
+        fetch_address[l] <= info_start[l] + 7'd1;
+        remaining        <= (info_count[l] == 7'd0) ? 7'd0 : info_count[l] - 7'd1;
         fetch_tag[l]     <= info_sequence;
       end else if (abort) begin
         remaining <= '0;
-      end else if (lane_grant[l]) begin
+      end else if (ring_grant) begin
         fetch_address[l] <= fetch_address[l] + 7'd1;
         remaining        <= remaining - 7'd1;
       end
@@ -325,41 +359,61 @@ module dcmp_byte_feed
 
     // Requests are registered. A flag is a cycle old, so it rests for a cycle after a grant or a
     // change of segment, and a buffer that has drained since only asks a cycle later.
-    assign level        = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + pending;
-    assign fetch_ahead  = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
-    assign current_held = |(slot_valid & {slot_tag[1] == window_tag, slot_tag[0] == window_tag});
+    assign level          = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + pending;
+    assign fetch_ahead    = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
+    assign current_held   = |(slot_valid & {slot_tag[1] == window_tag, slot_tag[0] == window_tag});
+    assign head_current   = slot_valid[read_slot] & (slot_tag[read_slot] == window_tag);
+    assign second_current = slot_valid[~read_slot] & (slot_tag[~read_slot] == window_tag);
+    assign ahead_current  = upper_active ? head_current : second_current;
+    assign fetch_current  = fetch_tag[l] == (segment_switch[l] ? new_tag : window_tag);
 
     // A lane runs low when its one word ahead is down to its last piece, or to its last two in a
     // segment of five words or more. Such a segment averages 10 bits a step or more and can take
     // 23 bits a cycle, so it asks while two pieces and the window still cover the wait for a word.
     assign fast_next   = info_count[l] >= FAST_WORDS;
     assign pieces_low  = fast ? piece_index[1] : (&piece_index);
-    assign running_low = (fetch_tag[l] == window_tag) & (pending == 2'd0) & ~second_current & piece_valid[l] & pieces_low;
+    assign running_low = (fetch_tag[l] == window_tag) & (pending == 2'd0) & ~ahead_current & piece_valid[l] & pieces_low;
+
+    // The first word of the next segment is fetched into a register of its own as soon as the
+    // parser has published the segment's bounds, so that neither the words of the current segment
+    // nor its unread tail can hold it back at the change of segment. The change of segment moves
+    // its upper half aside, which frees the register for the segment after.
+    assign first_want = info_valid & (info_count[l] != 7'd0) & (info_sequence != window_tag)
+                      & ~first_pending & ~(first_valid & (first_tag == info_sequence));
 
     // At a change of segment the words of the old one are dropped, so the request is set in that
-    // cycle, and a fast lane with one word of its new segment runs low.
+    // cycle, and a fast lane with no second word of its new segment runs low.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         request_flag <= 1'b0;
         urgent_flag  <= 1'b0;
         current_flag <= 1'b0;
+        first_flag   <= 1'b0;
         settle       <= 1'b0;
       end else begin
         request_flag <= (remaining != 7'd0) & ((level != 2'd2) | (segment_switch[l] & current_held));
-        urgent_flag  <= ~fetch_ahead | running_low | (segment_switch[l] & fast_next & ~(head_new & second_new));
-        current_flag <= fetch_tag[l] == (segment_switch[l] ? new_tag : window_tag);
+        urgent_flag  <= ~fetch_ahead | running_low | (segment_switch[l] & fast_next & ~(head_new | second_new));
+        current_flag <= fetch_current;
+        first_flag   <= first_want;
         settle       <= lane_grant[l] | load | abort;
       end
     end
 
-    assign lane_request[l] = request_flag & ~settle;
-    assign lane_urgent[l]  = lane_request[l] & urgent_flag;
-    assign lane_current[l] = current_flag;
+    always_ff @(posedge clk) begin
+      first_address     <= info_start[l];
+      first_request_tag <= info_sequence;
+    end
+
+    assign lane_request[l]     = (request_flag | first_flag) & ~settle;
+    assign lane_first_class[l] = lane_request[l] & request_first[l];
+    assign lane_urgent[l]      = lane_request[l] & ~request_first[l] & urgent_flag;
+    assign lane_current[l]     = current_flag & request_flag;
 
     // Arrivals, dropping words of a segment left behind. A word lands in the free slot even when
     // dropped, so the slot's gate waits for no decision, and only a kept word becomes valid.
-    assign arrive = landed.valid & (landed.kind == KIND_LANE) & (landed.lane == 3'(l));
-    assign keep   = arrive & (landed.tag != (segment_switch[l] ? window_tag : window_tag - 2'd1));
+    assign arrive       = landed.valid & (landed.kind == KIND_LANE) & (landed.lane == 3'(l));
+    assign first_arrive = landed.valid & (landed.kind == KIND_FIRST) & (landed.lane == 3'(l));
+    assign keep         = arrive & (landed.tag != (segment_switch[l] ? window_tag : window_tag - 2'd1));
 
     for (genvar j = 0; j < 2; j++) begin : g_slot
       logic [WORD_BITS-1:0] word;
@@ -378,17 +432,44 @@ module dcmp_byte_feed
       assign slot_data[j] = word;
     end
 
+    // First word of the next segment, and the upper half of the current one's
+    dcmp_clock_gate u_first_gate (
+      .clk       (clk),
+      .enable    (first_arrive | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_data <= read_data;
+    end
+
+    dcmp_clock_gate u_upper_gate (
+      .clk       (clk),
+      .enable    ((segment_switch[l] & next_valid[l]) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      upper_data <= first_data[WORD_BITS-1:WORD_BITS/2];
+    end
+
+    always_ff @(posedge clk) begin
+      if (first_arrive) begin
+        first_tag <= landed.tag;
+      end
+    end
+
     // Window side
     assign new_tag        = window_tag + 2'd1;
     assign head_new       = slot_valid[read_slot] & (slot_tag[read_slot] == new_tag);
     assign second_new     = slot_valid[~read_slot] & (slot_tag[~read_slot] == new_tag);
-    assign second_current = slot_valid[~read_slot] & (slot_tag[~read_slot] == window_tag);
-    assign next_slot      = head_new ? read_slot : ~read_slot;
-    assign next_valid[l]  = head_new | second_new;
-    assign next_half[l]   = slot_data[next_slot][63:0];
+    assign next_valid[l]  = first_valid & (first_tag == new_tag);
+    assign next_half[l]   = first_data[63:0];
     assign next_ready[l]  = next_valid[l] | (info_count[l] == 7'd0);
-    assign piece_valid[l] = slot_valid[read_slot] & (slot_tag[read_slot] == window_tag);
-    assign piece[l]       = slot_data[read_slot][32*piece_index +: 32];
+    assign piece_valid[l] = upper_active | head_current;
+    assign piece[l]       = upper_active ? upper_data[32*piece_index[0] +: 32] : slot_data[read_slot][32*piece_index +: 32];
     assign segment_end[l] = words_left == 7'd0;
     assign word_done      = piece_take[l] & piece_last;
 
@@ -404,15 +485,25 @@ module dcmp_byte_feed
         words_left_minus <= '0;
         window_tag       <= 2'd3;
         fast             <= 1'b0;
+        first_pending    <= 1'b0;
+        first_valid      <= 1'b0;
+        upper_active     <= 1'b0;
       end else begin
-        pending <= pending + {1'b0, lane_grant[l]} - {1'b0, arrive};
+        pending       <= pending + {1'b0, ring_grant} - {1'b0, arrive};
+        first_pending <= (first_pending & ~first_arrive) | first_grant;
+
+        if (first_arrive) begin
+          first_valid <= 1'b1;
+        end else if (segment_switch[l]) begin
+          first_valid <= 1'b0;
+        end
 
         for (int j = 0; j < 2; j++) begin
           if (keep & (write_slot == 1'(j))) begin
             slot_valid[j] <= 1'b1;
           end else if (segment_switch[l] & (slot_tag[j] == window_tag)) begin
             slot_valid[j] <= 1'b0;
-          end else if (word_done & (read_slot == 1'(j))) begin
+          end else if (word_done & ~upper_active & (read_slot == 1'(j))) begin
             slot_valid[j] <= 1'b0;
           end
         end
@@ -421,19 +512,23 @@ module dcmp_byte_feed
           write_slot <= ~write_slot;
         end
 
+        // The window opens on the first word, its upper half follows, and then the two-word
+        // buffer's oldest word of the new segment.
         if (segment_switch[l]) begin
           window_tag       <= new_tag;
           words_left       <= info_count[l];
           fast             <= fast_next;
           words_left_minus <= info_count[l] - 7'd1;
-          read_slot        <= next_valid[l] ? next_slot : write_slot;
+          read_slot        <= head_new ? read_slot : (second_new ? ~read_slot : write_slot);
+          upper_active     <= next_valid[l];
           piece_index      <= next_valid[l] ? 2'd2 : 2'd0;
           piece_last       <= 1'b0;
         end else if (piece_take[l]) begin
           piece_index <= piece_index + 2'd1;
           piece_last  <= piece_index == 2'd2;
           if (word_done) begin
-            read_slot        <= ~read_slot;
+            upper_active     <= 1'b0;
+            read_slot        <= upper_active ? read_slot : ~read_slot;
             words_left       <= words_left_minus;
             words_left_minus <= words_left_minus - 7'd1;
           end

@@ -80,7 +80,7 @@ module dcmp_lane
   logic windows_ready_next;
 
   assign windows_ready_next = switch_now ? (&lanes_next_ready) : (&lanes_ready_next);
-  assign hold_next          = stage4_valid_next & ~(windows_ready_next & stream_ready_next);
+  assign hold_next          = (stage4_valid_next & ~(windows_ready_next & stream_ready_next)) | (switch_next & ~(&lanes_next_ready));
 
   logic stage4_valid;
   logic stage4_final;

@@ -220,7 +220,9 @@ module dcmp_tile_ctrl
   // ==========================================================================
 
   // Decided a cycle ahead for the step that stage 4 will hold next. A lane's readiness does not
-  // depend on this cycle's advance, except across the switch to a new segment.
+  // depend on this cycle's advance, except across the switch to a new segment. The switch itself
+  // waits until every lane holds the first word of its new segment, because the window loads
+  // from that word in the cycle of the switch.
   assign valid4_next       = advance ? stage_valid[3] : stage_valid[4];
   assign stage4_valid_next = valid4_next;
   assign stage4_final_next = (advance ? stage_step[3][5:2] : stage_step[4][5:2]) == FINAL_STEPS;
@@ -228,7 +230,7 @@ module dcmp_tile_ctrl
   assign windows_next      = segment_switch ? (&next_ready) : (&lane_ready);
   assign stream_ready_next = raw_ready_next & credit_ok_next;
   assign switch_now        = segment_switch;
-  assign hold_next         = valid4_next & ~(windows_next & stream_ready_next);
+  assign hold_next         = (valid4_next & ~(windows_next & stream_ready_next)) | (switch_next & ~(&next_ready));
 
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
