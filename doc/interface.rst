@@ -319,8 +319,17 @@ Bit  Name           Set by
 2    ``TILE_ERR``   a tile's table check (section 4.2)
 3    ``LANE_ERR``   a read past a lane segment (section 4.2)
 4    ``STATE_ERR``  a final state check (section 4.2)
-8    ``BUSY``       not sticky: 1 while a chunk is in the block
+8    ``BUSY``       not sticky: 1 while a chunk is in the block, below
 ===  =============  =====================================================
+
+A chunk is in the block from the cycle after the port takes its header until
+its last output beat leaves, or until the dispatcher discards it. A header
+that waits in the port counts, with the data beats taken behind it, as when
+``CTRL.PAUSE`` holds the dispatcher in state search. A beat with ``in_first``
+counts as a header until the dispatcher judges it, so an illegal header sets
+``BUSY`` only until it is dropped. A data beat taken in state search is
+dropped and does not set ``BUSY``. A read of ``STATUS`` shows each of these
+changes at most three ``clk_core`` cycles after it.
 
 ``ERRORS`` counts each chunk discarded by section 4.1, and each committed
 chunk that set bit 2, 3 or 4 in any tile, once.

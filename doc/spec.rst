@@ -454,6 +454,10 @@ the acknowledge, with the address and data held still by the handshake. Four
 slots pair the tiles' completions with their chunk, so that ``ERRORS`` counts
 a flagged chunk once, when the last tile has reported it.
 
+``BUSY`` is formed on the core side from the framing's open chunk, a header
+that waits in the skid or the head, the commit in its cycle and the count of
+committed chunks whose last output beat has not left.
+
 5 Units
 =======
 

@@ -585,7 +585,15 @@ module dcmp_dispatch (
     end
   end
 
+  // A header that waits in the skid or the head, as behind PAUSE in state
+  // search, keeps the chunk open for BUSY.
+  logic header_waiting;
+
+  assign header_waiting = (head_valid & head_first)
+                        | ((fill == 2'd2) & (|entry_first))
+                        | ((fill == 2'd1) & entry_first[read_select]);
+
   assign event_commit = commit_q;
-  assign chunk_open   = in_chunk;
+  assign chunk_open   = in_chunk | header_waiting;
 
 endmodule

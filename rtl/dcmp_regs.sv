@@ -372,7 +372,8 @@ module dcmp_regs (
 
   assign status_set   = {tile_errors, frame_error_q, header_error_q};
   assign status_clear = (write_access && cross_address == ADDR_CLEAR) ? cross_wdata[4:0] : 5'd0;
-  assign busy         = chunk_open_q | (in_flight != 3'd0);
+  // commit_q fills the cycle between the chunk's close and its count
+  assign busy         = chunk_open_q | commit_q | (in_flight != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
