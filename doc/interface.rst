@@ -88,7 +88,8 @@ a later cycle. A new request may start once ``reg_ack`` is 0. ``reg_rdata`` is
 An access to a register of the register domain takes two ``clk_reg`` cycles
 from ``reg_req`` to ``reg_ack``. An access to a register of the core domain
 crosses to ``clk_core`` and back, and takes at most eight ``clk_reg`` cycles
-while the core clock runs.
+while the core clock runs and ``REG_STATUS.CORE_RESET`` is 0. While
+``clk_core`` is stopped, an access to a core register waits for it.
 
 3 Chunk format
 ==============
@@ -266,11 +267,22 @@ is in state search, so the sender's next header is taken.
 A register reset alone returns ``reg_ack`` and ``reg_rdata`` to 0, ends any
 access in progress and leaves the core running. A write whose handshake a
 register reset cut short may or may not take effect. The first request after
-the reset ends is served normally.
+the reset ends is served normally. A request raised while the register reset
+is held is acknowledged only after the reset ends, and is then served
+normally.
 
-While the core domain is in reset, an access to a core register is
-acknowledged as usual. A read returns 0, a write has no effect, and
-``REG_STATUS.CORE_RESET`` is 1.
+The register port reaches the core registers over a link that either reset
+takes down. The link comes up again only after both domains have left reset,
+and until then ``REG_STATUS.CORE_RESET`` is 1. No access to a core register is
+acknowledged while the core domain is in reset or the link is down. Such an
+access waits and is served once the link is up, so that a write takes effect
+and a read returns the value after the reset. With both clocks running, it is
+acknowledged at most twelve ``clk_reg`` cycles after the later reset pin
+rises. An access that meets a core reset after the core domain served it is
+acknowledged with that result, and its write is then undone by the reset.
+Any other access that meets a core reset is served once after it. No
+power-up state and no order of the two resets makes the core domain serve an
+access that the requester did not raise.
 
 5 Registers
 ===========
@@ -296,8 +308,12 @@ Number  Name            Access  Domain  Reset        Contents
 0x0B    ``ERRORS``      RO      core    0            chunks discarded or flagged
 ======  ==============  ======  ======  ===========  ==================================
 
-Counters are 32 bits wide and wrap. ``REG_STATUS.CORE_RESET`` is the core
-reset as seen in the register domain, two ``clk_reg`` cycles late.
+Counters are 32 bits wide and wrap. ``REG_STATUS.CORE_RESET`` is 1 while the
+link of section 4.3 is down. It rises at most three ``clk_reg`` cycles after
+``rst_core_n`` falls and stays 1 until the link is up again, so every core
+reset shows for at least two ``clk_reg`` cycles, even one shorter than a
+``clk_reg`` period. A register reset also takes the link down, so the bit
+reads 1 after it until the link is up.
 
 ``CTRL.PAUSE`` stops the dispatcher from taking a header. A chunk already
 started is taken to its end. ``in_ready`` is 0 in state search while

@@ -454,6 +454,26 @@ the acknowledge, with the address and data held still by the handshake. Four
 slots pair the tiles' completions with their chunk, so that ``ERRORS`` counts
 a flagged chunk once, when the last tile has reported it.
 
+The core side serves a request only while its link flag ``link_fresh`` is
+clear. The flag is set while the core reset or the register reset pin,
+synchronized to ``clk_top``, is active, and meanwhile the core samples the
+register side's ``link_toggle`` into ``toggle_base``. The register side
+inverts ``link_toggle`` in every ``clk_reg`` cycle in which it sees the link
+down with no request or acknowledge in flight. The core clears the flag once
+the toggle differs from ``toggle_base`` and its request input is low. A
+reset lasts longer than the toggle's synchronizer, so that toggle was
+inverted after the resets began, at a time when the register side held no
+request. A stale toggle therefore cannot bring the link up, and the core
+serves no request from before the resets nor one that it served before its
+own reset.
+
+The register side sees the link down while the synchronized flag or the
+synchronized core reset pin is active. The pin covers the time before
+``clk_core`` has run through the core reset, when the flag is undefined. While
+the link is down the register side raises no request. A request whose
+acknowledge has not arrived is dropped and raised again once the link is up,
+and an acknowledge that arrives first completes the access.
+
 ``BUSY`` is formed on the core side from the framing's open chunk, a header
 that waits in the skid or the head, the commit in its cycle and the count of
 committed chunks whose last output beat has not left.
@@ -743,14 +763,19 @@ each of its eight transport groups, each of its eight column groups and the
 core side of the register port has a copy of its own beside its loads, 28
 registers in all, so that no reset net crosses the die
 in the cycle in which it acts (run record 2.22). Tiles and top therefore
-leave reset on the same edge. The register domain takes its synchronizer's output directly. A
-third synchronizer brings the top's core reset into the register domain for
-``REG_STATUS.CORE_RESET``.
+leave reset on the same edge. The register domain takes its synchronizer's output directly. Two
+more synchronizers bring each reset pin into the other domain for the
+register port's link, ``rst_core_n`` on ``clk_regs`` and ``rst_reg_n`` on
+``clk_top``, and ``test_mode`` holds them inactive too.
 
 Every clock gate in front of registers with a reset is forced open during
-reset. The gates of the register port's crossing fields and of the core's
-read value stay shut in reset, so that those fields hold still while the
-other domain may sample them.
+reset. The register port's crossing fields (``cross_write``,
+``cross_address`` and ``cross_wdata``) and the core's read value
+(``core_value``) have no reset. The fields load only in the cycle in which the
+register side raises a request, and the read value only in the cycle in which
+the core serves one. Each therefore holds still through a reset of either
+domain while the other domain may sample it, and a read never returns a value
+that its register did not hold.
 
 8 Clock gating and idle power
 =============================

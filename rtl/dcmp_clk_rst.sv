@@ -14,7 +14,9 @@ module dcmp_clk_rst (
   output logic       clk_top,
   output logic       clk_regs,
   output logic       rst_tile_n,
-  output logic       rst_regs_n
+  output logic       rst_regs_n,
+  output logic       rst_core_pin_n,
+  output logic       rst_reg_pin_n
 );
 
   // --------------------------------------------------------------------------
@@ -75,5 +77,29 @@ module dcmp_clk_rst (
   );
 
   assign rst_regs_n = regs_sync_n | test_mode;
+
+  // --------------------------------------------------------------------------
+  // Each reset pin in the other domain
+  // --------------------------------------------------------------------------
+
+  // The register port takes the other domain's pin and not its synchronized
+  // reset, which does not act while that domain's clock is stopped.
+  logic core_pin_n;
+  logic regs_pin_n;
+
+  dcmp_sync u_core_pin_sync (
+    .clk      (clk_regs),
+    .data_in  (rst_core_n),
+    .data_out (core_pin_n)
+  );
+
+  dcmp_sync u_regs_pin_sync (
+    .clk      (clk_top),
+    .data_in  (rst_reg_n),
+    .data_out (regs_pin_n)
+  );
+
+  assign rst_core_pin_n = core_pin_n | test_mode;
+  assign rst_reg_pin_n  = regs_pin_n | test_mode;
 
 endmodule

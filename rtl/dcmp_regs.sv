@@ -6,6 +6,7 @@
 module dcmp_regs (
   input  logic            clk_reg,
   input  logic            rst_reg_n,
+  input  logic            rst_core_pin_n,
   input  logic            reg_req,
   output logic            reg_ack,
   input  logic            reg_we,
@@ -14,6 +15,7 @@ module dcmp_regs (
   output logic [31:0]     reg_rdata,
   input  logic            clk,
   input  logic            rst_sync_n,
+  input  logic            rst_reg_pin_n,
   input  logic            scan_en,
   input  logic            event_dropped,
   input  logic            event_header_error,
@@ -71,8 +73,10 @@ module dcmp_regs (
   logic [4:0]  cross_wdata;
   logic        cross_clk;
   logic        cross_ack_sync;
-  logic        core_running;
-  logic        core_in_reset;
+  logic        link_fresh_sync;
+  logic        link_down;
+  logic        link_idle;
+  logic        link_toggle;
   logic        core_address;
   logic [31:0] local_value;
   logic [31:0] core_value;
@@ -117,6 +121,7 @@ module dcmp_regs (
   // --------------------------------------------------------------------------
 
   logic core_ack;
+  logic link_fresh;
 
   dcmp_sync u_ack_sync (
     .clk      (clk_reg),
@@ -124,13 +129,31 @@ module dcmp_regs (
     .data_out (cross_ack_sync)
   );
 
-  dcmp_sync u_core_reset_sync (
+  dcmp_sync u_fresh_sync (
     .clk      (clk_reg),
-    .data_in  (rst_n),
-    .data_out (core_running)
+    .data_in  (link_fresh),
+    .data_out (link_fresh_sync)
   );
 
-  assign core_in_reset = ~core_running;
+  // --------------------------------------------------------------------------
+  // Link to the core domain
+  // --------------------------------------------------------------------------
+
+  // The core pin counts as well as the core's flag, because the flag is not
+  // driven until clk_core has run through the core reset.
+  assign link_down = link_fresh_sync | ~rst_core_pin_n;
+  assign link_idle = ~cross_request & ~cross_ack_sync;
+
+  // The toggle keeps changing while the link is down and no access is in
+  // flight. The core clears its flag on a change that it sees after its own
+  // reset, so a toggle from before that reset never brings the link up.
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      link_toggle <= 1'b0;
+    end else if (link_down && link_idle) begin
+      link_toggle <= ~link_toggle;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Address decode
@@ -152,7 +175,7 @@ module dcmp_regs (
   always_comb begin
     case (address_q)
       ADDR_ID:         local_value = ID_VALUE;
-      ADDR_REG_STATUS: local_value = {31'd0, core_in_reset};
+      ADDR_REG_STATUS: local_value = {31'd0, link_down};
       default:         local_value = 32'd0;
     endcase
   end
@@ -176,12 +199,7 @@ module dcmp_regs (
             ack_next   = 1'b1;
             rdata_next = write_q ? 32'd0 : local_value;
             rdata_load = 1'b1;
-          end else if (core_in_reset) begin
-            state_next = HOLD;
-            ack_next   = 1'b1;
-            rdata_next = 32'd0;
-            rdata_load = 1'b1;
-          end else if (!cross_ack_sync) begin
+          end else if (!link_down && !cross_ack_sync) begin
             state_next         = CORE;
             cross_request_next = 1'b1;
             issue              = 1'b1;
@@ -189,17 +207,17 @@ module dcmp_regs (
         end
       end
       CORE: begin
-        if (core_in_reset) begin
-          state_next         = HOLD;
-          ack_next           = 1'b1;
-          rdata_next         = 32'd0;
-          rdata_load         = 1'b1;
-          cross_request_next = 1'b0;
-        end else if (cross_ack_sync) begin
+        // An acknowledge that comes with the link down is still taken, since
+        // the core served the access before its reset. Without it the request
+        // falls and is raised again once the link is up.
+        if (cross_ack_sync) begin
           state_next         = HOLD;
           ack_next           = 1'b1;
           rdata_next         = cross_write ? 32'd0 : core_value;
           rdata_load         = 1'b1;
+          cross_request_next = 1'b0;
+        end else if (link_down) begin
+          state_next         = IDLE;
           cross_request_next = 1'b0;
         end
       end
@@ -261,6 +279,9 @@ module dcmp_regs (
   // ==========================================================================
 
   logic             request_sync;
+  logic             toggle_sync;
+  logic             toggle_base;
+  logic             link_closed;
   logic             access;
   logic             write_access;
   logic [31:0]      read_value;
@@ -295,7 +316,28 @@ module dcmp_regs (
     .data_out (request_sync)
   );
 
-  assign access       = request_sync & ~core_ack & rst_n;
+  dcmp_sync u_toggle_sync (
+    .clk      (clk),
+    .data_in  (link_toggle),
+    .data_out (toggle_sync)
+  );
+
+  // Link flag
+  // The flag is set while either domain is in reset, and the toggle is
+  // sampled then. It clears on the first change after both resets end, with
+  // the request low, so that only a request raised after that is served.
+  assign link_closed = ~rst_n | ~rst_reg_pin_n;
+
+  always_ff @(posedge clk) begin
+    if (link_closed) begin
+      link_fresh  <= 1'b1;
+      toggle_base <= toggle_sync;
+    end else if (toggle_sync != toggle_base && !request_sync) begin
+      link_fresh <= 1'b0;
+    end
+  end
+
+  assign access       = request_sync & ~core_ack & ~link_fresh & rst_n;
   assign write_access = access & cross_write;
 
   always_ff @(posedge clk) begin
@@ -320,8 +362,9 @@ module dcmp_regs (
     endcase
   end
 
-  // The read value keeps its value through a core reset, so the register side
-  // never samples it while it changes. The gate stays shut in reset.
+  // The read value has no reset and loads only when a request is served, so
+  // it holds still while the register side may still take it after a core
+  // reset.
   dcmp_clock_gate u_value_gate (
     .clk       (clk),
     .enable    (access),

@@ -43,6 +43,8 @@ module dcmp_top (
   logic               clk_regs;
   logic               rst_tile_n;
   logic               rst_regs_n;
+  logic               rst_core_pin_n;
+  logic               rst_reg_pin_n;
   logic               pause;
   logic [7:0]         ring_wen;
   logic [7:0][6:0]    ring_waddr;
@@ -77,17 +79,19 @@ module dcmp_top (
   // --------------------------------------------------------------------------
 
   dcmp_clk_rst u_clk_rst (
-    .clk_core   (clk_core),
-    .clk_reg    (clk_reg),
-    .scan_clk   ({scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
-    .test_mode  (test_mode),
-    .rst_core_n (rst_core_n),
-    .rst_reg_n  (rst_reg_n),
-    .clk_column (clk_column),
-    .clk_top    (clk_top),
-    .clk_regs   (clk_regs),
-    .rst_tile_n (rst_tile_n),
-    .rst_regs_n (rst_regs_n)
+    .clk_core       (clk_core),
+    .clk_reg        (clk_reg),
+    .scan_clk       ({scan_clk3, scan_clk2, scan_clk1, scan_clk0}),
+    .test_mode      (test_mode),
+    .rst_core_n     (rst_core_n),
+    .rst_reg_n      (rst_reg_n),
+    .clk_column     (clk_column),
+    .clk_top        (clk_top),
+    .clk_regs       (clk_regs),
+    .rst_tile_n     (rst_tile_n),
+    .rst_regs_n     (rst_regs_n),
+    .rst_core_pin_n (rst_core_pin_n),
+    .rst_reg_pin_n  (rst_reg_pin_n)
   );
 
   // --------------------------------------------------------------------------
@@ -405,6 +409,7 @@ module dcmp_top (
   dcmp_regs u_regs (
     .clk_reg            (clk_regs),
     .rst_reg_n          (rst_regs_n),
+    .rst_core_pin_n     (rst_core_pin_n),
     .reg_req            (reg_req),
     .reg_ack            (reg_ack),
     .reg_we             (reg_we),
@@ -413,6 +418,7 @@ module dcmp_top (
     .reg_rdata          (reg_rdata),
     .clk                (clk_top),
     .rst_sync_n         (rst_tile_n),
+    .rst_reg_pin_n      (rst_reg_pin_n),
     .scan_en            (scan_en),
     .event_dropped      (event_dropped),
     .event_header_error (event_header_error),

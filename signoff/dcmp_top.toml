@@ -141,7 +141,7 @@ reason = "clocked after the mean on a branch of their own for the setup budget o
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "pin resets, synchronized in their own domains"
+reason = "pin resets, synchronized in their own domains and, for the register port's link, each in the other domain"
 
 # Scan data in functional mode
 [[crossing]]
@@ -157,9 +157,9 @@ from   = ["u_regs.core_ack", "u_regs.cross_request"]
 reason = "request and acknowledge of the four-phase handshake, two flops each way"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_regs.rst_n"]
-reason = "the core's reset state, synchronized into clk_reg for REG_STATUS.CORE_RESET"
+scheme = "synchroniser"
+from   = ["u_regs.link_fresh", "u_regs.link_toggle"]
+reason = "the core's link flag into clk_reg and the register side's toggle into clk_core, two flops each"
 
 [[crossing]]
 scheme = "qualified"
