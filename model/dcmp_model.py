@@ -452,6 +452,7 @@ class DecodedTile:
     table:        TableSet
     segment_bits: list
     max_renorm:   int
+    ranges:       list = None
 
 
 def decode_tile(words):
@@ -471,6 +472,7 @@ def decode_tile(words):
     table_error = sum(table.freq) != TOTAL_FREQ or SEGMENT_WORD + sum(table.seg_len) != length
 
     values = [[0] * LANE_STEPS for _ in range(LANES)]
+    ranges = [[0] * LANE_STEPS for _ in range(LANES)]
     segment_bits = []
     lane_error = False
     state_error = False
@@ -489,6 +491,7 @@ def decode_tile(words):
             # range search
             slot = state & SLOT_MASK
             s = sum(1 for boundary in cum[1:RANGES] if boundary <= slot)
+            ranges[lane][step] = s
 
             # multiply-add
             state = table.freq[s] * (state >> SCALE_BITS) + slot - cum[s]
@@ -518,7 +521,7 @@ def decode_tile(words):
         status = TILE_ERR
     else:
         status = (LANE_ERR if lane_error else 0) | (STATE_ERR if state_error else 0)
-    return DecodedTile(values, status, len(touched), length, table, segment_bits, max_renorm)
+    return DecodedTile(values, status, len(touched), length, table, segment_bits, max_renorm, ranges)
 
 
 @dataclass

@@ -309,6 +309,95 @@ def test_malformed_case():
 
 
 # ============================================================================
+# Rate at chunk changes
+# ============================================================================
+
+
+def rate_chunks(build, rare_freq, rare_nb):
+    """Decoded chunks of a rate case, each checked against its table and sources."""
+    case = build()
+    result = model.run_stream(case.beats)
+    assert result.open is None
+    assert result.chunks_in == gen_cases.RATE_CHUNKS == len(case.sources)
+    assert (result.status, result.dropped, result.errors) == (0, 0, 0)
+    sources = dict(case.sources)
+    low, high = gen_cases.RATE_WORDS[case.name]
+    chunks = []
+    for entry in result.entries:
+        assert entry.decoded.values == sources[entry.header]
+        for tile in entry.decoded.tiles:
+            table = tile.table
+            assert table.freq == [rare_freq] * 15 + [model.TOTAL_FREQ - 15 * rare_freq]
+            assert table.nb == [rare_nb] * 15 + [0]
+            assert table.base == [8 * s for s in range(model.RANGES)]
+            assert low <= tile.words <= high
+        assert entry.decoded.bits_per_value() <= 5.0
+        chunks.append(entry.decoded)
+
+    # back to back, so that the input port never waits for the sender
+    headers = [entry.header for entry in result.entries]
+    assert headers[0] == 0
+    assert all(entry.header + entry.span == next_header for entry, next_header in zip(result.entries, headers[1:]))
+    return case, chunks
+
+
+def rare_steps(tile, lane):
+    return [step for step, s in enumerate(tile.ranges[lane]) if s < gen_cases.RATE_COMMON]
+
+
+def test_rate_busy_case():
+    case, chunks = rate_chunks(gen_cases.case_rate_busy, 1, 7)
+    rare = 0
+    for decoded in chunks:
+        for tile in decoded.tiles:
+            assert tile.reads == tile.words
+            for lane in range(model.LANES):
+                steps = rare_steps(tile, lane)
+                if lane in gen_cases.RATE_BUSY["lanes"]:
+                    rare += len(steps)
+                else:
+                    assert steps == [] and tile.table.seg_len[lane] == 0
+    share = rare / (len(chunks) * model.TILES * 2 * model.LANE_STEPS)
+    assert 0.65 <= share <= 0.75, f"busy lanes rare on {share:.3f} of their steps"
+    bits = sum(decoded.bits_per_value() for decoded in chunks) / len(chunks)
+    assert 4.6 <= bits <= 5.0, f"{bits:.3f} bits per value"
+
+
+def test_rate_tail_case():
+    case, chunks = rate_chunks(gen_cases.case_rate_tail, 1, 7)
+    for decoded in chunks:
+        for tile in decoded.tiles:
+            assert tile.reads == tile.words
+            for lane in range(model.LANES):
+                assert rare_steps(tile, lane) == list(gen_cases.RATE_TAIL["steps"])
+    bits = sum(decoded.bits_per_value() for decoded in chunks) / len(chunks)
+    assert 3.7 <= bits <= 4.1, f"{bits:.3f} bits per value"
+
+
+def test_rate_unread_case():
+    case, chunks = rate_chunks(gen_cases.case_rate_unread, 2, 3)
+    lane = gen_cases.RATE_UNREAD["lane"]
+    extra = gen_cases.RATE_UNREAD["extra"]
+    low, high = gen_cases.RATE_UNREAD["words"]
+    rare = 0
+    for decoded in chunks:
+        for tile in decoded.tiles:
+            rare += sum(len(rare_steps(tile, number)) for number in range(model.LANES))
+
+            # five zero words after lane 7's bits, inside its segment and never read
+            needed = (tile.segment_bits[lane] + model.WORD_BITS - 1) // model.WORD_BITS
+            assert tile.table.seg_len[lane] == needed + extra
+            assert tile.reads == tile.words - extra
+            assert low <= tile.words - extra <= high
+            assert model.SEGMENT_WORD + sum(tile.table.seg_len) == tile.words
+    for entry in model.run_stream(case.beats).entries:
+        for words in entry.substreams():
+            assert words[-extra:] == [0] * extra
+    share = rare / (len(chunks) * model.TILES * model.LANES * model.LANE_STEPS)
+    assert 0.14 <= share <= 0.20, f"rare on {share:.3f} of the steps"
+
+
+# ============================================================================
 # Committed case files
 # ============================================================================
 
