@@ -1077,38 +1077,52 @@ The drop with placed cells and the workload's power is not measured yet.
 --------------------
 
 ``model/dcmp_model.py`` is the bit-exact reference model. ``model/gen_cases.py``
-writes the six cases below into ``tests/cases``. Each case has its input
+writes the nine cases below into ``tests/cases``. Each case has its input
 beats, expected output beats, chunk list and summary of the expected
 ``STATUS`` and counters, and an info file with the words and reads of every
 sub-stream. ``model/test_model.py`` checks the model's round trips, value
 mapping, table packing, special cases and framing rules, and that the case
 files are current.
 
-==============  ===================================================================
-Case            Chunks
-==============  ===================================================================
-``workload``    16 random-exponent chunks at 4.81 bits per value
-``uneven``      16 chunks whose column group 0 codes at 5.98 bits per value and the
-                others at 4.70, with a longest sub-stream of 59 words, against 66
-                without the rotation
-``boundary``    10 chunks whose tables differ from the previous chunk's in every
-                range, in ``freq``, ``base`` and ``nb``
-``special``     17 chunks, one all zero, one with an empty top range, one with empty
-                middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
-                one with rare ranges at frequencies 1 and 2, six all-zero chunks
-                of 42-word sub-streams in a row, and six chunks in which every
-                lane segment ends 66 to 74 bits into a word and carries two
-                words after it that no step reads
-``malformed``   31 entries with illegal headers, misplaced ``in_first`` and
-                ``in_last``, bad tables, bad segments and initial states below
-                2^16, 25 of them committed
-``dense``       16 chunks at 4.65 bits per value, each with two tiles whose
-                sub-streams take 63 words and whose long codes sit in one or two
-                lanes. Those lanes code in ranges of frequency 1 with 7-bit
-                offsets, so that all four states take two renormalization bytes
-                on the same steps. Every tile is stressed four times, and every
-                lane at least once.
-==============  ===================================================================
+================  ===================================================================
+Case              Chunks
+================  ===================================================================
+``workload``      16 random-exponent chunks at 4.81 bits per value
+``uneven``        16 chunks whose column group 0 codes at 5.98 bits per value and the
+                  others at 4.70, with a longest sub-stream of 59 words, against 66
+                  without the rotation
+``boundary``      10 chunks whose tables differ from the previous chunk's in every
+                  range, in ``freq``, ``base`` and ``nb``
+``special``       17 chunks, one all zero, one with an empty top range, one with empty
+                  middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
+                  one with rare ranges at frequencies 1 and 2, six all-zero chunks
+                  of 42-word sub-streams in a row, and six chunks in which every
+                  lane segment ends 66 to 74 bits into a word and carries two
+                  words after it that no step reads
+``malformed``     31 entries with illegal headers, misplaced ``in_first`` and
+                  ``in_last``, bad tables, bad segments and initial states below
+                  2^16, 25 of them committed
+``dense``         16 chunks at 4.65 bits per value, each with two tiles whose
+                  sub-streams take 63 words and whose long codes sit in one or two
+                  lanes. Those lanes code in ranges of frequency 1 with 7-bit
+                  offsets, so that all four states take two renormalization bytes
+                  on the same steps. Every tile is stressed four times, and every
+                  lane at least once.
+``rate_busy``     24 chunks at 4.88 bits per value whose ranges 0 to 14 have
+                  frequency 1, 7-bit offsets and bases 8s, and range 15 the rest
+                  at no offset bit. Lanes 0 and 1 of every tile take a rare range
+                  on about 70% of their steps, the others never, so the two lanes
+                  hold their buffer words until late in the chunk. Sub-streams of
+                  56 to 58 words.
+``rate_tail``     24 chunks of the same table at 3.88 bits per value in which every
+                  lane takes a rare range on steps 56 to 63 alone, so that no lane
+                  has fetched its next segment at the change of chunk. Sub-streams
+                  of 56 to 58 words.
+``rate_unread``   24 chunks whose ranges 0 to 14 have frequency 2 and 3-bit offsets,
+                  rare on about 17% of the steps, with sub-streams of 55 to 58
+                  words. Lane 7's segment then ends in five zero words that no step
+                  reads, giving sub-streams of 60 to 63 words.
+================  ===================================================================
 
 11.2 Bench runs
 ---------------
@@ -1121,9 +1135,10 @@ reset, ``reg_ack`` and ``reg_rdata`` during a register reset and between
 accesses, and access times of two and eight ``clk_reg`` cycles. Each run but
 ``shift`` ends by reading every register against the case's summary. The rate
 of a run is the values of its chunks from the second on, over the cycles from
-that chunk's first output beat to the last chunk's last beat. The runs
-``uneven``, ``boundary`` and ``dense`` fail below 63.5 values per cycle, the
-goal that sign-off applies to the workload figure. ``design.json`` lists the
+that chunk's first output beat to the last chunk's last beat. The rate of a
+``rate_*`` case is taken in the same way over its chunks 4 to 19. The runs
+``uneven``, ``boundary`` and ``dense`` and the three rate cases fail below 63.5
+values per cycle, the goal that sign-off applies to the workload figure. ``design.json`` lists the
 twelve runs below, the most that sign-off accepts.
 
 ==============  ============  ======================================================
@@ -1134,22 +1149,32 @@ uneven          uneven        full rate on unevenly coded column groups
 boundary        boundary      no output cycle lost between chunks
 special         special       edge cases of the tables, resident short chunks, and
                               lane words that land after their lane has moved on
-dense           dense         full rate under dense renormalization,
-                              ``FIGURE dense_values_per_cycle``
+dense           dense,        full rate under dense renormalization,
+                rate_busy,    ``FIGURE dense_values_per_cycle``, then full rate at
+                rate_tail,    the change of chunk, ``FIGURE rate_busy_values_per_cycle``,
+                rate_unread   ``rate_tail_values_per_cycle`` and
+                              ``rate_unread_values_per_cycle``
 stalls          workload      random input gaps and output stalls in four phases,
                               seed 1, with the scan clocks running in ``func``
 reset_core      workload      core reset in mid-chunk on input, during output with a
                               register read, and between chunks; then resets in
                               mid-decode, each followed by a chunk with one busy
-                              lane per tile
+                              lane per tile; core register accesses raised in a
+                              held core reset, which must wait for its end; a
+                              core reset of eight cycles at every core cycle of a
+                              ``DROPPED`` read and a ``CTRL`` write; and at every
+                              core clock phase of a ``clk_reg`` period, each of
+                              which ``REG_STATUS.CORE_RESET`` must show
 malformed       malformed     every error, ``STATUS`` read and cleared after each
 idle_gaps       workload      ``out_ready`` low before each chunk's last beats, tiles
                               idle for 250 to 450 cycles
-registers       workload      every register, read-only and unlisted numbers,
+registers       workload      every register, a ``CTRL`` write raised with the core
+                              held in reset, read-only and unlisted numbers,
                               ``PAUSE`` between and within chunks, sticky bits,
-                              ``CLEAR`` and counters, then register resets during
-                              a core read, a register read and a write, decoding
-                              running
+                              ``CLEAR`` and counters, ``BUSY`` for a header taken
+                              while a ``PAUSE`` write crosses, then register resets
+                              during a core read, a register read and a write,
+                              decoding running
 idle            none          3,000 cycles with clocks running and no chunk
 shift           none          ``test_mode`` and ``scan_en`` high, 300 periods of the
                               four phased scan clocks

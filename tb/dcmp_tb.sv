@@ -67,6 +67,7 @@ module dcmp_tb;
   localparam int STYLE_QUIET      = 3;
   localparam int STYLE_HEAVY      = 4;
   localparam int STYLE_SINGLE     = 5;
+  localparam int STYLE_LIGHT      = 6;
   localparam int SWEEP_PAIRS      = 12;
   localparam int SWEEP_STEP       = 4;
   localparam int LONG_CHUNKS      = 12;
@@ -74,6 +75,18 @@ module dcmp_tb;
   localparam int DAMAGE_CHUNKS    = 192;
   localparam int RESET_POINTS     = 4;
   localparam int RESET_STEP       = 5;
+  localparam int CORE_RESET_MIN   = 8;
+  localparam int PORT_RESET_CYCLES = 150000;
+  localparam int HELD_REG_CYCLES  = 12;
+  localparam int STATUS_DELAYS    = 6;
+  localparam int REG_RATIO        = 12;
+  localparam int PAUSE_FIRST      = 8;
+  localparam int PAUSE_LAST       = 60;
+  localparam int RATE_EDGE_CHUNKS = 4;
+  localparam int RATE_CASES       = 3;
+  localparam int RATE_STIM_MAX    = 1600;
+
+  localparam string RATE_CASE [RATE_CASES] = '{"rate_busy", "rate_tail", "rate_unread"};
 
   localparam int GAP_PATTERN [14] = '{LANE_DENSE, LANE_QUIET, LANE_DENSE, LANE_QUIET, LANE_QUIET,
                                       LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET,
@@ -288,6 +301,10 @@ module dcmp_tb;
   bit            reg_req_seen       = 1'b0;
   bit            reg_ack_seen       = 1'b0;
   bit            reg_busy           = 1'b0;
+  real           ack_rise_ns        = 0.0;
+  logic [31:0]   side_value         = '0;
+  bit            side_done          = 1'b0;
+  int            side_cycles        = 0;
 
   // ==========================================================================
   // Reporting
@@ -738,6 +755,7 @@ module dcmp_tb;
             STYLE_QUIET:  lane_kind[t][l] = LANE_QUIET;
             STYLE_HEAVY:  lane_kind[t][l] = LANE_HEAVY;
             STYLE_SINGLE: lane_kind[t][l] = l == single_lane ? LANE_DENSE : LANE_QUIET;
+            STYLE_LIGHT:  lane_kind[t][l] = l == single_lane ? LANE_SPARSE : LANE_QUIET;
             default:      lane_kind[t][l] = LANE_SPARSE;
           endcase
         end
@@ -938,6 +956,10 @@ module dcmp_tb;
     end
   end
 
+  always @(posedge reg_ack) begin
+    ack_rise_ns = $realtime;
+  end
+
   always @(negedge clk_reg) begin
     if (reg_armed && !finished) begin
       if (reg_low_edges > RESET_EDGES || (reg_pulsed && rst_reg_n && reg_high_edges <= RESET_EDGES)) begin
@@ -976,7 +998,9 @@ module dcmp_tb;
     reg_wdata = data;
   endtask
 
-  task automatic reg_finish(output logic [31:0] value);
+  // The access times of the interface hold while the core clock runs out of
+  // reset, so an access across a core reset is finished with timed at 0.
+  task automatic reg_finish(output logic [31:0] value, input bit timed = 1'b1);
     int waited;
     waited = 0;
     do begin
@@ -986,7 +1010,7 @@ module dcmp_tb;
     if (!reg_ack) begin
       abort_run($sformatf("register %02h never acknowledged", reg_addr));
     end
-    if (waited > access_limit(reg_addr)) begin
+    if (timed && waited > access_limit(reg_addr)) begin
       fail($sformatf("register %02h acknowledged after %0d clk_reg cycles, limit %0d",
                      reg_addr, waited, access_limit(reg_addr)));
     end
@@ -1177,17 +1201,58 @@ module dcmp_tb;
     out_beat    = 0;
     out_waiting = 1'b0;
     if (probe_registers) begin
+      logic [31:0] value;
       repeat (4) @(negedge clk_reg);
       reg_expect(ADDR_REG_STATUS, 32'h1,    BIT0_MASK,   "core reset");
-      reg_expect(ADDR_CHUNKS_IN,  32'h0,    FULL_MASK,   "core reset");
-      reg_expect(ADDR_CHUNKS_OUT, 32'h0,    FULL_MASK,   "core reset");
-      reg_expect(ADDR_STATUS,     32'h0,    FULL_MASK,   "core reset");
-      reg_write (ADDR_CTRL,       32'h1);
-      reg_expect(ADDR_CTRL,       32'h0,    FULL_MASK,   "core reset");
       reg_expect(ADDR_ID,         ID_VALUE, FULL_MASK,   "core reset");
+      held_access(1'b0, ADDR_CHUNKS_IN, '0, value);
+      if (value !== 32'h0) begin
+        fail($sformatf("CHUNKS_IN read raised in core reset gives %08h, expected 0", value));
+      end
+      reg_expect(ADDR_CHUNKS_OUT, 32'h0,    FULL_MASK,   "after core reset");
+      reg_expect(ADDR_STATUS,     32'h0,    FULL_MASK,   "after core reset");
+      reg_expect(ADDR_CTRL,       32'h0,    FULL_MASK,   "after core reset");
+      return;
     end
     wait_core(low_cycles);
     release_core();
+  endtask
+
+  // Raises an access while rst_core_n is low and holds the reset for a
+  // while. A core register must not be acknowledged before the core domain
+  // has left reset, and is served after it.
+  task automatic held_access(bit write, logic [7:0] addr, logic [31:0] data, output logic [31:0] value);
+    real rise_ns;
+    bit  early;
+    if (rst_core_n) begin
+      abort_run("held_access called with the core out of reset");
+    end
+    side_done   = 1'b0;
+    ack_rise_ns = 0.0;
+    @(negedge clk_reg);
+    fork
+      begin
+        reg_start(write, addr, data);
+        reg_finish(side_value, 1'b0);
+        side_done = 1'b1;
+      end
+    join_none
+    early = 1'b0;
+    repeat (HELD_REG_CYCLES) begin
+      @(negedge clk_reg);
+      if (reg_ack && !early) begin
+        fail($sformatf("register %02h acknowledged while rst_core_n is held low", addr));
+        early = 1'b1;
+      end
+    end
+    release_core();
+    rise_ns = $realtime;
+    wait (side_done);
+    value = side_value;
+    if (!early && ack_rise_ns < rise_ns + RESET_EDGES * period_ns) begin
+      fail($sformatf("register %02h acknowledged at %0.1f ns, before the core left reset (pin rose at %0.1f ns)",
+                     addr, ack_rise_ns, rise_ns));
+    end
   endtask
 
   // ==========================================================================
@@ -1223,6 +1288,25 @@ module dcmp_tb;
     end
   endtask
 
+  // rate over the chunks between the first and last few
+  task automatic report_middle(string figure);
+    int  first;
+    int  last;
+    real rate;
+    first = RATE_EDGE_CHUNKS;
+    last  = chunk_last_cycle.size() - 1 - RATE_EDGE_CHUNKS;
+    if (last - first < 3) begin
+      fail($sformatf("%s needs %0d chunks or more, the case gave %0d",
+                     figure, 2 * RATE_EDGE_CHUNKS + 4, chunk_last_cycle.size()));
+      return;
+    end
+    rate = real'((last - first + 1) * BEATS * 64) / real'(chunk_last_cycle[last] - chunk_first_cycle[first] + 1);
+    $display("FIGURE %s %0.2f", figure, rate);
+    if (rate < 63.5) begin
+      fail($sformatf("%s is %0.2f over chunks %0d to %0d, below 63.5", figure, rate, first, last));
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1231,7 +1315,7 @@ module dcmp_tb;
   task automatic run_playback();
     load_case(test_name);
     power_up(1'b0);
-    start_watchdog(stim_count * 4 + 20000);
+    start_watchdog(stim_count * 4 + 20000 + (test_name == "dense" ? RATE_CASES * RATE_STIM_MAX * 4 : 0));
     send_idle_percent = 0;
     out_ready_percent = 100;
     enqueue_stim(0, stim_count);
@@ -1262,6 +1346,39 @@ module dcmp_tb;
       $display("%s: %0d output cycles lost from the second chunk on:%s", test_name, lost_cycles, lost_where);
     end
     check_registers(case_status, case_chunks_in, case_chunks_in, case_dropped, case_errors, test_name);
+    if (test_name == "dense") begin
+      run_rate_cases(case_status, case_chunks_in, case_dropped, case_errors);
+    end
+  endtask
+
+  // Chunk changes at full rate. Each case runs 24 chunks back to back whose
+  // lanes hold their buffer slots late in the chunk or end their segments in
+  // unread words, and is measured over its middle chunks.
+  task automatic run_rate_cases(logic [31:0] status, int chunks, int dropped, int errors);
+    foreach (RATE_CASE[i]) begin
+      load_case(RATE_CASE[i]);
+      if (stim_count > RATE_STIM_MAX) begin
+        abort_run($sformatf("case %s has %0d beats, more than the watchdog allows", RATE_CASE[i], stim_count));
+      end
+      chunk_first_cycle.delete();
+      chunk_last_cycle.delete();
+      chunk_first_ns.delete();
+      chunk_last_ns.delete();
+      lost_cycles = 0;
+      lost_where  = "";
+      enqueue_stim(0, stim_count);
+      wait_drained(stim_count * 4, RATE_CASE[i]);
+      wait_core(40);
+      report_middle({RATE_CASE[i], "_values_per_cycle"});
+      if (lost_cycles > 0) begin
+        $display("%s: %0d output cycles lost from the second chunk on:%s", RATE_CASE[i], lost_cycles, lost_where);
+      end
+      status  |= case_status;
+      chunks  += case_chunks_in;
+      dropped += case_dropped;
+      errors  += case_errors;
+      check_registers(status, chunks, chunks, dropped, errors, RATE_CASE[i]);
+    end
   endtask
 
   // Malformed case, paced so that the STATUS bits of each error chunk are
@@ -1375,7 +1492,7 @@ module dcmp_tb;
     int mark;
     load_case("workload");
     power_up(1'b0);
-    start_watchdog(30000);
+    start_watchdog(30000 + PORT_RESET_CYCLES);
     out_ready_percent = 100;
 
     // mid-chunk on the input side
@@ -1396,7 +1513,7 @@ module dcmp_tb;
       begin
         logic [31:0] count;
         reg_start(1'b0, ADDR_CHUNKS_IN, '0);
-        reg_finish(count);
+        reg_finish(count, 1'b0);
         if (count !== 32'd0 && count !== 32'd2) begin
           fail($sformatf("CHUNKS_IN read across a core reset gives %08h, expected 2 or 0", count));
         end
@@ -1438,6 +1555,234 @@ module dcmp_tb;
     end
     wait_core(40);
     check_registers(32'h0, 1, 1, 0, 0, "reset_core single lane");
+
+    register_port_resets();
+  endtask
+
+  // Minimum core reset, eight core cycles and shorter than a clk_reg period,
+  // dropped and raised between core clock edges
+  task automatic short_core_reset(output real fall_ns, output real rise_ns);
+    @(posedge clk_core);
+    #(0.29);
+    rst_core_n  = 1'b0;
+    core_pulsed = 1'b1;
+    fall_ns     = $realtime;
+    repeat (CORE_RESET_MIN) @(posedge clk_core);
+    #(0.29);
+    rst_core_n = 1'b1;
+    rise_ns    = $realtime;
+  endtask
+
+  function automatic beat_t stray_beat();
+    beat_t beat;
+    beat.first = 1'b0;
+    beat.last  = 1'b0;
+    for (int w = 0; w < 32; w++) begin
+      beat.data[32 * w +: 32] = draw(4);
+    end
+    return beat;
+  endfunction
+
+  // One core register access with a minimum core reset that starts
+  // start_cycles core cycles after a falling edge of clk_reg. The request
+  // rises at the next falling edge, REG_RATIO core cycles later, so the first
+  // starts lie ahead of the request. A read of DROPPED must give the count
+  // before the reset or 0, and the count when it completed before the reset.
+  // A write of CTRL.PAUSE completed before the reset is cleared by it, and
+  // one completed after the core left reset must hold.
+  task automatic reset_in_access(bit write, int start_cycles, int strays, output int access_cycles,
+                                 output string problem);
+    logic [31:0] value;
+    real         request_ns;
+    real         fall_ns;
+    real         rise_ns;
+    real         left_ns;
+    int          request_cycle;
+    real         ack_ns;
+    string       what;
+    problem = "";
+
+    // DROPPED from 0 to strays
+    if (!write) begin
+      for (int i = 0; i < strays; i++) begin
+        send_queue.push_back(stray_beat());
+      end
+      wait_sent(100, "strays ahead of a core reset");
+      wait_core(8);
+    end
+
+    side_done   = 1'b0;
+    ack_rise_ns = 0.0;
+    @(negedge clk_reg);
+    fork
+      begin
+        @(negedge clk_reg);
+        request_ns    = $realtime;
+        request_cycle = cycle;
+        reg_start(write, write ? ADDR_CTRL : ADDR_DROPPED, write ? 32'h1 : 32'h0);
+        reg_finish(side_value, 1'b0);
+        side_cycles = cycle - request_cycle;
+        side_done   = 1'b1;
+      end
+    join_none
+    if (start_cycles >= 0) begin
+      wait_core(start_cycles);
+      short_core_reset(fall_ns, rise_ns);
+    end else begin
+      fall_ns = 1.0e9;
+      rise_ns = 1.0e9;
+    end
+    wait (side_done);
+    value         = side_value;
+    access_cycles = side_cycles;
+    ack_ns        = ack_rise_ns;
+    if (start_cycles < 0) begin
+      wait_core(16);
+      return;
+    end
+    left_ns = rise_ns + (RESET_EDGES + 1) * period_ns;
+    if ($realtime < left_ns) begin
+      #(left_ns - $realtime);
+    end
+    wait_core(16);
+
+    what = $sformatf("core reset %0d core cycles after the clk_reg edge, %0.1f ns from the request, acknowledged at %0.1f ns",
+                     start_cycles, fall_ns - request_ns, ack_ns - request_ns);
+    if (!write) begin
+      if (ack_ns < fall_ns && value !== strays) begin
+        problem = $sformatf("DROPPED reads %08h, expected %0d before the reset (%s)", value, strays, what);
+      end else if (request_ns > left_ns && value !== 32'h0) begin
+        problem = $sformatf("DROPPED reads %08h, expected 0 after the reset (%s)", value, what);
+      end else if (value !== strays && value !== 32'h0) begin
+        problem = $sformatf("DROPPED reads %08h, a value it never held, expected %0d or 0 (%s)", value, strays, what);
+      end
+    end else begin
+      reg_read(ADDR_CTRL, value);
+      if (ack_ns < fall_ns && value !== 32'h0) begin
+        problem = $sformatf("CTRL reads %08h after a write completed before the reset (%s)", value, what);
+      end else if (ack_ns > left_ns && value !== 32'h1) begin
+        problem = $sformatf("CTRL reads %08h after a write completed once the core left reset (%s)", value, what);
+      end
+    end
+  endtask
+
+  // Minimum core resets at every core clock phase of a clk_reg period, each
+  // met by a read of REG_STATUS raised 0 to 5 clk_reg cycles after the
+  // reset starts. At least one of those reads must see CORE_RESET.
+  task automatic core_reset_status();
+    logic [31:0] value;
+    real         fall_ns;
+    real         rise_ns;
+    bit          seen;
+    int          missed;
+    missed = 0;
+    for (int phase = 0; phase < REG_RATIO; phase++) begin
+      seen = 1'b0;
+      for (int delay = 0; delay < STATUS_DELAYS; delay++) begin
+        side_done = 1'b0;
+        @(negedge clk_reg);
+        fork
+          begin
+            repeat (delay) @(negedge clk_reg);
+            reg_start(1'b0, ADDR_REG_STATUS, '0);
+            reg_finish(side_value);
+            side_done = 1'b1;
+          end
+        join_none
+        wait_core(phase);
+        short_core_reset(fall_ns, rise_ns);
+        wait (side_done);
+        seen |= side_value[0];
+        repeat (6) @(negedge clk_reg);
+      end
+      if (!seen) begin
+        missed++;
+        $display("core reset status: a reset of %0d core cycles from %0.1f ns, phase %0d, never read as CORE_RESET",
+                 CORE_RESET_MIN, fall_ns, phase);
+      end
+    end
+    if (missed > 0) begin
+      fail($sformatf("REG_STATUS.CORE_RESET misses minimum core resets at %0d of %0d phases", missed, REG_RATIO));
+    end
+  endtask
+
+  // Register port against core resets: an access raised during a core
+  // reset, a minimum reset at every core cycle of an access, and the status
+  // bit for each such reset
+  task automatic register_port_resets();
+    logic [31:0] value;
+    real         fall_ns;
+    real         rise_ns;
+    int          window;
+    int          ignored;
+    int          strays;
+    int          missed;
+    string       problem;
+    string       what;
+
+    // access raised in a held reset
+    strays = 3;
+    for (int i = 0; i < strays; i++) begin
+      send_queue.push_back(stray_beat());
+    end
+    wait_sent(100, "strays ahead of a held core reset");
+    wait_core(8);
+    reg_expect(ADDR_DROPPED, strays, FULL_MASK, "strays ahead of a held core reset");
+    @(posedge clk_core);
+    #(0.29);
+    rst_core_n  = 1'b0;
+    core_pulsed = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      reg_read(ADDR_REG_STATUS, value);
+      if (value[0]) begin
+        break;
+      end
+    end
+    if (!value[0]) begin
+      fail("REG_STATUS.CORE_RESET stays 0 with rst_core_n held low");
+    end
+    held_access(1'b0, ADDR_DROPPED, '0, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("DROPPED read raised in core reset gives %08h, expected 0 after the reset", value));
+    end
+    @(posedge clk_core);
+    #(0.29);
+    rst_core_n  = 1'b0;
+    core_pulsed = 1'b1;
+    repeat (4) @(negedge clk_reg);
+    held_access(1'b1, ADDR_CTRL, 32'h1, value);
+    reg_expect(ADDR_CTRL, 32'h1, FULL_MASK, "write of CTRL raised in core reset");
+
+    // PAUSE would keep the strays out, so a reset clears it and DROPPED
+    short_core_reset(fall_ns, rise_ns);
+    wait_core(16);
+
+    // access time without a reset, plus the clk_reg period ahead of the request
+    reset_in_access(1'b0, -1, 0, window, problem);
+    window += REG_RATIO;
+    $display("reset in access: %0d core cycles from request to the end of the handshake", window);
+
+    // reset at every core cycle of a counter read, then of a CTRL write
+    for (int write = 0; write < 2; write++) begin
+      missed = 0;
+      for (int start = 0; start <= window; start++) begin
+        reset_in_access(write == 1, start, 1 + start % 5, ignored, problem);
+        if (problem != "") begin
+          missed++;
+          if (missed <= 4) begin
+            $display("reset in access: %s", problem);
+          end
+        end
+      end
+      if (missed > 0) begin
+        what = write == 1 ? "CTRL write" : "DROPPED read";
+        fail($sformatf("%s across a core reset wrong at %0d of %0d starts", what, missed, window + 1));
+      end
+    end
+
+    core_reset_status();
+    wait_core(40);
+    check_registers(32'h0, 0, 0, 0, 0, "register port resets");
   endtask
 
   // Cuts an access short with a register reset. The next request comes in
@@ -1537,6 +1882,67 @@ module dcmp_tb;
     check_registers(32'h0, 12, 12, 0, 0, "idle_gaps");
   endtask
 
+  // A chunk offered while a write of CTRL.PAUSE crosses, one core cycle
+  // later each round, until PAUSE shuts the port before the header. When the
+  // port has taken the header, and at most two data beats, before PAUSE
+  // reached the dispatcher, those beats are a chunk in the block, so BUSY
+  // must read 1 until its last output beat has left.
+  task automatic busy_under_pause(output int rounds);
+    int          mark;
+    int          taken;
+    int          held;
+    int          beats;
+    logic [31:0] value;
+    held   = 0;
+    rounds = 0;
+    for (int offset = PAUSE_FIRST; offset <= PAUSE_LAST; offset++) begin
+      rounds++;
+      @(negedge clk_reg);
+      mark = beats_in;
+      reg_start(1'b1, ADDR_CTRL, 32'h1);
+      wait_core(offset);
+      beats = send_queue.size();
+      single_lane = offset % 8;
+      queue_chunks(1, offset % 2 == 0 ? STYLE_LIGHT : STYLE_QUIET);
+      beats = send_queue.size() - beats;
+      reg_finish(value);
+      wait_core(40);
+      taken = beats_in - mark;
+
+      // header waiting at the head
+      if (taken >= 1 && taken <= 3) begin
+        held++;
+        out_ready_percent = 0;
+        reg_expect(ADDR_STATUS, BUSY, STATUS_MASK,
+                   $sformatf("%0d beats of a %0d-beat chunk held under PAUSE, offered %0d cycles after reg_req",
+                             taken, beats, offset));
+        if (beats_in != mark + taken) begin
+          fail($sformatf("the port took beat %0d of a chunk under PAUSE", beats_in - mark));
+        end
+      end else if (taken == 0) begin
+        reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "no beat taken before PAUSE");
+      end
+
+      // chunk completes once PAUSE is cleared
+      reg_write(ADDR_CTRL, 32'h0);
+      wait_beats_in(mark + beats, 400, "chunk held under PAUSE");
+      wait_core(100);
+      if (out_ready_percent == 0) begin
+        reg_expect(ADDR_STATUS, BUSY, STATUS_MASK, "chunk decoded after PAUSE, output held");
+      end
+      out_ready_percent = 100;
+      wait_drained(1500, "chunk held under PAUSE");
+      reg_expect(ADDR_STATUS, 32'h0, STATUS_MASK, "last output beat of the chunk held under PAUSE");
+      if (taken == 0) begin
+        break;
+      end
+    end
+    if (held == 0) begin
+      fail("no offer left a header waiting under PAUSE");
+    end
+    $display("busy under PAUSE: %0d of %0d offers left a header waiting", held, rounds);
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [7:0]  unlisted [13] = '{8'h02, 8'h03, 8'h07, 8'h0c, 8'h0f, 8'h10, 8'h21,
@@ -1545,17 +1951,17 @@ module dcmp_tb;
     int          mark;
     int          headers;
     int          entry;
+    int          rounds;
     load_case("workload");
     power_up(1'b1);
     start_watchdog(60000);
 
-    // core held in reset
+    // core held in reset, a write of CTRL waits for it
     reg_expect(ADDR_ID,         ID_VALUE, FULL_MASK, "core in reset");
     reg_expect(ADDR_REG_STATUS, 32'h1,    BIT0_MASK, "core in reset");
-    reg_expect(ADDR_CHUNKS_IN,  32'h0,    FULL_MASK, "core in reset");
-    reg_write (ADDR_CTRL,       32'h1);
-    reg_expect(ADDR_CTRL,       32'h0,    FULL_MASK, "core in reset");
-    release_core();
+    held_access(1'b1, ADDR_CTRL, 32'h1, value);
+    reg_expect(ADDR_CTRL,       32'h1,    FULL_MASK, "write raised in core reset");
+    reg_write (ADDR_CTRL,       32'h0);
     repeat (4) @(negedge clk_reg);
     reg_expect(ADDR_REG_STATUS, 32'h0,    BIT0_MASK, "core out of reset");
 
@@ -1664,7 +2070,10 @@ module dcmp_tb;
 
     wait_core(20);
     check_registers(32'h0, 5, 5, 2, 1, "registers");
-    register_resets(5, 2, 1);
+
+    busy_under_pause(rounds);
+    check_registers(32'h0, 5 + rounds, 5 + rounds, 2, 1, "busy under PAUSE");
+    register_resets(5 + rounds, 2, 1);
   endtask
 
   task automatic run_idle();
