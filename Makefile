@@ -411,19 +411,27 @@ reset-sim:
 reset-sim-netlist:
 	python3 scripts/reset_x_sim.py $(addprefix --netlist ,$(RESET_NETLISTS)) --work $(OWN_WORK)/reset_netlist
 
-# The core reset never leaves the synchronizer, and scan_out is tied high
+# The core reset never leaves the synchronizer, scan_out is tied high, and
+# PAUSE resets to 1. Each must fail in every order of the reset releases.
+RESET_ORDERS = together core_first reg_first
+
 reset-sim-fails:
-	mkdir -p $(OWN_WORK)/reset_fails $(OWN_WORK)/reset_fails_high
+	mkdir -p $(OWN_WORK)/reset_fails $(OWN_WORK)/reset_fails_high $(OWN_WORK)/reset_fails_pause
 	sed "s/core_sync_n | test_mode/1'b1/" rtl/dcmp_clk_rst.sv > $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! cmp -s rtl/dcmp_clk_rst.sv $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_clk_rst.sv=$(OWN_WORK)/reset_fails/dcmp_clk_rst.sv \
 	    --work $(OWN_WORK)/reset_fails > $(OWN_WORK)/reset_fails/check.log 2>&1
-	grep "^UNKNOWN" $(OWN_WORK)/reset_fails/check.log
+	for order in $(RESET_ORDERS); do grep -m 1 "^$$order: UNKNOWN" $(OWN_WORK)/reset_fails/check.log || exit 1; done
 	sed "s/assign scan_out = 32'd0;/assign scan_out = 32'd1;/" rtl/dcmp_top.sv > $(OWN_WORK)/reset_fails_high/dcmp_top.sv
 	! cmp -s rtl/dcmp_top.sv $(OWN_WORK)/reset_fails_high/dcmp_top.sv
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_top.sv=$(OWN_WORK)/reset_fails_high/dcmp_top.sv \
 	    --work $(OWN_WORK)/reset_fails_high > $(OWN_WORK)/reset_fails_high/check.log 2>&1
-	grep "^HIGH scan_out" $(OWN_WORK)/reset_fails_high/check.log
+	for order in $(RESET_ORDERS); do grep -m 1 "^$$order: HIGH scan_out" $(OWN_WORK)/reset_fails_high/check.log || exit 1; done
+	sed "s/pause     <= 1'b0;/pause     <= 1'b1;/" rtl/dcmp_regs.sv > $(OWN_WORK)/reset_fails_pause/dcmp_regs.sv
+	! cmp -s rtl/dcmp_regs.sv $(OWN_WORK)/reset_fails_pause/dcmp_regs.sv
+	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_regs.sv=$(OWN_WORK)/reset_fails_pause/dcmp_regs.sv \
+	    --work $(OWN_WORK)/reset_fails_pause > $(OWN_WORK)/reset_fails_pause/check.log 2>&1
+	for order in $(RESET_ORDERS); do grep -m 1 "^$$order: HEADER FAIL" $(OWN_WORK)/reset_fails_pause/check.log || exit 1; done
 
 # No scan_in bit reaches a state with scan_en low, on both final netlists
 SCAN_FUNC_TILE ?= $(TILE_WORK)/eco.v

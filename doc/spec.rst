@@ -1201,11 +1201,15 @@ Target                            Coverage
                                   flop, latch, clock gate or macro with ``scan_en`` at 0 (section
                                   9.3).
 ``reset-sim``,                    Simulates the top in four states from power-up, from the RTL or
-``reset-sim-netlist``             the synthesized netlists. Checks that ``in_ready``,
+``reset-sim-netlist``             the synthesized netlists, with the resets released together, the
+                                  core first after eight cycles with ``clk_reg`` first rising at
+                                  8 ns, and the register domain first. Checks that ``in_ready``,
                                   ``out_valid``, ``out_first``, ``out_last``, ``scan_out``,
                                   ``reg_ack`` and ``reg_rdata`` are never unknown once each reset
                                   has been held for eight cycles, that ``scan_out`` is 0 with
-                                  ``test_mode`` at 0, and that four register reads complete.
+                                  ``test_mode`` at 0, that a header offered with no register
+                                  write is taken, and that four register reads complete with
+                                  their values.
 ``targets``, ``targets-top``      Checks that SLVT cells are 28% of cells or less, that chain
                                   lengths spread by 5% or less and that idle standard-cell power is
                                   15% of the workload's or less.
@@ -1215,8 +1219,9 @@ Target                            Coverage
                                   rows, the ring pairs and the spine.
 ``scan-sim-fails``,               Run the checks on a copy with a scan enable tied low, a flop that
 ``scan-func-proof-fails``,        takes ``scan_in[0]`` on ``D``, a core reset that never leaves its
-``reset-sim-fails``,              synchronizer, ``scan_out`` tied high, all cells SLVT, a chain cut
-``targets-fails``                 by a tenth and no power result, and pass when they fail.
+``reset-sim-fails``,              synchronizer, ``scan_out`` tied high, ``PAUSE`` reset to 1 (each
+``targets-fails``                 in every reset order), all cells SLVT, a chain cut by a tenth and
+                                  no power result, and pass when they fail.
 ================================  =================================================================
 
 No result of the checks themselves is on record yet. ``make ci-flow`` builds

@@ -13,12 +13,13 @@ import shutil
 import sys
 import time
 
-from scan_shift_sim import FLOW_HOME, CheckError, compile_and_run, kit_models, regular_copy, run, write_cell_models
+from scan_shift_sim import FLOW_HOME, CheckError, kit_models, regular_copy, run, write_cell_models
 
 KIT_LIB = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BENCH = os.path.join(ROOT, "tb/reset/reset_x_bench.sv")
 KIT_NAME = re.compile(r"\b(\w+_ASAP7_75t_(?:R|L|SL))\b")
+ORDERS = ["together", "core_first", "reg_first"]
 
 
 def design_sources(path, replaced):
@@ -70,7 +71,9 @@ def main():
     parser.add_argument("--model", action="append", default=[os.path.join(ROOT, "rtl/macro/fakeregfile_128x64.sv")],
                         help="model of a macro")
     parser.add_argument("--work", default="build/own_checks/reset_sim")
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation")
+    parser.add_argument("--order", action="append", choices=ORDERS,
+                        help="order of the reset releases, every order when not given")
     args = parser.parse_args()
 
     started = time.time()
@@ -105,18 +108,25 @@ def main():
         files, known = kit_models()
         sources = [BENCH, write_cell_models(work, masters, known)] + files + sources
 
-        log = compile_and_run(work, "reset_x_bench", sources, args.timeout)
-        verdict = None
-        with open(log) as handle:
-            for line in handle:
-                if line.startswith(("UNKNOWN", "HIGH", "READ", "CHECKED", "RESET X")):
-                    print(line.rstrip())
-                if line.startswith("RESET X"):
-                    verdict = line.split()[2].rstrip(":")
-        if verdict is None:
-            failures.append("the bench gave no verdict, see %s" % log)
-        elif verdict != "PASS":
-            failures.append("unknown outputs, scan_out high outside test mode or unfinished reads, see %s" % log)
+        image = os.path.join(work, "bench.vvp")
+        run(["iverilog", "-g2012", "-o", image, "-s", "reset_x_bench"] + sources, os.path.join(work, "build.log"))
+
+        # One run for each order of the reset releases
+        for order in args.order or ORDERS:
+            log = os.path.join(work, "run_%s.log" % order)
+            run(["vvp", "-n", image, "+order=" + order], log, cwd=work, timeout=args.timeout)
+            verdict = None
+            with open(log) as handle:
+                for line in handle:
+                    if line.startswith(("ORDER", "UNKNOWN", "HIGH", "READ", "HEADER", "CHECKED", "RESET X")):
+                        print("%s: %s" % (order, line.rstrip()))
+                    if line.startswith("RESET X"):
+                        verdict = line.split()[2].rstrip(":")
+            if verdict is None:
+                failures.append("%s: the bench gave no verdict, see %s" % (order, log))
+            elif verdict != "PASS":
+                failures.append("%s: unknown outputs, scan_out high outside test mode, a header not taken, "
+                                "or reads unfinished or wrong, see %s" % (order, log))
     except CheckError as error:
         failures.append(str(error))
 

@@ -13,15 +13,25 @@ module reset_x_bench;
   localparam int  ACK_LIMIT        = 20;
   localparam int  REPORT_LIMIT     = 20;
   localparam real RELEASE_SKEW_NS  = 2.3;
+  localparam int  INPUT_LIMIT      = 400;
+  localparam logic [7:0] HEADER_LENGTH = 8'd58;
+
+  // Release times of the two orders apart, in ns. The core leaves reset
+  // after its minimum of eight cycles, before clk_reg has had an edge.
+  localparam real PIN_FALL_NS      = 0.5;
+  localparam real REG_FIRST_EDGE   = 8.0;
+  localparam real EARLY_RELEASE_NS = 8.5;
+  localparam real LATE_RELEASE_NS  = 130.0;
+  localparam real REG_EARLY_NS     = 90.5;
 
   // ==========================================================================
   // Design ports
   // ==========================================================================
 
   logic          clk_core   = 1'b0;
-  logic          rst_core_n = 1'b0;
+  logic          rst_core_n;
   logic          clk_reg    = 1'b0;
-  logic          rst_reg_n  = 1'b0;
+  logic          rst_reg_n;
   logic          in_valid   = 1'b0;
   logic          in_ready;
   logic          in_first   = 1'b0;
@@ -88,7 +98,23 @@ module reset_x_bench;
     #0.416 clk_core = 1'b0;
   end
 
-  always #5 clk_reg = ~clk_reg;
+  // +order=together (default), core_first or reg_first
+  string order;
+  real   reg_first_ns;
+
+  initial begin
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "together";
+    end
+    reg_first_ns = order == "together" ? 5.0 : REG_FIRST_EDGE;
+    #(reg_first_ns);
+    forever begin
+      clk_reg = 1'b1;
+      #5;
+      clk_reg = 1'b0;
+      #5;
+    end
+  end
 
   // ==========================================================================
   // Unknown outputs
@@ -145,11 +171,13 @@ module reset_x_bench;
 
   // Each domain is judged once its reset has been held for eight of its cycles
   initial begin
+    wait (rst_core_n === 1'b0);
     repeat (HOLD_CYCLES) @(posedge clk_core);
     core_armed = 1'b1;
   end
 
   initial begin
+    wait (rst_reg_n === 1'b0);
     repeat (HOLD_CYCLES) @(posedge clk_reg);
     reg_armed = 1'b1;
   end
@@ -160,7 +188,7 @@ module reset_x_bench;
 
   int accesses = 0;
 
-  task automatic read_register(logic [7:0] address);
+  task automatic read_register(logic [7:0] address, logic [31:0] expected, bit judged = 1'b1);
     int waited;
     @(negedge clk_reg);
     reg_addr = address;
@@ -171,6 +199,10 @@ module reset_x_bench;
       waited++;
     end
     $display("READ %02h = %08h after %0d cycles", address, reg_rdata, waited);
+    if (judged && reg_ack === 1'b1 && reg_rdata !== expected) begin
+      failures++;
+      $display("READ %02h gives %08h, expected %08h", address, reg_rdata, expected);
+    end
     reg_req = 1'b0;
     waited  = 0;
     while (reg_ack !== 1'b0 && waited < ACK_LIMIT) begin
@@ -182,27 +214,98 @@ module reset_x_bench;
     end
   endtask
 
-  initial begin
-    // Both resets from power-up, released apart from any clock edge
-    repeat (RESET_REG_CYCLES) @(posedge clk_reg);
-    #RELEASE_SKEW_NS;
-    rst_reg_n  = 1'b1;
+  // ==========================================================================
+  // First header
+  // ==========================================================================
+
+  // A legal header offered with no register write ahead of it must be taken.
+  // No data beat follows, so the tiles stay idle: their data registers have
+  // no reset, and a decode in four states would show those unknowns rather
+  // than the reset.
+  bit header_taken = 1'b0;
+
+  task automatic send_header();
+    int waited;
+    waited = 0;
+    @(negedge clk_core);
+    in_valid = 1'b1;
+    in_first = 1'b1;
+    in_last  = 1'b0;
+    for (int tile = 0; tile < 8; tile++) begin
+      in_data[8*tile +: 8] = HEADER_LENGTH;
+    end
+    while (!header_taken && waited < INPUT_LIMIT) begin
+      @(posedge clk_core);
+      header_taken = in_ready === 1'b1;
+      @(negedge clk_core);
+      waited++;
+    end
+    in_valid = 1'b0;
+    in_first = 1'b0;
+    if (header_taken) begin
+      $display("HEADER taken after %0d core cycles", waited);
+    end else begin
+      $display("HEADER FAIL: not taken in %0d core cycles, in_ready %b", INPUT_LIMIT, in_ready);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets in each order
+  // ==========================================================================
+
+  task automatic release_resets();
+    if (order == "together") begin
+      rst_core_n = 1'b0;
+      rst_reg_n  = 1'b0;
+      repeat (RESET_REG_CYCLES) @(posedge clk_reg);
+      #RELEASE_SKEW_NS;
+      rst_reg_n  = 1'b1;
+      rst_core_n = 1'b1;
+      return;
+    end
+
+    // Both pins fall together. Until then the flops hold whatever power-up
+    // gave them, unknown here.
     rst_core_n = 1'b1;
+    rst_reg_n  = 1'b1;
+    #(PIN_FALL_NS);
+    rst_core_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    if (order == "core_first") begin
+      #(EARLY_RELEASE_NS - PIN_FALL_NS);
+      rst_core_n = 1'b1;
+      #(LATE_RELEASE_NS - EARLY_RELEASE_NS);
+      rst_reg_n = 1'b1;
+    end else begin
+      #(REG_EARLY_NS - PIN_FALL_NS);
+      rst_reg_n = 1'b1;
+      #(LATE_RELEASE_NS - REG_EARLY_NS);
+      rst_core_n = 1'b1;
+    end
+  endtask
 
-    // Idle with a few register reads in each domain
+  initial begin
+    release_resets();
+    $display("ORDER %s: clk_reg first rises at %0.1f ns, resets released by %t", order, reg_first_ns, $realtime);
+
+    // Idle, the first header, then a few register reads in each domain. The
+    // open chunk shows as STATUS.BUSY.
     repeat (IDLE_REG_CYCLES / 2) @(posedge clk_reg);
-    read_register(8'h00);
-    read_register(8'h01);
-    read_register(8'h05);
-    read_register(8'h08);
+    send_header();
+    read_register(8'h00, 32'h4443_0801);
+    read_register(8'h01, 32'h0000_0000);
+    read_register(8'h05, 32'h0000_0100, header_taken);
+    read_register(8'h08, 32'h0000_0000);
     repeat (IDLE_REG_CYCLES / 2) @(posedge clk_reg);
 
-    $display("CHECKED %0d core cycles, %0d register cycles, %0d unknown or high samples",
+    $display("CHECKED %0d core cycles, %0d register cycles, %0d unknown or high samples or wrong reads",
              core_checks, reg_checks, failures);
     if (accesses != 4) begin
       $display("RESET X FAIL: %0d of 4 register reads ended", accesses);
+    end else if (!header_taken) begin
+      $display("RESET X FAIL: the first header was not taken");
     end else if (failures != 0) begin
-      $display("RESET X FAIL: %0d unknown or high samples", failures);
+      $display("RESET X FAIL: %0d unknown or high samples or wrong reads", failures);
     end else begin
       $display("RESET X PASS");
     end
