@@ -1162,9 +1162,11 @@ reset_core      workload      core reset in mid-chunk on input, during output wi
                               lane per tile; core register accesses raised in a
                               held core reset, which must wait for its end; a
                               core reset of eight cycles at every core cycle of a
-                              ``DROPPED`` read and a ``CTRL`` write; and at every
-                              core clock phase of a ``clk_reg`` period, each of
-                              which ``REG_STATUS.CORE_RESET`` must show
+                              ``DROPPED`` read and of a ``CTRL`` write, which must
+                              be served once, as the fall of ``in_ready`` shows;
+                              and at every core clock phase of a ``clk_reg``
+                              period, each of which ``REG_STATUS.CORE_RESET``
+                              must show
 malformed       malformed     every error, ``STATUS`` read and cleared after each
 idle_gaps       workload      ``out_ready`` low before each chunk's last beats, tiles
                               idle for 250 to 450 cycles

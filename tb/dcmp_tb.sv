@@ -303,6 +303,9 @@ module dcmp_tb;
   bit            reg_busy           = 1'b0;
   real           ack_rise_ns        = 0.0;
   logic [31:0]   side_value         = '0;
+  int            pause_falls        = 0;
+  real           pause_fall_ns      = 0.0;
+  bit            in_ready_seen      = 1'b0;
   bit            side_done          = 1'b0;
   int            side_cycles        = 0;
 
@@ -924,6 +927,16 @@ module dcmp_tb;
       core_high_edges = core_high_edges + 1;
       core_low_edges  = 0;
     end
+  end
+
+  // With no beat offered, in_ready falls outside a core reset only where
+  // the core has set CTRL.PAUSE, which shows when it served a write.
+  always @(negedge clk_core) begin
+    if (in_ready_seen && !in_ready && core_low_edges <= RESET_EDGES) begin
+      pause_falls++;
+      pause_fall_ns = $realtime;
+    end
+    in_ready_seen = in_ready;
   end
 
   always @(negedge clk_core) begin
@@ -1559,6 +1572,18 @@ module dcmp_tb;
     register_port_resets();
   endtask
 
+  // The core registers are reached again once REG_STATUS.CORE_RESET reads 0
+  task automatic wait_link();
+    logic [31:0] value;
+    for (int i = 0; i < 16; i++) begin
+      reg_read(ADDR_REG_STATUS, value);
+      if (!value[0]) begin
+        return;
+      end
+    end
+    fail("REG_STATUS.CORE_RESET stays 1 after a core reset");
+  endtask
+
   // Minimum core reset, eight core cycles and shorter than a clk_reg period,
   // dropped and raised between core clock edges
   task automatic short_core_reset(output real fall_ns, output real rise_ns);
@@ -1588,8 +1613,8 @@ module dcmp_tb;
   // rises at the next falling edge, REG_RATIO core cycles later, so the first
   // starts lie ahead of the request. A read of DROPPED must give the count
   // before the reset or 0, and the count when it completed before the reset.
-  // A write of CTRL.PAUSE completed before the reset is cleared by it, and
-  // one completed after the core left reset must hold.
+  // A write of CTRL.PAUSE must be served exactly once, seen where in_ready
+  // falls. Served before the reset it is undone by it, served after it holds.
   task automatic reset_in_access(bit write, int start_cycles, int strays, output int access_cycles,
                                  output string problem);
     logic [31:0] value;
@@ -1614,6 +1639,7 @@ module dcmp_tb;
     side_done   = 1'b0;
     ack_rise_ns = 0.0;
     @(negedge clk_reg);
+    pause_falls = 0;
     fork
       begin
         @(negedge clk_reg);
@@ -1657,11 +1683,21 @@ module dcmp_tb;
         problem = $sformatf("DROPPED reads %08h, a value it never held, expected %0d or 0 (%s)", value, strays, what);
       end
     end else begin
+      wait_link();
       reg_read(ADDR_CTRL, value);
-      if (ack_ns < fall_ns && value !== 32'h0) begin
+      if (pause_falls > 1) begin
+        problem = $sformatf("the write of CTRL was served %0d times (%s)", pause_falls, what);
+      end else if (ack_ns < fall_ns && value !== 32'h0) begin
         problem = $sformatf("CTRL reads %08h after a write completed before the reset (%s)", value, what);
-      end else if (ack_ns > left_ns && value !== 32'h1) begin
-        problem = $sformatf("CTRL reads %08h after a write completed once the core left reset (%s)", value, what);
+      end else if (pause_falls == 1 && pause_fall_ns < fall_ns && value !== 32'h0) begin
+        problem = $sformatf("CTRL reads %08h after a write served before the reset (%s)", value, what);
+      end else if (pause_falls == 1 && pause_fall_ns > fall_ns && value !== 32'h1) begin
+        problem = $sformatf("CTRL reads %08h after a write served once the core left reset (%s)", value, what);
+      end else if (pause_falls == 0 && value !== 32'h1) begin
+        problem = $sformatf("the write of CTRL was acknowledged and never served (%s)", what);
+      end
+      if (value === 32'h1) begin
+        reg_write(ADDR_CTRL, 32'h0);
       end
     end
   endtask
