@@ -75,7 +75,6 @@ module dcmp_regs (
   logic        cross_ack_sync;
   logic        link_fresh_sync;
   logic        link_down;
-  logic        link_idle;
   logic        link_toggle;
   logic        core_address;
   logic [31:0] local_value;
@@ -142,15 +141,14 @@ module dcmp_regs (
   // The core pin counts as well as the core's flag, because the flag is not
   // driven until clk_core has run through the core reset.
   assign link_down = link_fresh_sync | ~rst_core_pin_n;
-  assign link_idle = ~cross_request & ~cross_ack_sync;
 
-  // The toggle keeps changing while the link is down and no access is in
-  // flight. The core clears its flag on a change that it sees after its own
-  // reset, so a toggle from before that reset never brings the link up.
+  // The toggle keeps changing while the link is down. The core clears its
+  // flag on a change that it sees after its own reset, so a toggle from
+  // before that reset never brings the link up.
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       link_toggle <= 1'b0;
-    end else if (link_down && link_idle) begin
+    end else if (link_down) begin
       link_toggle <= ~link_toggle;
     end
   end
@@ -207,17 +205,14 @@ module dcmp_regs (
         end
       end
       CORE: begin
-        // An acknowledge that comes with the link down is still taken, since
-        // the core served the access before its reset. Without it the request
-        // falls and is raised again once the link is up.
+        // The request stays up across a core reset. The core then serves it
+        // once the link is up, or acknowledges it again if it served it
+        // before the reset.
         if (cross_ack_sync) begin
           state_next         = HOLD;
           ack_next           = 1'b1;
           rdata_next         = cross_write ? 32'd0 : core_value;
           rdata_load         = 1'b1;
-          cross_request_next = 1'b0;
-        end else if (link_down) begin
-          state_next         = IDLE;
           cross_request_next = 1'b0;
         end
       end
@@ -282,6 +277,7 @@ module dcmp_regs (
   logic             toggle_sync;
   logic             toggle_base;
   logic             link_closed;
+  logic             served;
   logic             access;
   logic             write_access;
   logic [31:0]      read_value;
@@ -324,26 +320,38 @@ module dcmp_regs (
 
   // Link flag
   // The flag is set while either domain is in reset, and the toggle is
-  // sampled then. It clears on the first change after both resets end, with
-  // the request low, so that only a request raised after that is served.
+  // sampled then. It clears on the first change after both resets end. The
+  // register reset holds the request low until its pin rises, so a request
+  // seen after that was raised by the register side.
   assign link_closed = ~rst_n | ~rst_reg_pin_n;
 
   always_ff @(posedge clk) begin
     if (link_closed) begin
       link_fresh  <= 1'b1;
       toggle_base <= toggle_sync;
-    end else if (toggle_sync != toggle_base && !request_sync) begin
+    end else if (toggle_sync != toggle_base) begin
       link_fresh <= 1'b0;
     end
   end
 
-  assign access       = request_sync & ~core_ack & ~link_fresh & rst_n;
+  // The served flag has no reset, so that a request that the core served
+  // just before its own reset is acknowledged again after it and never
+  // served twice. It clears once the request falls.
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      served <= 1'b0;
+    end else if (access) begin
+      served <= 1'b1;
+    end
+  end
+
+  assign access       = request_sync & ~core_ack & ~served & ~link_fresh & rst_n;
   assign write_access = access & cross_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ack <= 1'b0;
-    end else if (access) begin
+    end else if (access | (request_sync & served & ~link_fresh)) begin
       core_ack <= 1'b1;
     end else if (!request_sync) begin
       core_ack <= 1'b0;
