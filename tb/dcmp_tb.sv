@@ -305,6 +305,7 @@ module dcmp_tb;
   logic [31:0]   side_value         = '0;
   int            pause_falls        = 0;
   real           pause_fall_ns      = 0.0;
+  real           core_reached_ns    = 0.0;
   bit            in_ready_seen      = 1'b0;
   bit            side_done          = 1'b0;
   int            side_cycles        = 0;
@@ -923,6 +924,9 @@ module dcmp_tb;
     if (!rst_core_n) begin
       core_low_edges  = core_low_edges + 1;
       core_high_edges = 0;
+      if (core_low_edges == RESET_EDGES + 1) begin
+        core_reached_ns = $realtime;
+      end
     end else if (core_high_edges < 1000) begin
       core_high_edges = core_high_edges + 1;
       core_low_edges  = 0;
@@ -1614,7 +1618,16 @@ module dcmp_tb;
   // starts lie ahead of the request. A read of DROPPED must give the count
   // before the reset or 0, and the count when it completed before the reset.
   // A write of CTRL.PAUSE must be served exactly once, seen where in_ready
-  // falls. Served before the reset it is undone by it, served after it holds.
+  // falls. Served before the reset reaches the core registers it is undone
+  // by it, served after it holds.
+  //
+  // A write served in the last cycles before the reset reaches the registers
+  // shows no fall of in_ready, because the reset clears in_ready at the edge
+  // where the fall would show. No port tells such a write from one that was
+  // acknowledged and never served. No fall with CTRL at 0 is therefore
+  // accepted only where such a serve was possible, that is where clk_core
+  // had an edge between the clk_reg edge that took the request and the edge
+  // that the reset reached, and the acknowledge came after the pin fell.
   task automatic reset_in_access(bit write, int start_cycles, int strays, output int access_cycles,
                                  output string problem);
     logic [31:0] value;
@@ -1624,6 +1637,8 @@ module dcmp_tb;
     real         left_ns;
     int          request_cycle;
     real         ack_ns;
+    real         taken_ns;
+    bit          hidden;
     string       what;
     problem = "";
 
@@ -1674,6 +1689,9 @@ module dcmp_tb;
 
     what = $sformatf("core reset %0d core cycles after the clk_reg edge, %0.1f ns from the request, acknowledged at %0.1f ns",
                      start_cycles, fall_ns - request_ns, ack_ns - request_ns);
+    taken_ns = request_ns + REG_PERIOD_NS / 2.0;
+    hidden   = taken_ns < core_reached_ns - period_ns && ack_ns > fall_ns;
+
     if (!write) begin
       if (ack_ns < fall_ns && value !== strays) begin
         problem = $sformatf("DROPPED reads %08h, expected %0d before the reset (%s)", value, strays, what);
@@ -1689,11 +1707,13 @@ module dcmp_tb;
         problem = $sformatf("the write of CTRL was served %0d times (%s)", pause_falls, what);
       end else if (ack_ns < fall_ns && value !== 32'h0) begin
         problem = $sformatf("CTRL reads %08h after a write completed before the reset (%s)", value, what);
-      end else if (pause_falls == 1 && pause_fall_ns < fall_ns && value !== 32'h0) begin
+      end else if (pause_falls == 1 && pause_fall_ns < core_reached_ns && value !== 32'h0) begin
         problem = $sformatf("CTRL reads %08h after a write served before the reset (%s)", value, what);
-      end else if (pause_falls == 1 && pause_fall_ns > fall_ns && value !== 32'h1) begin
+      end else if (pause_falls == 1 && pause_fall_ns > core_reached_ns && value !== 32'h1) begin
         problem = $sformatf("CTRL reads %08h after a write served once the core left reset (%s)", value, what);
-      end else if (pause_falls == 0 && value !== 32'h1) begin
+      end else if (pause_falls == 0 && value !== 32'h0) begin
+        problem = $sformatf("CTRL reads %08h with no fall of in_ready (%s)", value, what);
+      end else if (pause_falls == 0 && !hidden) begin
         problem = $sformatf("the write of CTRL was acknowledged and never served (%s)", what);
       end
       if (value === 32'h1) begin
