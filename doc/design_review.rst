@@ -344,3 +344,48 @@ gives the result on the design as it stands, with the run that gave it.
        for each chain, 420 buffers.
      - ``make signoff-tile`` on R37: electrical passes, and the tile is
        SIGNOFF PASS with 27 checks (run record 2.34). Closed.
+   * - DR-23
+     - A lane asked for the first word of its next segment only once its
+       current segment was fully fetched and a slot of its two-word buffer
+       was free. A segment that keeps both slots to its last steps, or ends
+       in words that no step reads, left the lane with nothing of its next
+       segment at the change, and the tile stalled: 57.2 to 63.1 values
+       per cycle in three cases inside the rate promise.
+     - high
+     - Each lane fetches the first word of its next segment into a
+       register of its own as soon as the bounds are published, and the
+       change of segment moves its upper half to a half-word register. The
+       change waits until every lane holds that word. The tile gains 1,536
+       flops and 16 clock gates in its frozen outline.
+     - Model cases and bench runs ``rate_busy``, ``rate_tail`` and
+       ``rate_unread`` in the run ``dense``, each with its own figure and
+       failing below 63.5: 63.02, 57.29 and 58.67 before, 64.00 each
+       after; ``dense`` 63.93 (``signoff run --only bench``). The tile's
+       layout on this RTL is R44.
+   * - DR-24
+     - The core side of the register port served any synchronized request
+       as soon as its own reset ended. A request flop's power-up state, a
+       request already served before a core reset, or one raised while the
+       register domain was still in reset was served, and a core register
+       read during a core reset was answered with 0 by the register side.
+     - high
+     - A link between the two domains that either reset takes down and
+       that comes up only after both have left reset, a toggle from the
+       register side that brings it up, and a served flag without reset in
+       the core domain, so that a request served just before a core reset
+       is acknowledged again and never served twice. No core-register
+       access is acknowledged while the link is down.
+     - Four-state reset simulation in three release orders (``make
+       reset-sim``), and the runs ``registers`` and ``reset_core`` with a
+       core reset at every core cycle of an access and an access raised in
+       a core reset.
+   * - DR-25
+     - ``STATUS.BUSY`` read 0 while ``PAUSE`` held a header that the port
+       had taken, and for a cycle at each commit.
+     - medium
+     - A header waiting in the skid or the head keeps the chunk open, and
+       the commit register fills the cycle between the chunk's close and
+       its count.
+     - Run ``registers``: a chunk offered at each core cycle while the
+       ``CTRL`` write crosses, ``BUSY`` read under ``PAUSE`` and after the
+       chunk's last beat.
