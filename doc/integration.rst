@@ -368,9 +368,8 @@ shift   166.57 mW        the whole block at 100 MHz; sign-off counts each tile a
 10 Latency
 ==========
 
-The latency from a chunk's header at the input to its first output beat
-changes with the pipelined collector and dispatcher. It is given in the
-interface specification, which the chip takes it from.
+The latency from a chunk's final input beat to its first output beat is
+given in section 3.1 of the Jishui-DCMP interface specification.
 
 11 Open items
 =============

@@ -71,8 +71,9 @@ A beat moves on a rising edge of ``clk_core`` at which both valid and ready
 are 1. The sender may not withdraw or change a beat while valid is 1 and ready
 is 0. The block drives ``in_ready`` and ``out_valid`` from registers, and
 ``in_ready`` may rise while ``in_valid`` is 0. ``in_ready`` and ``out_valid``
-are 0 while the core domain is in reset and in the cycle after it leaves
-reset.
+are 0 while the core domain is in reset. After ``rst_core_n`` rises they are 0
+up to the fourth rising edge of ``clk_core``, and a beat can first be taken at
+the fifth.
 
 2.3 Register port transfers
 ---------------------------
@@ -116,6 +117,11 @@ A header is legal when every ``len_t`` lies between 42 and 128. A chunk is
 committed when its final data beat carries ``in_last`` and the header was
 legal. Only a committed chunk reaches the tiles, and every committed chunk
 gives exactly 64 output beats.
+
+On an idle block with ``out_ready`` at 1, a chunk's first output beat is taken
+43 rising edges of ``clk_core`` after the edge that takes its final beat. The
+latency grows by one edge for each non-empty lane segment beyond four in the
+tile that has the most, so it is 47 edges when a tile has eight.
 
 3.2 Sub-stream
 --------------
@@ -177,7 +183,8 @@ and holds ``seg_len[l]`` words, which may be 0. It is a bit stream read from
 bit 0 upward. Each decode step of the lane, in decode order, takes
 ``nb[s]`` offset bits and then 8 bits for each renormalization byte. A field
 of ``n`` bits taken at stream position ``p`` is the number whose bit ``m`` is
-stream bit ``p + m``. The encoder pads the last word with zeros.
+stream bit ``p + m``. The encoder pads the last word with zeros. A segment
+may end in whole words that no step reads.
 
 3.7 Value mapping
 -----------------
@@ -280,7 +287,8 @@ acknowledged as usual. A read returns 0, a write has no effect, and
 
 The registers are given below. ``reg_addr`` is the register number. A read of
 an unlisted number returns 0, and a write to it or to a read-only register has
-no effect.
+no effect. A read of ``CLEAR`` returns 0. Bits that the table does not list
+read 0, and writes to them have no effect.
 
 ======  ==============  ======  ======  ===========  ==================================
 Number  Name            Access  Domain  Reset        Contents
@@ -299,10 +307,13 @@ Number  Name            Access  Domain  Reset        Contents
 Counters are 32 bits wide and wrap. ``REG_STATUS.CORE_RESET`` is the core
 reset as seen in the register domain, two ``clk_reg`` cycles late.
 
-``CTRL.PAUSE`` stops the dispatcher from taking a header. A chunk already
-started is taken to its end. ``in_ready`` is 0 in state search while
-``PAUSE`` is 1, and inside a chunk it is 1 in every other cycle at most, so
-that it is 0 in the cycle after the chunk's final beat is taken.
+``CTRL.PAUSE`` stops the dispatcher from accepting a header. A chunk whose
+header the dispatcher accepted before ``PAUSE`` took effect is taken to its
+end. Any other header that the port has taken waits in the block, with at most
+two data beats behind it, until ``PAUSE`` is cleared. ``in_ready`` is 0 in
+state search while ``PAUSE`` is 1, and inside a chunk it is 1 in every other
+cycle at most, so that it is 0 in the cycle after the chunk's final beat is
+taken.
 
 5.2 Status bits
 ---------------
@@ -332,6 +343,26 @@ Register accesses are served one at a time, in order. A read of a counter
 returns a value that the counter held during the access. A read of
 ``STATUS`` after a write to ``CLEAR`` returns the state after the clear. A
 write to ``CTRL`` takes effect before ``reg_ack`` rises.
+
+An event reaches its counter or ``STATUS`` bit within the delays below, in
+``clk_core`` cycles up to the rising edge at which the register takes it. A
+read shows the event when its access reaches the core domain after that edge,
+and the access crosses as section 2.3 describes.
+
+===============================================================================  ================================  ======
+Event                                                                            Counted from the edge that takes  Cycles
+===============================================================================  ================================  ======
+``DROPPED``, ``HDR_ERR``, ``FRAME_ERR``, ``CHUNKS_IN``, a discard in ``ERRORS``  the beat that causes it           7
+a chunk in ``CHUNKS_OUT``                                                        the chunk's last output beat      2
+a tile's flag in ``STATUS`` (bits 2 to 4)                                        the chunk's last output beat      0
+a flagged chunk in ``ERRORS``                                                    the chunk's last output beat      2
+===============================================================================  ================================  ======
+
+A dispatcher event takes four cycles unless a header that ends a chunk
+(section 4.1) causes it or lies ahead of it in the block. The first row holds
+while neither the beat nor one ahead of it waits in the block for ring space,
+a descriptor credit or the end of ``PAUSE``. A tile's flag is set earlier than
+the table gives when ``out_ready`` holds the chunk's last beats back.
 
 6 Tile ports
 ============

@@ -635,9 +635,11 @@ gives the same 60% of the 10 ns scan period to the outside.
 A pin reset reaches the core registers in four edges of ``clk_core``. The
 synchronizer takes two, the pipeline stage takes the third, and the registers
 take their reset values at the fourth. They leave reset at the fourth edge
-after the pin rises. The register domain has no pipeline stage, so its
-registers follow at the third edge of ``clk_reg``. A reset must be held for
-eight cycles of its clock, as the interface specification requires.
+after the pin rises, where ``in_ready`` rises, so the first beat is taken at
+the next edge (interface specification, section 2.2). The register domain has
+no pipeline stage, so its registers follow at the third edge of ``clk_reg``. A
+reset must be held for eight cycles of its clock, as the interface
+specification requires.
 
 7 Clocks, modes and resets
 ==========================
