@@ -10,63 +10,42 @@ a request/acknowledge register port.
 
 ![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R42)](runs/pictures/dcmp_top_routed.png)
 
-**State: the tile is signed off; the top is not.** The RTL changed after
-the freeze for the failing runs named in the run table's freeze section.
-The byte feed holds full rate under dense renormalization (bench run
-`dense` 57.31 to 63.80 values per cycle), and the tile keeps its frozen
-outline at 61.7% utilization. On that RTL the tile passes `signoff run`
-with SIGNOFF PASS, its scan enable a tree along the chains: R37 (commit
-597ac7b), and R41, rebuilt from committed files on a new machine with
-unchanged inputs and signed off at commit b8b7ce3 with the current bench
-(28 checks passed, setup +7.6 ps, hold +5.2 ps, the same figures).
+**State: neither level is signed off on the current RTL.** Three faults
+seen at the ports changed the RTL after R42 (run record 2.41): each lane now
+fetches the first word of its next segment into a register of its own, so
+the rate holds at every change of chunk (three new bench cases at 64.00
+values per cycle, 57.29 to 63.02 before); `STATUS.BUSY` counts a header that
+waits behind `PAUSE`; and the register port reaches the core over a link
+that either reset takes down, with a served flag that keeps a write from
+being served twice across a core reset. The bench passes its 20 items and
+the four-state reset simulation passes in three release orders.
 
-The top's collector and dispatcher are pipelined along the spine, every
-output pin is driven from a flop, and `out_ready` enters every register
-behind it at one kit gate, on a buffer tree of its own along the east edge.
-The latest top, R42 (flow at commit 88d552b, routed ECO at 202c1e0, RTL of
-eb15ae5 with a decision pair for each quarter of a pin slice), routes to 0
-violations; its ECO swaps 510 cells to low Vt and 36 to regular Vt on the
-routed wires. `signoff run` on that database, without `drc`, `coverage`,
-`mutants` and `record` (coverage and mutants run in CI on the RTL), gives
-SIGNOFF FAIL with 21 checks passed: setup -30.7 ps at SS at 856 endpoints,
-all behind `out_ready`; hold -9.0 ps at SS behind `out_ready`, -27.2 ps at
-FF at the dispatcher's column registers and -32.7 ps in shift at the
-register port's read data; 7 pins over the 320 ps slew limit at SS (worst
-390 ps on the test_mode buffer's longest arm); clock slew 126.2 ps at TT on
-3 pins; the sdc row whose reason starts with 'tool:'; and `levels`, which
-asked for the tile's sign-off on the current RTL list: the tile passed
-again at commit 7ca308d (SIGNOFF PASS, 28 checks), after which `--only
-levels` on the top passes. Port skew passes with the registers behind
-`out_ready` listed as clocked apart for that port's timing. Against R41b,
-setup went from -50.7 ps, shift hold from -57.6 ps and the slew misses
-from 284 pins. On R42's netlists the reset and scan shift simulations, the
-targets and the hand-off read test pass, and flat timing fails with the
-same classes as sign-off. The causes and the next
-fixes are in run record 2.40: the `out_ready` class lies in a narrow window
-between setup at SS and hold at FF, since its budget counts from a
-reference register with no reconvergence credit, so about 70 ps of the 383
-ps go to on-chip variation on the tree's 830 ps. The top is therefore not
-signed off, and every remaining miss is open under its row in
-`signoff/pending`.
+The tile on that RTL, R44 (commit 31fa6cf), routes to 0 violations in its
+frozen outline at 67.7% utilization, and `signoff run` fails only on setup
+at SS: -9.3 ps at 2 of 21,020 endpoints, the stage 1 bank select into lane
+7's range compares, whose launch clock branch runs 98.7 ps behind the
+capture. R41, on the RTL before the first-word register, was signed off
+(SIGNOFF PASS, 28 checks, setup +7.6 ps, hold +5.2 ps).
 
-After R42 one flow change was made and run only to the tree in a trial
-(commit 7ca308d: `out_ready` groups end at 24 loads, -36.6 ps against
--47.3 ps at the tree).
-
-The tile's figures come from R41 (tile at d3f1c25, signed off at b8b7ce3)
-and R37 (commit 597ac7b); the top's from R42 with its ECO (flow at commit
-88d552b, ECO at 202c1e0) and the partial `signoff run` of that database,
-as the run table in `runs/runs.rst` details. Where a row below names R41b,
-R40 or R34, the figure is from that run.
+The top has not been laid out on the current RTL. Its figures below are
+from R42 (flow 88d552b, routed ECO 202c1e0, RTL eb15ae5), which failed
+sign-off with 21 checks passed: setup -30.7 ps at SS behind `out_ready`,
+hold -27.2 ps at FF and -32.7 ps in shift, 7 pins over the slew limit and
+clock slew at 3 pins. A top run on the tile's R44 views with the RTL one
+commit before the served flag (R44 trial, 283d81b) reached the tree at
+-27.67 ps of setup by the flow's count and routed globally without
+overflow; its detailed routing did not finish in this run. Every miss is
+open under its row in `signoff/pending`, with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run` (R37 tile; top bench on R42's RTL, eb15ae5) |
-| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (R37 tile; top bench on R42's RTL, eb15ae5) |
-| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.80 (57.31 on the frozen RTL) | bench run `dense` (R37 tile; top bench on R42's RTL, eb15ae5) |
-| Tile setup at SS, both modes | no negative slack | func +7.6 ps (833 ps) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
-| Tile hold, both modes, SS, TT and FF | no negative slack | +5.2 ps (FF) | `make signoff-tile` (R37; R41 at b8b7ce3 the same) |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed (clock slew 50.8 ps, port skew 35.1 ps), again at commit 7ca308d, whose RTL list holds the collector of eb15ae5 | `make signoff-tile` (R41 at b8b7ce3; `signoff run` again on R41's database at the current RTL) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` (RTL of 05023aa) |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of 05023aa) |
+| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of 05023aa) |
+| Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of 05023aa) |
+| Tile setup at SS, both modes | no negative slack | func -9.3 ps at 2 of 21,020 endpoints (stage 1 bank select into lane 7); R41 on the RTL before the first-word register: +7.6 ps | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +2.8 ps (FF); R41: +5.2 ps | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL on R44, `slack` failed (the setup row above), TILE_SIGNOFF_REST; R41 on the RTL before the first-word register: **SIGNOFF PASS**, 28 checks passed | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R42 with its ECO, without `drc`, `coverage`, `mutants` and `record`: 21 checks passed (`bench` and `goals` among them), open `slack`, `electrical` and `sdc` (the 'tool:' row), failed `clocks` (clock slew, and the port skew row that nothing fails any more) and `levels` (the tile's sign-off predates the current RTL list); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R42, 202c1e0), `signoff run` (R34) |
 | Top setup at SS, 833 ps | no negative slack | -30.7 ps at 856 endpoints, all behind `out_ready` (R42 with its ECO); R41b: -50.7 ps; R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R42, 202c1e0) |
 | Top hold, func, SS, TT and FF | no negative slack | -9.0 ps (SS, 5 endpoints behind `out_ready`), -6.0 ps (TT), -27.2 ps at 45 endpoints (FF, the dispatcher's column registers), with 12,224 hold buffers from the tree step; R41b: -20.0, -19.3, -30.9 ps; R34: -63.6 ps at FF | `signoff run` (R42, 202c1e0) |
@@ -82,12 +61,12 @@ R40 or R34, the figure is from that run.
 | Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.64 of 170.52 mW, 14.4% (tiles counted with their own runs; R41b: 14.2%; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R42, 202c1e0) |
 | SLVT share | 28% of cells or less | 0 of 527,091 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R42, 202c1e0) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
-| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 61.7% (scan netlist; 57.9% before the byte feed change) | `make check-floorplan` (R35 to R37) |
-| Instances | about 223,000 | 8 x 51,742 tile cells at synthesis plus the top's own; sign-off's size check counts 44,731 cells of the top's synthesized netlist against its bar of 45,000 (1.5 x 30,000 planned); 425,644 cells at all levels (sign-off's `all_levels_cells` figure) | `make tile-synth` (R35), `signoff run` (R42, 202c1e0) |
+| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
+| Instances | about 223,000 | 8 x 55,890 tile cells at synthesis (R44) plus the top's 44,672 (R44 trial, against the size check's bar of 45,000) | `make tile-synth`, `make top-synth` (31fa6cf, 283d81b) |
 | Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 29 of 30 and 20 of 20 on the RTL of eb15ae5 (CI dry run on 13d524d): survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -27.92 ps (681 endpoints behind `out_ready`), hold -17.09 ps; func FF hold -27.21 ps; shift SS hold -32.67 ps; shift FF hold -27.21 ps; setup met in func FF and shift (R42 with its ECO, all four sessions ran) | `make flat-timing` (R42, 202c1e0) |
-| Four-state reset simulation | no control output unknown | RESET X PASS on the RTL (cf49180 on) and on R42's netlists with the tile of R41 (2,808 core cycles, 227 register cycles, no unknown or high sample); R40's netlists failed (`out_valid`, `out_first` and `out_last` unknown from 100.8 ns, run record 2.39) | `make reset-sim`, `make reset-sim-netlist` (R42, 202c1e0) |
+| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first; on R42's netlists (RTL before the register port link) RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
 
 ## Documents
 
