@@ -571,7 +571,8 @@ the input skid (2,052), the dispatcher's head register (1,024), its
 transport and column registers (1,088 each) and the three mux levels of the
 1,024-bit rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
 and 8,038 flops. With the raw buffer of ten words, ``make tile-synth`` gives
-51,742 cells and 8,820 flops.
+51,742 cells and 8,820 flops. With each lane's first-word and half-word registers
+(section 3.5) it gives 55,890 cells and 10,462 flops (commit 31fa6cf).
 
 6 Sizes and margins
 ===================
@@ -800,7 +801,7 @@ group on the ungated column clock. The wake group holds the ``rst_n``,
 ``chk_*`` and ``val_credit`` port registers, the descriptor queue, the output
 credit counter and the root gate's enable. The enable is on while the queue
 holds or receives a descriptor, or while a read, a beat or ``chk_done`` is in
-flight. The tile's 80 gates are listed below, as counted by ``make
+flight. The tile's 96 gates are listed below, as counted by ``make
 tile-synth``.
 
 =======================================  =====  =============================================
