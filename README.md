@@ -45,7 +45,7 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of 05023aa) |
 | Tile setup at SS, both modes | no negative slack | func -9.3 ps at 2 of 21,020 endpoints (stage 1 bank select into lane 7); R41 on the RTL before the first-word register: +7.6 ps | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +2.8 ps (FF); R41: +5.2 ps | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL on R44, `slack` failed (the setup row above), TILE_SIGNOFF_REST; R41 on the RTL before the first-word register: **SIGNOFF PASS**, 28 checks passed | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL on R44: 26 checks passed, failed `slack` (the setup row above) and `record` (`runs/signoff.csv` holds R41's figures, since R44 ran without `--record`); R41 on the RTL before the first-word register: **SIGNOFF PASS**, 28 checks passed | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R42 with its ECO, without `drc`, `coverage`, `mutants` and `record`: 21 checks passed (`bench` and `goals` among them), open `slack`, `electrical` and `sdc` (the 'tool:' row), failed `clocks` (clock slew, and the port skew row that nothing fails any more) and `levels` (the tile's sign-off predates the current RTL list); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R42, 202c1e0), `signoff run` (R34) |
 | Top setup at SS, 833 ps | no negative slack | -30.7 ps at 856 endpoints, all behind `out_ready` (R42 with its ECO); R41b: -50.7 ps; R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R42, 202c1e0) |
 | Top hold, func, SS, TT and FF | no negative slack | -9.0 ps (SS, 5 endpoints behind `out_ready`), -6.0 ps (TT), -27.2 ps at 45 endpoints (FF, the dispatcher's column registers), with 12,224 hold buffers from the tree step; R41b: -20.0, -19.3, -30.9 ps; R34: -63.6 ps at FF | `signoff run` (R42, 202c1e0) |
@@ -53,7 +53,7 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Top global routing | no overflow | 0 after 7 extra iterations (R42); 0 after 8 (R41b); overflow left after 30 iterations (R35) | `make top-route` (R42, 88d552b) |
 | DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R42 with its ECO, tile at R41 too); `drc` not run on R40, R41b or R42 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
-| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.282% (1.97 mV) at 14.65 mW (TT) | `make signoff-tile` (R37) |
+| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.314% (2.2 mV, VSS; VDD 0.289%) at 15.23 mW (TT) | `make signoff-tile` (R44, 31fa6cf) |
 | Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
 | Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.57 mW (R42 with its ECO) | `signoff/dcmp_top_shift.toml` (R42, 202c1e0) |
@@ -63,8 +63,8 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
 | Instances | about 223,000 | 8 x 55,890 tile cells at synthesis (R44) plus the top's 44,672 (R44 trial, against the size check's bar of 45,000) | `make tile-synth`, `make top-synth` (31fa6cf, 283d81b) |
-| Coverage | 90% of lines and branches | tile 100% and 100% (R37); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R37); top 29 of 30 and 20 of 20 on the RTL of eb15ae5 (CI dry run on 13d524d): survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
+| Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R44); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 16 of 20 (R44, RTL of 31fa6cf; survivors 91, 100, 107 and 110 in the lane window and the byte feed have no test yet, run record 2.41); top 29 of 30 and 20 of 20 on the RTL of eb15ae5 (CI dry run on 13d524d): survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -27.92 ps (681 endpoints behind `out_ready`), hold -17.09 ps; func FF hold -27.21 ps; shift SS hold -32.67 ps; shift FF hold -27.21 ps; setup met in func FF and shift (R42 with its ECO, all four sessions ran) | `make flat-timing` (R42, 202c1e0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first; on R42's netlists (RTL before the register port link) RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
 
