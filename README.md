@@ -54,7 +54,7 @@ open under its row in `signoff/pending`, with the run that measured it.
 | DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R42 with its ECO, tile at R41 too); `drc` not run on R40, R41b or R42 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.314% (2.2 mV, VSS; VDD 0.289%) at 15.23 mW (TT) | `make signoff-tile` (R44, 31fa6cf) |
-| Static IR drop, tile, shift | 0.4% | 0.057% VDD, 0.067% VSS at 7.04 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R37) |
+| Static IR drop, tile, shift | 0.4% | 0.068% VDD, 0.066% VSS at 7.82 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R44, 31fa6cf) |
 | Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.57 mW (R42 with its ECO) | `signoff/dcmp_top_shift.toml` (R42, 202c1e0) |
 | Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.778%, VSS 2.597%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R42` |
@@ -63,8 +63,8 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
 | Instances | about 223,000 | 8 x 55,890 tile cells at synthesis (R44) plus the top's 44,672 (R44 trial, against the size check's bar of 45,000) | `make tile-synth`, `make top-synth` (31fa6cf, 283d81b) |
-| Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R44); top 100% of 968 lines and 99.7% of 361 branches (6d3f182) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 16 of 20 (R44, RTL of 31fa6cf; survivors 91, 100, 107 and 110 in the lane window and the byte feed have no test yet, run record 2.41); top 29 of 30 and 20 of 20 on the RTL of eb15ae5 (CI dry run on 13d524d): survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
+| Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R44); top 100% of 1,002 lines and 100% of 388 branches (CI dry run on 9fff5a7) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 16 of 20 (R44, RTL of 31fa6cf; survivors 91, 100, 107 and 110 in the lane window and the byte feed have no test yet, run record 2.41); top 28 of 30 and 18 of 20 on the RTL of 05023aa (CI dry run on 9fff5a7; survivors 20, 97 and 108 in the byte feed have no test yet, run record 2.41); on the RTL of eb15ae5, 29 of 30 and 20 of 20: survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -27.92 ps (681 endpoints behind `out_ready`), hold -17.09 ps; func FF hold -27.21 ps; shift SS hold -32.67 ps; shift FF hold -27.21 ps; setup met in func FF and shift (R42 with its ECO, all four sessions ran) | `make flat-timing` (R42, 202c1e0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first; on R42's netlists (RTL before the register port link) RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
 
