@@ -33,8 +33,8 @@ sign-off with 21 checks passed: setup -30.7 ps at SS behind `out_ready`,
 hold -27.2 ps at FF and -32.7 ps in shift, 7 pins over the slew limit and
 clock slew at 3 pins. A top run on the tile's R44 views with the RTL one
 commit before the served flag (R44 trial, 283d81b) reached the tree at
--27.67 ps of setup by the flow's count and routed globally without
-overflow; its detailed routing did not finish in this run. Every miss is
+-27.67 ps of setup by the flow's count and routed to 0 violations; its
+final report, ECO and sign-off were not run. Every miss is
 open under its row in `signoff/pending`, with the run that measured it.
 
 | Target | Limit | Measured | Run |
