@@ -33,8 +33,10 @@ sign-off with 21 checks passed: setup -30.7 ps at SS behind `out_ready`,
 hold -27.2 ps at FF and -32.7 ps in shift, 7 pins over the slew limit and
 clock slew at 3 pins. A top run on the tile's R44 views with the RTL one
 commit before the served flag (R44 trial, 283d81b) reached the tree at
--27.67 ps of setup by the flow's count and routed to 0 violations; its
-final report, ECO and sign-off were not run. Every miss is
+-27.67 ps of setup by the flow's count and routed to 0 violations. Its
+ECO swapped 800 cells (setup -54.0 to -4.6 ps and hold -26.4 ps by the
+ECO's own count, which read R42 about 26 ps kinder than sign-off); it has
+not been through sign-off. Every miss is
 open under its row in `signoff/pending`, with the run that measured it.
 
 | Target | Limit | Measured | Run |
@@ -58,7 +60,7 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
 | Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.57 mW (R42 with its ECO) | `signoff/dcmp_top_shift.toml` (R42, 202c1e0) |
 | Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.778%, VSS 2.597%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R42` |
-| Idle standard-cell power | 15% of full load or less | tile: 1.181 of 14.653 mW, 8.1% (R41 and R37's idle and functional sign-off runs); top: 24.64 of 170.52 mW, 14.4% (tiles counted with their own runs; R41b: 14.2%; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R41), `make targets-top` (R42, 202c1e0) |
+| Idle standard-cell power | 15% of full load or less | tile: 1.350 of 15.232 mW, 8.9% (R44's idle and functional sign-off runs; R41: 8.1%); top: 24.64 of 170.52 mW, 14.4% (tiles counted with their own runs; R41b: 14.2%; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R44), `make targets-top` (R42, 202c1e0) |
 | SLVT share | 28% of cells or less | 0 of 527,091 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R42, 202c1e0) |
 | Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
