@@ -127,9 +127,10 @@ tile-final: tile-route
 	@$(call publish,$(tile_RESULTS)/6_final.v,$(BUILD)/dcmp_tile/final.v)
 
 # ECO on the routed tile: threshold-voltage swaps for slew and setup on its
-# own extraction, then the final report and GDS of flow variant eco. Its
-# results are the tile's hand-off and sign-off database. The swap starts
-# 10 ps under the Liberty's 320 ps transition limit.
+# own extraction, and regular-Vt clock buffers on the capture branch of a
+# path still under zero, then the final report and GDS of flow variant eco.
+# Its results are the tile's hand-off and sign-off database. The slew swap
+# starts 10 ps under the Liberty's 320 ps transition limit.
 tile_ECO_RESULTS := $(BUILD)/dcmp_tile/results/asap7/dcmp_tile/eco
 TILE_ECO_MARGIN  ?= 10
 ECO_SLEW_LIMIT   ?= 310

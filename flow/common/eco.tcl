@@ -100,7 +100,10 @@ for {set round 0} {$round < 20} {incr round} {
   set swapped_now {}
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [$pin instance]]]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [dict exists $swapped_now [$inst getName]]} {
         continue
       }
@@ -119,6 +122,62 @@ for {set round 0} {$round < 20} {incr round} {
     break
   }
 }
+
+# ----------------------------------------------------------------------------
+# Capture clock
+# ----------------------------------------------------------------------------
+
+# A path still under zero after the swaps has no data cell left to speed up.
+# The buffers of its capture register's clock branch, from the leaf up, take
+# their regular-Vt twin, which delays that register's edge. A swap stays only
+# where the worst setup slack rises and the worst hold slack of both corners
+# does not fall; otherwise it is undone. Clock gates keep their flavour.
+# The path is read before the next slack query, which frees it.
+proc eco_clock_buffers {end} {
+  set buffers {}
+  foreach pin [[$end target_clk_path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[lsearch -exact $buffers $inst] >= 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] && [string match "*_ASAP7_75t_L" $master]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+set clock_swaps 0
+while {[sta::worst_slack_cmd max] < 0 && $clock_swaps < 16} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  set buffers [eco_clock_buffers $end]
+  set kept 0
+  foreach inst $buffers {
+    set master [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster [string replace [$master getName] end end R]]
+    set new_setup [sta::worst_slack_cmd max]
+    set new_hold [sta::worst_slack_cmd min]
+    if {$new_setup > $setup && $new_hold >= $hold} {
+      utl::info FLW 989 [format "%s %s to regular Vt: setup %.1f to %.1f ps, hold %.1f to %.1f ps." \
+        [$inst getName] [$master getName] [expr {$setup * 1e12}] [expr {$new_setup * 1e12}] \
+        [expr {$hold * 1e12}] [expr {$new_hold * 1e12}]]
+      incr clock_swaps
+      set kept 1
+      break
+    }
+    $inst swapMaster $master
+  }
+  if {!$kept} {
+    break
+  }
+}
+utl::info FLW 988 "Capture clock: $clock_swaps buffers swapped."
 
 # ----------------------------------------------------------------------------
 # Check
