@@ -147,7 +147,8 @@ def test_decode_step():
 
 def test_special_cases():
     chunks = [chunk for _, chunk in gen_cases.special_chunks()]
-    gap = len(chunks) - 2 * gen_cases.GAP_PAIRS
+    window = len(chunks) - gen_cases.SCRIPT_DRY_CHUNKS - gen_cases.SCRIPT_LATE_CHUNKS
+    gap = window - 2 * gen_cases.GAP_PAIRS
     padded = gap - gen_cases.PADDED_CHUNKS
     decoded = [decode_clean(chunk) for chunk in chunks[:padded]]
 
@@ -196,7 +197,7 @@ def test_special_cases():
 
     # header-gap pairs, word 1 of each table set against the two before
     word_one = []
-    for index, chunk in enumerate(chunks[gap:]):
+    for index, chunk in enumerate(chunks[gap:window]):
         heavy = index % 2 == 0
         result = model.decode_chunk(chunk.substreams())
         assert result.status == 0
@@ -213,6 +214,30 @@ def test_special_cases():
     for index in range(1, len(word_one)):
         assert word_one[index] != word_one[index - 1]
         assert index < 2 or word_one[index] != word_one[index - 2]
+
+    # lane windows at the change of segment
+    lane = gen_cases.SCRIPT_LANE
+    for index, chunk in enumerate(chunks[window:]):
+        dry = index < gen_cases.SCRIPT_DRY_CHUNKS
+        result = model.decode_chunk(chunk.substreams())
+        assert result.status == 0
+        assert result.values == chunk.values
+        for decoded_tile in result.tiles:
+            bits = [gen_cases.step_bits(decoded_tile.ranges[number], decoded_tile.table) for number in range(model.LANES)]
+            unread = [decoded_tile.table.seg_len[number] - (sum(bits[number]) + model.WORD_BITS - 1) // model.WORD_BITS
+                      for number in range(model.LANES)]
+            assert decoded_tile.reads == decoded_tile.words - sum(unread)
+            if dry:
+                assert unread == [2] * (lane + 1) + [0] * (model.LANES - lane - 1)
+                assert any(sum(bits[lane][:first]) == gen_cases.SCRIPT_DRY
+                           and bits[lane][first] == bits[lane][first + 1] == gen_cases.SCRIPT_WIDE
+                           for first in gen_cases.SCRIPT_FIRST)
+            else:
+                assert unread == [2 if number == lane else 0 for number in range(model.LANES)]
+                ends = [sum(bits[lane][:step + 1]) for step in range(model.LANE_STEPS)]
+                half = model.WORD_BITS * ((ends[-1] - 1) // model.WORD_BITS) + model.WORD_BITS // 2
+                assert ends[-1] > half
+                assert 58 <= next(step for step, end in enumerate(ends) if end >= half) <= 61
 
 
 # ============================================================================
@@ -395,6 +420,29 @@ def test_rate_unread_case():
             assert words[-extra:] == [0] * extra
     share = rare / (len(chunks) * model.TILES * model.LANES * model.LANE_STEPS)
     assert 0.14 <= share <= 0.20, f"rare on {share:.3f} of the steps"
+
+
+def test_rate_refill_case():
+    case = gen_cases.case_rate_refill()
+    result = model.run_stream(case.beats)
+    sources = dict(case.sources)
+    assert result.open is None and len(result.entries) == gen_cases.RATE_CHUNKS
+    lane = gen_cases.REFILL_LANE
+    for entry in result.entries:
+        assert entry.status == 0 and entry.decoded.values == sources[entry.header]
+        assert entry.decoded.bits_per_value() <= 5.0
+        for tile in entry.decoded.tiles:
+            assert tile.words <= 63
+            bits = gen_cases.step_bits(tile.ranges[lane], tile.table)
+            needed = (sum(bits) + model.WORD_BITS - 1) // model.WORD_BITS
+            assert sum(bits[:4]) >= gen_cases.REFILL_START
+            assert 0 < sum(bits) % model.WORD_BITS < model.WORD_BITS // 2
+            assert needed >= 4 and tile.table.seg_len[lane] == needed + 1
+            assert tile.reads == tile.words - 1
+
+    # back to back, so that the input port never waits for the sender
+    headers = [entry.header for entry in result.entries]
+    assert all(entry.header + entry.span == next_header for entry, next_header in zip(result.entries, headers[1:]))
 
 
 # ============================================================================

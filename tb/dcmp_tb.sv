@@ -9,7 +9,7 @@ module dcmp_tb;
   // Constants
   // ==========================================================================
 
-  localparam int STIM_MAX   = 2048;
+  localparam int STIM_MAX   = 4096;
   localparam int EXPECT_MAX = 8192;
   localparam int CHUNK_MAX  = 64;
   localparam int OUTPUT_MAX = 256;
@@ -83,10 +83,10 @@ module dcmp_tb;
   localparam int PAUSE_FIRST      = 8;
   localparam int PAUSE_LAST       = 60;
   localparam int RATE_EDGE_CHUNKS = 4;
-  localparam int RATE_CASES       = 3;
+  localparam int RATE_CASES       = 4;
   localparam int RATE_STIM_MAX    = 1600;
 
-  localparam string RATE_CASE [RATE_CASES] = '{"rate_busy", "rate_tail", "rate_unread"};
+  localparam string RATE_CASE [RATE_CASES] = '{"rate_busy", "rate_tail", "rate_unread", "rate_refill"};
 
   localparam int GAP_PATTERN [14] = '{LANE_DENSE, LANE_QUIET, LANE_DENSE, LANE_QUIET, LANE_QUIET,
                                       LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET,
