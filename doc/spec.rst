@@ -1139,12 +1139,17 @@ Case              Chunks
                   without the rotation
 ``boundary``      10 chunks whose tables differ from the previous chunk's in every
                   range, in ``freq``, ``base`` and ``nb``
-``special``       17 chunks, one all zero, one with an empty top range, one with empty
+``special``       34 chunks, one all zero, one with an empty top range, one with empty
                   middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
                   one with rare ranges at frequencies 1 and 2, six all-zero chunks
-                  of 42-word sub-streams in a row, and six chunks in which every
+                  of 42-word sub-streams in a row, six chunks in which every
                   lane segment ends 66 to 74 bits into a word and carries two
-                  words after it that no step reads
+                  words after it that no step reads, four pairs of chunks whose
+                  second header is read behind busy lanes, six chunks in which
+                  lane 3 empties both window units exactly at the end of its
+                  first word while word 1 is still on its way, and three in
+                  which lane 3 fetches an unread word that lands after the
+                  change of segment
 ``malformed``     31 entries with illegal headers, misplaced ``in_first`` and
                   ``in_last``, bad tables, bad segments and initial states below
                   2^16, 25 of them committed
@@ -1168,6 +1173,11 @@ Case              Chunks
                   rare on about 17% of the steps, with sub-streams of 55 to 58
                   words. Lane 7's segment then ends in five zero words that no step
                   reads, giving sub-streams of 60 to 63 words.
+``rate_refill``   24 chunks whose lane 1 ends its segment in the lower half of a
+                  word followed by one word that no step reads, and takes 83 bits
+                  or more in the first four steps of the next, so that word 1 of
+                  the new segment is needed five cycles after the change of
+                  segment. Sub-streams of 51 to 55 words.
 ================  ===================================================================
 
 11.2 Bench runs
@@ -1183,7 +1193,7 @@ accesses, and access times of two and eight ``clk_reg`` cycles. Each run but
 of a run is the values of its chunks from the second on, over the cycles from
 that chunk's first output beat to the last chunk's last beat. The rate of a
 ``rate_*`` case is taken in the same way over its chunks 4 to 19. The runs
-``uneven``, ``boundary`` and ``dense`` and the three rate cases fail below 63.5
+``uneven``, ``boundary`` and ``dense`` and the four rate cases fail below 63.5
 values per cycle, the goal that sign-off applies to the workload figure. ``design.json`` lists the
 twelve runs below, the most that sign-off accepts.
 
@@ -1198,8 +1208,9 @@ special         special       edge cases of the tables, resident short chunks, a
 dense           dense,        full rate under dense renormalization,
                 rate_busy,    ``FIGURE dense_values_per_cycle``, then full rate at
                 rate_tail,    the change of chunk, ``FIGURE rate_busy_values_per_cycle``,
-                rate_unread   ``rate_tail_values_per_cycle`` and
-                              ``rate_unread_values_per_cycle``
+                rate_unread,  ``rate_tail_values_per_cycle``,
+                rate_refill   ``rate_unread_values_per_cycle`` and
+                              ``rate_refill_values_per_cycle``
 stalls          workload      random input gaps and output stalls in four phases,
                               seed 1, with the scan clocks running in ``func``
 reset_core      workload      core reset in mid-chunk on input, during output with a
