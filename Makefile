@@ -412,12 +412,15 @@ reset-sim:
 reset-sim-netlist:
 	python3 scripts/reset_x_sim.py $(addprefix --netlist ,$(RESET_NETLISTS)) --work $(OWN_WORK)/reset_netlist
 
-# The core reset never leaves the synchronizer, scan_out is tied high, and
-# PAUSE resets to 1. Each must fail in every order of the reset releases.
+# The core reset never leaves the synchronizer, scan_out is tied high, PAUSE
+# resets to 1, and the byte feed's first-word flag has no reset. Each must
+# fail in every order of the reset releases. An empty slot whose tag matches
+# is set valid at a change of segment, which random slot tags must show.
 RESET_ORDERS = together core_first reg_first
 
 reset-sim-fails:
-	mkdir -p $(OWN_WORK)/reset_fails $(OWN_WORK)/reset_fails_high $(OWN_WORK)/reset_fails_pause
+	mkdir -p $(OWN_WORK)/reset_fails $(OWN_WORK)/reset_fails_high $(OWN_WORK)/reset_fails_pause \
+	    $(OWN_WORK)/reset_fails_first $(OWN_WORK)/reset_fails_tag
 	sed "s/core_sync_n | test_mode/1'b1/" rtl/dcmp_clk_rst.sv > $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! cmp -s rtl/dcmp_clk_rst.sv $(OWN_WORK)/reset_fails/dcmp_clk_rst.sv
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_clk_rst.sv=$(OWN_WORK)/reset_fails/dcmp_clk_rst.sv \
@@ -433,6 +436,16 @@ reset-sim-fails:
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_regs.sv=$(OWN_WORK)/reset_fails_pause/dcmp_regs.sv \
 	    --work $(OWN_WORK)/reset_fails_pause > $(OWN_WORK)/reset_fails_pause/check.log 2>&1
 	for order in $(RESET_ORDERS); do grep -m 1 "^$$order: HEADER FAIL" $(OWN_WORK)/reset_fails_pause/check.log || exit 1; done
+	sed "s/        first_valid      <= 1'b0;//" rtl/dcmp_byte_feed.sv > $(OWN_WORK)/reset_fails_first/dcmp_byte_feed.sv
+	! cmp -s rtl/dcmp_byte_feed.sv $(OWN_WORK)/reset_fails_first/dcmp_byte_feed.sv
+	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_byte_feed.sv=$(OWN_WORK)/reset_fails_first/dcmp_byte_feed.sv \
+	    --work $(OWN_WORK)/reset_fails_first > $(OWN_WORK)/reset_fails_first/check.log 2>&1
+	for order in $(RESET_ORDERS); do grep -m 1 "^$$order: UNKNOWN out_valid" $(OWN_WORK)/reset_fails_first/check.log || exit 1; done
+	sed "0,/slot_valid\[j\] <= 1'b0;/s//slot_valid[j] <= 1'b1;/" rtl/dcmp_byte_feed.sv > $(OWN_WORK)/reset_fails_tag/dcmp_byte_feed.sv
+	! cmp -s rtl/dcmp_byte_feed.sv $(OWN_WORK)/reset_fails_tag/dcmp_byte_feed.sv
+	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_byte_feed.sv=$(OWN_WORK)/reset_fails_tag/dcmp_byte_feed.sv \
+	    --order together --work $(OWN_WORK)/reset_fails_tag > $(OWN_WORK)/reset_fails_tag/check.log 2>&1
+	grep -m 1 "^PRESET DIFFERS" $(OWN_WORK)/reset_fails_tag/check.log
 
 # No scan_in bit reaches a state with scan_en low, on both final netlists
 SCAN_FUNC_TILE ?= $(TILE_WORK)/eco.v

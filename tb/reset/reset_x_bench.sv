@@ -1,6 +1,6 @@
 // ============================================================================
 // reset_x_bench.sv
-// Four-state reset and idle run of the top
+// Four-state reset and first chunk of the top
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -14,6 +14,9 @@ module reset_x_bench;
   localparam int  REPORT_LIMIT     = 20;
   localparam real RELEASE_SKEW_NS  = 2.3;
   localparam int  INPUT_LIMIT      = 400;
+  localparam int  OUTPUT_LIMIT     = 2000;
+  localparam int  CHUNK_BEATS      = 64;
+  localparam int  CASE_BEATS       = 1024;
   localparam logic [7:0] HEADER_LENGTH = 8'd58;
 
   // Release times of the two orders apart, in ns. The core leaves reset
@@ -169,6 +172,22 @@ module reset_x_bench;
     end
   end
 
+  // Core outputs in every cycle, for the comparison of presets
+  int trace_file = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("trace=%s", path)) begin
+      trace_file = $fopen(path, "w");
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (trace_file != 0 && core_armed) begin
+      $fdisplay(trace_file, "%0d %b %b %b %b %h", core_checks, in_ready, out_valid, out_first, out_last, out_data);
+    end
+  end
+
   // Each domain is judged once its reset has been held for eight of its cycles
   initial begin
     wait (rst_core_n === 1'b0);
@@ -219,9 +238,6 @@ module reset_x_bench;
   // ==========================================================================
 
   // A legal header offered with no register write ahead of it must be taken.
-  // No data beat follows, so the tiles stay idle: their data registers have
-  // no reset, and a decode in four states would show those unknowns rather
-  // than the reset.
   bit header_taken = 1'b0;
 
   task automatic send_header();
@@ -231,6 +247,7 @@ module reset_x_bench;
     in_valid = 1'b1;
     in_first = 1'b1;
     in_last  = 1'b0;
+    in_data  = '0;
     for (int tile = 0; tile < 8; tile++) begin
       in_data[8*tile +: 8] = HEADER_LENGTH;
     end
@@ -247,6 +264,93 @@ module reset_x_bench;
     end else begin
       $display("HEADER FAIL: not taken in %0d core cycles, in_ready %b", INPUT_LIMIT, in_ready);
     end
+  endtask
+
+  // ==========================================================================
+  // Data beats and output of the first chunk
+  // ==========================================================================
+
+  // +chunk_stim and +chunk_expect name a case whose first chunk has the
+  // header above. Its data beats follow the register reads, and its 64
+  // output beats must match the model's. Without them the run ends after
+  // the header, as on netlists.
+  logic [1027:0] case_stim   [CASE_BEATS];
+  logic [1023:0] case_expect [CASE_BEATS];
+  bit            chunk_run   = 1'b0;
+  int            data_taken  = 0;
+  int            data_beats  = 0;
+  int            out_beats   = 0;
+  int            out_wrong   = 0;
+
+  initial begin
+    string stim_path;
+    string expect_path;
+    if ($value$plusargs("chunk_stim=%s", stim_path) && $value$plusargs("chunk_expect=%s", expect_path)) begin
+      $readmemh(stim_path, case_stim);
+      $readmemh(expect_path, case_expect);
+      chunk_run = 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (chunk_run && core_armed && out_valid === 1'b1 && out_ready === 1'b1) begin
+      if (out_beats < CHUNK_BEATS && out_data !== case_expect[out_beats]) begin
+        out_wrong++;
+        if (out_wrong <= REPORT_LIMIT) begin
+          $display("DATA beat %0d differs from the model at %t", out_beats, $realtime);
+        end
+      end
+      out_beats++;
+    end
+  end
+
+  task automatic send_data();
+    int waited;
+    bit taken;
+    logic [1023:0] header;
+    header = '0;
+    for (int tile = 0; tile < 8; tile++) begin
+      header[8*tile +: 8] = HEADER_LENGTH;
+    end
+    if (case_stim[0] !== {4'b0010, header}) begin
+      $display("CHUNK FAIL: the case does not start with the bench's header");
+      return;
+    end
+
+    for (int beat = 1; beat <= int'(HEADER_LENGTH); beat++) begin
+      @(negedge clk_core);
+      in_valid = 1'b1;
+      in_first = case_stim[beat][1025];
+      in_last  = case_stim[beat][1024];
+      in_data  = case_stim[beat][1023:0];
+      taken    = 1'b0;
+      waited   = 0;
+      while (!taken && waited < INPUT_LIMIT) begin
+        @(posedge clk_core);
+        taken = in_ready === 1'b1;
+        if (!taken) begin
+          @(negedge clk_core);
+          waited++;
+        end
+      end
+      if (!taken) begin
+        break;
+      end
+      data_taken++;
+    end
+    @(negedge clk_core);
+    in_valid = 1'b0;
+    in_last  = 1'b0;
+    in_data  = '0;
+    data_beats = int'(HEADER_LENGTH);
+
+    waited = 0;
+    while (out_beats < CHUNK_BEATS && waited < OUTPUT_LIMIT) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    $display("CHUNK %0d of %0d data beats taken, %0d of %0d output beats, %0d differ from the model",
+             data_taken, data_beats, out_beats, CHUNK_BEATS, out_wrong);
   endtask
 
   // ==========================================================================
@@ -284,24 +388,42 @@ module reset_x_bench;
     end
   endtask
 
+  `include "preset.svh"
+
   initial begin
+    int reads;
     release_resets();
     $display("ORDER %s: clk_reg first rises at %0.1f ns, resets released by %t", order, reg_first_ns, $realtime);
 
     // Idle, the first header, then a few register reads in each domain. The
-    // open chunk shows as STATUS.BUSY.
+    // open chunk shows as STATUS.BUSY. Its data beats and output follow,
+    // and the counters show the chunk once it has left.
     repeat (IDLE_REG_CYCLES / 2) @(posedge clk_reg);
+    preset_registers();
     send_header();
     read_register(8'h00, 32'h4443_0801);
     read_register(8'h01, 32'h0000_0000);
     read_register(8'h05, 32'h0000_0100, header_taken);
     read_register(8'h08, 32'h0000_0000);
+    reads = 4;
+    if (chunk_run && header_taken) begin
+      send_data();
+      read_register(8'h05, 32'h0000_0000);
+      read_register(8'h08, 32'h0000_0001);
+      read_register(8'h09, 32'h0000_0001);
+      read_register(8'h0B, 32'h0000_0000);
+      reads = 8;
+    end
     repeat (IDLE_REG_CYCLES / 2) @(posedge clk_reg);
 
     $display("CHECKED %0d core cycles, %0d register cycles, %0d unknown or high samples or wrong reads",
              core_checks, reg_checks, failures);
-    if (accesses != 4) begin
-      $display("RESET X FAIL: %0d of 4 register reads ended", accesses);
+    if (accesses != reads) begin
+      $display("RESET X FAIL: %0d of %0d register reads ended", accesses, reads);
+    end else if (chunk_run && (data_taken != data_beats || data_beats == 0)) begin
+      $display("RESET X FAIL: %0d of %0d data beats taken", data_taken, data_beats);
+    end else if (chunk_run && (out_beats != CHUNK_BEATS || out_wrong != 0)) begin
+      $display("RESET X FAIL: %0d of %0d output beats, %0d differ from the model", out_beats, CHUNK_BEATS, out_wrong);
     end else if (!header_taken) begin
       $display("RESET X FAIL: the first header was not taken");
     end else if (failures != 0) begin
