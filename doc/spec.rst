@@ -1257,7 +1257,11 @@ Target                            Coverage
                                   has been held for eight cycles, that ``scan_out`` is 0 with
                                   ``test_mode`` at 0, that a header offered with no register
                                   write is taken, and that four register reads complete with
-                                  their values.
+                                  their values. On the RTL the data beats of the workload's first
+                                  chunk follow, its 64 output beats must match the model, and
+                                  four more reads give the counters. The byte feed's 64 slot tags
+                                  are set to 0 after reset, and two runs with random tags must
+                                  give the same core outputs in every cycle.
 ``targets``, ``targets-top``      Checks that SLVT cells are 28% of cells or less, that chain
                                   lengths spread by 5% or less and that idle standard-cell power is
                                   15% of the workload's or less.
@@ -1267,9 +1271,11 @@ Target                            Coverage
                                   rows, the ring pairs and the spine.
 ``scan-sim-fails``,               Run the checks on a copy with a scan enable tied low, a flop that
 ``scan-func-proof-fails``,        takes ``scan_in[0]`` on ``D``, a core reset that never leaves its
-``reset-sim-fails``,              synchronizer, ``scan_out`` tied high, ``PAUSE`` reset to 1 (each
-``targets-fails``                 in every reset order), all cells SLVT, a chain cut by a tenth and
-                                  no power result, and pass when they fail.
+``reset-sim-fails``,              synchronizer, ``scan_out`` tied high, ``PAUSE`` reset to 1, the
+``targets-fails``                 byte feed's first-word flag without reset (each in every reset
+                                  order), an empty slot set valid when its tag matches at a change
+                                  of segment, all cells SLVT, a chain cut by a tenth and no power
+                                  result, and pass when they fail.
 ================================  =================================================================
 
 No result of the checks themselves is on record yet. ``make ci-flow`` builds

@@ -18,7 +18,8 @@ values per cycle, 57.29 to 63.02 before); `STATUS.BUSY` counts a header that
 waits behind `PAUSE`; and the register port reaches the core over a link
 that either reset takes down, with a served flag that keeps a write from
 being served twice across a core reset. The bench passes its 20 items and
-the four-state reset simulation passes in three release orders.
+the four-state reset simulation, which now decodes a first chunk, passes in
+three release orders.
 
 The tile on that RTL, R44 (commit 31fa6cf), routes to 0 violations in its
 frozen outline at 67.7% utilization, and `signoff run` fails only on setup
@@ -68,7 +69,7 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R44); top 100% of 1,002 lines and 100% of 388 branches (CI dry run on 9fff5a7) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 16 of 20 (R44, RTL of 31fa6cf; survivors 91, 100, 107 and 110 in the lane window and the byte feed have no test yet, run record 2.41); top 28 of 30 and 18 of 20 on the RTL of 05023aa (CI dry run on 9fff5a7; survivors 20, 97 and 108 in the byte feed have no test yet, run record 2.41); on the RTL of eb15ae5, 29 of 30 and 20 of 20: survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -27.92 ps (681 endpoints behind `out_ready`), hold -17.09 ps; func FF hold -27.21 ps; shift SS hold -32.67 ps; shift FF hold -27.21 ps; setup met in func FF and shift (R42 with its ECO, all four sessions ran) | `make flat-timing` (R42, 202c1e0) |
-| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first; on R42's netlists (RTL before the register port link) RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
+| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.42); on R42's netlists, with the header alone and the RTL before the register port link, RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
 
 ## Documents
 
