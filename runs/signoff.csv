@@ -6,6 +6,7 @@ dcmp_tile,bench_dense_values_per_cycle,63.93
 dcmp_tile,bench_idle_end_ns,2627.3
 dcmp_tile,bench_idle_start_ns,128.3
 dcmp_tile,bench_rate_busy_values_per_cycle,64
+dcmp_tile,bench_rate_refill_values_per_cycle,64
 dcmp_tile,bench_rate_tail_values_per_cycle,64
 dcmp_tile,bench_rate_unread_values_per_cycle,64
 dcmp_tile,bench_shift_end_ns,3010
