@@ -10,35 +10,28 @@ a request/acknowledge register port.
 
 ![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R42)](runs/pictures/dcmp_top_routed.png)
 
-**State: neither level is signed off on the current RTL.** Three faults
-seen at the ports changed the RTL after R42 (run record 2.41): each lane now
-fetches the first word of its next segment into a register of its own, so
-the rate holds at every change of chunk (three new bench cases at 64.00
-values per cycle, 57.29 to 63.02 before); `STATUS.BUSY` counts a header that
-waits behind `PAUSE`; and the register port reaches the core over a link
-that either reset takes down, with a served flag that keeps a write from
-being served twice across a core reset. The bench passes its 20 items and
-the four-state reset simulation, which now decodes a first chunk, passes in
-three release orders.
+**State: the tile is signed off on the current RTL; the top is laid out on
+it and fails sign-off on timing and slew.** Three faults seen at the ports
+changed the RTL after R42 (run record 2.41): each lane fetches the first
+word of its next segment into a register of its own, so the rate holds at
+every change of chunk; `STATUS.BUSY` counts a header that waits behind
+`PAUSE`; and the register port reaches the core over a link that either
+reset takes down, with a served flag that keeps a write from being served
+twice across a core reset.
 
-The tile on that RTL, R44 (commit 31fa6cf), routes to 0 violations in its
-frozen outline at 67.7% utilization, and `signoff run` fails only on setup
-at SS: -9.3 ps at 2 of 21,020 endpoints, the stage 1 bank select into lane
-7's range compares, whose launch clock branch runs 98.7 ps behind the
-capture. R41, on the RTL before the first-word register, was signed off
-(SIGNOFF PASS, 28 checks, setup +7.6 ps, hold +5.2 ps).
+The tile R45 (R44's routed tile, RTL of 31fa6cf, with the ECO of commit
+ed26ef0, which gives two clock buffers of lane 7 their regular-Vt twin)
+is **SIGNOFF PASS** with 27 checks passed: setup +2.49 ps, hold +2.81 ps,
+15.23 mW (commit 5ab3d83, record in `runs/signoff.csv`).
 
-The top has not been laid out on the current RTL. Its figures below are
-from R42 (flow 88d552b, routed ECO 202c1e0, RTL eb15ae5), which failed
-sign-off with 21 checks passed: setup -30.7 ps at SS behind `out_ready`,
-hold -27.2 ps at FF and -32.7 ps in shift, 7 pins over the slew limit and
-clock slew at 3 pins. A top run on the tile's R44 views with the RTL one
-commit before the served flag (R44 trial, 283d81b) reached the tree at
--27.67 ps of setup by the flow's count and routed to 0 violations. Its
-ECO swapped 800 cells (setup -54.0 to -4.6 ps and hold -26.4 ps by the
-ECO's own count, which read R42 about 26 ps kinder than sign-off); it has
-not been through sign-off. Every miss is
-open under its row in `signoff/pending`, with the run that measured it.
+The top R45 (flow of ed26ef0, RTL of 05023aa, on the tile's R45 views)
+routed to 0 violations. `signoff run` on its ECO database, without `drc`,
+`coverage`, `mutants` and `record` (coverage and mutants run in CI), leaves
+open setup -28.5 ps at SS behind `out_ready`, hold -39.8 ps at FF and
+-46.3 ps in shift, and 16 pins over the slew limit; see the table and
+`signoff/pending`, where every miss is listed with the run that measured it.
+Figures below name their run; those of R42 (RTL eb15ae5) are kept only
+where R45 has none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,29 +39,29 @@ open under its row in `signoff/pending`, with the run that measured it.
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of 05023aa) |
 | Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of 05023aa) |
 | Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of 05023aa) |
-| Tile setup at SS, both modes | no negative slack | func -9.3 ps at 2 of 21,020 endpoints (stage 1 bank select into lane 7); R41 on the RTL before the first-word register: +7.6 ps | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
-| Tile hold, both modes, SS, TT and FF | no negative slack | +2.8 ps (FF); R41: +5.2 ps | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL on R44: 26 checks passed, failed `slack` (the setup row above) and `record` (`runs/signoff.csv` holds R41's figures, since R44 ran without `--record`); R41 on the RTL before the first-word register: **SIGNOFF PASS**, 28 checks passed | `make signoff-tile` (R44, 31fa6cf; R41 at b8b7ce3) |
+| Tile setup at SS, both modes | no negative slack | +2.49 ps (func SS; R44 before the capture clock swap: -9.3 ps at 2 endpoints) | `make signoff-tile` (R45, 5ab3d83) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +2.81 ps (FF) | `make signoff-tile` (R45, 5ab3d83) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R45, 5ab3d83) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R42 with its ECO, without `drc`, `coverage`, `mutants` and `record`: 21 checks passed (`bench` and `goals` among them), open `slack`, `electrical` and `sdc` (the 'tool:' row), failed `clocks` (clock slew, and the port skew row that nothing fails any more) and `levels` (the tile's sign-off predates the current RTL list); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R42, 202c1e0), `signoff run` (R34) |
-| Top setup at SS, 833 ps | no negative slack | -30.7 ps at 856 endpoints, all behind `out_ready` (R42 with its ECO); R41b: -50.7 ps; R40: -95.0 ps; R34: -176.8 ps across the die | `signoff run` (R42, 202c1e0) |
-| Top hold, func, SS, TT and FF | no negative slack | -9.0 ps (SS, 5 endpoints behind `out_ready`), -6.0 ps (TT), -27.2 ps at 45 endpoints (FF, the dispatcher's column registers), with 12,224 hold buffers from the tree step; R41b: -20.0, -19.3, -30.9 ps; R34: -63.6 ps at FF | `signoff run` (R42, 202c1e0) |
-| Top hold, shift | no negative slack | -32.7 ps at SS and -29.0 ps at TT (the register port's read data), -27.2 ps at FF (scan links) (R42 with its ECO); R41b: -36.1, -48.0, -57.6 ps | `signoff run` (R42, 202c1e0) |
-| Top global routing | no overflow | 0 after 7 extra iterations (R42); 0 after 8 (R41b); overflow left after 30 iterations (R35) | `make top-route` (R42, 88d552b) |
+| Top setup at SS, 833 ps | no negative slack | -28.5 ps at 1,007 endpoints, all behind `out_ready` (R45 with its ECO); R42: -30.7 ps; R34: -176.8 ps across the die | `signoff run` (R45, ed26ef0) |
+| Top hold, func, SS, TT and FF | no negative slack | -25.6 ps (SS, 75 endpoints), -37.8 ps (TT, 79), -39.8 ps (FF, 116), `out_ready` to `u_collect/credit_return` and the pin registers, with 12,309 hold buffers from the tree step; R42: -9.0, -6.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
+| Top hold, shift | no negative slack | -46.3 ps at SS (109 endpoints, the register port's read data), -41.5 ps at TT and -41.1 ps at FF (`out_ready` to `credit_return`) (R45 with its ECO); R42: -32.7, -29.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
+| Top global routing | no overflow | 0 after 9 extra iterations (R45); 0 after 7 (R42); overflow left after 30 iterations (R35) | `make top-route` (R45, ed26ef0) |
 | DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R42 with its ECO, tile at R41 too); `drc` not run on R40, R41b or R42 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
-| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.314% (2.2 mV, VSS; VDD 0.289%) at 15.23 mW (TT) | `make signoff-tile` (R44, 31fa6cf) |
-| Static IR drop, tile, shift | 0.4% | 0.068% VDD, 0.066% VSS at 7.82 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R44, 31fa6cf) |
+| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.314% (2.2 mV, VSS; VDD 0.289%) at 15.23 mW (TT) | `make signoff-tile` (R45, 5ab3d83) |
+| Static IR drop, tile, shift | 0.4% | 0.068% VDD, 0.066% VSS at 7.82 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R45, 5ab3d83) |
 | Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
-| Static IR drop, top, shift | 2.0% | 1.046% (7.32 mV) at 166.57 mW (R42 with its ECO) | `signoff/dcmp_top_shift.toml` (R42, 202c1e0) |
+| Static IR drop, top, shift | 2.0% | 1.085% (7.59 mV) at 170.98 mW (R45 with its ECO); R42: 1.046% | `signoff/dcmp_top_shift.toml` (R45, ed26ef0) |
 | Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.778%, VSS 2.597%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R42` |
 | Idle standard-cell power | 15% of full load or less | tile: 1.350 of 15.232 mW, 8.9% (R44's idle and functional sign-off runs; R41: 8.1%); top: 24.64 of 170.52 mW, 14.4% (tiles counted with their own runs; R41b: 14.2%; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R44), `make targets-top` (R42, 202c1e0) |
 | SLVT share | 28% of cells or less | 0 of 527,091 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R42, 202c1e0) |
-| Scan chains | 32, lengths within 5% | 32 chains of 2,809 to 2,810 flops (spread 0.04%), each shifted with a flush and a random pattern on R42's netlists (SCAN SHIFT PASS, 89,906 scan flops) | `make scan-sim-top` (R42, 202c1e0) |
+| Scan chains | 32, lengths within 5% | 32 chains of 3,219 to 3,221 flops (spread 0.06%), each shifted with a flush and a random pattern on R45's netlists (SCAN SHIFT PASS, 103,049 scan flops) | `make scan-sim-top`, `make targets-top` (R45, ed26ef0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
 | Instances | about 223,000 | 8 x 55,890 tile cells at synthesis (R44) plus the top's 44,672 (R44 trial, against the size check's bar of 45,000) | `make tile-synth`, `make top-synth` (31fa6cf, 283d81b) |
 | Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R44); top 100% of 1,002 lines and 100% of 388 branches (CI dry run on 9fff5a7) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 16 of 20 (R44, RTL of 31fa6cf; survivors 91 and 110 now fail the case `special`, 100 and 107 change no output, run record 2.42; the mutant run was not repeated); top 28 of 30 and 18 of 20 on the RTL of 05023aa (CI dry run on 9fff5a7; survivor 97 now fails `rate_refill`, 108 changes no output, and 20 can move a ring read and has no test yet, run record 2.42); on the RTL of eb15ae5, 29 of 30 and 20 of 20: survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
-| Flat timing across the hierarchy | no negative slack | func SS: setup -27.92 ps (681 endpoints behind `out_ready`), hold -17.09 ps; func FF hold -27.21 ps; shift SS hold -32.67 ps; shift FF hold -27.21 ps; setup met in func FF and shift (R42 with its ECO, all four sessions ran) | `make flat-timing` (R42, 202c1e0) |
+| Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran) | `make flat-timing` (R45, ed26ef0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R42's netlists, with the header alone and the RTL before the register port link, RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
 
 ## Documents
