@@ -8,7 +8,7 @@ eight decode lanes each) and a top (`dcmp_top`) that holds the chunk
 dispatcher, sixteen `fakeregfile_128x64` ring macros, the output collector and
 a request/acknowledge register port.
 
-![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R42)](runs/pictures/dcmp_top_routed.png)
+![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R45)](runs/pictures/dcmp_top_routed.png)
 
 **State: the tile is signed off on the current RTL; the top is laid out on
 it and fails sign-off on timing and slew.** Three faults seen at the ports
@@ -28,7 +28,10 @@ The top R45 (flow of ed26ef0, RTL of 05023aa, on the tile's R45 views)
 routed to 0 violations. `signoff run` on its ECO database, without `drc`,
 `coverage`, `mutants` and `record` (coverage and mutants run in CI), leaves
 open setup -28.5 ps at SS behind `out_ready`, hold -39.8 ps at FF and
--46.3 ps in shift, and 16 pins over the slew limit; see the table and
+-46.3 ps in shift, 16 pins over the slew limit and clock slew at 6 pins,
+and fails `rtl`, whose register matching of the final netlist against the
+RTL left 6,549 registers unmatched (not traced). The top's idle power is
+15.2% of its workload power against 15%. See the table and
 `signoff/pending`, where every miss is listed with the run that measured it.
 Figures below name their run; those of R42 (RTL eb15ae5) are kept only
 where R45 has none.
@@ -42,27 +45,27 @@ where R45 has none.
 | Tile setup at SS, both modes | no negative slack | +2.49 ps (func SS; R44 before the capture clock swap: -9.3 ps at 2 endpoints) | `make signoff-tile` (R45, 5ab3d83) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +2.81 ps (FF) | `make signoff-tile` (R45, 5ab3d83) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R45, 5ab3d83) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R42 with its ECO, without `drc`, `coverage`, `mutants` and `record`: 21 checks passed (`bench` and `goals` among them), open `slack`, `electrical` and `sdc` (the 'tool:' row), failed `clocks` (clock slew, and the port skew row that nothing fails any more) and `levels` (the tile's sign-off predates the current RTL list); R34 (frozen RTL, every check): 23 passed | `signoff run signoff/dcmp_top.toml --only ...` (R42, 202c1e0), `signoff run` (R34) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R45 with its ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI): 21 checks passed (`bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir`, `levels` and `goals` among them), open `slack`, `electrical`, `clocks` (clock slew, 116.0 ps at 6 pins against 60 ps at TT) and `sdc` (the 'tool:' row), failed `rtl` (6,549 registers of the final netlist not matched to the RTL and one, `u_dispatch.gen_tile[7].remaining`, found different; not traced, while `gatesim` passes 24 of 24 and `equiv` 6 of 6 on the same run); R42 passed `rtl` | `signoff run signoff/dcmp_top.toml --only ...` (R45, ed26ef0) |
 | Top setup at SS, 833 ps | no negative slack | -28.5 ps at 1,007 endpoints, all behind `out_ready` (R45 with its ECO); R42: -30.7 ps; R34: -176.8 ps across the die | `signoff run` (R45, ed26ef0) |
 | Top hold, func, SS, TT and FF | no negative slack | -25.6 ps (SS, 75 endpoints), -37.8 ps (TT, 79), -39.8 ps (FF, 116), `out_ready` to `u_collect/credit_return` and the pin registers, with 12,309 hold buffers from the tree step; R42: -9.0, -6.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
 | Top hold, shift | no negative slack | -46.3 ps at SS (109 endpoints, the register port's read data), -41.5 ps at TT and -41.1 ps at FF (`out_ready` to `credit_return`) (R45 with its ECO); R42: -32.7, -29.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
 | Top global routing | no overflow | 0 after 9 extra iterations (R45); 0 after 7 (R42); overflow left after 30 iterations (R35) | `make top-route` (R45, ed26ef0) |
-| DRC, LVS, routing | clean | tile: 0 DRC (14,280 markers in rules that stock blocks break too), LVS and routing pass (R37); top: LVS and routing pass (R42 with its ECO, tile at R41 too); `drc` not run on R40, R41b or R42 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` |
+| DRC, LVS, routing | clean | tile: 0 DRC (15,560 markers in rules that stock blocks break too), LVS and routing pass (R45); top: LVS and routing pass (R45 with its ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (R45) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.314% (2.2 mV, VSS; VDD 0.289%) at 15.23 mW (TT) | `make signoff-tile` (R45, 5ab3d83) |
 | Static IR drop, tile, shift | 0.4% | 0.068% VDD, 0.066% VSS at 7.82 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R45, 5ab3d83) |
-| Static IR drop, top, functional workload | 2.0% | 1.946% (13.62 mV) at 300.3 mW (TT; the ring macros at 1.5 mW each, an estimate); with the tile's 0.282%, 2.23% of the 2.4% at workload power | `signoff run --only ...,ir` (R42, 202c1e0) |
+| Static IR drop, top, functional workload | 2.0% | 1.953% (13.67 mV) at 305.7 mW (TT; the ring macros at 1.5 mW each, an estimate); R42: 1.946% | `signoff run --only ...,ir` (R45, ed26ef0) |
 | Static IR drop, top, shift | 2.0% | 1.085% (7.59 mV) at 170.98 mW (R45 with its ECO); R42: 1.046% | `signoff/dcmp_top_shift.toml` (R45, ed26ef0) |
-| Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.778%, VSS 2.597%; shift VDD 1.379%, VSS 1.319% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R42` |
-| Idle standard-cell power | 15% of full load or less | tile: 1.350 of 15.232 mW, 8.9% (R44's idle and functional sign-off runs; R41: 8.1%); top: 24.64 of 170.52 mW, 14.4% (tiles counted with their own runs; R41b: 14.2%; R34: 11.9%) | `signoff/dcmp_tile_idle.toml` (R44), `make targets-top` (R42, 202c1e0) |
-| SLVT share | 28% of cells or less | 0 of 527,091 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R42, 202c1e0) |
+| Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.802%, VSS 2.649%; shift VDD 1.441%, VSS 1.366% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R45` |
+| Idle standard-cell power | 15% of full load or less | tile: 1.350 of 15.232 mW, 8.9% (R45's idle and functional sign-off runs); top: 26.80 of 175.91 mW, **15.2%, over the limit** (tiles counted with their own runs; R42: 14.4%) | `signoff/dcmp_tile_idle.toml` (R45), `make targets-top` (R45, ed26ef0) |
+| SLVT share | 28% of cells or less | 0 of 569,598 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R45, ed26ef0) |
 | Scan chains | 32, lengths within 5% | 32 chains of 3,219 to 3,221 flops (spread 0.06%), each shifted with a flush and a random pattern on R45's netlists (SCAN SHIFT PASS, 103,049 scan flops) | `make scan-sim-top`, `make targets-top` (R45, ed26ef0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
-| Instances | about 223,000 | 8 x 55,890 tile cells at synthesis (R44) plus the top's 44,672 (R44 trial, against the size check's bar of 45,000) | `make tile-synth`, `make top-synth` (31fa6cf, 283d81b) |
-| Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R44); top 100% of 1,002 lines and 100% of 388 branches (CI dry run on 9fff5a7) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 16 of 20 (R44, RTL of 31fa6cf; survivors 91 and 110 now fail the case `special`, 100 and 107 change no output, run record 2.42; the mutant run was not repeated); top 28 of 30 and 18 of 20 on the RTL of 05023aa (CI dry run on 9fff5a7; survivor 97 now fails `rate_refill`, 108 changes no output, and 20 can move a ring read and has no test yet, run record 2.42); on the RTL of eb15ae5, 29 of 30 and 20 of 20: survivor 14 changes `out_data` only while `out_valid` is low, where the interface gives it no value, argued in run record 2.40; on the RTL before it, 30 of 30 and 19 of 20 with survivor 108, which changes no output (run record 2.37) | `signoff run`, in CI |
+| Instances | about 223,000 | 8 x 55,890 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth`, `signoff run` (R45) |
+| Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R45 sign-off); top 100% of 1,002 lines and 100% of 388 branches (CI dry run on 5ab3d83) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R45 sign-off on 5ab3d83); top 28 of 30 and 19 of 20 (CI dry run on 5ab3d83). Survivors without a test: tile 100 and 107 and top 108 change no output (argued and simulated, not proved, run record 2.42); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 20 can move a ring read later and has no test yet (run record 2.42) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran) | `make flat-timing` (R45, ed26ef0) |
-| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R42's netlists, with the header alone and the RTL before the register port link, RESET X PASS with both released together; not run on the current RTL's netlists, which the top has not reached | `make reset-sim` (05023aa), `make reset-sim-netlist` (R42, 202c1e0) |
+| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R45's ECO netlists of both levels, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R45, ed26ef0) |
 
 ## Documents
 
@@ -89,7 +92,7 @@ Nothing else is installed by the project.
 | `make test` | The checks run on every landing (CI), summed up as `N passed, N failed` |
 | `make tile-place` | Tile synthesis, scan, floorplan, grid and placement |
 | `make tile-final` | The tile's clock tree, routing, fill, final report and GDS |
-| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps, low Vt on setup paths and, on the top, regular Vt on hold paths with setup room; on the top with `TOP_ECO_BUFFERS=1` also slew and hold buffers, placed and routed incrementally (off, since the router could not finish it on R40) |
+| `make tile-eco`, `make top-eco` | The routed ECO and its final report and GDS, each level's hand-off: Vt swaps, low Vt on setup paths, on the tile regular-Vt clock buffers on the capture branch of a path still under zero, and on the top regular Vt on hold paths with setup room; on the top with `TOP_ECO_BUFFERS=1` also slew and hold buffers, placed and routed incrementally (off, since the router could not finish it on R40) |
 | `make tile-views` | The tile's abstract, GDS and one timing view a corner for the top |
 | `make top-place`, `make top-final` | The top on the tile's views, to placement or to GDS |
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
