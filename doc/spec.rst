@@ -1123,7 +1123,7 @@ The drop with placed cells and the workload's power is not measured yet.
 --------------------
 
 ``model/dcmp_model.py`` is the bit-exact reference model. ``model/gen_cases.py``
-writes the nine cases below into ``tests/cases``. Each case has its input
+writes the twelve cases below into ``tests/cases``. Each case has its input
 beats, expected output beats, chunk list and summary of the expected
 ``STATUS`` and counters, and an info file with the words and reads of every
 sub-stream. ``model/test_model.py`` checks the model's round trips, value
@@ -1178,6 +1178,15 @@ Case              Chunks
                   or more in the first four steps of the next, so that word 1 of
                   the new segment is needed five cycles after the change of
                   segment. Sub-streams of 51 to 55 words.
+``rate_head``     24 chunks of the ``rate_busy`` table at 2.69 bits per value. Lanes
+                  0 to 3 of every tile take a random rare range on steps 0 to 7 and
+                  range 15 after, 152 bits each, and end their segments in one
+                  word that no step reads. Lanes 4 to 7 always take range 15.
+                  Sub-streams of 54 words, 50 without the unread words.
+``rate_solo``     24 chunks of the same table at 1.75 bits per value in which lane 0
+                  alone takes a rare range on steps 0 to 6, 129 bits, and ends its
+                  segment in two unread words. Sub-streams of 46 words, 44 without
+                  them.
 ================  ===================================================================
 
 11.2 Bench runs
@@ -1193,7 +1202,7 @@ accesses, and access times of two and eight ``clk_reg`` cycles. Each run but
 of a run is the values of its chunks from the second on, over the cycles from
 that chunk's first output beat to the last chunk's last beat. The rate of a
 ``rate_*`` case is taken in the same way over its chunks 4 to 19. The runs
-``uneven``, ``boundary`` and ``dense`` and the four rate cases fail below 63.5
+``uneven``, ``boundary`` and ``dense`` and the six rate cases fail below 63.5
 values per cycle, the goal that sign-off applies to the workload figure. ``design.json`` lists the
 twelve runs below, the most that sign-off accepts.
 
@@ -1209,8 +1218,10 @@ dense           dense,        full rate under dense renormalization,
                 rate_busy,    ``FIGURE dense_values_per_cycle``, then full rate at
                 rate_tail,    the change of chunk, ``FIGURE rate_busy_values_per_cycle``,
                 rate_unread,  ``rate_tail_values_per_cycle``,
-                rate_refill   ``rate_unread_values_per_cycle`` and
-                              ``rate_refill_values_per_cycle``
+                rate_refill,  ``rate_unread_values_per_cycle``,
+                rate_head,    ``rate_refill_values_per_cycle``,
+                rate_solo     ``rate_head_values_per_cycle`` and
+                              ``rate_solo_values_per_cycle``
 stalls          workload      random input gaps and output stalls in four phases,
                               seed 1, with the scan clocks running in ``func``
 reset_core      workload      core reset in mid-chunk on input, during output with a

@@ -445,6 +445,41 @@ def test_rate_refill_case():
     assert all(entry.header + entry.span == next_header for entry, next_header in zip(result.entries, headers[1:]))
 
 
+def check_head_case(build, plan, bits_range):
+    case, chunks = rate_chunks(build, 1, 7)
+    lanes = plan["lanes"]
+    extra = plan["extra"]
+    for decoded in chunks:
+        for tile in decoded.tiles:
+            for lane in range(model.LANES):
+                if lane in lanes:
+                    assert rare_steps(tile, lane) == list(plan["steps"])
+                    needed = (tile.segment_bits[lane] + model.WORD_BITS - 1) // model.WORD_BITS
+                    assert tile.table.seg_len[lane] == needed + extra
+                else:
+                    assert rare_steps(tile, lane) == [] and tile.table.seg_len[lane] == 0
+            assert tile.reads == tile.words - extra * len(lanes)
+            assert model.SEGMENT_WORD + sum(tile.table.seg_len) == tile.words
+
+    # the unread words are zero and close each rare lane's segment
+    for entry in model.run_stream(case.beats).entries:
+        for words, tile in zip(entry.substreams(), entry.decoded.tiles):
+            for lane in lanes:
+                end = model.SEGMENT_WORD + sum(tile.table.seg_len[:lane + 1])
+                assert words[end - extra:end] == [0] * extra
+    bits = sum(decoded.bits_per_value() for decoded in chunks) / len(chunks)
+    low, high = bits_range
+    assert low <= bits <= high, f"{bits:.3f} bits per value"
+
+
+def test_rate_head_case():
+    check_head_case(gen_cases.case_rate_head, gen_cases.RATE_HEAD, (2.6, 2.8))
+
+
+def test_rate_solo_case():
+    check_head_case(gen_cases.case_rate_solo, gen_cases.RATE_SOLO, (1.7, 1.8))
+
+
 # ============================================================================
 # Committed case files
 # ============================================================================

@@ -83,10 +83,11 @@ module dcmp_tb;
   localparam int PAUSE_FIRST      = 8;
   localparam int PAUSE_LAST       = 60;
   localparam int RATE_EDGE_CHUNKS = 4;
-  localparam int RATE_CASES       = 4;
+  localparam int RATE_CASES       = 6;
   localparam int RATE_STIM_MAX    = 1600;
 
-  localparam string RATE_CASE [RATE_CASES] = '{"rate_busy", "rate_tail", "rate_unread", "rate_refill"};
+  localparam string RATE_CASE [RATE_CASES] = '{"rate_busy", "rate_tail", "rate_unread", "rate_refill",
+                                                "rate_head", "rate_solo"};
 
   localparam int GAP_PATTERN [14] = '{LANE_DENSE, LANE_QUIET, LANE_DENSE, LANE_QUIET, LANE_QUIET,
                                       LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET,
