@@ -63,6 +63,7 @@ module dcmp_byte_feed
   typedef struct packed {
     logic       valid;
     logic [1:0] kind;
+    logic       second;
     logic [2:0] lane;
     logic [1:0] tag;
   } read_id_t;
@@ -75,6 +76,7 @@ module dcmp_byte_feed
   logic [LANES-1:0]        lane_request;
   logic [LANES-1:0]        lane_urgent;
   logic [LANES-1:0]        lane_first_class;
+  logic [LANES-1:0]        lane_second_class;
   logic [LANES-1:0]        lane_current;
   logic [LANES-1:0]        class_low;
   logic [LANES-1:0]        class_current;
@@ -82,6 +84,7 @@ module dcmp_byte_feed
   logic [LANES-1:0][6:0]   fetch_address;
   logic [LANES-1:0][1:0]   fetch_tag;
   logic [LANES-1:0]        request_first;
+  logic [LANES-1:0]        request_second;
   logic [LANES-1:0][6:0]   request_address;
   logic [LANES-1:0][1:0]   request_tag;
 
@@ -106,15 +109,17 @@ module dcmp_byte_feed
   logic [2:0]       lane_index;
   logic [1:0]       lane_tag;
   logic             lane_first_word;
+  logic             lane_second_word;
 
   // The grant goes first to a raw buffer running low, then to a lane running low in its current
   // segment, other lanes in their current segment, the parser, a lane without the first word of
-  // its next segment, a lane with no other word of it, the raw buffer and last the other lanes.
+  // its next segment, one without the second, one with no other word of it, the raw buffer and
+  // last the other lanes.
   assign raw_request    = raw_available & (raw_fill != 4'(RAW_SLOTS));
   assign raw_low        = raw_request & (raw_fill < 4'd3);
   assign class_low      = lane_urgent & lane_current;
   assign class_current  = lane_request & lane_current;
-  assign raw_grant      = raw_low | (raw_request & ~parse_request & ~(|class_current) & ~(|lane_first_class) & ~(|lane_urgent));
+  assign raw_grant      = raw_low | (raw_request & ~parse_request & ~(|class_current) & ~(|lane_first_class) & ~(|lane_second_class) & ~(|lane_urgent));
   assign parse_grant    = parse_request & ~raw_low & ~(|class_current);
   assign lane_turn      = ~raw_grant & ~parse_grant;
 
@@ -125,6 +130,8 @@ module dcmp_byte_feed
       lane_pick = class_current;
     end else if (|lane_first_class) begin
       lane_pick = lane_first_class;
+    end else if (|lane_second_class) begin
+      lane_pick = lane_second_class;
     end else if (|lane_urgent) begin
       lane_pick = lane_urgent;
     end else begin
@@ -145,18 +152,21 @@ module dcmp_byte_feed
     lane_index      = '0;
     lane_tag        = '0;
     lane_first_word = 1'b0;
+    lane_second_word = 1'b0;
     for (int l = 0; l < LANES; l++) begin
-      lane_address    = lane_address | ({7{lane_first[l]}} & request_address[l]);
-      lane_index      = lane_index | ({3{lane_first[l]}} & 3'(l));
-      lane_tag        = lane_tag | ({2{lane_first[l]}} & request_tag[l]);
-      lane_first_word = lane_first_word | (lane_first[l] & request_first[l]);
+      lane_address     = lane_address | ({7{lane_first[l]}} & request_address[l]);
+      lane_index       = lane_index | ({3{lane_first[l]}} & 3'(l));
+      lane_tag         = lane_tag | ({2{lane_first[l]}} & request_tag[l]);
+      lane_first_word  = lane_first_word | (lane_first[l] & request_first[l]);
+      lane_second_word = lane_second_word | (lane_first[l] & request_second[l]);
     end
   end
 
   always_comb begin
-    issue.valid = raw_grant | parse_grant | (|lane_grant);
-    issue.lane  = lane_index;
-    issue.tag   = lane_tag;
+    issue.valid  = raw_grant | parse_grant | (|lane_grant);
+    issue.lane   = lane_index;
+    issue.tag    = lane_tag;
+    issue.second = lane_turn & lane_second_word;
     if (raw_grant) begin
       issue.kind   = KIND_RAW;
       ring_address = raw_base + FIRST_RAW + {2'd0, raw_word};
@@ -188,15 +198,18 @@ module dcmp_byte_feed
   end
 
   always_ff @(posedge clk) begin
-    flight1.kind <= issue.kind;
-    flight1.lane <= issue.lane;
-    flight1.tag  <= issue.tag;
-    flight2.kind <= flight1.kind;
-    flight2.lane <= flight1.lane;
-    flight2.tag  <= flight1.tag;
-    landed.kind  <= flight2.kind;
-    landed.lane  <= flight2.lane;
-    landed.tag   <= flight2.tag;
+    flight1.kind   <= issue.kind;
+    flight1.second <= issue.second;
+    flight1.lane   <= issue.lane;
+    flight1.tag    <= issue.tag;
+    flight2.kind   <= flight1.kind;
+    flight2.second <= flight1.second;
+    flight2.lane   <= flight1.lane;
+    flight2.tag    <= flight1.tag;
+    landed.kind    <= flight2.kind;
+    landed.second  <= flight2.second;
+    landed.lane    <= flight2.lane;
+    landed.tag     <= flight2.tag;
   end
 
   assign read_landing = flight2.valid;
@@ -292,11 +305,9 @@ module dcmp_byte_feed
     logic                        piece_last;
     logic [1:0]                  window_tag;
     logic [1:0]                  new_tag;
-    logic [1:0]                  level;
+    logic [2:0]                  level;
     logic                        fetch_ahead;
-    logic                        current_held;
     logic                        fast;
-    logic                        fast_next;
     logic                        pieces_low;
     logic                        running_low;
     logic                        request_flag;
@@ -310,10 +321,13 @@ module dcmp_byte_feed
     logic                        word_done;
     logic                        head_new;
     logic                        second_new;
+    logic                        next_held;
     logic                        head_current;
     logic                        second_current;
     logic                        ahead_current;
     logic                        fetch_current;
+    logic                        fetch_later;
+    logic                        later_taken;
     logic                        ring_grant;
     logic                        first_grant;
     logic                        first_arrive;
@@ -321,23 +335,46 @@ module dcmp_byte_feed
     logic                        first_flag;
     logic                        first_pending;
     logic                        first_valid;
+    logic                        first_asked;
+    logic                        second_grant;
+    logic                        second_arrive;
+    logic                        second_want;
+    logic                        second_flag;
+    logic                        second_pending;
+    logic                        second_valid;
+    logic                        copy;
+    logic                        catch;
+    logic                        place;
+    logic                        place_slot;
+    logic                        copy_slot;
+    logic                        owed;
+    logic                        owed_start;
+    logic                        owed_request;
     logic                        upper_active;
     logic [1:0]                  first_tag;
+    logic [1:0]                  second_tag;
     logic [1:0]                  first_request_tag;
     logic [6:0]                  first_address;
+    logic [6:0]                  second_address;
     logic [WORD_BITS-1:0]        first_data;
+    logic [WORD_BITS-1:0]        second_data;
     logic [WORD_BITS/2-1:0]      upper_data;
     logic                        first_clk;
+    logic                        second_clk;
     logic                        upper_clk;
 
-    // Request source, the first word of the next segment unless the current segment asks
-    assign request_first[l]   = first_flag & ~(request_flag & current_flag);
-    assign request_address[l] = request_first[l] ? first_address : fetch_address[l];
+    // Request source, the lead words of the next segment unless the current segment asks, and a
+    // second word still owed to the current segment before anything else
+    assign owed_request       = owed & second_flag;
+    assign request_first[l]   = (first_flag | second_flag) & (owed_request | ~(request_flag & current_flag));
+    assign request_second[l]  = request_first[l] & ~first_flag;
+    assign request_address[l] = request_first[l] ? (first_flag ? first_address : second_address) : fetch_address[l];
     assign request_tag[l]     = request_first[l] ? first_request_tag : fetch_tag[l];
     assign ring_grant         = lane_grant[l] & ~request_first[l];
-    assign first_grant        = lane_grant[l] & request_first[l];
+    assign first_grant        = lane_grant[l] & request_first[l] & ~request_second[l];
+    assign second_grant       = lane_grant[l] & request_second[l];
 
-    // Fetch pointer of the two-word buffer, which holds a segment from its second word on
+    // Fetch pointer of the two-word buffer, which holds a segment from its third word on
     assign load  = info_valid & (fetch_tag[l] != info_sequence) & ((remaining == 7'd0) | segment_switch[l]);
     assign abort = chunk_ended & (fetch_tag[l] == ended_sequence);
 
@@ -346,8 +383,8 @@ module dcmp_byte_feed
         remaining    <= '0;
         fetch_tag[l] <= 2'd3;
       end else if (load) begin
-        fetch_address[l] <= info_start[l] + 7'd1;
-        remaining        <= (info_count[l] == 7'd0) ? 7'd0 : info_count[l] - 7'd1;
+        fetch_address[l] <= info_start[l] + 7'd2;
+        remaining        <= (info_count[l] < 7'd2) ? 7'd0 : info_count[l] - 7'd2;
         fetch_tag[l]     <= info_sequence;
       end else if (abort) begin
         remaining <= '0;
@@ -359,80 +396,111 @@ module dcmp_byte_feed
 
     // Requests are registered. A flag is a cycle old, so it rests for a cycle after a grant or a
     // change of segment, and a buffer that has drained since only asks a cycle later.
-    assign level          = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + pending;
+    assign level          = {2'd0, slot_valid[0]} + {2'd0, slot_valid[1]} + {1'b0, pending} + {2'd0, owed};
     assign fetch_ahead    = (|(slot_valid & {slot_tag[1] == fetch_tag[l], slot_tag[0] == fetch_tag[l]})) | (pending != 2'd0);
-    assign current_held   = |(slot_valid & {slot_tag[1] == window_tag, slot_tag[0] == window_tag});
     assign head_current   = slot_valid[read_slot] & (slot_tag[read_slot] == window_tag);
     assign second_current = slot_valid[~read_slot] & (slot_tag[~read_slot] == window_tag);
     assign ahead_current  = upper_active ? head_current : second_current;
     assign fetch_current  = fetch_tag[l] == (segment_switch[l] ? new_tag : window_tag);
+    assign fetch_later    = fetch_tag[l] != window_tag;
 
     // A lane runs low when its one word ahead is down to its last piece, or to its last two in a
     // segment of five words or more. Such a segment averages 10 bits a step or more and can take
     // 23 bits a cycle, so it asks while two pieces and the window still cover the wait for a word.
-    assign fast_next   = info_count[l] >= FAST_WORDS;
     assign pieces_low  = fast ? piece_index[1] : (&piece_index);
     assign running_low = (fetch_tag[l] == window_tag) & (pending == 2'd0) & ~ahead_current & piece_valid[l] & pieces_low;
 
-    // The first word of the next segment is fetched into a register of its own as soon as the
-    // parser has published the segment's bounds, so that neither the words of the current segment
-    // nor its unread tail can hold it back at the change of segment. The change of segment moves
-    // its upper half aside, which frees the register for the segment after.
-    assign first_want = info_valid & (info_count[l] != 7'd0) & (info_sequence != window_tag)
-                      & ~first_pending & ~(first_valid & (first_tag == info_sequence));
+    // The first two words of the next segment are fetched into registers of their own as soon as
+    // the parser has published the segment's bounds, so that neither the words of the current
+    // segment nor its unread tail can hold them back at the change of segment. The change moves
+    // the first word's upper half aside and the second word into the buffer, which frees both
+    // registers for the segment after. Only the first word holds the change. A second word that
+    // has not arrived by then is owed, asked for first, and written to its slot on arrival.
+    assign first_asked = first_pending | (first_valid & (first_tag == info_sequence));
+    assign first_want  = info_valid & (info_count[l] != 7'd0) & (info_sequence != window_tag) & ~first_asked & ~owed;
+    assign second_want = (info_valid & (info_count[l] > 7'd1) & (info_sequence != window_tag) & first_asked
+                          & ~second_pending & ~(second_valid & (second_tag == info_sequence)) & ~owed)
+                       | (owed & ~second_pending & ~catch);
 
-    // At a change of segment the words of the old one are dropped, so the request is set in that
-    // cycle, and a fast lane with no second word of its new segment runs low.
+    // Before the change the buffer takes at most one word of the next segment, so that a slot is
+    // free for the second word at the change.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         request_flag <= 1'b0;
         urgent_flag  <= 1'b0;
         current_flag <= 1'b0;
         first_flag   <= 1'b0;
+        second_flag  <= 1'b0;
         settle       <= 1'b0;
+        later_taken  <= 1'b0;
       end else begin
-        request_flag <= (remaining != 7'd0) & ((level != 2'd2) | (segment_switch[l] & current_held));
-        urgent_flag  <= ~fetch_ahead | running_low | (segment_switch[l] & fast_next & ~(head_new | second_new));
+        request_flag <= (remaining != 7'd0) & (level < 3'd2) & ~(fetch_later & later_taken) & ~segment_switch[l];
+        urgent_flag  <= ~fetch_ahead | running_low;
         current_flag <= fetch_current;
         first_flag   <= first_want;
+        second_flag  <= second_want;
         settle       <= lane_grant[l] | load | abort;
+        if (segment_switch[l]) begin
+          later_taken <= 1'b0;
+        end else if (ring_grant & fetch_later) begin
+          later_taken <= 1'b1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      first_address     <= info_start[l];
-      first_request_tag <= info_sequence;
+      if (!owed) begin
+        first_address     <= info_start[l];
+        second_address    <= info_start[l] + 7'd1;
+        first_request_tag <= info_sequence;
+      end
     end
 
-    assign lane_request[l]     = (request_flag | first_flag) & ~settle;
-    assign lane_first_class[l] = lane_request[l] & request_first[l];
-    assign lane_urgent[l]      = lane_request[l] & ~request_first[l] & urgent_flag;
-    assign lane_current[l]     = current_flag & request_flag;
+    assign lane_request[l]     = (request_flag | first_flag | second_flag) & ~settle;
+    assign lane_first_class[l]  = lane_request[l] & request_first[l] & ~request_second[l];
+    assign lane_second_class[l] = lane_request[l] & request_second[l] & ~owed_request;
+    assign lane_urgent[l]       = lane_request[l] & ((~request_first[l] & urgent_flag) | owed_request);
+    assign lane_current[l]      = (current_flag & request_flag) | owed_request;
 
     // Arrivals, dropping words of a segment left behind. A word lands in the free slot even when
     // dropped, so the slot's gate waits for no decision, and only a kept word becomes valid.
-    assign arrive       = landed.valid & (landed.kind == KIND_LANE) & (landed.lane == 3'(l));
-    assign first_arrive = landed.valid & (landed.kind == KIND_FIRST) & (landed.lane == 3'(l));
-    assign keep         = arrive & (landed.tag != (segment_switch[l] ? window_tag : window_tag - 2'd1));
+    assign arrive        = landed.valid & (landed.kind == KIND_LANE) & (landed.lane == 3'(l));
+    assign first_arrive  = landed.valid & (landed.kind == KIND_FIRST) & (landed.lane == 3'(l)) & ~landed.second;
+    assign second_arrive = landed.valid & (landed.kind == KIND_FIRST) & (landed.lane == 3'(l)) & landed.second;
+    assign keep          = arrive & (landed.tag != (segment_switch[l] ? window_tag : window_tag - 2'd1));
+
+    // The second word goes to the slot that an arrival cannot take. With a word of the new segment
+    // held, nothing is in flight and the write slot is free, otherwise the other one is. The window
+    // reads that slot after the upper half, so an owed word lands in the read slot.
+    assign next_held  = head_new | second_new;
+    assign copy       = segment_switch[l] & second_valid & (second_tag == new_tag);
+    assign catch      = second_arrive & ((segment_switch[l] & (landed.tag == new_tag)) | (owed & (landed.tag == window_tag)));
+    assign place      = copy | catch;
+    assign copy_slot  = next_held ? write_slot : ~write_slot;
+    assign place_slot = segment_switch[l] ? copy_slot : read_slot;
+    assign owed_start = segment_switch[l] & (info_count[l] > 7'd1) & ~place;
 
     for (genvar j = 0; j < 2; j++) begin : g_slot
       logic [WORD_BITS-1:0] word;
+      logic                 copy_here;
+
+      assign copy_here = place & (place_slot == 1'(j));
 
       dcmp_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    ((arrive & (write_slot == 1'(j))) | ~rst_n),
+        .enable    ((arrive & (write_slot == 1'(j))) | copy_here | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (slot_clk[j])
       );
 
       always_ff @(posedge slot_clk[j]) begin
-        word <= read_data;
+        word <= (copy_here & copy) ? second_data : read_data;
       end
 
       assign slot_data[j] = word;
     end
 
-    // First word of the next segment, and the upper half of the current one's
+    // Lead words of the next segment, and the upper half of the current one's first
     dcmp_clock_gate u_first_gate (
       .clk       (clk),
       .enable    (first_arrive | ~rst_n),
@@ -442,6 +510,17 @@ module dcmp_byte_feed
 
     always_ff @(posedge first_clk) begin
       first_data <= read_data;
+    end
+
+    dcmp_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (second_arrive | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_data <= read_data;
     end
 
     dcmp_clock_gate u_upper_gate (
@@ -458,6 +537,9 @@ module dcmp_byte_feed
     always_ff @(posedge clk) begin
       if (first_arrive) begin
         first_tag <= landed.tag;
+      end
+      if (second_arrive) begin
+        second_tag <= landed.tag;
       end
     end
 
@@ -487,10 +569,14 @@ module dcmp_byte_feed
         fast             <= 1'b0;
         first_pending    <= 1'b0;
         first_valid      <= 1'b0;
+        second_pending   <= 1'b0;
+        second_valid     <= 1'b0;
+        owed             <= 1'b0;
         upper_active     <= 1'b0;
       end else begin
-        pending       <= pending + {1'b0, ring_grant} - {1'b0, arrive};
-        first_pending <= (first_pending & ~first_arrive) | first_grant;
+        pending        <= pending + {1'b0, ring_grant} - {1'b0, arrive};
+        first_pending  <= (first_pending & ~first_arrive) | first_grant;
+        second_pending <= (second_pending & ~second_arrive) | second_grant;
 
         if (first_arrive) begin
           first_valid <= 1'b1;
@@ -498,8 +584,20 @@ module dcmp_byte_feed
           first_valid <= 1'b0;
         end
 
+        if (second_arrive & ~catch) begin
+          second_valid <= 1'b1;
+        end else if (segment_switch[l]) begin
+          second_valid <= 1'b0;
+        end
+
+        if (segment_switch[l]) begin
+          owed <= owed_start;
+        end else if (catch) begin
+          owed <= 1'b0;
+        end
+
         for (int j = 0; j < 2; j++) begin
-          if (keep & (write_slot == 1'(j))) begin
+          if ((keep & (write_slot == 1'(j))) | (place & (place_slot == 1'(j)))) begin
             slot_valid[j] <= 1'b1;
           end else if (segment_switch[l] & (slot_tag[j] == window_tag)) begin
             slot_valid[j] <= 1'b0;
@@ -512,14 +610,14 @@ module dcmp_byte_feed
           write_slot <= ~write_slot;
         end
 
-        // The window opens on the first word, its upper half follows, and then the two-word
-        // buffer's oldest word of the new segment.
+        // The window opens on the first word, its upper half follows, then the second word and
+        // the rest of the segment from the two-word buffer.
         if (segment_switch[l]) begin
           window_tag       <= new_tag;
           words_left       <= info_count[l];
-          fast             <= fast_next;
+          fast             <= info_count[l] >= FAST_WORDS;
           words_left_minus <= info_count[l] - 7'd1;
-          read_slot        <= head_new ? read_slot : (second_new ? ~read_slot : write_slot);
+          read_slot        <= (info_count[l] > 7'd1) ? copy_slot : (head_new ? read_slot : (second_new ? ~read_slot : write_slot));
           upper_active     <= next_valid[l];
           piece_index      <= next_valid[l] ? 2'd2 : 2'd0;
           piece_last       <= 1'b0;
@@ -539,6 +637,9 @@ module dcmp_byte_feed
     always_ff @(posedge clk) begin
       if (keep) begin
         slot_tag[write_slot] <= landed.tag;
+      end
+      if (place) begin
+        slot_tag[place_slot] <= segment_switch[l] ? new_tag : window_tag;
       end
     end
   end
