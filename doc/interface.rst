@@ -280,7 +280,8 @@ normally.
 
 The register port reaches the core registers over a link that either reset
 takes down. The link comes up again only after both domains have left reset,
-and until then ``REG_STATUS.CORE_RESET`` is 1. No access to a core register is
+and until then ``REG_STATUS.CORE_RESET`` is 1. Other than an access that the
+core domain served before its reset, no access to a core register is
 acknowledged while the core domain is in reset or the link is down. Such an
 access waits and is served once the link is up, so that a write takes effect
 and a read returns the value after the reset. With both clocks running, it is

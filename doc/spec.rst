@@ -169,49 +169,59 @@ registers that it stops. A stall closes the lanes' loop gates.
 --------------------------
 
 The byte feed makes at most one ring read a cycle. Its readers are the header
-parser, a raw buffer of ten words and, for each lane, a first-word register
+parser, a raw buffer of ten words and, for each lane, two lead-word registers
 and a buffer of two words. Each lane word carries the tag of its chunk. Each
 reader keeps the address of its next word and the words left in its block,
 and reads only inside the chunk's sub-stream, with each lane segment cut at
 the sub-stream's end. The raw buffer fetches the 32 raw words of a chunk in
 order.
 
-A lane fetches the first word of its next segment into its first-word
-register as soon as the parser has published that chunk's bounds, whatever
-its current segment still holds. At the change of segment the window loads
-the word's low 64 bits, its high 64 bits move to a half-word register that
-the window reads next, and the first-word register is free for the segment
-after. The two-word buffer holds a segment from its second word on. It
-fetches the next segment's second word once the current segment is fully
-fetched. It asks while its segment has words left and fewer than two words
-are held or on the way. A request is a register, so it rests for a cycle
-after a grant or a change of segment. When the window moves to a new
-segment, the buffer's request is set in that same cycle, because the words
-of the old segment are dropped then, unread words at the segment's end
-among them.
+A lane fetches the first and then the second word of its next segment into
+its two lead-word registers as soon as the parser has published that chunk's
+bounds, whatever its current segment still holds. At the change of segment
+the window loads the first word's low 64 bits, its high 64 bits move to a
+half-word register that the window reads next, and the second word is
+copied into the two-word buffer, into the slot that the window reads after
+the half word. Both lead-word registers are then free for the segment after.
+A 128-bit word lasts about five steps of 23 bits, less than a read asked for
+at the change takes when several lanes ask at once, so both words must be
+held before the change. Only the first word holds the change (section 3.4).
+A second word that has not arrived by then is owed to the new segment. It
+is asked for ahead of every other lane request and is written to its slot
+when it lands.
+
+The two-word buffer holds a segment from its third word on. It fetches the
+next segment's third word once the current segment is fully fetched, and no
+other word of that segment before the change, so that a slot is free for the
+copy. It asks while its segment has words left and fewer than two words are
+held, on the way or owed. A request is a register, so it rests for a cycle
+after a grant or a change of segment. Words of the old segment, unread words
+at its end among them, are dropped at the change.
 
 A lane runs low when no word of its current segment is ahead, or when its
 one word ahead is down to its last piece. A lane whose segment has five words
 or more averages 10 bits a step or more and can take 23 bits a cycle, so it
-runs low already at two pieces, and at a change of segment when its buffer
-holds no word of the new segment. Two pieces and the window cover the five
+runs low already at two pieces. Two pieces and the window cover the five
 cycles from the request register to a new word. The grant goes, in this
 order, to the raw buffer when it holds or awaits fewer than three words, a
-lane running low, other lanes in their current segment, the parser, a lane
-without the first word of its next segment, a lane whose buffer has no word
-of its next segment, the raw buffer, and the other lanes. Within a class the
-lowest lane wins.
+lane running low or owed its second word, other lanes in their current
+segment, the parser, a lane without the first word of its next segment, a
+lane without the second, a lane whose buffer has no word of its next
+segment, the raw buffer, and the other lanes. Within a class the lowest lane
+wins. First words rank above second words, so that no change of segment
+waits for a first word behind another lane's second.
 
 With 63-word sub-streams the tile reads 63 words in the 64 cycles of a chunk.
 The ring holds a chunk's segments until the chunk ends, so it holds the next
 chunk complete only about 30 cycles into the chunk, and the parser's ten
-reads and the lanes' first words of the next segment fall into the last 35
+reads and the lanes' lead words of the next segment fall into the last 35
 cycles or so. The raw buffer takes its words early in the chunk while the
 read port has room, which frees those last cycles. The rates of the bench
 runs are given in section 6.1.
 
-Each read carries an ID with the reader's kind, the lane and the chunk tag
-through three registers that follow the read. The arbiter grants the read in
+Each read carries an ID with the reader's kind, the lane, the chunk tag and,
+for a lead word, whether it is the second, through three registers that
+follow the read. The arbiter grants the read in
 cycle ``i``. In cycle ``i+1`` the read is on the ``ring_ren`` and
 ``ring_raddr`` pins with the first ID register, in cycle ``i+2`` its word is
 on ``ring_rdata`` with the second, and in cycle ``i+3`` the word is in the
@@ -471,20 +481,20 @@ clear. The flag is set while the core reset or the register reset pin,
 synchronized to ``clk_top``, is active, and meanwhile the core samples the
 register side's ``link_toggle`` into ``toggle_base``. The register side
 inverts ``link_toggle`` in every ``clk_reg`` cycle in which it sees the link
-down with no request or acknowledge in flight. The core clears the flag once
-the toggle differs from ``toggle_base`` and its request input is low. A
-reset lasts longer than the toggle's synchronizer, so that toggle was
-inverted after the resets began, at a time when the register side held no
-request. A stale toggle therefore cannot bring the link up, and the core
-serves no request from before the resets nor one that it served before its
-own reset.
+down, and the core clears the flag on any change of the toggle after both
+resets have ended. A reset lasts longer than the toggle's synchronizer, so a
+toggle value from before the resets cannot bring the link up.
 
 The register side sees the link down while the synchronized flag or the
 synchronized core reset pin is active. The pin covers the time before
 ``clk_core`` has run through the core reset, when the flag is undefined. While
-the link is down the register side raises no request. A request whose
-acknowledge has not arrived is dropped and raised again once the link is up,
-and an acknowledge that arrives first completes the access.
+the link is down the register side raises no new request, and a request
+already raised stays up across a core reset. The core serves such a request
+once after the reset. If it served the request before the reset, its served
+flag, which has no reset, keeps it from serving the request again, and the
+core acknowledges it from that flag once the link is up. An acknowledge that
+was on its way when the core reset began completes the access, even while
+the core domain is still in reset.
 
 ``BUSY`` is formed on the core side from the framing's open chunk, a header
 that waits in the skid or the head, the commit in its cycle and the count of
@@ -814,6 +824,7 @@ lane window, one a lane                  8      stage 3 or 4 busy, or a piece wa
 lane next-state pieces, three a lane     24     the piece's state word lands
 lane buffer words, two a lane            16     a word lands in the slot
 lane first word, one a lane              8      the first word of a segment lands
+lane second word, one a lane             8      the second word of a segment lands
 lane half word, one a lane               8      the window moves to a new segment
 raw buffer words                         10     a raw word lands in the slot
 table words, three a bank                6      the parser writes the word
