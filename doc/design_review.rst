@@ -389,3 +389,18 @@ gives the result on the design as it stands, with the run that gave it.
      - Run ``registers``: a chunk offered at each core cycle while the
        ``CTRL`` write crosses, ``BUSY`` read under ``PAUSE`` and after the
        chunk's last beat.
+   * - DR-26
+     - The second word of the next segment still came through the two-word
+       buffer, which a segment ending in words that no step reads kept full
+       until the change of segment. The word was fetched only then and
+       landed after the window had used the first word's 128 bits: 61.13
+       and 63.02 values per cycle in two cases inside the rate promise.
+     - high
+     - Each lane also fetches the second word of its next segment into a
+       register of its own, which the change of segment copies into the
+       buffer. A second word not held by then is owed and asked for ahead
+       of every other lane request. First words rank above second words.
+     - Model cases and bench runs ``rate_head`` and ``rate_solo`` in the
+       run ``dense``: 61.13 and 63.02 before, 64.00 each after, the other
+       rate cases at 64.00 and ``dense`` at 63.93 (``signoff run --only
+       bench``, commit 110f05b).
