@@ -17,10 +17,12 @@ word of its next segment into a register of its own, so the rate holds at
 every change of chunk; `STATUS.BUSY` counts a header that waits behind
 `PAUSE`; and the register port reaches the core over a link that either
 reset takes down, with a served flag that keeps a write from being served
-twice across a core reset. The rate cases `rate_head` and `rate_solo`, whose
-lanes end their segments in unread words after an early burst, still lose
-cycles at the change of chunk on this RTL and fail the bench (see the
-table).
+twice across a core reset. Lanes that end their segments in unread words
+after an early burst (rate cases `rate_head` and `rate_solo`) still lost up
+to three cycles at each change of chunk on that RTL. The byte feed of
+commit 110f05b also fetches the second word of the next segment early, and
+both cases run at full rate on it. The tile and top layouts are not yet
+redone on that RTL.
 
 The tile R45 (R44's routed tile, RTL of 31fa6cf, with the ECO of commit
 ed26ef0, which gives two clock buffers of lane 7 their regular-Vt twin)
@@ -45,7 +47,7 @@ where R45 has none.
 | Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of 05023aa) |
 | Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of 05023aa) |
 | Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of 05023aa) |
-| Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more | **61.13 and 63.02, below the limit**, before the change of the byte feed (3 and 1 output cycles lost before beat 5 of every chunk); after the change to be measured | cases `rate_head`, `rate_solo` in bench run `dense` (commit 5b751d5, RTL of 05023aa) |
+| Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more | 64.00, 64.00 (61.13 and 63.02 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch, with 3 and 1 output cycles lost before beat 5 of every chunk) | cases `rate_head`, `rate_solo` in bench run `dense` (RTL of 110f05b) |
 | Tile setup at SS, both modes | no negative slack | +2.49 ps (func SS; R44 before the capture clock swap: -9.3 ps at 2 endpoints) | `make signoff-tile` (R45, 5ab3d83) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +2.81 ps (FF) | `make signoff-tile` (R45, 5ab3d83) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R45, 5ab3d83) |
