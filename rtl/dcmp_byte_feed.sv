@@ -617,7 +617,7 @@ module dcmp_byte_feed
           words_left       <= info_count[l];
           fast             <= info_count[l] >= FAST_WORDS;
           words_left_minus <= info_count[l] - 7'd1;
-          read_slot        <= (info_count[l] > 7'd1) ? copy_slot : (head_new ? read_slot : (second_new ? ~read_slot : write_slot));
+          read_slot        <= copy_slot;
           upper_active     <= next_valid[l];
           piece_index      <= next_valid[l] ? 2'd2 : 2'd0;
           piece_last       <= 1'b0;
