@@ -358,7 +358,7 @@ top-picture-routed: top-eco
 	  > $(TOP_WORK)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
-# Own checks: scan shift, reset in four states, targets
+# Own checks: scan shift, reset in four states, ring reads, targets
 # ----------------------------------------------------------------------------
 
 # These read what the flows left and start no flow run. The tile is the one
@@ -446,6 +446,38 @@ reset-sim-fails:
 	! python3 scripts/reset_x_sim.py --replace rtl/dcmp_byte_feed.sv=$(OWN_WORK)/reset_fails_tag/dcmp_byte_feed.sv \
 	    --order together --work $(OWN_WORK)/reset_fails_tag > $(OWN_WORK)/reset_fails_tag/check.log 2>&1
 	grep -m 1 "^PRESET DIFFERS" $(OWN_WORK)/reset_fails_tag/check.log
+
+.PHONY: read-once read-once-fails
+read-once:
+	python3 scripts/read_once_sim.py --work $(OWN_WORK)/read_once
+
+# Lane 7 of tile 6 asks again for a second word that lands at the change of
+# segment, and then every lane asks again for a second word on its way.
+READ_ONCE_LATE  := $(OWN_WORK)/read_once_late
+READ_ONCE_AGAIN := $(OWN_WORK)/read_once_again
+
+read-once-fails:
+	mkdir -p $(READ_ONCE_LATE) $(READ_ONCE_AGAIN)
+	sed -e "s/^module dcmp_byte_feed$$/module dcmp_byte_feed_late/" \
+	    -e "s/(segment_switch\[l\] & (landed.tag == new_tag)) | (owed/((l == 7) ? 1'b0 : (segment_switch[l] \& (landed.tag == new_tag))) | (owed/" \
+	    rtl/dcmp_byte_feed.sv > $(READ_ONCE_LATE)/dcmp_byte_feed_late.sv
+	sed -e "s/^module dcmp_tile$$/module dcmp_tile_late/" -e "s/dcmp_byte_feed u_byte_feed/dcmp_byte_feed_late u_byte_feed/" \
+	    rtl/dcmp_tile.sv > $(READ_ONCE_LATE)/dcmp_tile_late.sv
+	sed "s/dcmp_tile u_tile6/dcmp_tile_late u_tile6/" rtl/dcmp_top.sv > $(READ_ONCE_LATE)/dcmp_top.sv
+	grep -q "(l == 7) ? 1'b0" $(READ_ONCE_LATE)/dcmp_byte_feed_late.sv
+	grep -q "dcmp_byte_feed_late u_byte_feed" $(READ_ONCE_LATE)/dcmp_tile_late.sv
+	grep -q "dcmp_tile_late u_tile6" $(READ_ONCE_LATE)/dcmp_top.sv
+	! python3 scripts/read_once_sim.py --replace rtl/dcmp_top.sv=$(READ_ONCE_LATE)/dcmp_top.sv \
+	    --source $(READ_ONCE_LATE)/dcmp_tile_late.sv --source $(READ_ONCE_LATE)/dcmp_byte_feed_late.sv \
+	    --tile-module dcmp_tile --tile-module dcmp_tile_late --work $(READ_ONCE_LATE) > $(READ_ONCE_LATE)/check.log 2>&1
+	grep -m 1 "BENCH FAIL ring word read twice: tile 6," $(READ_ONCE_LATE)/check.log
+	sed -e "s/ & ~second_pending & / \& /" -e "s/(owed & ~second_pending & ~catch)/(owed \& ~catch)/" \
+	    rtl/dcmp_byte_feed.sv > $(READ_ONCE_AGAIN)/dcmp_byte_feed.sv
+	! cmp -s rtl/dcmp_byte_feed.sv $(READ_ONCE_AGAIN)/dcmp_byte_feed.sv
+	! grep -q "~second_pending" $(READ_ONCE_AGAIN)/dcmp_byte_feed.sv
+	! python3 scripts/read_once_sim.py --replace rtl/dcmp_byte_feed.sv=$(READ_ONCE_AGAIN)/dcmp_byte_feed.sv \
+	    --work $(READ_ONCE_AGAIN) > $(READ_ONCE_AGAIN)/check.log 2>&1
+	grep -m 1 "BENCH FAIL ring word read twice" $(READ_ONCE_AGAIN)/check.log
 
 # No scan_in bit reaches a state with scan_en low, on both final netlists
 SCAN_FUNC_TILE ?= $(TILE_WORK)/eco.v

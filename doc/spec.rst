@@ -594,7 +594,8 @@ The model's workload case codes 16 chunks at 4.81 bits per value on average,
 counting the initial states. Its sub-streams have 58 words, one of them 59,
 made of 4 table words, 6 state words, 32 raw words and eight lane segments of
 two words. Every word has one reader and is read once, so reads equal words.
-The load on each shared resource is given below, from the case's summary
+The read-once check of section 11.3 holds every bench run to this. The load
+on each shared resource is given below, from the case's summary
 ``tests/cases/workload.info`` that ``model/gen_cases.py`` writes.
 
 =============================================  ==========  ========  ==========
@@ -1215,7 +1216,10 @@ that chunk's first output beat to the last chunk's last beat. The rate of a
 ``rate_*`` case is taken in the same way over its chunks 4 to 19. The runs
 ``uneven``, ``boundary`` and ``dense`` and the six rate cases fail below 63.5
 values per cycle, the goal that sign-off applies to the workload figure. ``design.json`` lists the
-twelve runs below, the most that sign-off accepts.
+twelve runs below, the most that sign-off accepts. The bench observes the
+block's ports only, as sign-off requires, so the ring reads inside the block
+are checked by the read-once check of section 11.3, which builds the same
+runs with a monitor on every tile.
 
 ==============  ============  ======================================================
 Run             Case          Purpose
@@ -1268,8 +1272,8 @@ for the idle and shift power runs.
 ----------------------
 
 The Makefile's own checks read what the flows left and start no flow run.
-The scan, scan proof, reset and target checks each have a counterpart that
-breaks a copy and must fail. They are listed below.
+The scan, scan proof, reset, read-once and target checks each have a
+counterpart that breaks a copy and must fail. They are listed below.
 
 ================================  =================================================================
 Target                            Coverage
@@ -1295,6 +1299,13 @@ Target                            Coverage
                                   four more reads give the counters. The byte feed's 64 slot tags
                                   are set to 0 after reset, and two runs with random tags must
                                   give the same core outputs in every cycle.
+``read-once``                     Builds the bench from the RTL with a monitor bound to every
+                                  tile's ``ring_ren``, ``ring_raddr`` and ``ring_rptr`` pins and
+                                  runs the twelve bench runs. A second read of a ring address
+                                  that ``ring_rptr`` has not passed since the first fails with
+                                  the tile, the address and both cycles, because the dispatcher
+                                  rewrites an address only after its release. Each run must also
+                                  end in ``BENCH PASS`` with all eight tiles monitored.
 ``targets``, ``targets-top``      Checks that SLVT cells are 28% of cells or less, that chain
                                   lengths spread by 5% or less and that idle standard-cell power is
                                   15% of the workload's or less.
@@ -1309,13 +1320,23 @@ Target                            Coverage
                                   order), an empty slot set valid when its tag matches at a change
                                   of segment, all cells SLVT, a chain cut by a tenth and no power
                                   result, and pass when they fail.
+``read-once-fails``               Runs the read-once check on a copy in which lane 7 of tile 6
+                                  drops a second word that lands at the change of segment and
+                                  asks for it again, and on one in which every lane asks again
+                                  for a second word on its way, and passes when both fail with a
+                                  repeated read.
 ================================  =================================================================
 
-No result of the checks themselves is on record yet. ``make ci-flow`` builds
+``make read-once`` passes on the RTL of commit e30ec49, with 7,425 reads in
+the workload run, one for each of the case's words. ``make read-once-fails``
+passes. The first copy repeats one read, in the ``stalls`` run alone, and the
+second repeats reads in the ten runs that decode chunks. No other result of
+the own checks is on record yet. ``make ci-flow`` builds
 the tile from a clean work area up to global placement and checks its
 constraints, macros and supplies with each of its three constraint files, and
 passes all three.
 
 ``scripts/ci_test.sh`` runs the model check, the sign-off function runs of
 both levels with mutants at the top, ``make ci-flow``, ``make
-check-floorplan``, ``make tile-early`` and ``make top-early``.
+check-floorplan``, ``make tile-early``, ``make top-early``, ``make read-once``
+and ``make read-once-fails``.

@@ -72,6 +72,12 @@ step top_early       make top-early-synth VIEW_ODB=build/flow/dcmp_tile/placed.o
 step function wait "$function_job"
 grep -E '^(PASS|FAIL|SIGNOFF)|fail ' build/ci/function_runs.log | sed 's/^/   | /'
 
+# ----------------------------------------------------------------------------
+# Ring reads of every tile, each word once
+# ----------------------------------------------------------------------------
+step read_once     make read-once
+step read_once_bad make read-once-fails
+
 echo
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

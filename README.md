@@ -104,7 +104,7 @@ Nothing else is installed by the project.
 | `make tile-early`, `make top-early` | `signoff run --early` on each placed level |
 | `make check-floorplan`, `make top-check` | Floorplan and scan targets of the placed levels |
 | `make tile-clock-report`, `make top-clock-report` | Insertion delay, skew at port registers, hold buffers |
-| `make scan-sim`, `make scan-sim-top`, `make reset-sim-netlist`, `make targets`, `make targets-top`, `make flat-timing` | The project's own checks |
+| `make scan-sim`, `make scan-sim-top`, `make reset-sim-netlist`, `make read-once`, `make targets`, `make targets-top`, `make flat-timing` | The project's own checks |
 | `make scan-func-proof` | Proof that no `scan_in` bit reaches a captured value with `scan_en` at 0, behind the functional mode's exception |
 | `make handoff`, `make handoff-check` | Hand-off views of both levels with their manifest, and a read test of the top's abstract and Liberty |
 | `make ir-maps` | Static drop maps of each rail from the sign-off IR results, at 1.25 times the measured power |
