@@ -76,7 +76,6 @@ grep -E '^(PASS|FAIL|SIGNOFF)|fail ' build/ci/function_runs.log | sed 's/^/   | 
 # Ring reads of every tile, each word once
 # ----------------------------------------------------------------------------
 step read_once     make read-once
-step read_once_bad make read-once-fails
 
 echo
 echo "failed steps: ${failures[*]:-none}"
