@@ -1338,5 +1338,6 @@ passes all three.
 
 ``scripts/ci_test.sh`` runs the model check, the sign-off function runs of
 both levels with mutants at the top, ``make ci-flow``, ``make
-check-floorplan``, ``make tile-early``, ``make top-early``, ``make read-once``
-and ``make read-once-fails``.
+check-floorplan``, ``make tile-early``, ``make top-early`` and ``make
+read-once``. ``make read-once-fails`` runs on demand, as the other failing
+copies do.
