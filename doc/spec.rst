@@ -582,7 +582,9 @@ transport and column registers (1,088 each) and the three mux levels of the
 1,024-bit rotation. The later synthesis of ``make ci-flow`` gives a tile of 49,178 cells
 and 8,038 flops. With the raw buffer of ten words, ``make tile-synth`` gives
 51,742 cells and 8,820 flops. With each lane's first-word and half-word registers
-(section 3.5) it gives 55,890 cells and 10,462 flops (commit 31fa6cf).
+(section 3.5) it gives 55,890 cells and 10,462 flops (commit 31fa6cf). With the
+second-word registers and the copy into the buffer it gives 62,923 cells and
+11,615 flops (commit e30ec49), which fill 75.3% of the frozen outline.
 
 6 Sizes and margins
 ===================
@@ -812,7 +814,7 @@ group on the ungated column clock. The wake group holds the ``rst_n``,
 ``chk_*`` and ``val_credit`` port registers, the descriptor queue, the output
 credit counter and the root gate's enable. The enable is on while the queue
 holds or receives a descriptor, or while a read, a beat or ``chk_done`` is in
-flight. The tile's 96 gates are listed below, as counted by ``make
+flight. The tile's 104 gates are listed below, as counted by ``make
 tile-synth``.
 
 =======================================  =====  =============================================
