@@ -6,7 +6,9 @@ dcmp_tile,bench_dense_values_per_cycle,63.93
 dcmp_tile,bench_idle_end_ns,2627.3
 dcmp_tile,bench_idle_start_ns,128.3
 dcmp_tile,bench_rate_busy_values_per_cycle,64
+dcmp_tile,bench_rate_head_values_per_cycle,64
 dcmp_tile,bench_rate_refill_values_per_cycle,64
+dcmp_tile,bench_rate_solo_values_per_cycle,64
 dcmp_tile,bench_rate_tail_values_per_cycle,64
 dcmp_tile,bench_rate_unread_values_per_cycle,64
 dcmp_tile,bench_shift_end_ns,3010
@@ -17,20 +19,20 @@ dcmp_tile,bench_uneven_values_per_cycle,64
 dcmp_tile,bench_values_per_cycle,64
 dcmp_tile,bench_workload_end_ns,1068.7
 dcmp_tile,bench_workload_start_ns,269.9
-dcmp_tile,cell_area_um2,9085.21
+dcmp_tile,cell_area_um2,9985.03
 dcmp_tile,core_area_um2,12280
 dcmp_tile,die_area_um2,12765.4
 dcmp_tile,excepted_endpoints,0
 dcmp_tile,exceptions,2
-dcmp_tile,hold_slack_ns,0.002809
+dcmp_tile,hold_slack_ns,0.002833
 dcmp_tile,period_ns,0.833
-dcmp_tile,power_mw,15.2318
-dcmp_tile,setup_slack_ns,0.00249
-dcmp_tile,synth_cells,55890
-dcmp_tile,timed_endpoints,42346
-dcmp_tile,wire_length_um,308860
-dcmp_tile_idle,power_mw,1.35032
-dcmp_tile_shift,power_mw,7.82347
+dcmp_tile,power_mw,16.0966
+dcmp_tile,setup_slack_ns,0.011068
+dcmp_tile,synth_cells,62923
+dcmp_tile,timed_endpoints,46974
+dcmp_tile,wire_length_um,334248
+dcmp_tile_idle,power_mw,1.40829
+dcmp_tile_shift,power_mw,8.47962
 dcmp_top,bench_cycles,1860
 dcmp_top,bench_idle_end_ns,2627.3
 dcmp_top,bench_idle_start_ns,128.3

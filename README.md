@@ -43,33 +43,33 @@ where R45 has none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` (RTL of 05023aa) |
-| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of 05023aa) |
-| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of 05023aa) |
-| Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of 05023aa) |
-| Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more | 64.00, 64.00 (61.13 and 63.02 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch, with 3 and 1 output cycles lost before beat 5 of every chunk) | cases `rate_head`, `rate_solo` in bench run `dense` (RTL of 110f05b) |
-| Tile setup at SS, both modes | no negative slack | +2.49 ps (func SS; R44 before the capture clock swap: -9.3 ps at 2 endpoints) | `make signoff-tile` (R45, 5ab3d83) |
-| Tile hold, both modes, SS, TT and FF | no negative slack | +2.81 ps (FF) | `make signoff-tile` (R45, 5ab3d83) |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R45, 5ab3d83) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` (RTL of e30ec49, tile sign-off R46) |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of e30ec49, tile sign-off R46) |
+| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of e30ec49, tile sign-off R46) |
+| Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of e30ec49, tile sign-off R46) |
+| Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more | 64.00, 64.00 (61.13 and 63.02 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch, with 3 and 1 output cycles lost before beat 5 of every chunk) | cases `rate_head`, `rate_solo` in bench run `dense` (RTL of e30ec49, tile sign-off R46) |
+| Tile setup at SS, both modes | no negative slack | +11.07 ps (func SS) | `make signoff-tile` (R46, RTL and flow of e30ec49) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +2.83 ps (FF) | `make signoff-tile` (R46, e30ec49) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R46, e30ec49) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R45 with its ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI): 21 checks passed (`bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir`, `levels` and `goals` among them), open `slack`, `electrical`, `clocks` (clock slew, 116.0 ps at 6 pins against 60 ps at TT) and `sdc` (the 'tool:' row), failed `rtl` (6,549 registers of the final netlist not matched to the RTL and one, `u_dispatch.gen_tile[7].remaining`, found different; not traced, while `gatesim` passes 24 of 24 and `equiv` 6 of 6 on the same run); R42 passed `rtl` | `signoff run signoff/dcmp_top.toml --only ...` (R45, ed26ef0) |
 | Top setup at SS, 833 ps | no negative slack | -28.5 ps at 1,007 endpoints, all behind `out_ready` (R45 with its ECO); R42: -30.7 ps; R34: -176.8 ps across the die | `signoff run` (R45, ed26ef0) |
 | Top hold, func, SS, TT and FF | no negative slack | -25.6 ps (SS, 75 endpoints), -37.8 ps (TT, 79), -39.8 ps (FF, 116), `out_ready` to `u_collect/credit_return` and the pin registers, with 12,309 hold buffers from the tree step; R42: -9.0, -6.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
 | Top hold, shift | no negative slack | -46.3 ps at SS (109 endpoints, the register port's read data), -41.5 ps at TT and -41.1 ps at FF (`out_ready` to `credit_return`) (R45 with its ECO); R42: -32.7, -29.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
 | Top global routing | no overflow | 0 after 9 extra iterations (R45); 0 after 7 (R42); overflow left after 30 iterations (R35) | `make top-route` (R45, ed26ef0) |
-| DRC, LVS, routing | clean | tile: 0 DRC (15,560 markers in rules that stock blocks break too), LVS and routing pass (R45); top: LVS and routing pass (R45 with its ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (R45) |
+| DRC, LVS, routing | clean | tile: 0 DRC (17,127 markers in rules that stock blocks break too, 36 of 143 windows), LVS and routing pass (R46); top: LVS and routing pass (R45 with its ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (R45) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
-| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.314% (2.2 mV, VSS; VDD 0.289%) at 15.23 mW (TT) | `make signoff-tile` (R45, 5ab3d83) |
-| Static IR drop, tile, shift | 0.4% | 0.068% VDD, 0.066% VSS at 7.82 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R45, 5ab3d83) |
+| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.322% (2.25 mV, VDD; VSS 0.236%) at 16.10 mW (TT) | `make signoff-tile` (R46, e30ec49) |
+| Static IR drop, tile, shift | 0.4% | 0.070% VDD, 0.067% VSS at 8.48 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R46, e30ec49) |
 | Static IR drop, top, functional workload | 2.0% | 1.953% (13.67 mV) at 305.7 mW (TT; the ring macros at 1.5 mW each, an estimate); R42: 1.946% | `signoff run --only ...,ir` (R45, ed26ef0) |
 | Static IR drop, top, shift | 2.0% | 1.085% (7.59 mV) at 170.98 mW (R45 with its ECO); R42: 1.046% | `signoff/dcmp_top_shift.toml` (R45, ed26ef0) |
 | Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.802%, VSS 2.649%; shift VDD 1.441%, VSS 1.366% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R45` |
-| Idle standard-cell power | 15% of full load or less | tile: 1.350 of 15.232 mW, 8.9% (R45's idle and functional sign-off runs); top: 26.80 of 175.91 mW, **15.2%, over the limit** (tiles counted with their own runs; R42: 14.4%) | `signoff/dcmp_tile_idle.toml` (R45), `make targets-top` (R45, ed26ef0) |
+| Idle standard-cell power | 15% of full load or less | tile: 1.408 of 16.097 mW, 8.7% (R46's idle and functional sign-off runs); top: 26.80 of 175.91 mW, **15.2%, over the limit** (tiles counted with their own runs; R42: 14.4%) | `signoff/dcmp_tile_idle.toml` (R46), `make targets-top` (R45, ed26ef0) |
 | SLVT share | 28% of cells or less | 0 of 569,598 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R45, ed26ef0) |
 | Scan chains | 32, lengths within 5% | 32 chains of 3,219 to 3,221 flops (spread 0.06%), each shifted with a flush and a random pattern on R45's netlists (SCAN SHIFT PASS, 103,049 scan flops) | `make scan-sim-top`, `make targets-top` (R45, ed26ef0) |
-| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 67.7% (scan netlist; 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R44, 31fa6cf) |
-| Instances | about 223,000 | 8 x 55,890 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth`, `signoff run` (R45) |
-| Coverage | 90% of lines and branches | tile 100% of 556 lines and 100% of 222 branches (R45 sign-off); top 100% of 1,002 lines and 100% of 388 branches (CI dry run on 5ab3d83) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20 (R45 sign-off on 5ab3d83); top 28 of 30 and 19 of 20 (CI dry run on 5ab3d83). Survivors without a test: tile 100 and 107 and top 108 change no output (argued and simulated, not proved, run record 2.42); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 20 can move a ring read later and has no test yet (run record 2.42) | `signoff run`, in CI |
+| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 75.3% (scan netlist; 67.7% before the second-word register, 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R46, e30ec49) |
+| Instances | about 223,000 | 8 x 62,923 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth` (R46), `signoff run` (R45) |
+| Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (R46 sign-off); top 100% of 1,039 lines and 100% of 410 branches (CI dry run on 0553ab5) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 17 of 20 (R46 sign-off); top 29 of 30 and 19 of 20 (CI dry run on 0553ab5). Survivors without a test in the bench: tile 101 and 105, the reset terms of two lane clock gates, change no output (argued and simulated, not proved, run record 2.42); tile 96 misplaces an owed second word only after the buffer's third word has landed, an order that no bench run makes (run record 2.45); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 repeats one ring read, which `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran) | `make flat-timing` (R45, ed26ef0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R45's ECO netlists of both levels, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R45, ed26ef0) |
 
