@@ -374,30 +374,31 @@ given in section 3.1 of the Jishui-DCMP interface specification.
 11 Open items
 =============
 
-R42 with its ECO does not pass sign-off. The items below affect the chip
+R46 with its ECO does not pass sign-off. The items below affect the chip
 and stand in the sign-off's pending list with their causes (run record
-2.40 of the run table).
+2.45 of the run table).
 
 =====================================  ======================================================
-Item                                   R42 with its ECO (commits 88d552b and 202c1e0)
+Item                                   R46 with its ECO (flow and RTL of commit e30ec49)
 =====================================  ======================================================
-setup, ``func``, SS                    -30.7 ps at 856 endpoints inside the top, all
+setup, ``func``, SS                    -29.1 ps at 609 endpoints inside the top, all
                                        behind ``out_ready``; output ports met
-hold, ``func``                         -9.0 ps at SS behind ``out_ready``, -27.2 ps at FF
-                                       at 45 endpoints, the dispatcher's column registers;
-                                       ring macros met
-hold, ``shift``                        -32.7 ps at SS at the register port's read data,
-                                       -27.2 ps at FF at scan links; no scan port among them
+hold, ``func``                         -8.6 ps at SS, -23.6 ps at TT and -29.6 ps at FF,
+                                       all behind ``out_ready``; ring macros met
+hold, ``shift``                        -53.1 ps at SS at the register port's read data,
+                                       -32.2 ps at FF behind ``out_ready``; no scan port
+                                       among them
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
                                        sign-off (a fault of the command)
-slew                                   7 pins over 320 ps at SS, worst 390 ps on the
+slew                                   28 pins over 320 ps at SS, worst 383 ps on the
                                        test_mode buffer's longest arm
-clocks                                 clock slew 126.2 ps at TT against 60 on 3 pins; port
-                                       skew passes with the registers behind ``out_ready``
-                                       listed as clocked after the mean
-flat timing                            R42: setup -27.92 ps at SS, hold -27.21 ps at FF in
-                                       ``func``, -32.67 ps at SS in ``shift``
-reset simulation                       passes on R42's netlists
-DRC                                    not run on R40, R41b or R42 (R34 passed)
+clocks                                 clock slew 121.6 ps at TT against 60 on 7 pins
+register matching (``rtl``)            6,549 registers of the top's netlist not matched to
+                                       the RTL, not traced; gate-level bench passes
+flat timing                            not run on R46; R45: setup -37.55 ps at SS, hold
+                                       -48.96 ps at FF in ``func``, -46.32 ps at SS in
+                                       ``shift``
+reset simulation                       passes on R46's netlists
+DRC                                    not run on the top since R34 (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================

@@ -11,35 +11,29 @@ a request/acknowledge register port.
 ![Routed top, 603.720 x 321.840 um: eight tiles in two rows about the spine of ring macros (run R45)](runs/pictures/dcmp_top_routed.png)
 
 **State: the tile is signed off on the current RTL; the top is laid out on
-it and fails sign-off on timing and slew.** Three faults seen at the ports
-changed the RTL after R42 (run record 2.41): each lane fetches the first
-word of its next segment into a register of its own, so the rate holds at
-every change of chunk; `STATUS.BUSY` counts a header that waits behind
-`PAUSE`; and the register port reaches the core over a link that either
-reset takes down, with a served flag that keeps a write from being served
-twice across a core reset. Lanes that end their segments in unread words
-after an early burst (rate cases `rate_head` and `rate_solo`) still lost up
-to three cycles at each change of chunk on that RTL. The byte feed of
-commit 110f05b also fetches the second word of the next segment early, and
-both cases run at full rate on it. The tile and top layouts are not yet
-redone on that RTL.
+it and fails sign-off on timing, slew and the `rtl` check.** The byte feed
+fetches the first two words of each lane's next segment into registers of
+their own, so the rate holds at every change of chunk, also behind
+segments that end in unread words (run records 2.41 and 2.45).
+`STATUS.BUSY` counts a header that waits behind `PAUSE`, and the register
+port reaches the core over a link that either reset takes down, with a
+served flag that keeps a write from being served twice across a core reset.
 
-The tile R45 (R44's routed tile, RTL of 31fa6cf, with the ECO of commit
-ed26ef0, which gives two clock buffers of lane 7 their regular-Vt twin)
-is **SIGNOFF PASS** with 27 checks passed: setup +2.49 ps, hold +2.81 ps,
-15.23 mW (commit 5ab3d83, record in `runs/signoff.csv`).
+The tile R46 (RTL and flow of commit e30ec49) is **SIGNOFF PASS** with 27
+checks passed: setup +11.07 ps, hold +2.83 ps, 16.10 mW (record in
+`runs/signoff.csv`). It fills 75.3% of its frozen outline, against the 58%
+that sized it.
 
-The top R45 (flow of ed26ef0, RTL of 05023aa, on the tile's R45 views)
-routed to 0 violations. `signoff run` on its ECO database, without `drc`,
+The top R46 (flow of R45, RTL of e30ec49, on the tile's R46 views) routed
+to 0 violations. `signoff run` on its ECO database, without `drc`,
 `coverage`, `mutants` and `record` (coverage and mutants run in CI), leaves
-open setup -28.5 ps at SS behind `out_ready`, hold -39.8 ps at FF and
--46.3 ps in shift, 16 pins over the slew limit and clock slew at 6 pins,
-and fails `rtl`, whose register matching of the final netlist against the
-RTL left 6,549 registers unmatched (not traced). The top's idle power is
-15.2% of its workload power against 15%. See the table and
+open setup -29.1 ps at SS behind `out_ready`, hold -29.6 ps at FF and
+-53.1 ps in shift, 28 pins over the slew limit and clock slew at 7 pins,
+and the `rtl` check, whose register matching of the final netlist against
+the RTL leaves 6,549 registers unmatched (not traced; the same figures as
+R45). Idle power is 14.8% of workload power. See the table and
 `signoff/pending`, where every miss is listed with the run that measured it.
-Figures below name their run; those of R42 (RTL eb15ae5) are kept only
-where R45 has none.
+Figures below name their run; older runs are named where R46 has none.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,27 +45,27 @@ where R45 has none.
 | Tile setup at SS, both modes | no negative slack | +11.07 ps (func SS) | `make signoff-tile` (R46, RTL and flow of e30ec49) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +2.83 ps (FF) | `make signoff-tile` (R46, e30ec49) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R46, e30ec49) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on R45 with its ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI): 21 checks passed (`bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir`, `levels` and `goals` among them), open `slack`, `electrical`, `clocks` (clock slew, 116.0 ps at 6 pins against 60 ps at TT) and `sdc` (the 'tool:' row), failed `rtl` (6,549 registers of the final netlist not matched to the RTL and one, `u_dispatch.gen_tile[7].remaining`, found different; not traced, while `gatesim` passes 24 of 24 and `equiv` 6 of 6 on the same run); R42 passed `rtl` | `signoff run signoff/dcmp_top.toml --only ...` (R45, ed26ef0) |
-| Top setup at SS, 833 ps | no negative slack | -28.5 ps at 1,007 endpoints, all behind `out_ready` (R45 with its ECO); R42: -30.7 ps; R34: -176.8 ps across the die | `signoff run` (R45, ed26ef0) |
-| Top hold, func, SS, TT and FF | no negative slack | -25.6 ps (SS, 75 endpoints), -37.8 ps (TT, 79), -39.8 ps (FF, 116), `out_ready` to `u_collect/credit_return` and the pin registers, with 12,309 hold buffers from the tree step; R42: -9.0, -6.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
-| Top hold, shift | no negative slack | -46.3 ps at SS (109 endpoints, the register port's read data), -41.5 ps at TT and -41.1 ps at FF (`out_ready` to `credit_return`) (R45 with its ECO); R42: -32.7, -29.0, -27.2 ps | `signoff run` (R45, ed26ef0) |
-| Top global routing | no overflow | 0 after 9 extra iterations (R45); 0 after 7 (R42); overflow left after 30 iterations (R35) | `make top-route` (R45, ed26ef0) |
-| DRC, LVS, routing | clean | tile: 0 DRC (17,127 markers in rules that stock blocks break too, 36 of 143 windows), LVS and routing pass (R46); top: LVS and routing pass (R45 with its ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (R45) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on R46 with its ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI): 21 checks passed (`bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir`, `levels` and `goals` among them), open `slack`, `electrical`, `clocks` (clock slew 121.6 ps at 7 pins against 60 ps at TT), `sdc` (the 'tool:' row) and `rtl` (6,549 registers of the final netlist not matched to the RTL and one, `u_dispatch.gen_tile[7].remaining`, found different; not traced, the same figures as R45, while `gatesim` passes 24 of 24 and `equiv` 6 of 6); R42 passed `rtl` | `signoff run signoff/dcmp_top.toml --only ...` (R46, e30ec49) |
+| Top setup at SS, 833 ps | no negative slack | -29.1 ps at 609 endpoints, all behind `out_ready` (R46 with its ECO); R45: -28.5 ps at 1,007; R34: -176.8 ps across the die | `signoff run` (R46, e30ec49) |
+| Top hold, func, SS, TT and FF | no negative slack | -8.6 ps (SS, 54 endpoints), -23.6 ps (TT, 65), -29.6 ps (FF, 85), `out_ready` to the collector's pin flags; R45: -25.6, -37.8, -39.8 ps | `signoff run` (R46, e30ec49) |
+| Top hold, shift | no negative slack | -53.1 ps at SS (90 endpoints) and -39.6 ps at TT (99), the register port's read data; -32.2 ps at FF (131, `out_ready` to the pin flags) (R46 with its ECO); R45: -46.3, -41.5, -41.1 ps | `signoff run` (R46, e30ec49) |
+| Top global routing | no overflow | 0 after 9 extra iterations (R46 and R45); overflow left after 30 iterations (R35) | `make top-route` (R46, e30ec49) |
+| DRC, LVS, routing | clean | tile: 0 DRC (17,127 markers in rules that stock blocks break too, 36 of 143 windows), LVS and routing pass (R46); top: LVS and routing pass (R46 with its ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (R46) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
 | Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.322% (2.25 mV, VDD; VSS 0.236%) at 16.10 mW (TT) | `make signoff-tile` (R46, e30ec49) |
 | Static IR drop, tile, shift | 0.4% | 0.070% VDD, 0.067% VSS at 8.48 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R46, e30ec49) |
-| Static IR drop, top, functional workload | 2.0% | 1.953% (13.67 mV) at 305.7 mW (TT; the ring macros at 1.5 mW each, an estimate); R42: 1.946% | `signoff run --only ...,ir` (R45, ed26ef0) |
-| Static IR drop, top, shift | 2.0% | 1.085% (7.59 mV) at 170.98 mW (R45 with its ECO); R42: 1.046% | `signoff/dcmp_top_shift.toml` (R45, ed26ef0) |
-| Static IR drop, combined, at 1.25 x peak | 3% per rail | func VDD 2.802%, VSS 2.649%; shift VDD 1.441%, VSS 1.366% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir` | `make ir-maps IR_RUN=R45` |
-| Idle standard-cell power | 15% of full load or less | tile: 1.408 of 16.097 mW, 8.7% (R46's idle and functional sign-off runs); top: 26.80 of 175.91 mW, **15.2%, over the limit** (tiles counted with their own runs; R42: 14.4%) | `signoff/dcmp_tile_idle.toml` (R46), `make targets-top` (R45, ed26ef0) |
-| SLVT share | 28% of cells or less | 0 of 569,598 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R45, ed26ef0) |
-| Scan chains | 32, lengths within 5% | 32 chains of 3,219 to 3,221 flops (spread 0.06%), each shifted with a flush and a random pattern on R45's netlists (SCAN SHIFT PASS, 103,049 scan flops) | `make scan-sim-top`, `make targets-top` (R45, ed26ef0) |
+| Static IR drop, top, functional workload | 2.0% | 1.959% (13.71 mV, VDD; VSS 1.813%) at 312.5 mW (TT; the ring macros at 1.5 mW each, an estimate); R45: 1.953% | `signoff run --only ...,ir` (R46, e30ec49) |
+| Static IR drop, top, shift | 2.0% | 1.143% VDD (8.00 mV), 1.084% VSS at 177.93 mW (R46 with its ECO); R45: 1.085% | `signoff/dcmp_top_shift.toml` (R46, e30ec49) |
+| Static IR drop, combined, at 1.25 x peak | 3% per rail | R45: func VDD 2.802%, VSS 2.649%; shift VDD 1.441%, VSS 1.366% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir`. Not redrawn on R46, whose single-level figures above are within 0.06 points of R45's | `make ir-maps IR_RUN=R45` |
+| Idle standard-cell power | 15% of full load or less | tile: 1.408 of 16.097 mW, 8.7% (R46's idle and functional sign-off runs); top: 27.09 of 182.67 mW, 14.8% (tiles counted with their own runs; R45: 15.2%) | `signoff/dcmp_tile_idle.toml` (R46), `make targets-top` (R46, e30ec49) |
+| SLVT share | 28% of cells or less | 0 of 619,654 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R46, e30ec49) |
+| Scan chains | 32, lengths within 5% | 32 chains of 3,507 to 3,509 flops (spread 0.06%) on R46's netlists; the shift simulation of every chain passed on R45's netlists (SCAN SHIFT PASS, 103,049 scan flops) and was not run on R46 | `make targets-top` (R46, e30ec49), `make scan-sim-top` (R45, ed26ef0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 75.3% (scan netlist; 67.7% before the second-word register, 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R46, e30ec49) |
 | Instances | about 223,000 | 8 x 62,923 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth` (R46), `signoff run` (R45) |
 | Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (R46 sign-off); top 100% of 1,039 lines and 100% of 410 branches (CI dry run on 0553ab5) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 17 of 20 (R46 sign-off); top 29 of 30 and 19 of 20 (CI dry run on 0553ab5). Survivors without a test in the bench: tile 101 and 105, the reset terms of two lane clock gates, change no output (argued and simulated, not proved, run record 2.42); tile 96 misplaces an owed second word only after the buffer's third word has landed, an order that no bench run makes (run record 2.45); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 repeats one ring read, which `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
-| Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran) | `make flat-timing` (R45, ed26ef0) |
-| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R45's ECO netlists of both levels, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R45, ed26ef0) |
+| Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran; not run on R46) | `make flat-timing` (R45, ed26ef0) |
+| Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R46's ECO netlists of both levels, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R46, e30ec49) |
 
 ## Documents
 
