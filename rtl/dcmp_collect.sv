@@ -245,6 +245,9 @@ module dcmp_collect (
                          carried[group] ? rotate_beat + 3'd1 :
                                           rotate_beat;
 
+    // Kept, or synthesis merges the count into the slices' copies and the
+    // netlist loses a register of the RTL.
+    (* keep *)
     always_ff @(posedge clk) begin
       rotate_beat <= rotate_next;
     end
@@ -338,6 +341,8 @@ module dcmp_collect (
     .load_n       (pin_load_n)
   );
 
+  // Kept apart from the slices' copies of the arrival, as the beat count
+  (* keep *)
   always_ff @(posedge clk) begin
     arrive        <= relay_pop;
     credit_return <= transfer;

@@ -151,11 +151,23 @@ module dcmp_dispatch (
   assign skid_pop        = skid_valid & (pop | ~head_valid);
   assign head_valid_next = skid_pop | (head_valid & ~pop);
 
+  // The valid flag and the read pointer are kept apart from their copies in
+  // the columns and slices, or synthesis merges each into one of them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= 1'b0;
+    end else begin
+      read_select <= read_select_next;
     end
   end
 
@@ -286,14 +298,12 @@ module dcmp_dispatch (
     if (!rst_n) begin
       fill         <= 2'd0;
       write_select <= 1'b0;
-      read_select  <= 1'b0;
       in_ready     <= 1'b0;
       in_chunk     <= 1'b0;
       pause_q      <= 1'b0;
     end else begin
       fill         <= fill + {1'b0, take} - {1'b0, skid_pop};
       write_select <= write_select ^ take;
-      read_select  <= read_select_next;
       in_ready     <= ready_next;
       in_chunk     <= in_chunk_next;
       pause_q      <= pause;

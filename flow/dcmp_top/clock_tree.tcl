@@ -1049,7 +1049,8 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   # sits on the port's path to the output registers (R41b: a BUFx6f of
   # 42.2 ps between the pin buffer and a group's inverter, on the worst path
   # at -50.7 ps). Repair buffers between the pin buffer and the groups are
-  # taken out again.
+  # taken out again, whatever their name. R46 kept a wire buffer there, and
+  # a rebuffer behind it took 60.6 ps on the worst path at -29.1 ps.
   set ready_extra {}
   set ready_start [$block findInst ready_pin]
   if {$ready_start eq "NULL"} {
@@ -1061,7 +1062,7 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match "rebuffer*" [$inst getName]]} {
+      if {![$iterm isInputSignal] || [string match "ready_*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} {
         continue
       }
       lappend ready_extra [$inst getName]
