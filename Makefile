@@ -263,7 +263,7 @@ top-hold: top-place
 # ----------------------------------------------------------------------------
 
 TOP_LATE_CONFIG := flow/dcmp_top/late.mk flow/late.mk $(TOP_CONFIG)
-TOP_LATE_HOOKS  := flow/dcmp_top/clock_tree.tcl flow/dcmp_top/final_rc.tcl \
+TOP_LATE_HOOKS  := flow/dcmp_top/clock_tree.tcl flow/dcmp_top/shift_hold.tcl flow/dcmp_top/final_rc.tcl \
                    flow/dcmp_top/pre_route.tcl flow/common/clock_wires.tcl flow/common/placement_reach.tcl $(TOP_SCRIPTS) $(TOP_SDC)
 TOP_LATE_VIEWS  := $(TOP_VIEWS) $(TILE_VIEWS)/dcmp_tile_fast.lib
 orfs_top_late    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -308,19 +308,22 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
 TOP_ECO_MARGIN  ?= 10
 TOP_ECO_HOLD    ?= 5
 TOP_ECO_DELAY   ?= HB1xp67_ASAP7_75t_R
-TOP_ECO_BUFFERS ?= 0
+TOP_ECO_BUFFERS ?= 1
 TOP_ECO_ROOM    ?= 15
 TOP_ECO_SETUP_ROOM ?= 30
+TOP_ECO_CLOCK_SLEW ?= 70
+TOP_ECO_STEPS   ?= SS 26 TT 19 FF 13 late 30
 TOP_ECO_ARGS     = ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) ECO_DELAY_CELL=$(TOP_ECO_DELAY) \
                    ECO_BUFFERS=$(TOP_ECO_BUFFERS) ECO_HOLD_ROOM=$(TOP_ECO_ROOM) ECO_SETUP_ROOM=$(TOP_ECO_SETUP_ROOM) \
+                   ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_DELAY_ROOM=10 'ECO_DELAY_STEPS=$(TOP_ECO_STEPS)' \
                    DETAILED_ROUTE_END_ITERATION=24
 
 .PHONY: top-eco
 top-eco: top-final
 	flow/stage.sh $(TOP_WORK)/eco.stamp "$(TOP_SETTINGS) $(TOP_ECO_ARGS)" \
 	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
-	       flow/dcmp_top/eco.sh flow/dcmp_top/eco.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) $(TOP_LATE_VIEWS) \
-	       $(TILE_VIEWS)/dcmp_tile.gds \
+	       flow/dcmp_top/eco.sh flow/dcmp_top/eco.tcl flow/dcmp_top/eco_list.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) \
+	       $(TOP_LATE_VIEWS) $(TILE_VIEWS)/dcmp_tile_typical.lib $(TILE_VIEWS)/dcmp_tile.gds \
 	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
 	  -- flow/dcmp_top/eco.sh $(TOP_RESULTS) $(TOP_ECO_RESULTS) flow/dcmp_top/eco.tcl \
 	       $(orfs_top_late) FLOW_VARIANT=eco $(TOP_ECO_ARGS)

@@ -1108,8 +1108,10 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   # u_regs/cross_request into the request synchronizer). The shift
   # constraints cannot be read over the functional ones in one session, so
   # a session of its own lists the shift hold endpoints at FF, and each one
-  # whose functional setup has room gets delay cells in front of it.
-  set shift_hold_margin  20
+  # whose functional setup has room gets delay cells in front of it. With
+  # the gated registers timed in that session, 3,484 endpoints of R46 lay
+  # under 20 ps and 720 under 10, so the margin is 10 ps.
+  set shift_hold_margin  10
   set shift_setup_room   150
   set shift_delay_master HB1xp67_ASAP7_75t_R
   set shift_delay_step   12

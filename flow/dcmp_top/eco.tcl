@@ -187,38 +187,136 @@ for {set round 0} {$round < 4} {incr round} {
 # in every ECO that added buffers).
 if {$::env(ECO_BUFFERS)} {
 
-  repair_design -verbose
-
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-
-  # The repair leaves a few endpoints in every round (RSZ-0064). Each gets
-  # delay cells of its own in front of its data pin, one a round. The
-  # platform bars the delay cells from the flow's own repairs.
-  unset_dont_use [get_lib_cells */$::env(ECO_DELAY_CELL)]
-  set delays 0
-  for {set round 0} {$round < 4} {incr round} {
-    set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
-    if {![llength $ends]} {
-      break
+  # Clock nets whose register pins see more than ECO_CLOCK_SLEW at the slow
+  # corner get a stronger driver (R46: a BUFx8 on 33 fF of wire gave 121.6
+  # ps at TT at register clock pins, against 60). Pins of buffers and
+  # macros are not held to that limit, and a stronger driver moves every
+  # arrival below it.
+  set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-    foreach end $ends {
-      set pin  [lindex [[$end path] pins] 0]
-      set name [get_full_name $pin]
-      set cut  [string last / $name]
-      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
-      if {$inst eq "NULL"} {
+    set driver NULL
+    set worst  0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
         continue
       }
-      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match "ICG*" [$master getName]]} {
         continue
       }
+      set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$driver eq "NULL" || $worst <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+      utl::warn FLW 928 [format "Clock net %s: %.1f ps at a pin, driver %s not resized." \
+        [$net getName] $worst [[$driver getMaster] getName]]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+    utl::info FLW 929 [format "Clock net %s: %.1f ps at a pin, driver %s now %s." [$net getName] $worst \
+      [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]]
+    incr upsized
+  }
+
+  # Hold endpoints of both modes at every corner, each listed by a session
+  # of its own as at sign-off, from the routed extraction. The slow
+  # functional session runs last and reads the setup slack at every listed
+  # pin.
+  set list_odb $::env(RESULTS_DIR)/eco_list.odb
+  set list_dir $::env(RESULTS_DIR)/eco_list
+  file mkdir $list_dir
+  write_db $list_odb
+  proc eco_list_command {mode corner pins} {
+    set list_dir $::env(RESULTS_DIR)/eco_list
+    return [list env ECO_LIST_ODB=$::env(RESULTS_DIR)/eco_list.odb ECO_LIST_SPEF=$::env(RESULTS_DIR)/eco_input.spef \
+              ECO_LIST_MODE=$mode ECO_LIST_CORNER=$corner ECO_LIST_OUT=$list_dir/${mode}_$corner.txt ECO_LIST_PINS=$pins \
+              $::env(OPENROAD_EXE) -no_init -threads 1 -exit $::env(BLOCK_DIR)/eco_list.tcl]
+  }
+  set script {}
+  foreach {mode corner} {func TT func FF shift SS shift TT shift FF} {
+    append script "[join [eco_list_command $mode $corner {}]] > $::env(LOG_DIR)/6_0_eco_list_${mode}_$corner.log 2>&1 &\n"
+    append script "jobs=\"\$jobs \$!\"\n"
+  }
+  append script "for job in \$jobs; do wait \$job || exit 1; done\n"
+  exec sh -c $script
+  set pins {}
+  foreach file [glob $list_dir/*.txt] {
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      if {$line ne ""} {
+        dict set pins [join [lrange [split $line "\t"] 2 3] "\t"] 1
+      }
+    }
+    close $handle
+  }
+  set handle [open $list_dir/pins.txt w]
+  puts $handle [join [dict keys $pins] "\n"]
+  close $handle
+  exec {*}[eco_list_command func SS $list_dir/pins.txt] > $::env(LOG_DIR)/6_0_eco_list_func_SS.log 2>@1
+
+  # Delay cells in front of each endpoint, enough for the worst corner's
+  # miss plus the margin, as far as the slow corner's setup slack at the
+  # pin leaves room. Each cell takes about its early delay from the hold
+  # miss and its late delay at SS from the setup slack.
+  set steps [dict create {*}$::env(ECO_DELAY_STEPS)]
+  set needs {}
+  set rooms {}
+  foreach file [glob $list_dir/*_*.txt] {
+    set handle [open $file]
+    foreach line [split [string trim [read $handle]] "\n"] {
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] eq "room"} {
+        dict set rooms [join [lrange $fields 1 2] "\t"] [lindex $fields 3]
+        continue
+      }
+      lassign $fields mode corner inst_name pin_name slack
+      set key   $inst_name\t$pin_name
+      set cells [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / [dict get $steps $corner]))}]
+      if {![dict exists $needs $key] || [dict get $needs $key] < $cells} {
+        dict set needs $key $cells
+      }
+    }
+    close $handle
+  }
+  unset_dont_use [get_lib_cells */$::env(ECO_DELAY_CELL)]
+  set delays  0
+  set limited 0
+  dict for {key cells} $needs {
+    lassign [split $key "\t"] inst_name pin_name
+    if {![dict exists $rooms $key]} {
+      utl::error FLW 930 "No setup slack listed for $inst_name/$pin_name."
+    }
+    set room  [dict get $rooms $key]
+    set fit   [expr {max(0, int(floor(($room - $::env(ECO_DELAY_ROOM)) / [dict get $steps late])))}]
+    if {$fit < $cells} {
+      utl::warn FLW 997 "$inst_name/$pin_name: $cells delay cells needed, room for $fit ($room ps of setup)."
+      incr limited
+    }
+    set cells [expr {min($cells, $fit, 6)}]
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set pin   [sta::find_pin $inst_name/$pin_name]
+    for {set step 0} {$step < $cells} {incr step} {
       insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [[$iterm getNet] getName] -load_pins $pin \
         -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
       incr delays
     }
-    utl::info FLW 991 "Delay round $round: [llength $ends] endpoints under 0 ps, $delays delay cells in all."
   }
+  file delete $list_odb
+  utl::info FLW 991 "[dict size $needs] hold endpoints under $::env(ECO_HOLD_MARGIN) ps in some mode and corner, $delays delay cells, $limited short of setup room; $upsized clock drivers resized."
+
+  # Slew and capacitance
+  repair_design -verbose
 
 }
 

@@ -5,8 +5,29 @@
 
 # Run in a session of its own: the shift constraints cannot be read over the
 # functional ones, whose scan_in delays have a reference pin.
+# With scan_en at 1 every clock gate's SE is held high, which makes the
+# gate's conditional fall arc true, and OpenSTA then drops the arc that
+# carries the rising edge: every gated register would go unclocked and
+# untimed (R46: the register port's read data missed shift hold by 53.1 ps
+# at sign-off, unseen here). The sequential libraries are read from copies
+# without that condition.
+set copies $::env(RESULTS_DIR)/shift_liberty
+file mkdir $copies
 foreach file $::env(FAST_LIB_FILES) {
-  read_liberty $file
+  if {![string match "*_SEQ_*" [file tail $file]]} {
+    read_liberty $file
+    continue
+  }
+  set source [open $file]
+  set text   [read $source]
+  close $source
+  if {![regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    error "[file tail $file] has no conditional fall arc on an ICG to remove"
+  }
+  set copy [open $copies/[file tail $file] w]
+  puts -nonewline $copy $text
+  close $copy
+  read_liberty $copies/[file tail $file]
 }
 read_db $::env(SHIFT_HOLD_ODB)
 
