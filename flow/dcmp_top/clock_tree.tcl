@@ -1041,38 +1041,19 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $column_clocks
   utl::info FLW 939 "[llength $column_clocks] column registers repaired with $macro_hold_margin ps of hold margin."
 
-  # Registers behind out_ready other than the pin slices' data, state and
-  # control lost up to 35 ps of hold at FF between this repair and routing
-  # (R46: valid_n -29.6 ps, credit_return -26.8 ps, event_chunk_out -16.9
-  # ps, each with 50 ps or more of setup to spare at SS). They carry the
-  # same share. The others have too little setup room for it.
-  set ready_clocks {}
-  dict for {name class} $port_registers {
-    if {$class ne "ready" || [regexp {\.?(pin_n|state_n|control_n)\[} [string map {\\ ""} $name]]} {
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-      lappend ready_clocks [sta::find_pin $name/CLK]
-    }
-  }
-  if {![llength $ready_clocks]} {
-    utl::error FLW 924 "Found no registers behind out_ready outside the pin slices."
-  }
-  set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] $ready_clocks
-  utl::info FLW 925 "[llength $ready_clocks] registers behind out_ready repaired with $macro_hold_margin ps of hold margin."
-
   repair_timing_helper -max_buffer_percent 50
   unset_clock_uncertainty -hold $write_clocks
   unset_clock_uncertainty -hold $column_clocks
-  unset_clock_uncertainty -hold $ready_clocks
 
   # The setup repair rebuffers the out_ready tree, and each of its buffers
   # sits on the port's path to the output registers (R41b: a BUFx6f of
   # 42.2 ps between the pin buffer and a group's inverter, on the worst path
-  # at -50.7 ps). Repair buffers between the pin buffer and the groups are
-  # taken out again, whatever their name. R46 kept a wire buffer there, and
-  # a rebuffer behind it took 60.6 ps on the worst path at -29.1 ps.
+  # at -50.7 ps). Rebuffers between the pin buffer and the groups are taken
+  # out again, also behind the slew repair's wire buffers, which stay (R46:
+  # the walk stopped at a wire buffer, and a rebuffer behind it took 60.6 ps
+  # on the worst path at -29.1 ps; taking the wire buffers out as well left
+  # the pin buffer driving the whole edge, with groups at 91 ps and -80.8
+  # ps after the tree).
   set ready_extra {}
   set ready_start [$block findInst ready_pin]
   if {$ready_start eq "NULL"} {
@@ -1087,7 +1068,9 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
       if {![$iterm isInputSignal] || [string match "ready_*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} {
         continue
       }
-      lappend ready_extra [$inst getName]
+      if {[string match "rebuffer*" [$inst getName]]} {
+        lappend ready_extra [$inst getName]
+      }
       lappend nets [[$inst findITerm Y] getNet]
     }
   }

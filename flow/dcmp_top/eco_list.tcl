@@ -11,10 +11,26 @@ set corner   $::env(ECO_LIST_CORNER)
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set view     [dict get {SS slow TT typical FF fast} $corner]
 
+# A clock gate whose SE or ENA is held at 1 passes no rising edge in
+# OpenSTA with the kit's conditional fall arc, so the sequential libraries
+# are read from copies without it, or the gated registers go untimed.
+set copies $::env(RESULTS_DIR)/eco_list/liberty
+file mkdir $copies
 foreach vt {RVT LVT} {
-  foreach family {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SEQ_%s_220123.lib SIMPLE_%s_211120.lib.gz} {
+  foreach family {AO_%s_211120.lib.gz INVBUF_%s_220122.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz} {
     read_liberty $lib_dir/asap7sc7p5t_[string map [list %s ${vt}_${corner}_nldm] $family]
   }
+  set name   asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set source [open $lib_dir/$name]
+  set text   [read $source]
+  close $source
+  if {![regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+    error "$name has no conditional fall arc on an ICG to remove"
+  }
+  set copy [open $copies/${mode}_$name w]
+  puts -nonewline $copy $text
+  close $copy
+  read_liberty $copies/${mode}_$name
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 set views [file dirname [lsearch -inline -glob $::env(FAST_LIB_FILES) */dcmp_tile_fast.lib]]
