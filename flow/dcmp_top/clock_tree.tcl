@@ -1048,12 +1048,8 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   # The setup repair rebuffers the out_ready tree, and each of its buffers
   # sits on the port's path to the output registers (R41b: a BUFx6f of
   # 42.2 ps between the pin buffer and a group's inverter, on the worst path
-  # at -50.7 ps). Rebuffers between the pin buffer and the groups are taken
-  # out again, also behind the slew repair's wire buffers, which stay (R46:
-  # the walk stopped at a wire buffer, and a rebuffer behind it took 60.6 ps
-  # on the worst path at -29.1 ps; taking the wire buffers out as well left
-  # the pin buffer driving the whole edge, with groups at 91 ps and -80.8
-  # ps after the tree).
+  # at -50.7 ps). Repair buffers between the pin buffer and the groups are
+  # taken out again.
   set ready_extra {}
   set ready_start [$block findInst ready_pin]
   if {$ready_start eq "NULL"} {
@@ -1065,12 +1061,10 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [string match "ready_*" [$inst getName]] || ![string match "BUF*" [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || ![string match "rebuffer*" [$inst getName]]} {
         continue
       }
-      if {[string match "rebuffer*" [$inst getName]]} {
-        lappend ready_extra [$inst getName]
-      }
+      lappend ready_extra [$inst getName]
       lappend nets [[$inst findITerm Y] getNet]
     }
   }
