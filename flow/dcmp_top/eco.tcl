@@ -134,6 +134,62 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup by size
+# ----------------------------------------------------------------------------
+
+# With buffers allowed, the buffers and inverters left on paths under the
+# margin take the next drive strength, in rounds, and a round that leaves
+# the worst slack lower is taken back (R46: a BUFx3 rebuffer took 37.6 ps
+# at 49.7 ps of output slew on the worst out_ready path). A wider cell
+# moves and its nets are routed again below.
+if {$::env(ECO_BUFFERS)} {
+  set ::eco_drives {
+    BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+    INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+  }
+  proc eco_stronger {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((BUF|INV)x[0-9a-z]+)_ASAP7_75t_([RL])$} $master -> base kind flavour]} {
+      return NULL
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return NULL
+      }
+    }
+    set index [lsearch $::eco_drives $base]
+    set next  [lindex $::eco_drives [expr {$index + 1}]]
+    if {$index < 0 || ![string match "${kind}x*" $next]} {
+      return NULL
+    }
+    return [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    set ends   [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_SETUP_MARGIN)]
+    set twins  [eco_twins $ends eco_stronger]
+    set worst [sta::worst_slack_cmd max]
+    set old    {}
+    dict for {name twin} $twins {
+      set inst [$block findInst $name]
+      dict set old $name [$inst getMaster]
+      $inst swapMaster $twin
+    }
+    set sized [sta::worst_slack_cmd max]
+    if {$sized < $worst} {
+      dict for {name master} $old {
+        [$block findInst $name] swapMaster $master
+      }
+    }
+    utl::info FLW 924 [format "Size round %d: %d buffers and inverters one drive up, worst %.1f ps to %.1f ps%s." \
+      $round [dict size $twins] [expr {$worst * 1e12}] [expr {$sized * 1e12}] [expr {$sized < $worst ? ", taken back" : ""}]]
+    if {![dict size $twins] || $sized <= $worst} {
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Hold by flavour
 # ----------------------------------------------------------------------------
 
