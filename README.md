@@ -62,8 +62,8 @@ Figures below name their run; older runs are named where R46 has none.
 | Scan chains | 32, lengths within 5% | 32 chains of 3,507 to 3,509 flops (spread 0.06%) on R46's netlists; the shift simulation of every chain passed on R45's netlists (SCAN SHIFT PASS, 103,049 scan flops) and was not run on R46 | `make targets-top` (R46, e30ec49), `make scan-sim-top` (R45, ed26ef0) |
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 75.3% (scan netlist; 67.7% before the second-word register, 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R46, e30ec49) |
 | Instances | about 223,000 | 8 x 62,923 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth` (R46), `signoff run` (R45) |
-| Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (R46 sign-off); top 100% of 1,039 lines and 100% of 410 branches (CI dry run on 0553ab5) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20, one more proved equivalent (sign-off of the tile on commit 0426c3b); top 29 of 30 and 19 of 20 (CI dry run on 0553ab5). Survivors without a test in the bench: tile 105, the reset term of a lane clock gate, changes no output (argued and simulated, not proved, run record 2.42); tile 96 writes an owed second word into another slot only when a later word of its lane has landed first, which the lane's request order and the parser's read rule prevent (argued and simulated with a monitor on 95,444 owed words, not proved, run record 2.46); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 repeats one ring read, which `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
+| Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (the tile's sign-off on 0426c3b); top 100% of 1,042 lines and 100% of 412 branches (CI dry run on f1632b3) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20, one more proved equivalent (sign-off of the tile on commit 0426c3b); top 29 of 30 and 19 of 20 (CI dry run on f1632b3). Survivors without a test in the bench: tile 105, the reset term of a lane clock gate, changes no output (argued and simulated, not proved, run record 2.42); tile 96 writes an owed second word into another slot only when a later word of its lane has landed first, which the lane's request order and the parser's read rule prevent (argued and simulated with a monitor on 95,444 owed words, not proved, run record 2.46); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 repeats one ring read, which `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran; not run on R46) | `make flat-timing` (R45, ed26ef0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R46's ECO netlists of both levels, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R46, e30ec49) |
 
