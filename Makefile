@@ -301,14 +301,17 @@ top-final: top-route
 	@$(call publish,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
 
 # ECO on the routed top: flavour swaps for setup. With TOP_ECO_BUFFERS=1
-# also slew and capacitance repair, hold buffers and delay cells, placed
-# among the routed cells and routed again incrementally, which R40's
-# router could not finish (DRT-1231).
+# it also resizes clock drivers, lists the hold endpoints of both modes at
+# every corner in sessions of their own, puts delay cells in front of them
+# within the slow corner's setup slack and repairs slew, and the new cells
+# are placed among the routed ones and routed again incrementally. That
+# routing has not been run to its end: on R47 its first pass reached 90%
+# with 5,262 violations in about 22 minutes and was stopped (run record 2.46).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
 TOP_ECO_MARGIN  ?= 10
 TOP_ECO_HOLD    ?= 5
 TOP_ECO_DELAY   ?= HB1xp67_ASAP7_75t_R
-TOP_ECO_BUFFERS ?= 1
+TOP_ECO_BUFFERS ?= 0
 TOP_ECO_ROOM    ?= 15
 TOP_ECO_SETUP_ROOM ?= 30
 TOP_ECO_CLOCK_SLEW ?= 70

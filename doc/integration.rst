@@ -374,31 +374,30 @@ given in section 3.1 of the Jishui-DCMP interface specification.
 11 Open items
 =============
 
-R46 with its ECO does not pass sign-off. The items below affect the chip
-and stand in the sign-off's pending list with their causes (run record
-2.45 of the run table).
+R47 does not pass sign-off, and its ECO was not finished. The items below
+affect the chip and stand in the sign-off's pending list with their
+causes (run record 2.46 of the run table).
 
 =====================================  ======================================================
-Item                                   R46 with its ECO (flow and RTL of commit e30ec49)
+Item                                   R47 before any ECO (commit f1632b3)
 =====================================  ======================================================
-setup, ``func``, SS                    -29.1 ps at 609 endpoints inside the top, all
-                                       behind ``out_ready``; output ports met
-hold, ``func``                         -8.6 ps at SS, -23.6 ps at TT and -29.6 ps at FF,
-                                       all behind ``out_ready``; ring macros met
-hold, ``shift``                        -53.1 ps at SS at the register port's read data,
-                                       -32.2 ps at FF behind ``out_ready``; no scan port
+setup, ``func``, SS                    -34.8 ps at 1,146 endpoints inside the top: the
+                                       dispatcher's transport control, ``in_data`` to the
+                                       input skid, ``out_ready`` to the pin registers
+hold, ``func``                         met at SS, -12.2 ps at TT and -24.5 ps at FF at
+                                       one scan link inside the top
+hold, ``shift``                        -11.8 ps at SS at the register port's read data,
+                                       -24.5 ps at FF at the same scan link; no scan port
                                        among them
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
                                        sign-off (a fault of the command)
-slew                                   28 pins over 320 ps at SS, worst 383 ps on the
-                                       test_mode buffer's longest arm
-clocks                                 clock slew 121.6 ps at TT against 60 on 7 pins
-register matching (``rtl``)            6,549 registers of the top's netlist not matched to
-                                       the RTL, not traced; gate-level bench passes
-flat timing                            not run on R46; R45: setup -37.55 ps at SS, hold
+slew                                   15 pins over 320 ps at SS, worst 358 ps
+clocks                                 not read on R47; R46: clock slew
+                                       121.6 ps at TT against 60 on 7 pins
+flat timing                            not run on R47; R45: setup -37.55 ps at SS, hold
                                        -48.96 ps at FF in ``func``, -46.32 ps at SS in
                                        ``shift``
-reset simulation                       passes on R46's netlists
+reset simulation                       passes on R47's netlists
 DRC                                    not run on the top since R34 (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================
