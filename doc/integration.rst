@@ -392,8 +392,8 @@ hold, ``shift``                        -11.8 ps at SS at the register port's rea
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
                                        sign-off (a fault of the command)
 slew                                   15 pins over 320 ps at SS, worst 358 ps
-clocks                                 not read on R47; R46: clock slew
-                                       121.6 ps at TT against 60 on 7 pins
+clocks                                 clock slew 110.0 ps at TT against 60
+                                       on 3 pins
 flat timing                            not run on R47; R45: setup -37.55 ps at SS, hold
                                        -48.96 ps at FF in ``func``, -46.32 ps at SS in
                                        ``shift``

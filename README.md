@@ -34,10 +34,11 @@ read R47's routed database before any ECO, without `drc`, `coverage`,
 at SS (dispatcher transport control, then `in_data` and `out_ready`), hold
 -24.5 ps at FF at seven endpoints in `func` and -24.5 ps in `shift`
 (the register port's read data at -11.8 ps at SS, against -53.1 ps on R46),
-15 pins over the slew limit. The checks `clocks`, `sdc`, `constrained`,
-`exceptions`, `levels`, `goals`, `faults` and `antenna` had not ended when
-these figures were taken (R46: clock slew 121.6 ps at 7 pins, and the
-'tool:' row of `sdc`). Figures of the table name their run; R46's stand
+15 pins over the slew limit, clock slew of 110.0 ps at 3 pins and the
+'tool:' row of `sdc`. The copy of the configuration that names the routed
+database has a name of its own, which the pending list does not cover, so
+the run ends SIGNOFF FAIL: 22 checks passed, and `slack`, `clocks`,
+`electrical` and `sdc` failed on the items of `signoff/pending`. Figures of the table name their run; R46's stand
 where R47 has none. See `signoff/pending`, where every miss
 is listed with the run that measured it.
 
@@ -51,7 +52,7 @@ is listed with the run that measured it.
 | Tile setup at SS, both modes | no negative slack | +11.07 ps (func SS) | `make signoff-tile` (R46, RTL and flow of e30ec49) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +2.83 ps (FF) | `make signoff-tile` (R46, e30ec49) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R46, e30ec49) |
-| Top sign-off | SIGNOFF PASS | not signed off: on R47's routed database before any ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI), 18 checks passed (`rtl`, `bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir` among them) and `slack` and `electrical` failed; `clocks`, `sdc`, `constrained`, `exceptions`, `levels`, `goals`, `faults` and `antenna` had not ended; R46 with its ECO: 21 checks passed, `rtl` open | `signoff run` through a copy of `signoff/dcmp_top.toml` naming R47's `final.odb` (R47, f1632b3) |
+| Top sign-off | SIGNOFF PASS | not signed off: on R47's routed database before any ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI), 22 checks passed (`rtl`, `bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir`, `levels` and `goals` among them) and `slack`, `clocks` (clock slew 110.0 ps at 3 pins against 60 ps at TT), `electrical` and `sdc` (the 'tool:' row) failed; R46 with its ECO: 21 checks passed, `rtl` open | `signoff run` through a copy of `signoff/dcmp_top.toml` naming R47's `final.odb` (R47, f1632b3) |
 | Top setup at SS, 833 ps | no negative slack | -34.8 ps at 1,146 endpoints: the dispatcher's transport control (-34.8 ps), `in_data` to the input skid (-26.5 ps) and `out_ready` to the pin registers (-24.9 ps) (R47 before any ECO); R46 with its ECO: -29.1 ps at 609 endpoints behind `out_ready`; R34: -176.8 ps across the die | `signoff run` (R47, f1632b3) |
 | Top hold, func, SS, TT and FF | no negative slack | met at SS, -12.2 ps at TT (2 endpoints) and -24.5 ps at FF (7), a scan link from the collector's queue into the dispatcher's descriptor flags (R47 before any ECO); R46 with its ECO: -8.6, -23.6, -29.6 ps behind `out_ready` | `signoff run` (R47, f1632b3) |
 | Top hold, shift | no negative slack | -11.8 ps at SS (26 endpoints) and -14.5 ps at TT (32), the register port's read data; -24.5 ps at FF (35, the scan link above) (R47 before any ECO); R46 with its ECO: -53.1, -39.6, -32.2 ps | `signoff run` (R47, f1632b3) |
