@@ -291,6 +291,7 @@ if {$::env(ECO_BUFFERS)} {
   # pin.
   set list_odb $::env(RESULTS_DIR)/eco_list.odb
   set list_dir $::env(RESULTS_DIR)/eco_list
+  file delete -force $list_dir
   file mkdir $list_dir
   write_db $list_odb
   proc eco_list_command {mode corner pins} {
@@ -307,7 +308,8 @@ if {$::env(ECO_BUFFERS)} {
   append script "for job in \$jobs; do wait \$job || exit 1; done\n"
   exec sh -c $script
   set pins {}
-  foreach file [glob $list_dir/*.txt] {
+  foreach {mode corner} {func TT func FF shift SS shift TT shift FF} {
+    set file $list_dir/${mode}_$corner.txt
     set handle [open $file]
     foreach line [split [string trim [read $handle]] "\n"] {
       if {$line ne ""} {
