@@ -404,3 +404,15 @@ gives the result on the design as it stands, with the run that gave it.
        run ``dense``: 61.13 and 63.02 before, 64.00 each after, the other
        rate cases at 64.00 and ``dense`` at 63.93 (``signoff run --only
        bench``, commit 110f05b).
+   * - DR-27
+     - Two lanes of a tile that take a rare range on every step read ten
+       words each, and their 62-word sub-streams stay inside the rate
+       promise. The tile loses one output cycle before beat 59 of every
+       chunk, 64 beats in 65 cycles, which the RTL before the second-word
+       registers of DR-26 did not.
+     - high
+     - Not decided yet.
+     - Model case and bench run ``rate_pair`` in the run ``dense``, failing
+       below 63.5: 63.02 on the RTL of commit 9641b44 (``signoff run
+       --only bench``, top and tile), 64.00 on the RTL of 05023aa (commit
+       5b751d5, the same bench built outside sign-off). Open.

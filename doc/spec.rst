@@ -617,6 +617,13 @@ cycle on its workload and uneven runs, in the last sign-off function run of
 the tile (``signoff run signoff/dcmp_tile.toml`` with the lock, design and
 bench groups).
 
+The case ``rate_pair`` of section 11.1 keeps to this bound with 62-word
+sub-streams whose lane words all come from two lanes of each tile. On the
+RTL of commit 9641b44 it measures 63.02 values per cycle, below the 63.5 that
+the bench requires, because one output cycle is lost before beat 59 of every
+chunk. The RTL of commit 5b751d5, which had no second lead-word register
+(section 3.5), gives 64.00 on the same case.
+
 6.2 Ring space
 --------------
 
@@ -1137,7 +1144,7 @@ The drop with placed cells and the workload's power is not measured yet.
 --------------------
 
 ``model/dcmp_model.py`` is the bit-exact reference model. ``model/gen_cases.py``
-writes the twelve cases below into ``tests/cases``. Each case has its input
+writes the thirteen cases below into ``tests/cases``. Each case has its input
 beats, expected output beats, chunk list and summary of the expected
 ``STATUS`` and counters, and an info file with the words and reads of every
 sub-stream. ``model/test_model.py`` checks the model's round trips, value
@@ -1201,6 +1208,10 @@ Case              Chunks
                   alone takes a rare range on steps 0 to 6, 129 bits, and ends its
                   segment in two unread words. Sub-streams of 46 words, 44 without
                   them.
+``rate_pair``     24 chunks of the same table at 6.25 bits per value in which lanes 3
+                  and 7 of every tile take a random rare range on every step, 19 bits
+                  a step, and the other lanes always take range 15. The two lanes
+                  read ten words each and the others none. Sub-streams of 62 words.
 ================  ===================================================================
 
 11.2 Bench runs
@@ -1216,7 +1227,7 @@ accesses, and access times of two and eight ``clk_reg`` cycles. Each run but
 of a run is the values of its chunks from the second on, over the cycles from
 that chunk's first output beat to the last chunk's last beat. The rate of a
 ``rate_*`` case is taken in the same way over its chunks 4 to 19. The runs
-``uneven``, ``boundary`` and ``dense`` and the six rate cases fail below 63.5
+``uneven``, ``boundary`` and ``dense`` and the seven rate cases fail below 63.5
 values per cycle, the goal that sign-off applies to the workload figure. ``design.json`` lists the
 twelve runs below, the most that sign-off accepts. The bench observes the
 block's ports only, as sign-off requires, so the ring reads inside the block
@@ -1237,8 +1248,9 @@ dense           dense,        full rate under dense renormalization,
                 rate_unread,  ``rate_tail_values_per_cycle``,
                 rate_refill,  ``rate_unread_values_per_cycle``,
                 rate_head,    ``rate_refill_values_per_cycle``,
-                rate_solo     ``rate_head_values_per_cycle`` and
-                              ``rate_solo_values_per_cycle``
+                rate_solo,    ``rate_head_values_per_cycle``,
+                rate_pair     ``rate_solo_values_per_cycle`` and
+                              ``rate_pair_values_per_cycle``
 stalls          workload      random input gaps and output stalls in four phases,
                               seed 1, with the scan clocks running in ``func``
 reset_core      workload      core reset in mid-chunk on input, during output with a

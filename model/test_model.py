@@ -338,7 +338,7 @@ def test_malformed_case():
 # ============================================================================
 
 
-def rate_chunks(build, rare_freq, rare_nb):
+def rate_chunks(build, rare_freq, rare_nb, chunk_bits=5.0):
     """Decoded chunks of a rate case, each checked against its table and sources."""
     case = build()
     result = model.run_stream(case.beats)
@@ -356,7 +356,7 @@ def rate_chunks(build, rare_freq, rare_nb):
             assert table.nb == [rare_nb] * 15 + [0]
             assert table.base == [8 * s for s in range(model.RANGES)]
             assert low <= tile.words <= high
-        assert entry.decoded.bits_per_value() <= 5.0
+        assert entry.decoded.bits_per_value() <= chunk_bits
         chunks.append(entry.decoded)
 
     # back to back, so that the input port never waits for the sender
@@ -478,6 +478,23 @@ def test_rate_head_case():
 
 def test_rate_solo_case():
     check_head_case(gen_cases.case_rate_solo, gen_cases.RATE_SOLO, (1.7, 1.8))
+
+
+def test_rate_pair_case():
+    case, chunks = rate_chunks(gen_cases.case_rate_pair, 1, 7, chunk_bits=6.5)
+    lanes = gen_cases.RATE_PAIR["lanes"]
+    for decoded in chunks:
+        for tile in decoded.tiles:
+            assert tile.words == 62 and tile.reads == tile.words
+            for lane in range(model.LANES):
+                if lane in lanes:
+                    assert rare_steps(tile, lane) == list(range(model.LANE_STEPS))
+                    assert tile.segment_bits[lane] == 19 * model.LANE_STEPS
+                    assert tile.table.seg_len[lane] == 10
+                else:
+                    assert rare_steps(tile, lane) == [] and tile.table.seg_len[lane] == 0
+    bits = sum(decoded.bits_per_value() for decoded in chunks) / len(chunks)
+    assert 6.2 <= bits <= 6.3, f"{bits:.3f} bits per value"
 
 
 # ============================================================================

@@ -83,11 +83,11 @@ module dcmp_tb;
   localparam int PAUSE_FIRST      = 8;
   localparam int PAUSE_LAST       = 60;
   localparam int RATE_EDGE_CHUNKS = 4;
-  localparam int RATE_CASES       = 6;
+  localparam int RATE_CASES       = 7;
   localparam int RATE_STIM_MAX    = 1600;
 
   localparam string RATE_CASE [RATE_CASES] = '{"rate_busy", "rate_tail", "rate_unread", "rate_refill",
-                                                "rate_head", "rate_solo"};
+                                                "rate_head", "rate_solo", "rate_pair"};
 
   localparam int GAP_PATTERN [14] = '{LANE_DENSE, LANE_QUIET, LANE_DENSE, LANE_QUIET, LANE_QUIET,
                                       LANE_DENSE, LANE_QUIET, LANE_QUIET, LANE_QUIET,
@@ -1370,8 +1370,9 @@ module dcmp_tb;
   endtask
 
   // Chunk changes at full rate. Each case runs 24 chunks back to back whose
-  // lanes hold their buffer slots late in the chunk or end their segments in
-  // unread words, and is measured over its middle chunks.
+  // lanes hold their buffer slots late in the chunk, end their segments in
+  // unread words or fill a 62-word sub-stream from two lanes, and is
+  // measured over its middle chunks.
   task automatic run_rate_cases(logic [31:0] status, int chunks, int dropped, int errors);
     foreach (RATE_CASE[i]) begin
       load_case(RATE_CASE[i]);

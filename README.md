@@ -14,7 +14,10 @@ a request/acknowledge register port.
 it and fails sign-off on timing and slew.** The byte feed
 fetches the first two words of each lane's next segment into registers of
 their own, so the rate holds at every change of chunk, also behind
-segments that end in unread words (run records 2.41 and 2.45).
+segments that end in unread words (run records 2.41 and 2.45). The rate
+case `rate_pair`, whose 62-word sub-streams take all their lane words from
+two lanes of each tile, loses one output cycle in every chunk on this RTL
+and fails the bench (see the table).
 `STATUS.BUSY` counts a header that waits behind `PAUSE`, and the register
 port reaches the core over a link that either reset takes down, with a
 served flag that keeps a write from being served twice across a core reset.
@@ -49,6 +52,7 @@ is listed with the run that measured it.
 | Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of e30ec49, tile sign-off R46) |
 | Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of e30ec49, tile sign-off R46) |
 | Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more | 64.00, 64.00 (61.13 and 63.02 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch, with 3 and 1 output cycles lost before beat 5 of every chunk) | cases `rate_head`, `rate_solo` in bench run `dense` (RTL of e30ec49, tile sign-off R46) |
+| Throughput with two long lane segments: lanes 3 and 7 of every tile rare on every step, ten words each (6.25 bits per value, 62-word sub-streams) | 63.5 values per cycle or more | **63.02, below the limit**, on the RTL of commit 9641b44 (one output cycle lost before beat 59 of every chunk; 64.00 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch); after the change to be measured | case `rate_pair` in bench run `dense` (commit 9641b44) |
 | Tile setup at SS, both modes | no negative slack | +11.07 ps (func SS) | `make signoff-tile` (R46, RTL and flow of e30ec49) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +2.83 ps (FF) | `make signoff-tile` (R46, e30ec49) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R46, e30ec49) |
