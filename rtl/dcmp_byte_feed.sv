@@ -55,7 +55,10 @@ module dcmp_byte_feed
   localparam logic [1:0] KIND_RAW    = 2'd1;
   localparam logic [1:0] KIND_PARSER = 2'd2;
   localparam logic [1:0] KIND_FIRST  = 2'd3;
-  localparam int         RAW_SLOTS   = 10;
+  // Twelve raw words take the read slots that go idle early in a chunk, while every other buffer
+  // is full, so that the header reads and lead words near the change leave the raw buffer above
+  // its low mark.
+  localparam int         RAW_SLOTS   = 12;
   localparam logic [3:0] LAST_RAW    = 4'(RAW_SLOTS - 1);
   localparam logic [6:0] FIRST_RAW   = 7'd10;
   localparam logic [6:0] FAST_WORDS  = 7'd5;
