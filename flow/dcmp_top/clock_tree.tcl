@@ -999,9 +999,11 @@ if {[info exists tree_delay_master] && [info commands repair_timing_helper] ne "
   # The NoC inputs' hold is repaired against a minimum delay outside of
   # -input_hold_margin rather than 0, for the routing's share (R34: the
   # skid's hold went from -10 ps after this repair to -63.6 ps at FF after
-  # routing). The constraints are read again afterwards, so that the
-  # written ones keep the budget of the constraints.
-  set input_hold_margin 50
+  # routing). With 50 ps, R47 ended at +30.7 ps of hold at FF on in_data
+  # while its setup at SS missed by 26.5 ps behind the same buffers. The
+  # constraints are read again afterwards, so that the written ones keep
+  # the budget of the constraints.
+  set input_hold_margin 30
   set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$input_hold_margin}] \
     [get_ports -filter "direction == input" in_*]
 
