@@ -180,8 +180,9 @@ gives the result on the design as it stands, with the run that gave it.
        ``dense`` gave 57.31 values per cycle.
      - high
      - The byte feed serves lanes running low and lanes in their current
-       segment ahead of the parser, and its raw buffer holds ten words, so
-       that it reads ahead while the port has room. The tile keeps its
+       segment ahead of the parser, and its raw buffer holds ten words
+       (twelve since DR-27), so that it reads ahead while the port has
+       room. The tile keeps its
        frozen outline, so its utilization rises from 57.9% to 61.7%.
      - Model case and bench run ``dense`` with its own figure: 63.80 values
        per cycle at both levels (``signoff run --only bench`` on e33a08f).
@@ -411,8 +412,12 @@ gives the result on the design as it stands, with the run that gave it.
        chunk, 64 beats in 65 cycles, which the RTL before the second-word
        registers of DR-26 did not.
      - high
-     - Not decided yet.
+     - The raw buffer holds twelve words. Early in a chunk every buffer is
+       full and the read port idles about three cycles, and the two more
+       raw words take them, so that the raw buffer stays above its low mark
+       when the parser's reads and the lead words crowd the chunk's last
+       30 cycles and no longer takes every other read there.
      - Model case and bench run ``rate_pair`` in the run ``dense``, failing
-       below 63.5: 63.02 on the RTL of commit 9641b44 (``signoff run
-       --only bench``, top and tile), 64.00 on the RTL of 05023aa (commit
-       5b751d5, the same bench built outside sign-off). Open.
+       below 63.5: 63.02 before the change, 64.00 after, with ``dense`` at
+       64.00 and the other rate cases at 64.00 (``signoff run --only
+       bench``, commit 4befa33).
