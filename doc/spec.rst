@@ -1228,7 +1228,11 @@ of a run is the values of its chunks from the second on, over the cycles from
 that chunk's first output beat to the last chunk's last beat. The rate of a
 ``rate_*`` case is taken in the same way over its chunks 4 to 19. The runs
 ``uneven``, ``boundary`` and ``dense`` and the seven rate cases fail below 63.5
-values per cycle, the goal that sign-off applies to the workload figure. ``design.json`` lists the
+values per cycle, the goal that sign-off applies to the workload figure. Every
+sub-stream of ``dense`` and the rate cases has 63 words or fewer, so section 6.1
+gives them 64 values per cycle, and the run ``dense`` also fails when one of
+these cases loses an output cycle from its second chunk on. The failure names
+the case and the beats that came late. ``design.json`` lists the
 twelve runs below, the most that sign-off accepts. The bench observes the
 block's ports only, as sign-off requires, so the ring reads inside the block
 are checked by the read-once check of section 11.3, which builds the same

@@ -279,6 +279,7 @@ module dcmp_tb;
   int            beats_out          = 0;
   int            beats_checked      = 0;
   int            chunks_checked     = 0;
+  int            case_first_chunk   = 0;
   int            out_ready_percent  = 100;
   int            out_beat_limit     = NO_LIMIT;
   bit            out_waiting        = 1'b0;
@@ -814,7 +815,7 @@ module dcmp_tb;
       lost_cycles += cycle - last_beat_cycle - 1;
       if (lost_where.len() < 200) begin
         lost_where = {lost_where, $sformatf(" %0d before beat %0d of chunk %0d;",
-                                            cycle - last_beat_cycle - 1, out_beat, chunks_checked)};
+                                            cycle - last_beat_cycle - 1, out_beat, chunks_checked - case_first_chunk)};
       end
     end
     last_beat_cycle = cycle;
@@ -1325,6 +1326,15 @@ module dcmp_tb;
     end
   endtask
 
+  // The dense and rate cases keep every sub-stream at 63 words or fewer, so
+  // the block owes them 64 values in every cycle and not just the 63.5 goal.
+  function automatic void check_no_loss(string name);
+    if (lost_cycles > 0) begin
+      fail($sformatf("%s: %0d output cycles lost from the second chunk on, with no sub-stream over 63 words:%s",
+                     name, lost_cycles, lost_where));
+    end
+  endfunction
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1360,7 +1370,9 @@ module dcmp_tb;
         fail($sformatf("boundary output rate %0.2f is below 63.5", window_rate()));
       end
     end
-    if (lost_cycles > 0) begin
+    if (test_name == "dense") begin
+      check_no_loss(test_name);
+    end else if (lost_cycles > 0) begin
       $display("%s: %0d output cycles lost from the second chunk on:%s", test_name, lost_cycles, lost_where);
     end
     check_registers(case_status, case_chunks_in, case_chunks_in, case_dropped, case_errors, test_name);
@@ -1383,15 +1395,14 @@ module dcmp_tb;
       chunk_last_cycle.delete();
       chunk_first_ns.delete();
       chunk_last_ns.delete();
-      lost_cycles = 0;
-      lost_where  = "";
+      lost_cycles      = 0;
+      lost_where       = "";
+      case_first_chunk = chunks_checked;
       enqueue_stim(0, stim_count);
       wait_drained(stim_count * 4, RATE_CASE[i]);
       wait_core(40);
       report_middle({RATE_CASE[i], "_values_per_cycle"});
-      if (lost_cycles > 0) begin
-        $display("%s: %0d output cycles lost from the second chunk on:%s", RATE_CASE[i], lost_cycles, lost_where);
-      end
+      check_no_loss(RATE_CASE[i]);
       status  |= case_status;
       chunks  += case_chunks_in;
       dropped += case_dropped;
