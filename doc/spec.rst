@@ -587,7 +587,9 @@ and 8,038 flops. With the raw buffer of ten words, ``make tile-synth`` gives
 51,742 cells and 8,820 flops. With each lane's first-word and half-word registers
 (section 3.5) it gives 55,890 cells and 10,462 flops (commit 31fa6cf). With the
 second-word registers and the copy into the buffer it gives 62,923 cells and
-11,615 flops (commit e30ec49), which fill 75.3% of the frozen outline.
+11,615 flops (commit e30ec49), which fill 75.3% of the frozen outline, and
+with the raw buffer of twelve words 63,770 cells and 11,871 flops (commit
+4befa33), which fill 76.4%.
 
 6 Sizes and margins
 ===================

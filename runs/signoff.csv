@@ -1,12 +1,13 @@
 name,figure,value
 dcmp_tile,bench_cycles,1860
-dcmp_tile,bench_dense_end_ns,1074.6
-dcmp_tile,bench_dense_start_ns,274.9
-dcmp_tile,bench_dense_values_per_cycle,63.93
+dcmp_tile,bench_dense_end_ns,1072.9
+dcmp_tile,bench_dense_start_ns,274.1
+dcmp_tile,bench_dense_values_per_cycle,64
 dcmp_tile,bench_idle_end_ns,2627.3
 dcmp_tile,bench_idle_start_ns,128.3
 dcmp_tile,bench_rate_busy_values_per_cycle,64
 dcmp_tile,bench_rate_head_values_per_cycle,64
+dcmp_tile,bench_rate_pair_values_per_cycle,64
 dcmp_tile,bench_rate_refill_values_per_cycle,64
 dcmp_tile,bench_rate_solo_values_per_cycle,64
 dcmp_tile,bench_rate_tail_values_per_cycle,64
@@ -19,20 +20,20 @@ dcmp_tile,bench_uneven_values_per_cycle,64
 dcmp_tile,bench_values_per_cycle,64
 dcmp_tile,bench_workload_end_ns,1068.7
 dcmp_tile,bench_workload_start_ns,269.9
-dcmp_tile,cell_area_um2,9985.03
+dcmp_tile,cell_area_um2,10096.9
 dcmp_tile,core_area_um2,12280
 dcmp_tile,die_area_um2,12765.4
 dcmp_tile,excepted_endpoints,0
 dcmp_tile,exceptions,2
-dcmp_tile,hold_slack_ns,0.002833
+dcmp_tile,hold_slack_ns,0.003577
 dcmp_tile,period_ns,0.833
-dcmp_tile,power_mw,16.0966
-dcmp_tile,setup_slack_ns,0.011068
-dcmp_tile,synth_cells,62923
-dcmp_tile,timed_endpoints,46974
-dcmp_tile,wire_length_um,334248
-dcmp_tile_idle,power_mw,1.40829
-dcmp_tile_shift,power_mw,8.47962
+dcmp_tile,power_mw,16.1751
+dcmp_tile,setup_slack_ns,0.010055
+dcmp_tile,synth_cells,63770
+dcmp_tile,timed_endpoints,48002
+dcmp_tile,wire_length_um,346138
+dcmp_tile_idle,power_mw,1.42543
+dcmp_tile_shift,power_mw,8.63931
 dcmp_top,bench_cycles,1860
 dcmp_top,bench_idle_end_ns,2627.3
 dcmp_top,bench_idle_start_ns,128.3

@@ -22,11 +22,10 @@ and fails the bench (see the table).
 port reaches the core over a link that either reset takes down, with a
 served flag that keeps a write from being served twice across a core reset.
 
-The tile R46 (RTL and flow of commit e30ec49; its sign-off repeated on
-commit 0426c3b, whose RTL differs only in the top) is **SIGNOFF PASS** with
-27 checks passed: setup +11.07 ps, hold +2.83 ps, 16.10 mW (record in
-`runs/signoff.csv`). It fills 75.3% of its frozen outline, against the 58%
-that sized it.
+The tile R48 (RTL of commit 4befa33, flow and bench of 06daee1) is
+**SIGNOFF PASS** with 27 checks passed: setup +10.06 ps, hold +3.58 ps,
+16.18 mW (record in `runs/signoff.csv`). It fills 76.4% of its frozen
+outline, against the 58% that sized it.
 
 The top R47 (commit f1632b3, on the tile's R46 views) keeps the registers
 that synthesis had merged into their copies, and its tree step now times
@@ -47,33 +46,33 @@ is listed with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` (RTL of e30ec49, tile sign-off R46) |
-| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of e30ec49, tile sign-off R46) |
-| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more | 63.93 (63.80 before the first-word register, 57.31 on the frozen RTL) | bench run `dense` (RTL of e30ec49, tile sign-off R46) |
-| Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of e30ec49, tile sign-off R46) |
-| Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more | 64.00, 64.00 (61.13 and 63.02 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch, with 3 and 1 output cycles lost before beat 5 of every chunk) | cases `rate_head`, `rate_solo` in bench run `dense` (RTL of e30ec49, tile sign-off R46) |
-| Throughput with two long lane segments: lanes 3 and 7 of every tile rare on every step, ten words each (6.25 bits per value, 62-word sub-streams) | 63.5 values per cycle or more | **63.02, below the limit**, on the RTL of commit 9641b44 (one output cycle lost before beat 59 of every chunk; 64.00 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch); after the change to be measured | case `rate_pair` in bench run `dense` (commit 9641b44) |
-| Tile setup at SS, both modes | no negative slack | +11.07 ps (func SS) | `make signoff-tile` (R46, RTL and flow of e30ec49) |
-| Tile hold, both modes, SS, TT and FF | no negative slack | +2.83 ps (FF) | `make signoff-tile` (R46, e30ec49) |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R46, e30ec49) |
+| Throughput, workload at 4.81 bits per value | 63.5 values per cycle or more | 64.00 | bench run `workload` in `signoff run --only bench` (RTL of 4befa33, tile sign-off R48) |
+| Throughput, uneven column groups | 63.5 values per cycle or more | 64.00 | bench run `uneven` (RTL of 4befa33, tile sign-off R48) |
+| Throughput, dense renormalization inside the rate promise | 63.5 values per cycle or more, and no output cycle lost | 64.00, no cycle lost (63.93 with the raw buffer of ten words, 57.31 on the frozen RTL) | bench run `dense` (RTL of 4befa33, tile sign-off R48) |
+| Throughput at the change of chunk: a busy tail, a burst in the last eight steps, unread words at a segment's end | 63.5 values per cycle or more, and no output cycle lost | 64.00, 64.00, 64.00 (63.02, 57.29, 58.67 before the first-word register) | cases `rate_busy`, `rate_tail`, `rate_unread` in bench run `dense` (RTL of 4befa33, tile sign-off R48) |
+| Throughput at the change of chunk: unread words after an early burst, in lanes 0 to 3 (2.69 bits per value, 54-word sub-streams) and in lane 0 alone (1.75 bits per value, 46 words) | 63.5 values per cycle or more, and no output cycle lost | 64.00, 64.00 (61.13 and 63.02 on the RTL of 05023aa, commit 5b751d5, before the second-word fetch, with 3 and 1 output cycles lost before beat 5 of every chunk) | cases `rate_head`, `rate_solo` in bench run `dense` (RTL of 4befa33, tile sign-off R48) |
+| Throughput with two long lane segments: lanes 3 and 7 of every tile rare on every step, ten words each (6.25 bits per value, 62-word sub-streams) | 63.5 values per cycle or more, and no output cycle lost | 64.00, no cycle lost (63.02 with the raw buffer of ten words, RTL of 9641b44, one output cycle lost before beat 59 of every chunk) | case `rate_pair` in bench run `dense` (RTL of 4befa33, tile sign-off R48) |
+| Tile setup at SS, both modes | no negative slack | +10.06 ps (func SS) | `make signoff-tile` (R48, RTL of 4befa33, flow of 06daee1) |
+| Tile hold, both modes, SS, TT and FF | no negative slack | +3.58 ps (FF) | `make signoff-tile` (R48, 06daee1) |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R48, 06daee1) |
 | Top sign-off | SIGNOFF PASS | not signed off: on R47's routed database before any ECO, without `drc`, `coverage`, `mutants` and `record` (coverage and mutants run in CI), 22 checks passed (`rtl`, `bench`, `gatesim`, `equiv`, `lvs`, `routing`, `ir`, `levels` and `goals` among them) and `slack`, `clocks` (clock slew 110.0 ps at 3 pins against 60 ps at TT), `electrical` and `sdc` (the 'tool:' row) failed; R46 with its ECO: 21 checks passed, `rtl` open | `signoff run` through a copy of `signoff/dcmp_top.toml` naming R47's `final.odb` (R47, f1632b3) |
 | Top setup at SS, 833 ps | no negative slack | -34.8 ps at 1,146 endpoints: the dispatcher's transport control (-34.8 ps), `in_data` to the input skid (-26.5 ps) and `out_ready` to the pin registers (-24.9 ps) (R47 before any ECO); R46 with its ECO: -29.1 ps at 609 endpoints behind `out_ready`; R34: -176.8 ps across the die | `signoff run` (R47, f1632b3) |
 | Top hold, func, SS, TT and FF | no negative slack | met at SS, -12.2 ps at TT (2 endpoints) and -24.5 ps at FF (7), a scan link from the collector's queue into the dispatcher's descriptor flags (R47 before any ECO); R46 with its ECO: -8.6, -23.6, -29.6 ps behind `out_ready` | `signoff run` (R47, f1632b3) |
 | Top hold, shift | no negative slack | -11.8 ps at SS (26 endpoints) and -14.5 ps at TT (32), the register port's read data; -24.5 ps at FF (35, the scan link above) (R47 before any ECO); R46 with its ECO: -53.1, -39.6, -32.2 ps | `signoff run` (R47, f1632b3) |
 | Top global routing | no overflow | 0 after 10 extra iterations, 15.97% of the resources (R47); 0 after 9 (R46 and R45); overflow left after 30 iterations (R35) | `make top-route` (R47, f1632b3) |
-| DRC, LVS, routing | clean | tile: 0 DRC (17,127 markers in rules that stock blocks break too, 36 of 143 windows), LVS and routing pass (R46); top: LVS and routing pass (R47 before any ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (tile R46, top R47) |
+| DRC, LVS, routing | clean | tile: 0 DRC (16,894 markers in 14 rules that stock blocks break too, 36 of 143 windows), LVS and routing pass (R48); top: LVS and routing pass (R47 before any ECO); `drc` not run on the top since R34 (R34: 0 DRC on 403 of 2,013 windows, 444,808 markers in 18 rules that stock blocks break too) | `signoff run` (tile R48, top R47) |
 | Early sign-off of constraints and taps | SIGNOFF PARTIAL, nothing failed | both levels | `make tile-early`, `make top-early` (CI on the top's synthesized netlist) |
-| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.322% (2.25 mV, VDD; VSS 0.236%) at 16.10 mW (TT) | `make signoff-tile` (R46, e30ec49) |
-| Static IR drop, tile, shift | 0.4% | 0.070% VDD, 0.067% VSS at 8.48 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R46, e30ec49) |
+| Static IR drop, tile, functional workload | 0.4% of the 3% (2.4% at workload power) | 0.334% (2.34 mV, VSS; VDD 0.270%) at 16.18 mW (TT) | `make signoff-tile` (R48, 06daee1) |
+| Static IR drop, tile, shift | 0.4% | 0.080% VDD, 0.093% VSS at 8.64 mW (TT, 100 MHz shift with random fill) | `signoff/dcmp_tile_shift.toml` (R48, 06daee1) |
 | Static IR drop, top, functional workload | 2.0% | 1.96% (13.7 mV, VDD; VSS 1.80%) at 312 mW (TT; the ring macros at 1.5 mW each, an estimate), R47 before any ECO; R46 with its ECO: 1.959% | `signoff run` (R47, f1632b3) |
 | Static IR drop, top, shift | 2.0% | 1.143% VDD (8.00 mV), 1.084% VSS at 177.93 mW (R46 with its ECO); R45: 1.085% | `signoff/dcmp_top_shift.toml` (R46, e30ec49) |
 | Static IR drop, combined, at 1.25 x peak | 3% per rail | R45: func VDD 2.802%, VSS 2.649%; shift VDD 1.441%, VSS 1.366% (top's worst plus tile's worst, the 1 x solutions scaled by 1.25); maps in `runs/pictures/ir`. Not redrawn on R46, whose single-level figures above are within 0.06 points of R45's | `make ir-maps IR_RUN=R45` |
-| Idle standard-cell power | 15% of full load or less | tile: 1.408 of 16.097 mW, 8.7% (R46's idle and functional sign-off runs); top: 27.09 of 182.67 mW, 14.8% (tiles counted with their own runs; R45: 15.2%) | `signoff/dcmp_tile_idle.toml` (R46), `make targets-top` (R46, e30ec49) |
+| Idle standard-cell power | 15% of full load or less | tile: 1.425 of 16.175 mW, 8.8% (R48's idle and functional sign-off runs; R46: 8.7%); top: 27.09 of 182.67 mW, 14.8% (tiles counted with their own runs, R46's; R45: 15.2%) | `signoff/dcmp_tile_idle.toml` (R48), `make targets-top` (R46, e30ec49) |
 | SLVT share | 28% of cells or less | 0 of 619,654 cells at both levels (the flow uses RVT and LVT only) | `make targets-top` (R46, e30ec49) |
 | Scan chains | 32, lengths within 5% | 32 chains of 3,508 to 3,510 flops (spread 0.06%), 112,300 scan flops; the shift simulation of every chain passed (SCAN SHIFT PASS) on R47's routed top netlist before any ECO with the tile's R46 netlist | `make scan-sim-top SCAN_TOP_ODB=build/flow/dcmp_top/final.odb` (R47, f1632b3) |
-| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 75.3% (scan netlist; 67.7% before the second-word register, 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R46, e30ec49) |
-| Instances | about 223,000 | 8 x 62,923 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth` (R46), `signoff run` (R45) |
-| Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (the tile's sign-off on 0426c3b); top 100% of 1,042 lines and 100% of 412 branches (CI dry run on f1632b3) | `signoff run`, in CI |
+| Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 76.4% (scan netlist; 75.3% with the raw buffer of ten words, 67.7% before the second-word register, 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R48, 4befa33) |
+| Instances | about 223,000 | 8 x 63,770 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth` (R48), `signoff run` (R45) |
+| Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (the tile's sign-off R48 on 06daee1); top 100% of 1,042 lines and 100% of 412 branches (CI dry run on 06daee1) | `signoff run`, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20, one more proved equivalent (sign-off of the tile on commit 0426c3b); top 29 of 30 and 19 of 20 (CI dry run on f1632b3). Survivors without a test in the bench: tile 105, the reset term of a lane clock gate, changes no output (argued and simulated, not proved, run record 2.42); tile 96 writes an owed second word into another slot only when a later word of its lane has landed first, which the lane's request order and the parser's read rule prevent (argued and simulated with a monitor on 95,444 owed words, not proved, run record 2.46); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 repeats one ring read, which `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran; not run on R46) | `make flat-timing` (R45, ed26ef0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R47's routed top netlist (before any ECO) with the tile's R46 netlist, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R47, f1632b3) |
