@@ -1162,7 +1162,7 @@ Case              Chunks
                   without the rotation
 ``boundary``      10 chunks whose tables differ from the previous chunk's in every
                   range, in ``freq``, ``base`` and ``nb``
-``special``       34 chunks, one all zero, one with an empty top range, one with empty
+``special``       42 chunks, one all zero, one with an empty top range, one with empty
                   middle ranges, one with ``nb`` of 7 and a range wrapping past 255,
                   one with rare ranges at frequencies 1 and 2, six all-zero chunks
                   of 42-word sub-streams in a row, six chunks in which every
@@ -1170,9 +1170,16 @@ Case              Chunks
                   words after it that no step reads, four pairs of chunks whose
                   second header is read behind busy lanes, six chunks in which
                   lane 3 empties both window units exactly at the end of its
-                  first word while word 1 is still on its way, and three in
+                  first word while word 1 is still on its way, three in
                   which lane 3 fetches an unread word that lands after the
-                  change of segment
+                  change of segment, and eight with sub-streams of 92 to 103
+                  words, more than the ring read port delivers in the 64
+                  cycles of a chunk. In these, lanes 0 to 3 of every tile take
+                  a range of frequency 1 with a 7-bit offset on the same steps,
+                  about nine in ten, at up to 23 bits a step. The lanes run dry
+                  inside their segments and the tile is held, and lane 3
+                  empties both window units after two 23-bit steps that start
+                  82 bits into a word
 ``malformed``     31 entries with illegal headers, misplaced ``in_first`` and
                   ``in_last``, bad tables, bad segments and initial states below
                   2^16, 25 of them committed

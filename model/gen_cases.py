@@ -529,6 +529,68 @@ def late_plan(rng, table, lane):
     return script_symbols(rng, table, lambda draw: sparse(draw, 8, 40, 0.1)), 0
 
 
+# Lanes that run dry inside their segments. Lanes 0 to 3 of every tile take a
+# rare range with a 7-bit offset on the same steps, about nine in ten, so
+# their steps have the same sizes and they run low together, and lanes 4 to
+# 7 take a rare range of any width on about half of their steps. Sub-streams
+# of about 100 words ask more of the ring read port than one word a cycle, so
+# the lanes wait for words inside their segments and the stall rule holds
+# the tile. The shared steps are drawn again until they have a dry point:
+# two steps of 23 bits, the first starting 82 bits into a word that is not
+# the segment's last. The second step empties both window units of a lane
+# whose next word is still on its way. Lanes 0 to 2 run low in the same
+# cycles and rank above lane 3 in the arbiter, so lane 3 is the busy lane
+# whose word comes last.
+STARVE_CHUNKS = 8
+STARVE_BUSY   = 4
+STARVE_WIDE   = 5
+STARVE_SHARE  = 0.9
+STARVE_LIGHT  = 0.5
+STARVE_START  = 82
+STARVE_WORDS  = (75, 104)
+
+
+def dry_points(bits):
+    """Steps that start STARVE_START bits into a word and empty the window with the next step."""
+    starts = [sum(bits[:step]) for step in range(model.LANE_STEPS)]
+    total = starts[-1] + bits[-1]
+    return [step for step in range(model.LANE_STEPS - 1)
+            if starts[step] % model.WORD_BITS == STARVE_START
+            and bits[step] == bits[step + 1] == SCRIPT_WIDE
+            and starts[step] + 2 * SCRIPT_WIDE < total]
+
+
+def busy_steps(rng, table):
+    for _ in range(SCRIPT_DRAWS):
+        steps = sparse(rng, 0, model.LANE_STEPS, STARVE_SHARE)
+        symbols = [0 if step in steps else SCRIPT_COMMON for step in range(model.LANE_STEPS)]
+        if dry_points(step_bits(symbols, table)):
+            return steps
+    raise RuntimeError(f"no draw of {SCRIPT_DRAWS} gives a dry point")
+
+
+def starve_chunk(rng):
+    """Chunk whose sub-streams all fall within STARVE_WORDS, drawn again until they do."""
+    shared = set()
+
+    def plan(draw, table, lane):
+        if lane >= STARVE_BUSY:
+            return script_symbols(draw, table, lambda again: sparse(again, 0, model.LANE_STEPS, STARVE_LIGHT)), 0
+
+        # lane 0 draws the steps for lanes 0 to 3
+        if lane == 0:
+            shared.clear()
+            shared.update(busy_steps(draw, table))
+        return [draw.randrange(STARVE_WIDE) if step in shared else SCRIPT_COMMON for step in range(model.LANE_STEPS)], 0
+
+    for _ in range(RATE_DRAWS):
+        chunk = script_chunk(rng, plan)
+        words = chunk.lengths()
+        if STARVE_WORDS[0] <= min(words) and max(words) <= STARVE_WORDS[1]:
+            return chunk
+    raise RuntimeError(f"no draw of {RATE_DRAWS} gives sub-streams of {STARVE_WORDS[0]} to {STARVE_WORDS[1]} words")
+
+
 def window_chunks(rng):
     chunks = []
     for _ in range(SCRIPT_DRY_CHUNKS):
@@ -537,6 +599,10 @@ def window_chunks(rng):
     for _ in range(SCRIPT_LATE_CHUNKS):
         chunks.append((f"lane {SCRIPT_LANE} fetches an unread word that lands after the change of segment",
                        script_chunk(rng, late_plan)))
+    for _ in range(STARVE_CHUNKS):
+        chunks.append((f"lanes 0 to {STARVE_BUSY - 1} rare on the same steps, about {STARVE_SHARE:.0%} of them, at "
+                       f"7-bit offsets with a dry point, lanes {STARVE_BUSY} to 7 on about {STARVE_LIGHT:.0%}, "
+                       "sub-streams over 63 words", starve_chunk(rng)))
     return chunks
 
 

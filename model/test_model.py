@@ -147,7 +147,8 @@ def test_decode_step():
 
 def test_special_cases():
     chunks = [chunk for _, chunk in gen_cases.special_chunks()]
-    window = len(chunks) - gen_cases.SCRIPT_DRY_CHUNKS - gen_cases.SCRIPT_LATE_CHUNKS
+    starve = len(chunks) - gen_cases.STARVE_CHUNKS
+    window = starve - gen_cases.SCRIPT_DRY_CHUNKS - gen_cases.SCRIPT_LATE_CHUNKS
     gap = window - 2 * gen_cases.GAP_PAIRS
     padded = gap - gen_cases.PADDED_CHUNKS
     decoded = [decode_clean(chunk) for chunk in chunks[:padded]]
@@ -217,7 +218,7 @@ def test_special_cases():
 
     # lane windows at the change of segment
     lane = gen_cases.SCRIPT_LANE
-    for index, chunk in enumerate(chunks[window:]):
+    for index, chunk in enumerate(chunks[window:starve]):
         dry = index < gen_cases.SCRIPT_DRY_CHUNKS
         result = model.decode_chunk(chunk.substreams())
         assert result.status == 0
@@ -238,6 +239,27 @@ def test_special_cases():
                 half = model.WORD_BITS * ((ends[-1] - 1) // model.WORD_BITS) + model.WORD_BITS // 2
                 assert ends[-1] > half
                 assert 58 <= next(step for step, end in enumerate(ends) if end >= half) <= 61
+
+    # lanes that run dry inside their segments
+    low, high = gen_cases.STARVE_WORDS
+    busy = range(gen_cases.STARVE_BUSY)
+    for chunk in chunks[starve:]:
+        result = model.decode_chunk(chunk.substreams())
+        assert result.status == 0
+        assert result.values == chunk.values
+        for decoded_tile in result.tiles:
+            assert low <= decoded_tile.words <= high
+            assert decoded_tile.reads == decoded_tile.words > model.LANE_STEPS
+            table = decoded_tile.table
+            bits = [gen_cases.step_bits(decoded_tile.ranges[number], table) for number in range(model.LANES)]
+            assert max(max(lane_bits) for lane_bits in bits) == gen_cases.SCRIPT_WIDE
+            assert all(bits[number] == bits[lane] for number in busy)
+            assert gen_cases.dry_points(bits[lane])
+            for number in busy:
+                wide = [s for s in decoded_tile.ranges[number] if s != gen_cases.SCRIPT_COMMON]
+                assert all(table.nb[s] == model.MAX_NB for s in wide)
+                assert len(wide) >= 0.8 * model.LANE_STEPS
+            assert all(sum(bits[number]) < sum(bits[lane]) for number in range(gen_cases.STARVE_BUSY, model.LANES))
 
 
 # ============================================================================
