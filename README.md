@@ -73,7 +73,7 @@ is listed with the run that measured it.
 | Tile floorplan | 1.2:1 at 58%, outline frozen at 123.768 x 103.140 um | 1.200:1 at the frozen outline, 76.4% (scan netlist; 75.3% with the raw buffer of ten words, 67.7% before the second-word register, 61.7% before the first-word register, 57.9% before the byte feed's first change) | `make check-floorplan` (R48, 4befa33) |
 | Instances | about 223,000 | 8 x 63,770 tile cells at synthesis plus the top's 44,785 (the size check counts 42,060 without buffers and ties, against its bar of 45,000) | `make tile-synth` (R48), `signoff run` (R45) |
 | Coverage | 90% of lines and branches | tile 100% of 593 lines and 100% of 244 branches (the tile's sign-off R48 on 06daee1); top 100% of 1,042 lines and 100% of 412 branches (CI dry run on 06daee1) | `signoff run`, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 18 of 20, one more proved equivalent (sign-off of the tile on commit 0426c3b); top 29 of 30 and 19 of 20 (CI dry run on f1632b3). Survivors without a test in the bench: tile 105, the reset term of a lane clock gate, changes no output (argued and simulated, not proved, run record 2.42); tile 96 writes an owed second word into another slot only when a later word of its lane has landed first, which the lane's request order and the parser's read rule prevent (argued and simulated with a monitor on 95,444 owed words, not proved, run record 2.46); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 repeats one ring read, which `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30 of 30 and 19 of 20, three more proved equivalent (`signoff run --only mutants` on be2d33e; the tile's sign-off R48 on 06daee1 gave 18 of 20, before the `special` case's chunks in which lanes run dry caught 92); top 29 of 30 and 19 of 20, one more proved equivalent (CI dry run on 06daee1). Survivors without a test in the bench: tile 96 writes an owed second word into another slot only when a later word of its lane has landed first, which the lane's request order and the parser's read rule prevent (argued and simulated with a monitor on 95,444 owed words, not proved, run record 2.46); top 14 changes `out_data` only while `out_valid` is low (run record 2.40); top 99 asks again for a second word that lands at the change of segment, a repeated ring read that `make read-once` catches and the bench cannot see (run record 2.45) | `signoff run`, in CI |
 | Flat timing across the hierarchy | no negative slack | func SS: setup -37.55 ps (2,289 endpoints behind `out_ready`), hold -27.33 ps; func FF hold -48.96 ps; shift SS hold -46.32 ps; shift FF hold -49.20 ps; setup met in func FF and shift (R45 with its ECO, all four sessions ran; not run on R46) | `make flat-timing` (R45, ed26ef0) |
 | Four-state reset simulation | no control output unknown | RESET X SIM PASS on the RTL of 05023aa with the resets released together, the core first at its minimum and the register domain first, each with the workload's first chunk decoded to the model's 64 beats and the byte feed's slot tags preset, which random tags leave unchanged (run record 2.43); on R47's routed top netlist (before any ECO) with the tile's R46 netlist, with the header alone, RESET X SIM PASS in the same three orders | `make reset-sim` (05023aa), `make reset-sim-netlist` (R47, f1632b3) |
 
