@@ -374,30 +374,29 @@ given in section 3.1 of the Jishui-DCMP interface specification.
 11 Open items
 =============
 
-R47 does not pass sign-off, and its ECO was not finished. The items below
-affect the chip and stand in the sign-off's pending list with their
-causes (run record 2.46 of the run table).
+R48 does not pass sign-off. The items below affect the chip and stand in
+the sign-off's pending list with their causes (run record 2.47 of the run
+table).
 
 =====================================  ======================================================
-Item                                   R47 before any ECO (commit f1632b3)
+Item                                   R48 with its ECO (commit 01c87d2)
 =====================================  ======================================================
-setup, ``func``, SS                    -34.8 ps at 1,146 endpoints inside the top: the
-                                       dispatcher's transport control, ``in_data`` to the
-                                       input skid, ``out_ready`` to the pin registers
-hold, ``func``                         met at SS, -12.2 ps at TT and -24.5 ps at FF at
+setup, ``func``, SS                    -37.7 ps at 745 endpoints inside the top, all
+                                       behind ``out_ready``
+hold, ``func``                         met at SS, -5.7 ps at TT and -20.2 ps at FF at
                                        one scan link inside the top
-hold, ``shift``                        -11.8 ps at SS at the register port's read data,
-                                       -24.5 ps at FF at the same scan link; no scan port
+hold, ``shift``                        -16.2 ps at SS at the register port's read data,
+                                       -20.2 ps at FF at the same scan link; no scan port
                                        among them
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
-                                       sign-off (a fault of the command)
-slew                                   15 pins over 320 ps at SS, worst 358 ps
-clocks                                 clock slew 110.0 ps at TT against 60
-                                       on 3 pins
-flat timing                            not run on R47; R45: setup -37.55 ps at SS, hold
-                                       -48.96 ps at FF in ``func``, -46.32 ps at SS in
-                                       ``shift``
-reset simulation                       passes on R47's netlists
+                                       sign-off (a fault of the command); not run on R48
+slew                                   32 pins over 320 ps at SS, worst 386 ps
+clocks                                 not run on R48; R47: clock slew 110.0 ps at TT
+                                       against 60 on 3 pins
+flat timing                            not run on R47 or R48; R45: setup -37.55 ps at SS,
+                                       hold -48.96 ps at FF in ``func``, -46.32 ps at SS
+                                       in ``shift``
+reset simulation                       passes on R48's netlists
 DRC                                    not run on the top since R34 (R34 passed)
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================
