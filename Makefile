@@ -300,13 +300,14 @@ top-final: top-route
 	@$(call publish,$(TOP_RESULTS)/6_final.gds,$(TOP_WORK)/final.gds)
 	@$(call publish,$(TOP_RESULTS)/6_final.v,$(TOP_WORK)/final.v)
 
-# ECO on the routed top: flavour swaps for setup. With TOP_ECO_BUFFERS=1
-# it also resizes clock drivers, lists the hold endpoints of both modes at
-# every corner in sessions of their own, puts delay cells in front of them
-# within the slow corner's setup slack and repairs slew, and the new cells
-# are placed among the routed ones and routed again incrementally. That
-# routing has not been run to its end: on R47 its first pass reached 90%
-# with 5,262 violations in about 22 minutes and was stopped (run record 2.46).
+# ECO on the routed top: flavour swaps for setup, and clock branches moved
+# later by the flavour of their delay chains where their registers miss
+# setup. With TOP_ECO_BUFFERS=1 it also resizes clock drivers, lets a
+# branch move past hold misses that delay cells can mend, lists the hold
+# endpoints of both modes at every corner in sessions of their own, puts
+# delay cells in front of them within the slow corner's setup slack and
+# repairs slew, and the new cells are placed among the routed ones and the
+# design is routed again from the guides.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/dcmp_top/eco
 TOP_ECO_MARGIN  ?= 10
 TOP_ECO_HOLD    ?= 5
@@ -316,16 +317,19 @@ TOP_ECO_ROOM    ?= 15
 TOP_ECO_SETUP_ROOM ?= 30
 TOP_ECO_CLOCK_SLEW ?= 70
 TOP_ECO_STEPS   ?= SS 26 TT 19 FF 13 late 30
+TOP_ECO_SKEW    ?= SS 6.5 7.6 TT 3.7 4.4 FF 2.1 2.5
 TOP_ECO_ARGS     = ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) ECO_DELAY_CELL=$(TOP_ECO_DELAY) \
                    ECO_BUFFERS=$(TOP_ECO_BUFFERS) ECO_HOLD_ROOM=$(TOP_ECO_ROOM) ECO_SETUP_ROOM=$(TOP_ECO_SETUP_ROOM) \
                    ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) ECO_DELAY_ROOM=5 'ECO_DELAY_STEPS=$(TOP_ECO_STEPS)' \
+                   'ECO_SKEW_STEPS=$(TOP_ECO_SKEW)' \
                    DETAILED_ROUTE_END_ITERATION=24
 
 .PHONY: top-eco
 top-eco: top-final
 	flow/stage.sh $(TOP_WORK)/eco.stamp "$(TOP_SETTINGS) $(TOP_ECO_ARGS)" \
 	  --in $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
-	       flow/dcmp_top/eco.sh flow/dcmp_top/eco.tcl flow/dcmp_top/eco_list.tcl $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) \
+	       flow/dcmp_top/eco.sh flow/dcmp_top/eco.tcl flow/dcmp_top/eco_list.tcl flow/dcmp_top/eco_branches.tcl \
+	       $(TOP_LATE_CONFIG) $(TOP_LATE_HOOKS) \
 	       $(TOP_LATE_VIEWS) $(TILE_VIEWS)/dcmp_tile_typical.lib $(TILE_VIEWS)/dcmp_tile.gds \
 	  --out $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v \
 	  -- flow/dcmp_top/eco.sh $(TOP_RESULTS) $(TOP_ECO_RESULTS) flow/dcmp_top/eco.tcl \

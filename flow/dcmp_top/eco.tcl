@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Hold, slew and flavour repair of the routed top
+# Hold, slew, skew and flavour repair of the routed top
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -190,6 +190,150 @@ if {$::env(ECO_BUFFERS)} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock branches by flavour
+# ----------------------------------------------------------------------------
+
+# A branch whose registers miss setup where they capture, or hold where they
+# launch, comes later when delay buffers of its chain take their regular-Vt
+# twins. ECO_SKEW_STEPS gives each corner's change per buffer, low for what
+# a branch needs and high for its room (BUFx4 at the chains' load and slew).
+# The move is as large as the setup where the registers launch allows, and
+# as the hold where they capture allows at every pin, unless delay cells
+# can mend that pin within its own setup slack. The wires stay as routed
+# (R48: the out_ready pin registers missed setup by up to 37.7 ps with 20
+# to 48 ps of hold at FF).
+set list_odb $::env(RESULTS_DIR)/eco_list.odb
+set list_dir $::env(RESULTS_DIR)/eco_list
+file delete -force $list_dir
+file mkdir $list_dir
+write_db $list_odb
+proc eco_list_command {script mode corner out pins} {
+  return [list env ECO_LIST_ODB=$::env(RESULTS_DIR)/eco_list.odb ECO_LIST_SPEF=$::env(RESULTS_DIR)/eco_input.spef \
+            ECO_LIST_MODE=$mode ECO_LIST_CORNER=$corner ECO_LIST_OUT=$out ECO_LIST_PINS=$pins \
+            $::env(OPENROAD_EXE) -no_init -threads 1 -exit $::env(BLOCK_DIR)/$script]
+}
+proc eco_list_sessions {script sessions stem} {
+  set commands {}
+  foreach {mode corner} $sessions {
+    set log $::env(LOG_DIR)/6_0_eco_${stem}_${mode}_$corner.log
+    append commands "[join [eco_list_command $script $mode $corner $::env(RESULTS_DIR)/eco_list/${stem}_${mode}_$corner.txt {}]] > $log 2>&1 &\n"
+    append commands "jobs=\"\$jobs \$!\"\n"
+  }
+  append commands "for job in \$jobs; do wait \$job || exit 1; done\n"
+  exec sh -c $commands
+}
+eco_list_sessions eco_branches.tcl {func SS shift SS func FF} branches
+eco_list_sessions eco_branches.tcl {func TT shift TT shift FF} branches
+
+set ::skew_steps [dict create]
+foreach {corner low high} $::env(ECO_SKEW_STEPS) {
+  dict set ::skew_steps $corner [list $low $high]
+}
+set ::delay_steps [dict create {*}$::env(ECO_DELAY_STEPS)]
+set ::branches {}
+set ::pin_slacks {}
+foreach file [glob $list_dir/branches_*.txt] {
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "branch"} {
+      lassign $fields kind mode corner root chain capture_setup capture_hold launch_setup launch_hold
+      dict set ::branches $root chain [split $chain ,]
+      dict set ::branches $root $mode/$corner [list $capture_setup $capture_hold $launch_setup $launch_hold]
+    } else {
+      lassign $fields kind mode corner root name setup hold
+      dict set ::pin_slacks $root $name $mode/$corner [list $setup $hold]
+    }
+  }
+  close $handle
+}
+
+# Buffers that a move of count buffers needs, or 0 where it needs none
+proc eco_branch_need {root} {
+  set need 0.0
+  dict for {session slacks} [dict get $::branches $root] {
+    if {$session eq "chain"} {
+      continue
+    }
+    lassign $slacks capture_setup capture_hold launch_setup launch_hold
+    set low [lindex [dict get $::skew_steps [file tail $session]] 0]
+    set need [expr {max($need, ($::env(ECO_SETUP_MARGIN) - $capture_setup) / (0.95 * $low), \
+                              ($::env(ECO_HOLD_MARGIN) - $launch_hold) / (0.95 * $low))}]
+  }
+  return [expr {int(ceil($need))}]
+}
+
+# Whether a move of count buffers keeps every launch's setup and every
+# capture's hold, the latter with delay cells where ECO_BUFFERS allows them
+proc eco_branch_fits {root count} {
+  dict for {session slacks} [dict get $::branches $root] {
+    if {$session eq "chain"} {
+      continue
+    }
+    set high [lindex [dict get $::skew_steps [file tail $session]] 1]
+    if {[lindex $slacks 2] - 1.05 * $count * $high < $::env(ECO_SETUP_MARGIN)} {
+      return 0
+    }
+  }
+  if {![dict exists $::pin_slacks $root]} {
+    return 1
+  }
+  set low_slow [lindex [dict get $::skew_steps SS] 0]
+  dict for {name sessions} [dict get $::pin_slacks $root] {
+    set cells 0
+    set setup 1e6
+    dict for {session slacks} $sessions {
+      lassign $slacks pin_setup pin_hold
+      set corner [file tail $session]
+      set high   [lindex [dict get $::skew_steps $corner] 1]
+      set hold   [expr {$pin_hold - 1.05 * $count * $high}]
+      if {$hold < $::env(ECO_HOLD_MARGIN)} {
+        set cells [expr {max($cells, int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / [dict get $::delay_steps $corner])))}]
+      }
+      if {$corner eq "SS"} {
+        set setup [expr {min($setup, $pin_setup + 0.95 * $count * $low_slow)}]
+      }
+    }
+    if {$cells && (!$::env(ECO_BUFFERS) || $cells > 6 || \
+                   $setup - $cells * [dict get $::delay_steps late] < $::env(ECO_DELAY_ROOM))} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved   0
+set swapped 0
+foreach root [lsort [dict keys $::branches]] {
+  set want [eco_branch_need $root]
+  if {$want <= 0} {
+    continue
+  }
+  set chain [lmap name [dict get $::branches $root chain] {
+    set inst [$block findInst $name]
+    if {![string match "*_ASAP7_75t_L" [[$inst getMaster] getName]]} continue
+    set inst
+  }]
+  set count [expr {min($want, [llength $chain])}]
+  while {$count > 0 && ![eco_branch_fits $root $count]} {
+    incr count -1
+  }
+  if {$count < $want} {
+    utl::warn FLW 914 [format "Branch %s: %d delay buffers to swap, room for %d." $root $want $count]
+  }
+  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    $inst swapMaster [[ord::get_db] findMaster [string replace [[$inst getMaster] getName] end end R]]
+    incr swapped
+  }
+  if {$count} {
+    incr moved
+  }
+}
+file delete $list_odb
+utl::info FLW 915 [format "Clock branches: %d moved later by %d delay buffers, setup %.1f ps, hold %.1f ps." \
+  $moved $swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# ----------------------------------------------------------------------------
 # Hold by flavour
 # ----------------------------------------------------------------------------
 
@@ -289,27 +433,10 @@ if {$::env(ECO_BUFFERS)} {
   # of its own as at sign-off, from the routed extraction. The slow
   # functional session runs last and reads the setup slack at every listed
   # pin.
-  set list_odb $::env(RESULTS_DIR)/eco_list.odb
-  set list_dir $::env(RESULTS_DIR)/eco_list
-  file delete -force $list_dir
-  file mkdir $list_dir
   write_db $list_odb
-  proc eco_list_command {mode corner pins} {
-    set list_dir $::env(RESULTS_DIR)/eco_list
-    return [list env ECO_LIST_ODB=$::env(RESULTS_DIR)/eco_list.odb ECO_LIST_SPEF=$::env(RESULTS_DIR)/eco_input.spef \
-              ECO_LIST_MODE=$mode ECO_LIST_CORNER=$corner ECO_LIST_OUT=$list_dir/${mode}_$corner.txt ECO_LIST_PINS=$pins \
-              $::env(OPENROAD_EXE) -no_init -threads 1 -exit $::env(BLOCK_DIR)/eco_list.tcl]
-  }
-  set script {}
-  foreach {mode corner} {func TT func FF shift SS shift TT shift FF} {
-    append script "[join [eco_list_command $mode $corner {}]] > $::env(LOG_DIR)/6_0_eco_list_${mode}_$corner.log 2>&1 &\n"
-    append script "jobs=\"\$jobs \$!\"\n"
-  }
-  append script "for job in \$jobs; do wait \$job || exit 1; done\n"
-  exec sh -c $script
+  eco_list_sessions eco_list.tcl {func TT func FF shift SS shift TT shift FF} hold
   set pins {}
-  foreach {mode corner} {func TT func FF shift SS shift TT shift FF} {
-    set file $list_dir/${mode}_$corner.txt
+  foreach file [glob $list_dir/hold_*.txt] {
     set handle [open $file]
     foreach line [split [string trim [read $handle]] "\n"] {
       if {$line ne ""} {
@@ -321,7 +448,8 @@ if {$::env(ECO_BUFFERS)} {
   set handle [open $list_dir/pins.txt w]
   puts $handle [join [dict keys $pins] "\n"]
   close $handle
-  exec {*}[eco_list_command func SS $list_dir/pins.txt] > $::env(LOG_DIR)/6_0_eco_list_func_SS.log 2>@1
+  exec {*}[eco_list_command eco_list.tcl func SS $list_dir/hold_func_SS.txt $list_dir/pins.txt] \
+    > $::env(LOG_DIR)/6_0_eco_hold_func_SS.log 2>@1
 
   # Delay cells in front of each endpoint, enough for the worst corner's
   # miss plus the margin, as far as the slow corner's setup slack at the
@@ -330,7 +458,7 @@ if {$::env(ECO_BUFFERS)} {
   set steps [dict create {*}$::env(ECO_DELAY_STEPS)]
   set needs {}
   set rooms {}
-  foreach file [glob $list_dir/*_*.txt] {
+  foreach file [glob $list_dir/hold_*.txt] {
     set handle [open $file]
     foreach line [split [string trim [read $handle]] "\n"] {
       set fields [split $line "\t"]
