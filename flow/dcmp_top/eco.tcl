@@ -201,7 +201,10 @@ if {$::env(ECO_BUFFERS)} {
 # as the hold where they capture allows at every pin, unless delay cells
 # can mend that pin within its own setup slack. The wires stay as routed
 # (R48: the out_ready pin registers missed setup by up to 37.7 ps with 20
-# to 48 ps of hold at FF).
+# to 48 ps of hold at FF). The move's hold margin, ECO_SKEW_HOLD_MARGIN, is
+# smaller than the delay cells' own, since the steps were measured on the
+# routed top (R48: five buffers of one chain moved its registers by 35.4 ps
+# early at SS and by 12.3 ps late at FF).
 set list_odb $::env(RESULTS_DIR)/eco_list.odb
 set list_dir $::env(RESULTS_DIR)/eco_list
 file delete -force $list_dir
@@ -229,7 +232,30 @@ set ::skew_steps [dict create]
 foreach {corner low high} $::env(ECO_SKEW_STEPS) {
   dict set ::skew_steps $corner [list $low $high]
 }
-set ::delay_steps [dict create {*}$::env(ECO_DELAY_STEPS)]
+
+# Delay cells for a pin's hold misses: the regular-Vt cell or the low-Vt one,
+# whichever mends every corner's miss for less setup at SS, within the
+# pin's setup slack. Returns the cell and the count, or nothing where
+# neither fits.
+set ::delay_cells [list $::env(ECO_DELAY_CELL) [dict create {*}$::env(ECO_DELAY_STEPS)] \
+                        $::env(ECO_DELAY_CELL_FAST) [dict create {*}$::env(ECO_DELAY_STEPS_FAST)]]
+proc eco_delay_choice {misses setup} {
+  set best {}
+  set cost 1e9
+  foreach {cell steps} $::delay_cells {
+    set count 0
+    dict for {corner miss} $misses {
+      set count [expr {max($count, int(ceil($miss / [dict get $steps $corner])))}]
+    }
+    set late [expr {$count * [dict get $steps late]}]
+    if {$count <= 6 && $setup - $late >= $::env(ECO_DELAY_ROOM) && $late < $cost} {
+      set best [list $cell $count]
+      set cost $late
+    }
+  }
+  return $best
+}
+
 set ::branches {}
 set ::pin_slacks {}
 foreach file [glob $list_dir/branches_*.txt] {
@@ -248,7 +274,7 @@ foreach file [glob $list_dir/branches_*.txt] {
   close $handle
 }
 
-# Buffers that a move of count buffers needs, or 0 where it needs none
+# Delay buffers that a branch needs to swap, or 0 where it needs no move
 proc eco_branch_need {root} {
   set need 0.0
   dict for {session slacks} [dict get $::branches $root] {
@@ -258,7 +284,7 @@ proc eco_branch_need {root} {
     lassign $slacks capture_setup capture_hold launch_setup launch_hold
     set low [lindex [dict get $::skew_steps [file tail $session]] 0]
     set need [expr {max($need, ($::env(ECO_SETUP_MARGIN) - $capture_setup) / (0.95 * $low), \
-                              ($::env(ECO_HOLD_MARGIN) - $launch_hold) / (0.95 * $low))}]
+                              ($::env(ECO_SKEW_HOLD_MARGIN) - $launch_hold) / (0.95 * $low))}]
   }
   return [expr {int(ceil($need))}]
 }
@@ -280,22 +306,21 @@ proc eco_branch_fits {root count} {
   }
   set low_slow [lindex [dict get $::skew_steps SS] 0]
   dict for {name sessions} [dict get $::pin_slacks $root] {
-    set cells 0
-    set setup 1e6
+    set misses {}
+    set setup  1e6
     dict for {session slacks} $sessions {
       lassign $slacks pin_setup pin_hold
       set corner [file tail $session]
       set high   [lindex [dict get $::skew_steps $corner] 1]
-      set hold   [expr {$pin_hold - 1.05 * $count * $high}]
-      if {$hold < $::env(ECO_HOLD_MARGIN)} {
-        set cells [expr {max($cells, int(ceil(($::env(ECO_HOLD_MARGIN) - $hold) / [dict get $::delay_steps $corner])))}]
+      set miss   [expr {$::env(ECO_SKEW_HOLD_MARGIN) - ($pin_hold - 1.05 * $count * $high)}]
+      if {$miss > 0 && (![dict exists $misses $corner] || [dict get $misses $corner] < $miss)} {
+        dict set misses $corner $miss
       }
       if {$corner eq "SS"} {
         set setup [expr {min($setup, $pin_setup + 0.95 * $count * $low_slow)}]
       }
     }
-    if {$cells && (!$::env(ECO_BUFFERS) || $cells > 6 || \
-                   $setup - $cells * [dict get $::delay_steps late] < $::env(ECO_DELAY_ROOM))} {
+    if {[dict size $misses] && (!$::env(ECO_BUFFERS) || ![llength [eco_delay_choice $misses $setup]])} {
       return 0
     }
   }
@@ -451,13 +476,13 @@ if {$::env(ECO_BUFFERS)} {
   exec {*}[eco_list_command eco_list.tcl func SS $list_dir/hold_func_SS.txt $list_dir/pins.txt] \
     > $::env(LOG_DIR)/6_0_eco_hold_func_SS.log 2>@1
 
-  # Delay cells in front of each endpoint, enough for the worst corner's
-  # miss plus the margin, as far as the slow corner's setup slack at the
-  # pin leaves room. Each cell takes about its early delay from the hold
-  # miss and its late delay at SS from the setup slack.
-  set steps [dict create {*}$::env(ECO_DELAY_STEPS)]
-  set needs {}
-  set rooms {}
+  # Delay cells in front of each endpoint, enough for every corner's miss
+  # plus the margin, of the flavour that costs the slow corner's setup least,
+  # as far as that setup slack at the pin leaves room. Each cell takes about
+  # its early delay from the hold miss and its late delay at SS from the
+  # setup slack.
+  set misses {}
+  set rooms  {}
   foreach file [glob $list_dir/hold_*.txt] {
     set handle [open $file]
     foreach line [split [string trim [read $handle]] "\n"] {
@@ -467,39 +492,44 @@ if {$::env(ECO_BUFFERS)} {
         continue
       }
       lassign $fields mode corner inst_name pin_name slack
-      set key   $inst_name\t$pin_name
-      set cells [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / [dict get $steps $corner]))}]
-      if {![dict exists $needs $key] || [dict get $needs $key] < $cells} {
-        dict set needs $key $cells
+      set key  $inst_name\t$pin_name
+      set miss [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+      if {![dict exists $misses $key $corner] || [dict get $misses $key $corner] < $miss} {
+        dict set misses $key $corner $miss
       }
     }
     close $handle
   }
-  unset_dont_use [get_lib_cells */$::env(ECO_DELAY_CELL)]
+  foreach {cell steps} $::delay_cells {
+    unset_dont_use [get_lib_cells */$cell]
+  }
   set delays  0
   set limited 0
-  dict for {key cells} $needs {
+  dict for {key corners} $misses {
     lassign [split $key "\t"] inst_name pin_name
     if {![dict exists $rooms $key]} {
       utl::error FLW 930 "No setup slack listed for $inst_name/$pin_name."
     }
-    set room  [dict get $rooms $key]
-    set fit   [expr {max(0, int(floor(($room - $::env(ECO_DELAY_ROOM)) / [dict get $steps late])))}]
-    if {$fit < $cells} {
-      utl::warn FLW 997 "$inst_name/$pin_name: $cells delay cells needed, room for $fit ($room ps of setup)."
+    set room   [dict get $rooms $key]
+    set choice [eco_delay_choice $corners $room]
+    if {![llength $choice]} {
+      lassign $::delay_cells cell steps
+      set fit    [expr {max(0, min(6, int(floor(($room - $::env(ECO_DELAY_ROOM)) / [dict get $steps late]))))}]
+      set choice [list $cell $fit]
+      utl::warn FLW 997 "$inst_name/$pin_name: misses [join [dict values $corners] /] ps of hold, room for $fit delay cells ($room ps of setup)."
       incr limited
     }
-    set cells [expr {min($cells, $fit, 6)}]
+    lassign $choice cell cells
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set pin   [sta::find_pin $inst_name/$pin_name]
     for {set step 0} {$step < $cells} {incr step} {
-      insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -net [[$iterm getNet] getName] -load_pins $pin \
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins $pin \
         -buffer_name eco_delay_$delays -net_name eco_delay_net_$delays
       incr delays
     }
   }
   file delete $list_odb
-  utl::info FLW 991 "[dict size $needs] hold endpoints under $::env(ECO_HOLD_MARGIN) ps in some mode and corner, $delays delay cells, $limited short of setup room; $upsized clock drivers resized."
+  utl::info FLW 991 "[dict size $misses] hold endpoints under $::env(ECO_HOLD_MARGIN) ps in some mode and corner, $delays delay cells, $limited short of setup room; $upsized clock drivers resized."
 
   # Slew and capacitance
   repair_design -verbose

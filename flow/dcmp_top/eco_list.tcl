@@ -48,6 +48,7 @@ set_propagated_clock [all_clocks]
 set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max $::env(ECO_HOLD_MARGIN)]
 set out [open $::env(ECO_LIST_OUT) w]
+set own {}
 foreach end $ends {
   set pin   [get_property $end endpoint]
   set iterm [sta::sta_to_db_pin $pin]
@@ -56,13 +57,17 @@ foreach end $ends {
   }
   puts $out [format "%s\t%s\t%s\t%s\t%.1f" $mode $corner [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [get_property $end slack]]
+  lappend own "[[$iterm getInst] getName]\t[[$iterm getMTerm] getName]"
 }
 
-# Setup slack at the pins that other sessions listed, for the room that
-# their delay cells may take
+# Setup slack at the pins that other sessions and this one listed, for the
+# room that their delay cells may take
 if {[info exists ::env(ECO_LIST_PINS)] && $::env(ECO_LIST_PINS) ne ""} {
   set file [open $::env(ECO_LIST_PINS)]
-  foreach line [split [string trim [read $file]] "\n"] {
+  foreach line [lsort -unique [concat [split [string trim [read $file]] "\n"] $own]] {
+    if {$line eq ""} {
+      continue
+    }
     lassign [split $line "\t"] inst_name pin_name
     set pin [sta::find_pin $inst_name/$pin_name]
     if {$pin eq "NULL" || $pin eq ""} {
