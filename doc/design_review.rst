@@ -334,7 +334,10 @@ gives the result on the design as it stands, with the run that gave it.
        budget's reference register gets no reconvergence credit, so 70.5
        ps of it go to on-chip variation on the tree's insertion, and
        setup at SS and hold at FF leave a narrow window (run record 2.40).
-       Open until the top's sign-off.
+       R48 with its ECO: -37.7 ps at 745 endpoints; the ECO's clock
+       branches moved later by their delay chains' flavour take it to
+       -24.2 ps at 151, 117 of them state registers on one shared branch
+       (run record 2.48). Open until the top's sign-off.
    * - DR-22
      - The tile's scan enable reached its 8,820 flops through one net,
        which the repair strung into buffers of 60 to 100 loads each; 34 SE

@@ -375,28 +375,28 @@ given in section 3.1 of the Jishui-DCMP interface specification.
 =============
 
 R48 does not pass sign-off. The items below affect the chip and stand in
-the sign-off's pending list with their causes (run record 2.47 of the run
+the sign-off's pending list with their causes (run record 2.48 of the run
 table).
 
 =====================================  ======================================================
-Item                                   R48 with its ECO (commit 01c87d2)
+Item                                   R48 with its ECO of commit e65cc03 (R48e)
 =====================================  ======================================================
-setup, ``func``, SS                    -37.7 ps at 745 endpoints inside the top, all
+setup, ``func``, SS                    -24.2 ps at 151 endpoints inside the top, all
                                        behind ``out_ready``
-hold, ``func``                         met at SS, -5.7 ps at TT and -20.2 ps at FF at
-                                       one scan link inside the top
-hold, ``shift``                        -16.2 ps at SS at the register port's read data,
-                                       -20.2 ps at FF at the same scan link; no scan port
+hold, ``func``                         met at SS, -5.7 ps at TT at one scan link and
+                                       -20.2 ps at FF at three, inside the top
+hold, ``shift``                        -1.5 ps at SS at the register port's read data,
+                                       -20.2 ps at FF at the same scan links; no scan port
                                        among them
 shift budgets of ``scan_in``           phases 1 to 3 read against a mean arrival of 0 ns by
-                                       sign-off (a fault of the command); not run on R48
+                                       sign-off (a fault of the command)
 slew                                   32 pins over 320 ps at SS, worst 386 ps
-clocks                                 not run on R48; R47: clock slew 110.0 ps at TT
-                                       against 60 on 3 pins
-flat timing                            not run on R47 or R48; R45: setup -37.55 ps at SS,
-                                       hold -48.96 ps at FF in ``func``, -46.32 ps at SS
-                                       in ``shift``
-reset simulation                       passes on R48's netlists
-DRC                                    not run on the top since R34 (R34 passed)
+clocks                                 clock slew 107.9 ps at TT against 60 on 2 pins
+flat timing                            setup -42.46 ps at SS behind ``out_ready``, hold
+                                       -20.16 ps at FF in both modes, -4.78 ps at SS in
+                                       ``shift``; hold met at SS in ``func``
+reset simulation                       passes on R48e's netlists
+DRC                                    134 of 403 windows run on R48e, then stopped for
+                                       time; the last whole run is R34's, which passed
 ring macro power                       from the kit's Liberty, an estimate
 =====================================  ======================================================

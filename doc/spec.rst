@@ -788,6 +788,16 @@ to that target, so the tile pins lead the top's registers by the routed
 tile's mean insertion at SS. A target measured again in every pass rose by
 about 50 ps a pass.
 
+The routed top's ECO moves a branch later where its registers miss setup
+as they capture or hold as they launch, by giving buffers of its delay
+chain their regular-Vt twins. One buffer moves the registers below it by
+about 7.1 ps at SS and 2.5 ps at FF, and no wire changes. A branch moves
+only as far as the hold where its registers capture and the setup where
+they launch allow, at every corner of both modes (run record 2.48). The
+pin registers behind ``out_ready`` take most of these moves, since the
+slices farthest from the port have the longest path from it and the most
+hold.
+
 7.5 Reset tree
 --------------
 
