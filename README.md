@@ -27,26 +27,29 @@ The tile R48 (RTL of commit 4befa33, flow and bench of 06daee1) is
 outline, against the 58% that sized it.
 
 The top R48 (commit 01c87d2, on the tile's R48 views) routed to 0
-violations. Its ECO of commit e65cc03 (R48e) changes flavours only: besides
-low Vt on setup paths, it moves 33 clock branches later by giving 121
-buffers of their delay chains regular Vt, where their registers miss setup
-and keep hold (run record 2.48). That took the misses behind `out_ready`
-from -37.7 ps at 745 endpoints to -24.2 ps at 151, and the register port's
-read data in `shift` from -16.2 ps to -1.5 ps at SS. Every check of
-`signoff run` ran on R48e, over three runs since the kernel stopped the
-first for memory after `macros`: 23 passed, `slack`, `electrical`,
+violations. Its ECO of commit e65cc03 (R48e) changes flavours only:
+besides low Vt on setup paths, it moves 33 clock branches later by giving
+121 buffers of their delay chains regular Vt, where their registers miss
+setup and keep hold (run record 2.48). That took the misses behind
+`out_ready` from -37.7 ps at 745 endpoints to -24.2 ps at 151, and the
+register port's read data in `shift` from -16.2 ps to -1.5 ps at SS.
+`signoff run` ran on R48e in three parts, since the kernel stopped the
+first for memory after `macros`: 23 checks passed, `slack`, `electrical`,
 `clocks` and `sdc` are open on the items of `signoff/pending`, `drc` was
-stopped for time after 134 of its 403 windows, and `goals` judged the
-throughput alone, since the run with the bench had no layout figures. Open are setup at SS behind
-`out_ready`, 117 of the 151 endpoints being state registers on one branch
-that the middle slices' hold keeps in place, hold -20.2 ps at FF at three
-scan links, -1.5 ps at SS in `shift` at the register port's read data, 32
-pins over the slew limit, the clock slew of 107.9 ps at TT at 2 pins and the 'tool:' row of `sdc`. An ECO with
-delay cells (`TOP_ECO_BUFFERS=1`), which would mend those holds and slews
-and move the state registers' branch, has not routed to its end (R48b:
-4,458 violations left). Figures of the table name their run; older runs'
-stand where R48e has none. See `signoff/pending`, where every miss is
-listed with the run that measured it.
+stopped for time after 134 of its 403 windows, `goals` judged the
+throughput alone, since the part with the bench had no layout figures, and
+`record` was not run.
+
+Open are setup at SS behind `out_ready`, 117 of the 151 endpoints being
+state registers on one branch that the middle slices' hold keeps in place,
+hold -20.2 ps at FF at three scan links, -1.5 ps at SS in `shift` at the
+register port's read data, 32 pins over the slew limit, the clock slew of
+107.9 ps at TT at 2 pins and the 'tool:' row of `sdc`. An ECO with delay
+cells (`TOP_ECO_BUFFERS=1`), which would mend those holds and slews and
+move the state registers' branch, has not routed to its end (R48b: 4,458
+violations left). Figures of the table name their run; older runs' stand
+where R48e has none. See `signoff/pending`, where every miss is listed
+with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,7 +62,7 @@ listed with the run that measured it.
 | Tile setup at SS, both modes | no negative slack | +10.06 ps (func SS) | `make signoff-tile` (R48, RTL of 4befa33, flow of 06daee1) |
 | Tile hold, both modes, SS, TT and FF | no negative slack | +3.58 ps (FF) | `make signoff-tile` (R48, 06daee1) |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, 7 not applicable, recorded in `runs/signoff.csv` | `make signoff-tile SIGNOFF_ARGS=--record` (R48, 06daee1) |
-| Top sign-off | SIGNOFF PASS | not signed off: every check ran on R48e over three runs (the kernel stopped the first for memory after `macros`): 23 passed (`rtl`, `equiv`, `lvs`, `routing`, `ir`, `gatesim`, `mutants`, `levels` among them), `slack`, `electrical`, `clocks` and `sdc` open on the pending items, `drc` stopped for time after 134 of its 403 windows, `goals` judged the throughput (64.00) and found no die area in the run with the bench | `signoff run` on `signoff/dcmp_top.toml`, then `--only` the checks after `macros` (R48e, e65cc03) |
+| Top sign-off | SIGNOFF PASS | not signed off: `signoff run` on R48e in three parts (the kernel stopped the first for memory after `macros`): 23 checks passed (`rtl`, `equiv`, `lvs`, `routing`, `ir`, `gatesim`, `mutants`, `levels` among them), `slack`, `electrical`, `clocks` and `sdc` open on the pending items, `drc` stopped for time after 134 of its 403 windows, `goals` judged the throughput (64.00) and found no die area in the part with the bench, `record` not run | `signoff run` on `signoff/dcmp_top.toml`, then `--only` the checks after `macros` (R48e, e65cc03) |
 | Top setup at SS, 833 ps | no negative slack | -24.2 ps at 151 endpoints, all behind `out_ready`: 117 state registers to -24.2 ps, 27 pin registers to -6.6 ps, 7 `control_n` to -8.4 ps (R48e); R48 with its swaps-only ECO: -37.7 ps at 745 endpoints (630 pin registers); R47 before any ECO: -34.8 ps at 1,146 endpoints with `in_data` at -26.5 ps; R34: -176.8 ps across the die | `signoff run` (R48e, e65cc03) |
 | Top hold, func, SS, TT and FF | no negative slack | met at SS, -5.7 ps at TT (1 endpoint) and -20.2 ps at FF (3), scan links into the dispatcher's tile 5 transport register and the collector's queue 0 and 6 credit registers (R48e, as on R48 with its swaps-only ECO); R47 before any ECO: -12.2 and -24.5 ps | `signoff run` (R48e, e65cc03) |
 | Top hold, shift | no negative slack | -1.5 ps at SS (2 endpoints, the register port's read data), -5.7 ps at TT (16, that read data and the scan link above) and -20.2 ps at FF (10) (R48e); R48 with its swaps-only ECO: -16.2, -12.6 and -20.2 ps | `signoff run` (R48e, e65cc03) |
